@@ -1,0 +1,517 @@
+# ------------------------------------------------------------------
+# rx.py
+# Bit-accurate receiver model
+# ------------------------------------------------------------------
+
+import numpy as np
+
+from fec import (BITS_PER_CARRIER, BLOCK_POSITIONS, CARRIERS, CODED_BITS, CODEWORD_BYTES, FFT_SIZE,
+                 FIRST_DATA_BIN, INTERLEAVER_ROWS, MOD_DBPSK, MOD_DQPSK, MOD_D8PSK, PAYLOAD_BYTES,
+                 REFERENCE_BIN, SLOTS, SOFT_ERASED, SYMBOL_SAMPLES, SYMBOLS_PER_BLOCK, SYNC_BITS, TRELLIS_STEPS,
+                 BRANCH_C0, BRANCH_C1, bit_length, parse_header, rs_decode, bits_to_bytes)
+
+WINDOW_FIRST = 22
+WINDOW_LAST  = 277
+MIDDLE       = 150
+DEFAULT_H    = 12000
+
+
+def saturate(values, bits):
+    limit = 1 << (bits - 1)
+    return np.clip(values, -limit, limit - 1)
+
+
+# ------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------
+
+class Config:
+    def __init__(self, positions=39, clip_level=1600, noise_init=64, erase_threshold=6):
+        self.positions = positions
+        self.clip_level = clip_level
+        self.noise_init = noise_init
+        self.erase_threshold = erase_threshold
+
+
+# ------------------------------------------------------------------
+# Front end
+# ------------------------------------------------------------------
+
+class Symbol:
+    def __init__(self, sample, position, slot, erased, window):
+        self.sample = sample
+        self.position = position
+        self.slot = slot
+        self.resync = position == 0
+        self.erased = erased
+        self.window = window
+
+
+class FrontEnd:
+    def __init__(self, config):
+        self.config = config
+        self.started = False
+        self.locked = False
+        self.half_cycle = DEFAULT_H
+        self.last_interval = None
+        self.misses = 0
+        self.origin = 0
+        self.profile = [0] * SLOTS
+        self.peak = [0] * SLOTS
+        self.slot = 0
+        self.slot_length = DEFAULT_H // SLOTS
+        self.flywheel_pending = False
+        self.symbols = []
+        self.crossings = []
+        self.lock_lost = []
+        self.window = np.zeros(FFT_SIZE, dtype=np.int64)
+        self.window_erased = False
+
+    def tolerance(self):
+        return (self.half_cycle * 5) >> 8
+
+    def end_slot(self, slot):
+        self.profile[slot] += (self.peak[slot] - self.profile[slot]) >> 2
+        self.peak[slot] = 0
+
+    def restart(self, sample):
+        self.end_slot(self.slot)
+        self.origin = sample
+        self.slot = 0
+        self.slot_length = self.half_cycle // SLOTS
+        self.window_erased = False
+        self.crossings.append(sample)
+
+    def accept(self, sample, interval):
+        if interval is not None:
+            tolerance = self.tolerance()
+            if not self.locked:
+                if self.last_interval is not None and abs(interval - self.last_interval) <= tolerance:
+                    self.locked = True
+            self.half_cycle = interval
+            self.last_interval = interval
+        self.misses = 0
+        self.flywheel_pending = False
+        self.restart(sample)
+
+    def crossing(self, sample, pulse):
+        if not self.started:
+            if pulse:
+                self.started = True
+                self.accept(sample, None)
+            return
+        elapsed = sample - self.origin
+        if not self.locked:
+            if pulse:
+                self.accept(sample, elapsed)
+            return
+
+        # locked: window around the prediction, flywheel restart at the prediction itself
+        tolerance = self.tolerance()
+        if pulse and self.flywheel_pending and elapsed <= tolerance:
+            self.accept(sample, self.half_cycle + elapsed)
+            return
+        if pulse and abs(elapsed - self.half_cycle) <= tolerance:
+            self.accept(sample, elapsed)
+            return
+        if self.flywheel_pending and elapsed == tolerance + 1:
+            self.flywheel_pending = False
+            self.misses += 1
+            if self.misses == 4:
+                self.locked = False
+                self.misses = 0
+                self.last_interval = None
+                self.lock_lost.append(sample)
+        if elapsed == self.half_cycle:
+            self.restart(sample)
+            self.flywheel_pending = True
+
+    def run(self, samples, pulses):
+        config = self.config
+        clip = config.clip_level
+        limit = SYMBOL_SAMPLES * config.positions
+        for sample, (value, pulse) in enumerate(zip(samples.tolist(), pulses.tolist())):
+            self.crossing(sample, pulse)
+            if not self.started:
+                continue
+            elapsed = sample - self.origin
+            slot = min(SLOTS - 1, elapsed // self.slot_length)
+            if slot != self.slot:
+                self.end_slot(self.slot)
+                self.slot = slot
+
+            # clip or blank against the learned profile
+            magnitude = min(abs(value), 2047)
+            self.peak[slot] = max(self.peak[slot], magnitude)
+            blanked = False
+            if magnitude > clip and self.profile[slot] > clip:
+                value = 0
+                blanked = True
+            elif magnitude > clip:
+                value = clip if value > 0 else -clip
+
+            # symbol window
+            if elapsed >= limit:
+                continue
+            position, offset = divmod(elapsed, SYMBOL_SAMPLES)
+            if WINDOW_FIRST <= offset <= WINDOW_LAST:
+                if offset == WINDOW_FIRST:
+                    self.window_erased = False
+                self.window[offset - WINDOW_FIRST] = value
+                self.window_erased |= blanked
+                if offset == WINDOW_LAST:
+                    middle = min(SLOTS - 1, (SYMBOL_SAMPLES * position + MIDDLE) // self.slot_length)
+                    self.symbols.append(Symbol(sample, position, middle, self.window_erased, self.window.copy()))
+        return self.symbols
+
+
+# ------------------------------------------------------------------
+# FFT, radix-2 decimation in frequency, in place
+# ------------------------------------------------------------------
+
+BITREV8 = np.array([int(f"{k:08b}"[::-1], 2) for k in range(FFT_SIZE)])
+TWIDDLE_RE = np.round(4096 * np.cos(2 * np.pi * np.arange(128) / FFT_SIZE)).astype(np.int64)
+TWIDDLE_IM = np.round(-4096 * np.sin(2 * np.pi * np.arange(128) / FFT_SIZE)).astype(np.int64)
+
+
+def fft(window):
+    """Return (re, im) of bins 0..255 in natural order from the 12-bit window samples."""
+    re = (np.asarray(window, dtype=np.int64) << 3).copy()
+    im = np.zeros(FFT_SIZE, dtype=np.int64)
+    index = np.arange(FFT_SIZE)
+    for stage in range(8):
+        span = 128 >> stage
+        top = index[(index % (2 * span)) < span]
+        bottom = top + span
+        twiddle = (top % span) << stage
+        wr = TWIDDLE_RE[twiddle]
+        wi = TWIDDLE_IM[twiddle]
+        sum_re = re[top] + re[bottom]
+        sum_im = im[top] + im[bottom]
+        diff_re = re[top] - re[bottom]
+        diff_im = im[top] - im[bottom]
+        re[top] = saturate((sum_re + 1) >> 1, 16)
+        im[top] = saturate((sum_im + 1) >> 1, 16)
+        re[bottom] = saturate((diff_re * wr - diff_im * wi + 4096) >> 13, 16)
+        im[bottom] = saturate((diff_re * wi + diff_im * wr + 4096) >> 13, 16)
+    return re[BITREV8], im[BITREV8]
+
+
+# ------------------------------------------------------------------
+# Demapper
+# ------------------------------------------------------------------
+
+def _sync_points():
+    # the sync carriers' rotation by conj(s) as exact add/sub: (a+jb)(1-j) and its three mates
+    first = np.array(SYNC_BITS[0::2])
+    second = np.array(SYNC_BITS[1::2])
+    return first, second
+
+
+SYNC_B0, SYNC_B1 = _sync_points()
+
+
+def unit_points(modulation):
+    if modulation == MOD_DBPSK:
+        angles = {(0,): 0.0, (1,): 180.0}
+    elif modulation == MOD_DQPSK:
+        angles = {(0, 0): 45.0, (1, 0): 135.0, (1, 1): 225.0, (0, 1): 315.0}
+    else:
+        angles = {}
+        for n in range(8):
+            angle = np.deg2rad(22.5 + 45.0 * n)
+            re, im = np.cos(angle), np.sin(angle)
+            angles[(int(re < 0), int(im < 0), int(abs(re) < abs(im)))] = 22.5 + 45.0 * n
+    table = {}
+    for bits, degrees in angles.items():
+        radians = np.deg2rad(degrees)
+        table[bits] = (int(np.round(1024 * np.cos(radians))), int(np.round(1024 * np.sin(radians))))
+    return table
+
+
+UNIT_POINTS = {modulation: unit_points(modulation) for modulation in (MOD_DBPSK, MOD_DQPSK, MOD_D8PSK)}
+
+
+class Demapper:
+    def __init__(self, config):
+        self.config = config
+        self.rotation = [(1023, 0)] * 3
+        self.noise = [np.full((SLOTS, CARRIERS), config.noise_init, dtype=np.int64) for _ in range(3)]
+
+    @staticmethod
+    def products(re, im):
+        xr = re[REFERENCE_BIN:FIRST_DATA_BIN + CARRIERS]
+        xi = im[REFERENCE_BIN:FIRST_DATA_BIN + CARRIERS]
+        zr = saturate((xr[1:] * xr[:-1] + xi[1:] * xi[:-1]) >> 6, 20)
+        zi = saturate((xi[1:] * xr[:-1] - xr[1:] * xi[:-1]) >> 6, 20)
+        return zr, zi
+
+    @staticmethod
+    def correlate(zr, zi):
+        # z * conj(s) with s at 45 + 90 n degrees, scaled by sqrt 2
+        rr = np.where(SYNC_B0 == 0, np.where(SYNC_B1 == 0, zr + zi, zr - zi), np.where(SYNC_B1 == 0, zi - zr, -zr - zi))
+        ri = np.where(SYNC_B0 == 0, np.where(SYNC_B1 == 0, zi - zr, zr + zi), np.where(SYNC_B1 == 0, -zr - zi, zr - zi))
+        return int(rr.sum()), int(ri.sum())
+
+    @staticmethod
+    def normalise(rr, ri):
+        magnitude = max(abs(rr), abs(ri))
+        shift = max(0, bit_length(magnitude) - 10)
+        return rr >> shift, ri >> shift
+
+    def derotate(self, phase, zr, zi):
+        cr, ci = self.rotation[phase]
+        return saturate((zr * cr + zi * ci) >> 10, 20), saturate((zi * cr - zr * ci) >> 10, 20)
+
+    def search(self, phase, re, im):
+        zr, zi = self.products(re, im)
+        rr, ri = self.correlate(zr, zi)
+        coherent = abs(rr) + abs(ri)
+        energy = int(np.abs(zr).sum() + np.abs(zi).sum())
+        found = 4 * coherent >= 3 * energy
+        if found:
+            self.rotation[phase] = self.normalise(rr, ri)
+        return found
+
+    def resync(self, phase, re, im):
+        zr, zi = self.products(re, im)
+        self.rotation[phase] = self.normalise(*self.correlate(zr, zi))
+
+    def header(self, phase, re, im):
+        zr, _ = self.derotate(phase, *self.products(re, im))
+        combined = zr[0:24] + zr[24:48] + zr[48:72]
+        return parse_header([int(value < 0) for value in combined])
+
+    def data(self, phase, re, im, slot, erased, modulation):
+        bits_per_carrier = BITS_PER_CARRIER[modulation]
+        if erased:
+            return np.full(CARRIERS * bits_per_carrier, SOFT_ERASED, dtype=np.int64)
+        zr, zi = self.derotate(phase, *self.products(re, im))
+        if modulation == MOD_DBPSK:
+            metrics = [zr]
+        elif modulation == MOD_DQPSK:
+            metrics = [zr, zi]
+        else:
+            metrics = [zr, zi, np.abs(zr) - np.abs(zi)]
+        metrics = np.stack(metrics, axis=1)
+        decisions = (metrics < 0).astype(np.int64)
+
+        # noise from the error across the decided point
+        table = UNIT_POINTS[modulation]
+        point = np.array([table[tuple(row)] for row in decisions.tolist()])
+        error = (zi * point[:, 0] - zr * point[:, 1]) >> 10
+        noise = np.minimum(4095, np.abs(error))
+        estimate = self.noise[phase][slot]
+        estimate = estimate + ((noise - estimate) >> 3)
+        self.noise[phase][slot] = estimate
+
+        shift = np.array([max(bit_length(value) - 2, 0) for value in estimate.tolist()])
+        soft = np.clip(metrics >> shift[:, None], -7, 7)
+        return soft.reshape(-1)
+
+
+# ------------------------------------------------------------------
+# Viterbi decoder
+# ------------------------------------------------------------------
+
+TRACEBACK_DEPTH = 32
+DECODE_BLOCK    = 16
+STATES          = 64
+
+_NEXT = np.arange(STATES)
+_PRED0 = _NEXT >> 1
+_PRED1 = (_NEXT >> 1) | 32
+_BIT = _NEXT & 1
+_E0_FROM0 = BRANCH_C0[_PRED0, _BIT]
+_E1_FROM0 = BRANCH_C1[_PRED0, _BIT]
+_E0_FROM1 = BRANCH_C0[_PRED1, _BIT]
+_E1_FROM1 = BRANCH_C1[_PRED1, _BIT]
+UNREACHED = -(1 << 20)
+
+
+def deinterleave(positions):
+    index = np.arange(CODED_BITS)
+    return positions[INTERLEAVER_ROWS * (index % INTERLEAVER_ROWS) + index // INTERLEAVER_ROWS]
+
+
+def traceback(decisions, state, last, first):
+    bits = {}
+    for step in range(last, first - 1, -1):
+        bits[step] = state & 1
+        state = (state >> 1) | (int(decisions[step, state]) << 5)
+    return bits
+
+
+def viterbi(coded, erase_threshold):
+    """coded: 4092 soft values in coded order; returns (255 bytes, 255 erased flags)."""
+    erased = coded == SOFT_ERASED
+    values = np.where(erased, 0, coded)
+    first = values[0::2]
+    second = values[1::2]
+
+    metric = np.full(STATES, UNREACHED, dtype=np.int64)
+    metric[0] = 0
+    decisions = np.zeros((TRELLIS_STEPS, STATES), dtype=np.int64)
+    decoded = np.zeros(TRELLIS_STEPS, dtype=np.int64)
+    done = 0
+    for step in range(TRELLIS_STEPS):
+        s0 = first[step]
+        s1 = second[step]
+        from0 = metric[_PRED0] + np.where(_E0_FROM0, -s0, s0) + np.where(_E1_FROM0, -s1, s1)
+        from1 = metric[_PRED1] + np.where(_E0_FROM1, -s0, s0) + np.where(_E1_FROM1, -s1, s1)
+        choose = from1 > from0
+        decisions[step] = choose
+        metric = np.where(choose, from1, from0)
+        if (step + 1) % DECODE_BLOCK == 0 and step + 1 >= TRACEBACK_DEPTH + DECODE_BLOCK:
+            best = int(np.argmax(metric))
+            bits = traceback(decisions, best, step, step - TRACEBACK_DEPTH - DECODE_BLOCK + 1)
+            for index in range(done, step - TRACEBACK_DEPTH + 1):
+                decoded[index] = bits[index]
+            done = step - TRACEBACK_DEPTH + 1
+    bits = traceback(decisions, 0, TRELLIS_STEPS - 1, done)
+    for index in range(done, TRELLIS_STEPS):
+        decoded[index] = bits[index]
+
+    data = bits_to_bytes(decoded[:8 * CODEWORD_BYTES].tolist())
+    counts = erased[:16 * CODEWORD_BYTES].reshape(CODEWORD_BYTES, 16).sum(axis=1)
+    flags = (counts >= erase_threshold).tolist()
+    return data, flags
+
+
+# ------------------------------------------------------------------
+# Receiver
+# ------------------------------------------------------------------
+
+SEARCH = 0
+HEADER = 1
+DATA   = 2
+
+
+class Codeword:
+    def __init__(self, phase, second, data, uncorrectable, erasures, corrected, sample):
+        self.phase = phase
+        self.second = second
+        self.data = data
+        self.uncorrectable = uncorrectable
+        self.erasures = erasures
+        self.corrected = corrected
+        self.sample = sample
+
+
+class Receiver:
+    def __init__(self, config=None):
+        self.config = config or Config()
+        self.demapper = Demapper(self.config)
+        self.frames = [0, 0, 0]
+        self.header_errors = [0, 0, 0]
+        self.uncorrectable = [0, 0, 0]
+        self.codewords = []
+        self.log = []
+
+    def run_phase(self, phase, samples, pulses):
+        front_end = FrontEnd(self.config)
+        symbols = front_end.run(samples, pulses)
+        lock_lost = list(front_end.lock_lost)
+        state = SEARCH
+        modulation = blocks = block = index = 0
+        positions = None
+        for symbol in symbols:
+            while lock_lost and lock_lost[0] <= symbol.sample:
+                lock_lost.pop(0)
+                if state != SEARCH:
+                    self.log.append((phase, symbol.sample, "frame dropped on lost lock"))
+                state = SEARCH
+            re, im = fft(symbol.window)
+            if state == SEARCH:
+                if self.demapper.search(phase, re, im):
+                    state = HEADER
+                    self.log.append((phase, symbol.sample, f"sync at position {symbol.position}"))
+            elif symbol.resync:
+                self.demapper.resync(phase, re, im)
+            elif state == HEADER:
+                valid, modulation, blocks = self.demapper.header(phase, re, im)
+                if valid:
+                    state = DATA
+                    block = index = 0
+                    positions = np.zeros(BLOCK_POSITIONS, dtype=np.int64)
+                    self.frames[phase] += 1
+                    self.log.append((phase, symbol.sample, f"header modulation {modulation} blocks {blocks}"))
+                else:
+                    state = SEARCH
+                    self.header_errors[phase] += 1
+                    self.log.append((phase, symbol.sample, "header error"))
+            else:
+                soft = self.demapper.data(phase, re, im, symbol.slot, symbol.erased, modulation)
+                per_symbol = CARRIERS * BITS_PER_CARRIER[modulation]
+                first = index * per_symbol
+                count = min(per_symbol, BLOCK_POSITIONS - first)
+                positions[first:first + count] = soft[:count]
+                index += 1
+                if index == SYMBOLS_PER_BLOCK[modulation]:
+                    self.decode_block(phase, block == 1, positions, symbol.sample)
+                    block += 1
+                    index = 0
+                    positions = np.zeros(BLOCK_POSITIONS, dtype=np.int64)
+                    if block == blocks:
+                        state = SEARCH
+
+    def decode_block(self, phase, second, positions, sample):
+        data, flags = viterbi(deinterleave(positions), self.config.erase_threshold)
+        payload, uncorrectable, corrected = rs_decode(data, flags)
+        if uncorrectable:
+            self.uncorrectable[phase] += 1
+        self.codewords.append(Codeword(phase, second, payload, uncorrectable, sum(flags), corrected, sample))
+
+    def run(self, afe):
+        for phase, (samples, pulses) in enumerate(afe):
+            self.run_phase(phase, samples, pulses)
+        return self
+
+    def output_words(self):
+        words = []
+        for phase in range(3):
+            for codeword in self.codewords:
+                if codeword.phase != phase:
+                    continue
+                for index, byte in enumerate(codeword.data):
+                    word = byte | (phase << 8)
+                    if index == PAYLOAD_BYTES - 1:
+                        word |= 1 << 12
+                    if index == 0 and codeword.second:
+                        word |= 1 << 13
+                    if codeword.uncorrectable:
+                        word |= 1 << 14
+                    words.append(word)
+        return words
+
+
+# ------------------------------------------------------------------
+# Case files
+# ------------------------------------------------------------------
+
+def read_case(folder):
+    afe = []
+    for phase in range(3):
+        with open(f"{folder}/afe{phase}.mem") as handle:
+            words = np.array([int(line, 16) for line in handle if line.strip()], dtype=np.int64)
+        samples = words & 0xFFF
+        samples = np.where(samples >= 2048, samples - 4096, samples)
+        afe.append((samples, (words >> 12) & 1))
+    with open(f"{folder}/params.mem") as handle:
+        params = [int(line, 16) for line in handle if line.strip()]
+    with open(f"{folder}/expect.mem") as handle:
+        expect = [int(line, 16) for line in handle if line.strip()]
+    return afe, params, expect
+
+
+def config_for(params):
+    config = Config()
+    if params[8]:
+        config.positions = params[8]
+    if params[9]:
+        config.clip_level = params[9]
+    if len(params) > 10 and params[10]:
+        config.erase_threshold = params[10]
+    if len(params) > 11 and params[11]:
+        config.noise_init = params[11]
+    return config
