@@ -27,7 +27,7 @@ class Phase:
 
     def __init__(self, length, frequency=50.0, first_crossing=100.3, jitter=0, grid_offset=0,
                  snr_db=40.0, amplitude=50.0, noise_floor=None, impulse_offsets=(), impulse_amplitude=3000.0,
-                 impulse_width=24, phase_jump=None, seed=1):
+                 impulse_width=24, phase_jump=None, jump_followed=True, seed=1):
         self.length = length
         self.frequency = frequency
         self.jitter = jitter
@@ -62,13 +62,14 @@ class Phase:
             pulses.append(pulse)
         self.pulses = [pulse for pulse in pulses if 0 <= pulse < length]
 
-        # transmitter grid: its own crossing plus the offset; a jump is not followed, because the
-        # transmitter rejects a crossing outside its window and keeps its predicted grid
-        offsets = grid_offset if isinstance(grid_offset, (list, tuple)) else [grid_offset] * len(times)
+        # transmitter grid: its own crossing plus the offset of that half cycle; a transmitter that
+        # rejects a jumped crossing keeps its predicted grid
+        offsets = grid_offset if isinstance(grid_offset, (list, tuple)) else [grid_offset]
         self.grid_origins = []
-        for index in range(len(times)):
-            nominal = first_crossing + index * period
-            self.grid_origins.append(math.floor(nominal) + 1 + offsets[min(index, len(offsets) - 1)])
+        for index, crossing in enumerate(times):
+            if not jump_followed:
+                crossing = first_crossing + index * period
+            self.grid_origins.append(math.floor(crossing) + 1 + offsets[min(index, len(offsets) - 1)])
 
     def samples(self, signal):
         """Quantized AFE samples for a transmitted signal (None for an idle phase)."""

@@ -11,7 +11,8 @@ import sys
 import numpy as np
 
 from channel import Phase, half_cycle_samples, mem_lines
-from fec import MODULATION_NAMES, MOD_DBPSK, MOD_DQPSK, MOD_D8PSK, PAYLOAD_BYTES
+from fec import MOD_DBPSK, MOD_DQPSK, MOD_D8PSK, PAYLOAD_BYTES, SYMBOL_SAMPLES
+from rx import Config, Receiver
 from tx import Frame, frame_slots, last_sample, transmit
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -27,159 +28,324 @@ NO_FRAME          = 0xFFFFFFFF
 # Case description
 # ------------------------------------------------------------------
 
+class PhaseSpec:
+    """first_crossing is the true crossing time in samples; offsets are the transmitter's grid minus
+    the receiver's pulse, one entry a half cycle (the last one repeats); impulses are sample offsets
+    after every true crossing; jump is (half cycle, samples) from that crossing on."""
+
+    def __init__(self, first_crossing=100.5, frequency=50.0, jitter=0, offsets=(0,), impulses=(),
+                 jump=None, jump_followed=True, idle_noise=20.0):
+        self.first_crossing = first_crossing
+        self.frequency = frequency
+        self.jitter = jitter
+        self.offsets = list(offsets)
+        self.impulses = list(impulses)
+        self.jump = jump
+        self.jump_followed = jump_followed
+        self.idle_noise = idle_noise
+
+
 class FrameSpec:
-    def __init__(self, phase, modulation, blocks, half_cycle, position, uncorrectable=False):
+    def __init__(self, phase, modulation, blocks, half_cycle, position, byte_errors=(), header_fault=None):
         self.phase = phase
         self.modulation = modulation
         self.blocks = blocks
         self.half_cycle = half_cycle
         self.position = position
-        self.uncorrectable = uncorrectable
+        self.byte_errors = byte_errors
+        self.header_fault = header_fault
 
 
 class Case:
-    def __init__(self, name, summary, frames, positions=0, clip_level=0, frequency=50.0, coincident=False,
-                 jitter=0, grid_offset=0, snr_db=30.0, impulse_offsets=(), phase_jump=None, latency_frame=None,
-                 header_errors=0, length=None, level=0.85, idle_noise=20.0, seed=1):
+    """model_phases take their expected output from the receiver model instead of the payload."""
+
+    def __init__(self, name, summary, phases, frames, positions=0, clip_level=0, erase_threshold=0,
+                 noise_init=0, snr_db=30.0, latency_frame=None, model_phases=(), level=0.85, seed=1):
         self.name = name
         self.summary = summary
+        self.phases = phases
         self.frames = frames
         self.positions = positions
         self.clip_level = clip_level
-        self.frequency = frequency
-        self.coincident = coincident
-        self.jitter = jitter
-        self.grid_offset = grid_offset
+        self.erase_threshold = erase_threshold
+        self.noise_init = noise_init
         self.snr_db = snr_db
-        self.impulse_offsets = impulse_offsets
-        self.phase_jump = phase_jump
         self.latency_frame = latency_frame
-        self.header_errors = header_errors
-        self.length = length
+        self.model_phases = model_phases
         self.level = level
-        self.idle_noise = idle_noise
         self.seed = seed
+
+    def config(self):
+        return Config(positions=self.positions or DEFAULT_POSITIONS,
+                      clip_level=self.clip_level or DEFAULT_CLIP,
+                      noise_init=self.noise_init or 64,
+                      erase_threshold=self.erase_threshold or 6)
+
+
+def three_phase(frequency=50.0, first=100.5, **settings):
+    period = half_cycle_samples(frequency)
+    return [PhaseSpec(first + period * k / 3.0, frequency, **settings) for k in range(3)]
+
+
+def coincident(frequency=50.0, first=100.5, **settings):
+    return [PhaseSpec(first, frequency, **settings) for _ in range(3)]
 
 
 # ------------------------------------------------------------------
 # Building a case
 # ------------------------------------------------------------------
 
-def first_crossings(case):
-    # three-phase mains: the crossings of phases 1 and 2 follow a third of a half cycle apart
-    period = half_cycle_samples(case.frequency)
-    if case.coincident:
-        return [100.5, 100.5, 100.5]
-    return [100.5, 100.5 + period / 3.0, 100.5 + 2.0 * period / 3.0]
+def channel_for(case, phase, length, amplitude, active):
+    spec = case.phases[phase]
+    return Phase(length, spec.frequency, spec.first_crossing, jitter=spec.jitter, grid_offset=spec.offsets,
+                 snr_db=case.snr_db, amplitude=amplitude, noise_floor=None if active else spec.idle_noise,
+                 impulse_offsets=spec.impulses, phase_jump=spec.jump, jump_followed=spec.jump_followed,
+                 seed=case.seed * 7 + phase)
 
 
 def build(case):
     rng = np.random.default_rng(case.seed)
     positions = case.positions or DEFAULT_POSITIONS
     clip_level = case.clip_level or DEFAULT_CLIP
-    crossings = first_crossings(case)
     active = {spec.phase for spec in case.frames}
 
-    # frames and their payloads
     frames = []
     for number, spec in enumerate(case.frames):
         payload = [int(byte) for byte in rng.integers(0, 256, PAYLOAD_BYTES * spec.blocks)]
-        frames.append((spec, Frame(payload, spec.modulation, sequence=number & 0xFF)))
+        frames.append((spec, Frame(payload, spec.modulation, sequence=number & 0xFF, byte_errors=spec.byte_errors,
+                                   header_fault=spec.header_fault)))
 
-    # grid and placement per phase, on a first pass to find the length
-    probe_length = 200000
-    placements = {}
+    # placement, first on a long probe grid to find the case length
+    placements = {phase: [] for phase in range(3)}
     ends = [0]
-    for phase in range(3):
-        probe = Phase(probe_length, case.frequency, crossings[phase], grid_offset=case.grid_offset)
-        placements[phase] = []
-        for spec, frame in frames:
-            if spec.phase != phase:
-                continue
-            slots = frame_slots(frame, spec.half_cycle, spec.position, positions)
-            placements[phase].append((spec, frame, slots))
-            ends.append(last_sample(probe.grid_origins, slots))
-    length = case.length or (max(ends) + TAIL_SAMPLES)
+    for spec, frame in frames:
+        probe = channel_for(case, spec.phase, 200000, 1.0, True)
+        slots = frame_slots(frame, spec.half_cycle, spec.position, positions)
+        placements[spec.phase].append((spec, frame, slots))
+        ends.append(last_sample(probe.grid_origins, slots))
+    length = max(ends) + TAIL_SAMPLES
 
     # signal level: every symbol's peak stays under the clip level
     peak = max([np.abs(waveform).max() for _, frame in frames for _, waveform in frame.symbols] + [1.0])
     amplitude = case.level * clip_level / peak
 
     afe = []
+    raw = []
     frame_ends = {}
     for phase in range(3):
-        channel = Phase(length, case.frequency, crossings[phase], jitter=case.jitter, grid_offset=case.grid_offset,
-                        snr_db=case.snr_db, amplitude=amplitude,
-                        noise_floor=None if phase in active else case.idle_noise,
-                        impulse_offsets=case.impulse_offsets if phase in active or case.coincident else (),
-                        phase_jump=case.phase_jump if phase == 0 else None, seed=case.seed * 7 + phase)
+        channel = channel_for(case, phase, length, amplitude, phase in active)
         signal = np.zeros(length)
         for spec, frame, slots in placements[phase]:
             signal += transmit(length, channel.grid_origins, slots, amplitude)
             frame_ends[id(spec)] = last_sample(channel.grid_origins, slots)
-        afe.append(mem_lines(channel.samples(signal), channel.zero_crossing_flags()))
-    return length, amplitude, frames, frame_ends, afe
+        samples = channel.samples(signal)
+        flags = channel.zero_crossing_flags()
+        raw.append((samples, flags))
+        afe.append(mem_lines(samples, flags))
+    return length, amplitude, frames, frame_ends, afe, raw
 
 
-def expect_words(frames):
+def truth_words(frames, phase):
     words = []
-    for phase in range(3):
-        for spec, frame in frames:
-            if spec.phase != phase:
-                continue
-            for block in range(frame.blocks):
-                payload = frame.payload[block * PAYLOAD_BYTES:(block + 1) * PAYLOAD_BYTES]
-                for index, byte in enumerate(payload):
-                    word = byte | (phase << 8)
-                    if index == PAYLOAD_BYTES - 1:
-                        word |= 1 << 12
-                    if index == 0 and block == 1:
-                        word |= 1 << 13
-                    if spec.uncorrectable:
-                        word |= 1 << 14
-                    words.append(word)
+    for spec, frame in frames:
+        if spec.phase != phase or spec.header_fault is not None:
+            continue
+        for block in range(frame.blocks):
+            errors = [error for error in spec.byte_errors if error[0] == block]
+            payload = frame.payload[block * PAYLOAD_BYTES:(block + 1) * PAYLOAD_BYTES]
+            for index, byte in enumerate(payload):
+                word = byte | (phase << 8)
+                if index == PAYLOAD_BYTES - 1:
+                    word |= 1 << 12
+                if index == 0 and block == 1:
+                    word |= 1 << 13
+                if len(errors) > 8:
+                    word |= 1 << 14
+                words.append(word)
     return words
 
 
 def write_case(case):
-    length, amplitude, frames, frame_ends, afe = build(case)
+    length, amplitude, frames, frame_ends, afe, raw = build(case)
+    receiver = Receiver(case.config()).run(raw)
+    produced = receiver.output_words()
+
+    # expected output: the payload, or the model's result on phases that the design may lose
+    expect = []
+    frame_counts = []
+    header_errors = 0
+    uncorrectable = 0
+    notes = []
+    for phase in range(3):
+        if phase in case.model_phases:
+            words = [word for word in produced if (word >> 8) & 3 == phase]
+            frame_counts.append(receiver.frames[phase])
+            header_errors += receiver.header_errors[phase]
+            uncorrectable += receiver.uncorrectable[phase]
+        else:
+            words = truth_words(frames, phase)
+            frame_counts.append(sum(1 for spec in case.frames if spec.phase == phase and spec.header_fault is None))
+            header_errors += sum(1 for spec in case.frames if spec.phase == phase and spec.header_fault is not None)
+            uncorrectable += sum(1 for spec in case.frames if spec.phase == phase for block in range(spec.blocks)
+                                 if len([error for error in spec.byte_errors if error[0] == block]) > 8)
+        expect += words
+
     folder = os.path.join(CASES_DIR, case.name)
     os.makedirs(folder, exist_ok=True)
     for phase in range(3):
         with open(os.path.join(folder, f"afe{phase}.mem"), "w") as handle:
             handle.write("\n".join(afe[phase]) + "\n")
     with open(os.path.join(folder, "expect.mem"), "w") as handle:
-        handle.write("\n".join(f"{word:04x}" for word in expect_words(frames) + [0xFFFF]) + "\n")
+        handle.write("\n".join(f"{word:04x}" for word in expect + [0xFFFF]) + "\n")
 
     params = [0] * 16
     params[0] = length
     params[1] = NO_FRAME
-    params[2] = 0
     if case.latency_frame is not None:
         spec = case.frames[case.latency_frame]
         params[1] = frame_ends[id(spec)]
         params[2] = spec.phase
-    for phase in range(3):
-        params[3 + phase] = sum(1 for spec in case.frames if spec.phase == phase)
-    params[6] = case.header_errors
-    params[7] = sum(spec.blocks for spec in case.frames if spec.uncorrectable)
+    params[3:6] = frame_counts
+    params[6] = header_errors
+    params[7] = uncorrectable
     params[8] = case.positions
     params[9] = case.clip_level
+    params[10] = case.erase_threshold
+    params[11] = case.noise_init
     with open(os.path.join(folder, "params.mem"), "w") as handle:
         handle.write("\n".join(f"{word:08x}" for word in params) + "\n")
-    return length, amplitude
+    return length, amplitude, receiver
 
 
 # ------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------
 
+def window_offset(position, into=100):
+    return SYMBOL_SAMPLES * position + 22 + into
+
+
+def errors_at(block, indices):
+    return [(block, index, 0x5A) for index in indices]
+
+
 CASES = [
     Case("d8psk_clean",
-         "phase 0: one one-block D8PSK frame at 30 dB, sync at position 2 of the first half cycle; "
-         "phases 1 and 2 idle noise",
+         "P0 one one-block D8PSK frame, sync at position 2 of the first half cycle, 30 dB. "
+         "P1 and P2 idle noise. 50 Hz, three-phase crossings.",
+         three_phase(),
          [FrameSpec(0, MOD_D8PSK, 1, 0, 2)]),
+
+    Case("latency",
+         "P0 one longest frame (D8PSK, two blocks, re-sync in the second half cycle), sync at position 1. "
+         "P1 and P2 idle noise with coincident crossings. Latency measured on P0.",
+         coincident(),
+         [FrameSpec(0, MOD_D8PSK, 2, 0, 1)],
+         latency_frame=0),
+
+    Case("modulations",
+         "P0 DBPSK, P1 DQPSK, P2 D8PSK, one one-block frame each (P0 crosses a half cycle). "
+         "Then P1 a header with modulation 0 and P2 a header with a bad CRC, both counted as header errors.",
+         three_phase(first=200.5),
+         [FrameSpec(0, MOD_DBPSK, 1, 0, 1),
+          FrameSpec(1, MOD_DQPSK, 1, 0, 1),
+          FrameSpec(1, MOD_DQPSK, 1, 0, 33, header_fault="modulation"),
+          FrameSpec(2, MOD_D8PSK, 1, 0, 1),
+          FrameSpec(2, MOD_D8PSK, 1, 0, 23, header_fault="crc")]),
+
+    Case("twoblock",
+         "P0 D8PSK two blocks, P1 DQPSK two blocks, P2 two one-block D8PSK frames back to back. "
+         "Crossings of P1 and P2 100 and 200 samples after P0's.",
+         [PhaseSpec(100.5), PhaseSpec(200.5), PhaseSpec(300.5)],
+         [FrameSpec(0, MOD_D8PSK, 2, 0, 1),
+          FrameSpec(1, MOD_DQPSK, 2, 0, 1),
+          FrameSpec(2, MOD_D8PSK, 1, 0, 1),
+          FrameSpec(2, MOD_D8PSK, 1, 0, 22)]),
+
+    Case("workload",
+         "All phases two back-to-back longest frames (D8PSK, two blocks), coincident crossings. Cyclic impulses "
+         "at positions 3, 10 and 25 of every half cycle, blanked from the second half cycle on (position 3 "
+         "holds the second frame's header). CLIP_LEVEL 480, NOISE_INIT 8.",
+         coincident(impulses=(window_offset(3), window_offset(10), window_offset(25))),
+         [FrameSpec(phase, MOD_D8PSK, 2, half_cycle, position)
+          for phase in range(3) for half_cycle, position in ((0, 0), (1, 2))],
+         clip_level=480, noise_init=8),
+
+    Case("resets",
+         "P0 frame A (D8PSK, one block) at positions 1 to 21 of the first half cycle and frame B at position 1 "
+         "of the second. P1 and P2 one D8PSK frame each at positions 2 and 3 of the second half cycle. "
+         "Coincident crossings, nothing in flight between frame A and the second crossing.",
+         coincident(),
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 1),
+          FrameSpec(0, MOD_D8PSK, 1, 1, 1),
+          FrameSpec(1, MOD_D8PSK, 1, 1, 2),
+          FrameSpec(2, MOD_D8PSK, 1, 1, 3)]),
+
+    Case("rslimits",
+         "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
+         "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, uncorrectable). P2 D8PSK with data "
+         "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16. "
+         "Impulses learned in the first half cycle. CLIP_LEVEL 480, NOISE_INIT 8.",
+         [PhaseSpec(100.5), PhaseSpec(4100.5, impulses=(window_offset(4), window_offset(5))),
+          PhaseSpec(8100.5, impulses=(window_offset(13), window_offset(14)))],
+         [FrameSpec(0, MOD_D8PSK, 2, 0, 1,
+                    byte_errors=errors_at(0, range(3, 239, 29)) + errors_at(1, range(5, 239, 30))),
+          FrameSpec(1, MOD_D8PSK, 1, 1, 2),
+          FrameSpec(2, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, (40, 100, 160, 200)))],
+         clip_level=480, noise_init=8, model_phases=(1,)),
+
+    Case("header_impulse",
+         "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "
+         "in the first half cycle. The header is blanked, never erased, and still decodes. CLIP_LEVEL 480, "
+         "NOISE_INIT 8.",
+         [PhaseSpec(100.5, impulses=(window_offset(3),)), PhaseSpec(4100.5), PhaseSpec(8100.5)],
+         [FrameSpec(0, MOD_D8PSK, 1, 1, 2)],
+         clip_level=480, noise_init=8),
+
+    Case("mains50",
+         "One D8PSK frame a phase across a crossing. P0 49.5 Hz, offset +8. P1 50.5 Hz, offset -20 before the "
+         "crossing and +20 after. P2 50.0 Hz, offset +40 (outside the prefix) and a +100 sample phase jump at "
+         "the crossing that both ends follow; its expected output is the model's. Jitter 2 samples.",
+         [PhaseSpec(100.5, 49.5, jitter=2, offsets=(8,)),
+          PhaseSpec(4100.5, 50.5, jitter=2, offsets=(-20, 20)),
+          PhaseSpec(8100.5, 50.0, jitter=2, offsets=(40,), jump=(1, 100))],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 30) for phase in range(3)],
+         model_phases=(2,)),
+
+    Case("mains60",
+         "60 Hz, POSITIONS 32, three-phase crossings, jitter 2 samples. One D8PSK frame a phase across a "
+         "crossing. Offsets P0 -8, P1 +20, P2 -40 (outside the prefix, expected output is the model's).",
+         [PhaseSpec(100.5, 60.0, jitter=2, offsets=(-8,)),
+          PhaseSpec(100.5 + 10000 / 3, 60.0, jitter=2, offsets=(20,)),
+          PhaseSpec(100.5 + 20000 / 3, 60.0, jitter=2, offsets=(-40,))],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 24) for phase in range(3)],
+         positions=32, model_phases=(2,)),
+
+    Case("crossing_reject",
+         "P0 locked after its third pulse. Its fourth pulse comes 700 samples late (a mains phase jump that the "
+         "transmitter does not follow), is rejected, and the grid runs on from the prediction. One D8PSK frame "
+         "across that crossing.",
+         [PhaseSpec(100.5, jump=(3, 700), jump_followed=False), PhaseSpec(4100.5), PhaseSpec(8100.5)],
+         [FrameSpec(0, MOD_D8PSK, 1, 2, 30)]),
 ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    rows = []
+    for case in CASES:
+        if arguments.names and case.name not in arguments.names:
+            continue
+        length, amplitude, receiver = write_case(case)
+        rows.append((case.name, str(length), case.summary))
+        print(f"{case.name:14s} {length:6d} samples, carrier amplitude {amplitude:5.1f}, model frames "
+              f"{receiver.frames} header errors {receiver.header_errors} uncorrectable {receiver.uncorrectable} "
+              f"erasures {[c.erasures for c in receiver.codewords]} corrected {[c.corrected for c in receiver.codewords]}")
+    if not arguments.names:
+        write_readme(rows)
+    return 0
 
 
 def write_readme(rows):
@@ -189,31 +355,21 @@ def write_readme(rows):
         "",
         "Every file in this folder is generated by ``model/gen_cases.py`` from the transmitter and channel",
         "models. Each case folder holds one sample file a phase (``afe0.mem`` to ``afe2.mem``), the expected",
-        "output (``expect.mem``) and the run parameters (``params.mem``). The cases are listed below.",
+        "output (``expect.mem``) and the run parameters (``params.mem``). P0 to P2 name the phases. The cases",
+        "are listed below.",
         "",
     ]
-    widths = [max(len(row[k]) for row in rows + [("Case", "Samples", "Content")]) for k in range(3)]
+    headings = ("Case", "Samples", "Content")
+    widths = [max(len(row[k]) for row in rows + [headings]) for k in range(3)]
     rule = "  ".join("=" * width for width in widths)
     lines.append(rule)
-    lines.append("  ".join(text.ljust(width) for text, width in zip(("Case", "Samples", "Content"), widths)).rstrip())
+    lines.append("  ".join(text.ljust(width) for text, width in zip(headings, widths)).rstrip())
     lines.append(rule)
     for row in rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.parse_args()
-    rows = []
-    for case in CASES:
-        length, amplitude = write_case(case)
-        rows.append((case.name, str(length), case.summary))
-        print(f"{case.name:24s} {length:6d} samples a phase, carrier amplitude {amplitude:.1f}")
-    write_readme(rows)
-    return 0
 
 
 if __name__ == "__main__":

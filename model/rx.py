@@ -235,7 +235,7 @@ UNIT_POINTS = {modulation: unit_points(modulation) for modulation in (MOD_DBPSK,
 class Demapper:
     def __init__(self, config):
         self.config = config
-        self.rotation = [(1023, 0)] * 3
+        self.rotation = [(0, 0)] * 3
         self.noise = [np.full((SLOTS, CARRIERS), config.noise_init, dtype=np.int64) for _ in range(3)]
 
     @staticmethod
@@ -268,10 +268,8 @@ class Demapper:
         rr, ri = self.correlate(zr, zi)
         coherent = abs(rr) + abs(ri)
         energy = int(np.abs(zr).sum() + np.abs(zi).sum())
-        found = 4 * coherent >= 3 * energy
-        if found:
-            self.rotation[phase] = self.normalise(rr, ri)
-        return found
+        self.rotation[phase] = self.normalise(rr, ri)
+        return 4 * coherent > 3 * energy
 
     def resync(self, phase, re, im):
         zr, zi = self.products(re, im)

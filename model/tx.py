@@ -57,34 +57,49 @@ def symbol_waveform(steps):
 SYNC_WAVEFORM = symbol_waveform(carrier_steps(SYNC_BITS, 2))
 
 
-def block_positions(payload):
+def block_positions(payload, errors=()):
     codeword = rs_encode(payload)
+    for index, value in errors:
+        codeword[index] ^= value
     return interleave(conv_encode(bytes_to_bits(codeword)))
 
 
 class Frame:
-    def __init__(self, payload, modulation, sequence=0):
+    """A frame's symbols. byte_errors holds (block, byte index, XOR value) applied to the codeword
+    after RS encoding; header_fault is None, 'crc' (one CRC bit inverted) or 'modulation' (field 0
+    with a matching CRC); a frame with a header fault is sent as sync and header only."""
+
+    def __init__(self, payload, modulation, sequence=0, byte_errors=(), header_fault=None):
         blocks = len(payload) // PAYLOAD_BYTES
         assert blocks in (1, 2) and len(payload) == blocks * PAYLOAD_BYTES
         self.payload = list(payload)
         self.modulation = modulation
         self.blocks = blocks
         self.sequence = sequence
-        self.header = header_bits(modulation, blocks, sequence)
+        self.byte_errors = list(byte_errors)
+        if header_fault == "modulation":
+            self.header = header_bits(0, blocks, sequence)
+        else:
+            self.header = header_bits(modulation, blocks, sequence)
+        if header_fault == "crc":
+            self.header[16] ^= 1
         self.symbols = [("sync", SYNC_WAVEFORM), ("header", self._header_waveform())]
+        if header_fault is not None:
+            return
         for block in range(blocks):
-            self.symbols += [("data", waveform) for waveform in
-                             self._data_waveforms(self.payload[block * PAYLOAD_BYTES:(block + 1) * PAYLOAD_BYTES])]
+            payload = self.payload[block * PAYLOAD_BYTES:(block + 1) * PAYLOAD_BYTES]
+            errors = [(index, value) for number, index, value in self.byte_errors if number == block]
+            self.symbols += [("data", waveform) for waveform in self._data_waveforms(payload, errors)]
 
     def _header_waveform(self):
         bits = [self.header[c % 24] for c in range(CARRIERS)]
         return symbol_waveform(carrier_steps(bits, 1))
 
-    def _data_waveforms(self, payload):
+    def _data_waveforms(self, payload, errors):
         bits_per_carrier = BITS_PER_CARRIER[self.modulation]
         per_symbol = CARRIERS * bits_per_carrier
         count = SYMBOLS_PER_BLOCK[self.modulation]
-        positions = block_positions(payload)
+        positions = block_positions(payload, errors)
         positions += [0] * (count * per_symbol - len(positions))
         return [symbol_waveform(carrier_steps(positions[s * per_symbol:(s + 1) * per_symbol], bits_per_carrier))
                 for s in range(count)]
