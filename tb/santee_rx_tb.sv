@@ -1,0 +1,1143 @@
+`timescale 1ns / 1ps
+
+// ------------------------------------------------------------------
+// santee_rx_tb.sv
+// Self-checking top-level testbench of santee_rx
+// ------------------------------------------------------------------
+
+module santee_rx_tb;
+
+  // ----------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------
+
+  localparam int MAX_SAMPLES    = 32768;
+  localparam int MAX_EXPECTED   = 4096;
+  localparam int CODEWORD_BYTES = 239;
+  localparam int SAMPLE_CYCLES  = 100;
+  localparam int STROBE_STAGGER = 33;
+  localparam int AFE_START      = 2000;
+  localparam int DRAIN_CYCLES   = 80000;
+  localparam int MAX_ERRORS     = 20;
+  localparam real TCK_HALF_NS   = 25.0;
+
+  // Registers
+  localparam logic [7:0] REG_ID              = 8'h00;
+  localparam logic [7:0] REG_CONTROL         = 8'h01;
+  localparam logic [7:0] REG_POSITIONS       = 8'h02;
+  localparam logic [7:0] REG_CLIP_LEVEL      = 8'h03;
+  localparam logic [7:0] REG_NOISE_INIT      = 8'h04;
+  localparam logic [7:0] REG_ERASE_THRESHOLD = 8'h05;
+  localparam logic [7:0] REG_OVERRUNS        = 8'h10;
+  localparam logic [7:0] REG_FRAMES          = 8'h14;
+  localparam logic [7:0] REG_HEADER_ERRORS   = 8'h18;
+  localparam logic [7:0] REG_UNCORRECTABLE   = 8'h1C;
+  localparam logic [7:0] REG_BAD_PACKETS     = 8'h20;
+  localparam logic [7:0] REG_STATUS          = 8'h21;
+
+  // TAP
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_IJTAG_ACCESS = 4'b1000;
+  localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE          = 32'h0A5E_E14B;
+
+  // Output ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALL  = 2;
+
+  // ----------------------------------------------------------------
+  // Clock, reset and block ports
+  // ----------------------------------------------------------------
+
+  real         period_ns;
+  logic        clk;
+  logic        rst_n;
+  longint      cycle;
+
+  logic [11:0] afe_data  [3];
+  logic        afe_valid [3];
+  logic        afe_zc    [3];
+
+  logic [7:0]  s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+
+  logic [7:0]  m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic [1:0]  m_axis_tid;
+  logic        m_axis_tuser;
+  logic        m_axis_tready;
+
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        trst_n;
+  logic        tdo;
+  logic        tdo_en;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  santee_rx dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .afe0_data     (afe_data[0]),
+    .afe0_valid    (afe_valid[0]),
+    .afe0_zc       (afe_zc[0]),
+    .afe1_data     (afe_data[1]),
+    .afe1_valid    (afe_valid[1]),
+    .afe1_zc       (afe_zc[1]),
+    .afe2_data     (afe_data[2]),
+    .afe2_valid    (afe_valid[2]),
+    .afe2_zc       (afe_zc[2]),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tid    (m_axis_tid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tready (m_axis_tready),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .trst_n        (trst_n),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ----------------------------------------------------------------
+  // Error reporting and watchdog
+  // ----------------------------------------------------------------
+
+  string  test_name;
+  int     errors;
+  longint watchdog_cycles;
+
+  task automatic error(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    end
+  endtask
+
+  always @(posedge clk)
+    if (cycle == watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired in %s", cycle, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+
+  // Pseudo-random numbers, identical in every simulator
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Test case data
+  // ----------------------------------------------------------------
+
+  string       case_name;
+  logic [31:0] params       [16];
+  logic [15:0] afe0_samples [MAX_SAMPLES];
+  logic [15:0] afe1_samples [MAX_SAMPLES];
+  logic [15:0] afe2_samples [MAX_SAMPLES];
+  logic [15:0] expect_file  [3 * MAX_EXPECTED + 1];
+  logic [15:0] expected     [3][MAX_EXPECTED];
+  int          expected_count [3];
+  int          sample_count;
+
+  task automatic load_case(input string name);
+    string directory;
+    int    entry;
+    int    phase;
+
+    case_name = name;
+    directory = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      params[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i <= 3 * MAX_EXPECTED; i++)
+      expect_file[i] = 16'hEEEE;
+    $readmemh({directory, "params.mem"}, params);
+    $readmemh({directory, "afe0.mem"}, afe0_samples);
+    $readmemh({directory, "afe1.mem"}, afe1_samples);
+    $readmemh({directory, "afe2.mem"}, afe2_samples);
+    $readmemh({directory, "expect.mem"}, expect_file);
+
+    if (params[0] === 32'hDEAD_BEEF || params[0] == 0 || params[0] > MAX_SAMPLES) begin
+      $display("ERROR: case %s has no usable params.mem", name);
+      $display("BENCH FAIL: case files");
+      $finish;
+    end
+    sample_count = int'(params[0]);
+
+    // Split the expected bytes by phase
+    for (int p = 0; p < 3; p++)
+      expected_count[p] = 0;
+    entry = 0;
+    while (expect_file[entry] !== 16'hFFFF) begin
+      if (expect_file[entry] === 16'hEEEE || entry == 3 * MAX_EXPECTED) begin
+        $display("ERROR: case %s: expect.mem has no end mark", name);
+        $display("BENCH FAIL: case files");
+        $finish;
+      end
+      phase = int'(expect_file[entry][9:8]);
+      if (phase > 2)
+        error($sformatf("expect.mem entry %0d names phase 3", entry));
+      else begin
+        expected[phase][expected_count[phase]] = expect_file[entry];
+        expected_count[phase]++;
+      end
+      entry++;
+    end
+    $display("case %s: %0d samples, expected bytes %0d %0d %0d", name, sample_count,
+             expected_count[0], expected_count[1], expected_count[2]);
+  endtask
+
+  function automatic logic [15:0] sample_word(input int phase, input int index);
+    if (index >= sample_count)
+      return 16'h0000;
+    case (phase)
+      0:       return afe0_samples[index];
+      1:       return afe1_samples[index];
+      default: return afe2_samples[index];
+    endcase
+  endfunction
+
+  // ----------------------------------------------------------------
+  // AFE drivers
+  // ----------------------------------------------------------------
+
+  // Phase p strobes 33*p cycles after phase 0, so coincident grids in a case stay within one sample.
+  logic   afe_running;
+  longint afe_start_cycle;
+  int     latency_sample;
+  int     latency_phase;
+  longint latency_start_cycle;
+  int     sample_index;
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      longint offset;
+      logic [15:0] word;
+      afe_valid[p] = 1'b0;
+      offset = cycle - afe_start_cycle - STROBE_STAGGER * p;
+      if (afe_running && offset >= 0 && offset % SAMPLE_CYCLES == 0) begin
+        word         = sample_word(p, int'(offset / SAMPLE_CYCLES));
+        afe_valid[p] = 1'b1;
+        afe_data[p]  = word[11:0];
+        afe_zc[p]    = word[12];
+        if (p == latency_phase && offset / SAMPLE_CYCLES == longint'(latency_sample))
+          latency_start_cycle = cycle;
+        if (p == 0)
+          sample_index = int'(offset / SAMPLE_CYCLES);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Output stream driver and checker
+  // ----------------------------------------------------------------
+
+  int         ready_mode;
+  int         ready_percent;
+
+  always @(negedge clk)
+    case (ready_mode)
+      READY_ALWAYS: m_axis_tready = 1'b1;
+      READY_RANDOM: m_axis_tready = (random_next() % 100) < ready_percent;
+      default:      m_axis_tready = 1'b0;
+    endcase
+
+  logic        packet_open;
+  logic [1:0]  packet_tid;
+  int          packet_bytes;
+  int          expected_index [3];
+  int          received [3];
+  int          codeword_packets;
+  logic [7:0]  response_bytes [3];
+  logic [7:0]  response_address;
+  logic [15:0] response_data;
+  int          responses;
+  logic        read_waiting;
+  int          codewords_before_response;
+  longint      latency_end_cycle;
+  logic        stalled;
+  logic [12:0] stalled_payload;
+  int          release_edges;
+
+  task automatic take_codeword_byte(input int phase);
+    logic [15:0] word;
+    logic        user_expected;
+
+    if (!packet_open) begin
+      packet_open  = 1'b1;
+      packet_tid   = m_axis_tid;
+      packet_bytes = 0;
+    end else if (packet_tid != m_axis_tid) begin
+      error($sformatf("tid changed from %0d to %0d inside a packet", packet_tid, m_axis_tid));
+    end
+
+    if (expected_index[phase] >= expected_count[phase]) begin
+      error($sformatf("phase %0d: byte %02x beyond the %0d expected", phase, m_axis_tdata, expected_count[phase]));
+    end else begin
+      word          = expected[phase][expected_index[phase]];
+      user_expected = word[13] | (word[14] & word[12]);
+      if (!word[14] && m_axis_tdata !== word[7:0])
+        error($sformatf("phase %0d byte %0d: %02x, expected %02x", phase, expected_index[phase],
+                        m_axis_tdata, word[7:0]));
+      if (m_axis_tlast !== word[12])
+        error($sformatf("phase %0d byte %0d: tlast %b, expected %b", phase, expected_index[phase],
+                        m_axis_tlast, word[12]));
+      if (m_axis_tuser !== user_expected)
+        error($sformatf("phase %0d byte %0d: tuser %b, expected %b", phase, expected_index[phase],
+                        m_axis_tuser, user_expected));
+      expected_index[phase]++;
+      if (phase == latency_phase && expected_index[phase] == expected_count[phase])
+        latency_end_cycle = cycle;
+    end
+    received[phase]++;
+    packet_bytes++;
+
+    if (m_axis_tlast === 1'b1) begin
+      if (packet_bytes != CODEWORD_BYTES)
+        error($sformatf("phase %0d packet of %0d bytes", phase, packet_bytes));
+      packet_open = 1'b0;
+      codeword_packets++;
+      if (read_waiting)
+        codewords_before_response++;
+    end else if (packet_bytes >= CODEWORD_BYTES) begin
+      error($sformatf("phase %0d: no tlast on byte %0d", phase, packet_bytes));
+    end
+  endtask
+
+  task automatic take_response_byte();
+    if (!packet_open) begin
+      packet_open  = 1'b1;
+      packet_tid   = 2'd3;
+      packet_bytes = 0;
+    end else if (packet_tid != 2'd3) begin
+      error($sformatf("read response inside a phase %0d packet", packet_tid));
+    end
+    if (m_axis_tuser !== 1'b0)
+      error("tuser set in a read response");
+    if (packet_bytes < 3)
+      response_bytes[packet_bytes] = m_axis_tdata;
+    packet_bytes++;
+
+    if (m_axis_tlast === 1'b1) begin
+      if (packet_bytes != 3)
+        error($sformatf("read response of %0d bytes", packet_bytes));
+      if (!read_waiting)
+        error("read response without a read");
+      if (codewords_before_response > 1)
+        error($sformatf("read response waited behind %0d codewords", codewords_before_response));
+      response_address = response_bytes[0];
+      response_data    = {response_bytes[1], response_bytes[2]};
+      read_waiting     = 1'b0;
+      packet_open      = 1'b0;
+      responses++;
+    end else if (packet_bytes >= 3) begin
+      error("read response without tlast on byte 2");
+    end
+  endtask
+
+  // A packet cut by rst_n is dropped by both ends, so its remaining expected bytes are skipped.
+  task automatic drop_cut_packet();
+    if (packet_open && packet_tid != 2'd3) begin
+      int phase;
+      phase = int'(packet_tid);
+      while (expected_index[phase] < expected_count[phase]
+             && expected[phase][expected_index[phase]][12] !== 1'b1)
+        expected_index[phase]++;
+      if (expected_index[phase] < expected_count[phase])
+        expected_index[phase]++;
+      $display("cycle %0d: rst_n cut a phase %0d packet after %0d bytes", cycle, phase, packet_bytes);
+    end
+    packet_open  = 1'b0;
+    read_waiting = 1'b0;
+    stalled      = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (release_edges > 0)
+        drop_cut_packet();
+      release_edges = 0;
+    end else if (release_edges < 1000) begin
+      release_edges++;
+    end
+
+    // Reset rule: no transfer while the logic behind a port is in reset
+    if (cycle > 2 && (!rst_n || release_edges <= 2)) begin
+      if (s_axis_tready !== 1'b0)
+        error("s_axis_tready not low in reset");
+      if (m_axis_tvalid !== 1'b0)
+        error("m_axis_tvalid not low in reset");
+    end
+
+    if (rst_n && release_edges > 2) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid}))
+        error("unknown stream control output");
+
+      // Payload held while valid and not ready
+      if (stalled) begin
+        if (m_axis_tvalid !== 1'b1)
+          error("m_axis_tvalid withdrawn before the handshake");
+        else if ({m_axis_tdata, m_axis_tlast, m_axis_tid, m_axis_tuser} !== stalled_payload)
+          error("m_axis payload changed while not ready");
+      end
+      stalled         = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      stalled_payload = {m_axis_tdata, m_axis_tlast, m_axis_tid, m_axis_tuser};
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        if (m_axis_tid === 2'd3)
+          take_response_byte();
+        else if ($isunknown(m_axis_tid))
+          error("m_axis_tid unknown");
+        else
+          take_codeword_byte(int'(m_axis_tid));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Configuration stream
+  // ----------------------------------------------------------------
+
+  // Bytes go out in order data[7:0], data[15:8], ...; a gap percentage inserts idle cycles between bytes.
+  int s_axis_gap_percent;
+
+  task automatic send_bytes(input logic [63:0] data, input int length, input bit end_packet);
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      while (s_axis_gap_percent > 0 && (random_next() % 100) < s_axis_gap_percent) begin
+        s_axis_tvalid = 1'b0;
+        @(negedge clk);
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = data[8 * i +: 8];
+      s_axis_tlast  = end_packet && i == length - 1;
+      do
+        @(posedge clk);
+      while (s_axis_tready !== 1'b1 || !rst_n);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [15:0] value);
+    send_bytes({32'h0, value[7:0], value[15:8], address, 8'h01}, 4, 1'b1);
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [15:0] value);
+    int     count;
+    longint limit;
+
+    count = responses;
+    send_bytes({48'h0, address, 8'h02}, 2, 1'b1);
+    read_waiting              = 1'b1;
+    codewords_before_response = 0;
+    limit = cycle + 20000;
+    while (responses == count && cycle < limit)
+      @(posedge clk);
+    if (responses == count) begin
+      error($sformatf("no response to the read of 0x%02x", address));
+      value = 16'hXXXX;
+    end else begin
+      if (response_address !== address)
+        error($sformatf("response names 0x%02x for a read of 0x%02x", response_address, address));
+      value = response_data;
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] data;
+    register_read(address, data);
+    if (data !== value)
+      error($sformatf("register 0x%02x reads 0x%04x, expected 0x%04x", address, data, value));
+  endtask
+
+  // ----------------------------------------------------------------
+  // TAP
+  // ----------------------------------------------------------------
+
+  // tdo is sampled just before the rising edge of tck, and tdo_en with it in the shift states.
+  task automatic tck_cycle(input logic tms_value, input logic tdi_value, input bit shifting, output logic tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_HALF_NS);
+    tdo_value = tdo;
+    if (shifting && tdo_en !== 1'b1)
+      error("tdo_en low in a shift state");
+    if (!shifting && tdo_en !== 1'b0)
+      error("tdo_en high outside the shift states");
+    tck = 1'b1;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_moves(input logic [15:0] path, input int length);
+    logic unused;
+    for (int i = 0; i < length; i++)
+      tck_cycle(path[i], 1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_test_reset();
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    #(4 * TCK_HALF_NS);
+    trst_n = 1'b1;
+    #(TCK_HALF_NS);
+  endtask
+
+  // From Run-Test/Idle (or Test-Logic-Reset) through Shift-DR and back to Run-Test/Idle
+  task automatic tap_shift_dr(input logic [255:0] data_in, input int length, output logic [255:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_moves(16'b001, 3);
+    for (int i = 0; i < length; i++) begin
+      tck_cycle(i == length - 1, data_in[i], 1'b1, bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_moves(16'b01, 2);
+  endtask
+
+  task automatic tap_load_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic bit_out;
+    tap_moves(16'b0011, 4);
+    for (int i = 0; i < 4; i++) begin
+      tck_cycle(i == 3, code[i], 1'b1, bit_out);
+      captured[i] = bit_out;
+    end
+    tap_moves(16'b01, 2);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_load_ir(code, captured);
+    if (captured !== IR_IDCODE)
+      error($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  // Length of the selected data register: a single 1 shifted in ahead of zeros leaves last at that position
+  task automatic tap_dr_length(output int length);
+    logic [255:0] data_out;
+    tap_shift_dr(256'h1, 200, data_out);
+    length = -1;
+    for (int i = 1; i < 200; i++)
+      if (data_out[i] === 1'b1)
+        length = i;
+  endtask
+
+  task automatic check_idcode_after_test_reset();
+    logic [255:0] data_out;
+    logic         bit_out;
+
+    // TMS 0, 1, 0, 0 from the first rising edge of tck after trst_n
+    tap_moves(16'b0010, 4);
+    for (int i = 0; i < 32; i++) begin
+      tck_cycle(i == 31, 1'b0, 1'b1, bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_moves(16'b01, 2);
+    if (data_out[31:0] !== IDCODE)
+      error($sformatf("IDCODE after trst_n reads %08x", data_out[31:0]));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Block set-up
+  // ----------------------------------------------------------------
+
+  logic [15:0] positions_value;
+  logic [15:0] clip_level_value;
+  logic [15:0] erase_threshold_value;
+
+  task automatic reset_block();
+    afe_running = 1'b0;
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    repeat (20)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4)
+      @(negedge clk);
+  endtask
+
+  task automatic configure_case();
+    positions_value       = params[8]  != 0 ? params[8][15:0]  : 16'd39;
+    clip_level_value      = params[9]  != 0 ? params[9][15:0]  : 16'd1600;
+    erase_threshold_value = params[10] != 0 ? params[10][15:0] : 16'd6;
+    if (params[8] != 0)
+      register_write(REG_POSITIONS, positions_value);
+    if (params[9] != 0)
+      register_write(REG_CLIP_LEVEL, clip_level_value);
+    if (params[10] != 0)
+      register_write(REG_ERASE_THRESHOLD, erase_threshold_value);
+    expect_register(REG_POSITIONS, positions_value);
+    expect_register(REG_CLIP_LEVEL, clip_level_value);
+    expect_register(REG_ERASE_THRESHOLD, erase_threshold_value);
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    for (int p = 0; p < 3; p++) begin
+      expected_index[p] = 0;
+      received[p]       = 0;
+    end
+    latency_phase       = params[1] == 32'hFFFF_FFFF ? -1 : int'(params[2]);
+    latency_sample      = int'(params[1]);
+    latency_start_cycle = -1;
+    latency_end_cycle   = -1;
+    reset_block();
+    afe_start_cycle = cycle + AFE_START;
+    afe_running     = 1'b1;
+    configure_case();
+    watchdog_cycles = afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + 3 * DRAIN_CYCLES;
+    if (cycle >= afe_start_cycle)
+      error("configuration not done before the first sample");
+  endtask
+
+  function automatic bit all_received();
+    for (int p = 0; p < 3; p++)
+      if (expected_index[p] < expected_count[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit samples_done();
+    return cycle > afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + SAMPLE_CYCLES;
+  endfunction
+
+  task automatic wait_sample(input int index);
+    while (afe_running && sample_index < index)
+      @(posedge clk);
+  endtask
+
+  // After the last sample, wait for every expected byte, then some more for unexpected ones.
+  task automatic finish_case();
+    longint limit;
+    while (!samples_done())
+      @(posedge clk);
+    limit = cycle + DRAIN_CYCLES;
+    while (!all_received() && cycle < limit)
+      @(posedge clk);
+    repeat (2000)
+      @(posedge clk);
+    for (int p = 0; p < 3; p++)
+      if (expected_index[p] < expected_count[p])
+        error($sformatf("phase %0d: %0d of %0d expected bytes received", p, expected_index[p],
+                        expected_count[p]));
+  endtask
+
+  // Counter values before a mid-run rst_n, added to the values read at the end
+  logic [15:0] counter_base [32];
+
+  task automatic clear_counter_base();
+    for (int i = 0; i < 32; i++)
+      counter_base[i] = 16'h0;
+  endtask
+
+  task automatic snapshot_counters();
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++)
+      if (i % 4 != 3) begin
+        register_read(REG_OVERRUNS + 8'(i), value);
+        counter_base[i] = value;
+      end
+  endtask
+
+  task automatic read_counter_sum(input logic [7:0] base, output int sum, output int by_phase [3]);
+    logic [15:0] value;
+    sum = 0;
+    for (int p = 0; p < 3; p++) begin
+      register_read(base + 8'(p), value);
+      by_phase[p] = int'(value) + int'(counter_base[base - REG_OVERRUNS + 8'(p)]);
+      sum += by_phase[p];
+    end
+  endtask
+
+  // overrun_rule: 0 = must be zero, 1 = print the figure (and it must be zero by the limits), 2 = report only
+  task automatic check_counters(input int overrun_rule);
+    int sum;
+    int by_phase [3];
+
+    read_counter_sum(REG_FRAMES, sum, by_phase);
+    for (int p = 0; p < 3; p++)
+      if (by_phase[p] != int'(params[3 + p]))
+        error($sformatf("FRAMES %0d is %0d, expected %0d", p, by_phase[p], params[3 + p]));
+    read_counter_sum(REG_HEADER_ERRORS, sum, by_phase);
+    if (sum != int'(params[6]))
+      error($sformatf("HEADER_ERRORS sum %0d, expected %0d", sum, params[6]));
+    read_counter_sum(REG_UNCORRECTABLE, sum, by_phase);
+    if (sum != int'(params[7]))
+      error($sformatf("UNCORRECTABLE sum %0d, expected %0d", sum, params[7]));
+    read_counter_sum(REG_OVERRUNS, sum, by_phase);
+    $display("overruns by phase: %0d %0d %0d", by_phase[0], by_phase[1], by_phase[2]);
+    if (overrun_rule == 1)
+      $display("FIGURE overrun_symbols %0d", sum);
+    if (overrun_rule == 0 && sum != 0)
+      error($sformatf("%0d symbols overrun", sum));
+    expect_register(REG_BAD_PACKETS, 16'h0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Activity during a case
+  // ----------------------------------------------------------------
+
+  // Reads STATUS whenever a codeword packet opens, and the frame counters now and then, until the case ends.
+  task automatic monitor_case();
+    int          packets_seen;
+    longint      next_poll;
+    logic [15:0] value;
+    logic [15:0] frames_seen [3];
+
+    packets_seen = 0;
+    next_poll    = cycle + 30000;
+    for (int p = 0; p < 3; p++)
+      frames_seen[p] = 0;
+    while (!samples_done() || !all_received()) begin
+      @(posedge clk);
+      if (samples_done() && cycle > afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + DRAIN_CYCLES)
+        break;
+      if (packet_open && packet_tid != 2'd3 && codeword_packets >= packets_seen) begin
+        packets_seen = codeword_packets + 1;
+        register_read(REG_STATUS, value);
+        if ((value & 16'hFE88) != 0)
+          error($sformatf("STATUS reserved bits set: %04x", value));
+      end
+      if (cycle >= next_poll) begin
+        next_poll = cycle + 30000;
+        for (int p = 0; p < 3; p++) begin
+          register_read(REG_FRAMES + 8'(p), value);
+          if (value < frames_seen[p] || value > params[3 + p])
+            error($sformatf("FRAMES %0d went from %0d to %0d", p, frames_seen[p], value));
+          frames_seen[p] = value;
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Runs with frames
+  // ----------------------------------------------------------------
+
+  task automatic run_frames(input string name, input bit monitor, input int overrun_rule);
+    start_case(name);
+    if (monitor)
+      monitor_case();
+    finish_case();
+    check_counters(overrun_rule);
+  endtask
+
+  task automatic run_backpressure();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 30;
+    start_case("twoblock");
+    fork
+      monitor_case();
+      begin
+        // Long stalls now and then on top of the random ready
+        while (!samples_done()) begin
+          repeat (40000)
+            @(negedge clk);
+          ready_mode = READY_STALL;
+          repeat (3000)
+            @(negedge clk);
+          ready_mode = READY_RANDOM;
+        end
+      end
+    join
+    finish_case();
+    check_counters(0);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  task automatic run_latency();
+    start_case("latency");
+    finish_case();
+    if (latency_phase < 0 || latency_start_cycle < 0 || latency_end_cycle < 0)
+      error("latency not measured");
+    else
+      $display("FIGURE latency_cycles %0d", latency_end_cycle - latency_start_cycle);
+    check_counters(1);
+  endtask
+
+  task automatic wait_frames(input int phase, input int count);
+    logic [15:0] value;
+    longint      limit;
+    limit = cycle + longint'(sample_count) * SAMPLE_CYCLES;
+    value = 0;
+    while (int'(value) < count && cycle < limit) begin
+      repeat (5000)
+        @(posedge clk);
+      register_read(REG_FRAMES + 8'(phase), value);
+    end
+    if (int'(value) < count)
+      error($sformatf("phase %0d never reached %0d frames", phase, count));
+  endtask
+
+  // rst_n alone cuts an output packet and a configuration packet while the TAP shifts through BYPASS.
+  // trst_n alone then interrupts an IDCODE shift while frames arrive.
+  task automatic run_resets();
+    logic [255:0] pattern;
+    logic [255:0] shifted;
+    logic         bit_out;
+    longint       limit;
+
+    start_case("resets");
+    clear_counter_base();
+    wait_frames(0, 1);
+    snapshot_counters();
+    tap_test_reset();
+    tap_instruction(IR_BYPASS);
+
+    limit = cycle + 200000;
+    while (!(packet_open && packet_tid == 2'd0 && packet_bytes >= 100) && cycle < limit)
+      @(posedge clk);
+    if (!(packet_open && packet_tid == 2'd0))
+      error("no phase 0 packet to cut");
+    ready_mode = READY_STALL;
+    send_bytes({48'h0, REG_CLIP_LEVEL, 8'h01}, 2, 1'b0);
+    repeat (20)
+      @(negedge clk);
+
+    pattern = {8{32'hC3A5_0F96}};
+    fork
+      tap_shift_dr(pattern, 64, shifted);
+      begin
+        #(period_ns * 0.4);
+        rst_n         = 1'b0;
+        s_axis_tvalid = 1'b0;
+        ready_mode    = READY_ALWAYS;
+        repeat (60)
+          @(negedge clk);
+        // A write offered in the first cycle after the reset ends
+        rst_n = 1'b1;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata  = 8'h01;
+        s_axis_tlast  = 1'b0;
+        do
+          @(posedge clk);
+        while (s_axis_tready !== 1'b1);
+        send_bytes({40'h0, 8'h07, 8'h00, REG_ERASE_THRESHOLD}, 3, 1'b1);
+      end
+    join
+    if (shifted[64:1] !== pattern[63:0] || shifted[0] !== 1'b0)
+      error("BYPASS shift disturbed by rst_n");
+    expect_register(REG_ERASE_THRESHOLD, 16'd7);
+    expect_register(REG_BAD_PACKETS, 16'd0);
+    configure_case();
+    expect_register(REG_ERASE_THRESHOLD, erase_threshold_value);
+
+    // trst_n in the middle of an IDCODE shift, then TMS 0, 1, 0, 0 at once
+    wait_sample(12000 + 3000);
+    tap_instruction(IR_IDCODE);
+    tap_moves(16'b001, 3);
+    for (int i = 0; i < 10; i++)
+      tck_cycle(1'b0, 1'b0, 1'b1, bit_out);
+    tap_test_reset();
+    check_idcode_after_test_reset();
+
+    finish_case();
+    check_counters(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Configuration run
+  // ----------------------------------------------------------------
+
+  function automatic logic [15:0] reset_value(input logic [7:0] address);
+    case (address)
+      REG_ID:              return 16'h5A17;
+      REG_CONTROL:         return 16'h0007;
+      REG_POSITIONS:       return 16'd39;
+      REG_CLIP_LEVEL:      return 16'd1600;
+      REG_NOISE_INIT:      return 16'd64;
+      REG_ERASE_THRESHOLD: return 16'd6;
+      default:             return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] write_mask(input logic [7:0] address);
+    case (address)
+      REG_CONTROL:         return 16'h0007;
+      REG_POSITIONS:       return 16'h003F;
+      REG_CLIP_LEVEL:      return 16'h0FFF;
+      REG_NOISE_INIT:      return 16'h0FFF;
+      REG_ERASE_THRESHOLD: return 16'h001F;
+      default:             return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic run_config();
+    logic [15:0] value;
+    logic [15:0] patterns [4];
+    int          bad;
+    int          count;
+    longint      limit;
+
+    reset_block();
+    watchdog_cycles = cycle + 2000000;
+
+    // Reset values of the whole address space
+    for (int a = 0; a < 256; a++)
+      expect_register(8'(a), reset_value(8'(a)));
+
+    // Writable bits, reserved bits and read-only registers
+    patterns = '{16'hFFFF, 16'hA5A5, 16'h5A5A, 16'h0000};
+    for (int i = 0; i < 4; i++)
+      for (int a = 0; a < 64; a++) begin
+        if (write_mask(8'(a)) != 0 || a == REG_ID || a == REG_STATUS || a == 8'h13 || a == 8'h3F) begin
+          register_write(8'(a), patterns[i]);
+          expect_register(8'(a), write_mask(8'(a)) != 0 ? patterns[i] & write_mask(8'(a)) : reset_value(8'(a)));
+        end
+      end
+    for (int a = 0; a < 8; a++)
+      if (write_mask(8'(a)) != 0)
+        register_write(8'(a), reset_value(8'(a)));
+    for (int a = 0; a < 64; a++)
+      expect_register(8'(a), reset_value(8'(a)));
+
+    // Write and read of one register in back-to-back packets
+    expect_register(REG_CLIP_LEVEL, 16'd1600);
+    register_write(REG_CLIP_LEVEL, 16'h0123);
+    expect_register(REG_CLIP_LEVEL, 16'h0123);
+
+    // Bad packets, each followed at once by a read of the counter
+    bad = 0;
+    send_bytes(64'h03, 1, 1'b1);
+    bad++;
+    expect_register(REG_BAD_PACKETS, 16'(bad));
+    send_bytes({40'h0, 8'h00, REG_POSITIONS, 8'h01}, 3, 1'b1);
+    bad++;
+    expect_register(REG_BAD_PACKETS, 16'(bad));
+    send_bytes({24'h0, 8'h06, 8'h05, 8'h00, REG_POSITIONS, 8'h01}, 5, 1'b1);
+    bad++;
+    expect_register(REG_BAD_PACKETS, 16'(bad));
+    expect_register(REG_POSITIONS, 16'd39);
+    count = responses;
+    send_bytes(64'h02, 1, 1'b1);
+    bad++;
+    send_bytes({40'h0, 8'h00, REG_ID, 8'h02}, 3, 1'b1);
+    bad++;
+    send_bytes({32'h0, 8'h00, 8'h00, 8'h00, 8'h00}, 4, 1'b1);
+    bad++;
+    send_bytes({48'h0, 8'h01, 8'hFF}, 2, 1'b1);
+    bad++;
+    repeat (100)
+      @(posedge clk);
+    if (responses != count)
+      error("a bad read packet was answered");
+    expect_register(REG_BAD_PACKETS, 16'(bad));
+
+    // s_axis_tready stays low while a read response waits
+    ready_mode = READY_STALL;
+    send_bytes({48'h0, REG_ID, 8'h02}, 2, 1'b1);
+    read_waiting              = 1'b1;
+    codewords_before_response = 0;
+    count = responses;
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = 8'h01;
+    s_axis_tlast  = 1'b0;
+    repeat (300) begin
+      @(posedge clk);
+      if (s_axis_tready === 1'b1)
+        error("s_axis_tready high while a read response waits");
+    end
+    ready_mode = READY_ALWAYS;
+    limit = cycle + 1000;
+    while (responses == count && cycle < limit)
+      @(posedge clk);
+    if (responses == count || response_data !== 16'h5A17)
+      error("read response lost behind a stall");
+    do
+      @(posedge clk);
+    while (s_axis_tready !== 1'b1);
+    send_bytes({40'h0, 8'h2A, 8'h00, REG_NOISE_INIT}, 3, 1'b1);
+    expect_register(REG_NOISE_INIT, 16'h002A);
+
+    // Random traffic on both streams
+    s_axis_gap_percent = 40;
+    ready_mode         = READY_RANDOM;
+    ready_percent      = 50;
+    for (int i = 0; i < 40; i++) begin
+      value = 16'(random_next());
+      register_write(REG_CLIP_LEVEL, value);
+      expect_register(REG_CLIP_LEVEL, value & 16'h0FFF);
+    end
+    s_axis_gap_percent = 0;
+    ready_mode         = READY_ALWAYS;
+    register_write(REG_CLIP_LEVEL, 16'd1600);
+    register_write(REG_NOISE_INIT, 16'd64);
+
+    // Saturation of a counter
+    for (int i = bad; i < 65540; i++)
+      send_bytes(64'h03, 1, 1'b1);
+    expect_register(REG_BAD_PACKETS, 16'hFFFF);
+    expect_register(REG_STATUS, 16'h0000);
+
+    // rst_n clears the counters and registers
+    reset_block();
+    expect_register(REG_BAD_PACKETS, 16'h0000);
+    expect_register(REG_CLIP_LEVEL, 16'd1600);
+  endtask
+
+  // ----------------------------------------------------------------
+  // TAP run
+  // ----------------------------------------------------------------
+
+  task automatic run_tap();
+    logic [255:0] data_out;
+    logic [255:0] pattern;
+    int           length;
+
+    reset_block();
+    watchdog_cycles = cycle + 3000000;
+
+    // IDCODE straight after trst_n, then after Test-Logic-Reset by TMS
+    tap_test_reset();
+    check_idcode_after_test_reset();
+    tap_moves(16'h1F, 5);
+    tap_moves(16'h0, 1);
+    tap_shift_dr(256'h0, 32, data_out);
+    if (data_out[31:0] !== IDCODE)
+      error($sformatf("IDCODE after Test-Logic-Reset reads %08x", data_out[31:0]));
+
+    // Instruction codes
+    for (int code = 0; code < 16; code++) begin
+      tap_instruction(4'(code));
+      tap_dr_length(length);
+      case (4'(code))
+        IR_IDCODE:       if (length != 32) error($sformatf("IDCODE register of %0d bits", length));
+        IR_IJTAG_ACCESS: if (length != 5)  error($sformatf("closed IJTAG network of %0d bits", length));
+        default:         if (length != 1)  error($sformatf("code %b selects %0d bits, not BYPASS", code, length));
+      endcase
+    end
+
+    // BYPASS captures 0 and delays by one bit
+    tap_instruction(IR_BYPASS);
+    pattern = {8{32'h96F0_3CA5}};
+    tap_shift_dr(pattern, 100, data_out);
+    if (data_out[0] !== 1'b0 || data_out[99:1] !== pattern[98:0])
+      error("BYPASS data wrong");
+
+    // IJTAG network with every SIB closed
+    tap_instruction(IR_IJTAG_ACCESS);
+    tap_shift_dr(256'h0, 5, data_out);
+    if (data_out[4:0] !== 5'b0)
+      error($sformatf("closed SIBs capture %b", data_out[4:0]));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------
+
+  initial begin
+    cycle              = 0;
+    errors             = 0;
+    watchdog_cycles    = 5000000;
+    random_state       = 32'h1357_9BDF;
+    rst_n              = 1'b0;
+    trst_n             = 1'b0;
+    tck                = 1'b0;
+    tms                = 1'b1;
+    tdi                = 1'b0;
+    scan_en            = 1'b0;
+    test_mode          = 1'b0;
+    scan_in            = 8'h00;
+    s_axis_tvalid      = 1'b0;
+    s_axis_tdata       = 8'h00;
+    s_axis_tlast       = 1'b0;
+    s_axis_gap_percent = 0;
+    ready_mode         = READY_ALWAYS;
+    ready_percent      = 100;
+    afe_running        = 1'b0;
+    afe_start_cycle    = 0;
+    latency_phase      = -1;
+    sample_index       = 0;
+    packet_open        = 1'b0;
+    packet_tid         = 2'd0;
+    packet_bytes       = 0;
+    codeword_packets   = 0;
+    responses          = 0;
+    read_waiting       = 1'b0;
+    stalled            = 1'b0;
+    release_edges      = 0;
+    for (int p = 0; p < 3; p++) begin
+      afe_data[p]       = 12'h000;
+      afe_valid[p]      = 1'b0;
+      afe_zc[p]         = 1'b0;
+      expected_count[p] = 0;
+      expected_index[p] = 0;
+      received[p]       = 0;
+    end
+    clear_counter_base();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "modulations";
+    #(10.0);
+    trst_n = 1'b1;
+
+    case (test_name)
+      "modulations":  run_frames("modulations", 1'b1, 0);
+      "twoblock":     run_frames("twoblock", 1'b1, 0);
+      "backpressure": run_backpressure();
+      "workload":     run_frames("workload", 1'b0, 1);
+      "latency":      run_latency();
+      "resets":       run_resets();
+      "rslimits":     run_frames("rslimits", 1'b1, 0);
+      "mains": begin
+        run_frames("mains50", 1'b1, 0);
+        run_frames("mains60", 1'b1, 0);
+      end
+      "config":       run_config();
+      "tap":          run_tap();
+      default: begin
+        if (test_name.substr(0, 4) == "case=")
+          run_frames(test_name.substr(5, test_name.len() - 1), 1'b1, 2);
+        else
+          error({"unknown test ", test_name});
+      end
+    endcase
+
+    $display("%s: %0d cycles", test_name, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
