@@ -16,10 +16,14 @@ def half_cycle_samples(frequency):
     return SAMPLE_RATE / (2.0 * frequency)
 
 
+NOISE_FLOOR = 10.0
+
+
 def noise_sigma(amplitude, snr_db):
-    # snr_db is the carrier's power over the noise power in one FFT bin; a 256-point
-    # transform gains 64 on a carrier of this amplitude over white noise
-    return 8.0 * amplitude / math.sqrt(10.0 ** (snr_db / 10.0))
+    # snr_db is the carrier's power over the noise power in one FFT bin; a 256-point transform gains
+    # 64 on a carrier of this amplitude over white noise. The floor keeps the sync search off
+    # windows of near-zero samples, whose products the floor shift biases toward a pattern.
+    return max(NOISE_FLOOR, 8.0 * amplitude / math.sqrt(10.0 ** (snr_db / 10.0)))
 
 
 class Phase:

@@ -46,7 +46,12 @@ class PhaseSpec:
 
 
 class FrameSpec:
-    def __init__(self, phase, modulation, blocks, half_cycle, position, byte_errors=(), header_fault=None):
+    def __init__(self, phase, modulation, blocks, half_cycle, position, byte_errors=(), header_fault=None,
+                 uncorrectable=()):
+        self.uncorrectable = set(uncorrectable)
+        for block in range(blocks):
+            if len([error for error in byte_errors if error[0] == block]) > 8:
+                self.uncorrectable.add(block)
         self.phase = phase
         self.modulation = modulation
         self.blocks = blocks
@@ -60,7 +65,8 @@ class Case:
     """model_phases take their expected output from the receiver model instead of the payload."""
 
     def __init__(self, name, summary, phases, frames, positions=0, clip_level=0, erase_threshold=0,
-                 noise_init=0, snr_db=30.0, latency_frame=None, model_phases=(), level=0.85, seed=1):
+                 noise_init=0, snr_db=30.0, latency_frame=None, model_phases=(), level=0.85, header_clips=False,
+                 seed=1):
         self.name = name
         self.summary = summary
         self.phases = phases
@@ -73,6 +79,7 @@ class Case:
         self.latency_frame = latency_frame
         self.model_phases = model_phases
         self.level = level
+        self.header_clips = header_clips
         self.seed = seed
 
     def config(self):
@@ -125,8 +132,9 @@ def build(case):
         ends.append(last_sample(probe.grid_origins, slots))
     length = max(ends) + TAIL_SAMPLES
 
-    # signal level: every symbol's peak stays under the clip level
-    peak = max([np.abs(waveform).max() for _, frame in frames for _, waveform in frame.symbols] + [1.0])
+    # signal level: the peaks stay under the clip level, the header's too unless the case lets it clip
+    peak = max([np.abs(waveform).max() for _, frame in frames for kind, waveform in frame.symbols
+                if kind != "header" or not case.header_clips] + [1.0])
     amplitude = case.level * clip_level / peak
 
     afe = []
@@ -151,7 +159,6 @@ def truth_words(frames, phase):
         if spec.phase != phase or spec.header_fault is not None:
             continue
         for block in range(frame.blocks):
-            errors = [error for error in spec.byte_errors if error[0] == block]
             payload = frame.payload[block * PAYLOAD_BYTES:(block + 1) * PAYLOAD_BYTES]
             for index, byte in enumerate(payload):
                 word = byte | (phase << 8)
@@ -159,7 +166,7 @@ def truth_words(frames, phase):
                     word |= 1 << 12
                 if index == 0 and block == 1:
                     word |= 1 << 13
-                if len(errors) > 8:
+                if block in spec.uncorrectable:
                     word |= 1 << 14
                 words.append(word)
     return words
@@ -186,8 +193,7 @@ def write_case(case):
             words = truth_words(frames, phase)
             frame_counts.append(sum(1 for spec in case.frames if spec.phase == phase and spec.header_fault is None))
             header_errors += sum(1 for spec in case.frames if spec.phase == phase and spec.header_fault is not None)
-            uncorrectable += sum(1 for spec in case.frames if spec.phase == phase for block in range(spec.blocks)
-                                 if len([error for error in spec.byte_errors if error[0] == block]) > 8)
+            uncorrectable += sum(len(spec.uncorrectable) for spec in case.frames if spec.phase == phase)
         expect += words
 
     folder = os.path.join(CASES_DIR, case.name)
@@ -265,11 +271,11 @@ CASES = [
     Case("workload",
          "All phases two back-to-back longest frames (D8PSK, two blocks), coincident crossings. Cyclic impulses "
          "at positions 3, 10 and 25 of every half cycle, blanked from the second half cycle on (position 3 "
-         "holds the second frame's header). CLIP_LEVEL 480, NOISE_INIT 8.",
+         "holds the second frame's header). CLIP_LEVEL 480.",
          coincident(impulses=(window_offset(3), window_offset(10), window_offset(25))),
          [FrameSpec(phase, MOD_D8PSK, 2, half_cycle, position)
           for phase in range(3) for half_cycle, position in ((0, 0), (1, 2))],
-         clip_level=480, noise_init=8),
+         clip_level=480, header_clips=True),
 
     Case("resets",
          "P0 frame A (D8PSK, one block) at positions 1 to 21 of the first half cycle and frame B at position 1 "
@@ -285,22 +291,21 @@ CASES = [
          "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
          "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, uncorrectable). P2 D8PSK with data "
          "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16. "
-         "Impulses learned in the first half cycle. CLIP_LEVEL 480, NOISE_INIT 8.",
+         "Impulses learned in the first half cycle. CLIP_LEVEL 480.",
          [PhaseSpec(100.5), PhaseSpec(4100.5, impulses=(window_offset(4), window_offset(5))),
           PhaseSpec(8100.5, impulses=(window_offset(13), window_offset(14)))],
          [FrameSpec(0, MOD_D8PSK, 2, 0, 1,
                     byte_errors=errors_at(0, range(3, 239, 29)) + errors_at(1, range(5, 239, 30))),
-          FrameSpec(1, MOD_D8PSK, 1, 1, 2),
+          FrameSpec(1, MOD_D8PSK, 1, 1, 2, uncorrectable=(0,)),
           FrameSpec(2, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, (40, 100, 160, 200)))],
-         clip_level=480, noise_init=8, model_phases=(1,)),
+         clip_level=480, header_clips=True),
 
     Case("header_impulse",
          "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "
-         "in the first half cycle. The header is blanked, never erased, and still decodes. CLIP_LEVEL 480, "
-         "NOISE_INIT 8.",
+         "in the first half cycle. The header is blanked, never erased, and still decodes. CLIP_LEVEL 480.",
          [PhaseSpec(100.5, impulses=(window_offset(3),)), PhaseSpec(4100.5), PhaseSpec(8100.5)],
          [FrameSpec(0, MOD_D8PSK, 1, 1, 2)],
-         clip_level=480, noise_init=8),
+         clip_level=480, header_clips=True),
 
     Case("mains50",
          "One D8PSK frame a phase across a crossing. P0 49.5 Hz, offset +8. P1 50.5 Hz, offset -20 before the "

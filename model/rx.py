@@ -324,7 +324,14 @@ _E0_FROM0 = BRANCH_C0[_PRED0, _BIT]
 _E1_FROM0 = BRANCH_C1[_PRED0, _BIT]
 _E0_FROM1 = BRANCH_C0[_PRED1, _BIT]
 _E1_FROM1 = BRANCH_C1[_PRED1, _BIT]
-UNREACHED = -(1 << 20)
+METRIC_BITS = 9
+METRIC_MASK = (1 << METRIC_BITS) - 1
+START_METRIC = -64
+
+
+def signed_metric(values):
+    values = values & METRIC_MASK
+    return np.where(values >= 1 << (METRIC_BITS - 1), values - (1 << METRIC_BITS), values)
 
 
 def deinterleave(positions):
@@ -347,7 +354,8 @@ def viterbi(coded, erase_threshold):
     first = values[0::2]
     second = values[1::2]
 
-    metric = np.full(STATES, UNREACHED, dtype=np.int64)
+    # path metrics wrap modulo 512 and compare by the sign of their difference
+    metric = np.full(STATES, START_METRIC & METRIC_MASK, dtype=np.int64)
     metric[0] = 0
     decisions = np.zeros((TRELLIS_STEPS, STATES), dtype=np.int64)
     decoded = np.zeros(TRELLIS_STEPS, dtype=np.int64)
@@ -355,13 +363,13 @@ def viterbi(coded, erase_threshold):
     for step in range(TRELLIS_STEPS):
         s0 = first[step]
         s1 = second[step]
-        from0 = metric[_PRED0] + np.where(_E0_FROM0, -s0, s0) + np.where(_E1_FROM0, -s1, s1)
-        from1 = metric[_PRED1] + np.where(_E0_FROM1, -s0, s0) + np.where(_E1_FROM1, -s1, s1)
-        choose = from1 > from0
+        from0 = (metric[_PRED0] + np.where(_E0_FROM0, -s0, s0) + np.where(_E1_FROM0, -s1, s1)) & METRIC_MASK
+        from1 = (metric[_PRED1] + np.where(_E0_FROM1, -s0, s0) + np.where(_E1_FROM1, -s1, s1)) & METRIC_MASK
+        choose = signed_metric(from1 - from0) > 0
         decisions[step] = choose
         metric = np.where(choose, from1, from0)
         if (step + 1) % DECODE_BLOCK == 0 and step + 1 >= TRACEBACK_DEPTH + DECODE_BLOCK:
-            best = int(np.argmax(metric))
+            best = int(np.argmax(signed_metric(metric - metric[0])))
             bits = traceback(decisions, best, step, step - TRACEBACK_DEPTH - DECODE_BLOCK + 1)
             for index in range(done, step - TRACEBACK_DEPTH + 1):
                 decoded[index] = bits[index]
