@@ -1,0 +1,781 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Functional specification and derivations of santee_rx
+.. ------------------------------------------------------------------
+
+=======================
+santee-rx specification
+=======================
+
+1 Design
+========
+
+santee_rx is a narrowband power-line OFDM receiver for the three phases of the mains. Each phase has its own AFE,
+which delivers one 12-bit sample every 100 cycles of the 120 MHz core clock (1.2 MS/s) and a pulse at each zero
+crossing of the mains voltage. Each phase has its own front end, two symbol buffers, a noise map and a deinterleaver
+memory. One FFT, one demapper, one Viterbi decoder and one RS decoder serve the three phases in turn. Decoded bytes
+leave on an 8-bit AXI4-Stream master, and the MAC configures the block through an 8-bit AXI4-Stream slave. A TAP
+gives access to the memory BIST controllers through an IEEE 1687 network.
+
+The data flow of one phase is shown below.
+
+.. code-block:: text
+
+   AFE -> front end -> symbol buffer -> FFT (in place) -> demapper -> deinterleaver -> Viterbi -> RS -> m_axis
+                                                             |
+                                                         noise map
+
+Frame control (rx_frame_ctrl) keeps the frame state of every phase, owns the symbol buffers and queues the phases
+for the shared units. The ports, the packet formats, the registers and the outcome of requests that meet on one
+resource are given in doc/interface.rst.
+
+The reference model in model/ implements sections 2 and 3 bit for bit. ``model/gen_cases.py`` generates the test
+cases in tests/cases/, and ``model/check.py`` runs the receiver model on them.
+
+2 Frame format
+==============
+
+2.1 Samples, symbols and carriers
+---------------------------------
+
+A symbol is 300 samples, a cyclic prefix of 44 samples followed by 256 samples. The receiver's FFT window takes
+samples 22 to 277 of each 300-sample symbol slot, the middle of the prefix, so the window tolerates an offset of
+up to 22 samples either way between the transmitter's and the receiver's symbol grids.
+
+Bin 8 is the phase reference and bins 9 to 80 carry data, 72 carriers numbered c = k - 9. Every other bin is 0.
+The transmitter sets X_8 to the carrier amplitude and X_k = X_(k-1) exp(j phi_c) for k = 9 to 80, takes the real
+signal as twice the real part of the inverse transform and copies the last 44 samples ahead of the 256 as prefix.
+
+The information is in the phase step phi_c between neighbouring bins. With z = X_k conj(X_(k-1)), the receiver
+decides each bit from the sign of a metric m_b, where a positive metric means bit 0. The mapping is Gray coded.
+
+.. list-table:: Differential mapping
+   :header-rows: 1
+   :widths: 12 10 38 40
+
+   * - Modulation
+     - Bits
+     - Phase step
+     - Metrics
+   * - DBPSK
+     - b0
+     - 0 for b0 = 0, 180 degrees for b0 = 1
+     - m0 = Re z
+   * - DQPSK
+     - b0 b1
+     - (0,0) 45, (1,0) 135, (1,1) 225, (0,1) 315 degrees
+     - m0 = Re z, m1 = Im z
+   * - D8PSK
+     - b0 b1 b2
+     - 22.5 + 45 n degrees, b0 = 1 iff Re < 0, b1 = 1 iff Im < 0, b2 = 1 iff abs(Re) < abs(Im)
+     - m0 = Re z, m1 = Im z, m2 = abs(Re z) - abs(Im z)
+
+A symbol therefore carries 72, 144 or 216 values (72 x bps with bps = 1, 2 or 3 bits per carrier). Value j of a
+symbol belongs to carrier c = j div bps and bit b = j mod bps, so the carriers come in ascending order, each with
+b0 first.
+
+Because the window starts 22 samples into the prefix, every product z is rotated by -2 pi (22 + d) / 256, where d
+is the offset of the transmitter's grid behind the receiver's. This is -30.9 degrees at d = 0 and 22.5 degrees more
+for every 16 samples of offset. The demapper estimates the rotation on every sync symbol and removes it
+(section 3.4).
+
+2.2 Symbol grid and noise slots
+-------------------------------
+
+The symbol grid of a phase restarts at every accepted or predicted zero crossing (section 3.1). Sample n = 0 is
+the sample that carries the zero-crossing pulse. Positions 0 to P - 1 are 300 samples each, where P is the
+POSITIONS register (39 at 50 Hz, 32 at 60 Hz). The rest of the half cycle up to the next crossing is guard and
+carries no symbol. At 50 Hz the half cycle is 12,000 samples and the guard 300 samples, and at 60 Hz 10,000 and 400.
+
+Every half cycle is divided into 32 noise slots of L = floor(H / 32) samples, where H is the measured half-cycle
+length in samples. Sample n belongs to slot min(31, floor(n / L)). A position belongs to the slot of its middle
+sample, sample 150 of its 300, so position p is in slot min(31, floor((300 p + 150) / L)).
+
+2.3 Frame structure
+-------------------
+
+A frame is a sync symbol, a header symbol and the data symbols of one or two FEC blocks. The sync symbol may sit at
+any position. A frame continues across the guard into the next half cycle, and inside a frame the first position
+after every crossing (position 0) carries the sync symbol again. This re-sync carries no data, and the receiver
+re-estimates the rotation on it. A frame whose sync symbol is at position 0 needs no extra re-sync there. The header
+never sits at position 0, because a frame whose sync is at position P - 1 gets a re-sync at position 0 first.
+
+.. list-table:: Frame lengths in symbols, without re-syncs
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Modulation
+     - Data symbols per block
+     - One block
+     - Two blocks
+     - Payload bytes
+   * - DBPSK
+     - 57
+     - 59
+     - 116
+     - 239 or 478
+   * - DQPSK
+     - 29
+     - 31
+     - 60
+     - 239 or 478
+   * - D8PSK
+     - 19
+     - 21
+     - 40
+     - 239 or 478
+
+The longest frame that the latency figure refers to is the two-block D8PSK frame, 40 symbols and one re-sync after
+the crossing inside it.
+
+2.4 Sync symbol
+---------------
+
+The sync symbol is a DQPSK symbol with known bits, the first 144 outputs of a PRBS7 generator (x^7 + x^6 + 1). Its
+7-bit register starts at all ones. Each step outputs bit 6 XOR bit 5 of the register and shifts that output in at
+bit 0. Carrier c gets b0 = output 2c and b1 = output 2c + 1. The 72 values (b1, b0) form the constant below, with
+carrier c in bits 2c + 1 and 2c.
+
+.. code-block:: text
+
+   SYNC_PATTERN = 144'h18207f54cee9637b5b2470be57344f143040
+
+2.5 Header
+----------
+
+The header symbol is DBPSK and carries 24 bits h0 to h23, each three times: bit i is sent on carriers i, i + 24
+and i + 48. The fields are listed below.
+
+.. list-table:: Header fields
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - h[1:0]
+     - Modulation of the data symbols: 1 DBPSK, 2 DQPSK, 3 D8PSK, 0 invalid
+   * - h[2]
+     - Number of FEC blocks minus 1
+   * - h[7:3]
+     - 0, not checked by the receiver
+   * - h[15:8]
+     - Frame sequence number, not used by the receiver
+   * - h[23:16]
+     - CRC-8 over h0 to h15, h0 first, polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no reflection and no
+       final inversion, CRC bit k in h[16 + k]
+
+The CRC register shifts toward its most significant bit. For each header bit, the feedback is register bit 7 XOR
+the header bit, the register shifts left by one, and 0x07 is added when the feedback is 1. A two-block D8PSK header
+with sequence number 0 has h[15:0] = 0x0007 and CRC 0x43.
+
+The receiver takes the sum of the three derotated real parts of bit i (section 3.4) and decides h_i = 1 where the
+sum is negative. A header with a wrong CRC or modulation 0 is dropped and counted in HEADER_ERRORS, and the phase
+returns to sync search.
+
+2.6 FEC block
+-------------
+
+The 239 payload bytes of a block are encoded in RS(255,239) over GF(256) with primitive polynomial 0x11D, alpha = 2
+and generator roots alpha^0 to alpha^15. Byte 0 is the coefficient of x^254, and the parity bytes are 239 to 254.
+The 2,040 codeword bits, byte 0 first and each byte most significant bit first, enter a K = 7 rate-1/2
+convolutional encoder with generators 133 and 171 (octal). Its register w holds the input u_t in bit 6 and the six
+previous inputs below it, so c0 = parity(w AND 133) and c1 = parity(w AND 171). The encoder starts in state 0 and
+six zero tail bits end the block, which gives 2,046 steps and 4,092 coded bits. Coded bit i is c0 of step i div 2
+for even i and c1 for odd i.
+
+Four zero bits pad the coded bits to 4,096, which a block interleaver of 64 rows and 64 columns writes by rows and
+reads by columns. Coded bit i (row r = i div 64, column q = i mod 64) is sent at position t = 64 q + r. Positions
+t = 0 to 4,095 fill the block's data symbols in order, value j of data symbol s being position s x 72 bps + j. The
+last data symbol of a block has room beyond position 4,095 (8 values in D8PSK, 80 in DQPSK, 8 in DBPSK), and the
+transmitter sends 0 there. Every FEC block is thus padded to whole symbols, so the second block of a frame starts
+with a new symbol.
+
+2.7 Soft values
+---------------
+
+A soft value is 4 bits in two's complement, from -7 to +7, where a positive value means bit 0. The code 4'b1000
+(-8) marks an erased value, which the Viterbi decoder counts as 0. Eight soft values form a 32-bit word, value v
+in bits 4v + 3 to 4v.
+
+3 Units
+=======
+
+3.1 Front end
+-------------
+
+There is one front end per phase (rx_front_end, parameter PHASE). It registers the AFE inputs and handles each
+sample well within the 100 cycles before the next one.
+
+Crossing tracking starts with the first zero-crossing pulse after reset, and the front end ignores the samples
+before it. An unlocked phase accepts every pulse and restarts its grid at once, so symbols flow from the first pulse
+on. H is the last measured interval between accepted crossings, or 12,000 before one is known. The phase locks when
+two successive intervals agree within W = floor(5 H / 256) samples, which is 234 at 50 Hz (2%). A locked phase
+accepts a pulse only within W samples of the predicted crossing, H samples after the last one, and takes H from
+each accepted interval. When the prediction is reached without a pulse, the grid restarts there (flywheel), and a
+pulse up to W samples later is still accepted and restarts the grid again. Otherwise the crossing counts as missed.
+Four missed crossings in a row unlock the phase and raise lock_lost, on which frame control drops a frame in
+progress. A pulse outside the window, such as the one after a mains phase jump, is ignored.
+
+The impulse profile holds one 12-bit value P[s] per noise slot, 0 after reset. At the end of each slot it is
+updated as P[s] = P[s] + ((peak_s - P[s]) >>> 2), where peak_s is the largest sample magnitude seen in the slot in
+this half cycle. The magnitude of -2048 is taken as 2047. Each sample x is then handled against CLIP_LEVEL as
+follows:
+
+* abs(x) > CLIP_LEVEL and P[slot] > CLIP_LEVEL: the sample is blanked (set to 0) and the window marked erased,
+* abs(x) > CLIP_LEVEL otherwise: the sample is clipped to plus or minus CLIP_LEVEL,
+* otherwise the sample passes unchanged.
+
+A full-scale impulse raises its slot's profile to 511, 895, 1,183, 1,399, 1,561 and 1,682 in six half cycles, so
+at the reset CLIP_LEVEL of 1,600 an impulse recurring in one slot is blanked from the seventh half cycle on.
+
+The window samples 22 to 277 of each position are written to a free symbol buffer of the phase, sample n of the
+window at address n, as I = sample <<< 3 sign-extended to 16 bits and Q = 0. At the end of the window the front end
+reports the symbol with its buffer, position, slot, a re-sync flag for position 0 and the erased flag, which is set
+when any window sample was blanked. A window that starts with no free buffer, or while frame control has parked the
+units, is dropped and counted as an overrun. A crossing that restarts the grid abandons a window in progress.
+
+3.2 Symbol buffers
+------------------
+
+Each phase has two 256 x 32 symbol buffers, a and b. A word holds I in bits 31 to 16 and Q in bits 15 to 0, 16 bits
+each in two's complement. Frame control gives each buffer one owner at a time, front end, FFT or demapper, and
+rx_symbol_port connects the owners to the buffers. Read data arrive two cycles after the request. A buffer is free
+from the end of its demapping until its front end claims it for the next window.
+
+3.3 FFT
+-------
+
+rx_fft computes a 256-point radix-2 decimation-in-frequency transform in place in a symbol buffer. The input is in
+natural order, and bin k ends at address bitrev8(k). Stage s = 0 to 7 has span 128 >> s. Its butterflies combine
+a at address i and b at i + span, for every i whose bit log2(span) is 0, with twiddle index (i mod span) << s. The
+twiddle W^n = exp(-j 2 pi n / 256) is stored as wr = round(4096 cos(2 pi n / 256)) and wi = round(-4096 sin(2 pi n
+/ 256)), 14 bits signed. No value falls on a rounding tie.
+
+Every component is an integer, and >>> is an arithmetic shift, which rounds toward minus infinity. The butterfly is
+
+.. code-block:: text
+
+   sum  = a + b
+   diff = a - b
+   A'    = sat16((sum + 1) >>> 1)
+   B'.re = sat16((diff.re * wr - diff.im * wi + 4096) >>> 13)
+   B'.im = sat16((diff.re * wi + diff.im * wr + 4096) >>> 13)
+
+so each stage halves the values and the transform returns the DFT divided by 256. A carrier of amplitude a in the
+AFE samples gives a bin of magnitude about 4a.
+
+The FFT issues one butterfly every four cycles (read a, read b, write the results of earlier butterflies) and
+drains each stage before the next, which gives 8 x 131 x 4 = 4,192 cycles and a few cycles of start for one
+transform. A job that is not urgent is suspended at a butterfly boundary when an urgent job arrives, and resumed
+after it. At most one job is suspended, and an urgent job is never suspended.
+
+3.4 Demapper
+------------
+
+rx_demapper reads bins 8 to 80 of a transformed symbol and runs one of four jobs: SEARCH, SYNC (re-sync), HEADER or
+DATA. Every job handles one carrier every five cycles in a fixed pipeline and takes about 385 cycles. sat20 clamps
+to 20 bits signed.
+
+The differential products are, with X_k = a + jb and X_(k-1) = c + jd,
+
+.. code-block:: text
+
+   z.re = sat20((a*c + b*d) >>> 6)
+   z.im = sat20((b*c - a*d) >>> 6)
+
+SEARCH and SYNC correlate the products with the sync pattern. With sr = 1 - 2 b0 and si = 1 - 2 b1 of carrier c's
+sync bits, each carrier adds z conj(sr + j si) = (sr z.re + si z.im) + j (sr z.im - si z.re), which is exact and
+carries a gain of the square root of 2, to r (28 bits signed). E is the sum of abs(z.re) + abs(z.im) over the 72
+carriers and C = abs(r.re) + abs(r.im). SEARCH finds the sync when 4C > 3E. A clean sync symbol gives C / E between
+1.0 and 2.0, depending on the rotation. Both jobs write the phase's rotation estimate R, found or not:
+
+.. code-block:: text
+
+   m    = max(abs(r.re), abs(r.im))
+   sh   = max(0, bitlength(m) - 10)
+   R.re = r.re >>> sh
+   R.im = r.im >>> sh          (11 bits signed, 0 after reset)
+
+HEADER and DATA derotate the products by R:
+
+.. code-block:: text
+
+   z'.re = sat20((z.re * R.re + z.im * R.im) >>> 10)
+   z'.im = sat20((z.im * R.re - z.re * R.im) >>> 10)
+
+HEADER sums z'.re of carriers i, i + 24 and i + 48 and checks the header as in section 2.5.
+
+DATA forms the metrics of section 2.1 from z' and decides b0 = (z'.re < 0), b1 = (z'.im < 0) and
+b2 = (abs(z'.re) < abs(z'.im)). The decided point d is a unit vector in Q10, listed below. The sign of d.re
+follows b0 and the sign of d.im follows b1 (1 = negative).
+
+.. list-table:: Decided points
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Modulation
+     - abs(d.re), abs(d.im)
+   * - DBPSK
+     - 1024, 0
+   * - DQPSK
+     - 724, 724
+   * - D8PSK
+     - 946, 392 for b2 = 0, and 392, 946 for b2 = 1
+
+The error across the decided point updates the noise estimate N of the symbol's slot and the carrier, and the
+estimate scales the soft values:
+
+.. code-block:: text
+
+   e      = (z'.im * d.re - z'.re * d.im) >>> 10
+   n      = min(4095, abs(e))
+   N_new  = N + ((n - N) >>> 3)            (12 bits, written back)
+   shift  = max(bitlength(N_new) - 2, 0)
+   soft_b = clamp(m_b >>> shift, -7, +7)
+
+A DATA job for a symbol with the erased flag sends every value as 4'b1000 and neither reads nor writes the noise
+map. SEARCH, SYNC and HEADER jobs ignore the erased flag and never touch the noise map, so sync and header symbols
+never give erased values.
+
+The noise map of a phase holds 32 slots x 72 carriers. The estimate of carrier c in slot s is in word
+16 s + c div 5, bits 12 e + 11 to 12 e with e = c mod 5. Bits 63 to 60 are 0, word 16 s + 14 holds only carriers 70
+and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a symbol. After reset and after
+memory BIST the demapper writes every word of the three maps with five copies of NOISE_INIT, the three maps in
+parallel in 512 cycles, before frame control lets the first job through.
+
+The soft values go to the deinterleaver at most one a cycle, carriers in ascending order with b0 first, at position
+t = symbol_index x 72 bps + c bps + b, where symbol_index counts the data symbols of the block from 0. Values with
+t >= 4,096 are not sent.
+
+3.5 Frame control
+-----------------
+
+rx_frame_ctrl keeps a state for each phase: SEARCH, HEADER or DATA. In SEARCH every completed symbol gets an FFT
+and a SEARCH job. When the sync is found the phase moves to HEADER. In HEADER and DATA a symbol at position 0 gets
+a SYNC job. Otherwise, in HEADER the symbol gets a HEADER job, which moves the phase to DATA with the modulation
+and block count of a good header, or back to SEARCH after a bad one. In DATA each symbol gets a DATA job with its
+data symbol index, and the last data symbol of a block tells the deinterleaver that the block is complete and
+queues a Viterbi job. After the last block the phase returns to SEARCH. lock_lost drops a frame in progress.
+
+Frame control owns the six symbol buffers through their states (free, filling, full, transformed, in demapping),
+queues the FFT and demapper jobs under the rules of section 4, starts the noise-map fill after reset and after
+BIST, parks the units for BIST and counts overruns.
+
+3.6 Deinterleaver
+-----------------
+
+rx_deinterleaver holds one 4,096-value block per phase in its 512 x 32 memory. It packs eight values of positions
+8w to 8w + 7 into word w and writes the word when the value with t mod 8 = 7 arrives. The Viterbi decoder reads
+coded bit i at position t = 64 (i mod 64) + i div 64, which is word {i[5:0], i[11:9]} and nibble i[8:6], with the
+value two cycles after the request.
+
+A phase's block goes from free to filling with its first value, to full when frame control reports the last value,
+to decoding with the first Viterbi read, and back to free when the Viterbi decoder releases it after reading every
+coded bit. A value that arrives for a full or decoding block is dropped and counted as an overrun of its symbol.
+
+3.7 Viterbi decoder
+-------------------
+
+rx_viterbi decodes one block at a time with ACS_UNITS add-compare-select units (16, or 8), so a trellis step takes
+64 / ACS_UNITS cycles.
+
+The state after step n is S = (u_(n-5), ..., u_n) with the newest bit in the least significant bit, and the decoder
+starts in state 0. The transition from p with input b goes to s = ((p << 1) | b) AND 63, and the encoder register
+of that step is w = (p << 1) | b with bit order reversed against section 2.6 (bit 0 newest). The predecessors of s
+are p0 = s >> 1 and p1 = (s >> 1) | 32, and the decision bit of s is 1 when p1 was chosen.
+
+The branch metric of expected bits (e0, e1) is (e0 ? -s0 : s0) + (e1 ? -s1 : s1), with s0 and s1 the soft values of
+coded bits 2n and 2n + 1 and an erased value counting 0. Path metrics are 9 bits in two's complement, modulo 512,
+and larger is better. Two metrics compare by the sign of their difference taken modulo 512. Any state reaches any
+other in six steps, so the 64 metrics spread by at most 6 x 28 = 168 once n >= 6, and by at most 64 + 5 x 28 = 204
+before that. Two candidates thus differ by less than 256 and 9 bits compare exactly. Before step 0, state 0 starts
+at 0 and every other state at -64. p1 wins only when its candidate is strictly larger, so on equal metrics the
+predecessor with the smaller state number wins.
+
+The survivor memory holds the 64 decision bits of step n at address n mod 64. The traceback depth is 32 and the
+decode block 16 steps. Traceback m = 0 to 124 starts after step T = 16m + 47 from the best state (largest metric,
+smallest state number on equal metrics), walks S_n = (S_(n+1) >> 1) | (D[n][S_(n+1)] << 5) back to step T - 47, and
+outputs u_(16m) to u_(16m+15). The final traceback starts after step 2,045 from state 0, the tail, and outputs
+u_2000 to u_2039. Byte j is u_(8j) (most significant bit) to u_(8j+7).
+
+Byte j is flagged erased when at least ERASE_THRESHOLD of the 16 coded bits i = 16j to 16j + 15 were erased. The
+threshold is read when the byte's last input is fetched. The bytes go to the RS buffer in the order 1, 0, 3, 2, ...,
+249, 248, 254, 253, 252, 251, 250, each with its flag.
+
+3.8 RS decoder
+--------------
+
+rx_rs_decoder owns the two 256 x 16 codeword buffers, which the Viterbi decoder fills in turn while the RS decoder
+corrects and sends the other. A word holds the byte in bits 7 to 0 and its erased flag in bit 8. Address b holds
+byte b.
+
+The decoder computes the 16 syndromes S_j = r(alpha^j) and the erasure locator of the f flagged bytes, runs
+Berlekamp-Massey from the erasure locator, finds the roots by a Chien search over the 255 positions and the
+error values by Forney's formula (first root alpha^0). A codeword is corrected when the e errors outside the
+flagged bytes and the f flagged bytes satisfy 2e + f <= 16. It is uncorrectable when f > 16, when 2L - f > 16 for
+the locator degree L, or when the number of roots differs from L. An uncorrectable codeword leaves with its 239
+bytes as received, marked on every byte, and counts in UNCORRECTABLE. A received word that lies within 2e + f <= 16
+of another codeword is corrected to that codeword, as with any bounded-distance decoder.
+
+A clean codeword takes about 500 cycles from the end of its writing to its last byte, and one with eight errors
+about 890, with m_axis_tready held high.
+
+3.9 Output stream and configuration
+-----------------------------------
+
+rx_out_stream sends one packet per codeword (239 bytes) or per register read response and arbitrates at packet
+boundaries in round-robin order. rx_config decodes the configuration packets and holds the registers and counters.
+Both are specified at their ports in doc/interface.rst.
+
+4 Scheduling
+============
+
+The shared units follow four rules.
+
+* A phase inside a frame (HEADER or DATA) has priority at the FFT and the demapper. Its FFT job is urgent and
+  suspends a running sync-search transform at a butterfly boundary, and its demapper job goes ahead of the waiting
+  jobs of phases in SEARCH. An idle phase's symbol therefore delays a frame by at most one butterfly at the FFT and
+  one demapping (about 385 cycles).
+* The first data symbol of a new FEC block waits in its symbol buffer until the Viterbi decoder has released the
+  phase's deinterleaver. The symbol has a buffer for about 29,000 cycles, the time until the front end needs it for
+  the window after next.
+* The Viterbi decoder takes complete blocks in the order in which they finished, and waits while no RS buffer is
+  free.
+* A symbol that finds no free buffer, a symbol that arrives while the units are parked, and a demapping whose values
+  the deinterleaver dropped each count as one overrun of their phase in OVERRUNS.
+
+With ACS_UNITS = 8 a block takes 16,384 cycles of trellis steps. Three phases with coincident grids that complete
+a block with the same symbol queue three blocks for the Viterbi decoder, and the third is released about 54,000
+cycles after that symbol's window ended. The phase's next data symbol, which completes 30,000 cycles after the
+last one, waits in its buffer meanwhile. That buffer is needed again only when the window after next starts, about
+64,000 cycles after the block's last symbol, so no symbol is dropped.
+
+5 Memory organisation
+=====================
+
+The block holds fifteen single-port SRAM macros, each behind a wrapper (rx_sram_*) that also serves its BIST port.
+Every read is registered at the macro's pins, and read data are usable two cycles after the request. The
+organisation is listed below.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 24 12 36 14 14
+
+   * - Instances
+     - Words x bits
+     - Content and word layout
+     - Owner
+     - Peak rate
+   * - u_sb_p0_a, u_sb_p0_b, u_sb_p1_a, u_sb_p1_b, u_sb_p2_a, u_sb_p2_b
+     - 256 x 32
+     - one symbol, I in 31:16 and Q in 15:0, sample or bin n at address n or bitrev8(n)
+     - frame control selects front end, FFT or demapper
+     - one access a cycle while the FFT runs
+   * - u_nm_p0, u_nm_p1, u_nm_p2
+     - 512 x 64
+     - 32 slots x 15 words of five 12-bit noise estimates (section 3.4)
+     - demapper
+     - 30 accesses a symbol
+   * - u_di_p0, u_di_p1, u_di_p2
+     - 512 x 32
+     - 4,096 soft values of one FEC block, eight a word
+     - deinterleaver
+     - one read a cycle while decoding
+   * - u_rs_0, u_rs_1
+     - 256 x 16
+     - one codeword, byte and erased flag
+     - RS decoder (Viterbi writes through it)
+     - one access a cycle while decoding
+   * - u_sv
+     - 64 x 64
+     - decisions of 64 trellis steps, bit s = state s
+     - Viterbi decoder
+     - one write a step and traceback reads between
+
+The survivor memory needs 64 words because a traceback reads 47 steps while the decoder goes on writing: 32 steps
+of depth and two decode blocks of 16.
+
+6 Clocks and resets
+===================
+
+The block has two clock domains. clk runs the whole datapath, the registers and the BIST controllers at 120 MHz.
+tck runs the TAP, its instruction register, the SIBs and the test data registers at up to 20 MHz, asynchronous to
+clk. The only crossings are the BIST start bits into clk and the done and fail bits back into tck, each through a
+two-stage synchronizer (rx_sync) with a level handshake.
+
+Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each shared unit while it is idle
+with no job waiting. Their test enable is scan_en or test_mode, and a running BIST controller also enables the gates
+of the units whose macros it tests. The wrappers' read registers are not gated.
+
+rst_n resets the clk domain. It is asserted asynchronously and released through rx_reset_sync, which test_mode
+bypasses. A reset of the clk domain alone clears every front end, shared unit, buffer state, register and counter,
+drops any frame and packet in progress and stops a running BIST controller without a result, while the TAP keeps its
+state, instruction and SIB settings. While rst_n is low and until its release has passed the synchronizer,
+s_axis_tready and m_axis_tvalid are low, so neither stream accepts a transfer while the logic behind it is in reset.
+After the release frame control fills the noise maps (512 cycles), and the first crossing pulse of each phase
+restarts its grid.
+
+trst_n resets the tck domain directly, without a release synchronizer. A reset of the tck domain alone returns the
+TAP to Test-Logic-Reset with IDCODE selected and every SIB closed, and aborts a running BIST through the normal exit
+sequence, while reception, configuration and output go on without a gap. The observable behaviour of both resets at
+the ports is specified in doc/interface.rst.
+
+7 Modes
+=======
+
+The block has three modes, set by ports and by the TAP as listed below.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 10 26 40
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Activity
+   * - func
+     - 0
+     - 0
+     - clk 120 MHz, tck 20 MHz
+     - reception, configuration, TAP IDCODE and BYPASS
+   * - shift
+     - 1
+     - 1
+     - clk 20 MHz, tck 20 MHz
+     - scan shift through eight chains, every clock gate open, reset synchronizers bypassed
+   * - bist
+     - 0
+     - 0
+     - clk 120 MHz, tck 20 MHz
+     - one or more March C- controllers started through the TAP
+
+8 Test access
+=============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001, selected after reset, IJTAG_ACCESS 1000
+and BYPASS 1111 and every other code). IJTAG_ACCESS places an IEEE 1687 network between tdi and tdo, a chain of five
+segment-insertion bits in the order sb, nm, di, rs, sv from tdi. Each bit sits ahead of one memory BIST controller's
+test data register, which it inserts on its tdi side when open. The SIB follows the select-instrument bit of the
+IEEE 1687 gateway described in the references.
+
+There is one March C- controller per macro shape (six symbol buffers, three noise maps, three deinterleavers, two
+RS buffers and the survivor memory). Each tests its instances one at a time, at 120 MHz, with a comparator and a
+sticky fail bit per instance. Before it switches a macro to BIST, a controller asks frame control to park every unit.
+The wrapper then holds the macro idle for one cycle, switches A_BIST_EN and idles one more cycle, and the same
+sequence ends a test, an abort and a trst_n reset. When every controller is idle again, frame control refills the
+noise maps and resumes sync search. The bit layout of the test data registers is given in doc/interface.rst.
+
+Every clk flop except the first stage of a synchronizer is a scan flop, stitched into eight chains in placement.
+The tck domain is not scanned, because it is the test controller.
+
+9 Sizes and margins
+===================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle twice as wide as tall at 53% utilization, counted as standard-cell area (without fill and
+decap) plus macro area over the core area. The macro area follows from the macro sizes below.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 34 22 10 34
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 6
+     - 296,931
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 3
+     - 450,307
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 3
+     - 239,160
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 2
+     - 56,254
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1
+     - 50,489
+   * - Total
+     -
+     - 15
+     - 1,093,141
+
+The core area is A = (1.093 mm2 + A_cells) / 0.53, and with a width of twice the height the core is sqrt(2A) wide
+and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,015 um.
+
+The standard-cell area A_cells after clock tree and repair is **to be measured** from the first synthesis and
+placement of the full design. The core size follows from the formula above once it is known.
+
+9.2 SRAM read path
+------------------
+
+The macros' clock-to-output at the slow corner (1.08 V, 125 C) is at most 6.48 ns. With 5% OCV on it, 250 ps of
+setup uncertainty and the 0.40 ns setup of the scan flop that registers DOUT, the path leaves
+
+.. code-block:: text
+
+   8.333 - 0.25 - 6.48 x 1.05 - 0.40 = 0.88 ns
+
+for the DOUT wire and the clock skew. The read register therefore sits at the macro's pins, and the macro clock is
+fed about 0.7 ns ahead of the register leaves, which raises the margin to about 1.6 ns.
+
+9.3 Port budgets
+----------------
+
+The AFE inputs arrive 3.3 ns after the clock edge, because the AFE abuts the block, and the streams have 4.2 ns in
+and out, because the MAC sits across the die. With 250 ps of setup uncertainty that leaves 8.333 - 3.3 - 0.25 =
+4.78 ns for the AFE inputs and 8.333 - 4.2 - 0.25 = 3.88 ns for the streams inside the block, so every port
+register sits at its pins.
+
+9.4 Latency
+-----------
+
+The latency is counted from the AFE strobe of the last sample of a longest frame (sample 299 of its last symbol
+slot) to the handshake of its last decoded byte, with m_axis_tready high and no other phase inside a frame. The
+window of the last symbol ends at sample 277, 22 samples (2,200 cycles) before the last sample. The stages that
+follow are listed below with their cycle counts from the units' schedules.
+
+.. list-table:: Latency of a two-block D8PSK frame
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage
+     - ACS_UNITS = 16
+     - ACS_UNITS = 8
+     - Source
+   * - Window end ahead of the last sample
+     - -2,200
+     - -2,200
+     - section 2.1
+   * - Suspension of an idle phase's transform
+     - 16
+     - 16
+     - section 3.3
+   * - FFT of the last symbol
+     - 4,196
+     - 4,196
+     - section 3.3
+   * - Wait behind an idle phase's demapping
+     - 385
+     - 385
+     - section 3.4
+   * - Demapping of the last symbol
+     - 385
+     - 385
+     - section 3.4
+   * - Viterbi, 2,048 step periods and the final traceback (45 reads)
+     - 8,237
+     - 16,429
+     - section 3.7
+   * - RS decoding and 239 bytes out, eight errors
+     - 890
+     - 890
+     - section 3.8
+   * - Total, against 24,000
+     - 11,909
+     - 20,101
+     -
+
+The table adds schedule figures, not measurements. The bench measures the figure in its latency run, which prints
+FIGURE latency_cycles.
+
+9.5 Static IR drop
+------------------
+
+The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload. Static drop
+is proportional to current, so at the workload's own power the limit is 2 / 1.25 = 1.6% of the supply on each rail
+(19.2 mV at 1.20 V). santee_rx is one flat level, and this figure is its share. The peak workload is all three
+phases receiving back-to-back longest D8PSK frames under cyclic impulse noise (test case workload).
+
+9.6 BIST power
+--------------
+
+Each controller tests one instance at a time, so at most five macros run March C- together, one of each shape. The
+typical-corner Liberty of the macros gives the energy per access at A_CLK listed below. The figures are read from
+the kit's files and are estimates of macro power only.
+
+.. list-table:: Macro energy per access, typical corner
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Macro
+     - Write (pJ)
+     - Read (pJ)
+     - Note
+   * - 256x32
+     - 33.4
+     - 26.0
+     - symbol buffer
+   * - 512x64
+     - 80.0
+     - 68.9
+     - noise map
+   * - 512x32
+     - 42.3
+     - 36.0
+     - deinterleaver
+   * - 256x16
+     - 18.5
+     - 14.2
+     - RS buffer
+   * - 64x64
+     - 50.5
+     - 39.1
+     - survivor memory
+
+With one access a cycle at 120 MHz and every access a write, five macros (one per shape) draw at most 27.0 mW,
+against 78.6 mW for all fifteen at once. The peak workload accesses the macros far less often. Its largest share
+is the FFT's 4,096 accesses a symbol on the symbol buffers, and the access counts of sections 3 and 5 give about
+2 mW of macro power over a symbol period of 250 us. BIST mode thus draws more than ten times the workload's macro
+power, and the static IR-drop check of the workload does not cover it.
+
+9.7 Erasure threshold
+---------------------
+
+An erased D8PSK symbol covers 216 consecutive positions t of its block. Because position t is column q = t div 64
+and row r = t mod 64 of the interleaver, 216 = 3 x 64 + 24 positions cover 3 full columns and 24 rows of a fourth,
+and every row r loses 3 or 4 consecutive coded bits i = 64 r + q. A row of 64 coded bits is four decoded bytes of
+16 coded bits each, and the erased bits of a row fall into one byte, or into two neighbouring bytes where a column
+group of 16 ends among them. One erased D8PSK symbol thus gives at most 4 erased inputs to any byte, in 24 rows
+(bytes 4r + q div 16). A DQPSK symbol gives at most 3 and a DBPSK symbol at most 2.
+
+The counts that follow for a single erased D8PSK symbol are:
+
+* threshold 3 or less: one byte in every row, up to 64 bytes,
+* threshold 4: up to 24 bytes, the rows with four erased columns,
+* threshold 5 or more: no byte.
+
+The RS decoder takes at most 16 erasures, so a threshold of 4 or less makes a codeword uncorrectable for one
+blanked symbol, which the Viterbi decoder bridges without error (4 erased coded bits are two trellis steps, and
+the code's free distance is 10). Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
+7 consecutive erased inputs to every row. The reset value of ERASE_THRESHOLD is therefore 6, the smallest count
+that two adjacent erased D8PSK symbols always reach in a byte that holds their columns, and more than one erased
+symbol of any modulation can give.
+
+Note that a burst erases the same columns in every row, so a flagged byte is flagged in every row that holds it.
+Two erased data symbols of one block that lie within four symbols of each other flag one byte in nearly every row
+where their columns share a 16-column group (64 bytes for data symbols 0 and 1, and 8 bytes for data symbols 9
+and 10, where the group boundary at column 32 splits most rows). Such a codeword is uncorrectable although the
+Viterbi decoder may have decoded it correctly. Test case rslimits covers both outcomes.
+
+10 References
+=============
+
+The IEEE 1687 network of section 8 follows these documents:
+
+* A. L. Crouch, P1687 2008 Update: The Whole Story, The IJTAG Features and Capabilities, sections "The Gateway
+  Select-Instrument-Bit (SIB)" and "1687 Hardware Architecture".
+* IEEE P1687 Working Group, IEEE P1687 (IJTAG) Draft Standard for Access and Control of Instrumentation Embedded
+  Within a Semiconductor Device, DFT Course, section "Background: use of 1149.1 Test Access Port to access embedded
+  instruments".
