@@ -11,15 +11,15 @@ module santee_rx_tb;
   // Constants
   // ----------------------------------------------------------------
 
-  localparam int MAX_SAMPLES    = 32768;
-  localparam int MAX_EXPECTED   = 4096;
-  localparam int CODEWORD_BYTES = 239;
-  localparam int SAMPLE_CYCLES  = 100;
-  localparam int STROBE_STAGGER = 33;
-  localparam int AFE_START      = 2000;
-  localparam int DRAIN_CYCLES   = 80000;
-  localparam int MAX_ERRORS     = 20;
-  localparam real TCK_HALF_NS   = 25.0;
+  localparam int     MAX_SAMPLES    = 32768;
+  localparam int     MAX_EXPECTED   = 4096;
+  localparam int     CODEWORD_BYTES = 239;
+  localparam longint SAMPLE_CYCLES  = 100;
+  localparam longint STROBE_STAGGER = 33;
+  localparam longint AFE_START      = 2000;
+  localparam longint DRAIN_CYCLES   = 80000;
+  localparam int     MAX_ERRORS     = 20;
+  localparam real    TCK_HALF_NS    = 25.0;
 
   // Registers
   localparam logic [7:0] REG_ID              = 8'h00;
@@ -291,7 +291,7 @@ module santee_rx_tb;
   int          codewords_before_response;
   longint      latency_end_cycle;
   logic        stalled;
-  logic [12:0] stalled_payload;
+  logic [11:0] stalled_payload;
   int          release_edges;
 
   task automatic take_codeword_byte(input int phase);
@@ -575,12 +575,139 @@ module santee_rx_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // IJTAG network and memory BIST
+  // ----------------------------------------------------------------
+
+  // Controllers in SIB order from tdi: sb, nm, di, rs, sv
+  localparam int CONTROLLERS  = 5;
+  localparam int TDR_START    = 0;
+  localparam int TDR_INJECT   = 1;
+  localparam int TDR_DONE     = 2;
+  localparam int TDR_FAIL     = 3;
+
+  function automatic int instances(input int controller);
+    case (controller)
+      0:       return 6;
+      1:       return 3;
+      2:       return 3;
+      3:       return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int tdr_length(input int controller);
+    return TDR_FAIL + instances(controller);
+  endfunction
+
+  // Network state as last written: open SIBs and the TDR contents
+  logic [CONTROLLERS-1:0] sib_open;
+  logic [15:0]            tdr_value [CONTROLLERS];
+  logic [15:0]            tdr_captured [CONTROLLERS];
+
+  // One pass through the network. The SIB nearest tdo (sv) shifts out first, and an open SIB's TDR sits on the tdi
+  // side of its SIB bit. The SIB bits shifted in are the new open states.
+  task automatic ijtag_scan(input logic [CONTROLLERS-1:0] sib_next);
+    logic [255:0] data_in;
+    logic [255:0] data_out;
+    int           position;
+
+    data_in  = '0;
+    position = 0;
+    for (int c = CONTROLLERS - 1; c >= 0; c--) begin
+      data_in[position] = sib_next[c];
+      position++;
+      if (sib_open[c]) begin
+        for (int i = 0; i < tdr_length(c); i++)
+          data_in[position + i] = tdr_value[c][i];
+        position += tdr_length(c);
+      end
+    end
+    tap_shift_dr(data_in, position, data_out);
+
+    position = 0;
+    for (int c = CONTROLLERS - 1; c >= 0; c--) begin
+      if (data_out[position] !== sib_open[c])
+        error($sformatf("SIB %0d captured %b, open %b", c, data_out[position], sib_open[c]));
+      position++;
+      if (sib_open[c]) begin
+        tdr_captured[c] = '0;
+        for (int i = 0; i < tdr_length(c); i++)
+          tdr_captured[c][i] = data_out[position + i];
+        position += tdr_length(c);
+      end
+    end
+    sib_open = sib_next;
+  endtask
+
+  task automatic ijtag_reset_model();
+    sib_open = '0;
+    for (int c = 0; c < CONTROLLERS; c++)
+      tdr_value[c] = '0;
+  endtask
+
+  // Opens the SIBs of the given controllers and sets their start (and inject) bits
+  task automatic bist_start(input logic [CONTROLLERS-1:0] controllers, input logic [CONTROLLERS-1:0] inject);
+    tap_instruction(IR_IJTAG_ACCESS);
+    ijtag_scan(controllers);
+    for (int c = 0; c < CONTROLLERS; c++)
+      if (controllers[c]) begin
+        tdr_value[c][TDR_START]  = 1'b1;
+        tdr_value[c][TDR_INJECT] = inject[c];
+      end
+    ijtag_scan(controllers);
+  endtask
+
+  // Polls until every started controller shows done, then checks its fail bits against the expected ones
+  task automatic bist_finish(input logic [CONTROLLERS-1:0] controllers, input logic [15:0] fails [CONTROLLERS]);
+    logic [CONTROLLERS-1:0] done;
+    longint                 limit;
+
+    limit = cycle + 400000;
+    done  = '0;
+    while ((done & controllers) != controllers && cycle < limit) begin
+      repeat (3000)
+        @(posedge clk);
+      ijtag_scan(controllers);
+      for (int c = 0; c < CONTROLLERS; c++)
+        if (controllers[c])
+          done[c] = tdr_captured[c][TDR_DONE] === 1'b1;
+    end
+    for (int c = 0; c < CONTROLLERS; c++)
+      if (controllers[c]) begin
+        logic [15:0] fail_bits;
+        fail_bits = (tdr_captured[c] >> TDR_FAIL) & ((16'h1 << instances(c)) - 16'h1);
+        if (!done[c])
+          error($sformatf("BIST controller %0d never done", c));
+        else if (fail_bits !== fails[c])
+          error($sformatf("BIST controller %0d fail bits %b, expected %b", c, fail_bits, fails[c]));
+        tdr_value[c] = '0;
+      end
+    ijtag_scan(controllers);
+    ijtag_scan('0);
+  endtask
+
+  task automatic wait_parked(input logic state);
+    logic [15:0] value;
+    longint      limit;
+    limit = cycle + 200000;
+    value = state ? 16'h0 : 16'h100;
+    while (value[8] !== state && cycle < limit) begin
+      repeat (500)
+        @(posedge clk);
+      register_read(REG_STATUS, value);
+    end
+    if (value[8] !== state)
+      error($sformatf("STATUS parked bit never became %b", state));
+  endtask
+
+  // ----------------------------------------------------------------
   // Block set-up
   // ----------------------------------------------------------------
 
   logic [15:0] positions_value;
   logic [15:0] clip_level_value;
   logic [15:0] erase_threshold_value;
+  logic [15:0] noise_init_value;
 
   task automatic reset_block();
     afe_running = 1'b0;
@@ -599,6 +726,9 @@ module santee_rx_tb;
     positions_value       = params[8]  != 0 ? params[8][15:0]  : 16'd39;
     clip_level_value      = params[9]  != 0 ? params[9][15:0]  : 16'd1600;
     erase_threshold_value = params[10] != 0 ? params[10][15:0] : 16'd6;
+    noise_init_value      = params[11] != 0 ? params[11][15:0] : 16'd64;
+    if (params[11] != 0)
+      register_write(REG_NOISE_INIT, noise_init_value);
     if (params[8] != 0)
       register_write(REG_POSITIONS, positions_value);
     if (params[9] != 0)
@@ -608,6 +738,7 @@ module santee_rx_tb;
     expect_register(REG_POSITIONS, positions_value);
     expect_register(REG_CLIP_LEVEL, clip_level_value);
     expect_register(REG_ERASE_THRESHOLD, erase_threshold_value);
+    expect_register(REG_NOISE_INIT, noise_init_value);
   endtask
 
   task automatic start_case(input string name);
@@ -683,7 +814,7 @@ module santee_rx_tb;
     sum = 0;
     for (int p = 0; p < 3; p++) begin
       register_read(base + 8'(p), value);
-      by_phase[p] = int'(value) + int'(counter_base[base - REG_OVERRUNS + 8'(p)]);
+      by_phase[p] = int'(value) + int'(counter_base[5'(base - REG_OVERRUNS + 8'(p))]);
       sum += by_phase[p];
     end
   endtask
@@ -741,7 +872,7 @@ module santee_rx_tb;
         next_poll = cycle + 30000;
         for (int p = 0; p < 3; p++) begin
           register_read(REG_FRAMES + 8'(p), value);
-          if (value < frames_seen[p] || value > params[3 + p])
+          if (value < frames_seen[p] || 32'(value) > params[3 + p])
             error($sformatf("FRAMES %0d went from %0d to %0d", p, frames_seen[p], value));
           frames_seen[p] = value;
         end
@@ -874,6 +1005,43 @@ module santee_rx_tb;
     check_counters(0);
   endtask
 
+  // BIST in the gap after frame A: a full run of the noise-map controller, which leaves the March background in
+  // the maps, then the symbol-buffer controller aborted by trst_n. The frames of the next half cycle must decode
+  // with the refilled noise maps.
+  task automatic run_bistmix();
+    logic [15:0] no_fails [CONTROLLERS];
+    longint      limit;
+
+    for (int c = 0; c < CONTROLLERS; c++)
+      no_fails[c] = '0;
+    start_case("resets");
+    limit = cycle + 1000000;
+    while (received[0] < CODEWORD_BYTES && cycle < limit)
+      @(posedge clk);
+    if (received[0] < CODEWORD_BYTES)
+      error("frame A not received before BIST");
+
+    tap_test_reset();
+    ijtag_reset_model();
+    bist_start(5'b00010, 5'b00000);
+    wait_parked(1'b1);
+    bist_finish(5'b00010, no_fails);
+    wait_parked(1'b0);
+
+    bist_start(5'b00001, 5'b00000);
+    wait_parked(1'b1);
+    repeat (3000)
+      @(posedge clk);
+    tap_test_reset();
+    ijtag_reset_model();
+    wait_parked(1'b0);
+    if (sample_index >= 12000)
+      error("BIST not over before the second crossing");
+
+    finish_case();
+    check_counters(2);
+  endtask
+
   // ----------------------------------------------------------------
   // Configuration run
   // ----------------------------------------------------------------
@@ -919,7 +1087,7 @@ module santee_rx_tb;
     patterns = '{16'hFFFF, 16'hA5A5, 16'h5A5A, 16'h0000};
     for (int i = 0; i < 4; i++)
       for (int a = 0; a < 64; a++) begin
-        if (write_mask(8'(a)) != 0 || a == REG_ID || a == REG_STATUS || a == 8'h13 || a == 8'h3F) begin
+        if (write_mask(8'(a)) != 0 || a == 0 || a == 'h21 || a == 'h13 || a == 'h3F) begin
           register_write(8'(a), patterns[i]);
           expect_register(8'(a), write_mask(8'(a)) != 0 ? patterns[i] & write_mask(8'(a)) : reset_value(8'(a)));
         end
@@ -1023,6 +1191,7 @@ module santee_rx_tb;
     logic [255:0] data_out;
     logic [255:0] pattern;
     int           length;
+    logic [15:0]  fails [CONTROLLERS];
 
     reset_block();
     watchdog_cycles = cycle + 3000000;
@@ -1059,6 +1228,36 @@ module santee_rx_tb;
     tap_shift_dr(256'h0, 5, data_out);
     if (data_out[4:0] !== 5'b0)
       error($sformatf("closed SIBs capture %b", data_out[4:0]));
+
+    // Every SIB opened alone gives the length of its TDR
+    ijtag_reset_model();
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      logic [CONTROLLERS-1:0] one;
+      one = 5'(1 << c);
+      ijtag_scan(one);
+      tap_dr_length(length);
+      if (length != 5 + tdr_length(c))
+        error($sformatf("network with SIB %0d open has %0d bits", c, length));
+      ijtag_reset_model();
+      tap_test_reset();
+      tap_instruction(IR_IJTAG_ACCESS);
+    end
+
+    // Every controller passes, all started together
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = '0;
+    bist_start(5'b11111, 5'b00000);
+    bist_finish(5'b11111, fails);
+
+    // An injected compare fault fails the first instance of each controller and no other
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = 16'h1;
+    bist_start(5'b11111, 5'b11111);
+    bist_finish(5'b11111, fails);
+
+    // The noise maps are refilled and the block reads as after reset
+    expect_register(REG_STATUS, 16'h0000);
+    expect_register(REG_OVERRUNS, 16'h0000);
   endtask
 
   // ----------------------------------------------------------------
@@ -1105,6 +1304,7 @@ module santee_rx_tb;
       received[p]       = 0;
     end
     clear_counter_base();
+    ijtag_reset_model();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "modulations";
     #(10.0);
@@ -1117,6 +1317,7 @@ module santee_rx_tb;
       "workload":     run_frames("workload", 1'b0, 1);
       "latency":      run_latency();
       "resets":       run_resets();
+      "bistmix":      run_bistmix();
       "rslimits":     run_frames("rslimits", 1'b1, 0);
       "mains": begin
         run_frames("mains50", 1'b1, 0);
