@@ -329,8 +329,10 @@ CASES = [
     Case("crossing_reject",
          "P0 locked after its third pulse. Its fourth pulse comes 700 samples late (a mains phase jump that the "
          "transmitter does not follow), is rejected, and the grid runs on from the prediction. One D8PSK frame "
-         "across that crossing.",
-         [PhaseSpec(100.5, jump=(3, 700), jump_followed=False), PhaseSpec(4100.5), PhaseSpec(8100.5)],
+         "across that crossing. Idle P1 and P2 are locked too, and their fourth pulses come 50 samples late "
+         "(taken after the flywheel restart) and 50 samples early (taken inside the window).",
+         [PhaseSpec(100.5, jump=(3, 700), jump_followed=False), PhaseSpec(4100.5, jump=(3, 50)),
+          PhaseSpec(1100.5, jump=(3, -50))],
          [FrameSpec(0, MOD_D8PSK, 1, 2, 30)]),
 ]
 

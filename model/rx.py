@@ -14,6 +14,7 @@ WINDOW_FIRST = 22
 WINDOW_LAST  = 277
 MIDDLE       = 150
 DEFAULT_H    = 12000
+INDEX_MAX    = 16383
 
 
 def saturate(values, bits):
@@ -74,25 +75,30 @@ class FrontEnd:
         self.profile[slot] += (self.peak[slot] - self.profile[slot]) >> 2
         self.peak[slot] = 0
 
-    def restart(self, sample):
-        self.end_slot(self.slot)
+    def restart(self, sample, ends_slot=True):
+        if ends_slot:
+            self.end_slot(self.slot)
         self.origin = sample
         self.slot = 0
-        self.slot_length = self.half_cycle // SLOTS
+        self.slot_length = max(1, self.half_cycle // SLOTS)
         self.window_erased = False
         self.crossings.append(sample)
 
-    def accept(self, sample, interval):
+    def accept(self, sample, interval, late=False):
         if interval is not None:
+            interval = min(interval, INDEX_MAX)
             tolerance = self.tolerance()
             if not self.locked:
-                if self.last_interval is not None and abs(interval - self.last_interval) <= tolerance:
+                if (self.last_interval is not None and abs(interval - self.half_cycle) <= tolerance
+                        and interval != INDEX_MAX):
                     self.locked = True
             self.half_cycle = interval
             self.last_interval = interval
         self.misses = 0
         self.flywheel_pending = False
-        self.restart(sample)
+
+        # a late pulse after a flywheel restart keeps slot 0 of the flywheel grid running
+        self.restart(sample, ends_slot=interval is not None and not late)
 
     def crossing(self, sample, pulse):
         if not self.started:
@@ -109,7 +115,7 @@ class FrontEnd:
         # locked: window around the prediction, flywheel restart at the prediction itself
         tolerance = self.tolerance()
         if pulse and self.flywheel_pending and elapsed <= tolerance:
-            self.accept(sample, self.half_cycle + elapsed)
+            self.accept(sample, self.half_cycle + elapsed, late=True)
             return
         if pulse and abs(elapsed - self.half_cycle) <= tolerance:
             self.accept(sample, elapsed)
