@@ -1,0 +1,697 @@
+// ------------------------------------------------------------------
+// rx_demapper.sv
+// Differential demapper with sync, header and noise weighting
+// ------------------------------------------------------------------
+
+module rx_demapper
+  import rx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Jobs
+  input  logic        job_valid,
+  input  logic [1:0]  job_kind,
+  input  logic [1:0]  job_phase,
+  input  logic        job_buffer,
+  input  logic [4:0]  job_slot,
+  input  logic        job_erased,
+  input  logic [1:0]  job_modulation,
+  input  logic [5:0]  job_symbol_index,
+  output logic        job_ready,
+  output logic        result_valid,
+  output logic [1:0]  result_phase,
+  output logic        result_sync_found,
+  output logic        result_header_ok,
+  output logic [1:0]  result_modulation,
+  output logic        result_blocks,
+  output logic        busy,
+
+  // Noise-map fill
+  input  logic        init_valid,
+  input  logic [11:0] cfg_noise_init,
+  output logic        init_done,
+
+  // Symbol buffer port
+  output logic        dm_req,
+  output logic [7:0]  dm_addr,
+  output logic [1:0]  dm_phase,
+  output logic        dm_buffer,
+  input  logic [31:0] dm_rdata,
+
+  // Noise maps
+  output logic [2:0]  nm_req,
+  output logic        nm_we,
+  output logic [8:0]  nm_addr,
+  output logic [63:0] nm_wdata,
+  input  logic [63:0] nm_rdata_p0,
+  input  logic [63:0] nm_rdata_p1,
+  input  logic [63:0] nm_rdata_p2,
+
+  // Soft values
+  output logic        soft_valid,
+  output logic [1:0]  soft_phase,
+  output logic [11:0] soft_position,
+  output logic [3:0]  soft_value
+);
+
+  // First 144 PRBS7 bits (x^7 + x^6 + 1, seed all ones), b0 of carrier c at bit 2c and b1 at bit 2c + 1
+  localparam logic [143:0] SYNC_PATTERN = 144'h1820_7f54_cee9_637b_5b24_70be_5734_4f14_3040;
+
+  localparam int CARRIERS = 72;
+
+  // Decided points in Q10
+  localparam logic signed [15:0] POINT_AXIS  = 16'sd1024;
+  localparam logic signed [15:0] POINT_QPSK  = 16'sd724;
+  localparam logic signed [15:0] POINT_NEAR  = 16'sd946;
+  localparam logic signed [15:0] POINT_FAR   = 16'sd392;
+
+  // ------------------------------------------------------------------
+  // Job control
+  // ------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    FINISH,
+    FILL
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  kind;
+  logic [4:0]  slot;
+  logic        erased;
+  logic [1:0]  modulation;
+  logic        init_pending;
+  logic [8:0]  fill_addr;
+  logic [2:0]  slot_cycle;
+  logic [1:0]  finish_step;
+  logic [6:0]  issued;
+  logic [13:0] position;
+  logic [13:0] symbol_base;
+  logic [13:0] first_position;
+
+  // Carrier pipeline: stage 0 reads, 1 forms z, 2 derotates, 3 decides, 4 weights
+  logic [4:0]       stage_valid;
+  logic [4:0][6:0]  stage_carrier;
+  logic [6:0]       next_carrier;
+
+  logic        accept;
+  logic        data_job;
+  logic        noise_job;
+  logic        run_end;
+  logic [2:0]  phase_select;
+
+  assign job_ready = (state == IDLE) && !init_pending;
+  assign accept    = job_valid && job_ready;
+  assign busy      = (state != IDLE) || init_pending;
+  assign soft_phase = dm_phase;
+
+  assign data_job     = (kind == JOB_DATA);
+  assign noise_job    = data_job && !erased;
+  assign phase_select = 3'b001 << dm_phase;
+  assign run_end      = (slot_cycle == 3'd4) && (stage_valid[3:0] == 4'd0);
+
+  // Header carriers go i, i+24, i+48 so each header bit sums three neighbours in time
+  assign next_carrier = (kind == JOB_HEADER && stage_carrier[0] >= 7'd48) ? stage_carrier[0] - 7'd47 :
+                        (kind == JOB_HEADER) ? stage_carrier[0] + 7'd24 :
+                        stage_carrier[0] + 7'd1;
+
+  // Position of value 0: symbol_index * 72 * bits per carrier
+  assign symbol_base    = (14'(job_symbol_index) << 6) + (14'(job_symbol_index) << 3);
+  assign first_position = (job_modulation == MOD_D8PSK) ? symbol_base + (symbol_base << 1) :
+                          (job_modulation == MOD_DQPSK) ? symbol_base << 1 :
+                          symbol_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      kind          <= JOB_SEARCH;
+      dm_phase      <= 2'd0;
+      dm_buffer     <= 1'b0;
+      slot          <= 5'd0;
+      erased        <= 1'b0;
+      modulation    <= 2'd0;
+      init_pending  <= 1'b0;
+      init_done     <= 1'b0;
+      fill_addr     <= 9'd0;
+      slot_cycle    <= 3'd0;
+      finish_step   <= 2'd0;
+      issued        <= 7'd0;
+      stage_valid   <= 5'd0;
+      stage_carrier <= '0;
+    end else begin
+      init_done <= 1'b0;
+
+      if (init_valid) begin
+        init_pending <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state            <= RUN;
+            kind             <= job_kind;
+            dm_phase         <= job_phase;
+            dm_buffer        <= job_buffer;
+            slot             <= job_slot;
+            erased           <= job_erased;
+            modulation       <= job_modulation;
+            slot_cycle       <= 3'd0;
+            issued           <= 7'd1;
+            stage_valid      <= 5'b00001;
+            stage_carrier[0] <= 7'd0;
+          end else if (init_pending) begin
+            state        <= FILL;
+            init_pending <= init_valid;
+            fill_addr    <= 9'd0;
+          end
+        end
+
+        RUN: begin
+          slot_cycle <= slot_cycle + 3'd1;
+          if (slot_cycle == 3'd4) begin
+            slot_cycle       <= 3'd0;
+            stage_valid      <= {stage_valid[3:0], issued < 7'(CARRIERS)};
+            stage_carrier    <= {stage_carrier[3:0], next_carrier};
+            issued           <= (issued < 7'(CARRIERS)) ? issued + 7'd1 : issued;
+          end
+          if (run_end) begin
+            state       <= FINISH;
+            finish_step <= 2'd0;
+          end
+        end
+
+        FINISH: begin
+          finish_step <= finish_step + 2'd1;
+          if (finish_step == 2'd2) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          fill_addr <= fill_addr + 9'd1;
+          if (fill_addr == 9'd511) begin
+            state     <= IDLE;
+            init_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Symbol reads, bins k - 1 and k of carrier k - 9
+  // ------------------------------------------------------------------
+
+  logic [7:0] bin;
+
+  assign bin = 8'(stage_carrier[0]) + ((slot_cycle == 3'd0) ? 8'd8 : 8'd9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_req  <= 1'b0;
+      dm_addr <= 8'd0;
+    end else begin
+      dm_req  <= (state == RUN) && stage_valid[0] && (slot_cycle <= 3'd1);
+      dm_addr <= bit_reverse(bin);
+    end
+  end
+
+  logic signed [15:0] previous_re;
+  logic signed [15:0] previous_im;
+  logic signed [15:0] current_re;
+  logic signed [15:0] current_im;
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd3) begin
+      previous_re <= dm_rdata[31:16];
+      previous_im <= dm_rdata[15:0];
+    end
+    if (slot_cycle == 3'd4) begin
+      current_re <= dm_rdata[31:16];
+      current_im <= dm_rdata[15:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Shared multipliers
+  // ------------------------------------------------------------------
+
+  // Cycles 0 and 1 form z of stage 1, cycles 4 and 2 derotate stages 1 and 2, and cycle 3
+  // takes the noise of stage 3. A product is ready two cycles after its operands.
+
+  logic signed [19:0] differential_re;
+  logic signed [19:0] differential_im;
+  logic signed [19:0] derotated_re;
+  logic signed [19:0] derotated_im;
+  logic signed [19:0] decision_re;
+  logic signed [19:0] decision_im;
+  logic signed [20:0] decision_m2;
+  logic signed [15:0] point_re;
+  logic signed [15:0] point_im;
+  logic signed [10:0] rotation_re;
+  logic signed [10:0] rotation_im;
+  logic [2:0][10:0]   phase_rotation_re;
+  logic [2:0][10:0]   phase_rotation_im;
+
+  logic signed [19:0] x0;
+  logic signed [19:0] x1;
+  logic signed [15:0] y0;
+  logic signed [15:0] y1;
+  logic signed [35:0] product0;
+  logic signed [35:0] product1;
+  logic signed [36:0] combined;
+  logic signed [26:0] error;
+
+  always_comb begin
+    case (dm_phase)
+      2'd1: begin
+        rotation_re = phase_rotation_re[1];
+        rotation_im = phase_rotation_im[1];
+      end
+      2'd2: begin
+        rotation_re = phase_rotation_re[2];
+        rotation_im = phase_rotation_im[2];
+      end
+      default: begin
+        rotation_re = phase_rotation_re[0];
+        rotation_im = phase_rotation_im[0];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (slot_cycle)
+      3'd0: begin
+        x0 = 20'(current_re);
+        y0 = previous_re;
+        x1 = 20'(current_im);
+        y1 = previous_im;
+      end
+      3'd1: begin
+        x0 = 20'(current_im);
+        y0 = previous_re;
+        x1 = 20'(current_re);
+        y1 = previous_im;
+      end
+      3'd2: begin
+        x0 = differential_im;
+        y0 = 16'(rotation_re);
+        x1 = differential_re;
+        y1 = 16'(rotation_im);
+      end
+      3'd3: begin
+        x0 = decision_im;
+        y0 = point_re;
+        x1 = decision_re;
+        y1 = point_im;
+      end
+      default: begin
+        x0 = differential_re;
+        y0 = 16'(rotation_re);
+        x1 = differential_im;
+        y1 = 16'(rotation_im);
+      end
+    endcase
+  end
+
+  rx_fft_multiplier #(
+    .X_WIDTH (20),
+    .Y_WIDTH (16)
+  ) u_multiplier0 (
+    .clk     (clk),
+    .x       (x0),
+    .y       (y0),
+    .product (product0)
+  );
+
+  rx_fft_multiplier #(
+    .X_WIDTH (20),
+    .Y_WIDTH (16)
+  ) u_multiplier1 (
+    .clk     (clk),
+    .x       (x1),
+    .y       (y1),
+    .product (product1)
+  );
+
+  assign combined = (slot_cycle == 3'd1 || slot_cycle == 3'd2) ? 37'(product0) + 37'(product1) :
+                                                                 37'(product0) - 37'(product1);
+  assign error    = 27'(combined >>> 10);
+
+  // ------------------------------------------------------------------
+  // z, z' and the noise sample
+  // ------------------------------------------------------------------
+
+  logic [11:0] noise_sample;
+
+  always_ff @(posedge clk) begin
+    case (slot_cycle)
+      3'd2:    differential_re <= saturate(combined >>> 6);
+      3'd3:    differential_im <= saturate(combined >>> 6);
+      3'd1:    derotated_re    <= saturate(combined >>> 10);
+      3'd4:    derotated_im    <= saturate(combined >>> 10);
+      default: noise_sample    <= (error > 27'sd4095 || error < -27'sd4095) ? 12'd4095 :
+                                  (error < 0) ? 12'(-error) : 12'(error);
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // Sync correlation (stage 1)
+  // ------------------------------------------------------------------
+
+  logic               sync_b0;
+  logic               sync_b1;
+  logic signed [20:0] signed_re;
+  logic signed [20:0] signed_im;
+  logic signed [20:0] crossed_re;
+  logic signed [20:0] crossed_im;
+  logic signed [27:0] correlation_re;
+  logic signed [27:0] correlation_im;
+  logic        [26:0] energy;
+
+  always_comb begin
+    sync_b0 = 1'b0;
+    sync_b1 = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (stage_carrier[1] == 7'(c)) begin
+        sync_b0 = SYNC_PATTERN[2 * c];
+        sync_b1 = SYNC_PATTERN[2 * c + 1];
+      end
+    end
+  end
+
+  // z * conj(s) for s = (1 - 2 b0) + j (1 - 2 b1), with add and subtract only
+  assign signed_re  = sync_b0 ? -21'(differential_re) : 21'(differential_re);
+  assign signed_im  = sync_b0 ? -21'(differential_im) : 21'(differential_im);
+  assign crossed_re = sync_b1 ? -21'(differential_im) : 21'(differential_im);
+  assign crossed_im = sync_b1 ? -21'(differential_re) : 21'(differential_re);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      correlation_re <= 28'sd0;
+      correlation_im <= 28'sd0;
+      energy         <= 27'd0;
+    end else if (state == RUN && slot_cycle == 3'd4 && stage_valid[1]) begin
+      correlation_re <= correlation_re + 28'(signed_re) + 28'(crossed_re);
+      correlation_im <= correlation_im + 28'(signed_im) - 28'(crossed_im);
+      energy         <= energy + 27'(magnitude(differential_re)) + 27'(magnitude(differential_im));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Decision and header (stage 3)
+  // ------------------------------------------------------------------
+
+  logic        [6:0]  header_carrier;
+  logic        [6:0]  header_index;
+  logic signed [21:0] header_sum;
+  logic signed [21:0] header_sum_next;
+  logic               header_bit;
+  logic        [7:0]  crc;
+  logic               crc_error;
+  logic        [2:0]  header_field;
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd0) begin
+      decision_re <= derotated_re;
+      decision_im <= derotated_im;
+      decision_m2 <= 21'(magnitude(derotated_re)) - 21'(magnitude(derotated_im));
+    end
+  end
+
+  // Decided point: b0 = re < 0, b1 = im < 0, b2 = |re| < |im|
+  always_comb begin
+    case (modulation)
+      MOD_DQPSK: begin
+        point_re = decision_re[19] ? -POINT_QPSK : POINT_QPSK;
+        point_im = decision_im[19] ? -POINT_QPSK : POINT_QPSK;
+      end
+      MOD_D8PSK: begin
+        point_re = decision_m2[20] ? POINT_FAR : POINT_NEAR;
+        point_im = decision_m2[20] ? POINT_NEAR : POINT_FAR;
+        if (decision_re[19]) begin
+          point_re = -point_re;
+        end
+        if (decision_im[19]) begin
+          point_im = -point_im;
+        end
+      end
+      default: begin
+        point_re = decision_re[19] ? -POINT_AXIS : POINT_AXIS;
+        point_im = 16'sd0;
+      end
+    endcase
+  end
+
+  assign header_carrier  = stage_carrier[3];
+  assign header_sum_next = (header_carrier < 7'd24) ? 22'(derotated_re) : header_sum + 22'(derotated_re);
+  assign header_bit      = header_sum_next[21];
+  assign header_index    = header_carrier - 7'd48;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      crc          <= 8'd0;
+      crc_error    <= 1'b0;
+      header_field <= 3'd0;
+    end else if (state == RUN && slot_cycle == 3'd0 && stage_valid[3] && kind == JOB_HEADER) begin
+      header_sum <= header_sum_next;
+      if (header_carrier >= 7'd48 && header_index < 7'd16) begin
+        crc <= {crc[6:0], 1'b0} ^ ((crc[7] ^ header_bit) ? 8'h07 : 8'h00);
+        if (header_index < 7'd3) begin
+          header_field[header_index[1:0]] <= header_bit;
+        end
+      end else if (header_carrier >= 7'd48) begin
+        // Received CRC bits come LSB first, so compare against bit 0 and shift
+        crc_error <= crc_error | (header_bit ^ crc[0]);
+        crc       <= crc >> 1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Noise update and soft values (stage 4)
+  // ------------------------------------------------------------------
+
+  logic        [6:0]  weight_carrier;
+  logic        [2:0]  entry;
+  logic        [3:0]  word;
+  logic               word_fetch;
+  logic        [3:0]  fetch_word;
+  logic               word_store;
+  logic        [59:0] noise_word;
+  logic        [11:0] noise_old;
+  logic signed [12:0] noise_delta;
+  logic signed [12:0] noise_step;
+  logic        [11:0] noise_new;
+  logic        [3:0]  weight_shift;
+  logic signed [19:0] metric_re;
+  logic signed [19:0] metric_im;
+  logic signed [20:0] metric_m2;
+  logic signed [20:0] metric;
+  logic signed [20:0] weighted;
+  logic [63:0]        noise_rdata;
+
+  assign weight_carrier = stage_carrier[4];
+  assign entry          = 3'(weight_carrier % 7'd5);
+  assign word           = 4'(weight_carrier / 7'd5);
+
+  // Word 0 is fetched while carrier 0 decides, word w + 1 while the last carrier of word w weights
+  assign word_fetch = (state == RUN) && noise_job &&
+                      ((stage_valid[4] && entry == 3'd4) || (stage_valid[3] && stage_carrier[3] == 7'd0));
+  assign fetch_word = (stage_valid[4] && entry == 3'd4) ? word + 4'd1 : 4'd0;
+  assign word_store = (state == RUN) && noise_job && stage_valid[4] &&
+                      (entry == 3'd4 || weight_carrier == 7'(CARRIERS - 1));
+
+  assign noise_rdata = (dm_phase == 2'd1) ? nm_rdata_p1 :
+                       (dm_phase == 2'd2) ? nm_rdata_p2 :
+                       nm_rdata_p0;
+
+  assign noise_old  = noise_word[12 * entry +: 12];
+  assign noise_delta = 13'(noise_sample) - 13'(noise_old);
+  assign noise_step  = noise_delta >>> 3;
+  assign noise_new  = 12'(13'(noise_old) + noise_step);
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd3 && word_fetch) begin
+      noise_word <= noise_rdata[59:0];
+    end else if (slot_cycle == 3'd1 && noise_job && stage_valid[4]) begin
+      noise_word[12 * entry +: 12] <= noise_new;
+      weight_shift                 <= (bit_length(noise_new) > 4'd2) ? bit_length(noise_new) - 4'd2 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd0) begin
+      metric_re <= decision_re;
+      metric_im <= decision_im;
+      metric_m2 <= decision_m2;
+    end
+  end
+
+  assign metric   = (slot_cycle == 3'd2) ? 21'(metric_re) :
+                    (slot_cycle == 3'd3) ? 21'(metric_im) :
+                    metric_m2;
+  assign weighted = metric >>> weight_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_valid    <= 1'b0;
+      soft_position <= 12'd0;
+      soft_value    <= 4'd0;
+      position      <= 14'd0;
+    end else begin
+      soft_valid <= 1'b0;
+      if (accept) begin
+        position <= first_position;
+      end else if (state == RUN && data_job && stage_valid[4] && slot_cycle >= 3'd2 &&
+                   slot_cycle - 3'd2 < 3'(modulation)) begin
+        soft_valid    <= (position[13:12] == 2'd0);
+        soft_position <= position[11:0];
+        position      <= position + 14'd1;
+        if (erased) begin
+          soft_value <= SOFT_ERASED;
+        end else if (weighted > 21'sd7) begin
+          soft_value <= 4'sd7;
+        end else if (weighted < -21'sd7) begin
+          soft_value <= -4'sd7;
+        end else begin
+          soft_value <= weighted[3:0];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Noise-map requests
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nm_req  <= 3'd0;
+      nm_we   <= 1'b0;
+      nm_addr <= 9'd0;
+    end else begin
+      nm_req <= 3'd0;
+      nm_we  <= 1'b0;
+      if (state == FILL) begin
+        nm_req  <= 3'b111;
+        nm_we   <= 1'b1;
+        nm_addr <= fill_addr;
+      end else if (slot_cycle == 3'd0 && word_fetch) begin
+        nm_req  <= phase_select;
+        nm_addr <= {slot, fetch_word};
+      end else if (slot_cycle == 3'd2 && word_store) begin
+        nm_req  <= phase_select;
+        nm_we   <= 1'b1;
+        nm_addr <= {slot, word};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FILL) begin
+      nm_wdata <= {4'd0, {5{cfg_noise_init}}};
+    end else if (slot_cycle == 3'd2 && word_store) begin
+      nm_wdata <= {4'd0, noise_word};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Job end: sync decision, rotation estimate, results
+  // ------------------------------------------------------------------
+
+  logic [28:0] correlation_sum;
+  logic [27:0] correlation_max;
+  logic        sync_found;
+  logic [4:0]  rotation_shift;
+
+  always_ff @(posedge clk) begin
+    if (state == FINISH && finish_step == 2'd0) begin
+      correlation_sum <= 29'(magnitude28(correlation_re)) + 29'(magnitude28(correlation_im));
+      correlation_max <= (magnitude28(correlation_re) > magnitude28(correlation_im)) ?
+                         magnitude28(correlation_re) : magnitude28(correlation_im);
+    end
+    if (state == FINISH && finish_step == 2'd1) begin
+      sync_found     <= (32'(correlation_sum) << 2) > (32'(energy) + (32'(energy) << 1));
+      rotation_shift <= (bit_length28(correlation_max) > 5'd10) ? bit_length28(correlation_max) - 5'd10 : 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid      <= 1'b0;
+      result_phase      <= 2'd0;
+      result_sync_found <= 1'b0;
+      result_header_ok  <= 1'b0;
+      result_modulation <= 2'd0;
+      result_blocks     <= 1'b0;
+      phase_rotation_re <= '0;
+      phase_rotation_im <= '0;
+    end else begin
+      result_valid <= 1'b0;
+      if (state == FINISH && finish_step == 2'd2) begin
+        result_valid      <= 1'b1;
+        result_phase      <= dm_phase;
+        result_sync_found <= (kind == JOB_SEARCH) && sync_found;
+        result_header_ok  <= (kind == JOB_HEADER) && !crc_error && (header_field[1:0] != 2'd0);
+        result_modulation <= header_field[1:0];
+        result_blocks     <= header_field[2];
+        for (int p = 0; p < 3; p++) begin
+          if ((kind == JOB_SEARCH || kind == JOB_SYNC) && dm_phase == 2'(p)) begin
+            phase_rotation_re[p] <= 11'(correlation_re >>> rotation_shift);
+            phase_rotation_im[p] <= 11'(correlation_im >>> rotation_shift);
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Helpers
+  // ------------------------------------------------------------------
+
+  function automatic logic signed [19:0] saturate(input logic signed [36:0] value);
+    if (value > 37'sd524287) begin
+      saturate = 20'sh7ffff;
+    end else if (value < -37'sd524288) begin
+      saturate = 20'sh80000;
+    end else begin
+      saturate = value[19:0];
+    end
+  endfunction
+
+  function automatic logic [19:0] magnitude(input logic signed [19:0] value);
+    magnitude = value[19] ? 20'(-value) : 20'(value);
+  endfunction
+
+  function automatic logic [27:0] magnitude28(input logic signed [27:0] value);
+    magnitude28 = value[27] ? 28'(-value) : 28'(value);
+  endfunction
+
+  function automatic logic [7:0] bit_reverse(input logic [7:0] value);
+    for (int i = 0; i < 8; i++) begin
+      bit_reverse[i] = value[7 - i];
+    end
+  endfunction
+
+  function automatic logic [3:0] bit_length(input logic [11:0] value);
+    bit_length = 4'd0;
+    for (int i = 0; i < 12; i++) begin
+      if (value[i]) begin
+        bit_length = 4'(i + 1);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] bit_length28(input logic [27:0] value);
+    bit_length28 = 5'd0;
+    for (int i = 0; i < 28; i++) begin
+      if (value[i]) begin
+        bit_length28 = 5'(i + 1);
+      end
+    end
+  endfunction
+
+endmodule

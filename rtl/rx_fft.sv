@@ -1,0 +1,317 @@
+// ------------------------------------------------------------------
+// rx_fft.sv
+// 256-point radix-2 in-place FFT on a symbol buffer
+// ------------------------------------------------------------------
+
+module rx_fft (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Jobs
+  input  logic        job_valid,
+  input  logic [1:0]  job_phase,
+  input  logic        job_buffer,
+  input  logic        job_urgent,
+  output logic        job_ready,
+  output logic        done_valid,
+  output logic [1:0]  done_phase,
+  output logic        done_buffer,
+  output logic        busy,
+
+  // Symbol buffer port
+  output logic        fft_req,
+  output logic        fft_we,
+  output logic [7:0]  fft_addr,
+  output logic [31:0] fft_wdata,
+  output logic [1:0]  fft_phase,
+  output logic        fft_buffer,
+  input  logic [31:0] fft_rdata
+);
+
+  // ------------------------------------------------------------------
+  // Job context
+  // ------------------------------------------------------------------
+
+  logic        running;
+  logic        current_urgent;
+  logic [2:0]  stage;
+  logic [7:0]  butterfly;
+  logic [1:0]  slot_phase;
+
+  logic        suspended;
+  logic [1:0]  suspended_phase;
+  logic        suspended_buffer;
+  logic [2:0]  suspended_stage;
+  logic [7:0]  suspended_butterfly;
+
+  logic        accept;
+  logic        resume;
+  logic        yield_request;
+  logic        stage_issued;
+  logic        drained;
+  logic        stage_end;
+  logic        issue;
+
+  // Butterflies in flight: entry 0 is read in this slot, entry 1 writes A', entry 3 writes B'
+  logic [3:0]       entry_valid;
+  logic [3:0][7:0]  entry_addr;
+
+  logic [7:0]  span;
+  logic [7:0]  low_mask;
+  logic [7:0]  issue_addr;
+  logic [6:0]  twiddle_index;
+
+  assign job_ready     = !running && (!suspended || job_urgent);
+  assign accept        = job_valid && job_ready;
+  assign resume        = !running && suspended && !accept;
+  assign yield_request = running && !current_urgent && !suspended && job_valid && job_urgent;
+  assign busy          = running || suspended;
+
+  assign span          = 8'd128 >> stage;
+  assign low_mask      = span - 8'd1;
+  assign issue_addr    = ((butterfly & ~low_mask) << 1) | (butterfly & low_mask);
+  assign twiddle_index = 7'(entry_addr[1] << stage);
+
+  assign stage_issued  = butterfly[7];
+  assign issue         = running && (slot_phase == 2'd0) && !stage_issued && !yield_request;
+
+  // A stage may end once its last B' write is under way, so the next stage reads only written data
+  assign drained       = (slot_phase == 2'd3) && !entry_valid[0] && !entry_valid[1] && !entry_valid[2];
+  assign stage_end     = running && drained && stage_issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running             <= 1'b0;
+      current_urgent      <= 1'b0;
+      fft_phase           <= 2'd0;
+      fft_buffer          <= 1'b0;
+      stage               <= 3'd0;
+      butterfly           <= 8'd0;
+      slot_phase          <= 2'd0;
+      suspended           <= 1'b0;
+      suspended_phase     <= 2'd0;
+      suspended_buffer    <= 1'b0;
+      suspended_stage     <= 3'd0;
+      suspended_butterfly <= 8'd0;
+      done_valid          <= 1'b0;
+      done_phase          <= 2'd0;
+      done_buffer         <= 1'b0;
+    end else begin
+      done_valid <= 1'b0;
+
+      if (accept) begin
+        running        <= 1'b1;
+        current_urgent <= job_urgent;
+        fft_phase      <= job_phase;
+        fft_buffer     <= job_buffer;
+        stage          <= 3'd0;
+        butterfly      <= 8'd0;
+        slot_phase     <= 2'd0;
+      end else if (resume) begin
+        running        <= 1'b1;
+        current_urgent <= 1'b0;
+        fft_phase      <= suspended_phase;
+        fft_buffer     <= suspended_buffer;
+        stage          <= suspended_stage;
+        butterfly      <= suspended_butterfly;
+        slot_phase     <= 2'd0;
+        suspended      <= 1'b0;
+      end else if (running) begin
+        slot_phase <= slot_phase + 2'd1;
+
+        if (issue) begin
+          butterfly <= butterfly + 8'd1;
+        end
+
+        // Stage and job end
+        if (stage_end && stage == 3'd7) begin
+          running     <= 1'b0;
+          done_valid  <= 1'b1;
+          done_phase  <= fft_phase;
+          done_buffer <= fft_buffer;
+        end else if (stage_end) begin
+          stage     <= stage + 3'd1;
+          butterfly <= 8'd0;
+        end
+
+        // Park a sync-search transform for an urgent job
+        if (drained && yield_request && !(stage_end && stage == 3'd7)) begin
+          running             <= 1'b0;
+          suspended           <= 1'b1;
+          suspended_phase     <= fft_phase;
+          suspended_buffer    <= fft_buffer;
+          suspended_stage     <= stage_end ? stage + 3'd1 : stage;
+          suspended_butterfly <= stage_end ? 8'd0 : butterfly;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Butterfly pipeline and memory requests
+  // ------------------------------------------------------------------
+
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [15:0] upper_re;
+  logic signed [15:0] upper_im;
+  logic signed [16:0] diff_re;
+  logic signed [16:0] diff_im;
+  logic signed [13:0] twiddle_re;
+  logic signed [13:0] twiddle_im;
+  logic signed [13:0] rom_re;
+  logic signed [13:0] rom_im;
+  logic signed [16:0] multiplier_x;
+  logic signed [13:0] multiplier_y;
+  logic signed [30:0] product;
+  logic signed [31:0] accumulator;
+  logic signed [31:0] accumulator_next;
+  logic signed [15:0] lower_re;
+  logic signed [15:0] lower_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 4'd0;
+      entry_addr  <= '0;
+      fft_req     <= 1'b0;
+      fft_we      <= 1'b0;
+      fft_addr    <= 8'd0;
+    end else begin
+      fft_req <= 1'b0;
+      fft_we  <= 1'b0;
+
+      if (running) begin
+        case (slot_phase)
+          2'd0: begin
+            fft_req        <= issue;
+            fft_addr       <= issue_addr;
+            entry_valid[0] <= issue;
+            entry_addr[0]  <= issue_addr;
+          end
+          2'd1: begin
+            fft_req  <= entry_valid[0];
+            fft_addr <= entry_addr[0] | span;
+          end
+          2'd2: begin
+            fft_req  <= entry_valid[3];
+            fft_we   <= 1'b1;
+            fft_addr <= entry_addr[3] | span;
+          end
+          default: begin
+            fft_req     <= entry_valid[1];
+            fft_we      <= 1'b1;
+            fft_addr    <= entry_addr[1];
+            entry_valid <= {entry_valid[2:0], 1'b0};
+            entry_addr  <= {entry_addr[2:0], 8'd0};
+          end
+        endcase
+      end
+    end
+  end
+
+  // Write data: B' of entry 3 in phase 2, A' of entry 1 in phase 3
+  always_ff @(posedge clk) begin
+    if (slot_phase == 2'd2) begin
+      fft_wdata <= {lower_re, lower_im};
+    end else if (slot_phase == 2'd3) begin
+      fft_wdata <= {upper_re, upper_im};
+    end
+  end
+
+  // Operands
+  always_ff @(posedge clk) begin
+    if (slot_phase == 2'd3) begin
+      a_re <= fft_rdata[31:16];
+      a_im <= fft_rdata[15:0];
+    end
+    if (slot_phase == 2'd0) begin
+      b_re <= fft_rdata[31:16];
+      b_im <= fft_rdata[15:0];
+    end
+  end
+
+  rx_fft_twiddle u_twiddle (
+    .index      (twiddle_index),
+    .twiddle_re (rom_re),
+    .twiddle_im (rom_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot_phase == 2'd1) begin
+      upper_re   <= half_sum(a_re, b_re);
+      upper_im   <= half_sum(a_im, b_im);
+      diff_re    <= 17'(a_re) - 17'(b_re);
+      diff_im    <= 17'(a_im) - 17'(b_im);
+      twiddle_re <= rom_re;
+      twiddle_im <= rom_im;
+    end
+  end
+
+  // One multiplier, four products a butterfly
+  always_comb begin
+    case (slot_phase)
+      2'd2:    multiplier_x = diff_re;
+      2'd3:    multiplier_x = diff_im;
+      2'd0:    multiplier_x = diff_re;
+      default: multiplier_x = diff_im;
+    endcase
+    case (slot_phase)
+      2'd2:    multiplier_y = twiddle_re;
+      2'd3:    multiplier_y = twiddle_im;
+      2'd0:    multiplier_y = twiddle_im;
+      default: multiplier_y = twiddle_re;
+    endcase
+  end
+
+  rx_fft_multiplier #(
+    .X_WIDTH (17),
+    .Y_WIDTH (14)
+  ) u_multiplier (
+    .clk     (clk),
+    .x       (multiplier_x),
+    .y       (multiplier_y),
+    .product (product)
+  );
+
+  // Products arrive in phases 0..3: re*wr, im*wi, re*wi, im*wr
+  always_comb begin
+    case (slot_phase)
+      2'd0:    accumulator_next = 32'sd4096 + 32'(product);
+      2'd1:    accumulator_next = accumulator - 32'(product);
+      2'd2:    accumulator_next = 32'sd4096 + 32'(product);
+      default: accumulator_next = accumulator + 32'(product);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    accumulator <= accumulator_next;
+    if (slot_phase == 2'd2) begin
+      lower_re <= saturate(accumulator);
+    end
+    if (slot_phase == 2'd0) begin
+      lower_im <= saturate(accumulator);
+    end
+  end
+
+  // (a + b + 1) >>> 1 always fits 16 bits, so A' needs no clamp
+  function automatic logic signed [15:0] half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [16:0] sum;
+    sum      = 17'(a) + 17'(b) + 17'sd1;
+    half_sum = 16'(sum >>> 1);
+  endfunction
+
+  function automatic logic signed [15:0] saturate(input logic signed [31:0] value);
+    logic signed [18:0] scaled;
+    scaled = 19'(value >>> 13);
+    if (scaled > 19'sd32767) begin
+      saturate = 16'sh7fff;
+    end else if (scaled < -19'sd32768) begin
+      saturate = 16'sh8000;
+    end else begin
+      saturate = scaled[15:0];
+    end
+  endfunction
+
+endmodule
