@@ -88,8 +88,8 @@ POSITIONS register (39 at 50 Hz, 32 at 60 Hz). The rest of the half cycle up to 
 carries no symbol. At 50 Hz the half cycle is 12,000 samples and the guard 300 samples, and at 60 Hz 10,000 and 400.
 
 Every half cycle is divided into 32 noise slots of L = floor(H / 32) samples, where H is the measured half-cycle
-length in samples. Sample n belongs to slot min(31, floor(n / L)). A position belongs to the slot of its middle
-sample, sample 150 of its 300, so position p is in slot min(31, floor((300 p + 150) / L)).
+length in samples (section 3.1), so sample n belongs to slot min(31, floor(n / L)). A position belongs to the slot
+of its middle sample, sample 150 of its 300.
 
 2.3 Frame structure
 -------------------
@@ -203,36 +203,62 @@ in bits 4v + 3 to 4v.
 3.1 Front end
 -------------
 
-There is one front end per phase (rx_front_end, parameter PHASE). It registers the AFE inputs and handles each
-sample well within the 100 cycles before the next one.
+There is one front end per phase (rx_front_end). It registers the AFE inputs at the port and handles each sample in
+8 cycles plus 1 to 33 cycles of profile update, so samples must come at least 45 cycles apart (they come every 100).
 
-Crossing tracking starts with the first zero-crossing pulse after reset, and the front end ignores the samples
-before it. An unlocked phase accepts every pulse and restarts its grid at once, so symbols flow from the first pulse
-on. H is the last measured interval between accepted crossings, or 12,000 before one is known. The phase locks when
-two successive intervals agree within W = floor(5 H / 256) samples, which is 234 at 50 Hz (2%). A locked phase
-accepts a pulse only within W samples of the predicted crossing, H samples after the last one, and takes H from
-each accepted interval. When the prediction is reached without a pulse, the grid restarts there (flywheel), and a
-pulse up to W samples later is still accepted and restarts the grid again. Otherwise the crossing counts as missed.
-Four missed crossings in a row unlock the phase and raise lock_lost, on which frame control drops a frame in
-progress. A pulse outside the window, such as the one after a mains phase jump, is ignored.
+**Crossings.** Tracking starts with the first zero-crossing pulse after reset. The samples before it are ignored
+entirely. The sample that carries an accepted pulse is sample n = 0 of the new grid, and the interval count of each
+later sample is cand = min(n, 16,383). H, the half-cycle estimate, is 12,000 after reset, and the acceptance window
+is W = floor(5 H / 256), 234 samples at 50 Hz (2%). The rules are listed below.
 
-The impulse profile holds one 12-bit value P[s] per noise slot, 0 after reset. At the end of each slot it is
-updated as P[s] = P[s] + ((peak_s - P[s]) >>> 2), where peak_s is the largest sample magnitude seen in the slot in
-this half cycle. The magnitude of -2048 is taken as 2047. Each sample x is then handled against CLIP_LEVEL as
-follows:
+.. list-table:: Crossing rules
+   :header-rows: 1
+   :widths: 22 78
 
-* abs(x) > CLIP_LEVEL and P[slot] > CLIP_LEVEL: the sample is blanked (set to 0) and the window marked erased,
+   * - State
+     - Rule
+   * - Unlocked
+     - Every pulse is accepted and restarts the grid. From the second pulse on, H takes the interval cand. The phase
+       locks when an interval was already known and H - W <= cand <= H + W (H and W before the update) with
+       cand below 16,383.
+   * - Locked
+     - A pulse with H - W <= cand <= H + W is accepted, restarts the grid and sets H to cand. Other pulses are
+       ignored. When cand reaches H without an accepted pulse, the grid restarts there (flywheel).
+   * - After a flywheel restart
+     - A pulse with cand <= W, counted from the flywheel restart, is accepted late, restarts the grid again and sets
+       H to min(H + cand, 16,383). At cand = W + 1 without one the crossing counts as missed. The fourth missed
+       crossing in a row unlocks the phase, keeps H and raises lock_lost, on which frame control drops a frame in
+       progress.
+
+Every restart raises the crossing pulse, so a late crossing gives two. A pulse outside the window, such as the one
+after a mains phase jump beyond 2%, is ignored and the grid runs on from the prediction.
+
+**Slots and impulse profile.** The slot length L of section 2.2 takes H as set by the restart, and a length of 0
+acts as 1. The slot advances every L samples and stays at 31 until the next restart. A slot ends when the slot
+advances and at every restart after the first, except the restart on a late pulse, which keeps slot 0 of the
+flywheel grid and its peak running. The impulse profile holds one value P[s] per slot, 0 after reset and at most
+2,047. At the end of slot s it is updated as P[s] = P[s] + ((peak_s - P[s]) >>> 2), where peak_s is the largest
+sample magnitude of the slot in this half cycle, and the magnitude of -2048 is taken as 2047.
+
+Each sample is handled after the grid and slot update, with the profile value of its slot before that slot's own
+update:
+
+* abs(x) > CLIP_LEVEL and P[slot] > CLIP_LEVEL: the sample is blanked (set to 0),
 * abs(x) > CLIP_LEVEL otherwise: the sample is clipped to plus or minus CLIP_LEVEL,
 * otherwise the sample passes unchanged.
 
 A full-scale impulse raises its slot's profile to 511, 895, 1,183, 1,399, 1,561 and 1,682 in six half cycles, so
-at the reset CLIP_LEVEL of 1,600 an impulse recurring in one slot is blanked from the seventh half cycle on.
+at the reset CLIP_LEVEL of 1,600 an impulse that recurs in one slot is blanked from the seventh half cycle on, and
+at a CLIP_LEVEL below 511 from the second.
 
-The window samples 22 to 277 of each position are written to a free symbol buffer of the phase, sample n of the
-window at address n, as I = sample <<< 3 sign-extended to 16 bits and Q = 0. At the end of the window the front end
-reports the symbol with its buffer, position, slot, a re-sync flag for position 0 and the erased flag, which is set
-when any window sample was blanked. A window that starts with no free buffer, or while frame control has parked the
-units, is dropped and counted as an overrun. A crossing that restarts the grid abandons a window in progress.
+**Windows.** Positions count to 63 and then stay there. For positions below POSITIONS, samples 22 to 277 form the
+window. Sample n of the window is written at address n - 22 of a symbol buffer of the phase as I = sample <<< 3,
+sign-extended to 16 bits, and Q = 0. At the window's first sample the front end claims buffer a if it is free, else
+b. When neither is free, or while frame control has parked the units, the window is dropped and counted as one
+overrun. A park that begins during a window also drops it with one overrun. One cycle after the window's last write
+the front end reports the symbol with its buffer, its position, the slot of its sample 150, a re-sync flag for
+position 0 and the erased flag, which is set when any of the 256 window samples was blanked. A restart during a
+window abandons the window without an overrun, and the front end keeps the claimed buffer for its next window.
 
 3.2 Symbol buffers
 ------------------
