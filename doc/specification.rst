@@ -75,8 +75,8 @@ symbol belongs to carrier c = j div bps and bit b = j mod bps, so the carriers c
 b0 first.
 
 Because the window starts 22 samples into the prefix, every product z is rotated by -2 pi (22 + d) / 256, where d
-is the offset of the transmitter's grid behind the receiver's. This is -30.9 degrees at d = 0 and 22.5 degrees more
-for every 16 samples of offset. The demapper estimates the rotation on every sync symbol and removes it
+is the offset of the transmitter's grid behind the receiver's. This is -30.9 degrees at d = 0, and it changes by a
+further -22.5 degrees for every 16 samples of offset. The demapper estimates the rotation on every sync symbol and removes it
 (section 3.4).
 
 2.2 Symbol grid and noise slots
@@ -125,8 +125,8 @@ never sits at position 0, because a frame whose sync is at position P - 1 gets a
      - 40
      - 239 or 478
 
-The longest frame that the latency figure refers to is the two-block D8PSK frame, 40 symbols and one re-sync after
-the crossing inside it.
+The longest frame, which the latency figure refers to, is the two-block D8PSK frame. It spans one crossing, or two
+when its sync is at position 38 or later, and takes a re-sync after each.
 
 2.4 Sync symbol
 ---------------
@@ -240,20 +240,17 @@ flywheel grid and its peak running. The impulse profile holds one value P[s] per
 2,047. At the end of slot s it is updated as P[s] = P[s] + ((peak_s - P[s]) >>> 2), where peak_s is the largest
 sample magnitude of the slot in this half cycle, and the magnitude of -2048 is taken as 2047.
 
-Each sample is handled after the grid and slot update, with the profile value of its slot before that slot's own
-update:
-
-* abs(x) > CLIP_LEVEL and P[slot] > CLIP_LEVEL: the sample is blanked (set to 0),
-* abs(x) > CLIP_LEVEL otherwise: the sample is clipped to plus or minus CLIP_LEVEL,
-* otherwise the sample passes unchanged.
+Each sample x is handled after the grid and slot update, with the profile value of its slot before that slot's own
+update. A sample with abs(x) > CLIP_LEVEL is blanked (set to 0) where P[slot] > CLIP_LEVEL too, and clipped to plus
+or minus CLIP_LEVEL otherwise. Every other sample passes unchanged.
 
 A full-scale impulse raises its slot's profile to 511, 895, 1,183, 1,399, 1,561 and 1,682 in six half cycles, so
 at the reset CLIP_LEVEL of 1,600 an impulse that recurs in one slot is blanked from the seventh half cycle on, and
 at a CLIP_LEVEL below 511 from the second.
 
-**Windows.** Positions count to 63 and then stay there. For positions below POSITIONS, samples 22 to 277 form the
-window. Sample n of the window is written at address n - 22 of a symbol buffer of the phase as I = sample <<< 3,
-sign-extended to 16 bits, and Q = 0. At the window's first sample the front end claims buffer a if it is free, else
+**Windows.** Positions count to 63 and then stay there. For positions below POSITIONS, the samples at offsets 22
+to 277 of the position form the window. The sample at offset k is written at address k - 22 of a symbol buffer of
+the phase as I = sample <<< 3, sign-extended to 16 bits, and Q = 0. At the window's first sample the front end claims buffer a if it is free, else
 b. When neither is free, or while frame control has parked the units, the window is dropped and counted as one
 overrun. A park that begins during a window also drops it with one overrun. One cycle after the window's last write
 the front end reports the symbol with its buffer, its position, the slot of its sample 150, a re-sync flag for
@@ -302,12 +299,12 @@ rx_demapper reads bins 8 to 80 of a transformed symbol and runs one of four jobs
 DATA. Every job handles one carrier every five cycles in a fixed pipeline and takes about 385 cycles. sat20 clamps
 to 20 bits signed.
 
-The differential products are, with X_k = a + jb and X_(k-1) = c + jd,
+The differential products are, with X_k = a + jb and X_(k-1) = g + jh,
 
 .. code-block:: text
 
-   z.re = sat20((a*c + b*d) >>> 6)
-   z.im = sat20((b*c - a*d) >>> 6)
+   z.re = sat20((a*g + b*h) >>> 6)
+   z.im = sat20((b*g - a*h) >>> 6)
 
 SEARCH and SYNC correlate the products with the sync pattern. With sr = 1 - 2 b0 and si = 1 - 2 b1 of carrier c's
 sync bits, each carrier adds z conj(sr + j si) = (sr z.re + si z.im) + j (sr z.im - si z.re), which is exact and
@@ -364,10 +361,10 @@ map. SEARCH, SYNC and HEADER jobs ignore the erased flag and never touch the noi
 never give erased values.
 
 The noise map of a phase holds 32 slots x 72 carriers. The estimate of carrier c in slot s is in word
-16 s + c div 5, bits 12 e + 11 to 12 e with e = c mod 5. Bits 63 to 60 are 0, word 16 s + 14 holds only carriers 70
-and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a symbol. After reset and after
-memory BIST the demapper writes every word of the three maps with five copies of NOISE_INIT, the three maps in
-parallel in 512 cycles, before frame control lets the first job through.
+16 s + c div 5, bits 12 k + 11 to 12 k with k = c mod 5. Bits 63 to 60 are 0, word 16 s + 14 holds only carriers 70
+and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a
+symbol. After reset and after memory BIST the demapper writes every word of the three maps with five copies of
+NOISE_INIT, the three maps in parallel in 512 cycles, before frame control lets the first job through.
 
 The soft values go to the deinterleaver at most one a cycle, carriers in ascending order with b0 first, at position
 t = symbol_index x 72 bps + c bps + b, where symbol_index counts the data symbols of the block from 0. Values with
@@ -506,7 +503,7 @@ organisation is listed below.
      - 512 x 32
      - 4,096 soft values of one FEC block, eight a word
      - deinterleaver
-     - one read a cycle while decoding
+     - two reads a trellis step while decoding
    * - u_rs_0, u_rs_1
      - 256 x 16
      - one codeword, byte and erased flag
@@ -518,8 +515,8 @@ organisation is listed below.
      - Viterbi decoder
      - one write a step and traceback reads between
 
-The survivor memory needs 64 words because a traceback reads 47 steps while the decoder goes on writing: 32 steps
-of depth and two decode blocks of 16.
+The survivor memory needs 64 words because a traceback reads 47 steps back while the decoder goes on writing, which
+makes 32 steps of depth and two decode blocks of 16.
 
 6 Clocks and resets
 ===================
