@@ -288,16 +288,17 @@ so each stage halves the values and the transform returns the DFT divided by 256
 AFE samples gives a bin of magnitude about 4a.
 
 The FFT issues one butterfly every four cycles (read a, read b, write the results of earlier butterflies) and
-drains each stage before the next, which gives 8 x 131 x 4 = 4,192 cycles and a few cycles of start for one
-transform. A job that is not urgent is suspended at a butterfly boundary when an urgent job arrives, and resumed
-after it. At most one job is suspended, and an urgent job is never suspended.
+drains each stage before the next, which gives 8 x 131 x 4 = 4,192 cycles. In the unit's simulation a transform took
+4,194 cycles from job acceptance to done_valid. A job that is not urgent is suspended at a butterfly boundary when
+an urgent job arrives, and resumed after it, and the urgent job was accepted 10 to 17 cycles after it arrived. At
+most one job is suspended, and an urgent job is never suspended.
 
 3.4 Demapper
 ------------
 
 rx_demapper reads bins 8 to 80 of a transformed symbol and runs one of four jobs: SEARCH, SYNC (re-sync), HEADER or
-DATA. Every job handles one carrier every five cycles in a fixed pipeline and takes about 385 cycles. sat20 clamps
-to 20 bits signed.
+DATA. Every job handles one carrier every five cycles in a fixed pipeline, and in the unit's simulation every job
+kind took 383 cycles from acceptance to result_valid. sat20 clamps to 20 bits signed.
 
 The differential products are, with X_k = a + jb and X_(k-1) = g + jh,
 
@@ -457,8 +458,8 @@ The shared units follow four rules.
 
 * A phase inside a frame (HEADER or DATA) has priority at the FFT and the demapper. Its FFT job is urgent and
   suspends a running sync-search transform at a butterfly boundary, and its demapper job goes ahead of the waiting
-  jobs of phases in SEARCH. An idle phase's symbol therefore delays a frame by at most one butterfly at the FFT and
-  one demapping (about 385 cycles).
+  jobs of phases in SEARCH. An idle phase's symbol therefore delays a frame by at most 17 cycles at the FFT and one
+  demapping (383 cycles).
 * The first data symbol of a new FEC block waits in its symbol buffer until the Viterbi decoder has released the
   phase's deinterleaver. The symbol has a buffer for about 29,000 cycles, the time until the front end needs it for
   the window after next.
@@ -682,20 +683,20 @@ follow are listed below with their cycle counts from the units' schedules.
      - -2,200
      - section 2.1
    * - Suspension of an idle phase's transform
-     - 16
-     - 16
+     - 17
+     - 17
      - section 3.3
    * - FFT of the last symbol
-     - 4,196
-     - 4,196
+     - 4,194
+     - 4,194
      - section 3.3
    * - Wait behind an idle phase's demapping
-     - 385
-     - 385
+     - 383
+     - 383
      - section 3.4
    * - Demapping of the last symbol
-     - 385
-     - 385
+     - 383
+     - 383
      - section 3.4
    * - Viterbi, 2,048 step periods and the final traceback (45 reads)
      - 8,237
@@ -706,12 +707,13 @@ follow are listed below with their cycle counts from the units' schedules.
      - 890
      - section 3.8
    * - Total, against 24,000
-     - 11,909
-     - 20,101
+     - 11,904
+     - 20,096
      -
 
-The table adds schedule figures, not measurements. The bench measures the figure in its latency run, which prints
-FIGURE latency_cycles.
+The FFT and demapper rows were measured in the units' own simulations, and the Viterbi and RS rows are schedule
+figures. The sum is therefore an estimate. The bench measures the figure in its latency run, which prints FIGURE
+latency_cycles.
 
 9.5 Static IR drop
 ------------------
