@@ -64,7 +64,7 @@ def main():
         start = time.time()
         try:
             faults = check_case(os.path.join(cases_dir, name))
-        except (OSError, ValueError, IndexError) as error:
+        except (OSError, ValueError, IndexError, AssertionError) as error:
             faults = [f"cannot run: {error}"]
         elapsed = time.time() - start
         if faults:

@@ -375,7 +375,9 @@ def viterbi(coded, erase_threshold):
         decisions[step] = choose
         metric = np.where(choose, from1, from0)
         if (step + 1) % DECODE_BLOCK == 0 and step + 1 >= TRACEBACK_DEPTH + DECODE_BLOCK:
-            best = int(np.argmax(signed_metric(metric - metric[0])))
+            relative = signed_metric(metric - metric[0])
+            assert relative.max() - relative.min() < 256, "path metrics spread beyond 9 bits"
+            best = int(np.argmax(relative))
             bits = traceback(decisions, best, step, step - TRACEBACK_DEPTH - DECODE_BLOCK + 1)
             for index in range(done, step - TRACEBACK_DEPTH + 1):
                 decoded[index] = bits[index]
