@@ -364,8 +364,9 @@ never give erased values.
 The noise map of a phase holds 32 slots x 72 carriers. The estimate of carrier c in slot s is in word
 16 s + c div 5, bits 12 k + 11 to 12 k with k = c mod 5. Bits 63 to 60 are 0, word 16 s + 14 holds only carriers 70
 and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a
-symbol. After reset and after memory BIST the demapper writes every word of the three maps with five copies of
-NOISE_INIT, the three maps in parallel in 512 cycles, before frame control lets the first job through.
+symbol. After reset, after memory BIST and after every write to NOISE_INIT, the demapper writes every word of the
+three maps with five copies of NOISE_INIT, the three maps in parallel in 512 cycles. Frame control starts the fill
+once the demapper is idle and issues no demapper job until it ends, and symbols wait in their buffers meanwhile.
 
 The soft values go to the deinterleaver at most one a cycle, carriers in ascending order with b0 first, at position
 t = symbol_index x 72 bps + c bps + b, where symbol_index counts the data symbols of the block from 0. Values with
@@ -382,8 +383,8 @@ data symbol index, and the last data symbol of a block tells the deinterleaver t
 queues a Viterbi job. After the last block the phase returns to SEARCH. lock_lost drops a frame in progress.
 
 Frame control owns the six symbol buffers through their states (free, filling, full, transformed, in demapping),
-queues the FFT and demapper jobs under the rules of section 4, starts the noise-map fill after reset and after
-BIST, parks the units for BIST and counts overruns.
+queues the FFT and demapper jobs under the rules of section 4, starts the noise-map fill after reset, after BIST and
+after a write to NOISE_INIT, parks the units for BIST and counts overruns.
 
 3.6 Deinterleaver
 -----------------
