@@ -520,7 +520,12 @@ module santee_rx_tb;
     #(TCK_HALF_NS);
   endtask
 
-  // From Run-Test/Idle (or Test-Logic-Reset) through Shift-DR and back to Run-Test/Idle
+  task automatic tap_reset_to_idle();
+    tap_test_reset();
+    tap_moves(16'b0, 1);
+  endtask
+
+  // From Run-Test/Idle through Shift-DR and back to Run-Test/Idle
   task automatic tap_shift_dr(input logic [255:0] data_in, input int length, output logic [255:0] data_out);
     logic bit_out;
     data_out = '0;
@@ -951,7 +956,7 @@ module santee_rx_tb;
     clear_counter_base();
     wait_frames(0, 1);
     snapshot_counters();
-    tap_test_reset();
+    tap_reset_to_idle();
     tap_instruction(IR_BYPASS);
 
     limit = cycle + 200000;
@@ -1021,7 +1026,7 @@ module santee_rx_tb;
     if (received[0] < CODEWORD_BYTES)
       error("frame A not received before BIST");
 
-    tap_test_reset();
+    tap_reset_to_idle();
     ijtag_reset_model();
     bist_start(5'b00010, 5'b00000);
     wait_parked(1'b1);
@@ -1239,7 +1244,7 @@ module santee_rx_tb;
       if (length != 5 + tdr_length(c))
         error($sformatf("network with SIB %0d open has %0d bits", c, length));
       ijtag_reset_model();
-      tap_test_reset();
+      tap_reset_to_idle();
       tap_instruction(IR_IJTAG_ACCESS);
     end
 
