@@ -353,7 +353,11 @@ count up by one per event, saturate at 0xFFFF and are cleared only by ``rst_n``.
 
 A phase whose enable bit is 0 takes no samples and its front end is stopped. The enables, POSITIONS, CLIP_LEVEL and
 ERASE_THRESHOLD are meant to change only while STATUS shows the affected phases outside a frame (section 8).
-NOISE_INIT is used at the next noise-map fill, after ``rst_n`` or after BIST.
+
+Every write to NOISE_INIT refills the noise maps with the new value. Frame control waits until the demapper is
+idle, holds the demapper jobs for the 512 cycles of the fill and then resumes, and symbols wait in their buffers
+meanwhile. The maps are also filled after ``rst_n`` (with the reset value 64) and after BIST. A MAC that uses
+another initial estimate writes NOISE_INIT once after each reset, before the first frame.
 
 6 Output stream
 ===============
@@ -526,7 +530,8 @@ The block resolves every case where two requests meet on one address or resource
        phase. A symbol window that starts with no free buffer is dropped and counted in OVERRUNS.
    * - Noise-map read-modify-write
      - Only the demapper accesses the maps, one symbol at a time, so successive symbols of one slot update the map in
-       their order of arrival. The fill after reset or BIST ends before the first demapping.
+       their order of arrival. A fill (after reset, BIST or a NOISE_INIT write) starts only when the demapper is
+       idle and ends before the next demapping.
    * - Deinterleaver write against Viterbi read
      - A phase's deinterleaver is written only while its block fills and read only after the block is complete.
        The first data symbol of the next block waits in its symbol buffer until the Viterbi decoder releases the
