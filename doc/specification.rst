@@ -13,7 +13,7 @@ santee-rx specification
 santee_rx is a narrowband power-line OFDM receiver for the three phases of the mains. Each phase has its own AFE,
 which delivers one 12-bit sample every 100 cycles of the 120 MHz core clock (1.2 MS/s) and a pulse at each zero
 crossing of the mains voltage. Each phase has its own front end, two symbol buffers, a noise map and a deinterleaver
-memory. One FFT, one demapper, one Viterbi decoder and one RS decoder serve the three phases in turn. Decoded bytes
+memory. One FFT, one demapper, one Viterbi decoder and one RS decoder, the common units, serve the three phases in turn. Decoded bytes
 leave on an 8-bit AXI4-Stream master, and the MAC configures the block through an 8-bit AXI4-Stream slave. A TAP
 gives access to the memory BIST controllers through an IEEE 1687 network.
 
@@ -26,7 +26,7 @@ The data flow of one phase is shown below.
                                                          noise map
 
 Frame control (rx_frame_ctrl) keeps the frame state of every phase, owns the symbol buffers and queues the phases
-for the shared units. The ports, the packet formats, the registers and the outcome of requests that meet on one
+for the common units. The ports, the packet formats, the registers and the outcome of requests that meet on one
 resource are given in doc/interface.rst.
 
 The reference model in model/ implements sections 2 and 3 bit for bit. ``model/gen_cases.py`` generates the test
@@ -287,7 +287,7 @@ Every component is an integer, and >>> is an arithmetic shift, which rounds towa
 so each stage halves the values and the transform returns the DFT divided by 256. A carrier of amplitude a in the
 AFE samples gives a bin of magnitude about 4a.
 
-The FFT issues one butterfly every four cycles (read a, read b, write the results of earlier butterflies) and
+The FFT starts one butterfly every four cycles (read a, read b, write the results of earlier butterflies) and
 drains each stage before the next, which gives 8 x 131 x 4 = 4,192 cycles. In the unit's simulation a transform took
 4,194 cycles from job acceptance to done_valid. A job that is not urgent is suspended at a butterfly boundary when
 an urgent job arrives, and resumed after it, and the urgent job was accepted 10 to 17 cycles after it arrived. At
@@ -366,7 +366,7 @@ The noise map of a phase holds 32 slots x 72 carriers. The estimate of carrier c
 and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a
 symbol. After reset, after memory BIST and after every write to NOISE_INIT, the demapper writes every word of the
 three maps with five copies of NOISE_INIT, the three maps in parallel in 512 cycles. Frame control starts the fill
-once the demapper is idle and issues no demapper job until it ends, and symbols wait in their buffers meanwhile.
+once the demapper is idle and starts no demapper job until it ends, and symbols wait in their buffers meanwhile.
 
 The soft values go to the deinterleaver at most one a cycle, carriers in ascending order with b0 first, at position
 t = symbol_index x 72 bps + c bps + b, where symbol_index counts the data symbols of the block from 0. Values with
@@ -455,7 +455,7 @@ Both are specified at their ports in doc/interface.rst.
 4 Scheduling
 ============
 
-The shared units follow four rules.
+The common units follow four rules.
 
 * A phase inside a frame (HEADER or DATA) has priority at the FFT and the demapper. Its FFT job is urgent and
   suspends a running sync-search transform at a butterfly boundary, and its demapper job goes ahead of the waiting
@@ -528,12 +528,12 @@ tck runs the TAP, its instruction register, the SIBs and the test data registers
 clk. The only crossings are the BIST start bits into clk and the done and fail bits back into tck, each through a
 two-stage synchronizer (rx_sync) with a level handshake.
 
-Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each shared unit while it is idle
+Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each common unit while it is idle
 with no job waiting. Their test enable is scan_en or test_mode, and a running BIST controller also enables the gates
 of the units whose macros it tests. The wrappers' read registers are not gated.
 
 rst_n resets the clk domain. It is asserted asynchronously and released through rx_reset_sync, which test_mode
-bypasses. A reset of the clk domain alone clears every front end, shared unit, buffer state, register and counter,
+bypasses. A reset of the clk domain alone clears every front end, common unit, buffer state, register and counter,
 drops any frame and packet in progress and stops a running BIST controller without a result, while the TAP keeps its
 state, instruction and SIB settings. While rst_n is low and until its release has passed the synchronizer,
 s_axis_tready and m_axis_tvalid are low, so neither stream accepts a transfer while the logic behind it is in reset.

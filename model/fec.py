@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # fec.py
-# Codes shared by the transmitter and receiver models
+# Codes used by the transmitter and receiver models
 # ------------------------------------------------------------------
 
 import numpy as np

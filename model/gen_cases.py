@@ -182,7 +182,6 @@ def write_case(case):
     frame_counts = []
     header_errors = 0
     uncorrectable = 0
-    notes = []
     for phase in range(3):
         if phase in case.model_phases:
             words = [word for word in produced if (word >> 8) & 3 == phase]

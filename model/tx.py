@@ -5,9 +5,9 @@
 
 import numpy as np
 
-from fec import (BITS_PER_CARRIER, CARRIERS, FFT_SIZE, FIRST_DATA_BIN, MOD_DBPSK, MOD_DQPSK, MOD_D8PSK,
-                 PAYLOAD_BYTES, PREFIX_SAMPLES, REFERENCE_BIN, SYMBOL_SAMPLES, SYMBOLS_PER_BLOCK, SYNC_BITS,
-                 conv_encode, bytes_to_bits, header_bits, interleave, rs_encode)
+from fec import (BITS_PER_CARRIER, CARRIERS, FFT_SIZE, FIRST_DATA_BIN, PAYLOAD_BYTES, PREFIX_SAMPLES, REFERENCE_BIN,
+                 SYMBOL_SAMPLES, SYMBOLS_PER_BLOCK, SYNC_BITS, conv_encode, bytes_to_bits, header_bits, interleave,
+                 rs_encode)
 
 # ------------------------------------------------------------------
 # Differential phase mapping
