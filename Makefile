@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# Makefile
+# Synthesis and layout of santee_rx
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN    = santee_rx
+SYNTH_DIR = build/synth
+FLOW_DIR  = build/flow
+STAMP     = scripts/stamp.sh
+
+RTL_FILES ?= $(wildcard rtl/rx_pkg.sv) $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
+SDC_FILES  = $(wildcard constraints/*.sdc)
+FLOW_BASE  = flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early picture timing clean FORCE
+all: place
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTHESIS) $(DESIGN) $@ $(SYNTH_DIR)/stages constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------
+
+# Each stage runs again only when the content of its inputs has changed
+define stage
+$(FLOW_DIR)/$(1).sha256: $(3) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(STAMP) $$@ $(3) $(4)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
+	$(ROUTER) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(FLOW_BASE) flow/scan.tcl flow/pins.tcl flow/floorplan.tcl))
+$(eval $(call stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb,$(FLOW_BASE) flow/pdn.tcl))
+$(eval $(call stage,3_1_global,global_place,$(FLOW_DIR)/2_pdn.odb,$(FLOW_BASE) $(SDC_FILES) flow/pins.tcl flow/global_place.tcl))
+$(eval $(call stage,3_2_scan,scan_spares,$(FLOW_DIR)/3_1_global.odb,$(FLOW_BASE) $(SDC_FILES) flow/scan.tcl flow/spares.tcl flow/scan_spares.tcl))
+$(eval $(call stage,3_3_detail,detail_place,$(FLOW_DIR)/3_2_scan.odb,$(FLOW_BASE) flow/scan.tcl flow/spares.tcl flow/detail_place.tcl))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_3_detail.odb timing picture
+
+# Constraint checks and slow-corner timing by mode
+timing: $(FLOW_DIR)/reports/3_3_detail.func.summary $(FLOW_DIR)/reports/3_3_detail.bist.summary
+
+$(FLOW_DIR)/reports/3_3_detail.%.summary: $(FLOW_DIR)/3_3_detail.odb $(SDC_FILES) flow/report_timing.tcl
+	FLOW_STAGE=3_3_detail FLOW_MODE=$* $(TIMING_REPORT) > $(FLOW_DIR)/report_timing.$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/report_timing.$*.log; exit 1; }
+	@cat $@
+
+picture: $(FLOW_DIR)/3_3_detail.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+CHECK_FLOORPLAN = openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/3_3_detail.odb
+	CHECK_DEF=$(FLOW_DIR)/3_3_detail.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# The check must refuse a copy of the placed design with one macro mirrored
+check-floorplan-bad: $(FLOW_DIR)/3_3_detail.odb
+	sed '/^ *- u_sb_p0_a[./]u_macro /s/ N + HALO/ FS + HALO/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/flipped_macro.def
+	! CHECK_DEF=$(FLOW_DIR)/flipped_macro.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+early: $(FLOW_DIR)/3_3_detail.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_detail.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.sha256 \
+	    $(FLOW_DIR)/*.png $(FLOW_DIR)/*.rpt $(FLOW_DIR)/reports
