@@ -29,8 +29,9 @@ Frame control (rx_frame_ctrl) keeps the frame state of every phase, owns the sym
 for the common units. The ports, the packet formats, the registers and the outcome of requests that meet on one
 resource are given in doc/interface.rst.
 
-The reference model in model/ implements sections 2 and 3 bit for bit. ``model/gen_cases.py`` generates the test
-cases in tests/cases/, and ``model/check.py`` runs the receiver model on them.
+The reference model in model/ implements the signal processing of sections 2 and 3 bit for bit, though not the
+cycle timing or the scheduling. ``model/gen_cases.py`` generates the test cases in tests/cases/, and
+``model/check.py`` runs the receiver model on them.
 
 2 Frame format
 ==============

@@ -207,14 +207,8 @@ def fft(window):
 # Demapper
 # ------------------------------------------------------------------
 
-def _sync_points():
-    # the sync carriers' rotation by conj(s) as exact add/sub: (a+jb)(1-j) and its three mates
-    first = np.array(SYNC_BITS[0::2])
-    second = np.array(SYNC_BITS[1::2])
-    return first, second
-
-
-SYNC_B0, SYNC_B1 = _sync_points()
+SYNC_REAL = 1 - 2 * np.array(SYNC_BITS[0::2])
+SYNC_IMAG = 1 - 2 * np.array(SYNC_BITS[1::2])
 
 
 def unit_points(modulation):
@@ -255,8 +249,8 @@ class Demapper:
     @staticmethod
     def correlate(zr, zi):
         # z * conj(s) with s at 45 + 90 n degrees, scaled by sqrt 2
-        rr = np.where(SYNC_B0 == 0, np.where(SYNC_B1 == 0, zr + zi, zr - zi), np.where(SYNC_B1 == 0, zi - zr, -zr - zi))
-        ri = np.where(SYNC_B0 == 0, np.where(SYNC_B1 == 0, zi - zr, zr + zi), np.where(SYNC_B1 == 0, -zr - zi, zr - zi))
+        rr = SYNC_REAL * zr + SYNC_IMAG * zi
+        ri = SYNC_REAL * zi - SYNC_IMAG * zr
         return int(rr.sum()), int(ri.sum())
 
     @staticmethod
