@@ -959,7 +959,7 @@ module santee_rx_tb;
     tap_reset_to_idle();
     tap_instruction(IR_BYPASS);
 
-    limit = cycle + 200000;
+    limit = afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES;
     while (!(packet_open && packet_tid == 2'd0 && packet_bytes >= 100) && cycle < limit)
       @(posedge clk);
     if (!(packet_open && packet_tid == 2'd0))
