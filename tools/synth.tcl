@@ -7,7 +7,7 @@
 lassign $argv top netlist stages sdc
 set rtl   [lrange $argv 4 end]
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cells $kit/sg13g2_stdcell
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {256x32 512x64 512x32 256x16 64x64}
 
 set_thread_count 4
@@ -15,6 +15,8 @@ set_thread_count 4
 # ------------------------------------------------------------------
 # Libraries, cells first and macros last
 # ------------------------------------------------------------------
+
+# Cells as the kit's flow platform gives them, which sign-off reads too
 
 read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach shape $srams {

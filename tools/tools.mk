@@ -14,5 +14,8 @@ ROUTER    = laypnr --no-guess --allow STA-9760 -threads 4 -no_splash -exit
 # Timing reports of a placed stage, which ends on its own checks alone
 TIMING_REPORT = $(ROUTER) tools/report_hook.tcl
 
+# Equivalence of a layout netlist with the RTL: netlist, work folder, RTL
+EQUIVALENCE = tools/equivalence.sh
+
 # Pictures come from OpenROAD's own viewer
 PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit

@@ -1,0 +1,55 @@
+#!/bin/sh
+# ------------------------------------------------------------------
+# equivalence.sh
+# eqcheck of a layout netlist against the RTL
+# ------------------------------------------------------------------
+
+# Arguments: netlist, work folder, then the RTL files
+set -e
+netlist=$1
+work=$2
+shift 2
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for shape in 256x32 512x64 512x32 256x16 64x64; do
+    libs="$libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${shape}_c2_bm_bist_slow_1p08V_125C.lib"
+done
+
+# eqcheck refuses paths through a link and inputs in its own folder
+mkdir -p "$work/in"
+work=$(realpath "$work")
+rm -f "$work/in/"*
+
+# Reference without the scan outputs, which the RTL ties low
+lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
+gatesyn ref --top santee_rx $lib_flags --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+
+# Netlist copy with the scan outputs turned into inner wires
+perl -0pe 's/,\s*scan_out(\s*\))/$1/; s/\bscan_out,\s*//; s/\n *output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+    "$netlist" > "$work/in/net.v"
+
+lib_list=$(printf "'%s', " $libs | sed 's/, $//')
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'santee_rx'
+verilog_design2_top: 'santee_rx'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'tck']
+control_rule: off
+constants: {scan_en: 0}
+threads: 8
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
