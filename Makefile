@@ -15,7 +15,7 @@ NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES  = $(wildcard constraints/*.sdc)
 FLOW_BASE  = flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early picture timing clean FORCE
+.PHONY: all ci synth floorplan pdn place equivalence check-floorplan check-floorplan-bad early picture timing clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -84,9 +84,30 @@ check-floorplan-bad: $(FLOW_DIR)/3_3_detail.odb
 	sed '/^ *- u_sb_p0_a[./]u_macro /s/ N + HALO/ FS + HALO/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/flipped_macro.def
 	! CHECK_DEF=$(FLOW_DIR)/flipped_macro.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 
+# Placed netlist against the RTL, with scan held off
+equivalence: $(FLOW_DIR)/3_3_detail.v
+	$(EQUIVALENCE) $< build/equivalence $(RTL_FILES) > build/equivalence.log 2>&1 \
+	    || { tail -20 build/equivalence.log; exit 1; }
+	@tail -1 build/equivalence.log
+
+$(FLOW_DIR)/3_3_detail.v: $(FLOW_DIR)/3_3_detail.odb flow/write_netlist.tcl
+	FLOW_STAGE=3_3_detail $(ROUTER) flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/write_netlist.log; exit 1; }
+
 early: $(FLOW_DIR)/3_3_detail.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_detail.def
 
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) equivalence
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_detail.def --out build/signoff/ci-early
+	$(MAKE) check-floorplan
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.sha256 \
-	    $(FLOW_DIR)/*.png $(FLOW_DIR)/*.rpt $(FLOW_DIR)/reports
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log \
+	    $(FLOW_DIR)/*.sha256 $(FLOW_DIR)/*.png $(FLOW_DIR)/*.rpt $(FLOW_DIR)/reports build/equivalence build/equivalence.log

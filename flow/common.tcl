@@ -10,13 +10,14 @@ set_thread_count $threads
 # Libraries
 # ------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Cell views of the kit's flow platform, which sign-off reads too
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach shape $sram_shapes {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${shape}_c2_bm_bist.lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach shape $sram_shapes {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${shape}_c2_bm_bist_slow_1p08V_125C.lib
 }
@@ -112,7 +113,7 @@ proc read_text {path} {
 # ------------------------------------------------------------------
 
 proc layout_estimates {} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::platform/setRC.tcl
     set_routing_layers -signal $::min_route_layer-$::max_route_layer
     set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp}
 }

@@ -6,6 +6,7 @@
 set design        santee_rx
 set threads       4
 set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_shapes   {256x32 512x64 512x32 256x16 64x64}
 set results       [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/santee_rx.v"}]
