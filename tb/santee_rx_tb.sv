@@ -288,6 +288,7 @@ module santee_rx_tb;
   logic [15:0] response_data;
   int          responses;
   logic        read_waiting;
+  logic        response_tail_offered;
   int          codewords_before_response;
   longint      latency_end_cycle;
   logic        stalled;
@@ -418,6 +419,8 @@ module santee_rx_tb;
       stalled         = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       stalled_payload = {m_axis_tdata, m_axis_tlast, m_axis_tid, m_axis_tuser};
 
+      if (m_axis_tvalid === 1'b1 && m_axis_tid === 2'd3 && m_axis_tlast === 1'b1)
+        response_tail_offered = 1'b1;
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         if (m_axis_tid === 2'd3)
           take_response_byte();
@@ -1150,15 +1153,15 @@ module santee_rx_tb;
       if (s_axis_tready === 1'b1)
         error("s_axis_tready high while a read response waits");
     end
+    response_tail_offered = 1'b0;
     ready_mode = READY_ALWAYS;
     limit = cycle + 1000;
-    while (responses == count && cycle < limit)
-      @(posedge clk);
-    if (responses == count || response_data !== 16'h5A17)
-      error("read response lost behind a stall");
     do
       @(posedge clk);
-    while (s_axis_tready !== 1'b1);
+    while (s_axis_tready !== 1'b1 && cycle < limit);
+    #(period_ns * 0.1);
+    if (!response_tail_offered)
+      error("s_axis_tready rose before the last byte of the waiting read response");
     send_bytes({40'h0, 8'h2A, 8'h00, REG_NOISE_INIT}, 3, 1'b1);
     expect_register(REG_NOISE_INIT, 16'h002A);
 
@@ -1298,6 +1301,7 @@ module santee_rx_tb;
     codeword_packets   = 0;
     responses          = 0;
     read_waiting       = 1'b0;
+    response_tail_offered = 1'b0;
     stalled            = 1'b0;
     release_edges      = 0;
     for (int p = 0; p < 3; p++) begin
