@@ -290,9 +290,9 @@ CASES = [
          "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
          "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, uncorrectable). P2 D8PSK with data "
          "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16. "
-         "Impulses learned in the first half cycle. CLIP_LEVEL 480.",
-         [PhaseSpec(100.5), PhaseSpec(4100.5, impulses=(window_offset(4), window_offset(5))),
-          PhaseSpec(8100.5, impulses=(window_offset(13), window_offset(14)))],
+         "Impulses learned in the first half cycle, coincident crossings. CLIP_LEVEL 480.",
+         [PhaseSpec(100.5), PhaseSpec(100.5, impulses=(window_offset(4), window_offset(5))),
+          PhaseSpec(100.5, impulses=(window_offset(13), window_offset(14)))],
          [FrameSpec(0, MOD_D8PSK, 2, 0, 1,
                     byte_errors=errors_at(0, range(3, 239, 29)) + errors_at(1, range(5, 239, 30))),
           FrameSpec(1, MOD_D8PSK, 1, 1, 2, uncorrectable=(0,)),
@@ -307,22 +307,24 @@ CASES = [
          clip_level=480, header_clips=True),
 
     Case("mains50",
-         "One D8PSK frame a phase across a crossing. P0 49.5 Hz, offset +8. P1 50.5 Hz, offset -20 before the "
-         "crossing and +20 after. P2 50.0 Hz, offset +40 (outside the prefix) and a +100 sample phase jump at "
-         "the crossing that both ends follow; its expected output is the model's. Jitter 2 samples.",
+         "One D8PSK frame a phase, sync at position 26, across the second crossing. P0 49.5 Hz, offset +8. P1 "
+         "50.5 Hz, offset -20 before the crossing and +20 after. P2 50.0 Hz, offset +40 (outside the prefix) and "
+         "a +100 sample phase jump at the crossing that both ends follow; its expected output is the model's. "
+         "Jitter 2 samples, first crossings together.",
          [PhaseSpec(100.5, 49.5, jitter=2, offsets=(8,)),
-          PhaseSpec(4100.5, 50.5, jitter=2, offsets=(-20, 20)),
-          PhaseSpec(8100.5, 50.0, jitter=2, offsets=(40,), jump=(1, 100))],
-         [FrameSpec(phase, MOD_D8PSK, 1, 0, 30) for phase in range(3)],
+          PhaseSpec(100.5, 50.5, jitter=2, offsets=(-20, 20)),
+          PhaseSpec(100.5, 50.0, jitter=2, offsets=(40,), jump=(1, 100))],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 26) for phase in range(3)],
          model_phases=(2,)),
 
     Case("mains60",
-         "60 Hz, POSITIONS 32, three-phase crossings, jitter 2 samples. One D8PSK frame a phase across a "
-         "crossing. Offsets P0 -8, P1 +20, P2 -40 (outside the prefix, expected output is the model's).",
+         "60 Hz, POSITIONS 32, jitter 2 samples, first crossings together. One D8PSK frame a phase, sync at "
+         "position 20, across the second crossing. Offsets P0 -8, P1 +20, P2 -40 (outside the prefix, expected "
+         "output is the model's).",
          [PhaseSpec(100.5, 60.0, jitter=2, offsets=(-8,)),
-          PhaseSpec(100.5 + 10000 / 3, 60.0, jitter=2, offsets=(20,)),
-          PhaseSpec(100.5 + 20000 / 3, 60.0, jitter=2, offsets=(-40,))],
-         [FrameSpec(phase, MOD_D8PSK, 1, 0, 24) for phase in range(3)],
+          PhaseSpec(100.5, 60.0, jitter=2, offsets=(20,)),
+          PhaseSpec(100.5, 60.0, jitter=2, offsets=(-40,))],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 20) for phase in range(3)],
          positions=32, model_phases=(2,)),
 
     Case("crossing_reject",
