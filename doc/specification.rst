@@ -714,8 +714,8 @@ follow are listed below with their cycle counts from the units' schedules.
      -
 
 The FFT and demapper rows were measured in the units' own simulations, and the Viterbi and RS rows are schedule
-figures. The sum is therefore an estimate. The bench measures the figure in its latency run, which prints FIGURE
-latency_cycles.
+figures, so the sum is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
+measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. ACS_UNITS = 8 has not been run yet.
 
 9.5 Static IR drop
 ------------------
