@@ -715,7 +715,9 @@ follow are listed below with their cycle counts from the units' schedules.
 
 The FFT and demapper rows were measured in the units' own simulations, and the Viterbi and RS rows are schedule
 figures, so the sum is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
-measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. ACS_UNITS = 8 has not been run yet.
+measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. That run has no wait behind an idle
+phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case includes.
+ACS_UNITS = 8 has not been run yet.
 
 9.5 Static IR drop
 ------------------
