@@ -443,8 +443,9 @@ the locator degree L, or when the number of roots differs from L. An uncorrectab
 bytes as received, marked on every byte, and counts in UNCORRECTABLE. A received word that lies within 2e + f <= 16
 of another codeword is corrected to that codeword, as with any bounded-distance decoder.
 
-A clean codeword takes about 500 cycles from the end of its writing to its last byte, and one with eight errors
-about 890, with m_axis_tready held high.
+In the unit's simulation over 300 codewords, with the output ready, a codeword took at most 893 cycles from the end
+of its writing to the handshake of its last byte (eight errors without erasures is the slowest case), and a clean
+codeword about 500.
 
 3.9 Output stream and configuration
 -----------------------------------
@@ -705,16 +706,16 @@ follow are listed below with their cycle counts from the units' schedules.
      - 16,429
      - section 3.7
    * - RS decoding and 239 bytes out, eight errors
-     - 890
-     - 890
+     - 893
+     - 893
      - section 3.8
    * - Total, against 24,000
-     - 11,904
-     - 20,096
+     - 11,907
+     - 20,099
      -
 
-The FFT and demapper rows were measured in the units' own simulations, and the Viterbi and RS rows are schedule
-figures, so the sum is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
+The FFT, demapper and RS rows were measured in the units' own simulations, and the Viterbi row is a schedule
+figure, so the sum is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
 measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. That run has no wait behind an idle
 phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case includes.
 ACS_UNITS = 8 has not been run yet.
