@@ -639,7 +639,7 @@ decap) plus macro area over the core area. The macro area follows from the macro
      - 1,093,141
 
 The core area is A = (1.093 mm2 + A_cells) / 0.53, and with a width of twice the height the core is sqrt(2A) wide
-and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,015 um.
+and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,016 um.
 
 The standard-cell area A_cells after clock tree and repair is **to be measured** from the first synthesis and
 placement of the full design. The core size follows from the formula above once it is known.
@@ -647,15 +647,18 @@ placement of the full design. The core size follows from the formula above once 
 9.2 SRAM read path
 ------------------
 
-The macros' clock-to-output at the slow corner (1.08 V, 125 C) is at most 6.48 ns. With 5% OCV on it, 250 ps of
-setup uncertainty and the 0.40 ns setup of the scan flop that registers DOUT, the path leaves
+The slowest macros are the 512-word ones. At the slow corner (1.08 V, 125 C) the Liberty of the 512 x 64 macro gives
+a clock-to-output of 6.48 ns for a clock slew of about 0.15 ns and 10 fF of load on DOUT, and 6.42 to 6.73 ns over
+its whole table. With 5% OCV on it, 250 ps of setup uncertainty and the 0.40 ns setup of the scan flop that
+registers DOUT, the path leaves
 
 .. code-block:: text
 
    8.333 - 0.25 - 6.48 x 1.05 - 0.40 = 0.88 ns
 
 for the DOUT wire and the clock skew. The read register therefore sits at the macro's pins, and the macro clock is
-fed about 0.7 ns ahead of the register leaves, which raises the margin to about 1.6 ns.
+fed about 0.7 ns ahead of the register leaves, which raises the margin to about 1.6 ns. A DOUT load or clock slew at
+the far end of the table (6.73 ns) would take 0.26 ns of the 0.88 ns.
 
 9.3 Port budgets
 ----------------
