@@ -154,6 +154,7 @@ module rx_frame_ctrl
   logic [2:0]      di_dropped;
   logic [2:0]      di_check_valid;
   logic [2:0][1:0] di_check_phase;
+  logic [2:0]      di_retry;
 
   // Init and park
   logic [2:0]      ctrl;
@@ -661,27 +662,37 @@ module rx_frame_ctrl
 
   assign status_locked = locked;
 
+  // A search symbol of a phase outside a frame that finds no buffer is
+  // dropped without counting, since sync search may skip a symbol
+  logic [2:0] window_dropped;
+
+  assign window_dropped = fe_overrun & cfg_phase_enable & (in_frame | {3{parked}});
+
   // The deinterleaver pulses once a dropped value. Its pulses of one data
   // symbol are gathered and checked three cycles after the result, which is
-  // before the next data symbol of that phase can send values.
+  // before the next data symbol of that phase can send values. A check that
+  // meets a dropped window waits one cycle, so both are counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       di_dropped     <= '0;
       di_check_valid <= '0;
       di_check_phase <= '0;
+      di_retry       <= '0;
       overrun        <= '0;
     end else begin
       di_check_valid <= {di_check_valid[1:0], dm_result_valid && dm_pending && (dm_pending_kind == JOB_DATA)};
       di_check_phase <= {di_check_phase[1:0], dm_pending_phase};
-
-      // A search symbol of a phase outside a frame that finds no buffer is
-      // dropped without counting, since sync search may skip a symbol
-      overrun <= fe_overrun & cfg_phase_enable & (in_frame | {3{parked}});
+      di_retry       <= '0;
+      overrun        <= window_dropped;
 
       for (int p = 0; p < 3; p++) begin
-        if (di_check_valid[2] && (di_check_phase[2] == 2'(p)) && di_dropped[p]) begin
-          overrun[p]    <= 1'b1;
-          di_dropped[p] <= 1'b0;
+        if ((di_retry[p] || (di_check_valid[2] && (di_check_phase[2] == 2'(p)))) && di_dropped[p]) begin
+          if (window_dropped[p]) begin
+            di_retry[p] <= 1'b1;
+          end else begin
+            overrun[p]    <= 1'b1;
+            di_dropped[p] <= 1'b0;
+          end
         end
         if (di_overrun[p]) begin
           di_dropped[p] <= 1'b1;
