@@ -324,7 +324,7 @@ count up by one per event, saturate at 0xFFFF and are cleared only by ``rst_n``.
      - OVERRUNS p
      - RO
      - 0
-     - [15:0] symbols of phase p dropped for any reason
+     - [15:0] symbols of phase p dropped inside a frame or while parked
    * - 0x14 + p
      - FRAMES p
      - RO
@@ -370,7 +370,8 @@ another initial estimate writes NOISE_INIT once after each reset, before the fir
 ``rst_n`` withdraws a valid byte. Every output comes from a register, and ``m_axis_tready`` goes into a register
 before use. The MAC may hold ``m_axis_tready`` low for any time. Codewords then wait in the RS buffers, and once both
 are full, the decoders and frame control hold symbols in their buffers. A stall long enough to fill every buffer of a
-phase drops that phase's symbols, which OVERRUNS counts.
+phase drops that phase's symbols. OVERRUNS counts a dropped symbol of a phase inside a frame. A phase searching for
+sync skips such a symbol without counting it.
 
 6.2 Packets
 -----------
@@ -492,12 +493,13 @@ same way. Done stays 1 until the start bit is cleared.
 7.4 BIST against traffic
 ------------------------
 
-A started controller first asks frame control to park. Frame control stops issuing jobs, waits until the FFT, the
-demapper, the Viterbi decoder and the RS decoder are idle, and sets STATUS[8]. From then on every symbol that a
-front end completes is dropped and counted in OVERRUNS of its phase, and a frame in progress is lost. Only then does
-the controller switch its macros to BIST, with one idle cycle before and after the mode change. A cleared start bit,
-or ``trst_n``, ends the test through the same exit sequence. When no controller is active any more, frame control
-rewrites every noise-map word with NOISE_INIT, clears STATUS[8] and resumes sync search on every enabled phase.
+A started controller first asks frame control to park. From that request on, every symbol window that a front end
+starts or completes is dropped and counted in OVERRUNS of its phase, and a frame in progress is lost. Frame control
+stops issuing jobs, waits until the FFT, the demapper, the Viterbi decoder and the RS decoder are idle, and sets
+STATUS[8]. Only then does the controller switch its macros to BIST, with one idle cycle before and after the mode
+change. A cleared start bit, or ``trst_n``, ends the test through the same exit sequence. When no controller is
+active any more, frame control rewrites every noise-map word with NOISE_INIT, clears STATUS[8] after that fill and
+resumes sync search on every enabled phase.
 
 The configuration stream keeps working while the units are parked. A codeword that was being sent when the park
 request came is completed first.
@@ -527,7 +529,8 @@ The block resolves every case where two requests meet on one address or resource
        then decode wrongly, but its packets are framed as usual.
    * - Front end against FFT and demapper on a symbol buffer
      - Frame control gives each buffer exactly one owner at a time. A front end writes only a free buffer of its own
-       phase. A symbol window that starts with no free buffer is dropped and counted in OVERRUNS.
+       phase. A symbol window that starts with no free buffer is dropped. It counts in OVERRUNS when its phase is
+       inside a frame, and is skipped without counting while the phase searches for sync.
    * - Noise-map read-modify-write
      - Only the demapper accesses the maps, one symbol at a time, so successive symbols of one slot update the map in
        their order of arrival. A fill (after reset, BIST or a NOISE_INIT write) starts only when the demapper is
