@@ -65,6 +65,7 @@ module rx_config (
   logic        port_last;
   logic        ready_taken;
   logic        beat;
+  logic        packet_closing;
 
   logic [2:0]  byte_count;
   logic [7:0]  command;
@@ -107,11 +108,15 @@ module rx_config (
       port_valid    <= s_axis_tvalid;
       port_last     <= s_axis_tlast;
       ready_taken   <= s_axis_tready;
-      s_axis_tready <= ~response_pending_next;
+      s_axis_tready <= ~response_pending_next & ~packet_closing;
     end
   end
 
   assign beat = port_valid & ready_taken;
+
+  // tready drops for one cycle after every packet's last byte, because the
+  // packet is decoded a cycle later. A read then keeps it low.
+  assign packet_closing = s_axis_tvalid & s_axis_tready & s_axis_tlast;
 
   // ------------------------------------------------------------------
   // Packet decoder
@@ -255,9 +260,6 @@ module rx_config (
   // Read response
   // ------------------------------------------------------------------
 
-  // tready follows the next pending state, so it falls in the cycle after a
-  // read is decoded. The one byte taken meanwhile starts a new packet and
-  // cannot finish a read before this response has gone.
   assign response_pending_next = read_packet || (response_pending && !(resp_ready && resp_last));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -101,6 +101,7 @@ module santee_rx #(
   logic [2:0]       locked;
   logic [2:0]       crossing;
   logic [2:0]       fe_req;
+  logic [2:0]       fe_write;
   logic [2:0][7:0]  fe_addr;
   logic [2:0][31:0] fe_wdata;
   logic [2:0]       fe_clk;
@@ -282,6 +283,9 @@ module santee_rx #(
     );
   end
 
+  // A stopped front end holds its last request, so its writes follow the enable
+  assign fe_write = fe_req & cfg_phase_enable;
+
   // ------------------------------------------------------------------
   // Frame control
   // ------------------------------------------------------------------
@@ -363,7 +367,7 @@ module santee_rx #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .owner      (sb_owner),
-    .fe_req     (fe_req),
+    .fe_req     (fe_write),
     .fe_addr    (fe_addr),
     .fe_wdata   (fe_wdata),
     .fft_req    (fft_req),
