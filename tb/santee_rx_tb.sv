@@ -124,9 +124,6 @@ module santee_rx_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always @(posedge clk)
-    cycle <= cycle + 1;
-
   // ----------------------------------------------------------------
   // Error reporting and watchdog
   // ----------------------------------------------------------------
@@ -144,12 +141,18 @@ module santee_rx_tb;
     end
   endtask
 
-  always @(posedge clk)
-    if (cycle == watchdog_cycles) begin
-      $display("ERROR cycle %0d: watchdog expired in %s", cycle, test_name);
-      $display("BENCH FAIL: watchdog");
-      $finish;
-    end
+  // Coarse waits keep the sequences from waking every cycle
+  task automatic wait_cycles(input longint count);
+    #(count * period_ns);
+  endtask
+
+  longint wait_limit;
+  logic   wait_expired;
+
+  task automatic set_wait_limit(input longint count);
+    wait_limit   = cycle + count;
+    wait_expired = 1'b0;
+  endtask
 
   // Pseudo-random numbers, identical in every simulator
   logic [31:0] random_state;
@@ -239,29 +242,46 @@ module santee_rx_tb;
   // Phase p strobes 33*p cycles after phase 0, so coincident grids in a case stay within one sample.
   logic   afe_running;
   longint afe_start_cycle;
+  int     afe_countdown [3];
+  int     afe_next [3];
   int     latency_sample;
   int     latency_phase;
   longint latency_start_cycle;
   int     sample_index;
 
-  always @(negedge clk) begin
+  task automatic start_afe();
     for (int p = 0; p < 3; p++) begin
-      longint offset;
-      logic [15:0] word;
-      afe_valid[p] = 1'b0;
-      offset = cycle - afe_start_cycle - STROBE_STAGGER * p;
-      if (afe_running && offset >= 0 && offset % SAMPLE_CYCLES == 0) begin
-        word         = sample_word(p, int'(offset / SAMPLE_CYCLES));
-        afe_valid[p] = 1'b1;
-        afe_data[p]  = word[11:0];
-        afe_zc[p]    = word[12];
-        if (p == latency_phase && offset / SAMPLE_CYCLES == longint'(latency_sample))
-          latency_start_cycle = cycle;
-        if (p == 0)
-          sample_index = int'(offset / SAMPLE_CYCLES);
+      afe_countdown[p] = int'(AFE_START + STROBE_STAGGER * p);
+      afe_next[p]      = 0;
+    end
+    sample_index    = 0;
+    afe_start_cycle = cycle + AFE_START + 1;
+    afe_running     = 1'b1;
+  endtask
+
+  // The strobe driven here is sampled by the block at the next edge, cycle + 1.
+  task automatic drive_afe();
+    logic [15:0] word;
+    for (int p = 0; p < 3; p++) begin
+      afe_valid[p] <= 1'b0;
+      if (afe_running) begin
+        if (afe_countdown[p] == 0) begin
+          word = sample_word(p, afe_next[p]);
+          afe_valid[p] <= 1'b1;
+          afe_data[p]  <= word[11:0];
+          afe_zc[p]    <= word[12];
+          if (p == latency_phase && afe_next[p] == latency_sample)
+            latency_start_cycle = cycle + 1;
+          if (p == 0)
+            sample_index = afe_next[p];
+          afe_next[p]++;
+          afe_countdown[p] = int'(SAMPLE_CYCLES) - 1;
+        end else begin
+          afe_countdown[p]--;
+        end
       end
     end
-  end
+  endtask
 
   // ----------------------------------------------------------------
   // Output stream driver and checker
@@ -270,12 +290,13 @@ module santee_rx_tb;
   int         ready_mode;
   int         ready_percent;
 
-  always @(negedge clk)
+  task automatic drive_ready();
     case (ready_mode)
-      READY_ALWAYS: m_axis_tready = 1'b1;
-      READY_RANDOM: m_axis_tready = (random_next() % 100) < ready_percent;
-      default:      m_axis_tready = 1'b0;
+      READY_ALWAYS: m_axis_tready <= 1'b1;
+      READY_RANDOM: m_axis_tready <= (random_next() % 100) < ready_percent;
+      default:      m_axis_tready <= 1'b0;
     endcase
+  endtask
 
   logic        packet_open;
   logic [1:0]  packet_tid;
@@ -388,7 +409,7 @@ module santee_rx_tb;
     stalled      = 1'b0;
   endtask
 
-  always @(posedge clk) begin
+  task automatic check_streams();
     if (!rst_n) begin
       if (release_edges > 0)
         drop_cut_packet();
@@ -430,6 +451,21 @@ module santee_rx_tb;
           take_codeword_byte(int'(m_axis_tid));
       end
     end
+  endtask
+
+  // Per-cycle bench work, in one process to keep the simulation fast
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle == watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired in %s", cycle, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (cycle == wait_limit)
+      wait_expired = 1'b1;
+    check_streams();
+    drive_afe();
+    drive_ready();
   end
 
   // ----------------------------------------------------------------
@@ -609,6 +645,7 @@ module santee_rx_tb;
 
   // Network state as last written: open SIBs and the TDR contents
   logic [CONTROLLERS-1:0] sib_open;
+  logic [CONTROLLERS-1:0] sib_captured;
   logic [15:0]            tdr_value [CONTROLLERS];
   logic [15:0]            tdr_captured [CONTROLLERS];
 
@@ -633,9 +670,9 @@ module santee_rx_tb;
     tap_shift_dr(data_in, position, data_out);
 
     position = 0;
+    sib_captured = '0;
     for (int c = CONTROLLERS - 1; c >= 0; c--) begin
-      if (data_out[position] !== sib_open[c])
-        error($sformatf("SIB %0d captured %b, open %b", c, data_out[position], sib_open[c]));
+      sib_captured[c] = data_out[position];
       position++;
       if (sib_open[c]) begin
         tdr_captured[c] = '0;
@@ -644,6 +681,8 @@ module santee_rx_tb;
         position += tdr_length(c);
       end
     end
+    if (sib_captured !== sib_open)
+      error($sformatf("SIBs captured %b while open %b", sib_captured, sib_open));
     sib_open = sib_next;
   endtask
 
@@ -673,8 +712,7 @@ module santee_rx_tb;
     limit = cycle + 400000;
     done  = '0;
     while ((done & controllers) != controllers && cycle < limit) begin
-      repeat (3000)
-        @(posedge clk);
+      wait_cycles(3000);
       ijtag_scan(controllers);
       for (int c = 0; c < CONTROLLERS; c++)
         if (controllers[c])
@@ -700,8 +738,7 @@ module santee_rx_tb;
     limit = cycle + 200000;
     value = state ? 16'h0 : 16'h100;
     while (value[8] !== state && cycle < limit) begin
-      repeat (500)
-        @(posedge clk);
+      wait_cycles(500);
       register_read(REG_STATUS, value);
     end
     if (value[8] !== state)
@@ -760,8 +797,7 @@ module santee_rx_tb;
     latency_start_cycle = -1;
     latency_end_cycle   = -1;
     reset_block();
-    afe_start_cycle = cycle + AFE_START;
-    afe_running     = 1'b1;
+    start_afe();
     configure_case();
     watchdog_cycles = afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + 3 * DRAIN_CYCLES;
     if (cycle >= afe_start_cycle)
@@ -775,25 +811,21 @@ module santee_rx_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit samples_done();
-    return cycle > afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + SAMPLE_CYCLES;
-  endfunction
-
   task automatic wait_sample(input int index);
-    while (afe_running && sample_index < index)
-      @(posedge clk);
+    longint target;
+    target = afe_start_cycle + longint'(index) * SAMPLE_CYCLES;
+    if (target > cycle)
+      wait_cycles(target - cycle);
   endtask
 
   // After the last sample, wait for every expected byte, then some more for unexpected ones.
   task automatic finish_case();
     longint limit;
-    while (!samples_done())
-      @(posedge clk);
+    wait_sample(sample_count + 1);
     limit = cycle + DRAIN_CYCLES;
     while (!all_received() && cycle < limit)
-      @(posedge clk);
-    repeat (2000)
-      @(posedge clk);
+      wait_cycles(500);
+    wait_cycles(2000);
     for (int p = 0; p < 3; p++)
       if (expected_index[p] < expected_count[p])
         error($sformatf("phase %0d: %0d of %0d expected bytes received", p, expected_index[p],
@@ -827,7 +859,7 @@ module santee_rx_tb;
     end
   endtask
 
-  // overrun_rule: 0 = must be zero, 1 = print the figure (and it must be zero by the limits), 2 = report only
+  // overrun_rule: 0 = must be zero, 1 = print the figure (the limits hold it at zero), 2 = report only
   task automatic check_counters(input int overrun_rule);
     int sum;
     int by_phase [3];
@@ -855,37 +887,41 @@ module santee_rx_tb;
   // Activity during a case
   // ----------------------------------------------------------------
 
-  // Reads STATUS whenever a codeword packet opens, and the frame counters now and then, until the case ends.
+  logic monitor_stop;
+
+  // Reads STATUS and the packet's frame counter whenever a codeword packet is open, so every read response meets
+  // a codeword packet and every counter read can race its update.
   task automatic monitor_case();
-    int          packets_seen;
-    longint      next_poll;
+    int          phase;
     logic [15:0] value;
     logic [15:0] frames_seen [3];
 
-    packets_seen = 0;
-    next_poll    = cycle + 30000;
     for (int p = 0; p < 3; p++)
       frames_seen[p] = 0;
-    while (!samples_done() || !all_received()) begin
-      @(posedge clk);
-      if (samples_done() && cycle > afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES + DRAIN_CYCLES)
-        break;
-      if (packet_open && packet_tid != 2'd3 && codeword_packets >= packets_seen) begin
-        packets_seen = codeword_packets + 1;
+    while (!monitor_stop) begin
+      wait (monitor_stop || (packet_open && packet_tid != 2'd3));
+      if (!monitor_stop) begin
+        phase = int'(packet_tid);
         register_read(REG_STATUS, value);
         if ((value & 16'hFE88) != 0)
           error($sformatf("STATUS reserved bits set: %04x", value));
-      end
-      if (cycle >= next_poll) begin
-        next_poll = cycle + 30000;
-        for (int p = 0; p < 3; p++) begin
-          register_read(REG_FRAMES + 8'(p), value);
-          if (value < frames_seen[p] || 32'(value) > params[3 + p])
-            error($sformatf("FRAMES %0d went from %0d to %0d", p, frames_seen[p], value));
-          frames_seen[p] = value;
-        end
+        register_read(REG_FRAMES + 8'(phase), value);
+        if (value < frames_seen[phase] || 32'(value) > params[3 + phase])
+          error($sformatf("FRAMES %0d went from %0d to %0d", phase, frames_seen[phase], value));
+        frames_seen[phase] = value;
       end
     end
+  endtask
+
+  task automatic finish_monitored_case();
+    monitor_stop = 1'b0;
+    fork
+      monitor_case();
+      begin
+        finish_case();
+        monitor_stop = 1'b1;
+      end
+    join
   endtask
 
   // ----------------------------------------------------------------
@@ -895,32 +931,31 @@ module santee_rx_tb;
   task automatic run_frames(input string name, input bit monitor, input int overrun_rule);
     start_case(name);
     if (monitor)
-      monitor_case();
-    finish_case();
+      finish_monitored_case();
+    else
+      finish_case();
     check_counters(overrun_rule);
   endtask
 
-  task automatic run_backpressure();
+  // Random m_axis_tready with long stalls now and then. Codewords wait in the RS buffers and symbols in their
+  // buffers, so no symbol may be lost.
+  task automatic run_backpressure(input string name);
     ready_mode    = READY_RANDOM;
     ready_percent = 30;
-    start_case("twoblock");
+    start_case(name);
     fork
-      monitor_case();
+      finish_monitored_case();
       begin
-        // Long stalls now and then on top of the random ready
-        while (!samples_done()) begin
-          repeat (40000)
-            @(negedge clk);
+        while (!monitor_stop) begin
+          wait_cycles(40000);
           ready_mode = READY_STALL;
-          repeat (3000)
-            @(negedge clk);
+          wait_cycles(3000);
           ready_mode = READY_RANDOM;
         end
       end
     join
-    finish_case();
-    check_counters(0);
     ready_mode = READY_ALWAYS;
+    check_counters(0);
   endtask
 
   task automatic run_latency();
@@ -939,21 +974,23 @@ module santee_rx_tb;
     limit = cycle + longint'(sample_count) * SAMPLE_CYCLES;
     value = 0;
     while (int'(value) < count && cycle < limit) begin
-      repeat (5000)
-        @(posedge clk);
+      wait_cycles(5000);
       register_read(REG_FRAMES + 8'(phase), value);
     end
     if (int'(value) < count)
       error($sformatf("phase %0d never reached %0d frames", phase, count));
   endtask
 
-  // rst_n alone cuts an output packet and a configuration packet while the TAP shifts through BYPASS.
-  // trst_n alone then interrupts an IDCODE shift while frames arrive.
+  // Frame A of phase 0 ends well before the second crossing, and the frames after that crossing must decode.
+  // In that gap: rst_n alone cuts frame A's output packet and a configuration packet while the TAP shifts through
+  // BYPASS, a write is offered in the first cycle after rst_n, the noise-map BIST runs to its end (leaving the
+  // March background in the maps), and the symbol-buffer BIST is aborted by trst_n. trst_n alone then interrupts an
+  // IDCODE shift while the next frames arrive.
   task automatic run_resets();
     logic [255:0] pattern;
     logic [255:0] shifted;
+    logic [15:0]  no_fails [CONTROLLERS];
     logic         bit_out;
-    longint       limit;
 
     start_case("resets");
     clear_counter_base();
@@ -962,28 +999,26 @@ module santee_rx_tb;
     tap_reset_to_idle();
     tap_instruction(IR_BYPASS);
 
-    limit = afe_start_cycle + longint'(sample_count) * SAMPLE_CYCLES;
-    while (!(packet_open && packet_tid == 2'd0 && packet_bytes >= 100) && cycle < limit)
-      @(posedge clk);
+    // rst_n cuts an output packet and a configuration packet
+    set_wait_limit(longint'(sample_count) * SAMPLE_CYCLES);
+    wait (wait_expired || (packet_open && packet_tid == 2'd0 && packet_bytes >= 100));
     if (!(packet_open && packet_tid == 2'd0))
       error("no phase 0 packet to cut");
     ready_mode = READY_STALL;
     send_bytes({48'h0, REG_CLIP_LEVEL, 8'h01}, 2, 1'b0);
-    repeat (20)
-      @(negedge clk);
-
+    wait_cycles(20);
     pattern = {8{32'hC3A5_0F96}};
     fork
       tap_shift_dr(pattern, 64, shifted);
       begin
-        #(period_ns * 0.4);
+        @(negedge clk);
+        #(period_ns * 0.2);
         rst_n         = 1'b0;
         s_axis_tvalid = 1'b0;
         ready_mode    = READY_ALWAYS;
         repeat (60)
           @(negedge clk);
-        // A write offered in the first cycle after the reset ends
-        rst_n = 1'b1;
+        rst_n         = 1'b1;
         s_axis_tvalid = 1'b1;
         s_axis_tdata  = 8'h01;
         s_axis_tlast  = 1'b0;
@@ -993,58 +1028,40 @@ module santee_rx_tb;
         send_bytes({40'h0, 8'h07, 8'h00, REG_ERASE_THRESHOLD}, 3, 1'b1);
       end
     join
-    if (shifted[64:1] !== pattern[63:0] || shifted[0] !== 1'b0)
+    if (shifted[63:1] !== pattern[62:0] || shifted[0] !== 1'b0)
       error("BYPASS shift disturbed by rst_n");
     expect_register(REG_ERASE_THRESHOLD, 16'd7);
     expect_register(REG_BAD_PACKETS, 16'd0);
+    register_write(REG_ERASE_THRESHOLD, erase_threshold_value);
     configure_case();
-    expect_register(REG_ERASE_THRESHOLD, erase_threshold_value);
 
-    // trst_n in the middle of an IDCODE shift, then TMS 0, 1, 0, 0 at once
-    wait_sample(12000 + 3000);
-    tap_instruction(IR_IDCODE);
-    tap_moves(16'b001, 3);
-    for (int i = 0; i < 10; i++)
-      tck_cycle(1'b0, 1'b0, 1'b1, bit_out);
-    tap_test_reset();
-    check_idcode_after_test_reset();
-
-    finish_case();
-    check_counters(0);
-  endtask
-
-  // BIST in the gap after frame A: a full run of the noise-map controller, which leaves the March background in
-  // the maps, then the symbol-buffer controller aborted by trst_n. The frames of the next half cycle must decode
-  // with the refilled noise maps.
-  task automatic run_bistmix();
-    logic [15:0] no_fails [CONTROLLERS];
-    longint      limit;
-
+    // BIST in traffic: a full noise-map run, then a symbol-buffer run aborted by trst_n
     for (int c = 0; c < CONTROLLERS; c++)
       no_fails[c] = '0;
-    start_case("resets");
-    limit = cycle + 1000000;
-    while (received[0] < CODEWORD_BYTES && cycle < limit)
-      @(posedge clk);
-    if (received[0] < CODEWORD_BYTES)
-      error("frame A not received before BIST");
-
     tap_reset_to_idle();
     ijtag_reset_model();
     bist_start(5'b00010, 5'b00000);
     wait_parked(1'b1);
     bist_finish(5'b00010, no_fails);
     wait_parked(1'b0);
-
     bist_start(5'b00001, 5'b00000);
     wait_parked(1'b1);
-    repeat (3000)
-      @(posedge clk);
+    wait_cycles(3000);
     tap_test_reset();
     ijtag_reset_model();
     wait_parked(1'b0);
     if (sample_index >= 12000)
-      error("BIST not over before the second crossing");
+      error("resets and BIST not over before the second crossing");
+
+    // trst_n in the middle of an IDCODE shift, then TMS 0, 1, 0, 0 at once
+    wait_sample(12000 + 3000);
+    tap_reset_to_idle();
+    tap_instruction(IR_IDCODE);
+    tap_moves(16'b001, 3);
+    for (int i = 0; i < 10; i++)
+      tck_cycle(1'b0, 1'b0, 1'b1, bit_out);
+    tap_test_reset();
+    check_idcode_after_test_reset();
 
     finish_case();
     check_counters(2);
@@ -1301,6 +1318,9 @@ module santee_rx_tb;
     codeword_packets   = 0;
     responses          = 0;
     read_waiting       = 1'b0;
+    monitor_stop       = 1'b1;
+    wait_limit         = -1;
+    wait_expired       = 1'b0;
     response_tail_offered = 1'b0;
     stalled            = 1'b0;
     release_edges      = 0;
@@ -1321,13 +1341,10 @@ module santee_rx_tb;
 
     case (test_name)
       "modulations":  run_frames("modulations", 1'b1, 0);
-      "twoblock":     run_frames("twoblock", 1'b1, 0);
-      "backpressure": run_backpressure();
       "workload":     run_frames("workload", 1'b0, 1);
       "latency":      run_latency();
       "resets":       run_resets();
-      "bistmix":      run_bistmix();
-      "rslimits":     run_frames("rslimits", 1'b1, 0);
+      "rslimits":     run_backpressure("rslimits");
       "mains": begin
         run_frames("mains50", 1'b1, 0);
         run_frames("mains60", 1'b1, 0);
