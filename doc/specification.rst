@@ -376,16 +376,44 @@ t >= 4,096 are not sent.
 3.5 Frame control
 -----------------
 
-rx_frame_ctrl keeps a state for each phase: SEARCH, HEADER or DATA. In SEARCH every completed symbol gets an FFT
-and a SEARCH job. When the sync is found the phase moves to HEADER. In HEADER and DATA a symbol at position 0 gets
-a SYNC job. Otherwise, in HEADER the symbol gets a HEADER job, which moves the phase to DATA with the modulation
-and block count of a good header, or back to SEARCH after a bad one. In DATA each symbol gets a DATA job with its
-data symbol index, and the last data symbol of a block tells the deinterleaver that the block is complete and
-queues a Viterbi job. After the last block the phase returns to SEARCH. lock_lost drops a frame in progress.
+rx_frame_ctrl keeps a state for each phase: SEARCH, HEADER or DATA. The kind of a symbol's demapper job is fixed when
+the job is offered, from the state after every earlier result of that phase, as listed below.
 
-Frame control owns the six symbol buffers through their states (free, filling, full, transformed, in demapping),
-queues the FFT and demapper jobs under the rules of section 4, starts the noise-map fill after reset, after BIST and
-after a write to NOISE_INIT, parks the units for BIST and counts overruns.
+.. list-table:: Demapper job of a symbol
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - State
+     - Symbol
+     - Job, and state after its result
+   * - SEARCH
+     - any
+     - SEARCH. HEADER when the sync is found.
+   * - HEADER or DATA
+     - position other than the one expected
+     - SEARCH. The frame is dropped without a count.
+   * - HEADER or DATA
+     - position 0
+     - SYNC. No change.
+   * - HEADER
+     - other position
+     - HEADER. DATA with the header's modulation and block count, with frame_start, or SEARCH with header_error.
+   * - DATA
+     - other position
+     - DATA with the block's data symbol index. After the last data symbol of a block (19, 29 or 57), block_done
+       and a Viterbi job. SEARCH after the last block.
+
+The expected position is the one after the phase's last symbol, position + 1, or 0 when that reaches POSITIONS, so a
+frame that loses a symbol (an overrun inside the frame) is dropped rather than decoded from the wrong positions.
+lock_lost returns the phase to SEARCH at once, and the result of its job in flight is ignored. The erased flag goes
+only with DATA jobs.
+
+Each symbol buffer is FREE, FILLING (owned by the front end), FULL, FFT (owned by the FFT), TRANSFORMED or DEMAP
+(owned by the demapper). A front end's claim takes a FREE buffer to FILLING, its symbol report to FULL, the FFT
+takes it to FFT and TRANSFORMED, and the demapper to DEMAP and back to FREE. Only the FILLING, FFT and DEMAP states
+connect the buffer to a unit, so a front end can write only the buffer it claimed. Frame control also runs the
+noise-map fill after reset, after BIST and after a write to NOISE_INIT, parks the units for BIST and counts
+overruns (section 4).
 
 3.6 Deinterleaver
 -----------------
@@ -457,25 +485,36 @@ Both are specified at their ports in doc/interface.rst.
 4 Scheduling
 ============
 
-The common units follow four rules.
+The common units follow the rules below.
 
-* A phase inside a frame (HEADER or DATA) has priority at the FFT and the demapper. Its FFT job is urgent and
-  suspends a running sync-search transform at a butterfly boundary, and its demapper job goes ahead of the waiting
-  jobs of phases in SEARCH. An idle phase's symbol therefore delays a frame by at most 17 cycles at the FFT and one
-  demapping (383 cycles).
-* The first data symbol of a new FEC block waits in its symbol buffer until the Viterbi decoder has released the
-  phase's deinterleaver. The symbol has a buffer for about 29,000 cycles, the time until the front end needs it for
-  the window after next.
-* The Viterbi decoder takes complete blocks in the order in which they finished, and waits while no RS buffer is
-  free.
-* A symbol that finds no free buffer, a symbol that arrives while the units are parked, and a demapping whose values
-  the deinterleaver dropped each count as one overrun of their phase in OVERRUNS.
+* The FFT takes the oldest complete symbol of a phase first. Phases inside a frame (HEADER or DATA) go first, then
+  phases 0, 1 and 2 in that order. The job of a phase inside a frame is urgent and suspends a running sync-search
+  transform at a butterfly boundary, so an idle phase's transform delays it by at most 17 cycles.
+* The demapper runs one job at a time, phases inside a frame first, then phases 0, 1 and 2, and each phase's
+  symbols in order. A job is offered two cycles after the previous result at the earliest, so an idle phase's
+  demapping delays a frame by at most one job (383 cycles).
+* The first data symbol of a new FEC block is not demapped until the Viterbi decoder has released the phase's
+  previous block, seen as di_free falling and rising again after block_done. The symbol waits in its buffer, which
+  the front end needs again only for the window after next, about 30,000 cycles later.
+* The Viterbi decoder takes complete blocks in the order in which they finished, at most one a phase, and waits
+  while no RS buffer is free.
 
 With ACS_UNITS = 8 a block takes 16,384 cycles of trellis steps. Three phases with coincident grids that complete
 a block with the same symbol queue three blocks for the Viterbi decoder, and the third is released about 54,000
 cycles after that symbol's window ended. The phase's next data symbol, which completes 30,000 cycles after the
 last one, waits in its buffer meanwhile. That buffer is needed again only when the window after next starts, about
 64,000 cycles after the block's last symbol, so no symbol is dropped.
+
+A window that finds no buffer free, a window that meets a park, and a demapping whose values the deinterleaver
+dropped are counted in OVERRUNS of their phase, once per symbol. A front end's dropped window counts only while its
+phase is inside a frame or the units are parked, because a sync search may skip a symbol. Symbols held in buffers
+when BIST takes over are dropped without a count.
+
+The noise-map fill runs with the demapper idle. After reset it starts at once, and after a NOISE_INIT write it
+starts when the demapper job in flight ends. FFT jobs go on during a fill, and no demapper job starts until the
+fill ends. A park request stops new FFT and demapper jobs at once, lets queued Viterbi jobs run, and acknowledges
+when the FFT, the demapper, the Viterbi decoder and the RS decoder are idle, at which point every buffer is free and
+every frame dropped. A stalled output stream therefore delays the start of a BIST run.
 
 5 Memory organisation
 =====================

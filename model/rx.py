@@ -423,12 +423,20 @@ class Receiver:
         state = SEARCH
         modulation = blocks = block = index = 0
         positions = None
+        expected = 0
         for symbol in symbols:
             while lock_lost and lock_lost[0] <= symbol.sample:
                 lock_lost.pop(0)
                 if state != SEARCH:
                     self.log.append((phase, symbol.sample, "frame dropped on lost lock"))
                 state = SEARCH
+
+            # a frame drops without a count when a symbol of its grid went missing
+            if state != SEARCH and symbol.position != expected:
+                self.log.append((phase, symbol.sample, "frame dropped on a missing position"))
+                state = SEARCH
+            expected = symbol.position + 1 if symbol.position + 1 < self.config.positions else 0
+
             re, im = fft(symbol.window)
             if state == SEARCH:
                 if self.demapper.search(phase, re, im):
