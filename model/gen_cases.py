@@ -131,6 +131,9 @@ def build(case):
         placements[spec.phase].append((spec, frame, slots))
         ends.append(last_sample(probe.grid_origins, slots))
     length = max(ends) + TAIL_SAMPLES
+    for phase in range(3):
+        taken = [(slot[0], slot[1]) for _, _, slots in placements[phase] for slot in slots]
+        assert len(taken) == len(set(taken)), f"{case.name}: frames overlap on phase {phase}"
 
     # signal level: the peaks stay under the clip level, the header's too unless the case lets it clip
     peak = max([np.abs(waveform).max() for _, frame in frames for kind, waveform in frame.symbols
@@ -249,23 +252,16 @@ CASES = [
          latency_frame=0),
 
     Case("modulations",
-         "P0 DBPSK, P1 DQPSK, P2 D8PSK, one one-block frame each (P0 crosses a half cycle). "
-         "Then P1 a header with modulation 0 and P2 a header with a bad CRC, both counted as header errors.",
-         three_phase(first=200.5),
-         [FrameSpec(0, MOD_DBPSK, 1, 0, 1),
-          FrameSpec(1, MOD_DQPSK, 1, 0, 1),
-          FrameSpec(1, MOD_DQPSK, 1, 0, 33, header_fault="modulation"),
-          FrameSpec(2, MOD_D8PSK, 1, 0, 1),
-          FrameSpec(2, MOD_D8PSK, 1, 0, 23, header_fault="crc")]),
-
-    Case("twoblock",
-         "P0 D8PSK two blocks, P1 DQPSK two blocks, P2 two one-block D8PSK frames back to back. "
-         "Crossings of P1 and P2 100 and 200 samples after P0's.",
+         "P0 one DBPSK frame (crosses the half cycle). P1 one two-block DQPSK frame, then a sync and a header "
+         "with modulation 0. P2 two one-block D8PSK frames back to back, then a sync and a header with a bad "
+         "CRC. Both faulty headers count as header errors. Crossings of P1 and P2 100 and 200 samples after P0's.",
          [PhaseSpec(100.5), PhaseSpec(200.5), PhaseSpec(300.5)],
-         [FrameSpec(0, MOD_D8PSK, 2, 0, 1),
+         [FrameSpec(0, MOD_DBPSK, 1, 0, 1),
           FrameSpec(1, MOD_DQPSK, 2, 0, 1),
+          FrameSpec(1, MOD_DQPSK, 1, 1, 23, header_fault="modulation"),
           FrameSpec(2, MOD_D8PSK, 1, 0, 1),
-          FrameSpec(2, MOD_D8PSK, 1, 0, 22)]),
+          FrameSpec(2, MOD_D8PSK, 1, 0, 22),
+          FrameSpec(2, MOD_D8PSK, 1, 1, 5, header_fault="crc")]),
 
     Case("workload",
          "All phases two back-to-back longest frames (D8PSK, two blocks), coincident crossings. Cyclic impulses "
