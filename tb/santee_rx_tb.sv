@@ -259,17 +259,18 @@ module santee_rx_tb;
     afe_running     = 1'b1;
   endtask
 
-  // The strobe driven here is sampled by the block at the next edge, cycle + 1.
+  // Driven at the falling edge, so the strobe is sampled at the next rising edge, cycle + 1. Inputs must not change
+  // at the rising edge, because the block samples them on gated clocks that rise a delta later.
   task automatic drive_afe();
     logic [15:0] word;
     for (int p = 0; p < 3; p++) begin
-      afe_valid[p] <= 1'b0;
+      afe_valid[p] = 1'b0;
       if (afe_running) begin
         if (afe_countdown[p] == 0) begin
           word = sample_word(p, afe_next[p]);
-          afe_valid[p] <= 1'b1;
-          afe_data[p]  <= word[11:0];
-          afe_zc[p]    <= word[12];
+          afe_valid[p] = 1'b1;
+          afe_data[p]  = word[11:0];
+          afe_zc[p]    = word[12];
           if (p == latency_phase && afe_next[p] == latency_sample)
             latency_start_cycle = cycle + 1;
           if (p == 0)
@@ -292,9 +293,9 @@ module santee_rx_tb;
 
   task automatic drive_ready();
     case (ready_mode)
-      READY_ALWAYS: m_axis_tready <= 1'b1;
-      READY_RANDOM: m_axis_tready <= (random_next() % 100) < ready_percent;
-      default:      m_axis_tready <= 1'b0;
+      READY_ALWAYS: m_axis_tready = 1'b1;
+      READY_RANDOM: m_axis_tready = (random_next() % 100) < ready_percent;
+      default:      m_axis_tready = 1'b0;
     endcase
   endtask
 
@@ -464,6 +465,9 @@ module santee_rx_tb;
     if (cycle == wait_limit)
       wait_expired = 1'b1;
     check_streams();
+  end
+
+  always @(negedge clk) begin
     drive_afe();
     drive_ready();
   end
