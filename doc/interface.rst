@@ -273,7 +273,8 @@ follows it returns the written value.
 A read answers with a 3-byte packet on ``m_axis``: address, data[15:8], data[7:0], with ``m_axis_tid`` = 3,
 ``m_axis_tuser`` = 0 and ``m_axis_tlast`` on the third byte. Both data bytes are taken from the register in one
 cycle. ``s_axis_tready`` is low from the read packet's last transfer until the response's last byte is offered on
-``m_axis``, so at most one response is outstanding. ``s_axis_tready`` is otherwise high outside reset.
+``m_axis``, so at most one response is outstanding. It is also low in the cycle after the last transfer of every
+other packet, while the packet executes, and otherwise high outside reset.
 
 5.2 Register map
 ----------------
