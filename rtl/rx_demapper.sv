@@ -85,7 +85,6 @@ module rx_demapper
   logic        init_pending;
   logic [8:0]  fill_addr;
   logic [2:0]  slot_cycle;
-  logic [1:0]  finish_step;
   logic [6:0]  issued;
   logic [13:0] position;
   logic [13:0] symbol_base;
@@ -136,7 +135,6 @@ module rx_demapper
       init_done     <= 1'b0;
       fill_addr     <= 9'd0;
       slot_cycle    <= 3'd0;
-      finish_step   <= 2'd0;
       issued        <= 7'd0;
       stage_valid   <= 5'd0;
       stage_carrier <= '0;
@@ -177,14 +175,12 @@ module rx_demapper
             issued           <= (issued < 7'(CARRIERS)) ? issued + 7'd1 : issued;
           end
           if (run_end) begin
-            state       <= FINISH;
-            finish_step <= 2'd0;
+            state <= FINISH;
           end
         end
 
         FINISH: begin
-          finish_step <= finish_step + 2'd1;
-          if (finish_step == 2'd2) begin
+          if (finish_last) begin
             state <= IDLE;
           end
         end
@@ -259,6 +255,10 @@ module rx_demapper
   logic signed [19:0] x1;
   logic signed [15:0] y0;
   logic signed [15:0] y1;
+  logic signed [28:0] partial_low0;
+  logic signed [27:0] partial_high0;
+  logic signed [28:0] partial_low1;
+  logic signed [27:0] partial_high1;
   logic signed [35:0] product0;
   logic signed [35:0] product1;
   logic signed [36:0] combined;
@@ -320,21 +320,28 @@ module rx_demapper
     .X_WIDTH (20),
     .Y_WIDTH (16)
   ) u_multiplier0 (
-    .clk     (clk),
-    .x       (x0),
-    .y       (y0),
-    .product (product0)
+    .clk          (clk),
+    .x            (x0),
+    .y            (y0),
+    .partial_low  (partial_low0),
+    .partial_high (partial_high0)
   );
 
   rx_fft_multiplier #(
     .X_WIDTH (20),
     .Y_WIDTH (16)
   ) u_multiplier1 (
-    .clk     (clk),
-    .x       (x1),
-    .y       (y1),
-    .product (product1)
+    .clk          (clk),
+    .x            (x1),
+    .y            (y1),
+    .partial_low  (partial_low1),
+    .partial_high (partial_high1)
   );
+
+  always_ff @(posedge clk) begin
+    product0 <= (36'(partial_high0) <<< 8) + 36'(partial_low0);
+    product1 <= (36'(partial_high1) <<< 8) + 36'(partial_low1);
+  end
 
   assign combined = (slot_cycle == 3'd1 || slot_cycle == 3'd2) ? 37'(product0) + 37'(product1) :
                                                                  37'(product0) - 37'(product1);
@@ -358,45 +365,93 @@ module rx_demapper
   end
 
   // ------------------------------------------------------------------
-  // Sync correlation (stage 1)
+  // Sync correlation (stage 2)
   // ------------------------------------------------------------------
 
   logic               sync_b0;
   logic               sync_b1;
-  logic signed [20:0] signed_re;
-  logic signed [20:0] signed_im;
-  logic signed [20:0] crossed_re;
-  logic signed [20:0] crossed_im;
+  logic               accumulate_low;
+  logic               accumulate_high;
+  logic               serial_shift;
+  logic               normalise_shift;
+  logic        [19:0] first_re;
+  logic        [19:0] second_re;
+  logic        [19:0] first_im;
+  logic        [19:0] second_im;
+  logic        [19:0] first_energy;
+  logic        [19:0] second_energy;
+  logic        [15:0] low_re;
+  logic        [15:0] low_im;
+  logic        [15:0] low_energy;
+  logic        [1:0]  carry_re;
+  logic        [1:0]  carry_im;
+  logic        [1:0]  carry_energy;
   logic signed [27:0] correlation_re;
   logic signed [27:0] correlation_im;
   logic        [26:0] energy;
 
-  always_comb begin
-    sync_b0 = 1'b0;
-    sync_b1 = 1'b0;
-    for (int c = 0; c < CARRIERS; c++) begin
-      if (stage_carrier[1] == 7'(c)) begin
-        sync_b0 = SYNC_PATTERN[2 * c];
-        sync_b1 = SYNC_PATTERN[2 * c + 1];
+  // Pattern bits of the carrier that enters stage 2
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd4) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (stage_carrier[1] == 7'(c)) begin
+          sync_b0 <= SYNC_PATTERN[2 * c];
+          sync_b1 <= SYNC_PATTERN[2 * c + 1];
+        end
       end
     end
   end
 
-  // z * conj(s) for s = (1 - 2 b0) + j (1 - 2 b1), with add and subtract only
-  assign signed_re  = sync_b0 ? -21'(differential_re) : 21'(differential_re);
-  assign signed_im  = sync_b0 ? -21'(differential_im) : 21'(differential_im);
-  assign crossed_re = sync_b1 ? -21'(differential_im) : 21'(differential_im);
-  assign crossed_im = sync_b1 ? -21'(differential_re) : 21'(differential_re);
+  // z * conj(s) for s = (1 - 2 b0) + j (1 - 2 b1). Each negation is an
+  // inverted term plus a carry-in, so no carry chain runs before the sums.
+  assign first_re      = differential_re ^ {20{sync_b0}};
+  assign second_re     = differential_im ^ {20{sync_b1}};
+  assign first_im      = differential_im ^ {20{sync_b0}};
+  assign second_im     = differential_re ^ {20{!sync_b1}};
+  assign first_energy  = differential_re ^ {20{differential_re[19]}};
+  assign second_energy = differential_im ^ {20{differential_im[19]}};
+
+  // z of stage 2 stays in place until cycle 2, so the sums take bits 13:0
+  // on cycle 0 and the rest with the carry on cycle 1
+  assign accumulate_low  = (state == RUN) && stage_valid[2] && (slot_cycle == 3'd0);
+  assign accumulate_high = (state == RUN) && stage_valid[2] && (slot_cycle == 3'd1);
+
+  assign low_re     = 16'(correlation_re[13:0]) + 16'(first_re[13:0]) + 16'(second_re[13:0]) +
+                      16'(sync_b0) + 16'(sync_b1);
+  assign low_im     = 16'(correlation_im[13:0]) + 16'(first_im[13:0]) + 16'(second_im[13:0]) +
+                      16'(sync_b0) + 16'(!sync_b1);
+  assign low_energy = 16'(energy[13:0]) + 16'(first_energy[13:0]) + 16'(second_energy[13:0]) +
+                      16'(differential_re[19]) + 16'(differential_im[19]);
 
   always_ff @(posedge clk) begin
     if (accept) begin
       correlation_re <= 28'sd0;
       correlation_im <= 28'sd0;
       energy         <= 27'd0;
-    end else if (state == RUN && slot_cycle == 3'd4 && stage_valid[1]) begin
-      correlation_re <= correlation_re + 28'(signed_re) + 28'(crossed_re);
-      correlation_im <= correlation_im + 28'(signed_im) - 28'(crossed_im);
-      energy         <= energy + 27'(magnitude(differential_re)) + 27'(magnitude(differential_im));
+      carry_re       <= 2'd0;
+      carry_im       <= 2'd0;
+      carry_energy   <= 2'd0;
+    end else if (accumulate_low) begin
+      correlation_re[13:0] <= low_re[13:0];
+      correlation_im[13:0] <= low_im[13:0];
+      energy[13:0]         <= low_energy[13:0];
+      carry_re             <= low_re[15:14];
+      carry_im             <= low_im[15:14];
+      carry_energy         <= low_energy[15:14];
+    end else if (accumulate_high) begin
+      correlation_re[27:14] <= correlation_re[27:14] + 14'(signed'(first_re[19:14])) +
+                               14'(signed'(second_re[19:14])) + 14'(carry_re);
+      correlation_im[27:14] <= correlation_im[27:14] + 14'(signed'(first_im[19:14])) +
+                               14'(signed'(second_im[19:14])) + 14'(carry_im);
+      energy[26:14]         <= energy[26:14] + 13'(first_energy[19:14]) + 13'(second_energy[19:14]) +
+                               13'(carry_energy);
+    end else if (serial_shift) begin
+      correlation_re <= {correlation_re[0], correlation_re[27:1]};
+      correlation_im <= {correlation_im[0], correlation_im[27:1]};
+      energy         <= energy >> 1;
+    end else if (normalise_shift) begin
+      correlation_re <= correlation_re >>> 1;
+      correlation_im <= correlation_im >>> 1;
     end
   end
 
@@ -447,7 +502,7 @@ module rx_demapper
 
   assign header_carrier  = stage_carrier[3];
   assign header_sum_next = (header_carrier < 7'd24) ? 22'(derotated_re) : header_sum + 22'(derotated_re);
-  assign header_bit      = header_sum_next[21];
+  assign header_bit      = header_sum[21];
   assign header_index    = header_carrier - 7'd48;
 
   always_ff @(posedge clk) begin
@@ -457,6 +512,7 @@ module rx_demapper
       header_field <= 3'd0;
     end else if (state == RUN && slot_cycle == 3'd0 && stage_valid[3] && kind == JOB_HEADER) begin
       header_sum <= header_sum_next;
+    end else if (state == RUN && slot_cycle == 3'd1 && stage_valid[3] && kind == JOB_HEADER) begin
       if (header_carrier >= 7'd48 && header_index < 7'd16) begin
         crc <= {crc[6:0], 1'b0} ^ ((crc[7] ^ header_bit) ? 8'h07 : 8'h00);
         if (header_index < 7'd3) begin
@@ -602,20 +658,88 @@ module rx_demapper
   // Job end: sync decision, rotation estimate, results
   // ------------------------------------------------------------------
 
-  logic [28:0] correlation_sum;
-  logic [27:0] correlation_max;
+  // 4 |r.re| + 4 |r.im| - 3 E is formed a bit a cycle, LSB first, while the
+  // correlation rotates once round and the energy shifts out. The rotation
+  // estimate then shifts right one bit a cycle until both parts fit 11 bits.
+
+  logic        correlation_job;
+  logic [5:0]  finish_count;
+  logic        normalising;
+  logic        finish_last;
+  logic        rotation_fits;
+  logic        sign_re;
+  logic        sign_im;
+  logic        serial_re;
+  logic        serial_im;
+  logic        serial_energy;
+  logic        magnitude_re_bit;
+  logic        magnitude_im_bit;
+  logic        sum_bit;
+  logic        triple_bit;
+  logic        difference_bit;
+  logic        inverted_triple;
+  logic        carry_magnitude_re;
+  logic        carry_magnitude_im;
+  logic        carry_sum;
+  logic        carry_triple;
+  logic        carry_difference;
+  logic [1:0]  sum_delay;
+  logic        energy_delay;
+  logic        difference_nonzero;
+  logic        sticky_re;
+  logic        sticky_im;
   logic        sync_found;
-  logic [4:0]  rotation_shift;
+
+  assign correlation_job = (kind == JOB_SEARCH) || (kind == JOB_SYNC);
+  assign serial_shift    = (state == FINISH) && correlation_job && !normalising && (finish_count < 6'd28);
+  assign normalise_shift = (state == FINISH) && normalising && !rotation_fits;
+  assign rotation_fits   = fits_rotation(correlation_re, sticky_re) && fits_rotation(correlation_im, sticky_im);
+  assign finish_last     = (state == FINISH) && (correlation_job ? normalising && rotation_fits :
+                                                                   finish_count == 6'd2);
+
+  assign serial_re        = (finish_count < 6'd28) ? correlation_re[0] : sign_re;
+  assign serial_im        = (finish_count < 6'd28) ? correlation_im[0] : sign_im;
+  assign serial_energy    = (finish_count < 6'd27) ? energy[0] : 1'b0;
+  assign magnitude_re_bit = serial_re ^ sign_re ^ carry_magnitude_re;
+  assign magnitude_im_bit = serial_im ^ sign_im ^ carry_magnitude_im;
+  assign sum_bit          = magnitude_re_bit ^ magnitude_im_bit ^ carry_sum;
+  assign triple_bit       = serial_energy ^ energy_delay ^ carry_triple;
+  assign inverted_triple  = !triple_bit;
+  assign difference_bit   = sum_delay[1] ^ inverted_triple ^ carry_difference;
 
   always_ff @(posedge clk) begin
-    if (state == FINISH && finish_step == 2'd0) begin
-      correlation_sum <= 29'(magnitude28(correlation_re)) + 29'(magnitude28(correlation_im));
-      correlation_max <= (magnitude28(correlation_re) > magnitude28(correlation_im)) ?
-                         magnitude28(correlation_re) : magnitude28(correlation_im);
-    end
-    if (state == FINISH && finish_step == 2'd1) begin
-      sync_found     <= (32'(correlation_sum) << 2) > (32'(energy) + (32'(energy) << 1));
-      rotation_shift <= (bit_length28(correlation_max) > 5'd10) ? bit_length28(correlation_max) - 5'd10 : 5'd0;
+    if (state != FINISH) begin
+      finish_count       <= 6'd0;
+      normalising        <= 1'b0;
+      sign_re            <= correlation_re[27];
+      sign_im            <= correlation_im[27];
+      carry_magnitude_re <= correlation_re[27];
+      carry_magnitude_im <= correlation_im[27];
+      carry_sum          <= 1'b0;
+      carry_triple       <= 1'b0;
+      carry_difference   <= 1'b1;
+      sum_delay          <= 2'd0;
+      energy_delay       <= 1'b0;
+      difference_nonzero <= 1'b0;
+      sticky_re          <= 1'b0;
+      sticky_im          <= 1'b0;
+    end else if (!normalising) begin
+      finish_count       <= finish_count + 6'd1;
+      carry_magnitude_re <= (serial_re ^ sign_re) & carry_magnitude_re;
+      carry_magnitude_im <= (serial_im ^ sign_im) & carry_magnitude_im;
+      carry_sum          <= majority(magnitude_re_bit, magnitude_im_bit, carry_sum);
+      carry_triple       <= majority(serial_energy, energy_delay, carry_triple);
+      carry_difference   <= majority(sum_delay[1], inverted_triple, carry_difference);
+      sum_delay          <= {sum_delay[0], sum_bit};
+      energy_delay       <= serial_energy;
+      difference_nonzero <= difference_nonzero | difference_bit;
+      if (finish_count == 6'd31) begin
+        normalising <= 1'b1;
+        sync_found  <= !difference_bit && difference_nonzero;
+      end
+    end else if (normalise_shift) begin
+      sticky_re <= sticky_re | correlation_re[0];
+      sticky_im <= sticky_im | correlation_im[0];
     end
   end
 
@@ -631,7 +755,7 @@ module rx_demapper
       phase_rotation_im <= '0;
     end else begin
       result_valid <= 1'b0;
-      if (state == FINISH && finish_step == 2'd2) begin
+      if (finish_last) begin
         result_valid      <= 1'b1;
         result_phase      <= dm_phase;
         result_sync_found <= (kind == JOB_SEARCH) && sync_found;
@@ -640,8 +764,8 @@ module rx_demapper
         result_blocks     <= header_field[2];
         for (int p = 0; p < 3; p++) begin
           if ((kind == JOB_SEARCH || kind == JOB_SYNC) && dm_phase == 2'(p)) begin
-            phase_rotation_re[p] <= 11'(correlation_re >>> rotation_shift);
-            phase_rotation_im[p] <= 11'(correlation_im >>> rotation_shift);
+            phase_rotation_re[p] <= correlation_re[10:0];
+            phase_rotation_im[p] <= correlation_im[10:0];
           end
         end
       end
@@ -666,8 +790,16 @@ module rx_demapper
     magnitude = value[19] ? 20'(-value) : 20'(value);
   endfunction
 
-  function automatic logic [27:0] magnitude28(input logic signed [27:0] value);
-    magnitude28 = value[27] ? 28'(-value) : 28'(value);
+  function automatic logic majority(input logic a, input logic b, input logic c);
+    majority = (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // |x| < 1024 * 2^k after k shifts: x >>> k lies in -1024..1023, and is not
+  // -1024 with nothing but zeros shifted out
+  function automatic logic fits_rotation(input logic signed [27:0] value, input logic sticky);
+    logic all_equal;
+    all_equal     = (value[27:10] == '0) || (value[27:10] == '1);
+    fits_rotation = all_equal && !(value[27:10] == '1 && value[9:0] == '0 && !sticky);
   endfunction
 
   function automatic logic [7:0] bit_reverse(input logic [7:0] value);
@@ -681,15 +813,6 @@ module rx_demapper
     for (int i = 0; i < 12; i++) begin
       if (value[i]) begin
         bit_length = 4'(i + 1);
-      end
-    end
-  endfunction
-
-  function automatic logic [4:0] bit_length28(input logic [27:0] value);
-    bit_length28 = 5'd0;
-    for (int i = 0; i < 28; i++) begin
-      if (value[i]) begin
-        bit_length28 = 5'(i + 1);
       end
     end
   endfunction

@@ -59,7 +59,6 @@ module rx_fft (
   logic [7:0]  span;
   logic [7:0]  low_mask;
   logic [7:0]  issue_addr;
-  logic [6:0]  twiddle_index;
 
   assign job_ready     = !running && (!suspended || job_urgent);
   assign accept        = job_valid && job_ready;
@@ -70,7 +69,6 @@ module rx_fft (
   assign span          = 8'd128 >> stage;
   assign low_mask      = span - 8'd1;
   assign issue_addr    = ((butterfly & ~low_mask) << 1) | (butterfly & low_mask);
-  assign twiddle_index = 7'(entry_addr[1] << stage);
 
   assign stage_issued  = butterfly[7];
   assign issue         = running && (slot_phase == 2'd0) && !stage_issued && !yield_request;
@@ -160,14 +158,18 @@ module rx_fft (
   logic signed [16:0] diff_re;
   logic signed [16:0] diff_im;
   logic signed [13:0] twiddle_re;
-  logic signed [13:0] twiddle_im;
-  logic signed [13:0] rom_re;
-  logic signed [13:0] rom_im;
+  logic signed [13:0] sine;
+  logic [6:0]         twiddle_index;
+  logic [12:0]        cos_magnitude;
+  logic [12:0]        sin_magnitude;
+  logic               cos_negative;
   logic signed [16:0] multiplier_x;
   logic signed [13:0] multiplier_y;
-  logic signed [30:0] product;
-  logic signed [31:0] accumulator;
-  logic signed [31:0] accumulator_next;
+  logic signed [24:0] partial_low;
+  logic signed [23:0] partial_high;
+  logic        [18:0] sum_low;
+  logic signed [16:0] sum_high;
+  logic signed [17:0] rounded;
   logic signed [15:0] lower_re;
   logic signed [15:0] lower_im;
 
@@ -232,10 +234,20 @@ module rx_fft (
     end
   end
 
+  // Twiddle, one stage a cycle: index, magnitudes, signed values
+  always_ff @(posedge clk) begin
+    if (slot_phase == 2'd3) begin
+      twiddle_index <= 7'(entry_addr[0] << stage);
+    end
+  end
+
   rx_fft_twiddle u_twiddle (
-    .index      (twiddle_index),
-    .twiddle_re (rom_re),
-    .twiddle_im (rom_im)
+    .clk           (clk),
+    .load          (slot_phase == 2'd0),
+    .index         (twiddle_index),
+    .cos_magnitude (cos_magnitude),
+    .sin_magnitude (sin_magnitude),
+    .cos_negative  (cos_negative)
   );
 
   always_ff @(posedge clk) begin
@@ -244,24 +256,31 @@ module rx_fft (
       upper_im   <= half_sum(a_im, b_im);
       diff_re    <= 17'(a_re) - 17'(b_re);
       diff_im    <= 17'(a_im) - 17'(b_im);
-      twiddle_re <= rom_re;
-      twiddle_im <= rom_im;
+      twiddle_re <= cos_negative ? -14'(cos_magnitude) : 14'(cos_magnitude);
+      sine       <= 14'(sin_magnitude);
     end
   end
 
-  // One multiplier, four products a butterfly
-  always_comb begin
+  // Operands are registered one cycle ahead. The imaginary twiddle is
+  // -sine, so re takes diff.im * sine and both sums only add.
+  always_ff @(posedge clk) begin
     case (slot_phase)
-      2'd2:    multiplier_x = diff_re;
-      2'd3:    multiplier_x = diff_im;
-      2'd0:    multiplier_x = diff_re;
-      default: multiplier_x = diff_im;
-    endcase
-    case (slot_phase)
-      2'd2:    multiplier_y = twiddle_re;
-      2'd3:    multiplier_y = twiddle_im;
-      2'd0:    multiplier_y = twiddle_im;
-      default: multiplier_y = twiddle_re;
+      2'd2: begin
+        multiplier_x <= diff_re;
+        multiplier_y <= twiddle_re;
+      end
+      2'd3: begin
+        multiplier_x <= diff_im;
+        multiplier_y <= sine;
+      end
+      2'd0: begin
+        multiplier_x <= diff_re;
+        multiplier_y <= -sine;
+      end
+      default: begin
+        multiplier_x <= diff_im;
+        multiplier_y <= twiddle_re;
+      end
     endcase
   end
 
@@ -269,31 +288,43 @@ module rx_fft (
     .X_WIDTH (17),
     .Y_WIDTH (14)
   ) u_multiplier (
-    .clk     (clk),
-    .x       (multiplier_x),
-    .y       (multiplier_y),
-    .product (product)
+    .clk          (clk),
+    .x            (multiplier_x),
+    .y            (multiplier_y),
+    .partial_low  (partial_low),
+    .partial_high (partial_high)
   );
 
-  // Products arrive in phases 0..3: re*wr, im*wi, re*wi, im*wr
-  always_comb begin
-    case (slot_phase)
-      2'd0:    accumulator_next = 32'sd4096 + 32'(product);
-      2'd1:    accumulator_next = accumulator - 32'(product);
-      2'd2:    accumulator_next = 32'sd4096 + 32'(product);
-      default: accumulator_next = accumulator + 32'(product);
-    endcase
+  // Sums of two products, split at bit 16 with the carry left for the next cycle
+  always_ff @(posedge clk) begin
+    if (slot_phase == 2'd0 || slot_phase == 2'd2) begin
+      sum_low  <= 19'd4096 + low_part(partial_low[15:0], partial_high[8:0]);
+      sum_high <= high_part(partial_low, partial_high);
+    end else begin
+      sum_low  <= sum_low + low_part(partial_low[15:0], partial_high[8:0]);
+      sum_high <= sum_high + high_part(partial_low, partial_high);
+    end
   end
 
+  assign rounded = 18'(sum_high) + 18'(sum_low[18:16]);
+
   always_ff @(posedge clk) begin
-    accumulator <= accumulator_next;
     if (slot_phase == 2'd2) begin
-      lower_re <= saturate(accumulator);
+      lower_re <= saturate(rounded, sum_low[15:13]);
     end
     if (slot_phase == 2'd0) begin
-      lower_im <= saturate(accumulator);
+      lower_im <= saturate(rounded, sum_low[15:13]);
     end
   end
+
+  // Product = partial_high * 2^LOW + partial_low, as 2^16 * high part + low part
+  function automatic logic [18:0] low_part(input logic [15:0] low, input logic [8:0] high);
+    low_part = 19'(low) + 19'({high, 7'd0});
+  endfunction
+
+  function automatic logic signed [16:0] high_part(input logic signed [24:0] low, input logic signed [23:0] high);
+    high_part = 17'(low >>> 16) + 17'(high >>> 9);
+  endfunction
 
   // (a + b + 1) >>> 1 always fits 16 bits, so A' needs no clamp
   function automatic logic signed [15:0] half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
@@ -302,15 +333,14 @@ module rx_fft (
     half_sum = 16'(sum >>> 1);
   endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [31:0] value);
-    logic signed [18:0] scaled;
-    scaled = 19'(value >>> 13);
-    if (scaled > 19'sd32767) begin
+  // (sum >>> 13) fits 16 bits exactly when its part above bit 16 lies in -4096..4095
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] high, input logic [2:0] low);
+    if (high > 18'sd4095) begin
       saturate = 16'sh7fff;
-    end else if (scaled < -19'sd32768) begin
+    end else if (high < -18'sd4096) begin
       saturate = 16'sh8000;
     end else begin
-      saturate = scaled[15:0];
+      saturate = {high[12:0], low};
     end
   endfunction
 

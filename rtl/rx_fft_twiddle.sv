@@ -1,18 +1,19 @@
 // ------------------------------------------------------------------
 // rx_fft_twiddle.sv
-// Twiddle factors of the 256-point FFT, 14-bit signed
+// Quarter-wave twiddle table of the 256-point FFT
 // ------------------------------------------------------------------
 
 module rx_fft_twiddle (
-  input  logic [6:0]         index,
-  output logic signed [13:0] twiddle_re,
-  output logic signed [13:0] twiddle_im
+  input  logic        clk,
+  input  logic        load,
+  input  logic [6:0]  index,
+  output logic [12:0] cos_magnitude,
+  output logic [12:0] sin_magnitude,
+  output logic        cos_negative
 );
 
   logic [6:0]  cos_index;
   logic [6:0]  sin_index;
-  logic [12:0] cos_magnitude;
-  logic [12:0] sin_magnitude;
 
   // Quarter wave, round(4096 * sin(2 pi m / 256)) for m = 0..64
   function automatic logic [12:0] quarter(input logic [6:0] m);
@@ -90,10 +91,12 @@ module rx_fft_twiddle (
   assign cos_index = (index <= 7'd64) ? 7'd64 - index : index - 7'd64;
   assign sin_index = (index <= 7'd64) ? index : 7'd0 - index;
 
-  assign cos_magnitude = quarter(cos_index);
-  assign sin_magnitude = quarter(sin_index);
-
-  assign twiddle_re = (index <= 7'd64) ? 14'(cos_magnitude) : -14'(cos_magnitude);
-  assign twiddle_im = -14'(sin_magnitude);
+  always_ff @(posedge clk) begin
+    if (load) begin
+      cos_magnitude <= quarter(cos_index);
+      sin_magnitude <= quarter(sin_index);
+      cos_negative  <= (index > 7'd64);
+    end
+  end
 
 endmodule
