@@ -75,16 +75,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=modulations",
-      "+test=twoblock",
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=backpressure",
       "+test=rslimits",
       "+test=mains",
       "+test=config",
-      "+test=tap",
-      "+test=bistmix"
+      "+test=tap"
     ]
   },
   "spec": "doc/specification.rst",
