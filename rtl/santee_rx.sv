@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module santee_rx #(
-  parameter int ACS_UNITS = 16
+  parameter int ACS_UNITS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
