@@ -3,7 +3,9 @@
 // Soft-decision K=7 rate-1/2 Viterbi decoder
 // ------------------------------------------------------------------
 
-module rx_viterbi #(
+module rx_viterbi
+  import rx_pkg::*;
+#(
   parameter int ACS_UNITS = 16
 ) (
   input  logic        clk,
@@ -61,7 +63,6 @@ module rx_viterbi #(
   localparam logic [5:0]  FINAL_EMIT      = 6'd5;
   localparam logic [5:0]  FINAL_ADDRESS   = 6'd61;
   localparam logic [8:0]  METRIC_START    = 9'h1C0;
-  localparam logic [3:0]  ERASED          = 4'b1000;
 
   // ------------------------------------------------------------------
   // Job control
@@ -171,10 +172,10 @@ module rx_viterbi #(
   logic [4:0] erased_total;
   logic [7:0] erased_flags;
 
-  logic signed [4:0] metric_sum;
-  logic signed [4:0] metric_difference;
-  logic signed [4:0] metric_negative_sum;
-  logic signed [4:0] metric_negative_difference;
+  logic signed [4:0] branch_sum;
+  logic signed [4:0] branch_difference;
+  logic signed [4:0] branch_negative_sum;
+  logic signed [4:0] branch_negative_difference;
 
   assign fetch_step = (state == RUN) && (step <= LAST_FETCH);
 
@@ -201,8 +202,8 @@ module rx_viterbi #(
   end
 
   always_comb begin
-    first_erased  = (first_value == ERASED);
-    second_erased = (rd_value == ERASED);
+    first_erased  = (first_value == SOFT_ERASED);
+    second_erased = (rd_value == SOFT_ERASED);
     first_soft    = first_erased ? 5'd0 : {first_value[3], first_value};
     second_soft   = second_erased ? 5'd0 : {rd_value[3], rd_value};
     erased_total  = erased_count + 5'(first_erased) + 5'(second_erased);
@@ -210,10 +211,10 @@ module rx_viterbi #(
 
   always_ff @(posedge clk) begin
     if (fetch_step && cycle == CYCLE_BITS'(CYCLES - 1)) begin
-      metric_sum                 <= first_soft + second_soft;
-      metric_difference          <= first_soft - second_soft;
-      metric_negative_sum        <= -(first_soft + second_soft);
-      metric_negative_difference <= second_soft - first_soft;
+      branch_sum                 <= first_soft + second_soft;
+      branch_difference          <= first_soft - second_soft;
+      branch_negative_sum        <= -(first_soft + second_soft);
+      branch_negative_difference <= second_soft - first_soft;
     end
   end
 
@@ -259,10 +260,8 @@ module rx_viterbi #(
   assign acs_step = (state == RUN) && (step != 12'd0) && (step <= LAST_ACS);
 
   // Expected c0 (133) and c1 (171) for register r, r[0] the newest input bit
-  function automatic logic [1:0] expected_bits(input int register);
-    logic [6:0] r;
-    r = 7'(register);
-    return {^(r & 7'b1101101), ^(r & 7'b1001111)};
+  function automatic logic [1:0] expected_bits(input logic [6:0] register);
+    return {^(register & 7'b1101101), ^(register & 7'b1001111)};
   endfunction
 
   always_comb begin
@@ -274,11 +273,11 @@ module rx_viterbi #(
         if (cycle == CYCLE_BITS'(c)) begin
           unit_metric_zero[u] = metric[BUTTERFLIES * c + u / 2];
           unit_metric_one[u]  = metric[BUTTERFLIES * c + u / 2 + 32];
-          case (expected_bits(((BUTTERFLIES * c + u / 2) << 1) | (u % 2)))
-            2'b00:   unit_branch[u] = metric_sum;
-            2'b01:   unit_branch[u] = metric_difference;
-            2'b10:   unit_branch[u] = metric_negative_difference;
-            default: unit_branch[u] = metric_negative_sum;
+          case (expected_bits(7'(((BUTTERFLIES * c + u / 2) << 1) | (u % 2))))
+            2'b00:   unit_branch[u] = branch_sum;
+            2'b01:   unit_branch[u] = branch_difference;
+            2'b10:   unit_branch[u] = branch_negative_difference;
+            default: unit_branch[u] = branch_negative_sum;
           endcase
         end
       end
