@@ -298,8 +298,9 @@ most one job is suspended, and an urgent job is never suspended.
 ------------
 
 rx_demapper reads bins 8 to 80 of a transformed symbol and runs one of four jobs: SEARCH, SYNC (re-sync), HEADER or
-DATA. Every job handles one carrier every five cycles in a fixed pipeline, and in the unit's simulation every job
-kind took 383 cycles from acceptance to result_valid. sat20 clamps to 20 bits signed.
+DATA. Every job handles one carrier every five cycles in a fixed pipeline. In the unit's simulation HEADER and DATA
+jobs took 383 cycles from acceptance to result_valid, and SEARCH and SYNC jobs 413 + sh cycles (413 to 431), because
+the sync decision is formed one bit a cycle and R is shifted one bit a cycle. sat20 clamps to 20 bits signed.
 
 The differential products are, with X_k = a + jb and X_(k-1) = g + jh,
 
@@ -454,7 +455,9 @@ u_2000 to u_2039. Byte j is u_(8j) (most significant bit) to u_(8j+7).
 
 Byte j is flagged erased when at least ERASE_THRESHOLD of the 16 coded bits i = 16j to 16j + 15 were erased. The
 threshold is read when the byte's last input is fetched. The bytes go to the RS buffer in the order 1, 0, 3, 2, ...,
-249, 248, 254, 253, 252, 251, 250, each with its flag.
+249, 248, 254, 253, 252, 251, 250, each with its flag. In the unit's simulation a block took 8,247 cycles from job
+acceptance to the last codeword write (cw_done) at ACS_UNITS = 16 and 16,443 at 8, and the deinterleaver was
+released about 60 cycles before cw_done.
 
 3.8 RS decoder
 --------------
@@ -492,14 +495,14 @@ The common units follow the rules below.
   transform at a butterfly boundary, so an idle phase's transform delays it by at most 17 cycles.
 * The demapper runs one job at a time, phases inside a frame first, then phases 0, 1 and 2, and each phase's
   symbols in order. A job is offered two cycles after the previous result at the earliest, so an idle phase's
-  demapping delays a frame by at most one job (383 cycles).
+  demapping delays a frame by at most one SEARCH job (431 cycles).
 * The first data symbol of a new FEC block is not demapped until the Viterbi decoder has released the phase's
   previous block, seen as di_free falling and rising again after block_done. The symbol waits in its buffer, which
   the front end needs again only for the window after next, about 30,000 cycles later.
 * The Viterbi decoder takes complete blocks in the order in which they finished, at most one a phase, and waits
   while no RS buffer is free.
 
-With ACS_UNITS = 8 a block takes 16,384 cycles of trellis steps. Three phases with coincident grids that complete
+With ACS_UNITS = 8 a block takes 16,443 cycles in the Viterbi decoder. Three phases with coincident grids that complete
 a block with the same symbol queue three blocks for the Viterbi decoder, and the third is released about 54,000
 cycles after that symbol's window ended. The phase's next data symbol, which completes 30,000 cycles after the
 last one, waits in its buffer meanwhile. That buffer is needed again only when the window after next starts, about
@@ -736,28 +739,28 @@ follow are listed below with their cycle counts from the units' schedules.
      - 4,194
      - section 3.3
    * - Wait behind an idle phase's demapping
-     - 383
-     - 383
+     - 431
+     - 431
      - section 3.4
    * - Demapping of the last symbol
      - 383
      - 383
      - section 3.4
-   * - Viterbi, 2,048 step periods and the final traceback (45 reads)
-     - 8,237
-     - 16,429
+   * - Viterbi, job acceptance to the last codeword write
+     - 8,247
+     - 16,443
      - section 3.7
    * - RS decoding and 239 bytes out, eight errors
      - 893
      - 893
      - section 3.8
    * - Total, against 24,000
-     - 11,907
-     - 20,099
+     - 11,965
+     - 20,161
      -
 
-The FFT, demapper and RS rows were measured in the units' own simulations, and the Viterbi row is a schedule
-figure, so the sum is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
+Every row was measured in the unit's own simulation, but the sum leaves out the hand-over cycles between units, so
+it is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
 measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. That run has no wait behind an idle
 phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case includes.
 ACS_UNITS = 8 has not been run yet.
