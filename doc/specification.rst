@@ -431,8 +431,8 @@ coded bit. A value that arrives for a full or decoding block is dropped and coun
 3.7 Viterbi decoder
 -------------------
 
-rx_viterbi decodes one block at a time with ACS_UNITS add-compare-select units (16, or 8), so a trellis step takes
-64 / ACS_UNITS cycles.
+rx_viterbi decodes one block at a time with ACS_UNITS add-compare-select units (8 by default, or 16, section 9.1), so
+a trellis step takes 64 / ACS_UNITS cycles.
 
 The state after step n is S = (u_(n-5), ..., u_n) with the newest bit in the least significant bit, and the decoder
 starts in state 0. The transition from p with input b goes to s = ((p << 1) | b) AND 63, and the encoder register
@@ -641,7 +641,35 @@ The tck domain is not scanned, because it is the test controller.
 9 Sizes and margins
 ===================
 
-9.1 Outline
+9.1 Size and ACS_UNITS
+----------------------
+
+The number of add-compare-select units sets the size. ACS_UNITS, a parameter of santee_rx and rx_viterbi, takes 16
+or 8, and is set to the value whose synthesized cell count comes nearest the planned 31,000 instances. Both values
+must meet the latency and throughput figures of this section. The counts so far are listed below.
+
+.. list-table:: Synthesized cell counts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - ACS_UNITS = 16
+     - ACS_UNITS = 8
+     - Source
+   * - rx_viterbi alone
+     - 7,307
+     - 6,047
+     - unit synthesis
+   * - santee_rx
+     - 39,428
+     - to be measured
+     - synthesis script of tools/
+
+The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer
+to 31,000. Halving the units saves about 1,260 cells of the Viterbi decoder and doubles its block time (section
+3.7), which the latency budget still covers (section 9.5).
+
+9.2 Outline
 -----------
 
 The outline is a rectangle twice as wide as tall at 53% utilization, counted as standard-cell area (without fill and
@@ -686,7 +714,7 @@ and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,01
 The standard-cell area A_cells after clock tree and repair is **to be measured** from the first synthesis and
 placement of the full design. The core size follows from the formula above once it is known.
 
-9.2 SRAM read path
+9.3 SRAM read path
 ------------------
 
 The slowest macros are the 512-word ones. At the slow corner (1.08 V, 125 C) the Liberty of the 512 x 64 macro gives
@@ -702,7 +730,7 @@ for the DOUT wire and the clock skew. The read register therefore sits at the ma
 fed about 0.7 ns ahead of the register leaves, which raises the margin to about 1.6 ns. A DOUT load or clock slew at
 the far end of the table (6.73 ns) would take 0.26 ns of the 0.88 ns.
 
-9.3 Port budgets
+9.4 Port budgets
 ----------------
 
 The AFE inputs arrive 3.3 ns after the clock edge, because the AFE abuts the block, and the streams have 4.2 ns in
@@ -710,7 +738,7 @@ and out, because the MAC sits across the die. With 250 ps of setup uncertainty t
 4.78 ns for the AFE inputs and 8.333 - 4.2 - 0.25 = 3.88 ns for the streams inside the block, so every port
 register sits at its pins.
 
-9.4 Latency
+9.5 Latency
 -----------
 
 The latency is counted from the AFE strobe of the last sample of a longest frame (sample 299 of its last symbol
@@ -760,12 +788,12 @@ follow are listed below with their cycle counts from the units' schedules.
      -
 
 Every row was measured in the unit's own simulation, but the sum leaves out the hand-over cycles between units, so
-it is an estimate. The testbench's latency run (test case latency, ACS_UNITS = 16, Verilator)
-measured 11,143 cycles on the RTL, which prints as FIGURE latency_cycles. That run has no wait behind an idle
-phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case includes.
-ACS_UNITS = 8 has not been run yet.
+it is an estimate. The testbench's latency run (test case latency, Verilator) at ACS_UNITS = 16
+measured 11,143 cycles on the RTL, and 19,340 cycles at ACS_UNITS = 8 (FIGURE latency_cycles). That run has no
+wait behind an idle phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case
+includes.
 
-9.5 Static IR drop
+9.6 Static IR drop
 ------------------
 
 The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload. Static drop
@@ -773,7 +801,7 @@ is proportional to current, so at the workload's own power the limit is 2 / 1.25
 (19.2 mV at 1.20 V). santee_rx is one flat level, and this figure is its share. The peak workload is all three
 phases receiving back-to-back longest D8PSK frames under cyclic impulse noise (test case workload).
 
-9.6 BIST power
+9.7 BIST power
 --------------
 
 Each controller tests one instance at a time, so at most five macros run March C- together, one of each shape. The
@@ -815,7 +843,7 @@ is the FFT's 4,096 accesses a symbol on the symbol buffers, and the access count
 2 mW of macro power over a symbol period of 250 us. BIST mode thus draws more than ten times the workload's macro
 power, and the static IR-drop check of the workload does not cover it.
 
-9.7 Erasure threshold
+9.8 Erasure threshold
 ---------------------
 
 An erased D8PSK symbol covers 216 consecutive positions t of its block. Because position t is column q = t div 64
