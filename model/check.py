@@ -32,13 +32,16 @@ def compare(expected, produced):
     return faults
 
 
-def check_case(folder):
+def check_case(folder, show_log=False):
     afe, params, expect = read_case(folder)
     if not expect or expect[-1] != 0xFFFF:
         return ["expect.mem has no end mark"]
     if any(len(samples) != params[0] for samples, _ in afe):
         return ["sample count differs from params.mem"]
     receiver = Receiver(config_for(params)).run(afe)
+    if show_log:
+        for phase, sample, event in receiver.log:
+            print(f"     phase {phase} sample {sample:6d}  {event}")
     faults = compare(expect[:-1], receiver.output_words())
     counters = [("frames phase 0", params[3], receiver.frames[0]),
                 ("frames phase 1", params[4], receiver.frames[1]),
@@ -55,6 +58,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--cases", default=CASES_DIR)
+    parser.add_argument("--log", action="store_true", help="print the receiver's frame events")
     arguments = parser.parse_args()
     cases_dir = arguments.cases
     names = arguments.names or sorted(entry for entry in os.listdir(cases_dir)
@@ -63,7 +67,7 @@ def main():
     for name in names:
         start = time.time()
         try:
-            faults = check_case(os.path.join(cases_dir, name))
+            faults = check_case(os.path.join(cases_dir, name), arguments.log)
         except (OSError, ValueError, IndexError, AssertionError) as error:
             faults = [f"cannot run: {error}"]
         elapsed = time.time() - start
