@@ -448,9 +448,9 @@ Data registers shift toward ``tdo`` least significant bit first.
 IJTAG_ACCESS places a chain of five segment-insertion bits (SIBs) between ``tdi`` and ``tdo``. Each SIB sits ahead
 of one MBIST controller's test data register (TDR). From ``tdi`` the order is sb (symbol buffers), nm (noise maps),
 di (deinterleavers), rs (RS buffers) and sv (survivor RAM). With every SIB closed the data register is 5 bits long
-and the sv SIB is the bit nearest ``tdo``. A SIB opens or closes in Update-DR with the value shifted into it. An
-open SIB inserts its TDR between the SIB's input side and the SIB bit, so the TDR shifts before the SIB bit on the
-``tdi`` side.
+and the sv SIB is the bit nearest ``tdo``. In Capture-DR each SIB bit captures its own state (1 when open). A SIB
+opens or closes in Update-DR with the value shifted into it. An open SIB inserts its TDR on the ``tdi`` side of the
+SIB bit, so the data register grows by the TDR's length and the TDR's bits follow the SIB bit toward ``tdi``.
 
 7.3 Memory BIST
 ---------------
@@ -487,9 +487,34 @@ one at a time, with a sticky fail bit per instance.
      - 64 x 64
      - 1
 
-A controller starts when its TDR start bit is set and stays running until done, while the start bit stays 1. The
-start bit crosses into the core domain through a two-stage synchronizer, and done and the fail bits cross back the
-same way. Done stays 1 until the start bit is cleared.
+Each TDR has 3 + n bits for a controller of n instances. They are listed below from the ``tdo`` end, which
+shifts out first. The start and inject bits capture their own values, and done and fail capture the controller's
+status.
+
+.. list-table:: TDR bits
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bit
+     - Name
+     - Function
+   * - 0
+     - start
+     - 1 starts the controller, 0 ends or aborts the test
+   * - 1
+     - inject
+     - 1 inverts bit 0 of the expected data in every compare of the first instance, so a good macro fails
+   * - 2
+     - done
+     - the controller has tested every instance
+   * - 3 to 2 + n
+     - fail
+     - sticky fail bit of each instance in test order, first instance at bit 3
+
+A controller starts when its start bit is set and runs until done while the start bit stays 1. The start and inject
+bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the same
+way. Done and the fail bits stay until the start bit is cleared. The inject bit lets a test program check the
+comparator, the fail bits and the path back to the TAP on a good part.
 
 7.4 BIST against traffic
 ------------------------
