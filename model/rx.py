@@ -476,6 +476,8 @@ class Receiver:
         payload, uncorrectable, corrected = rs_decode(data, flags)
         if uncorrectable:
             self.uncorrectable[phase] += 1
+        verdict = "uncorrectable" if uncorrectable else f"{corrected} bytes corrected"
+        self.log.append((phase, sample, f"codeword {2 if second else 1}: {sum(flags)} erased bytes, {verdict}"))
         self.codewords.append(Codeword(phase, second, payload, uncorrectable, sum(flags), corrected, sample))
 
     def run(self, afe):
