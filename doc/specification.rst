@@ -853,15 +853,25 @@ and every row r loses 3 or 4 consecutive coded bits i = 64 r + q. A row of 64 co
 group of 16 ends among them. One erased D8PSK symbol thus gives at most 4 erased inputs to any byte, in 24 rows
 (bytes 4r + q div 16). A DQPSK symbol gives at most 3 and a DBPSK symbol at most 2.
 
-The counts that follow for a single erased D8PSK symbol are:
+The bytes that a single erased D8PSK symbol flags at each threshold are listed below.
 
-* threshold 3 or less: one byte in every row, up to 64 bytes,
-* threshold 4: up to 24 bytes, the rows with four erased columns,
-* threshold 5 or more: no byte.
+.. list-table:: Bytes flagged by one erased D8PSK symbol
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ERASE_THRESHOLD
+     - Flagged bytes
+   * - 3 or less
+     - one byte in every row, up to 64
+   * - 4
+     - up to 24, in the rows with four erased columns
+   * - 5 or more
+     - none
 
 The RS decoder takes at most 16 erasures, so a threshold of 4 or less makes a codeword uncorrectable for one
-blanked symbol, which the Viterbi decoder bridges without error (4 erased coded bits are two trellis steps, and
-the code's free distance is 10). Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
+blanked symbol. The Viterbi decoder bridges such a symbol by itself, because 4 erased coded bits are two trellis
+steps and the code's free distance is 10. In test case workload every codeword with one blanked symbol decodes
+without a corrected byte. Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
 7 consecutive erased inputs to every row. The reset value of ERASE_THRESHOLD is therefore 6, the smallest count
 that two adjacent erased D8PSK symbols always reach in a byte that holds their columns, and more than one erased
 symbol of any modulation can give.
@@ -869,8 +879,10 @@ symbol of any modulation can give.
 Note that a burst erases the same columns in every row, so a flagged byte is flagged in every row that holds it.
 Two erased data symbols of one block that lie within four symbols of each other flag one byte in nearly every row
 where their columns share a 16-column group (64 bytes for data symbols 0 and 1, and 8 bytes for data symbols 9
-and 10, where the group boundary at column 32 splits most rows). Such a codeword is uncorrectable although the
-Viterbi decoder may have decoded it correctly. Test case rslimits covers both outcomes.
+and 10, where the group boundary at column 32 splits most rows). With 64 flagged bytes the codeword is
+uncorrectable, although in test case rslimits (phase 1, data symbols 0 and 1 blanked) the Viterbi decoder delivers
+every one of its 255 bytes correctly in the model. The threshold thus protects against single blanked symbols but
+gives up codewords that hold two nearby ones. Test case rslimits covers both outcomes.
 
 10 References
 =============
