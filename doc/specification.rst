@@ -870,8 +870,8 @@ The bytes that a single erased D8PSK symbol flags at each threshold are listed b
 
 The RS decoder takes at most 16 erasures, so a threshold of 4 or less makes a codeword uncorrectable for one
 blanked symbol. The Viterbi decoder bridges such a symbol by itself, because 4 erased coded bits are two trellis
-steps and the code's free distance is 10. In test case workload every codeword with one blanked symbol decodes
-without a corrected byte. Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
+steps and the code's free distance is 10. In test case workload the codewords with one blanked symbol, or two
+that lie 16 symbols apart, decode without a corrected byte. Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
 7 consecutive erased inputs to every row. The reset value of ERASE_THRESHOLD is therefore 6, the smallest count
 that two adjacent erased D8PSK symbols always reach in a byte that holds their columns, and more than one erased
 symbol of any modulation can give.
