@@ -19,6 +19,11 @@ module rx_ijtag (
   output logic       start_di,
   output logic       start_rs,
   output logic       start_sv,
+  output logic       inject_sb,
+  output logic       inject_nm,
+  output logic       inject_di,
+  output logic       inject_rs,
+  output logic       inject_sv,
   input  logic       done_sb,
   input  logic       done_nm,
   input  logic       done_di,
@@ -70,6 +75,7 @@ module rx_ijtag (
     .scan_in   (tdi),
     .scan_out  (chain_nm),
     .start     (start_sb),
+    .inject    (inject_sb),
     .done      (status_tck[0]),
     .fail      (status_tck[10:5])
   );
@@ -84,6 +90,7 @@ module rx_ijtag (
     .scan_in   (chain_nm),
     .scan_out  (chain_di),
     .start     (start_nm),
+    .inject    (inject_nm),
     .done      (status_tck[1]),
     .fail      (status_tck[13:11])
   );
@@ -98,6 +105,7 @@ module rx_ijtag (
     .scan_in   (chain_di),
     .scan_out  (chain_rs),
     .start     (start_di),
+    .inject    (inject_di),
     .done      (status_tck[2]),
     .fail      (status_tck[16:14])
   );
@@ -112,6 +120,7 @@ module rx_ijtag (
     .scan_in   (chain_rs),
     .scan_out  (chain_sv),
     .start     (start_rs),
+    .inject    (inject_rs),
     .done      (status_tck[3]),
     .fail      (status_tck[18:17])
   );
@@ -126,6 +135,7 @@ module rx_ijtag (
     .scan_in   (chain_sv),
     .scan_out  (scan_out),
     .start     (start_sv),
+    .inject    (inject_sv),
     .done      (status_tck[4]),
     .fail      (status_tck[19])
   );

@@ -13,6 +13,7 @@ module rx_mbist #(
 
   // Segment data register, tck domain
   input  logic                                 start,
+  input  logic                                 inject,
   output logic                                 done,
   output logic [INSTANCES-1:0]                 fail,
 
@@ -46,6 +47,9 @@ module rx_mbist #(
 
   mbist_state_t          state;
   logic                  start_clk;
+  logic [1:0]            start_settle;
+  logic                  start_armed;
+  logic                  inject_clk;
   logic [INSTANCES-1:0]  current;
   logic                  current_ready;
   logic                  exit_settle;
@@ -65,13 +69,39 @@ module rx_mbist #(
   logic                  expect_d2;
   logic [INSTANCES-1:0]  mismatch;
 
-  // Start from the tck domain
+  // ------------------------------------------------------------------
+  // Control from the tck domain
+  // ------------------------------------------------------------------
+
   rx_sync u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start),
     .q     (start_clk)
   );
+
+  rx_sync u_inject_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (inject),
+    .q     (inject_clk)
+  );
+
+  // A start bit left high through rst_n must not restart the test, so a
+  // test begins only after start has been seen low since the reset. The
+  // synchronizer reads low for two cycles after the reset whatever start
+  // is, so those cycles are skipped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_settle <= '0;
+      start_armed  <= 1'b0;
+    end else begin
+      start_settle <= {start_settle[0], 1'b1};
+      if (start_settle[1] && !start_clk) begin
+        start_armed <= 1'b1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // March C- element decode
@@ -106,7 +136,7 @@ module rx_mbist #(
     end else begin
       case (state)
         IDLE: begin
-          if (start_clk) begin
+          if (start_clk && start_armed) begin
             state         <= PARK;
             current       <= FIRST_INSTANCE;
             bist_park_req <= 1'b1;
@@ -240,16 +270,24 @@ module rx_mbist #(
     end
   end
 
+  // A set inject bit inverts bit 0 of the first instance's expected word,
+  // so a good run must end with that fail bit alone set.
   for (genvar instance_index = 0; instance_index < INSTANCES; instance_index++) begin : g_compare
+    logic expect_low;
+
+    assign expect_low = (instance_index == 0) ? (expect_d2 ^ inject_clk) : expect_d2;
+
     assign mismatch[instance_index] = read_d2
                                     & current[instance_index]
-                                    & (expect_d2 ? ~&rdata[instance_index] : |rdata[instance_index]);
+                                    & ((rdata[instance_index][0] ^ expect_low)
+                                       | (expect_d2 ? ~&rdata[instance_index][DATA_WIDTH-1:1]
+                                                    : |rdata[instance_index][DATA_WIDTH-1:1]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
-    end else if (state == IDLE && start_clk) begin
+    end else if (state == IDLE && start_clk && start_armed) begin
       fail <= '0;
     end else begin
       fail <= fail | mismatch;
