@@ -4,11 +4,12 @@
 # eqcheck of a layout netlist against the RTL
 # ------------------------------------------------------------------
 
-# Arguments: netlist, work folder, then the RTL files
+# Arguments: netlist, work folder, synthesis stages folder, then the RTL
 set -e
 netlist=$1
 work=$2
-shift 2
+stages=$3
+shift 3
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
@@ -20,7 +21,8 @@ done
 # eqcheck refuses paths through a link and inputs in its own folder
 mkdir -p "$work/in"
 work=$(realpath "$work")
-rm -f "$work/in/"*
+rm -rf "$work/in/"*
+cp -r "$stages" "$work/in/stages"
 
 # Reference without the scan outputs, which the RTL ties low
 lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
@@ -45,8 +47,11 @@ coarse_cells: true
 clock: ['clk', 'tck']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, trst_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
 threads: 8
-budget_wall_s: 1800
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
