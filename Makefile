@@ -86,7 +86,7 @@ check-floorplan-bad: $(FLOW_DIR)/3_3_detail.odb
 
 # Placed netlist against the RTL, with scan held off
 equivalence: $(FLOW_DIR)/3_3_detail.v
-	$(EQUIVALENCE) $< build/equivalence $(RTL_FILES) > build/equivalence.log 2>&1 \
+	$(EQUIVALENCE) $< build/equivalence $(SYNTH_DIR)/stages $(RTL_FILES) > build/equivalence.log 2>&1 \
 	    || { tail -20 build/equivalence.log; exit 1; }
 	@tail -1 build/equivalence.log
 
