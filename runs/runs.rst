@@ -1,0 +1,57 @@
+.. ------------------------------------------------------------------
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ------------------------------------------------------------------
+
+===============
+santee-rx runs
+===============
+
+1 Table of runs
+===============
+
+Each row is one run of the flow or of the sign-off command. WNS and TNS are setup figures at the slow corner
+(slow_1p08V_125C) in func mode unless the row says otherwise, hold is the worst hold slack, and area is the
+standard-cell area without fill and decap. A dash marks a figure that the stage does not give.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 12 16 9 9 9 9 7 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-acs16
+     - 75bd49a
+     - synthesis
+     - -1.21
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 39,428 cells
+   * - acs-trial
+     - 18e2900
+     - synthesis of rx_viterbi alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,307 cells at 16, 6,047 at 8
+
+2 Records
+=========
+
+The records below each describe a run that decided something.
+
+.. toctree::
+   :maxdepth: 1
+
+   acs_units
