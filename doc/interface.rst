@@ -449,8 +449,11 @@ IJTAG_ACCESS places a chain of five segment-insertion bits (SIBs) between ``tdi`
 of one MBIST controller's test data register (TDR). From ``tdi`` the order is sb (symbol buffers), nm (noise maps),
 di (deinterleavers), rs (RS buffers) and sv (survivor RAM). With every SIB closed the data register is 5 bits long
 and the sv SIB is the bit nearest ``tdo``. In Capture-DR each SIB bit captures its own state (1 when open). A SIB
-opens or closes in Update-DR with the value shifted into it. An open SIB inserts its TDR on the ``tdi`` side of the
-SIB bit, so the data register grows by the TDR's length and the TDR's bits follow the SIB bit toward ``tdi``.
+opens or closes in Update-DR with the value shifted into it. An open SIB inserts its TDR on the ``tdo`` side of the
+SIB bit, as the reference SIB inserts its segment between the shift-update cell and the return path to ``tdo``.
+Seen from ``tdo``, each segment is therefore the TDR (while open) followed by the SIB bit, sv first. A TDR is
+written in Update-DR only if its SIB was already open during that scan, so a scan that opens a SIB leaves its TDR
+unchanged. Test-Logic-Reset and ``trst_n`` close every SIB and clear every start and inject bit.
 
 7.3 Memory BIST
 ---------------

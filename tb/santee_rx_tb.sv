@@ -653,8 +653,8 @@ module santee_rx_tb;
   logic [15:0]            tdr_value [CONTROLLERS];
   logic [15:0]            tdr_captured [CONTROLLERS];
 
-  // One pass through the network. The SIB nearest tdo (sv) shifts out first, and an open SIB's TDR sits on the tdi
-  // side of its SIB bit. The SIB bits shifted in are the new open states.
+  // One pass through the network. From the tdo end each segment is the controller's TDR (while its SIB is open)
+  // followed by the SIB bit, sv first. The SIB bits shifted in are the new open states.
   task automatic ijtag_scan(input logic [CONTROLLERS-1:0] sib_next);
     logic [255:0] data_in;
     logic [255:0] data_out;
@@ -663,27 +663,27 @@ module santee_rx_tb;
     data_in  = '0;
     position = 0;
     for (int c = CONTROLLERS - 1; c >= 0; c--) begin
-      data_in[position] = sib_next[c];
-      position++;
       if (sib_open[c]) begin
         for (int i = 0; i < tdr_length(c); i++)
           data_in[position + i] = tdr_value[c][i];
         position += tdr_length(c);
       end
+      data_in[position] = sib_next[c];
+      position++;
     end
     tap_shift_dr(data_in, position, data_out);
 
     position = 0;
     sib_captured = '0;
     for (int c = CONTROLLERS - 1; c >= 0; c--) begin
-      sib_captured[c] = data_out[position];
-      position++;
       if (sib_open[c]) begin
         tdr_captured[c] = '0;
         for (int i = 0; i < tdr_length(c); i++)
           tdr_captured[c][i] = data_out[position + i];
         position += tdr_length(c);
       end
+      sib_captured[c] = data_out[position];
+      position++;
     end
     if (sib_captured !== sib_open)
       error($sformatf("SIBs captured %b while open %b", sib_captured, sib_open));
