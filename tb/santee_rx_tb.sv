@@ -985,19 +985,41 @@ module santee_rx_tb;
       error($sformatf("phase %0d never reached %0d frames", phase, count));
   endtask
 
+  // BIST in traffic: a full noise-map run, which leaves the March background in the maps, then a symbol-buffer
+  // run aborted by trst_n. Frames after it must decode with the refilled noise maps.
+  task automatic bist_in_traffic();
+    logic [15:0] no_fails [CONTROLLERS];
+    for (int c = 0; c < CONTROLLERS; c++)
+      no_fails[c] = '0;
+    tap_reset_to_idle();
+    ijtag_reset_model();
+    bist_start(5'b00010, 5'b00000);
+    wait_parked(1'b1);
+    bist_finish(5'b00010, no_fails);
+    wait_parked(1'b0);
+    bist_start(5'b00001, 5'b00000);
+    wait_parked(1'b1);
+    wait_cycles(3000);
+    tap_test_reset();
+    ijtag_reset_model();
+    wait_parked(1'b0);
+  endtask
+
   // Frame A of phase 0 ends well before the second crossing, and the frames after that crossing must decode.
-  // In that gap: rst_n alone cuts frame A's output packet and a configuration packet while the TAP shifts through
-  // BYPASS, a write is offered in the first cycle after rst_n, the noise-map BIST runs to its end (leaving the
-  // March background in the maps), and the symbol-buffer BIST is aborted by trst_n. trst_n alone then interrupts an
-  // IDCODE shift while the next frames arrive.
+  // rst_n alone cuts frame A's output packet and a configuration packet while the TAP shifts through BYPASS, and a
+  // write is offered in the first cycle after rst_n. The BIST runs where the case allows (params[12]), else in the
+  // gap after the reset. trst_n alone then interrupts an IDCODE shift while the next frames arrive.
   task automatic run_resets();
     logic [255:0] pattern;
     logic [255:0] shifted;
-    logic [15:0]  no_fails [CONTROLLERS];
     logic         bit_out;
 
     start_case("resets");
     clear_counter_base();
+    if (params[12] != 0) begin
+      wait_sample(int'(params[12]));
+      bist_in_traffic();
+    end
     wait_frames(0, 1);
     snapshot_counters();
     tap_reset_to_idle();
@@ -1038,22 +1060,8 @@ module santee_rx_tb;
     expect_register(REG_BAD_PACKETS, 16'd0);
     register_write(REG_ERASE_THRESHOLD, erase_threshold_value);
     configure_case();
-
-    // BIST in traffic: a full noise-map run, then a symbol-buffer run aborted by trst_n
-    for (int c = 0; c < CONTROLLERS; c++)
-      no_fails[c] = '0;
-    tap_reset_to_idle();
-    ijtag_reset_model();
-    bist_start(5'b00010, 5'b00000);
-    wait_parked(1'b1);
-    bist_finish(5'b00010, no_fails);
-    wait_parked(1'b0);
-    bist_start(5'b00001, 5'b00000);
-    wait_parked(1'b1);
-    wait_cycles(3000);
-    tap_test_reset();
-    ijtag_reset_model();
-    wait_parked(1'b0);
+    if (params[12] == 0)
+      bist_in_traffic();
     if (sample_index >= 12000)
       error("resets and BIST not over before the second crossing");
 
