@@ -20,7 +20,7 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
 DEFAULT_POSITIONS = 39
 DEFAULT_CLIP      = 1600
-TAIL_SAMPLES      = 400
+TAIL_SAMPLES      = 250
 NO_FRAME          = 0xFFFFFFFF
 
 
@@ -66,7 +66,7 @@ class Case:
 
     def __init__(self, name, summary, phases, frames, positions=0, clip_level=0, erase_threshold=0,
                  noise_init=0, snr_db=30.0, latency_frame=None, model_phases=(), level=0.85, header_clips=False,
-                 seed=1):
+                 bist_sample=0, seed=1):
         self.name = name
         self.summary = summary
         self.phases = phases
@@ -80,6 +80,7 @@ class Case:
         self.model_phases = model_phases
         self.level = level
         self.header_clips = header_clips
+        self.bist_sample = bist_sample
         self.seed = seed
 
     def config(self):
@@ -220,6 +221,7 @@ def write_case(case):
     params[9] = case.clip_level
     params[10] = case.erase_threshold
     params[11] = case.noise_init
+    params[12] = case.bist_sample
     with open(os.path.join(folder, "params.mem"), "w") as handle:
         handle.write("\n".join(f"{word:08x}" for word in params) + "\n")
     return length, amplitude, receiver
@@ -273,14 +275,16 @@ CASES = [
          clip_level=480, header_clips=True),
 
     Case("resets",
-         "P0 frame A (D8PSK, one block) at positions 1 to 21 of the first half cycle and frame B at position 1 "
+         "P0 frame A (D8PSK, one block) at positions 4 to 24 of the first half cycle and frame B at position 1 "
          "of the second. P1 and P2 one D8PSK frame each at positions 2 and 3 of the second half cycle. "
-         "Coincident crossings, nothing in flight between frame A and the second crossing.",
+         "Coincident crossings, nothing in flight between frame A and the second crossing, and no frame "
+         "before frame A, so a BIST run may start at sample 150.",
          coincident(),
-         [FrameSpec(0, MOD_D8PSK, 1, 0, 1),
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 4),
           FrameSpec(0, MOD_D8PSK, 1, 1, 1),
           FrameSpec(1, MOD_D8PSK, 1, 1, 2),
-          FrameSpec(2, MOD_D8PSK, 1, 1, 3)]),
+          FrameSpec(2, MOD_D8PSK, 1, 1, 3)],
+         bist_sample=150),
 
     Case("rslimits",
          "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
@@ -303,24 +307,25 @@ CASES = [
          clip_level=480, header_clips=True),
 
     Case("mains50",
-         "One D8PSK frame a phase, sync at position 26, across the second crossing. P0 49.5 Hz, offset +8. P1 "
+         "One D8PSK frame a phase, sync at position 21, across the second crossing with three data symbols "
+         "after the re-sync. P0 49.5 Hz, offset +8. P1 "
          "50.5 Hz, offset -20 before the crossing and +20 after. P2 50.0 Hz, offset +40 (outside the prefix) and "
          "a +100 sample phase jump at the crossing that both ends follow; its expected output is the model's. "
          "Jitter 2 samples, first crossings together.",
          [PhaseSpec(100.5, 49.5, jitter=2, offsets=(8,)),
           PhaseSpec(100.5, 50.5, jitter=2, offsets=(-20, 20)),
           PhaseSpec(100.5, 50.0, jitter=2, offsets=(40,), jump=(1, 100))],
-         [FrameSpec(phase, MOD_D8PSK, 1, 0, 26) for phase in range(3)],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 21) for phase in range(3)],
          model_phases=(2,)),
 
     Case("mains60",
          "60 Hz, POSITIONS 32, jitter 2 samples, first crossings together. One D8PSK frame a phase, sync at "
-         "position 20, across the second crossing. Offsets P0 -8, P1 +20, P2 -40 (outside the prefix, expected "
+         "position 12, across the second crossing. Offsets P0 -8, P1 +20, P2 -40 (outside the prefix, expected "
          "output is the model's).",
          [PhaseSpec(100.5, 60.0, jitter=2, offsets=(-8,)),
           PhaseSpec(100.5, 60.0, jitter=2, offsets=(20,)),
           PhaseSpec(100.5, 60.0, jitter=2, offsets=(-40,))],
-         [FrameSpec(phase, MOD_D8PSK, 1, 0, 20) for phase in range(3)],
+         [FrameSpec(phase, MOD_D8PSK, 1, 0, 12) for phase in range(3)],
          positions=32, model_phases=(2,)),
 
     Case("crossing_reject",
