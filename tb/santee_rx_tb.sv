@@ -168,7 +168,6 @@ module santee_rx_tb;
   // Test case data
   // ----------------------------------------------------------------
 
-  string       case_name;
   logic [31:0] params       [16];
   logic [15:0] afe0_samples [MAX_SAMPLES];
   logic [15:0] afe1_samples [MAX_SAMPLES];
@@ -183,7 +182,6 @@ module santee_rx_tb;
     int    entry;
     int    phase;
 
-    case_name = name;
     directory = {"tests/cases/", name, "/"};
     for (int i = 0; i < 16; i++)
       params[i] = 32'hDEAD_BEEF;
@@ -885,6 +883,8 @@ module santee_rx_tb;
     if (overrun_rule == 0 && sum != 0)
       error($sformatf("%0d symbols overrun", sum));
     expect_register(REG_BAD_PACKETS, 16'h0);
+    if (scan_out !== 8'h00)
+      error($sformatf("scan_out %b in functional mode", scan_out));
   endtask
 
   // ----------------------------------------------------------------
