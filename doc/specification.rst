@@ -624,16 +624,52 @@ The block has three modes, set by ports and by the TAP as listed below.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001, selected after reset, IJTAG_ACCESS 1000
 and BYPASS 1111 and every other code). IJTAG_ACCESS places an IEEE 1687 network between tdi and tdo, a chain of five
-segment-insertion bits in the order sb, nm, di, rs, sv from tdi. Each bit sits ahead of one memory BIST controller's
-test data register, which it inserts on its tdi side when open. The SIB follows the select-instrument bit of the
-IEEE 1687 gateway described in the references.
+segment-insertion bits (SIBs) in the order sb, nm, di, rs, sv from tdi. Each SIB sits ahead of one memory BIST
+controller's test data register (TDR), and when open it inserts the TDR behind itself, on its tdo side, as the
+select-instrument bit of the IEEE 1687 gateway in the references does. A SIB captures its own open state and takes
+the shifted value in Update-DR. The bit layout of the TDRs is given in doc/interface.rst.
 
 There is one March C- controller per macro shape (six symbol buffers, three noise maps, three deinterleavers, two
-RS buffers and the survivor memory). Each tests its instances one at a time, at 120 MHz, with a comparator and a
-sticky fail bit per instance. Before it switches a macro to BIST, a controller asks frame control to park every unit.
-The wrapper then holds the macro idle for one cycle, switches A_BIST_EN and idles one more cycle, and the same
-sequence ends a test, an abort and a trst_n reset. When every controller is idle again, frame control refills the
-noise maps and resumes sync search. The bit layout of the test data registers is given in doc/interface.rst.
+RS buffers and the survivor memory). Each tests its instances one at a time, in the order of their fail bits, at
+120 MHz, with a comparator and a sticky fail bit per instance. The test writes and reads solid backgrounds (all-0
+and all-1 words) in six elements: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), down (r0), one
+operation a cycle, so an instance takes 10 x 2^AW cycles plus 7 for the switches. Coupling between bits of one word
+is not covered by solid backgrounds. A test bit (inject) inverts bit 0 of the expected data of the first instance,
+so that a run with it set must end with that instance failed. The test times are listed below.
+
+.. list-table:: BIST test times at 120 MHz, after the park
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Controller
+     - Instances
+     - Cycles
+     - Time
+   * - sb
+     - 6 of 256 words
+     - 15,402
+     - 128 us
+   * - nm
+     - 3 of 512 words
+     - 15,381
+     - 128 us
+   * - di
+     - 3 of 512 words
+     - 15,381
+     - 128 us
+   * - rs
+     - 2 of 256 words
+     - 5,135
+     - 43 us
+   * - sv
+     - 1 of 64 words
+     - 647
+     - 5.4 us
+
+Before it switches a macro to BIST, a controller asks frame control to park every unit. The wrapper then holds the
+macro idle for one cycle, switches A_BIST_EN and idles one more cycle, and the same sequence ends a test, an abort
+and a trst_n reset. When every controller is idle again, frame control refills the noise maps and resumes sync
+search.
 
 Every clk flop except the first stage of a synchronizer is a scan flop, stitched into eight chains in placement.
 The tck domain is not scanned, because it is the test controller.
