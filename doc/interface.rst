@@ -193,10 +193,9 @@ transfer is accepted or offered while the logic behind either port is in reset. 
 ignored.
 
 After the release every register holds its reset value (section 5), every counter is 0 and every phase is unlocked
-and searching. Frame control first writes every noise-map word with NOISE_INIT (512 cycles). Samples arriving during
-that time are captured normally, and a symbol completed before the fill has ended waits in its buffer. The first
-zero-crossing pulse of a phase after the release restarts its symbol grid, so a frame can start at the first
-crossing after reset.
+and searching. Frame control first writes every noise-map word with NOISE_INIT (512 cycles). Each phase ignores its
+samples until its first zero-crossing pulse after the release, which starts its symbol grid, so a frame can start
+at the first crossing after reset. A symbol completed before the fill has ended waits in its buffer.
 
 A packet that ``rst_n`` cuts is lost at both ends. The output stream drops the rest of the packet without
 ``m_axis_tlast``, and the configuration stream drops a partial packet without counting it. The MAC takes the same
