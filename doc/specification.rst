@@ -573,8 +573,9 @@ clk. The only crossings are the BIST start bits into clk and the done and fail b
 two-stage synchronizer (rx_sync) with a level handshake.
 
 Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each common unit while it is idle
-with no job waiting. Their test enable is scan_en or test_mode, and a running BIST controller also enables the gates
-of the units whose macros it tests. The wrappers' read registers are not gated.
+with no job waiting, and a front end's impulse profile runs on a gate of its own that opens only while the profile
+turns. Their test enable is scan_en or test_mode. The wrappers with their read registers and the BIST controllers
+run on the ungated clock, so memory BIST needs no unit's gate open.
 
 rst_n resets the clk domain. It is asserted asynchronously and released through rx_reset_sync, which test_mode
 bypasses. A reset of the clk domain alone clears every front end, common unit, buffer state, register and counter,
