@@ -300,6 +300,7 @@ module santee_rx_tb;
   logic        packet_open;
   logic [1:0]  packet_tid;
   int          packet_bytes;
+  logic        packet_block_one;
   int          expected_index [3];
   int          received [3];
   int          codeword_packets;
@@ -320,9 +321,11 @@ module santee_rx_tb;
     logic        user_expected;
 
     if (!packet_open) begin
-      packet_open  = 1'b1;
-      packet_tid   = m_axis_tid;
-      packet_bytes = 0;
+      packet_open      = 1'b1;
+      packet_tid       = m_axis_tid;
+      packet_bytes     = 0;
+      packet_block_one = expected_index[phase] + CODEWORD_BYTES < expected_count[phase]
+                         && expected[phase][expected_index[phase] + CODEWORD_BYTES][13] === 1'b1;
     end else if (packet_tid != m_axis_tid) begin
       error($sformatf("tid changed from %0d to %0d inside a packet", packet_tid, m_axis_tid));
     end
@@ -894,9 +897,11 @@ module santee_rx_tb;
   logic monitor_stop;
 
   // Reads STATUS and the packet's frame counter whenever a codeword packet is open, so every read response meets
-  // a codeword packet and every counter read can race its update.
+  // a codeword packet and every counter read can race its update. The first codeword of a two-block frame leaves
+  // while the second block is still arriving, so its phase must read as inside a frame.
   task automatic monitor_case();
     int          phase;
+    logic        in_frame;
     logic [15:0] value;
     logic [15:0] frames_seen [3];
 
@@ -905,10 +910,13 @@ module santee_rx_tb;
     while (!monitor_stop) begin
       wait (monitor_stop || (packet_open && packet_tid != 2'd3));
       if (!monitor_stop) begin
-        phase = int'(packet_tid);
+        phase    = int'(packet_tid);
+        in_frame = packet_block_one;
         register_read(REG_STATUS, value);
         if ((value & 16'hFE88) != 0)
           error($sformatf("STATUS reserved bits set: %04x", value));
+        if (in_frame && value[4 + phase] !== 1'b1)
+          error($sformatf("STATUS %04x: phase %0d not in frame during its second block", value, phase));
         register_read(REG_FRAMES + 8'(phase), value);
         if (value < frames_seen[phase] || 32'(value) > params[3 + phase])
           error($sformatf("FRAMES %0d went from %0d to %0d", phase, frames_seen[phase], value));
@@ -1327,6 +1335,7 @@ module santee_rx_tb;
     packet_open        = 1'b0;
     packet_tid         = 2'd0;
     packet_bytes       = 0;
+    packet_block_one   = 1'b0;
     codeword_packets   = 0;
     responses          = 0;
     read_waiting       = 1'b0;
