@@ -1300,6 +1300,26 @@ module santee_rx_tb;
     bist_start(5'b11111, 5'b11111);
     bist_finish(5'b11111, fails);
 
+    // rst_n alone stops a running test, which starts again only after its start bit is cleared and set
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = '0;
+    bist_start(5'b10000, 5'b00000);
+    wait_cycles(100);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20)
+      @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(3000);
+    ijtag_scan(5'b10000);
+    if (tdr_captured[4][TDR_START] !== 1'b1 || tdr_captured[4][TDR_DONE] !== 1'b0 || tdr_captured[4][TDR_FAIL] !== 1'b0)
+      error($sformatf("survivor BIST after rst_n: TDR %b, expected start only", tdr_captured[4][3:0]));
+    tdr_value[4][TDR_START] = 1'b0;
+    ijtag_scan(5'b10000);
+    tdr_value[4][TDR_START] = 1'b1;
+    ijtag_scan(5'b10000);
+    bist_finish(5'b10000, fails);
+
     // The noise maps are refilled and the block reads as after reset
     expect_register(REG_STATUS, 16'h0000);
     expect_register(REG_OVERRUNS, 16'h0000);
