@@ -1,15 +1,17 @@
 # ------------------------------------------------------------------
 # clock_tree_report.tcl
-# Skew, insertion and SRAM clock lead of clk
+# Skew, insertion and SRAM clock advance of clk
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
 set def    $::env(CLOCK_DEF)
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 
-# The SRAM clock pins are fed early so that each registered DOUT meets setup
-set lead_target    0.70
-set lead_tolerance 0.15
+# The SRAM clock pins are fed early so that each registered DOUT meets
+# setup. The target holds at the slow corner; the fast corner's delays give
+# about a third of it.
+set advance_target    0.70
+set advance_tolerance 0.15
 
 proc fail {message} {
     puts "clock report: FAIL: $message"
@@ -127,27 +129,27 @@ proc summary {label pins} {
 
 set register_mean [summary "register leaves" $register_pins]
 set sram_mean     [summary "SRAM clock pins" $sram_pins]
-set leads {}
+set advances {}
 foreach name [lsort -dictionary [lmap pin $sram_pins {get_full_name $pin}]] {
     set pin_arrival [arrival [get_pins $name]]
-    lappend leads [expr {$register_mean - $pin_arrival}]
-    puts [format "clock report:   %-32s %.3f ns, lead %.3f ns" $name $pin_arrival [lindex $leads end]]
+    lappend advances [expr {$register_mean - $pin_arrival}]
+    puts [format "clock report:   %-32s %.3f ns, advance %.3f ns" $name $pin_arrival [lindex $advances end]]
 }
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-set lead [expr {$register_mean - $sram_mean}]
-puts [format "clock report: SRAM lead %.3f ns on the mean, %.3f to %.3f ns by pin (target %.2f +/- %.2f ns)" \
-    $lead [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $lead_target $lead_tolerance]
+set advance [expr {$register_mean - $sram_mean}]
+puts [format "clock report: SRAM advance %.3f ns on the mean, %.3f to %.3f ns by pin (target %.2f +/- %.2f ns)" \
+    $advance [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] $advance_target $advance_tolerance]
 
 set failures {}
 if {!$tree_built} {
     lappend failures "no clock tree in $def"
 }
-if {abs($lead - $lead_target) > $lead_tolerance} {
-    lappend failures [format "SRAM lead %.3f ns is off the target" $lead]
+if {abs($advance - $advance_target) > $advance_tolerance} {
+    lappend failures [format "SRAM advance %.3f ns is off the target" $advance]
 }
 foreach failure $failures {
     puts "clock report: FAIL: $failure"
