@@ -56,3 +56,74 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# ------------------------------------------------------------------
+# Ports that the locked limits leave out
+# ------------------------------------------------------------------
+
+# Functional ports keep their budgets while the core clock shifts scan
+[[timing.port]]
+name     = "afe*"
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
+
+# Scan ports take half the core period from the tester
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Clocks, resets and the test mode are driven like every other input
+[[timing.port]]
+name    = "clk"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "tck"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "rst_n"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "trst_n"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "sg13g2_buf_4"
+load_ff = 10
