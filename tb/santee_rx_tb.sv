@@ -1216,16 +1216,32 @@ module santee_rx_tb;
     register_write(REG_CLIP_LEVEL, 16'd1600);
     register_write(REG_NOISE_INIT, 16'd64);
 
+    // Phase enables and lock status, with a crossing every 100 samples on every phase
+    sample_count = 1000;
+    for (int n = 0; n < sample_count; n++) begin
+      afe0_samples[n] = n % 100 == 50 ? 16'h1000 : 16'h0000;
+      afe1_samples[n] = afe0_samples[n];
+      afe2_samples[n] = afe0_samples[n];
+    end
+    register_write(REG_CONTROL, 16'h0005);
+    start_afe();
+    wait_sample(450);
+    expect_register(REG_STATUS, 16'h0005);
+    register_write(REG_CONTROL, 16'h0007);
+    wait_sample(950);
+    expect_register(REG_STATUS, 16'h0007);
+    afe_running = 1'b0;
+
     // Saturation of a counter
     for (int i = bad; i < 65540; i++)
       send_bytes(64'h03, 1, 1'b1);
     expect_register(REG_BAD_PACKETS, 16'hFFFF);
-    expect_register(REG_STATUS, 16'h0000);
 
-    // rst_n clears the counters and registers
+    // rst_n clears the counters, registers and lock state
     reset_block();
     expect_register(REG_BAD_PACKETS, 16'h0000);
     expect_register(REG_CLIP_LEVEL, 16'd1600);
+    expect_register(REG_STATUS, 16'h0000);
   endtask
 
   // ----------------------------------------------------------------
