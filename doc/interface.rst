@@ -185,7 +185,7 @@ at the port and every stream output comes straight from a register.
 3.1 Core reset
 --------------
 
-``rst_n`` resets every register of the core domain: front ends, shared units, frame control, configuration
+``rst_n`` resets every register of the core domain: front ends, FFT, demapper, decoders, frame control, configuration
 registers, counters, both stream interfaces and the BIST controllers. It is asserted asynchronously and released
 through a two-stage synchronizer, which ``test_mode`` bypasses. While ``rst_n`` is low, and until the second
 rising edge of ``clk`` after it rises, the block holds ``s_axis_tready`` and ``m_axis_tvalid`` low, so no stream
