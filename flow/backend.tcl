@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------
+# backend.tcl
+# Corners, settings and hooks of the back-end stages
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set backend_threads   8
+set_thread_count $backend_threads
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets as well
+set tree_cluster_size 8
+set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer  sg13g2_buf_16
+
+# SRAM clock pins hang on a branch of their own, so that they are fed
+# about 0.7 ns ahead of the register leaves
+set sram_clock_pins   {A_CLK A_BIST_CLK}
+set sram_clock_lead   0.7
+set sram_root_buffer  sg13g2_buf_16
+set sram_group_buffer sg13g2_buf_16
+set sram_leaf_buffer  sg13g2_buf_4
+
+# Branch groups by place, so that no group wire crosses the die
+set sram_clock_groups {
+    west   {u_sb_p0_a u_sb_p0_b u_sb_p1_a u_sb_p1_b u_sb_p2_a u_sb_p2_b}
+    middle {u_nm_p0 u_nm_p1 u_nm_p2 u_sv}
+    east   {u_rs_0 u_rs_1 u_di_p0 u_di_p1 u_di_p2}
+}
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+set setup_margin      0.05
+set hold_margin       0.05
+set hold_buffer_limit 30
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Less capacity on Metal2 and Metal3 keeps pin access free and shortens
+# detailed routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10
+set antenna_rounds    3
+set route_iterations  64
+set route_seed        1
+
+# Decap in the free row space; fill cells take the gaps under four sites
+set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
+set filler_cells      {sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Setup is closed at the slow corner and hold at both, each as a scene of
+# its own on the libraries read by common.tcl and the fast ones read here
+proc load_corners {} {
+    foreach shape $::sram_shapes {
+        read_liberty $::kit/sg13g2_sram/lib/RM_IHPSG13_1P_${shape}_c2_bm_bist_fast_1p32V_m55C.lib
+    }
+    read_liberty $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+    set slow {}
+    set fast {}
+    foreach library [get_libs *] {
+        set name [get_name $library]
+        if {[string match *_slow_* $name]} {
+            lappend slow $name
+        } elseif {[string match *_fast_* $name]} {
+            lappend fast $name
+        }
+    }
+    define_scene slow -liberty $slow
+    define_scene fast -liberty $fast
+}
+
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        puts [format "%s: %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
+# Mode constraints after the tree: port budgets then count from the mean
+# arrival at the registers, and clocks stay propagated
+proc tree_constraints {} {
+    set ::clock_tree_built 1
+    flow_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Extracted parasitics of a routed stage. The database is saved first,
+# because extraction drops the router's metal patches.
+proc extracted_timing {label} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    report_corners $label
+}
+
+# ------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------
+
+# Steps that only one router offers stand in the file named by FLOW_HOOKS;
+# a stage runs hook_NAME from it where that exists
+proc flow_hook {name args} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return
+    }
+    if {![info exists ::hooks_loaded]} {
+        source $::env(FLOW_HOOKS)
+        set ::hooks_loaded 1
+    }
+    if {[info procs hook_$name] ne ""} {
+        hook_$name {*}$args
+    }
+}
