@@ -1336,7 +1336,7 @@ module santee_rx_tb;
     ijtag_scan(5'b10000);
     bist_finish(5'b10000, fails);
 
-    // The noise maps are refilled and the block reads as after reset
+    // Nothing left parked or counted
     expect_register(REG_STATUS, 16'h0000);
     expect_register(REG_OVERRUNS, 16'h0000);
   endtask
