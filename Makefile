@@ -111,3 +111,10 @@ ci:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log \
 	    $(FLOW_DIR)/*.sha256 $(FLOW_DIR)/*.png $(FLOW_DIR)/*.rpt $(FLOW_DIR)/reports build/equivalence build/equivalence.log
+
+# ------------------------------------------------------------------
+# Back end and own checks
+# ------------------------------------------------------------------
+
+include flow/backend.mk
+include scripts/checks.mk
