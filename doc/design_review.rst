@@ -30,7 +30,7 @@ check that covers the finding. The status column says whether that test has been
        overwrites unread block 1 values in the deinterleaver.
      - Serious
      - Each FEC block is padded to whole symbols (19, 29 or 57 data symbols).
-     - ``twoblock``
+     - ``modulations`` (two-block frames)
      - open
    * - R2
      - At ACS_UNITS = 8, three phases ending block 1 in one symbol period make the third phase's next symbol write
@@ -81,7 +81,7 @@ check that covers the finding. The status column says whether that test has been
      - Moderate
      - A started controller waits until frame control parks every unit. The wrapper idles one cycle on each side of
        every A_BIST_EN change. The noise maps are filled again after BIST.
-     - ``bistmix``
+     - ``resets`` (BIST in traffic, trst_n abort)
      - open
    * - R9
      - rst_n alone cuts an output packet, and a MAC that is not reset appends the next packet to it.
@@ -108,27 +108,27 @@ check that covers the finding. The status column says whether that test has been
      - The noise map is undefined after reset and after BIST.
      - Moderate
      - Frame control has every word written with the configured initial estimate before the first demapping.
-     - ``resets``, ``bistmix``, four-state reset check
+     - ``resets``, four-state reset check (``make reset-check``)
      - open
    * - R13
      - A cyclic impulse on the header position erases every header.
      - Moderate
      - Sync and header soft values are never erased. The header carries a CRC, and a corrupt header drops the frame
        and is counted.
-     - ``modulations`` (impulse on the header position)
+     - ``workload`` (blanked header of the second frame)
      - open
    * - R14
      - One two-block frame and two one-block frames give the same trace at the output.
      - Moderate
      - Superseded by R19: a packet is one codeword, and tuser on the first byte marks the second codeword of a frame.
-     - ``twoblock``
+     - ``modulations``
      - open
    * - R15
      - Priority of a read response against a waiting frame, a counter read racing its update and a mid-frame
        threshold write are unstated.
      - Low
      - doc/interface.rst states each outcome. Neither stream source holds the stream for more than one packet.
-     - ``config``, ``backpressure``
+     - ``config``, ``modulations`` (read during a codeword), ``rslimits`` (back-pressure)
      - open
    * - R16
      - 24 of 40 symbols straddle two noise slots.
@@ -140,7 +140,7 @@ check that covers the finding. The status column says whether that test has been
      - One blanked symbol spread over a block gives erased inputs to many bytes.
      - Low
      - The specification derives the default erasure threshold from the interleaver geometry.
-     - ``workload``
+     - ``workload``, ``rslimits``
      - open
    * - R18
      - The locked ceiling of 62,000 cells allows a runaway netlist.
@@ -154,7 +154,7 @@ check that covers the finding. The status column says whether that test has been
      - Serious
      - A packet is one codeword (tlast after every 239 bytes), arbitrated per codeword. tuser on the first byte marks
        the second codeword of a frame.
-     - ``workload``, ``twoblock``
+     - ``workload``, ``modulations``
      - open
    * - R20
      - The rotation is estimated once a frame, but a crossing inside the frame can change the offset by 16 samples.
@@ -168,7 +168,7 @@ check that covers the finding. The status column says whether that test has been
      - Serious
      - Pulses are accepted freely until two successive intervals agree. A missing pulse restarts the grid at the
        predicted crossing. Four successive misses drop the frame and start acquisition again.
-     - ``mains`` (phase jump)
+     - ``mains`` (phase jump); a rejected pulse only in the model (case ``crossing_reject``)
      - open
    * - R22
      - The plan tests a controller's instances both one at a time and in parallel.
@@ -180,5 +180,60 @@ check that covers the finding. The status column says whether that test has been
      - A release synchronizer on trst_n makes the TAP miss its first two TCK edges after reset.
      - Moderate
      - Every tck register is reset directly by trst_n. TMS must be 1 while trst_n rises.
-     - ``tap`` (TMS 0, 1, 0, 0 straight after trst_n)
+     - ``tap`` and ``resets`` (TMS 0, 1, 0, 0 straight after trst_n)
      - open
+
+2 Known weaknesses
+==================
+
+The weaknesses below were found by the reference model, by unit benches or by reading the design after the plan
+was fixed. None of them is covered by a fix yet. Each stays listed until a change and a test close it.
+
+.. list-table:: Known weaknesses
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - No.
+     - Weakness
+     - How it was found
+     - Effect
+   * - W1
+     - The sync rule 4C > 3E fires on Gaussian noise in about 3 of 10,000 searched symbols.
+     - Model runs of 3,000 noise windows at 4 and 10 LSB
+     - Each false sync costs one counted header error. An energy floor on E would remove most of them.
+   * - W2
+     - Most header bits are constant, so the header symbol peaks at 47 to 55 times the carrier amplitude against at
+       most 27 for data symbols.
+     - Transmitter model
+     - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level. Scrambling the header would
+       change the frame format.
+   * - W3
+     - Two blanked symbols within four positions of each other flag 64 bytes of a codeword as erased.
+     - Model, erasure-threshold derivation
+     - The codeword becomes uncorrectable although the Viterbi decoder delivered it correctly.
+   * - W4
+     - The March C- backgrounds are all zeros and all ones, so coupling between bits of one word is not found.
+     - Reading of rx_mbist
+     - Intra-word coupling faults escape memory BIST.
+   * - W5
+     - rst_n during BIST clears A_BIST_EN at once, without the idle cycles around the switch.
+     - Reading of the SRAM wrappers
+     - The word being accessed may be corrupted. BIST results are void after rst_n in any case.
+   * - W6
+     - A symbol window outside a frame that finds no free buffer is dropped without being counted.
+     - Frame control unit bench
+     - Sync search may skip a symbol unseen. Inside a frame every drop is counted.
+   * - W7
+     - The BIST park waits for the RS decoder to go idle, so a stalled output stream delays BIST without limit.
+     - Frame control unit bench
+     - A tester must keep m_axis_tready high during BIST entry.
+   * - W8
+     - BIST of one macro a controller still draws up to 27 mW at the typical corner, against about 2 mW of macro power
+       in the reception workload.
+     - Specification, BIST power from the typical Liberty
+     - The static IR-drop sign-off at the workload does not cover bist mode.
+   * - W9
+     - The demapper (about 8,900 cells) and the RS decoder (about 5,400) exceed their planned 4,500 each, so the
+       block synthesizes to about 38,300 cells against the planned 31,000.
+     - Synthesis
+     - More area than planned. The locked ceiling of 62,000 cells is not at risk.
