@@ -85,7 +85,7 @@ module rx_demapper
   logic        init_pending;
   logic [8:0]  fill_addr;
   logic [2:0]  slot_cycle;
-  logic [6:0]  issued;
+  logic [6:0]  launched;
   logic [13:0] position;
   logic [13:0] symbol_base;
   logic [13:0] first_position;
@@ -135,7 +135,7 @@ module rx_demapper
       init_done     <= 1'b0;
       fill_addr     <= 9'd0;
       slot_cycle    <= 3'd0;
-      issued        <= 7'd0;
+      launched        <= 7'd0;
       stage_valid   <= 5'd0;
       stage_carrier <= '0;
     end else begin
@@ -156,7 +156,7 @@ module rx_demapper
             erased           <= job_erased;
             modulation       <= job_modulation;
             slot_cycle       <= 3'd0;
-            issued           <= 7'd1;
+            launched           <= 7'd1;
             stage_valid      <= 5'b00001;
             stage_carrier[0] <= 7'd0;
           end else if (init_pending) begin
@@ -170,9 +170,9 @@ module rx_demapper
           slot_cycle <= slot_cycle + 3'd1;
           if (slot_cycle == 3'd4) begin
             slot_cycle       <= 3'd0;
-            stage_valid      <= {stage_valid[3:0], issued < 7'(CARRIERS)};
+            stage_valid      <= {stage_valid[3:0], launched < 7'(CARRIERS)};
             stage_carrier    <= {stage_carrier[3:0], next_carrier};
-            issued           <= (issued < 7'(CARRIERS)) ? issued + 7'd1 : issued;
+            launched           <= (launched < 7'(CARRIERS)) ? launched + 7'd1 : launched;
           end
           if (run_end) begin
             state <= FINISH;
@@ -773,7 +773,7 @@ module rx_demapper
   end
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Arithmetic functions
   // ------------------------------------------------------------------
 
   function automatic logic signed [19:0] saturate(input logic signed [36:0] value);

@@ -47,10 +47,10 @@ module rx_fft (
   logic        accept;
   logic        resume;
   logic        yield_request;
-  logic        stage_issued;
+  logic        stage_launched;
   logic        drained;
   logic        stage_end;
-  logic        issue;
+  logic        launch;
 
   // Butterflies in flight: entry 0 is read in this slot, entry 1 writes A', entry 3 writes B'
   logic [3:0]       entry_valid;
@@ -58,7 +58,7 @@ module rx_fft (
 
   logic [7:0]  span;
   logic [7:0]  low_mask;
-  logic [7:0]  issue_addr;
+  logic [7:0]  launch_addr;
 
   assign job_ready     = !running && (!suspended || job_urgent);
   assign accept        = job_valid && job_ready;
@@ -68,14 +68,14 @@ module rx_fft (
 
   assign span          = 8'd128 >> stage;
   assign low_mask      = span - 8'd1;
-  assign issue_addr    = ((butterfly & ~low_mask) << 1) | (butterfly & low_mask);
+  assign launch_addr    = ((butterfly & ~low_mask) << 1) | (butterfly & low_mask);
 
-  assign stage_issued  = butterfly[7];
-  assign issue         = running && (slot_phase == 2'd0) && !stage_issued && !yield_request;
+  assign stage_launched = butterfly[7];
+  assign launch         = running && (slot_phase == 2'd0) && !stage_launched && !yield_request;
 
   // A stage may end once its last B' write is under way, so the next stage reads only written data
   assign drained       = (slot_phase == 2'd3) && !entry_valid[0] && !entry_valid[1] && !entry_valid[2];
-  assign stage_end     = running && drained && stage_issued;
+  assign stage_end     = running && drained && stage_launched;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +117,7 @@ module rx_fft (
       end else if (running) begin
         slot_phase <= slot_phase + 2'd1;
 
-        if (issue) begin
+        if (launch) begin
           butterfly <= butterfly + 8'd1;
         end
 
@@ -187,10 +187,10 @@ module rx_fft (
       if (running) begin
         case (slot_phase)
           2'd0: begin
-            fft_req        <= issue;
-            fft_addr       <= issue_addr;
-            entry_valid[0] <= issue;
-            entry_addr[0]  <= issue_addr;
+            fft_req        <= launch;
+            fft_addr       <= launch_addr;
+            entry_valid[0] <= launch;
+            entry_addr[0]  <= launch_addr;
           end
           2'd1: begin
             fft_req  <= entry_valid[0];

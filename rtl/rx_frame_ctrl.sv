@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // rx_frame_ctrl.sv
-// Frame states, symbol buffers and shared-unit job issue
+// Frame states, symbol buffers and shared-unit job dispatch
 // ------------------------------------------------------------------
 
 module rx_frame_ctrl
@@ -210,7 +210,7 @@ module rx_frame_ctrl
   logic [2:0]      dm_candidate;
   logic [2:0]      fft_candidate;
   logic [2:0]      fft_buffer;
-  logic [2:0]      issue;
+  logic [2:0]      dispatch;
   logic [2:0]      result;
   logic [2:0]      block_end;
   logic [2:0][5:0] block_symbols;
@@ -244,8 +244,8 @@ module rx_frame_ctrl
       fft_buffer[p]    = (head_state[p] == BUFFER_FULL) ? oldest[p] : !oldest[p];
       fft_candidate[p] = buffer_state[2 * p + 32'(fft_buffer[p])] == BUFFER_FULL;
 
-      issue[p]  = dm_accept && (dm_job_phase == 2'(p));
-      result[p] = dm_result_valid && dm_pending && dm_pending_live && (dm_pending_phase == 2'(p)) && !lost_event[p];
+      dispatch[p] = dm_accept && (dm_job_phase == 2'(p));
+      result[p]   = dm_result_valid && dm_pending && dm_pending_live && (dm_pending_phase == 2'(p)) && !lost_event[p];
 
       case (modulation[p])
         MOD_DBPSK: block_symbols[p] = 6'd57;
@@ -309,7 +309,7 @@ module rx_frame_ctrl
 
   // The offer is registered to cut the path from the buffer states through
   // the choice into the frame state. It is void when chosen while a result,
-  // a lost lock or an issue could change that state in the same cycle.
+  // a lost lock or a dispatch could change that state in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid         <= 1'b0;
@@ -476,8 +476,8 @@ module rx_frame_ctrl
           release_state[p] <= RELEASE_NONE;
         end
 
-        // Issue
-        if (issue[p]) begin
+        // Dispatch
+        if (dispatch[p]) begin
           next_position[p] <= offer_successor;
           if (dm_job_kind == JOB_SEARCH) begin
             frame_state[p] <= FRAME_SEARCH;

@@ -27,7 +27,7 @@ STATE_TEXT
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to placement |
-| `scripts/` | own checks (floorplan and scan targets) and helpers |
+| `scripts/` | own checks (floorplan and scan targets) and utilities |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and records of the runs that decided something |
