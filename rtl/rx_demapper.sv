@@ -573,8 +573,14 @@ module rx_demapper
     if (slot_cycle == 3'd3 && word_fetch) begin
       noise_word <= noise_rdata[59:0];
     end else if (slot_cycle == 3'd1 && noise_job && stage_valid[4]) begin
-      noise_word[12 * entry +: 12] <= noise_new;
-      weight_shift                 <= (bit_length(noise_new) > 4'd2) ? bit_length(noise_new) - 4'd2 : 4'd0;
+      // Each entry is written at a constant offset. Yosys turns a variable-offset
+      // part-select write into a select at a negative base, which Verilator misreads.
+      for (int e = 0; e < 5; e++) begin
+        if (entry == 3'(e)) begin
+          noise_word[12 * e +: 12] <= noise_new;
+        end
+      end
+      weight_shift <= (bit_length(noise_new) > 4'd2) ? bit_length(noise_new) - 4'd2 : 4'd0;
     end
   end
 
