@@ -56,7 +56,7 @@ proc tie_net {cluster kind index} {
     set cell [expr {$kind eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     set pin  [expr {$kind eq "high" ? "L_HI" : "L_LO"}]
     set tie  [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $name]
-    set net  [odb::dbNet_create [block] $name]
+    set net  [odb::dbNet_create [block] ${name}_net]
     [$tie findITerm $pin] connect $net
     return [list $tie $net]
 }
