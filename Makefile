@@ -15,7 +15,7 @@ NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES  = $(wildcard constraints/*.sdc)
 FLOW_BASE  = flow/settings.tcl flow/common.tcl
 
-.PHONY: all ci synth floorplan pdn place equivalence check-floorplan check-floorplan-bad early picture timing clean FORCE
+.PHONY: all ci synth floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad early picture timing clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -89,6 +89,16 @@ equivalence: $(FLOW_DIR)/3_3_detail.v
 	$(EQUIVALENCE) $< build/equivalence $(SYNTH_DIR)/stages $(RTL_FILES) > build/equivalence.log 2>&1 \
 	    || { tail -20 build/equivalence.log; exit 1; }
 	@tail -1 build/equivalence.log
+
+# The check must find the fault in a copy whose first AND gate on a register
+# of the configuration block is turned into an OR, and exit with 1 for it.
+# The budget is raised because its trace (18 frames) took up to 193 s.
+equivalence-bad: $(FLOW_DIR)/3_3_detail.v
+	@mkdir -p build/equivalence_bad
+	perl -0pe 's/\n sg13g2_and2_1 (_\w+_ \([^;]*\\u_config\.)/\n sg13g2_or2_1 $$1/' $< > build/equivalence_bad/and_as_or.v
+	! cmp -s $< build/equivalence_bad/and_as_or.v
+	EQUIVALENCE_BUDGET=900 $(EQUIVALENCE) build/equivalence_bad/and_as_or.v build/equivalence_bad/run $(SYNTH_DIR)/stages $(RTL_FILES) \
+	    > build/equivalence_bad.log 2>&1; status=$$?; tail -1 build/equivalence_bad.log; test $$status -eq 1
 
 $(FLOW_DIR)/3_3_detail.v: $(FLOW_DIR)/3_3_detail.odb flow/write_netlist.tcl
 	FLOW_STAGE=3_3_detail $(ROUTER) flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1 \
