@@ -97,7 +97,18 @@ module rx_symbol_port
     end
   end
 
-  assign fft_rdata = sb_rdata[fft_index_d2];
-  assign dm_rdata  = sb_rdata[dm_index_d2];
+  // Phase 3 does not exist, so its two codes read zero
+  always_comb begin
+    fft_rdata = 32'd0;
+    dm_rdata  = 32'd0;
+    for (int b = 0; b < 6; b++) begin
+      if (fft_index_d2 == 3'(b)) begin
+        fft_rdata = sb_rdata[b];
+      end
+      if (dm_index_d2 == 3'(b)) begin
+        dm_rdata = sb_rdata[b];
+      end
+    end
+  end
 
 endmodule
