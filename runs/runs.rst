@@ -55,3 +55,4 @@ The records below each describe a run that decided something.
    :maxdepth: 1
 
    acs_units
+   equivalence
