@@ -9,6 +9,7 @@ BACKEND_BASE = $(FLOW_BASE) flow/backend.tcl $(SDC_FILES)
 FINAL_DIR    = $(FLOW_DIR)/final
 SIGNOFF_DIR  = build/signoff/full
 CORNERS      = slow typ fast
+MODES        = func shift bist
 
 .PHONY: cts route fill gds views signoff
 
@@ -56,7 +57,8 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.sha256
 
 # Each corner's timing model comes from a session of its own, with only
 # that corner's libraries loaded
-VIEWS = $(FINAL_DIR)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS = $(FINAL_DIR)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib) \
+        $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
 
 views: $(VIEWS)
 
@@ -65,6 +67,10 @@ $(FINAL_DIR)/$(DESIGN).lef: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(SDC_FILE
 	    || { tail -20 $(FLOW_DIR)/views_abstract.log; exit 1; }
 
 $(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(SDC_FILES)
+	VIEW=$* $(BACKEND_ROUTER) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(SDC_FILES)
 	VIEW=$* $(BACKEND_ROUTER) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
 

@@ -40,6 +40,10 @@ set setup_margin      0.05
 set hold_margin       0.05
 set hold_buffer_limit 30
 
+# Routed repair clears fill this far around a failing end and its driver
+set eco_reach         20.0
+set eco_hold_margin   0.03
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
@@ -99,10 +103,13 @@ proc tree_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
-# Extracted parasitics of a routed stage. The database is saved first,
-# because extraction drops the router's metal patches.
-proc extracted_timing {label} {
+# Extracted parasitics of a routed stage, handed to the timer through a
+# SPEF file. The database is saved first, because extraction drops the
+# router's metal patches.
+proc extracted_timing {label stage} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::results/reports/$stage.spef
+    read_spef $::results/reports/$stage.spef
     report_corners $label
 }
 

@@ -12,6 +12,19 @@ layout_estimates
 flow_hook start cts
 
 # ------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------
+
+# A net named like an instance (the spare ties) makes the written
+# netlist unreadable, so such nets get a suffix
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
+# ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------
 
@@ -47,7 +60,7 @@ flow_hook post_tree
 
 proc add_buffer {master name input x y} {
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-    set net  [odb::dbNet_create [block] $name]
+    set net  [odb::dbNet_create [block] ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net

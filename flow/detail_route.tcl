@@ -38,4 +38,4 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 
 check_supply_pins
 save_stage 5_2_route
-extracted_timing "detailed route"
+extracted_timing "detailed route" 5_2_route

@@ -9,30 +9,102 @@ load_corners
 tree_constraints
 layout_estimates
 flow_hook start eco
-extracted_timing "eco before repair"
+extracted_timing "eco before repair" 5_2_route
+
+# ------------------------------------------------------------------
+# Failing ends
+# ------------------------------------------------------------------
+
+proc failing_pins {delay} {
+    set pins {}
+    foreach scene {slow fast} {
+        foreach path [find_timing_paths -scene $scene -path_delay $delay -slack_max 0 \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set setup_pins [failing_pins max]
+set hold_pins  [failing_pins min]
+puts "eco: [llength $setup_pins] setup and [llength $hold_pins] hold ends fail"
+
+# ------------------------------------------------------------------
+# Room for new cells
+# ------------------------------------------------------------------
+
+# Only fill and decap near a failing end and its driver make way. Decap
+# placed among routed wires can break M1.b, so the cleared rows get fill
+# cells alone afterwards.
+proc is_filler {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[lsearch -exact [concat $::decap_cells $::filler_cells] $name] >= 0}]
+}
+
+proc clear_around {pins reach} {
+    set boxes {}
+    foreach name $pins {
+        set pin [get_pins $name]
+        set insts [list [get_cells -of_objects $pin]]
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend insts [get_cells -of_objects $driver]
+        }
+        foreach cell $insts {
+            set box [[[block] findInst [get_full_name $cell]] getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set removed 0
+    foreach inst [[block] getInsts] {
+        if {![is_filler $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "eco: $removed fill and decap cells make way"
+}
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
-# Only ends that miss on extracted wires are repaired; the cells that this
-# adds take the place of fill and decap, and only their nets are rerouted.
-set misses 0
-foreach scene {slow fast} {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
-        incr misses
-    }
-}
+if {[llength $setup_pins] || [llength $hold_pins]} {
+    clear_around [concat $setup_pins $hold_pins] [database_units $eco_reach]
 
-if {$misses} {
-    remove_fillers
+    # Cells that stand keep their places, so only new and resized cells move
+    set standing {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend standing $inst
+        }
+    }
+
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    if {[llength $setup_pins]} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {[llength $hold_pins]} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     detailed_placement
-    filler_placement -prefix FILLER_ [concat $decap_cells $filler_cells]
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement -prefix ECO_FILLER_ $filler_cells
     check_placement
     global_route -end_incremental
+
     detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
         -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1 \
         -output_drc $results/reports/5_3_eco_drc.rpt
@@ -41,6 +113,4 @@ if {$misses} {
 
 check_supply_pins
 save_stage 5_3_eco
-if {$misses} {
-    extracted_timing "eco after repair"
-}
+extracted_timing "eco after repair" 5_3_eco

@@ -15,8 +15,8 @@
                 "height": [
                     2.0
                 ],
-                "space_to_fill": 1.2,
-                "space_to_non_fill": 1.0
+                "space_to_fill": 0.6,
+                "space_to_non_fill": 0.5
             }
         },
         "Metal2": {
@@ -34,8 +34,8 @@
                     3.0,
                     2.0
                 ],
-                "space_to_fill": 1.2,
-                "space_to_non_fill": 1.0
+                "space_to_fill": 0.6,
+                "space_to_non_fill": 0.5
             }
         },
         "Metal3": {
@@ -53,8 +53,8 @@
                 "height": [
                     2.0
                 ],
-                "space_to_fill": 1.2,
-                "space_to_non_fill": 1.0
+                "space_to_fill": 0.6,
+                "space_to_non_fill": 0.5
             }
         },
         "Metal4": {
@@ -72,8 +72,8 @@
                     3.0,
                     2.0
                 ],
-                "space_to_fill": 1.2,
-                "space_to_non_fill": 1.0
+                "space_to_fill": 0.6,
+                "space_to_non_fill": 0.5
             }
         },
         "Metal5": {
@@ -91,8 +91,8 @@
                 "height": [
                     2.0
                 ],
-                "space_to_fill": 1.2,
-                "space_to_non_fill": 1.0
+                "space_to_fill": 0.6,
+                "space_to_non_fill": 0.5
             }
         },
         "TopMetal1": {

@@ -61,6 +61,12 @@ empty = [layout.cell(index).name for index in top.each_child_cell() if layout.ce
 if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty)[:10])}")
 
+# The reader puts the database's metal fill into a cell of its own; it
+# moves into the top cell, where the decks expect fill
+for instance in list(top.each_inst()):
+    if instance.cell.name == f"{top_name}_DEF_FILL":
+        instance.flatten()
+
 # ------------------------------------------------------------------
 # Boundary and TopMetal2 fill
 # ------------------------------------------------------------------
@@ -85,6 +91,34 @@ for x in range(die.left + margin, die.right - margin - width + 1, step):
         top.shapes(topmetal2_fill).insert(pya.Box(x, y, x + width, y + width))
         squares += 1
 print(f"gds: {squares} TopMetal2 fill squares")
+
+# ------------------------------------------------------------------
+# Activ fill
+# ------------------------------------------------------------------
+
+# Rows hold cells, decap and fill cells, so the global Activ density is
+# made up outside them: in the die margins and the macro channels. Squares
+# of 3.4 um at a 5 um pitch keep 2 um from every cell, which clears the
+# filler's spacing to NWell, GatPoly and Cont inside the cells.
+activ_size = 3.4
+activ_pitch = 5.0
+activ_keepout = 2.0
+cells = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("VIA_"):
+        cells.insert(instance.bbox())
+cells.merge()
+free = pya.Region(die.enlarged(-margin, -margin)) - cells.sized(int(round(activ_keepout / dbu)))
+
+candidates = pya.Region()
+step = int(round(activ_pitch / dbu))
+width = int(round(activ_size / dbu))
+for x in range(die.left + margin, die.right - margin - width + 1, step):
+    for y in range(die.bottom + margin, die.top - margin - width + 1, step):
+        candidates.insert(pya.Box(x, y, x + width, y + width))
+activ_fill = candidates.inside(free)
+top.shapes(layout.layer(1, 22)).insert(activ_fill)
+print(f"gds: {activ_fill.count()} Activ fill squares")
 
 # ------------------------------------------------------------------
 # Output
