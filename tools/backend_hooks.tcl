@@ -11,5 +11,4 @@ proc hook_start {stage} {
         fill        { check_run {placement power_grid routed} }
         default     { check_run {placement power_grid clocked routed} }
     }
-    set_signoff_aim
 }
