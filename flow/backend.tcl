@@ -36,8 +36,9 @@ set sram_clock_groups {
 # Timing repair
 # ------------------------------------------------------------------
 
+# Hold into the SRAMs needs 0.1 ns at the fast corner to survive extraction
 set setup_margin      0.05
-set hold_margin       0.05
+set hold_margin       0.10
 set hold_buffer_limit 30
 
 # Routed repair clears fill this far around a failing end and its driver
