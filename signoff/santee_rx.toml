@@ -127,3 +127,34 @@ load_ff = 10
 name    = "test_mode"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The reset bypass of test_mode makes rst_n a plain input in shift mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses rx_reset_sync so that the tester drives the core reset directly during scan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.sync_stage1", "u_reset_sync.sync_stage2"]
+reason = "rst_n is asserted asynchronously and released through rx_reset_sync"
+
+# Test data register bits into clk and BIST status back into tck, each
+# through rx_sync under a level handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ijtag.u_sib_*.start", "u_ijtag.u_sib_*.inject", "u_mbist_*.done", "u_mbist_*.fail"]
+reason = "start and inject are held until done is seen, and fail is read only with done"
+
+# trst_n resets every tck register directly, so the TAP sees the first
+# TCK edge after the release
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n rises while TMS is held at 1, so the TAP stays in Test-Logic-Reset whichever edge each register sees first"
