@@ -187,10 +187,10 @@ at the port and every stream output comes straight from a register.
 
 ``rst_n`` resets every register of the core domain: front ends, FFT, demapper, decoders, frame control, configuration
 registers, counters, both stream interfaces and the BIST controllers. It is asserted asynchronously and released
-through a two-stage synchronizer, which ``test_mode`` bypasses. While ``rst_n`` is low, and until the second
+through a two-stage synchronizer, which ``test_mode`` bypasses. While ``rst_n`` is low, and until the third
 rising edge of ``clk`` after it rises, the block holds ``s_axis_tready`` and ``m_axis_tvalid`` low, so no stream
-transfer is accepted or offered while the logic behind either port is in reset. AFE strobes during that time are
-ignored.
+transfer is accepted or offered while the logic behind either port is in reset. The synchronizer releases the core
+at the second edge, and ``s_axis_tready`` rises at the third. AFE strobes during that time are ignored.
 
 After the release every register holds its reset value (section 5), every counter is 0 and every phase is unlocked
 and searching. Frame control first writes every noise-map word with NOISE_INIT (512 cycles). Each phase ignores its
