@@ -176,6 +176,7 @@ module santee_rx_tb;
   logic [15:0] expected     [3][MAX_EXPECTED];
   int          expected_count [3];
   int          sample_count;
+  logic        rotate_phases;
 
   task automatic load_case(input string name);
     string directory;
@@ -200,6 +201,18 @@ module santee_rx_tb;
     end
     sample_count = int'(params[0]);
 
+    // Case phase p on port (p + 2) % 3, so a case's faults also reach the port-0 logic
+    if (rotate_phases) begin
+      for (int n = 0; n < sample_count; n++) begin
+        logic [15:0] word;
+        word            = afe0_samples[n];
+        afe0_samples[n] = afe1_samples[n];
+        afe1_samples[n] = afe2_samples[n];
+        afe2_samples[n] = word;
+      end
+      {params[3], params[4], params[5]} = {params[4], params[5], params[3]};
+    end
+
     // Split the expected bytes by phase
     for (int p = 0; p < 3; p++)
       expected_count[p] = 0;
@@ -214,6 +227,8 @@ module santee_rx_tb;
       if (phase > 2)
         error($sformatf("expect.mem entry %0d names phase 3", entry));
       else begin
+        if (rotate_phases)
+          phase = (phase + 2) % 3;
         expected[phase][expected_count[phase]] = expect_file[entry];
         expected_count[phase]++;
       end
@@ -420,13 +435,16 @@ module santee_rx_tb;
       release_edges++;
     end
 
-    // Reset rule: no transfer while the logic behind a port is in reset
-    if (cycle > 2 && (!rst_n || release_edges <= 2)) begin
+    // Reset rule: no transfer while the logic behind a port is in reset. The synchronizer releases the core at the
+    // second edge after rst_n rises and s_axis_tready rises at the third, which the check at edge 4 sees.
+    if (cycle > 2 && (!rst_n || release_edges <= 3)) begin
       if (s_axis_tready !== 1'b0)
         error("s_axis_tready not low in reset");
       if (m_axis_tvalid !== 1'b0)
         error("m_axis_tvalid not low in reset");
     end
+    if (rst_n && release_edges == 4 && s_axis_tready !== 1'b1)
+      error("s_axis_tready not high at the third edge after rst_n");
 
     if (rst_n && release_edges > 2) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid}))
@@ -1376,6 +1394,7 @@ module santee_rx_tb;
     responses          = 0;
     read_waiting       = 1'b0;
     monitor_stop       = 1'b1;
+    rotate_phases      = 1'b0;
     wait_limit         = -1;
     wait_expired       = 1'b0;
     response_tail_offered = 1'b0;
@@ -1397,7 +1416,10 @@ module santee_rx_tb;
     trst_n = 1'b1;
 
     case (test_name)
-      "modulations":  run_frames("modulations", 1'b1, 0);
+      "modulations": begin
+        rotate_phases = 1'b1;
+        run_frames("modulations", 1'b1, 0);
+      end
       "workload":     run_frames("workload", 1'b0, 1);
       "latency":      run_latency();
       "resets":       run_resets();
