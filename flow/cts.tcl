@@ -84,14 +84,27 @@ proc iterm_place {iterm} {
     return [list [microns $x] [microns $y]]
 }
 
-# Root at the clock port, one buffer a group of macros, one a macro
-set clock_port  [[block] findBTerm $scan_clock]
-set port_net    [$clock_port getNet]
+# The branch starts behind the tree's root buffer, one buffer a group of
+# macros and one a macro below it. Fed straight from the port, the SRAM
+# pins led the registers by about 0.85 ns once routed; the root buffer's
+# delay brings that near the planned 0.7 ns.
+set port_net  [[[block] findBTerm $scan_clock] getNet]
+set tree_root ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set tree_root [$iterm getInst]
+    }
+}
+if {$tree_root eq ""} {
+    stage_failed "no root buffer of the $scan_clock tree"
+}
+set root_net [[$tree_root findITerm X] getNet]
+
 set group_places {}
 dict for {group iterms} $sram_iterms {
     dict set group_places $group [centre [lmap iterm $iterms {iterm_place $iterm}]]
 }
-set sram_root [add_buffer $sram_root_buffer sram_clock_root $port_net {*}[centre [dict values $group_places]]]
+set sram_root [add_buffer $sram_root_buffer sram_clock_root $root_net {*}[centre [dict values $group_places]]]
 
 dict for {group iterms} $sram_iterms {
     set group_net [add_buffer $sram_group_buffer sram_clock_$group $sram_root {*}[dict get $group_places $group]]
