@@ -45,6 +45,33 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - 7,307 cells at 16, 6,047 at 8
+   * - route-aim
+     - 2f86c6d
+     - filled GDS, sign-off slack and electrical
+     - +1.573
+     - 0
+     - +0.069
+     - 0
+     - n/a
+     - 55,440 cells, 849,132 um2
+   * - fill-density
+     - 2f86c6d
+     - density deck on the filled GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 density rules, then 0
+     - 55,440 cells, 849,132 um2
+   * - route-noaim
+     - 9155754
+     - filled GDS, sign-off slack, electrical and clocks
+     - +0.791
+     - 0
+     - +0.069
+     - 0
+     - n/a
+     - 49,093 cells, 794,450 um2
 
 2 Records
 =========
@@ -55,4 +82,6 @@ The records below each describe a run that decided something.
    :maxdepth: 1
 
    acs_units
+   route_aim
+   fill_density
    equivalence
