@@ -329,7 +329,8 @@ proc trace_chain {port} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        # scan_out is gated with scan_en through an AND2 on input A
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_and2_* $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_sdf* $master]} {
             lappend flops $inst

@@ -64,6 +64,7 @@ proc trace_chain {port} {
         set pin    [[$driver getMTerm] getName]
         switch -glob $master {
             sg13g2_buf_*     -
+            sg13g2_and2_*    -
             sg13g2_dlygate*  { set input A }
             sg13g2_inv_*     { set input A ; incr inversions }
             sg13g2_sdf*      {
