@@ -205,6 +205,8 @@ proc flop_output {inst} {
 
 # The port was tied low by synthesis: the tie cell gives way to a buffer
 # from the chain's last flop.
+# Each scan output is the chain's last flop gated by scan_en, so that it
+# holds 0 in functional mode as the RTL's tied output does
 proc drive_scan_out {port net chain} {
     set port_net [$port getNet]
     set tie [driver_inst $port_net]
@@ -214,10 +216,11 @@ proc drive_scan_out {port net chain} {
         }
         odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    set gate [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[[block] findBTerm scan_en] getNet]
+    [$gate findITerm X] connect $port_net
     set box [[driver_inst $net] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
 }
