@@ -75,6 +75,29 @@ proc clear_around {pins reach} {
 }
 
 # ------------------------------------------------------------------
+# Hold buffers on late paths
+# ------------------------------------------------------------------
+
+# Hold repair on estimated wires can pad a path that extraction shows has
+# hold slack to spare, and then setup fails on it. The hold buffers on each
+# failing setup path go, and hold repair on extracted wires puts back only
+# what the path needs.
+proc hold_buffers_on {pins} {
+    set buffers {}
+    foreach name $pins {
+        foreach path [find_timing_paths -scene slow -path_delay max -to [get_pins $name]] {
+            foreach point [get_property $path points] {
+                set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+                if {[string match hold* $cell]} {
+                    lappend buffers $cell
+                }
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
@@ -86,20 +109,26 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus FIRM
-            lappend standing $inst
+            lappend standing [$inst getName]
         }
     }
 
     global_route -start_incremental
+    set padding [hold_buffers_on $setup_pins]
+    puts "eco: [llength $padding] hold buffers on failing setup paths"
+    if {[llength $padding]} {
+        remove_buffers {*}$padding
+    }
     if {[llength $setup_pins]} {
         repair_timing -setup -setup_margin 0
     }
-    if {[llength $hold_pins]} {
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
-    foreach inst $standing {
-        $inst setPlacementStatus PLACED
+    foreach name $standing {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     filler_placement -prefix ECO_FILLER_ $filler_cells
     check_placement
