@@ -299,6 +299,17 @@ CASES = [
           FrameSpec(2, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, (40, 100, 160, 200)))],
          clip_level=480, header_clips=True),
 
+    Case("erasure_limit",
+         "60 Hz, POSITIONS 32, ERASE_THRESHOLD 5. P0 one D8PSK frame, sync at position 26, across the second "
+         "crossing. Impulses learned in the first half cycle blank data symbols 4 and 5 after the re-sync, which "
+         "flags bytes 1, 5, ..., 61 as erasures, and each of these 16 bytes is also wrong, so f = 16 and all are "
+         "corrected. The expected output is the model's. P1 and P2 idle noise. CLIP_LEVEL 480.",
+         # The first half cycle runs on 375-sample slots until a period is measured, the second on 312, and
+         # these offsets land in slots 1 and 2 under both, inside the windows of positions 1 and 2.
+         [PhaseSpec(100.5, 60.0, impulses=(400, 780)), PhaseSpec(100.5, 60.0), PhaseSpec(100.5, 60.0)],
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 26, byte_errors=errors_at(0, range(1, 62, 4)))],
+         positions=32, clip_level=480, erase_threshold=5, header_clips=True, model_phases=(0,)),
+
     Case("header_impulse",
          "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "
          "in the first half cycle. The header is blanked, never erased, and still decodes. CLIP_LEVEL 480.",
