@@ -1423,7 +1423,10 @@ module santee_rx_tb;
       "workload":     run_frames("workload", 1'b0, 1);
       "latency":      run_latency();
       "resets":       run_resets();
-      "rslimits":     run_backpressure("rslimits");
+      "rslimits": begin
+        run_backpressure("rslimits");
+        run_frames("erasure_limit", 1'b0, 0);
+      end
       "mains": begin
         run_frames("mains50", 1'b1, 0);
         run_frames("mains60", 1'b1, 0);
