@@ -6,6 +6,7 @@
 include tools/tools.mk
 
 DESIGN    = santee_rx
+CI_CORES  = 12
 SYNTH_DIR = build/synth
 FLOW_DIR  = build/flow
 STAMP     = scripts/stamp.sh
@@ -112,7 +113,7 @@ early: $(FLOW_DIR)/3_3_detail.odb
 # ------------------------------------------------------------------
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_detail.def --out build/signoff/ci-early
