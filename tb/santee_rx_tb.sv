@@ -350,7 +350,7 @@ module santee_rx_tb;
     end else begin
       word          = expected[phase][expected_index[phase]];
       user_expected = word[13] | (word[14] & word[12]);
-      if (!word[14] && m_axis_tdata !== word[7:0])
+      if (m_axis_tdata !== word[7:0])
         error($sformatf("phase %0d byte %0d: %02x, expected %02x", phase, expected_index[phase],
                         m_axis_tdata, word[7:0]));
       if (m_axis_tlast !== word[12])
@@ -1430,6 +1430,7 @@ module santee_rx_tb;
       "mains": begin
         run_frames("mains50", 1'b1, 0);
         run_frames("mains60", 1'b1, 0);
+        run_frames("low_snr", 1'b1, 0);
       end
       "config":       run_config();
       "tap":          run_tap();
