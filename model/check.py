@@ -13,7 +13,6 @@ from rx import Receiver, config_for, read_case
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
-UNCORRECTABLE_BIT = 1 << 14
 
 
 def compare(expected, produced):
@@ -25,8 +24,7 @@ def compare(expected, produced):
         if len(want) != len(got):
             faults.append(f"phase {phase}: {len(got)} bytes, expected {len(want)}")
         for index, (a, b) in enumerate(zip(want, got)):
-            mask = 0xFF00 if a & UNCORRECTABLE_BIT else 0xFFFF
-            if (a & mask) != (b & mask):
+            if a != b:
                 faults.append(f"phase {phase} byte {index}: {b:04x}, expected {a:04x}")
                 break
     return faults
