@@ -72,6 +72,24 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - n/a
      - 49,093 cells, 794,450 um2
+   * - route-eco
+     - c9bfaf4
+     - filled GDS after the routed ECO, router's extracted timing
+     - +0.366
+     - 0
+     - +0.085
+     - 0
+     - 0 router markers
+     - 50,363 cells, 809,177 um2
+   * - signoff-full
+     - c9bfaf4
+     - whole sign-off run, FAIL on mutants and record only
+     - +0.406
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 50,363 cells, 815,794 um2
 
 2 Records
 =========
@@ -84,4 +102,6 @@ The records below each describe a run that decided something.
    acs_units
    route_aim
    fill_density
+   route_eco
+   signoff_full
    equivalence
