@@ -29,9 +29,10 @@ set margin_ew         30.0
 # Area added after the floorplan, over the synthesized cells with scan:
 # port buffers, timing-driven placement and repair_design at placement
 # (7.1% on the first placement of the full RTL), and hold and setup repair
-# after the tree, still an estimate. The tree is counted from its sinks.
+# after the tree (3.5% on the routed layout of the first whole sign-off
+# run). The tree is counted from its sinks.
 set placement_growth  0.07
-set timing_growth     0.10
+set timing_growth     0.035
 set tree_fanout       8
 set tree_buffer       sg13g2_buf_4
 
