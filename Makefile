@@ -129,3 +129,4 @@ clean:
 
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
