@@ -90,6 +90,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 50,363 cells, 815,794 um2
+   * - signoff-record
+     - 7679638
+     - whole sign-off run with --record, PASS
+     - +0.406
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 50,363 cells, 815,794 um2
 
 2 Records
 =========

@@ -76,7 +76,24 @@ Both failures lie outside the layout. The mutants check caught 23 of 30 mutants 
 asks for; the survivors need better tests. The record check needs a first run with ``--record``, which writes
 ``runs/signoff.csv``.
 
-4 Not checked
+4 Run with the record
+=====================
+
+The same layout then went through the whole run once more on ``signoff/santee_rx.toml`` itself, with
+``--record``, after the bench had gained the uncorrectable-codeword and erasure-limit cases. It passed in
+51 minutes, and its figures are the first rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS santee_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The layout figures equal those of the table above. The mutants check caught 26 of 30 (86.7%) and 19 of 20 in
+control logic (95%).
+
+5 Not checked
 =============
 
 No [[fault]] is listed, so the faults check had nothing to run. The SRAMs are the kit's black boxes in DRC and
