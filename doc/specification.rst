@@ -699,8 +699,8 @@ must meet the latency and throughput figures of this section. The counts so far 
      - unit synthesis
    * - santee_rx
      - 39,428
-     - to be measured
-     - synthesis script of tools/
+     - 38,223 (36,541 without buffers and ties)
+     - synthesis script of tools/; sign-off run signoff-record
 
 The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer
 to 31,000. Halving the units saves about 1,260 cells of the Viterbi decoder and doubles its block time (section
@@ -748,8 +748,34 @@ decap) plus macro area over the core area. The macro area follows from the macro
 The core area is A = (1.093 mm2 + A_cells) / 0.53, and with a width of twice the height the core is sqrt(2A) wide
 and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,016 um.
 
-The standard-cell area A_cells after clock tree and repair is **to be measured** from the first synthesis and
-placement of the full design. The core size follows from the formula above once it is known.
+The standard-cell area after clock tree, repair, antenna diodes and spare cells, without fill and decap, is
+A_cells = 815,794 um2, measured on the signed-off layout (run signoff-record in runs/). The core margins hold the
+grid's Metal5 buses, 52.92 um north and south and 30.24 um east and west (whole rows and sites). The outline that
+53% utilization gives at a 2:1 aspect ratio is then listed below.
+
+.. list-table:: Outline at 53% utilization
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Width x height (um)
+     - Area (mm2)
+   * - Die
+     - 2,819.88 x 1,409.94
+     - 3.976
+   * - Core
+     - 2,759.04 x 1,304.10
+     - 3.598
+
+The layout of run signoff-record was drawn on a die of 2,857.68 x 1,428.84 um, because its floorplan assumed 10%
+of growth for repair after the clock tree where 3.5% was used, and it reaches 51.6%. The floorplan now assumes the
+measured growth.
+
+9.2.1 RTL freeze
+^^^^^^^^^^^^^^^^
+
+The RTL was frozen at commit 488a4dd. From then on an RTL change needs a reason from a report, a review or a
+failing test, and the layout is rebuilt from synthesis.
 
 9.3 SRAM read path
 ------------------
