@@ -54,7 +54,6 @@ set eco_hold_margin   0.03
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
-set antenna_rounds    3
 set route_iterations  64
 set route_seed        1
 

@@ -52,7 +52,6 @@ foreach {group wrappers} $sram_clock_groups {
 
 clock_tree_synthesis -sink_clustering_size $tree_cluster_size \
     -buf_list $tree_buffers -root_buf $tree_root_buffer
-flow_hook post_tree
 
 # ------------------------------------------------------------------
 # Early SRAM branch
@@ -166,7 +165,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement
-flow_hook post_repair
 
 estimate_parasitics -placement
 report_corners "cts after repair"

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # detail_route.tcl
-# Detailed routing and antenna cure
+# Detailed routing and antenna check
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] backend.tcl]
@@ -14,26 +14,20 @@ flow_hook start detail_route
 # Detailed routing
 # ------------------------------------------------------------------
 
-set route_options [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1]
-
-detailed_route {*}$route_options -output_drc $results/reports/5_2_route_drc.rpt
+detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1 \
+    -output_drc $results/reports/5_2_route_drc.rpt
 
 # ------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------
 
-# Rerouted nets can break the ratio again, so diodes and routing repeat
-# until the check is clean or the rounds run out
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $results/reports/5_2_antennas.rpt]
-    puts "detailed route: antenna round $round, $violations nets"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    check_supply_pins
-    detailed_route {*}$route_options -output_drc $results/reports/5_2_route_drc.rpt
+# Diodes went in at global route, where rows had room; a violation left
+# after detailed routing has no place for a diode among the decap and fill
+# cells, so it stops the stage
+set violations [check_antennas -report_file $results/reports/5_2_antennas.rpt]
+if {$violations} {
+    stage_failed "$violations nets break the antenna rules after detailed routing"
 }
 
 check_supply_pins
