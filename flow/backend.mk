@@ -78,5 +78,9 @@ $(FINAL_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(SDC_FI
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff: $(FINAL_DIR)/$(DESIGN).gds
+# The whole sign-off, then the project's own checks and the ECO's sign-off,
+# stopping at the first failure
+signoff: views
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 8
+	$(MAKE) checks
+	$(MAKE) eco-signoff
