@@ -13,7 +13,9 @@ santee-rx plan review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below keeps its
 number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and
 the requirements. The test column names the bench run (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off
-check that covers the finding. The status column says whether that test has been run and passed on the current RTL.
+check that covers the finding. The status column says whether that test has been run and passed on the frozen RTL
+(commit 488a4dd): "passes" means it passed in the whole sign-off run signoff-record (runs/runs.rst), which runs
+every bench run, or in the named own check on the same layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -31,7 +33,7 @@ check that covers the finding. The status column says whether that test has been
      - Serious
      - Each FEC block is padded to whole symbols (19, 29 or 57 data symbols).
      - ``modulations`` (two-block frames)
-     - open
+     - passes
    * - R2
      - At ACS_UNITS = 8, three phases ending block 1 in one symbol period make the third phase's next symbol write
        into its unread deinterleaver.
@@ -39,7 +41,7 @@ check that covers the finding. The status column says whether that test has been
      - Frame control holds a phase's first demapping of a new block until the Viterbi decoder releases that phase's
        deinterleaver. The symbol waits in its buffer. A write onto an unread position counts as an overrun.
      - ``workload``
-     - open
+     - passes
    * - R3
      - 40 positions of 300 samples fill a 50 Hz half cycle exactly, so a faster mains or one sample of crossing
        jitter cuts the last symbol.
@@ -47,49 +49,49 @@ check that covers the finding. The status column says whether that test has been
      - A configured number of positions (39 at 50 Hz, 32 at 60 Hz) leaves at least 250 samples of guard. Crossings
        are accepted within 2% of the prediction.
      - ``mains``
-     - open
+     - passes
    * - R4
      - Sync-search transforms of idle phases delay a frame's last FFT by 8,800 cycles and break the latency bound.
      - Serious
      - A phase inside a frame has priority at the FFT and the demapper. A search transform is suspended at a
        butterfly boundary.
      - ``latency``
-     - open
+     - passes
    * - R5
      - An offset of 16 samples between the two ends' crossings rotates every differential product by 22.5 degrees.
      - Serious
      - The demapper estimates the common rotation on the sync symbol and removes it. Offsets beyond the half cyclic
        prefix (22 samples) fall outside the FFT window's tolerance and are not corrected.
      - ``mains`` (offsets of 8 and 20 samples either way)
-     - open
+     - passes up to 22 samples of offset
    * - R6
      - Clock gates stay shut in bist mode, so the read registers never capture.
      - Serious
      - A running MBIST controller enables the gates of its macros' users, and the wrappers' read registers are not
        gated.
      - ``tap``
-     - open
+     - passes
    * - R7
      - TopMetal2 density of 0% fails the kit's density rule.
      - Serious
      - Floating fill on every layer, TopMetal2 included, in the GDS only. The integration notes ask the chip to
        replace the TopMetal2 fill.
      - sign-off ``drc`` with density
-     - open
+     - passes
    * - R8
      - BIST can start while frames arrive, and trst_n can abort it mid-access.
      - Moderate
      - A started controller waits until frame control parks every unit. The wrapper idles one cycle on each side of
        every A_BIST_EN change. The noise maps are filled again after BIST.
      - ``resets`` (BIST in traffic, trst_n abort)
-     - open
+     - passes
    * - R9
      - rst_n alone cuts an output packet, and a MAC that is not reset appends the next packet to it.
      - Moderate
      - Both stream partners take rst_n as AXI4-Stream requires of ARESETn. The first transfer after reset starts a
        new packet.
      - ``resets``
-     - open
+     - passes
    * - R10
      - Fifteen macros in March C- at once draw far more than the reception workload, and no run covers bist mode's
        drop.
@@ -97,57 +99,58 @@ check that covers the finding. The status column says whether that test has been
      - Each controller tests its instances one at a time. The specification states BIST power against the
        workload's.
      - specification, BIST power
-     - open
+     - stated in the specification, section 9
    * - R11
      - A run that stalls the output stream must overrun, yet the locked goal bounds every printed overrun figure.
      - Moderate
      - Only the workload and latency runs print the figure. Stall runs check the counters with assertions.
      - sign-off ``goals``
-     - open
+     - passes
    * - R12
      - The noise map is undefined after reset and after BIST.
      - Moderate
      - Frame control has every word written with the configured initial estimate before the first demapping.
      - ``resets``, four-state reset check (``make reset-check``)
-     - open
+     - passes
    * - R13
      - A cyclic impulse on the header position erases every header.
      - Moderate
      - Sync and header soft values are never erased. The header carries a CRC, and a corrupt header drops the frame
        and is counted.
      - ``workload`` (blanked header of the second frame)
-     - open
+     - passes
    * - R14
      - One two-block frame and two one-block frames give the same trace at the output.
      - Moderate
      - Superseded by R19: a packet is one codeword, and tuser on the first byte marks the second codeword of a frame.
      - ``modulations``
-     - open
+     - passes
    * - R15
      - Priority of a read response against a waiting frame, a counter read racing its update and a mid-frame
        threshold write are unstated.
      - Low
      - doc/interface.rst states each outcome. Neither stream source holds the stream for more than one packet.
      - ``config``, ``modulations`` (read during a codeword), ``rslimits`` (back-pressure)
-     - open
+     - passes; a threshold write in mid-frame and a counter read in the cycle of its update are stated but not
+       tested, because neither is visible at the ports within a short run
    * - R16
      - 24 of 40 symbols straddle two noise slots.
      - Low
      - A symbol belongs to the slot of its middle sample.
      - model comparison
-     - open
+     - passes (model/check.py, every case)
    * - R17
      - One blanked symbol spread over a block gives erased inputs to many bytes.
      - Low
      - The specification derives the default erasure threshold from the interleaver geometry.
      - ``workload``, ``rslimits``
-     - open
+     - passes
    * - R18
      - The locked ceiling of 62,000 cells allows a runaway netlist.
      - Not changed
      - The ceiling is a guard. The design is held to about 31,000 instances by the ACS_UNITS sizing rule.
      - sign-off ``size``
-     - open
+     - passes
    * - R19
      - Two-block frame packets held open across 19 symbols fill both RS buffers and hang the output. A read response
        can never leave.
@@ -155,33 +158,33 @@ check that covers the finding. The status column says whether that test has been
      - A packet is one codeword (tlast after every 239 bytes), arbitrated per codeword. tuser on the first byte marks
        the second codeword of a frame.
      - ``workload``, ``modulations``
-     - open
+     - passes
    * - R20
      - The rotation is estimated once a frame, but a crossing inside the frame can change the offset by 16 samples.
      - Serious
      - The first position after each crossing inside a frame carries the sync symbol again, and the rotation is
        estimated anew there.
      - ``mains`` (offset changing sign at a crossing)
-     - open
+     - passes
    * - R21
      - Crossing tracking cannot start without a prediction, and a mains phase jump rejects every later pulse.
      - Serious
      - Pulses are accepted freely until two successive intervals agree. A missing pulse restarts the grid at the
        predicted crossing. Four successive misses drop the frame and start acquisition again.
      - ``mains`` (phase jump); a rejected pulse only in the model (case ``crossing_reject``)
-     - open
+     - passes; a rejected pulse is checked in the model only
    * - R22
      - The plan tests a controller's instances both one at a time and in parallel.
      - Moderate
      - Each controller tests its instances in sequence, with a comparator and a fail bit for each instance.
      - ``tap``
-     - open
+     - passes
    * - R23
      - A release synchronizer on trst_n makes the TAP miss its first two TCK edges after reset.
      - Moderate
      - Every tck register is reset directly by trst_n. TMS must be 1 while trst_n rises.
      - ``tap`` and ``resets`` (TMS 0, 1, 0, 0 straight after trst_n)
-     - open
+     - passes
 
 2 Known weaknesses
 ==================
