@@ -13,29 +13,14 @@ layout_estimates
 flow_hook start zc_invert
 
 # ------------------------------------------------------------------
-# Spares and the nets they join
+# Frozen nets
 # ------------------------------------------------------------------
 
-# Cluster 36 lies beside the CONTROL register bits, clusters 17, 15 and 8
-# beside the AFE zero-crossing flops of phases 0, 1 and 2.
-set register_cluster 36
-set phase_clusters   {0 17 1 15 2 8}
-
-set flop      spare_${register_cluster}_sg13g2_sdfrbpq_1_0
-set next_mux  spare_${register_cluster}_sg13g2_mux2_1_0
-set read_gate spare_${register_cluster}_sg13g2_nand2_1_0
-set read_mask spare_${register_cluster}_sg13g2_nand2_1_1
-set read_inv  spare_${register_cluster}_sg13g2_inv_1_0
-
-# Nets of the frozen netlist: the CONTROL write enable (it loads
-# cfg_phase_enable), data bit 3 of the stream, the read decode of address
-# 0x01, the inverted read value of bit 3 and a core reset branch
+# Synthesis names of the CONTROL write enable (it loads cfg_phase_enable)
+# and of the read decode of address 0x01, and the registers by name
 set control_write  _02781_
-set write_data     {u_config.port_data[3]}
 set control_read   _02304_
-set read_value_n   net4143
-set reset_branch   net6245
-set response_gate  _34169_
+set write_data     {u_config.port_data[3]}
 set zc_flop        {g_phase[%d].u_front_end.afe_zc_q$_DFF_PP0_}
 
 proc inst {name} {
@@ -92,12 +77,17 @@ proc input_nets {inst} {
     return $nets
 }
 
-# ------------------------------------------------------------------
-# Roles of the frozen nets
-# ------------------------------------------------------------------
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
 
-# The names hold only for the frozen database, so each net's role is
-# checked before anything is rewired
+proc distance {first second} {
+    return [expr {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1])}]
+}
+
+# Names are checked against the role of each net before anything is
+# rewired, because they hold only for the frozen database
 foreach bit {0 1 2} {
     set next [driver [[[register "u_config.cfg_phase_enable\[$bit\]"] findITerm D] getNet]]
     if {$control_write ni [input_nets $next]} {
@@ -130,25 +120,89 @@ if {!$decoded} {
     stage_failed "$control_read does not select cfg_phase_enable\[0\] for a read"
 }
 
-set response [register "u_config.response_value\[3\]"]
-if {[[driver [[$response findITerm D] getNet]] getName] ne $response_gate} {
-    stage_failed "$response_gate does not drive response_value\[3\]"
+# The response register of bit 3 loads through an o21ai whose B1 holds
+# the register and whose A2 is the inverted read value
+set response      [register "u_config.response_value\[3\]"]
+set response_gate [[driver [[$response findITerm D] getNet]] getName]
+set hold_gate     [driver [[pin $response_gate B1] getNet]]
+if {![string match sg13g2_o21ai_* [[[inst $response_gate] getMaster] getName]]
+    || [[[$response findITerm Q] getNet] getName] ni [input_nets $hold_gate]} {
+    stage_failed "$response_gate is not the load gate of response_value\[3\]"
 }
-if {[[[pin $response_gate A2] getNet] getName] ne $read_value_n} {
-    stage_failed "$read_value_n is not the read value of bit 3"
-}
+set read_value_n [[[pin $response_gate A2] getNet] getName]
 
-set reset_loads 0
-foreach iterm [[net $reset_branch] getITerms] {
-    if {[$iterm isInputSignal]} {
-        if {[[$iterm getMTerm] getName] ne "RESET_B" || ![string match u_config.* [[$iterm getInst] getName]]} {
-            stage_failed "$reset_branch is not a reset branch of the configuration registers"
-        }
-        incr reset_loads
+# ------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------
+
+set centres {}
+foreach candidate [[block] getInsts] {
+    if {[regexp {^spare_(\d+)_} [$candidate getName] -> cluster]} {
+        dict lappend centres $cluster [centre $candidate]
     }
 }
-if {$reset_loads >= 8} {
-    stage_failed "$reset_branch has no room under the fanout limit of 8"
+dict for {cluster points} $centres {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / [llength $points]}]
+        set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    }
+    dict set centres $cluster [list $x $y]
+}
+
+proc nearest_cluster {point} {
+    set best {}
+    dict for {cluster centre} $::centres {
+        set reach [distance $point $centre]
+        if {$best eq "" || $reach < [lindex $best 1]} {
+            set best [list $cluster $reach]
+        }
+    }
+    return $best
+}
+
+# The register takes the cluster nearest the write enable and the read
+# decode, each zero-crossing XOR the cluster nearest its front end's flop
+set config_point [list \
+    [expr {([lindex [centre [driver [net $control_write]]] 0] + [lindex [centre [driver [net $control_read]]] 0]) / 2}] \
+    [expr {([lindex [centre [driver [net $control_write]]] 1] + [lindex [centre [driver [net $control_read]]] 1]) / 2}]]
+lassign [nearest_cluster $config_point] register_cluster reach
+puts [format "eco: register bit in cluster %s, %.0f um from the CONTROL logic" $register_cluster $reach]
+
+set phase_clusters {}
+foreach phase {0 1 2} {
+    lassign [nearest_cluster [centre [inst [format $zc_flop $phase]]]] cluster reach
+    lappend phase_clusters $phase $cluster
+    puts [format "eco: phase %d XOR in cluster %s, %.0f um from its flop" $phase $cluster $reach]
+}
+
+set flop      spare_${register_cluster}_sg13g2_sdfrbpq_1_0
+set next_mux  spare_${register_cluster}_sg13g2_mux2_1_0
+set read_gate spare_${register_cluster}_sg13g2_nand2_1_0
+set read_mask spare_${register_cluster}_sg13g2_nand2_1_1
+set read_inv  spare_${register_cluster}_sg13g2_inv_1_0
+
+# A branch of the core reset tree of the configuration registers with room
+# under the fanout limit of 8, nearest the register's cluster
+set reset_branch {}
+set flop_point [centre [inst $flop]]
+foreach candidate [[block] getInsts] {
+    if {![string match u_config.* [$candidate getName]] || [$candidate findITerm RESET_B] eq "NULL"} {
+        continue
+    }
+    set branch [[$candidate findITerm RESET_B] getNet]
+    set loads [expr {[llength [$branch getITerms]] - 1}]
+    set reach [distance $flop_point [centre $candidate]]
+    if {$loads < 8 && ($reset_branch eq "" || $reach < [lindex $reset_branch 1])} {
+        set reset_branch [list [$branch getName] $reach]
+    }
+}
+set reset_branch [lindex $reset_branch 0]
+foreach iterm [[net $reset_branch] getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "RESET_B" || ![string match u_config.* [[$iterm getInst] getName]])} {
+        stage_failed "$reset_branch is not a reset branch of the configuration registers"
+    }
 }
 
 # Every net whose pins change loses its wires and is routed again
