@@ -99,6 +99,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 50,363 cells, 815,794 um2
+   * - signoff-53
+     - ba6a16f
+     - whole sign-off run with --record at 53% target utilization, PASS
+     - +0.774
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 48,841 cells, 799,074 um2
 
 2 Records
 =========
@@ -113,4 +122,5 @@ The records below each describe a run that decided something.
    fill_density
    route_eco
    signoff_full
+   signoff_53
    equivalence

@@ -1,16 +1,16 @@
 name,figure,value
 santee_rx,bench_latency_cycles,19340
 santee_rx,bench_overrun_symbols,0
-santee_rx,cell_area_um2,815794
-santee_rx,core_area_um2,3.70038e+06
-santee_rx,die_area_um2,4.08317e+06
+santee_rx,cell_area_um2,799074
+santee_rx,core_area_um2,3.59806e+06
+santee_rx,die_area_um2,3.97586e+06
 santee_rx,excepted_endpoints,9314
 santee_rx,exceptions,14
-santee_rx,hold_slack_ns,0.091853
+santee_rx,hold_slack_ns,0.063853
 santee_rx,max_delays_ns,58.333
 santee_rx,period_ns,8.333
-santee_rx,power_mw,24.304
-santee_rx,setup_slack_ns,0.406285
+santee_rx,power_mw,24.1253
+santee_rx,setup_slack_ns,0.773521
 santee_rx,synth_cells,38223
 santee_rx,timed_endpoints,55597
-santee_rx,wire_length_um,3.32387e+06
+santee_rx,wire_length_um,3.33509e+06
