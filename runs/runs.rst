@@ -100,7 +100,7 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 50,363 cells, 815,794 um2
    * - signoff-53
-     - ba6a16f
+     - e92ef2c
      - whole sign-off run with --record at 53% target utilization, PASS
      - +0.774
      - 0
