@@ -12,19 +12,6 @@ layout_estimates
 flow_hook start cts
 
 # ------------------------------------------------------------------
-# Net names
-# ------------------------------------------------------------------
-
-# A net named like an instance (the spare ties) makes the written
-# netlist unreadable, so such nets get a suffix
-foreach net [[block] getNets] {
-    set name [$net getName]
-    if {[[block] findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-    }
-}
-
-# ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------
 
