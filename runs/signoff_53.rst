@@ -20,7 +20,9 @@ flow was rebuilt from the floorplan.
 
 The rebuilt layout routed without overflow on real tracks (51 gcell edges over the adjusted capacity by 64
 tracks), with no router marker and no antenna violation, and met timing on extracted wires without the routed
-ECO. The whole sign-off ran on ``signoff/santee_rx.toml`` with ``--record`` in 61 minutes.
+ECO. The whole sign-off ran on ``signoff/santee_rx.toml`` with ``--record`` in 61 minutes. A later rebuild of
+the stages from the placed database, after commit f29c030 had dropped a net renaming that no net needed any
+more, gave the same filled DEF line for line.
 
 .. code-block:: text
 
