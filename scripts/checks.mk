@@ -18,9 +18,9 @@ CLOCK_DEF       ?= $(LAST_DEF)
 PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
-        clock-report clock-report-bad
+        clock-report clock-report-bad spare-reach spare-reach-bad
 
-checks: reset-check scan-shift utilization clock-report
+checks: reset-check scan-shift utilization clock-report spare-reach
 
 # ------------------------------------------------------------------
 # Four-state reset
@@ -107,3 +107,24 @@ clock-report:
 clock-report-bad:
 	! $(MAKE) -f scripts/checks.mk clock-report CLOCK_DEF=$(PLACED_DEF) CHECKS_DIR=$(CHECKS_DIR)/clock_report_bad
 	grep -q "FAIL: no clock tree" $(CHECKS_DIR)/clock_report_bad/clock_report.log
+
+# ------------------------------------------------------------------
+# Spare reach
+# ------------------------------------------------------------------
+
+SPARE_DEF ?= $(LAST_DEF)
+
+spare-reach:
+	SPARE_DEF=$(SPARE_DEF) $(CHECK_TOOL) scripts/spare_reach.tcl
+
+# The check must refuse a copy whose even-numbered spare clusters are all
+# moved to the die's corner
+SPARE_BAD_DEF = $(CHECKS_DIR)/spare_bad/moved_spares.def
+
+spare-reach-bad:
+	@mkdir -p $(CHECKS_DIR)/spare_bad
+	sed -E 's/^( *- spare_[0-9]*[02468]_[^ ]+ [^ ]+ \+ PLACED \( )[0-9]+ [0-9]+/\10 0/' $(SPARE_DEF) > $(SPARE_BAD_DEF)
+	! cmp -s $(SPARE_DEF) $(SPARE_BAD_DEF)
+	SPARE_DEF=$(SPARE_BAD_DEF) $(CHECK_TOOL) scripts/spare_reach.tcl > $(CHECKS_DIR)/spare_bad/verdict.txt; test $$? -eq 1
+	@tail -1 $(CHECKS_DIR)/spare_bad/verdict.txt
+	grep -q "spare_reach: FAIL" $(CHECKS_DIR)/spare_bad/verdict.txt
