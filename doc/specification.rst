@@ -748,10 +748,10 @@ decap) plus macro area over the core area. The macro area follows from the macro
 The core area is A = (1.093 mm2 + A_cells) / 0.53, and with a width of twice the height the core is sqrt(2A) wide
 and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,016 um.
 
-The standard-cell area after clock tree, repair, antenna diodes and spare cells, without fill and decap, is
-A_cells = 815,794 um2, measured on the signed-off layout (run signoff-record in runs/). The core margins hold the
-grid's Metal5 buses, 52.92 um north and south and 30.24 um east and west (whole rows and sites). The outline that
-53% utilization gives at a 2:1 aspect ratio is then listed below.
+The standard-cell area after clock tree, repair, antenna diodes and spare cells, without fill and decap, was
+A_cells = 815,794 um2 on the first signed-off layout (run signoff-record in runs/). The core margins hold the grid's
+Metal5 buses, 52.92 um north and south and 30.24 um east and west (whole rows and sites). The outline that 53%
+utilization gives for that area at a 2:1 aspect ratio is listed below.
 
 .. list-table:: Outline at 53% utilization
    :header-rows: 1
@@ -759,17 +759,17 @@ grid's Metal5 buses, 52.92 um north and south and 30.24 um east and west (whole 
 
    * - Figure
      - Width x height (um)
-     - Area (mm2)
+     - Area (um2)
    * - Die
      - 2,819.88 x 1,409.94
-     - 3.976
+     - 3,975,862
    * - Core
      - 2,759.04 x 1,304.10
-     - 3.598
+     - 3,598,064
 
-The layout of run signoff-record was drawn on a die of 2,857.68 x 1,428.84 um, because its floorplan assumed 10%
-of growth for repair after the clock tree where 3.5% was used, and it reaches 51.6%. The floorplan now assumes the
-measured growth.
+The final layout (run signoff-53) is drawn on this outline. Its standard-cell area is 799,074 um2, so cells and
+macros take 52.6% of the core. The first signed-off layout had a die of 2,857.68 x 1,428.84 um, because its
+floorplan assumed 10% of growth for repair after the clock tree where 3.5% was used, and reached 51.6%.
 
 9.2.1 RTL freeze
 ^^^^^^^^^^^^^^^^
