@@ -108,6 +108,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 48,841 cells, 799,074 um2
+   * - eco-zc-invert
+     - fadbaf6
+     - ZC_INVERT metal-only ECO on the 53% layout, whole sign-off run with --record, PASS
+     - +0.773
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 48,841 cells, 799,074 um2
 
 2 Records
 =========
@@ -123,4 +132,5 @@ The records below each describe a run that decided something.
    route_eco
    signoff_full
    signoff_53
+   eco_zc_invert
    equivalence
