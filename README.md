@@ -11,42 +11,45 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-The table gives each target of the specification against the last whole sign-off run (`signoff-record` in
-`runs/runs.rst`, layout of commit 7679638, RTL frozen at 488a4dd) and the project's own checks.
+The table gives each target of the specification against the last whole sign-off run (`signoff-53` in
+`runs/runs.rst`: SIGNOFF PASS on the layout built by the scripts of commit e92ef2c, RTL frozen at 488a4dd) and the
+project's own checks on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.406 ns slack | sign-off `slack` |
-| Scan shift, setup at the slow corner | 50 ns | +4.306 ns slack | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.092 ns slack (fast corner) | sign-off `slack` |
-| TCK | 50 ns, asynchronous | met in every mode | sign-off `slack` |
-| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port skew 0.351 ns | sign-off `sdc`, `clocks` |
+| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.774 ns slack | sign-off `slack` |
+| Scan shift, setup at the slow corner | 50 ns | +4.304 ns slack | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.064 ns slack (fast corner) | sign-off `slack` |
+| TCK | 50 ns, asynchronous to clk | met in every mode | sign-off `slack` |
+| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.103 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
-| Static IR drop, each rail | 1.6% at the workload's power | 0.25% VDD, 0.20% VSS | sign-off `ir` |
-| Utilization, cells and macros over the core | 53% | 51.6% (miss, see below) | sign-off `placement`, `make utilization` |
-| Outline | 2:1 rectangle | 2,857.68 x 1,428.84 um die | sign-off `placement` |
-| Size | about 31,000 instances, ceiling 62,000 | 38,223 synthesized cells (36,541 logic cells), 50,363 placed | sign-off `size`, `placement` |
-| DRC with density, LVS, antennas | clean | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Spare clusters | within 150 um of every cell | 140.2 um at most | floorplan stage |
-| SRAM clock ahead of register leaves | about 0.7 ns | 0.754 ns on the mean | `make clock-report` |
-| Scan chains | 8, every chain shifts | 8 chains of 786 or 787 flops, all shift | `make scan-shift` |
+| Static IR drop, each rail | 1.6% at the workload's power | 0.22% VDD, 0.20% VSS (24.1 mW) | sign-off `power`, `ir` |
+| Utilization, cells and macros over the core | 53% | 52.6% | sign-off `placement`, `make utilization` |
+| Outline | 2:1 rectangle | die 2,819.88 x 1,409.94 um, core 2,759.04 x 1,304.10 um | sign-off `placement` |
+| Size | about 31,000 instances, ceiling 62,000 | 38,223 synthesized cells (36,541 logic cells), 48,841 placed | sign-off `size`, `placement` |
+| DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Spare clusters | within 150 um of every cell | 140.7 um at most | `make spare-reach` |
+| SRAM clock ahead of the register leaves | about 0.7 ns | 0.753 ns on the mean | `make clock-report` |
+| Scan chains | 8, every chain shifts | 8 chains of 786 or 787 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 19 of 20; 96.9% lines, 94.5% branches | sign-off `mutants`, `coverage` |
-
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 26 of 30 and 19 of 20; 97.0% lines, 94.6% branches | sign-off `mutants`, `coverage` |
 
 ## State
 
-The frozen design is signed off: the whole run `signoff-record` ends in SIGNOFF PASS (`runs/signoff_full.rst`),
-and the own checks pass. One target of the specification that the sign-off command does not measure is missed:
-the layout's utilization is 51.6% against 53%, because the floorplan sized the core for 10% of repair growth and
-3.5% was used. The setting now carries the measured growth; a layout at 53% is being rebuilt and signed off.
+The frozen design is signed off: the whole run `signoff-53` ends in SIGNOFF PASS (`runs/signoff_53.rst`), and the
+own checks pass. The figures above come from that run. RTL freeze was declared at commit 488a4dd; from then on an
+RTL change needs a reason from a report, a review or a failing test. ACS_UNITS is 8 (`runs/acs_units.rst`).
 
-RTL freeze was declared at commit 488a4dd. From then on an RTL change needs a reason from a report, a review or a
-failing test. ACS_UNITS is 8 (`runs/acs_units.rst`). The metal-only ECO that adds the zero-crossing polarity bit is
-in `eco/` with its own sign-off configuration (`runs/eco_zc_invert.rst`).
+The metal-only ECO that adds the zero-crossing polarity bit (CONTROL bit 3, ZC_INVERT) is built by `make eco`
+from eight spare cells and ends in SIGNOFF PASS under its own configuration `signoff/santee_rx_eco.toml`, with its
+GDS equal to the frozen GDS on every base layer (`runs/eco_zc_invert.rst`). `make signoff` rebuilds both from a
+clean checkout and runs the sign-off command and the own checks; it was run here in parts, not end to end.
 
-Known weaknesses of the design are listed in `doc/design_review.rst`, section 2.
+Open: the bench takes 29 to 46 s in all depending on machine load, against a 40 s aim. Equivalence of the placed
+netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings unchecked. The block is
+38,223 cells against the planned 31,000. Known weaknesses of the design are listed in `doc/design_review.rst`,
+section 2.
 
 ## Layout of the repository
 
