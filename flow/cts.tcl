@@ -110,7 +110,7 @@ check_supply_pins
 detailed_placement
 
 # ------------------------------------------------------------------
-# Lead of the SRAM clock
+# Advance of the SRAM clock
 # ------------------------------------------------------------------
 
 proc clock_arrival {pin scene} {
@@ -129,11 +129,11 @@ proc sram_lead {scene} {
             set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
             set arrival [clock_arrival $pin $scene]
             lappend arrivals $arrival
-            puts [format "cts: %s %s lead %.3f ns" $scene $pin [expr {$registers - $arrival}]]
+            puts [format "cts: %s %s advance %.3f ns" $scene $pin [expr {$registers - $arrival}]]
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "cts: %s registers at %.3f ns, SRAM clock pins at %.3f to %.3f ns, mean lead %.3f ns" $scene \
+    puts [format "cts: %s registers at %.3f ns, SRAM clock pins at %.3f to %.3f ns, mean advance %.3f ns" $scene \
         $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$registers - $mean}]]
 }
 

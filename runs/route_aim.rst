@@ -55,7 +55,7 @@ figures are not used here.
 =========
 
 The table below compares the layout with the aim and the layout after the fix. Sign-off figures are from
-``signoff run --only slack,electrical,clocks``. The advance is the mean lead of the SRAM clock pins over the
+``signoff run --only slack,electrical,clocks``. The advance is how far the SRAM clock pins arrive, on the mean, ahead of the
 register leaves at the slow corner, on extracted wires.
 
 .. list-table:: Aim against the fixed flow
