@@ -121,7 +121,7 @@ proc clock_arrival {pin scene} {
     return [expr {($early + $late) / 2}]
 }
 
-proc sram_lead {scene} {
+proc sram_advance {scene} {
     set registers [mean_clock_arrival clk $scene]
     set arrivals {}
     dict for {group iterms} $::sram_iterms {
@@ -140,8 +140,8 @@ proc sram_lead {scene} {
 tree_constraints
 layout_estimates
 estimate_parasitics -placement
-sram_lead slow
-sram_lead fast
+sram_advance slow
+sram_advance fast
 
 # ------------------------------------------------------------------
 # Timing repair
@@ -155,7 +155,7 @@ check_placement
 
 estimate_parasitics -placement
 report_corners "cts after repair"
-sram_lead slow
+sram_advance slow
 
 check_supply_pins
 save_stage 4_cts
