@@ -60,10 +60,11 @@ section 2.
 | `model/` | bit-accurate reference model, transmitter, channel and case generator |
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
-| `flow/` | layout stages in OpenROAD Tcl, from floorplan to placement |
-| `scripts/` | own checks (floorplan and scan targets) and utilities |
+| `flow/` | layout stages in OpenROAD Tcl, from floorplan to GDS and views |
+| `scripts/` | own checks (floorplan, scan, reset, utilization, clock tree, spare reach) |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
+| `eco/` | the metal-only ECO: RTL patch, layout script and base-layer comparison |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -80,4 +81,8 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci` | the test command: sign-off of lock, design and bench, synthesis, the flow through global placement, equivalence of its netlist, the early sign-off run and the floorplan check |
 | `make place` | synthesis and the layout stages through detailed placement, timing and picture |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make gds views` | the back end through the filled GDS, and the hand-off views in `build/flow/final/` |
+| `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach |
+| `make eco` | the ZC_INVERT metal-only ECO on the frozen layout, in `build/eco/` |
+| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the ECO's sign-off |
 | `python3 model/check.py` | runs the reference model on every case |
