@@ -108,3 +108,9 @@ max    = 24000
 [[goal]]
 figure = "bench_max_overrun_symbols"
 max    = 0
+
+# Outline at 53% utilization and a 2:1 aspect ratio, fixed at RTL freeze
+# (die 2,819.88 x 1,409.94 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 3976000
