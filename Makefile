@@ -16,7 +16,7 @@ NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES  = $(wildcard constraints/*.sdc)
 FLOW_BASE  = flow/settings.tcl flow/common.tcl
 
-.PHONY: all ci synth floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad early picture timing clean FORCE
+.PHONY: all ci synth floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad check-outline-bad early picture timing clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -84,6 +84,11 @@ check-floorplan: $(FLOW_DIR)/3_3_detail.odb
 check-floorplan-bad: $(FLOW_DIR)/3_3_detail.odb
 	sed '/^ *- u_sb_p0_a[./]u_macro /s/ N + HALO/ FS + HALO/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/flipped_macro.def
 	! CHECK_DEF=$(FLOW_DIR)/flipped_macro.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# The check must refuse a copy whose die keeps its 2:1 ratio but grows by 1 x 0.5 um
+check-outline-bad: $(FLOW_DIR)/3_3_detail.odb
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2820880 1410440 ) ;/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/grown_die.def
+	! CHECK_DEF=$(FLOW_DIR)/grown_die.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 
 # Placed netlist against the RTL, with scan held off
 equivalence: $(FLOW_DIR)/3_3_detail.v

@@ -767,6 +767,10 @@ utilization gives for that area at a 2:1 aspect ratio is listed below.
      - 2,759.04 x 1,304.10
      - 3,598,064
 
+This outline joined the locked limits at RTL freeze (die area at most 3,976,000 um2). The floorplan stage takes the
+die, the core origin (30.24, 52.92 um) and the core size as fixed figures from the layout settings, so an RTL
+change or an ECO cannot move the outline, and the floorplan check holds every placed layout to them.
+
 The final layout (run signoff-53) is drawn on this outline. Its standard-cell area is 799,074 um2, so cells and
 macros take 52.6% of the core. The first signed-off layout had a die of 2,857.68 x 1,428.84 um, because its
 floorplan assumed 10% of growth for repair after the clock tree where 3.5% was used, and reached 51.6%.

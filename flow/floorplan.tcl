@@ -14,12 +14,17 @@ link_design $design
 # Scan flops
 # ------------------------------------------------------------------
 
-# Done ahead of sizing, so that the core is sized for the scan flops
+# Done first, so that the predicted utilization counts the scan flops
 set scan_area [replace_scan_flops]
 
 # ------------------------------------------------------------------
-# Core size
+# Outline
 # ------------------------------------------------------------------
+
+# The outline is fixed; the expected area only predicts the utilization
+lassign $die_size die_width die_height
+lassign $core_origin left bottom
+lassign $core_size core_width core_height
 
 set cell_area  0.0
 set macro_area 0.0
@@ -38,41 +43,21 @@ foreach inst [[block] getInsts] {
 }
 
 # Clock tree: leaves of tree_fanout sinks and the levels above them
-set db          [ord::get_db]
-set tree_area   [expr {ceil($sinks / ($tree_fanout - 1.0)) * [master_area [$db findMaster $tree_buffer]]}]
+set db           [ord::get_db]
+set tree_area    [expr {ceil($sinks / ($tree_fanout - 1.0)) * [master_area [$db findMaster $tree_buffer]]}]
 
 set cluster_area 0.0
 foreach {cell count} $spare_cluster {
     set cluster_area [expr {$cluster_area + $count * [master_area [$db findMaster $cell]]}]
 }
 set cluster_area [expr {$cluster_area + 4 * [master_area [$db findMaster sg13g2_tielo]]}]
-
-# Spare clusters follow the core, so the size is found in two passes
-set clusters 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set spare_area [expr {$clusters * $cluster_area}]
-    set final_area [expr {($cell_area + $spare_area) * (1 + $placement_growth) * (1 + $timing_growth) + $tree_area}]
-    set core_area  [expr {($final_area + $macro_area) / $utilization}]
-
-    # Die of aspect_ratio; the core's corner sits on the site and row grid
-    set bottom [expr {ceil($margin_ns / $row_height) * $row_height}]
-    set left   [expr {ceil($margin_ew / $site_width) * $site_width}]
-    set a $aspect_ratio
-    set b [expr {2 * $left + 2 * $aspect_ratio * $bottom}]
-    set c [expr {4 * $left * $bottom - $core_area}]
-    set die_height  [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-    set rows        [expr {round(($die_height - 2 * $bottom) / $row_height)}]
-    set die_height  [expr {2 * $bottom + $rows * $row_height}]
-    set die_width   [expr {$aspect_ratio * $die_height}]
-    set sites       [expr {int(($die_width - 2 * $left) / $site_width)}]
-    set core_width  [expr {$sites * $site_width}]
-    set core_height [expr {$rows * $row_height}]
-    set clusters   [expr {int(ceil($core_width / $spare_pitch) * ceil($core_height / $spare_pitch))}]
-}
+set clusters     [expr {int(ceil($core_width / $spare_pitch) * ceil($core_height / $spare_pitch))}]
+set spare_area   [expr {$clusters * $cluster_area}]
+set final_area   [expr {($cell_area + $spare_area) * (1 + $placement_growth) * (1 + $timing_growth) + $tree_area}]
 
 puts [format "floorplan: cells %.0f um2 (scan %.0f), spares %.0f, tree %.0f, final %.0f, macros %.0f" \
     $cell_area $scan_area $spare_area $tree_area $final_area $macro_area]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, target utilization %.1f%%" \
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, predicted utilization %.1f%%" \
     $die_width $die_height $core_width $core_height [expr {100 * ($final_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \

@@ -18,19 +18,21 @@ set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_C
 
 set utilization       0.53
 set aspect_ratio      2.0
+
+# Outline fixed at RTL freeze (specification, section 9.2), so that an RTL
+# change or an ECO cannot move it: die, core origin and core in um
+set die_size          {2819.88 1409.94}
+set core_origin       {30.24 52.92}
+set core_size         {2759.04 1304.10}
 set site              CoreSite
 set row_height        3.78
 set site_width        0.48
 
-# Margins between core and die hold the Metal5 buses of the grid
-set margin_ns         50.0
-set margin_ew         30.0
-
-# Area added after the floorplan, over the synthesized cells with scan:
-# port buffers, timing-driven placement and repair_design at placement
-# (7.1% on the first placement of the full RTL), and hold and setup repair
-# after the tree (3.5% on the routed layout of the first whole sign-off
-# run). The tree is counted from its sinks.
+# Area expected after the floorplan, over the synthesized cells with scan,
+# for the predicted utilization only: port buffers, timing-driven placement
+# and repair_design at placement (7.1% on the first placement of the full
+# RTL), and hold and setup repair after the tree (3.5% on the routed layout
+# of the first whole sign-off run). The tree is counted from its sinks.
 set placement_growth  0.07
 set timing_growth     0.035
 set tree_fanout       8

@@ -39,10 +39,21 @@ proc area {master} {
 # Outline and utilization
 # ------------------------------------------------------------------
 
+# The die and core must equal the outline fixed at RTL freeze
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
-result outline [expr {abs($die_width / $die_height - $aspect_ratio) < 0.01}] \
-    [format "die %.2f x %.2f um" $die_width $die_height]
+set core_left  [um [$core xMin]]
+set core_low   [um [$core yMin]]
+set outline_ok [expr {abs($die_width / $die_height - $aspect_ratio) < 0.01}]
+foreach {measured fixed} [list $die_width [lindex $die_size 0] $die_height [lindex $die_size 1] \
+        $core_left [lindex $core_origin 0] $core_low [lindex $core_origin 1] \
+        [um [$core dx]] [lindex $core_size 0] [um [$core dy]] [lindex $core_size 1]] {
+    if {abs($measured - $fixed) > 0.005} {
+        set outline_ok 0
+    }
+}
+result outline $outline_ok [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+    $die_width $die_height [um [$core dx]] [um [$core dy]] $core_left $core_low]
 
 # Standard cells without fill and decap, and macros, over the core
 set cell_area  0.0
