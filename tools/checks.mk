@@ -1,12 +1,15 @@
 # ------------------------------------------------------------------
 # checks.mk
-# Simulator commands of the reset and scan checks
+# Simulator commands of the reset, scan and bench checks
 # ------------------------------------------------------------------
+
+# Threads of one simulation
+SIMULATION_THREADS = 4
 
 # Four-state run of a bench on the RTL, SRAM models in their functional
 # view: $(1) file list, $(2) top module
-RTL_SIMULATION     = poppy sim -D FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 4 -f $(1) --top $(2)
+RTL_SIMULATION     = poppy sim -D FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads $(SIMULATION_THREADS) -f $(1) --top $(2)
 
 # Four-state run of a layout netlist from X, cell models without their
 # specify blocks: $(1) file list, $(2) top module
-NETLIST_SIMULATION = poppy sim -D FUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads 4 -f $(1) --top $(2)
+NETLIST_SIMULATION = poppy sim -D FUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads $(SIMULATION_THREADS) -f $(1) --top $(2)
