@@ -185,12 +185,23 @@ every bench run, or in the named own check on the same layout.
      - Every tck register is reset directly by trst_n. TMS must be 1 while trst_n rises.
      - ``tap`` and ``resets`` (TMS 0, 1, 0, 0 straight after trst_n)
      - passes
+   * - R24
+     - Two adjacent blanked D8PSK symbols flag every row of a codeword at the reset ERASE_THRESHOLD of 6. With more
+       than 16 flags the decoder skipped the solver and marked the codeword uncorrectable, although the Viterbi
+       decoder had delivered it with at most 8 wrong bytes (formerly weakness W3).
+     - Serious
+     - With more than 16 flags the RS decoder drops every flag and decodes errors-only, up to 8 byte errors
+       (specification, section 3.8). RTL change after freeze.
+     - ``rslimits`` with case ``adjacent_blanks`` (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
+       case ``rslimits`` phase 1 (64 flags, 9 errors, uncorrectable)
+     - passes in Verilator
 
 2 Known weaknesses
 ==================
 
 The weaknesses below were found by the reference model, by unit benches or by reading the design after the plan
-was fixed. None of them is covered by a fix yet. Each stays listed until a change and a test close it.
+was fixed. Former weakness W3 was closed by a change after RTL freeze and is now finding R24. The others are not
+covered by a fix, and each stays listed until a change and a test close it.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -210,10 +221,6 @@ was fixed. None of them is covered by a fix yet. Each stays listed until a chang
      - Transmitter model
      - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level. Scrambling the header would
        change the frame format.
-   * - W3
-     - Two blanked symbols within four positions of each other flag 64 bytes of a codeword as erased.
-     - Model, erasure-threshold derivation
-     - The codeword becomes uncorrectable although the Viterbi decoder delivered it correctly.
    * - W4
      - The March C- backgrounds are all zeros and all ones, so coupling between bits of one word is not found.
      - Reading of rx_mbist

@@ -469,14 +469,21 @@ byte b.
 The decoder computes the 16 syndromes S_j = r(alpha^j) and the erasure locator of the f flagged bytes, runs
 Berlekamp-Massey from the erasure locator, finds the roots by a Chien search over the 255 positions and the
 error values by Forney's formula (first root alpha^0). A codeword is corrected when the e errors outside the
-flagged bytes and the f flagged bytes satisfy 2e + f <= 16. It is uncorrectable when f > 16, when 2L - f > 16 for
-the locator degree L, or when the number of roots differs from L. An uncorrectable codeword leaves with its 239
-bytes as received, marked on every byte, and counts in UNCORRECTABLE. A received word that lies within 2e + f <= 16
-of another codeword is corrected to that codeword, as with any bounded-distance decoder.
+flagged bytes and the f flagged bytes satisfy 2e + f <= 16. When more than 16 bytes are flagged, the decoder drops
+every flag and decodes the codeword errors-only with f = 0, which corrects up to 8 byte errors. A codeword is
+uncorrectable when 2L - f > 16 for the locator degree L, or when the number of roots differs from L. An
+uncorrectable codeword leaves with its 239 bytes as received, marked on every byte, and counts in UNCORRECTABLE. A
+received word that lies within 2e + f <= 16 of another codeword is corrected to that codeword, as with any
+bounded-distance decoder.
+
+The Chien search writes each error value into bits 15 to 8 of its byte's word. The output pass steps the Chien
+search once more and adds bits 15 to 8 only to a byte at a root, because a dropped flag still sits in bit 8.
 
 In the unit's simulation over 300 codewords, with the output ready, a codeword took at most 893 cycles from the end
 of its writing to the handshake of its last byte (eight errors without erasures is the slowest case), and a clean
-codeword about 500.
+codeword about 500. Dropping the flags takes one cycle. In a unit simulation of 1,500 received words, each decoded
+without flags and again with 17 to 255 flags, the flagged decoding took exactly one cycle more (at most 892
+cycles), so the eight-error figure above becomes 894 cycles for a codeword with dropped flags.
 
 3.9 Output stream and configuration
 -----------------------------------
@@ -935,21 +942,26 @@ The bytes that a single erased D8PSK symbol flags at each threshold are listed b
    * - 5 or more
      - none
 
-The RS decoder takes at most 16 erasures, so a threshold of 4 or less makes a codeword uncorrectable for one
-blanked symbol. The Viterbi decoder bridges such a symbol by itself, because 4 erased coded bits are two trellis
-steps and the code's free distance is 10. In test case workload the codewords with one blanked symbol, or two
-that lie 16 symbols apart, decode without a corrected byte. Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or
-7 consecutive erased inputs to every row. The reset value of ERASE_THRESHOLD is therefore 6, the smallest count
-that two adjacent erased D8PSK symbols always reach in a byte that holds their columns, and more than one erased
-symbol of any modulation can give.
+The RS decoder takes at most 16 erasures and decodes a codeword with more flags errors-only (section 3.8), so a
+threshold of 4 or less can cost a codeword all its erasures for one blanked symbol. The Viterbi decoder bridges
+such a symbol by itself, because 4 erased coded bits are two trellis steps and the code's free distance is 10.
+In test case workload the codewords with one blanked symbol, or two that lie 16 symbols apart, decode without a
+corrected byte. Two adjacent erased D8PSK symbols cover 432 positions, 6.75 columns, and give 6 or 7 consecutive
+erased inputs to every row. The reset value of ERASE_THRESHOLD is therefore 6, the smallest count that two adjacent
+erased D8PSK symbols always reach in a byte that holds their columns, and more than one erased symbol of any
+modulation can give.
 
 Note that a burst erases the same columns in every row, so a flagged byte is flagged in every row that holds it.
 Two erased data symbols of one block that lie within four symbols of each other flag one byte in nearly every row
 where their columns share a 16-column group (64 bytes for data symbols 0 and 1, and 8 bytes for data symbols 9
-and 10, where the group boundary at column 32 splits most rows). With 64 flagged bytes the codeword is
-uncorrectable, although in test case rslimits (phase 1, data symbols 0 and 1 blanked) the Viterbi decoder delivers
-every one of its 255 bytes correctly in the model. The threshold thus protects against single blanked symbols but
-gives up codewords that hold two nearby ones. Test case rslimits covers both outcomes.
+and 10, where the group boundary at column 32 splits most rows). One cyclic impulse that spans the 44 samples
+between two symbol windows blanks both. With more than 16 flagged bytes the RS decoder drops the flags and decodes
+errors-only (section 3.8), so the codeword is still corrected when the Viterbi decoder leaves at most 8 wrong bytes.
+In test cases adjacent_blanks and rslimits (phase 1), each with 64 flagged bytes, the Viterbi decoder delivers every
+byte correctly in the model apart from the byte errors put into the codeword. The threshold thus protects against
+single blanked symbols, and a codeword that holds two nearby ones loses its erasures but can still be corrected.
+Test case adjacent_blanks covers 64 flags with 8 byte errors, which are corrected, and test case rslimits covers
+64 flags with 9 byte errors, which stay uncorrectable, and 8 flags with 4 byte errors.
 
 10 References
 =============

@@ -31,7 +31,7 @@ class Phase:
 
     def __init__(self, length, frequency=50.0, first_crossing=100.3, jitter=0, grid_offset=0,
                  snr_db=40.0, amplitude=50.0, noise_floor=None, impulse_offsets=(), impulse_amplitude=3000.0,
-                 impulse_width=24, phase_jump=None, jump_followed=True, seed=1):
+                 impulse_width=24, impulse_decay=8.0, phase_jump=None, jump_followed=True, seed=1):
         self.length = length
         self.frequency = frequency
         self.jitter = jitter
@@ -41,6 +41,7 @@ class Phase:
         self.impulse_offsets = list(impulse_offsets)
         self.impulse_amplitude = impulse_amplitude
         self.impulse_width = impulse_width
+        self.impulse_decay = impulse_decay
         self.rng = np.random.default_rng(seed)
 
         # true crossings, with an optional permanent jump (half cycle index, samples)
@@ -83,7 +84,7 @@ class Phase:
         received = signal + self.rng.normal(0.0, sigma, self.length)
 
         # cyclic impulses after every true crossing
-        ringing = np.array([(-1) ** n * math.exp(-n / 8.0) for n in range(self.impulse_width)])
+        ringing = np.array([(-1) ** n * math.exp(-n / self.impulse_decay) for n in range(self.impulse_width)])
         for crossing in self.crossings:
             for offset in self.impulse_offsets:
                 start = math.floor(crossing) + 1 + offset

@@ -124,8 +124,10 @@ def rs_decode(received, erased):
     """Return (bytes 0..238, uncorrectable flag, corrected count)."""
     received = list(received)
     erasure_powers = [CODEWORD_BYTES - 1 - index for index in range(CODEWORD_BYTES) if erased[index]]
+
+    # more flags than parity bytes: drop them all and decode errors only
     if len(erasure_powers) > PARITY_BYTES:
-        return received[:PAYLOAD_BYTES], True, 0
+        erasure_powers = []
 
     syndromes = rs_syndromes(received)
     if not any(syndromes):

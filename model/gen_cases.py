@@ -31,15 +31,18 @@ NO_FRAME          = 0xFFFFFFFF
 class PhaseSpec:
     """first_crossing is the true crossing time in samples; offsets are the transmitter's grid minus
     the receiver's pulse, one entry a half cycle (the last one repeats); impulses are sample offsets
-    after every true crossing; jump is (half cycle, samples) from that crossing on."""
+    after every true crossing, each impulse_width samples of ringing that decays by e every impulse_decay
+    samples; jump is (half cycle, samples) from that crossing on."""
 
     def __init__(self, first_crossing=100.5, frequency=50.0, jitter=0, offsets=(0,), impulses=(),
-                 jump=None, jump_followed=True, idle_noise=20.0):
+                 impulse_width=24, impulse_decay=8.0, jump=None, jump_followed=True, idle_noise=20.0):
         self.first_crossing = first_crossing
         self.frequency = frequency
         self.jitter = jitter
         self.offsets = list(offsets)
         self.impulses = list(impulses)
+        self.impulse_width = impulse_width
+        self.impulse_decay = impulse_decay
         self.jump = jump
         self.jump_followed = jump_followed
         self.idle_noise = idle_noise
@@ -107,7 +110,8 @@ def channel_for(case, phase, length, amplitude, active):
     spec = case.phases[phase]
     return Phase(length, spec.frequency, spec.first_crossing, jitter=spec.jitter, grid_offset=spec.offsets,
                  snr_db=case.snr_db, amplitude=amplitude, noise_floor=None if active else spec.idle_noise,
-                 impulse_offsets=spec.impulses, phase_jump=spec.jump, jump_followed=spec.jump_followed,
+                 impulse_offsets=spec.impulses, impulse_width=spec.impulse_width,
+                 impulse_decay=spec.impulse_decay, phase_jump=spec.jump, jump_followed=spec.jump_followed,
                  seed=case.seed * 7 + phase)
 
 
@@ -296,14 +300,15 @@ CASES = [
 
     Case("rslimits",
          "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
-         "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, uncorrectable). P2 D8PSK with data "
+         "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, so the flags are dropped) and 9 byte "
+         "errors, which errors-only decoding cannot correct. P2 D8PSK with data "
          "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16. "
          "Impulses learned in the first half cycle, coincident crossings. CLIP_LEVEL 480.",
          [PhaseSpec(100.5), PhaseSpec(100.5, impulses=(window_offset(4), window_offset(5))),
           PhaseSpec(100.5, impulses=(window_offset(13), window_offset(14)))],
          [FrameSpec(0, MOD_D8PSK, 2, 0, 1,
                     byte_errors=errors_at(0, range(3, 239, 29)) + errors_at(1, range(5, 239, 30))),
-          FrameSpec(1, MOD_D8PSK, 1, 1, 2, uncorrectable=(0,)),
+          FrameSpec(1, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, range(7, 239, 27))),
           FrameSpec(2, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, (40, 100, 160, 200)))],
          clip_level=480, header_clips=True),
 
@@ -317,6 +322,18 @@ CASES = [
          [PhaseSpec(100.5, 60.0, impulses=(400, 780)), PhaseSpec(100.5, 60.0), PhaseSpec(100.5, 60.0)],
          [FrameSpec(0, MOD_D8PSK, 1, 0, 26, byte_errors=errors_at(0, range(1, 62, 4)))],
          positions=32, clip_level=480, erase_threshold=5, header_clips=True, model_phases=(0,)),
+
+    # The impulse stays above CLIP_LEVEL for its first 88 samples, from offset 250 of position 1 into the
+    # window of position 2, and lies in one 375-sample slot, so the slot's profile blanks both windows.
+    Case("adjacent_blanks",
+         "P0 one D8PSK frame, sync at position 30, across the second crossing, with 8 byte errors. A cyclic "
+         "impulse of 120 samples, learned in the first half cycle, straddles the boundary of positions 1 and 2 "
+         "and blanks data symbols 7 and 8 after the re-sync. At the reset ERASE_THRESHOLD they flag 64 bytes, "
+         "so the flags are dropped and the errors corrected without them. P1 and P2 idle noise. CLIP_LEVEL 480.",
+         [PhaseSpec(100.5, impulses=(SYMBOL_SAMPLES + 250,), impulse_width=120, impulse_decay=48.0),
+          PhaseSpec(4100.5), PhaseSpec(8100.5)],
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 30, byte_errors=errors_at(0, (12, 47, 83, 120, 151, 181, 208, 233)))],
+         clip_level=480, header_clips=True),
 
     Case("header_impulse",
          "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "

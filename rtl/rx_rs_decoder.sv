@@ -58,10 +58,10 @@ module rx_rs_decoder (
   logic             chien_fresh;
   logic [4:0]       roots;
   logic             check_locator;
-  logic             too_many_erasures;
   logic             apply;
   logic             failed;
   logic             erasure_overflow;
+  logic             drop_flags;
 
   logic [1:0]       full;
   logic             write_index;
@@ -186,12 +186,16 @@ module rx_rs_decoder (
   // Solver
   // ------------------------------------------------------------------
 
+  // More than 16 flags are dropped in a first DECIDE cycle, and the second
+  // decides on the syndromes alone, so the codeword is decoded errors-only.
   assign erasure_overflow = (erasures > 5'd16);
+  assign drop_flags       = (state == DECIDE) && erasure_overflow;
   assign clear            = (state == IDLE) && full[decode_index];
   assign absorb           = (state == READ) && pipe_valid[1];
   assign solve_start      = (state == DECIDE) && !erasure_overflow && !syndrome_zero;
-  assign chien_step       = (state == CHIEN) && (address != 8'd255)
-                            && (((fix_stage == 2'd0) && !root_seen) || (fix_stage == 2'd2));
+  assign chien_step       = ((state == CHIEN) && (address != 8'd255)
+                            && (((fix_stage == 2'd0) && !root_seen) || (fix_stage == 2'd2)))
+                            || ((state == OUTPUT) && pipe_valid[0]);
   assign forney_invert    = fix_read;
   assign forney_multiply  = (state == CHIEN) && (fix_stage == 2'd1);
 
@@ -202,6 +206,7 @@ module rx_rs_decoder (
     .absorb          (absorb),
     .absorb_byte     (engine_rdata[7:0]),
     .absorb_erased   (engine_rdata[8]),
+    .drop_flags      (drop_flags),
     .erasures        (erasures),
     .syndrome_zero   (syndrome_zero),
     .solve_start     (solve_start),
@@ -218,9 +223,8 @@ module rx_rs_decoder (
   // Verdict
   // ------------------------------------------------------------------
 
-  assign failed = too_many_erasures
-                  || (check_locator
-                  && ((roots != length) || (6'({length, 1'b0}) > 6'(erasures) + 6'd16)));
+  assign failed = check_locator
+                  && ((roots != length) || (6'({length, 1'b0}) > 6'(erasures) + 6'd16));
 
   // ------------------------------------------------------------------
   // Sequencer
@@ -237,7 +241,6 @@ module rx_rs_decoder (
       chien_fresh       <= 1'b0;
       roots             <= '0;
       check_locator     <= 1'b0;
-      too_many_erasures <= 1'b0;
       apply             <= 1'b0;
       out_uncorrectable <= 1'b0;
       uncorrectable     <= '0;
@@ -266,12 +269,13 @@ module rx_rs_decoder (
           end
         end
         DECIDE: begin
-          too_many_erasures <= erasure_overflow;
-          check_locator     <= solve_start;
-          address           <= '0;
-          roots             <= '0;
-          fix_stage         <= '0;
-          state             <= solve_start ? SOLVE : VERDICT;
+          check_locator <= solve_start;
+          address       <= '0;
+          roots         <= '0;
+          fix_stage     <= '0;
+          if (!erasure_overflow) begin
+            state <= solve_start ? SOLVE : VERDICT;
+          end
         end
         SOLVE: begin
           if (solved) begin
@@ -335,6 +339,10 @@ module rx_rs_decoder (
   assign out_phase  = buffer_phase[decode_index];
   assign out_second = buffer_second[decode_index];
 
+  // Each output read steps the Chien search one cycle later, so root holds
+  // the verdict of the byte being pushed. The 255 steps of CHIEN left the
+  // search back at its start. Only bytes at a root take bits 15:8, because
+  // a flag that errors-only decoding dropped stays in bit 8 of its word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_head  <= '0;
@@ -346,7 +354,7 @@ module rx_rs_decoder (
       end
     end else begin
       if (push) begin
-        fifo_data[fifo_tail] <= engine_rdata[7:0] ^ (apply ? engine_rdata[15:8] : 8'h00);
+        fifo_data[fifo_tail] <= engine_rdata[7:0] ^ ((apply && root) ? engine_rdata[15:8] : 8'h00);
         fifo_last[fifo_tail] <= pipe_last[1];
         fifo_tail            <= fifo_tail + 2'd1;
       end

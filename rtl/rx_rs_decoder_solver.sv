@@ -12,6 +12,7 @@ module rx_rs_decoder_solver (
   input  logic       absorb,
   input  logic [7:0] absorb_byte,
   input  logic       absorb_erased,
+  input  logic       drop_flags,
   output logic [4:0] erasures,
   output logic       syndrome_zero,
 
@@ -340,7 +341,7 @@ module rx_rs_decoder_solver (
       for (int i = 1; i <= 16; i++) begin
         locator[i] <= '0;
       end
-    end else if (clear) begin
+    end else if (clear || drop_flags) begin
       erasures <= '0;
       for (int i = 1; i <= 16; i++) begin
         locator[i] <= '0;
