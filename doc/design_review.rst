@@ -195,13 +195,23 @@ every bench run, or in the named own check on the same layout.
      - ``rslimits`` with case ``adjacent_blanks`` (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
        case ``rslimits`` phase 1 (64 flags, 9 errors, uncorrectable)
      - passes in Verilator
+   * - R25
+     - March C- with solid backgrounds alone leaves coupling between bits of one word untested in all fifteen macros
+       (formerly weakness W4).
+     - Serious
+     - Each instance gets a second March C- pass with column stripes (55...55, then AA...AA). A second inject bit
+       (inject_coupling) copies write-data bit 1 into bit 0 of the first instance, a fault that only the stripes
+       find. RTL change after freeze; the test time per controller doubles (specification, section 8).
+     - ``tap`` (inject_coupling fails the first instance of each controller only) and ``bistpower``
+     - passes in Verilator
 
 2 Known weaknesses
 ==================
 
 The weaknesses below were found by the reference model, by unit benches or by reading the design after the plan
-was fixed. Former weakness W3 was closed by a change after RTL freeze and is now finding R24. The others are not
-covered by a fix, and each stays listed until a change and a test close it.
+was fixed. Former weakness W3 was closed by a change after RTL freeze and is now finding R24, and the
+solid-background part of W4 is now finding R25. The others are not covered by a fix, and each stays listed until a
+change and a test close it.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -222,9 +232,11 @@ covered by a fix, and each stays listed until a change and a test close it.
      - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level. Scrambling the header would
        change the frame format.
    * - W4
-     - The March C- backgrounds are all zeros and all ones, so coupling between bits of one word is not found.
+     - The March C- passes use solid and column-stripe backgrounds, so coupling between two bits of a word at an even
+       distance (bits 0 and 2, for example) is not found.
      - Reading of rx_mbist
-     - Intra-word coupling faults escape memory BIST.
+     - Such faults escape memory BIST. Pairs at an odd distance, neighbours included, are found by the stripes pass
+       (R25).
    * - W5
      - rst_n during BIST clears A_BIST_EN at once, without the idle cycles around the switch.
      - Reading of the SRAM wrappers

@@ -452,13 +452,14 @@ opens or closes in Update-DR with the value shifted into it. An open SIB inserts
 SIB bit, as the reference SIB inserts its segment between the shift-update cell and the return path to ``tdo``.
 Seen from ``tdo``, each segment is therefore the TDR (while open) followed by the SIB bit, sv first. A TDR is
 written in Update-DR only if its SIB was already open during that scan, so a scan that opens a SIB leaves its TDR
-unchanged. Test-Logic-Reset and ``trst_n`` close every SIB and clear every start and inject bit.
+unchanged. Test-Logic-Reset and ``trst_n`` close every SIB and clear every start, inject and inject_coupling bit.
 
 7.3 Memory BIST
 ---------------
 
 There is one March C- controller per macro shape. The table below lists the instances that each controller tests,
-one at a time, with a sticky fail bit per instance.
+one at a time, with a sticky fail bit per instance. Every instance gets two March C- passes, the first with solid
+words (all-0 and all-1) and the second with column stripes (55...55 and AA...AA in hexadecimal).
 
 .. list-table:: BIST controllers
    :header-rows: 1
@@ -489,9 +490,9 @@ one at a time, with a sticky fail bit per instance.
      - 64 x 64
      - 1
 
-Each TDR has 3 + n bits for a controller of n instances. They are listed below from the ``tdo`` end, which
-shifts out first. The start and inject bits capture their own values, and done and fail capture the controller's
-status.
+Each TDR has 4 + n bits for a controller of n instances. They are listed below from the ``tdo`` end, which
+shifts out first. The start and both inject bits capture their own values, and done and fail capture the
+controller's status.
 
 .. list-table:: TDR bits
    :header-rows: 1
@@ -507,16 +508,25 @@ status.
      - inject
      - 1 inverts bit 0 of the expected data in every compare of the first instance, so a good macro fails
    * - 2
+     - inject_coupling
+     - 1 copies bit 1 into bit 0 of every word written to the first instance, so a good macro fails in the stripes
+       pass only
+   * - 3
      - done
      - the controller has tested every instance
-   * - 3 to 2 + n
+   * - 4 to 3 + n
      - fail
-     - sticky fail bit of each instance in test order, first instance at bit 3
+     - sticky fail bit of each instance in test order, first instance at bit 4
 
-A controller starts when its start bit is set and runs until done while the start bit stays 1. The start and inject
-bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the same
-way. Done and the fail bits stay until the start bit is cleared. The inject bit lets a test program check the
-comparator, the fail bits and the path back to the TAP on a good part.
+A controller starts when its start bit is set and runs until done while the start bit stays 1. The start and both
+inject bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the
+same way. Done and the fail bits stay until the start bit is cleared. The inject bit lets a test program check the
+comparator, the fail bits and the path back to the TAP on a good part, and inject_coupling also checks that the
+stripes pass runs. Either one set, or both, must end with the first fail bit alone set.
+
+Done is set N x (20 x 2^AW + 7) clk cycles after the park is acknowledged, for N instances of 2^AW words. The cycles
+and times of each controller are listed in the specification (section 8, Test access). Controllers started together
+run at the same time and are all done 30,762 cycles (256.350 us at 120 MHz) after the park.
 
 7.4 BIST against traffic
 ------------------------

@@ -639,11 +639,23 @@ the shifted value in Update-DR. The bit layout of the TDRs is given in doc/inter
 
 There is one March C- controller per macro shape (six symbol buffers, three noise maps, three deinterleavers, two
 RS buffers and the survivor memory). Each tests its instances one at a time, in the order of their fail bits, at
-120 MHz, with a comparator and a sticky fail bit per instance. The test writes and reads solid backgrounds (all-0
-and all-1 words) in six elements: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), down (r0), one
-operation a cycle, so an instance takes 10 x 2^AW cycles plus 7 for the switches. Coupling between bits of one word
-is not covered by solid backgrounds. A test bit (inject) inverts bit 0 of the expected data of the first instance,
-so that a run with it set must end with that instance failed. The test times are listed below.
+120 MHz, with a comparator and a sticky fail bit per instance. The six elements up (w0), up (r0, w1), up (r1, w0),
+down (r0, w1), down (r1, w0), down (r0) run twice on every instance, one operation a cycle, before the controller
+moves to the next instance. The first pass uses the solid background, in which 0 is the all-0 word and 1 the all-1
+word. The second pass uses column stripes, in which 0 is the word 0101...01 (bit 0 set, 55...55 in hexadecimal) and
+1 is its inverse. Two bits of a word whose positions differ by an odd number, every pair of neighbours included,
+thus take all four value combinations over the two passes, so coupling between them is found. Pairs at an even
+distance hold equal values in both passes and are not covered. An instance takes 20 x 2^AW cycles plus 7 for the
+switches.
+
+Two test bits let a test program check the BIST on a good part. The inject bit inverts bit 0 of the expected data of
+the first instance, so a run with it set must end with that instance failed. The inject_coupling bit makes every
+write to the first instance copy bit 1 of the word into bit 0, as a coupling fault between these bits would. Solid
+words hide this, so a run with inject_coupling alone set fails the first instance in the stripes pass only.
+
+The table below gives the cycles from the clock edge that takes the park acknowledge to the edge that sets done,
+N x (20 x 2^AW + 7) for N instances, and the time at 120 MHz. Controllers started together run at the same time,
+so all five are done 30,762 cycles (256.350 us) after the park.
 
 .. list-table:: BIST test times at 120 MHz, after the park
    :header-rows: 1
@@ -655,24 +667,24 @@ so that a run with it set must end with that instance failed. The test times are
      - Time
    * - sb
      - 6 of 256 words
-     - 15,402
-     - 128 us
+     - 30,762
+     - 256.350 us
    * - nm
      - 3 of 512 words
-     - 15,381
-     - 128 us
+     - 30,741
+     - 256.175 us
    * - di
      - 3 of 512 words
-     - 15,381
-     - 128 us
+     - 30,741
+     - 256.175 us
    * - rs
      - 2 of 256 words
-     - 5,135
-     - 43 us
+     - 10,254
+     - 85.450 us
    * - sv
      - 1 of 64 words
-     - 647
-     - 5.4 us
+     - 1,287
+     - 10.725 us
 
 Before it switches a macro to BIST, a controller asks frame control to park every unit. The wrapper then holds the
 macro idle for one cycle, switches A_BIST_EN and idles one more cycle, and the same sequence ends a test, an abort

@@ -18,11 +18,12 @@ module rx_ijtag_sib #(
   // BIST controller, status already synchronized to tck
   output logic             start,
   output logic             inject,
+  output logic             inject_coupling,
   input  logic             done,
   input  logic [FAILS-1:0] fail
 );
 
-  localparam int LENGTH = FAILS + 3;
+  localparam int LENGTH = FAILS + 4;
 
   logic              sib_shift;
   logic              sib_open;
@@ -71,7 +72,7 @@ module rx_ijtag_sib #(
     if (!trst_n) begin
       data_shift <= '0;
     end else if (segment_capture) begin
-      data_shift <= {fail, done, inject, start};
+      data_shift <= {fail, done, inject_coupling, inject, start};
     end else if (segment_shift) begin
       data_shift <= {sib_shift, data_shift[LENGTH-1:1]};
     end
@@ -79,14 +80,17 @@ module rx_ijtag_sib #(
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      start  <= 1'b0;
-      inject <= 1'b0;
+      start           <= 1'b0;
+      inject          <= 1'b0;
+      inject_coupling <= 1'b0;
     end else if (tap_reset) begin
-      start  <= 1'b0;
-      inject <= 1'b0;
+      start           <= 1'b0;
+      inject          <= 1'b0;
+      inject_coupling <= 1'b0;
     end else if (segment_update) begin
-      start  <= data_shift[0];
-      inject <= data_shift[1];
+      start           <= data_shift[0];
+      inject          <= data_shift[1];
+      inject_coupling <= data_shift[2];
     end
   end
 

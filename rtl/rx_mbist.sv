@@ -14,6 +14,7 @@ module rx_mbist #(
   // Segment data register, tck domain
   input  logic                                 start,
   input  logic                                 inject,
+  input  logic                                 inject_coupling,
   output logic                                 done,
   output logic [INSTANCES-1:0]                 fail,
 
@@ -32,8 +33,9 @@ module rx_mbist #(
   input  logic [INSTANCES-1:0][DATA_WIDTH-1:0] rdata
 );
 
-  localparam logic [INSTANCES-1:0] FIRST_INSTANCE = INSTANCES'(1);
-  localparam logic [2:0]           LAST_ELEMENT   = 3'd5;
+  localparam logic [INSTANCES-1:0]  FIRST_INSTANCE = INSTANCES'(1);
+  localparam logic [2:0]            LAST_ELEMENT   = 3'd5;
+  localparam logic [DATA_WIDTH-1:0] STRIPES        = {(DATA_WIDTH / 2){2'b01}};
 
   typedef enum logic [2:0] {
     IDLE  = 3'd0,
@@ -50,10 +52,12 @@ module rx_mbist #(
   logic [1:0]            start_settle;
   logic                  start_armed;
   logic                  inject_clk;
+  logic                  inject_coupling_clk;
   logic [INSTANCES-1:0]  current;
   logic                  current_ready;
   logic                  exit_settle;
   logic [2:0]            element;
+  logic                  background;
   logic [ADDR_WIDTH-1:0] step;
   logic                  second_op;
   logic                  single_op;
@@ -63,10 +67,15 @@ module rx_mbist #(
   logic                  op_write;
   logic                  op_bit;
   logic                  data_bit;
+  logic                  data_stripes;
   logic                  read_d1;
   logic                  read_d2;
   logic                  expect_d1;
   logic                  expect_d2;
+  logic                  stripes_d1;
+  logic                  stripes_d2;
+  logic [DATA_WIDTH-1:0] write_word;
+  logic [DATA_WIDTH-1:0] expect_word;
   logic [INSTANCES-1:0]  mismatch;
 
   // ------------------------------------------------------------------
@@ -85,6 +94,13 @@ module rx_mbist #(
     .rst_n (rst_n),
     .d     (inject),
     .q     (inject_clk)
+  );
+
+  rx_sync u_inject_coupling_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (inject_coupling),
+    .q     (inject_coupling_clk)
   );
 
   // A start bit left high through rst_n must not restart the test, so a
@@ -108,7 +124,9 @@ module rx_mbist #(
   // ------------------------------------------------------------------
 
   // Elements 0 to 5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-  // down r0. Writes in odd elements write 1, reads in even ones expect 1.
+  // down r0. Writes in odd elements write the inverted background, reads
+  // in even ones expect it. The six elements run first with the solid
+  // background (0 = all zeros) and then with the stripes (0 = 0101...01).
   assign single_op  = (element == 3'd0) | (element == LAST_ELEMENT);
   assign last_op    = single_op | second_op;
   assign last_step  = &step;
@@ -128,6 +146,7 @@ module rx_mbist #(
       current       <= '0;
       exit_settle   <= 1'b0;
       element       <= '0;
+      background    <= 1'b0;
       step          <= '0;
       second_op     <= 1'b0;
       bist_park_req <= 1'b0;
@@ -159,10 +178,11 @@ module rx_mbist #(
             exit_settle <= 1'b1;
             bist_sel    <= '0;
           end else if (current_ready) begin
-            state     <= RUN;
-            element   <= '0;
-            step      <= '0;
-            second_op <= 1'b0;
+            state      <= RUN;
+            element    <= '0;
+            background <= 1'b0;
+            step       <= '0;
+            second_op  <= 1'b0;
           end
         end
 
@@ -176,11 +196,14 @@ module rx_mbist #(
           end else begin
             second_op <= 1'b0;
             step      <= step + 1'b1;
-            if (last_step) begin
-              element <= element + 1'b1;
-            end
             if (last_step && element == LAST_ELEMENT) begin
-              state <= DRAIN;
+              element    <= '0;
+              background <= 1'b1;
+              if (background) begin
+                state <= DRAIN;
+              end
+            end else if (last_step) begin
+              element <= element + 1'b1;
             end
           end
         end
@@ -233,21 +256,28 @@ module rx_mbist #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_req  <= 1'b0;
-      bist_we   <= 1'b0;
-      bist_addr <= '0;
-      data_bit  <= 1'b0;
+      bist_req     <= 1'b0;
+      bist_we      <= 1'b0;
+      bist_addr    <= '0;
+      data_bit     <= 1'b0;
+      data_stripes <= 1'b0;
     end else begin
       bist_req <= (state == RUN) & start_clk;
       if (state == RUN) begin
-        bist_we   <= op_write;
-        bist_addr <= descending ? ~step : step;
-        data_bit  <= op_bit;
+        bist_we      <= op_write;
+        bist_addr    <= descending ? ~step : step;
+        data_bit     <= op_bit;
+        data_stripes <= background;
       end
     end
   end
 
-  assign bist_wdata = {DATA_WIDTH{data_bit}};
+  assign write_word = (STRIPES & {DATA_WIDTH{data_stripes}}) ^ {DATA_WIDTH{data_bit}};
+
+  // A set inject_coupling bit copies bit 1 into bit 0 of every word written
+  // to the first instance. Solid words hide this, so only the stripes fail.
+  assign bist_wdata[DATA_WIDTH-1:1] = write_word[DATA_WIDTH-1:1];
+  assign bist_wdata[0]              = (inject_coupling_clk & current[0]) ? write_word[1] : write_word[0];
 
   // ------------------------------------------------------------------
   // Comparators
@@ -258,30 +288,35 @@ module rx_mbist #(
   // which is later than its last compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_d1   <= 1'b0;
-      read_d2   <= 1'b0;
-      expect_d1 <= 1'b0;
-      expect_d2 <= 1'b0;
+      read_d1    <= 1'b0;
+      read_d2    <= 1'b0;
+      expect_d1  <= 1'b0;
+      expect_d2  <= 1'b0;
+      stripes_d1 <= 1'b0;
+      stripes_d2 <= 1'b0;
     end else begin
-      read_d1   <= bist_req & ~bist_we;
-      read_d2   <= read_d1;
-      expect_d1 <= data_bit;
-      expect_d2 <= expect_d1;
+      read_d1    <= bist_req & ~bist_we;
+      read_d2    <= read_d1;
+      expect_d1  <= data_bit;
+      expect_d2  <= expect_d1;
+      stripes_d1 <= data_stripes;
+      stripes_d2 <= stripes_d1;
     end
   end
+
+  assign expect_word = (STRIPES & {DATA_WIDTH{stripes_d2}}) ^ {DATA_WIDTH{expect_d2}};
 
   // A set inject bit inverts bit 0 of the first instance's expected word,
   // so a good run must end with that fail bit alone set.
   for (genvar instance_index = 0; instance_index < INSTANCES; instance_index++) begin : g_compare
-    logic expect_low;
+    logic [DATA_WIDTH-1:0] expect_instance;
 
-    assign expect_low = (instance_index == 0) ? (expect_d2 ^ inject_clk) : expect_d2;
+    assign expect_instance[DATA_WIDTH-1:1] = expect_word[DATA_WIDTH-1:1];
+    assign expect_instance[0]              = (instance_index == 0) ? (expect_word[0] ^ inject_clk) : expect_word[0];
 
     assign mismatch[instance_index] = read_d2
                                     & current[instance_index]
-                                    & ((rdata[instance_index][0] ^ expect_low)
-                                       | (expect_d2 ? ~&rdata[instance_index][DATA_WIDTH-1:1]
-                                                    : |rdata[instance_index][DATA_WIDTH-1:1]));
+                                    & (|(rdata[instance_index] ^ expect_instance));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -652,6 +652,11 @@ module santee_rx #(
   logic inject_di;
   logic inject_rs;
   logic inject_sv;
+  logic inject_coupling_sb;
+  logic inject_coupling_nm;
+  logic inject_coupling_di;
+  logic inject_coupling_rs;
+  logic inject_coupling_sv;
   logic done_sb;
   logic done_nm;
   logic done_di;
@@ -678,34 +683,39 @@ module santee_rx #(
   );
 
   rx_ijtag u_ijtag (
-    .tck       (tck),
-    .trst_n    (trst_n),
-    .tdi       (tdi),
-    .capture   (ijtag_capture),
-    .shift     (ijtag_shift),
-    .update    (ijtag_update),
-    .tap_reset (tap_reset),
-    .scan_out  (ijtag_tdo),
-    .start_sb  (start_sb),
-    .start_nm  (start_nm),
-    .start_di  (start_di),
-    .start_rs  (start_rs),
-    .start_sv  (start_sv),
-    .inject_sb (inject_sb),
-    .inject_nm (inject_nm),
-    .inject_di (inject_di),
-    .inject_rs (inject_rs),
-    .inject_sv (inject_sv),
-    .done_sb   (done_sb),
-    .done_nm   (done_nm),
-    .done_di   (done_di),
-    .done_rs   (done_rs),
-    .done_sv   (done_sv),
-    .fail_sb   (fail_sb),
-    .fail_nm   (fail_nm),
-    .fail_di   (fail_di),
-    .fail_rs   (fail_rs),
-    .fail_sv   (fail_sv[0])
+    .tck                (tck),
+    .trst_n             (trst_n),
+    .tdi                (tdi),
+    .capture            (ijtag_capture),
+    .shift              (ijtag_shift),
+    .update             (ijtag_update),
+    .tap_reset          (tap_reset),
+    .scan_out           (ijtag_tdo),
+    .start_sb           (start_sb),
+    .start_nm           (start_nm),
+    .start_di           (start_di),
+    .start_rs           (start_rs),
+    .start_sv           (start_sv),
+    .inject_sb          (inject_sb),
+    .inject_nm          (inject_nm),
+    .inject_di          (inject_di),
+    .inject_rs          (inject_rs),
+    .inject_sv          (inject_sv),
+    .inject_coupling_sb (inject_coupling_sb),
+    .inject_coupling_nm (inject_coupling_nm),
+    .inject_coupling_di (inject_coupling_di),
+    .inject_coupling_rs (inject_coupling_rs),
+    .inject_coupling_sv (inject_coupling_sv),
+    .done_sb            (done_sb),
+    .done_nm            (done_nm),
+    .done_di            (done_di),
+    .done_rs            (done_rs),
+    .done_sv            (done_sv),
+    .fail_sb            (fail_sb),
+    .fail_nm            (fail_nm),
+    .fail_di            (fail_di),
+    .fail_rs            (fail_rs),
+    .fail_sv            (fail_sv[0])
   );
 
   // ------------------------------------------------------------------
@@ -757,22 +767,23 @@ module santee_rx #(
     .DATA_WIDTH (32),
     .INSTANCES  (6)
   ) u_mbist_sb (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .start         (start_sb),
-    .inject        (inject_sb),
-    .done          (done_sb),
-    .fail          (fail_sb),
-    .bist_park_req (bist_park_req[0]),
-    .bist_park_ack (bist_park_ack),
-    .bist_running  (bist_running[0]),
-    .bist_sel      (sb_bist_sel),
-    .bist_ready    (sb_bist_ready),
-    .bist_req      (sb_bist_req),
-    .bist_we       (sb_bist_we),
-    .bist_addr     (sb_bist_addr),
-    .bist_wdata    (sb_bist_wdata),
-    .rdata         (sb_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (start_sb),
+    .inject          (inject_sb),
+    .inject_coupling (inject_coupling_sb),
+    .done            (done_sb),
+    .fail            (fail_sb),
+    .bist_park_req   (bist_park_req[0]),
+    .bist_park_ack   (bist_park_ack),
+    .bist_running    (bist_running[0]),
+    .bist_sel        (sb_bist_sel),
+    .bist_ready      (sb_bist_ready),
+    .bist_req        (sb_bist_req),
+    .bist_we         (sb_bist_we),
+    .bist_addr       (sb_bist_addr),
+    .bist_wdata      (sb_bist_wdata),
+    .rdata           (sb_rdata)
   );
 
   rx_mbist #(
@@ -780,22 +791,23 @@ module santee_rx #(
     .DATA_WIDTH (64),
     .INSTANCES  (3)
   ) u_mbist_nm (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .start         (start_nm),
-    .inject        (inject_nm),
-    .done          (done_nm),
-    .fail          (fail_nm),
-    .bist_park_req (bist_park_req[1]),
-    .bist_park_ack (bist_park_ack),
-    .bist_running  (bist_running[1]),
-    .bist_sel      (nm_bist_sel),
-    .bist_ready    (nm_bist_ready),
-    .bist_req      (nm_bist_req),
-    .bist_we       (nm_bist_we),
-    .bist_addr     (nm_bist_addr),
-    .bist_wdata    (nm_bist_wdata),
-    .rdata         (nm_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (start_nm),
+    .inject          (inject_nm),
+    .inject_coupling (inject_coupling_nm),
+    .done            (done_nm),
+    .fail            (fail_nm),
+    .bist_park_req   (bist_park_req[1]),
+    .bist_park_ack   (bist_park_ack),
+    .bist_running    (bist_running[1]),
+    .bist_sel        (nm_bist_sel),
+    .bist_ready      (nm_bist_ready),
+    .bist_req        (nm_bist_req),
+    .bist_we         (nm_bist_we),
+    .bist_addr       (nm_bist_addr),
+    .bist_wdata      (nm_bist_wdata),
+    .rdata           (nm_rdata)
   );
 
   rx_mbist #(
@@ -803,22 +815,23 @@ module santee_rx #(
     .DATA_WIDTH (32),
     .INSTANCES  (3)
   ) u_mbist_di (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .start         (start_di),
-    .inject        (inject_di),
-    .done          (done_di),
-    .fail          (fail_di),
-    .bist_park_req (bist_park_req[2]),
-    .bist_park_ack (bist_park_ack),
-    .bist_running  (bist_running[2]),
-    .bist_sel      (di_bist_sel),
-    .bist_ready    (di_bist_ready),
-    .bist_req      (di_bist_req),
-    .bist_we       (di_bist_we),
-    .bist_addr     (di_bist_addr),
-    .bist_wdata    (di_bist_wdata),
-    .rdata         (di_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (start_di),
+    .inject          (inject_di),
+    .inject_coupling (inject_coupling_di),
+    .done            (done_di),
+    .fail            (fail_di),
+    .bist_park_req   (bist_park_req[2]),
+    .bist_park_ack   (bist_park_ack),
+    .bist_running    (bist_running[2]),
+    .bist_sel        (di_bist_sel),
+    .bist_ready      (di_bist_ready),
+    .bist_req        (di_bist_req),
+    .bist_we         (di_bist_we),
+    .bist_addr       (di_bist_addr),
+    .bist_wdata      (di_bist_wdata),
+    .rdata           (di_rdata)
   );
 
   rx_mbist #(
@@ -826,22 +839,23 @@ module santee_rx #(
     .DATA_WIDTH (16),
     .INSTANCES  (2)
   ) u_mbist_rs (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .start         (start_rs),
-    .inject        (inject_rs),
-    .done          (done_rs),
-    .fail          (fail_rs),
-    .bist_park_req (bist_park_req[3]),
-    .bist_park_ack (bist_park_ack),
-    .bist_running  (bist_running[3]),
-    .bist_sel      (rs_bist_sel),
-    .bist_ready    (rs_bist_ready),
-    .bist_req      (rs_bist_req),
-    .bist_we       (rs_bist_we),
-    .bist_addr     (rs_bist_addr),
-    .bist_wdata    (rs_bist_wdata),
-    .rdata         (rs_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (start_rs),
+    .inject          (inject_rs),
+    .inject_coupling (inject_coupling_rs),
+    .done            (done_rs),
+    .fail            (fail_rs),
+    .bist_park_req   (bist_park_req[3]),
+    .bist_park_ack   (bist_park_ack),
+    .bist_running    (bist_running[3]),
+    .bist_sel        (rs_bist_sel),
+    .bist_ready      (rs_bist_ready),
+    .bist_req        (rs_bist_req),
+    .bist_we         (rs_bist_we),
+    .bist_addr       (rs_bist_addr),
+    .bist_wdata      (rs_bist_wdata),
+    .rdata           (rs_rdata)
   );
 
   rx_mbist #(
@@ -849,22 +863,23 @@ module santee_rx #(
     .DATA_WIDTH (64),
     .INSTANCES  (1)
   ) u_mbist_sv (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .start         (start_sv),
-    .inject        (inject_sv),
-    .done          (done_sv),
-    .fail          (fail_sv),
-    .bist_park_req (bist_park_req[4]),
-    .bist_park_ack (bist_park_ack),
-    .bist_running  (bist_running[4]),
-    .bist_sel      (sv_bist_sel),
-    .bist_ready    (sv_bist_ready),
-    .bist_req      (sv_bist_req),
-    .bist_we       (sv_bist_we),
-    .bist_addr     (sv_bist_addr),
-    .bist_wdata    (sv_bist_wdata),
-    .rdata         (sv_rdata_array)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (start_sv),
+    .inject          (inject_sv),
+    .inject_coupling (inject_coupling_sv),
+    .done            (done_sv),
+    .fail            (fail_sv),
+    .bist_park_req   (bist_park_req[4]),
+    .bist_park_ack   (bist_park_ack),
+    .bist_running    (bist_running[4]),
+    .bist_sel        (sv_bist_sel),
+    .bist_ready      (sv_bist_ready),
+    .bist_req        (sv_bist_req),
+    .bist_we         (sv_bist_we),
+    .bist_addr       (sv_bist_addr),
+    .bist_wdata      (sv_bist_wdata),
+    .rdata           (sv_rdata_array)
   );
 
   // ------------------------------------------------------------------

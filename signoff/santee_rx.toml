@@ -149,8 +149,8 @@ reason = "rst_n is asserted asynchronously and released through rx_reset_sync"
 # through rx_sync under a level handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ijtag.u_sib_*.start", "u_ijtag.u_sib_*.inject", "u_mbist_*.done", "u_mbist_*.fail"]
-reason = "start and inject are held until done is seen, and fail is read only with done"
+from   = ["u_ijtag.u_sib_*.start", "u_ijtag.u_sib_*.inject", "u_ijtag.u_sib_*.inject_coupling", "u_mbist_*.done", "u_mbist_*.fail"]
+reason = "start and both inject bits are held until done is seen, and fail is read only with done"
 
 # trst_n resets every tck register directly, so the TAP sees the first
 # TCK edge after the release
