@@ -509,8 +509,8 @@ controller's status.
      - 1 inverts bit 0 of the expected data in every compare of the first instance, so a good macro fails
    * - 2
      - inject_coupling
-     - 1 copies bit 1 into bit 0 of every word written to the first instance, so a good macro fails in the stripes
-       pass only
+     - 1 copies bit 1 into bit 0 of every word that the BIST writes to the first instance, so a good macro fails
+       in the stripes pass only
    * - 3
      - done
      - the controller has tested every instance
@@ -521,8 +521,10 @@ controller's status.
 A controller starts when its start bit is set and runs until done while the start bit stays 1. The start and both
 inject bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the
 same way. Done and the fail bits stay until the start bit is cleared. The inject bit lets a test program check the
-comparator, the fail bits and the path back to the TAP on a good part, and inject_coupling also checks that the
-stripes pass runs. Either one set, or both, must end with the first fail bit alone set.
+comparator, the fail bits and the path back to the TAP on a good part, and inject_coupling alone set also checks
+that the stripes pass runs, since solid words hide its fault. Either one set, or both, must end with the first fail
+bit alone set. Both are written together with start; a change of either while the controller runs gives no defined
+result.
 
 Done is set N x (20 x 2^AW + 7) clk cycles after the park is acknowledged, for N instances of 2^AW words. The cycles
 and times of each controller are listed in the specification (section 8, Test access). Controllers started together

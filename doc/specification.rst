@@ -576,8 +576,8 @@ makes 32 steps of depth and two decode blocks of 16.
 
 The block has two clock domains. clk runs the whole datapath, the registers and the BIST controllers at 120 MHz.
 tck runs the TAP, its instruction register, the SIBs and the test data registers at up to 20 MHz, asynchronous to
-clk. The only crossings are the BIST start bits into clk and the done and fail bits back into tck, each through a
-two-stage synchronizer (rx_sync) with a level handshake.
+clk. The only crossings are the BIST start and inject bits into clk and the done and fail bits back into tck, each
+through a two-stage synchronizer (rx_sync) with a level handshake.
 
 Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each common unit while it is idle
 with no job waiting, and a front end's impulse profile runs on a gate of its own that opens only while the profile
@@ -643,15 +643,20 @@ RS buffers and the survivor memory). Each tests its instances one at a time, in 
 down (r0, w1), down (r1, w0), down (r0) run twice on every instance, one operation a cycle, before the controller
 moves to the next instance. The first pass uses the solid background, in which 0 is the all-0 word and 1 the all-1
 word. The second pass uses column stripes, in which 0 is the word 0101...01 (bit 0 set, 55...55 in hexadecimal) and
-1 is its inverse. Two bits of a word whose positions differ by an odd number, every pair of neighbours included,
-thus take all four value combinations over the two passes, so coupling between them is found. Pairs at an even
+1 is its inverse. Two bits of a word whose positions differ by an odd number, every pair of neighbouring bit
+positions included, thus take all four value combinations over the two passes, so coupling between them is found.
+Note that the kit's description of the macros places the cells of one word's bits in separate column groups, so
+neighbouring bit positions need not be neighbouring cells. Pairs at an even
 distance hold equal values in both passes and are not covered. An instance takes 20 x 2^AW cycles plus 7 for the
 switches.
 
 Two test bits let a test program check the BIST on a good part. The inject bit inverts bit 0 of the expected data of
 the first instance, so a run with it set must end with that instance failed. The inject_coupling bit makes every
-write to the first instance copy bit 1 of the word into bit 0, as a coupling fault between these bits would. Solid
-words hide this, so a run with inject_coupling alone set fails the first instance in the stripes pass only.
+BIST write to the first instance copy bit 1 of the word into bit 0, as a coupling fault between these bits would.
+Functional writes are never changed. Solid words hide this fault, so only the stripes pass can fail the instance in
+a run with inject_coupling alone set. With inject also set, the solid pass fails the instance first, so a test
+program that checks that the stripes pass runs keeps inject clear. Both bits are set together with start, and a
+change of either while its controller runs gives no defined result.
 
 The table below gives the cycles from the clock edge that takes the park acknowledge to the edge that sets done,
 N x (20 x 2^AW + 7) for N instances, and the time at 120 MHz. Controllers started together run at the same time,
