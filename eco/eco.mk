@@ -8,10 +8,11 @@ ECO_SRC     = $(ECO_DIR)/src
 ECO_SYNTH   = $(ECO_DIR)/synth
 ECO_PATCH   = eco/zc_invert.patch
 ECO_SIGNOFF = build/signoff/eco
+ECO_FINAL   = $(ECO_DIR)/final
 ECO_RTL     = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_BENCH   = $(wildcard tb/*)
 
-.PHONY: eco eco-signoff eco-compare-bad
+.PHONY: eco eco-signoff eco-compare-bad eco-views eco-lef-compare eco-lef-compare-bad update-eco-views
 
 eco: $(ECO_SYNTH)/$(DESIGN).v $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/base_layers.rpt
 
@@ -81,8 +82,44 @@ eco-compare-bad: $(ECO_DIR)/$(DESIGN).gds
 	$(call COMPARE_BASE,$(FINAL_DIR)/$(DESIGN).gds,$(ECO_DIR)/moved_cell.gds) > $(ECO_DIR)/moved_cell.rpt 2>&1; status=$$?; tail -3 $(ECO_DIR)/moved_cell.rpt; test $$status -eq 1
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The views are made as for the frozen layout, from a folder of their own
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).gds
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_FINAL)/
+	cp $< $@
+
+$(eval $(call views,$(ECO_FINAL),eco-views,update-eco-views))
+
+eco-views: $(addprefix $(ECO_FINAL)/,$(VIEW_FILES)) eco-lef-compare
+
+update-eco-views: eco-views
+	@mkdir -p views/$(DESIGN)_eco
+	cp $(addprefix $(ECO_FINAL)/,$(COMMITTED_VIEWS)) views/$(DESIGN)_eco/
+
+# The ECO rewires spare cells inside the block, so the chip must see the
+# frozen abstract unchanged. The first line, which names the make target,
+# is left out: frozen LEF, changed LEF, report.
+LEF_COMPARE = diff -I '^\#' $(1) $(2) > $(3); status=$$?; \
+    if [ $$status -eq 0 ]; then echo "abstract: $(2) equals $(1)"; \
+    else head -20 $(3); echo "abstract: $(2) differs from $(1)"; exit 1; fi
+
+eco-lef-compare: $(ECO_FINAL)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).lef
+	@$(call LEF_COMPARE,$(FINAL_DIR)/$(DESIGN).lef,$<,$(ECO_FINAL)/lef_compare.rpt)
+
+# The comparison must refuse a copy of the ECO's abstract whose first pin
+# rectangle loses 0.48 um at its left edge
+eco-lef-compare-bad: $(ECO_FINAL)/$(DESIGN).lef
+	perl -pe 'if (!$$done && /^( *RECT +)([0-9.]+)( .*)$$/) { $$_ = $$1 . sprintf("%.3f", $$2 + 0.48) . "$$3\n"; $$done = 1 }' \
+	    $< > $(ECO_FINAL)/moved_pin.lef
+	! cmp -s $< $(ECO_FINAL)/moved_pin.lef
+	! ( $(call LEF_COMPARE,$(FINAL_DIR)/$(DESIGN).lef,$(ECO_FINAL)/moved_pin.lef,$(ECO_FINAL)/moved_pin.rpt) )
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-eco-signoff: eco
+eco-signoff: eco eco-views
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j 8

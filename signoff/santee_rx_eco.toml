@@ -172,3 +172,16 @@ reason = "start and both inject bits are held until done is seen, and fail is re
 scheme = "other"
 from   = ["trst_n"]
 reason = "trst_n rises while TMS is held at 1, so the TAP stays in Test-Logic-Reset whichever edge each register sees first"
+
+# ------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------
+
+# The abstract and timing models in views/ against those of make eco-views
+[[rebuilt]]
+committed = "views/santee_rx_eco/santee_rx.lef"
+built     = "build/eco/final/santee_rx.lef"
+
+[[rebuilt]]
+committed = "views/santee_rx_eco/santee_rx_*.lib"
+built     = "build/eco/final/santee_rx_*.lib"
