@@ -18,9 +18,9 @@ CLOCK_DEF       ?= $(LAST_DEF)
 PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
-        clock-report clock-report-bad spare-reach spare-reach-bad
+        clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad
 
-checks: reset-check scan-shift utilization clock-report spare-reach
+checks: reset-check scan-shift utilization clock-report spare-reach check-models
 
 # ------------------------------------------------------------------
 # Four-state reset
@@ -128,3 +128,133 @@ spare-reach-bad:
 	SPARE_DEF=$(SPARE_BAD_DEF) $(CHECK_TOOL) scripts/spare_reach.tcl > $(CHECKS_DIR)/spare_bad/verdict.txt; test $$? -eq 1
 	@tail -1 $(CHECKS_DIR)/spare_bad/verdict.txt
 	grep -q "spare_reach: FAIL" $(CHECKS_DIR)/spare_bad/verdict.txt
+
+# ------------------------------------------------------------------
+# Four-state bench
+# ------------------------------------------------------------------
+
+# Every +test= run of design.json on the RTL and on the final netlist,
+# two runs side by side at two threads each
+FOURSTATE_DIR     = build/fourstate
+FOURSTATE_NETLIST ?= $(FLOW_DIR)/final/santee_rx.v
+FOURSTATE_JOBS    ?= 2
+BENCH_TOP          = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+# $(1) work folder, $(2) bench override
+define run_fourstate
+FOURSTATE_JOBS=$(FOURSTATE_JOBS) \
+SIMULATE_RTL='$(call RTL_SIMULATION,$(abspath $(1))/snap/rtl.f,$(BENCH_TOP))' \
+SIMULATE_NETLIST='$(call NETLIST_SIMULATION,$(abspath $(1))/snap/netlist.f,$(BENCH_TOP))' \
+	    scripts/fourstate.sh $(1) $(FOURSTATE_NETLIST) $(2)
+endef
+
+fourstate fourstate-bad: SIMULATION_THREADS = 2
+
+fourstate:
+	$(call run_fourstate,$(FOURSTATE_DIR))
+
+# The check must refuse a bench copy that expects another IDCODE, on the
+# RTL and on the netlist alike
+FOURSTATE_BAD_BENCH = $(FOURSTATE_DIR)/bad/santee_rx_tb.sv
+
+fourstate-bad:
+	@mkdir -p $(FOURSTATE_DIR)/bad
+	sed "s/IDCODE *= 32'h0A5E_E14B;/IDCODE          = 32'h0A5E_E14C;/" tb/santee_rx_tb.sv > $(FOURSTATE_BAD_BENCH)
+	! cmp -s tb/santee_rx_tb.sv $(FOURSTATE_BAD_BENCH)
+	FOURSTATE_TESTS=tap $(call run_fourstate,$(FOURSTATE_DIR)/bad,$(FOURSTATE_BAD_BENCH)) \
+	    > $(FOURSTATE_DIR)/bad/verdict.txt; test $$? -eq 1
+	@cat $(FOURSTATE_DIR)/bad/verdict.txt
+	grep -Eq "^tap +rtl +FAIL" $(FOURSTATE_DIR)/bad/summary.txt
+	grep -Eq "^tap +netlist +FAIL" $(FOURSTATE_DIR)/bad/summary.txt
+	grep -q "IDCODE after trst_n reads 0a5ee14b" $(FOURSTATE_DIR)/bad/logs/tap.rtl.log
+	grep -q "IDCODE after trst_n reads 0a5ee14b" $(FOURSTATE_DIR)/bad/logs/tap.netlist.log
+
+# ------------------------------------------------------------------
+# Layout tables of the integration notes
+# ------------------------------------------------------------------
+
+.PHONY: integration-tables integration-tables-bad
+
+INTEGRATION_DIR  = build/integration
+INTEGRATION_DEF ?= $(FLOW_DIR)/final/santee_rx.def
+
+integration-tables:
+	python3 scripts/integration_tables.py $(INTEGRATION_DEF) doc/integration_tables.rst
+
+# The generator must refuse a copy of the final DEF whose PINS entry of
+# clk is cut, and write no tables for it
+INTEGRATION_BAD_DEF = $(INTEGRATION_DIR)/cut_pin.def
+
+integration-tables-bad:
+	@mkdir -p $(INTEGRATION_DIR)
+	awk '/^PINS /{ pins = 1 } /^END PINS/{ pins = 0 } pins && /^ *- clk /{ cut = 1 } \
+	     cut { if ($$0 ~ /; *$$/) cut = 0; next } { print }' $(INTEGRATION_DEF) > $(INTEGRATION_BAD_DEF)
+	! cmp -s $(INTEGRATION_DEF) $(INTEGRATION_BAD_DEF)
+	rm -f $(INTEGRATION_DIR)/cut_pin.rst
+	python3 scripts/integration_tables.py $(INTEGRATION_BAD_DEF) $(INTEGRATION_DIR)/cut_pin.rst \
+	    > $(INTEGRATION_DIR)/cut_pin.log 2>&1; test $$? -eq 1
+	@cat $(INTEGRATION_DIR)/cut_pin.log
+	grep -q "FAIL: port clk has no pin shape" $(INTEGRATION_DIR)/cut_pin.log
+	test ! -e $(INTEGRATION_DIR)/cut_pin.rst
+
+# ------------------------------------------------------------------
+# Timing models
+# ------------------------------------------------------------------
+
+# Folder of the netlist and parasitics, folder of the Liberty models
+MODEL_VIEWS   ?= $(FLOW_DIR)/final
+MODEL_LIBS    ?= $(MODEL_VIEWS)
+MODEL_CHECK   ?= $(CHECKS_DIR)/models
+MODEL_CORNERS ?= slow typ fast
+CHECK_STA      = CHECK_DIR=$(MODEL_CHECK) CHECK_VIEWS=$(MODEL_VIEWS) CHECK_MODELS=$(MODEL_LIBS) \
+                 CHECK_SDC=constraints/func.sdc timeout 900 sta -no_init -no_splash -exit scripts/check_models.tcl
+
+# Each corner's model and flat sessions run side by side
+check-models:
+	@mkdir -p $(MODEL_CHECK)
+	@for corner in $(MODEL_CORNERS); do \
+	    CHECK_SIDE=model CHECK_CORNER=$$corner $(CHECK_STA) > $(MODEL_CHECK)/$$corner.model.log 2>&1 & model=$$!; \
+	    CHECK_SIDE=flat CHECK_CORNER=$$corner $(CHECK_STA) > $(MODEL_CHECK)/$$corner.flat.log 2>&1; flat=$$?; \
+	    wait $$model && test $$flat -eq 0 || { tail -3 $(MODEL_CHECK)/$$corner.*.log; \
+	        echo "check_models: FAIL: the $$corner sessions did not finish"; exit 1; }; \
+	done
+	CHECK_SIDE=compare CHECK_CORNER="$(MODEL_CORNERS)" $(CHECK_STA) > $(MODEL_CHECK)/compare.txt 2>&1; \
+	    status=$$?; cat $(MODEL_CHECK)/compare.txt; exit $$status
+
+# The check must refuse a copy of the slow model whose rising setup table
+# at afe0_valid promises 0.3 ns more than the layout gives
+MODEL_BAD = $(CHECKS_DIR)/models_bad
+
+check-models-bad:
+	@mkdir -p $(MODEL_BAD)/libs
+	perl -p -e '$$state = 1 if /pin\("afe0_valid"\)/; $$state = 2 if $$state == 1 && /timing_type : setup_rising/;' \
+	    -e '$$state = 3 if $$state == 2 && /values\(/;' \
+	    -e 'if ($$state == 3) { s/(-?[0-9]+\.[0-9]+)/sprintf("%.5f", $$1 - 0.3)/ge; $$state = 4 if /\);/ }' \
+	    $(MODEL_VIEWS)/$(DESIGN)_slow.lib > $(MODEL_BAD)/libs/$(DESIGN)_slow.lib
+	! cmp -s $(MODEL_VIEWS)/$(DESIGN)_slow.lib $(MODEL_BAD)/libs/$(DESIGN)_slow.lib
+	! $(MAKE) -f scripts/checks.mk check-models MODEL_CORNERS=slow MODEL_LIBS=$(MODEL_BAD)/libs \
+	    MODEL_VIEWS=$(MODEL_VIEWS) MODEL_CHECK=$(MODEL_BAD) CHECKS_DIR=$(CHECKS_DIR)
+	grep -q "FAIL: afe0_valid" $(MODEL_BAD)/compare.txt
+
+# ------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------
+
+.PHONY: worst-paths
+
+# Ten worst setup endpoints in func and bist at the slow corner and ten
+# worst hold endpoints at the fast corner, each in a session of its own
+WORST_PATHS = $(CHECKS_DIR)/worst_paths.rpt
+PATHS_TOOL  = openroad -no_splash -no_init -exit scripts/worst_paths.tcl
+
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)
+	PATHS_CORNER=slow PATHS_MODE=func PATHS_CHECK=setup PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_max.spef \
+	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_func_setup.log 2>&1
+	PATHS_CORNER=slow PATHS_MODE=bist PATHS_CHECK=setup PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_max.spef \
+	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_bist_setup.log 2>&1
+	PATHS_CORNER=fast PATHS_MODE=func PATHS_CHECK=hold PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_min.spef \
+	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_func_hold.log 2>&1
+	grep -h -A 12 "^worst " $(CHECKS_DIR)/paths_func_setup.log $(CHECKS_DIR)/paths_bist_setup.log \
+	    $(CHECKS_DIR)/paths_func_hold.log > $(WORST_PATHS)
+	@cat $(WORST_PATHS)

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# worst_paths.tcl
+# Worst setup and hold endpoints of the final layout
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+set final   [expr {[info exists ::env(PATHS_FINAL)] ? $::env(PATHS_FINAL) : "build/flow/final"}]
+set corner  $::env(PATHS_CORNER)
+set mode    $::env(PATHS_MODE)
+set check   $::env(PATHS_CHECK)
+set spef    $::env(PATHS_SPEF)
+set count   10
+
+# One corner a session, with that corner's libraries only
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_files $corner] cell_corner sram_corner
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach shape $sram_shapes {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${shape}_c2_bm_bist.lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach shape $sram_shapes {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${shape}_c2_bm_bist_$sram_corner.lib
+}
+read_def $final/$design.def
+read_spef $spef
+
+set clock_tree_built 1
+read_sdc $constraints_dir/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------
+
+proc pin_owner {pin} {
+    if {[get_property $pin is_port]} {
+        return port
+    }
+    return [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+proc path_class {start end start_clock end_clock} {
+    set start_cell [pin_owner $start]
+    set end_cell   [pin_owner $end]
+    set start_name [get_full_name $start]
+    set end_name   [get_full_name $end]
+    if {$start_clock ne $end_clock} {
+        return "clock crossing"
+    }
+    if {[string match *RESET_B $end_name]} {
+        return "reset recovery"
+    }
+    if {[string match */SCD $end_name]} {
+        return "scan stitch"
+    }
+    if {$start_cell eq "port" || $end_cell eq "port"} {
+        return port
+    }
+    if {[string match RM_IHPSG13* $start_cell]} {
+        return "SRAM read"
+    }
+    if {[string match RM_IHPSG13* $end_cell]} {
+        return "SRAM input"
+    }
+    if {[string match *u_sync* $end_name] || [string match *sync_stage* $end_name]} {
+        return "synchronizer"
+    }
+    if {[string match u_viterbi.* $start_name] && [regexp {^u_viterbi\.(u_best\.a_metric|metric|staging)} $end_name]} {
+        return "ACS recursion"
+    }
+    if {[string match *u_tap* $end_name] || [string match *u_ijtag* $end_name]} {
+        return "TAP and IJTAG"
+    }
+    return "[lindex [split $end_name .] 0] logic"
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set delay [expr {$check eq "setup" ? "max" : "min"}]
+set ends  [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+puts [format "worst %s endpoints, %s mode, %s corner" $check $mode $corner]
+puts [format "%-3s %9s  %-18s %-60s %s" No. Slack Class Start End]
+set number 0
+foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
+    incr number
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    set start_clock [get_property [get_property $path_end startpoint_clock] name]
+    set end_clock   [get_property [get_property $path_end endpoint_clock] name]
+    puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] \
+        [path_class $start $end $start_clock $end_clock] [get_full_name $start] [get_full_name $end]]
+}
