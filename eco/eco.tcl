@@ -16,10 +16,8 @@ flow_hook start zc_invert
 # Frozen nets
 # ------------------------------------------------------------------
 
-# Synthesis names of the CONTROL write enable (it loads cfg_phase_enable)
-# and of the read decode of address 0x01, and the registers by name
-set control_write  _02781_
-set control_read   _02304_
+# Registers by name; the CONTROL write enable and read select are found
+# below from the registers around them
 set write_data     {u_config.port_data[3]}
 set zc_flop        {g_phase[%d].u_front_end.afe_zc_q$_DFF_PP0_}
 
@@ -86,39 +84,130 @@ proc distance {first second} {
     return [expr {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1])}]
 }
 
-# Names are checked against the role of each net before anything is
-# rewired, because they hold only for the frozen database
-foreach bit {0 1 2} {
-    set next [driver [[[register "u_config.cfg_phase_enable\[$bit\]"] findITerm D] getNet]]
-    if {$control_write ni [input_nets $next]} {
-        stage_failed "$control_write does not load cfg_phase_enable\[$bit\]"
-    }
+# ------------------------------------------------------------------
+# CONTROL write enable and read select
+# ------------------------------------------------------------------
+
+proc combinational {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_* $master] && ![string match *df* $master] && ![string match *lgcp* $master]}]
 }
 
-set bit_zero [[[register "u_config.cfg_phase_enable\[0\]"] findITerm Q] getNet]
-set readers {}
-foreach iterm [$bit_zero getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    lappend readers [[$iterm getInst] getName]
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            foreach next [[$output getNet] getITerms] {
-                lappend readers [[$next getInst] getName]
-            }
+proc signal_inputs {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend iterms $iterm
         }
     }
+    return $iterms
 }
-set decoded 0
-foreach iterm [[net $control_read] getITerms] {
-    if {[[$iterm getInst] getName] in $readers} {
-        set decoded 1
+
+# The write enable is the input that the next-state gates of the three
+# phase-enable bits share, leaving out its own inverted copy
+set shared {}
+foreach bit {0 1 2} {
+    set next [driver [[[register "u_config.cfg_phase_enable\[$bit\]"] findITerm D] getNet]]
+    set nets [input_nets $next]
+    set shared [expr {$bit == 0 ? $nets : [lmap name $shared {expr {$name in $nets ? $name : [continue]}}]}]
+}
+set enables {}
+foreach name $shared {
+    set source [driver [net $name]]
+    if {[string match sg13g2_inv_* [[$source getMaster] getName]] && [lindex [input_nets $source] 0] in $shared} {
+        continue
     }
+    lappend enables $name
 }
-if {!$decoded} {
-    stage_failed "$control_read does not select cfg_phase_enable\[0\] for a read"
+if {[llength $enables] != 1} {
+    stage_failed "the phase-enable bits share [llength $enables] write enables ($enables), not one"
 }
+set control_write [lindex $enables 0]
+
+# Combinational cells within depth steps after a net, and before a net,
+# each with its distance
+proc cone {net depth direction} {
+    set found [dict create]
+    set front [list $net]
+    for {set step 0} {$step < $depth} {incr step} {
+        set next {}
+        foreach wire $front {
+            if {$direction eq "forward"} {
+                set cells {}
+                foreach iterm [$wire getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend cells [$iterm getInst]
+                    }
+                }
+            } else {
+                set cells [list [driver $wire]]
+            }
+            foreach cell $cells {
+                if {$cell eq "NULL" || ![combinational $cell] || [dict exists $found [$cell getName]]} {
+                    continue
+                }
+                dict set found [$cell getName] $step
+                foreach iterm [$cell getITerms] {
+                    set wanted [expr {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+                    if {$wanted && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [$iterm getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# The read select of address 0x01 meets each phase-enable bit in the first
+# gate with several inputs on the way to the response register, as the
+# other input of the bit's AND term
+set partners {A1 A2 A2 A1 B1 B2 B2 B1 A B B A}
+set selects {}
+foreach bit {0 1 2} {
+    set bit_net  [[[register "u_config.cfg_phase_enable\[$bit\]"] findITerm Q] getNet]
+    set ahead    [cone $bit_net 10 forward]
+    set behind   [cone [[[register "u_config.response_value\[$bit\]"] findITerm D] getNet] 10 backward]
+    set steps    {}
+    dict for {name step} $ahead {
+        if {[dict exists $behind $name]} {
+            lappend steps [list $step $name]
+        }
+    }
+    set path     [lmap entry [lsort -integer -index 0 $steps] {lindex $entry 1}]
+    set select   ""
+    foreach name $path {
+        set gate [inst $name]
+        if {[llength [signal_inputs $gate]] < 2} {
+            continue
+        }
+        set path_nets [list [$bit_net getName]]
+        foreach earlier $path {
+            foreach iterm [[inst $earlier] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend path_nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        foreach iterm [signal_inputs $gate] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getNet] getName] in $path_nets && [dict exists $partners $pin]} {
+                set select [[[$gate findITerm [dict get $partners $pin]] getNet] getName]
+            }
+        }
+        break
+    }
+    if {$select eq ""} {
+        stage_failed "no read select found for cfg_phase_enable\[$bit\]"
+    }
+    lappend selects $select
+}
+if {[llength [lsort -unique $selects]] != 1} {
+    stage_failed "the phase-enable bits have different read selects ($selects)"
+}
+set control_read [lindex $selects 0]
+puts "eco: CONTROL write enable $control_write, read select $control_read"
 
 # The response register of bit 3 loads through an o21ai whose B1 holds
 # the register and whose A2 is the inverted read value
@@ -183,8 +272,9 @@ set read_gate spare_${register_cluster}_sg13g2_nand2_1_0
 set read_mask spare_${register_cluster}_sg13g2_nand2_1_1
 set read_inv  spare_${register_cluster}_sg13g2_inv_1_0
 
-# A branch of the core reset tree of the configuration registers with room
-# under the fanout limit of 8, nearest the register's cluster
+# A branch of the core reset tree that feeds configuration registers
+# alone, with room under the fanout limit of 8, nearest the register's
+# cluster
 set reset_branch {}
 set flop_point [centre [inst $flop]]
 foreach candidate [[block] getInsts] {
@@ -194,16 +284,20 @@ foreach candidate [[block] getInsts] {
     set branch [[$candidate findITerm RESET_B] getNet]
     set loads [expr {[llength [$branch getITerms]] - 1}]
     set reach [distance $flop_point [centre $candidate]]
-    if {$loads < 8 && ($reset_branch eq "" || $reach < [lindex $reset_branch 1])} {
+    set config_only 1
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "RESET_B" || ![string match u_config.* [[$iterm getInst] getName]])} {
+            set config_only 0
+        }
+    }
+    if {$config_only && $loads < 8 && ($reset_branch eq "" || $reach < [lindex $reset_branch 1])} {
         set reset_branch [list [$branch getName] $reach]
     }
 }
-set reset_branch [lindex $reset_branch 0]
-foreach iterm [[net $reset_branch] getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "RESET_B" || ![string match u_config.* [[$iterm getInst] getName]])} {
-        stage_failed "$reset_branch is not a reset branch of the configuration registers"
-    }
+if {$reset_branch eq ""} {
+    stage_failed "no reset branch of the configuration registers alone has room for one more register"
 }
+set reset_branch [lindex $reset_branch 0]
 
 # Every net whose pins change loses its wires and is routed again
 set touched {}
