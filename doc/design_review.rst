@@ -12,7 +12,8 @@ santee-rx plan review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below keeps its
 number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and
-the requirements. The test column names the bench run (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off
+the requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a
+review of those two changes against the requirements and the amended plan. The test column names the bench run (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off
 check that covers the finding. The status column says whether that test has been run and passed on the frozen RTL
 (commit 488a4dd): "passes" means it passed in the whole sign-off run signoff-record (runs/runs.rst), which runs
 every bench run, or in the named own check on the same layout.
@@ -190,8 +191,8 @@ every bench run, or in the named own check on the same layout.
        than 16 flags the decoder skipped the solver and marked the codeword uncorrectable, although the Viterbi
        decoder had delivered it with at most 8 wrong bytes (formerly weakness W3).
      - Serious
-     - With more than 16 flags the RS decoder drops every flag and decodes errors-only, up to 8 byte errors
-       (specification, section 3.8). RTL change after freeze.
+     - With more than 14 flags the RS decoder drops every flag and decodes errors-only, up to 8 byte errors
+       (specification, section 3.8, limit as amended by R26). RTL change after freeze.
      - ``rslimits`` with case ``adjacent_blanks`` (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
        case ``rslimits`` phase 1 (64 flags, 9 errors, uncorrectable)
      - passes in Verilator
@@ -203,6 +204,40 @@ every bench run, or in the named own check on the same layout.
        (inject_coupling) copies write-data bit 1 into bit 0 of the first instance, a fault that only the stripes
        find. RTL change after freeze; the test time per controller doubles (specification, section 8).
      - ``tap`` (inject_coupling fails the first instance of each controller only) and ``bistpower``
+     - passes in Verilator
+   * - R26
+     - With exactly 16 flags (blanked DQPSK data symbols 0 and 4 at the reset threshold) and one unflagged byte
+       error, Berlekamp-Massey has no syndrome left as a check: the decoder fills the flagged bytes to the codeword
+       that agrees with the wrong byte, and 17 wrong bytes leave unmarked.
+     - Serious
+     - A flagged decoding is accepted only when 2e + f <= 14, so two syndromes stay as a check. More than 14 flags
+       are dropped, and a rejected flagged decoding is repeated errors-only. RTL change after freeze.
+     - ``rslimits`` with cases ``sixteen_flags`` (16 flags and one error, corrected) and ``erasure_limit`` (16
+       flags and 16 errors, uncorrectable); the RTL of R24 fails both
+     - passes in Verilator
+   * - R27
+     - The bytes and marks of an uncorrectable codeword were given three ways (every byte marked, byte 238 marked,
+       corrections added at roots).
+     - Moderate
+     - Section 3.8 follows the interface: tuser on byte 238, bytes as received, corrections only for an accepted
+       decoding.
+     - ``rslimits`` (uncorrectable codewords compared byte by byte with their marks)
+     - passes in Verilator
+   * - R28
+     - The latency table kept the RS figure of a decoding without dropped flags, and section 6 left the inject bits
+       out of the crossings.
+     - Minor
+     - Section 9.5 takes the worst case of a rejected flagged decoding (1,543 cycles, total 20,811 at ACS_UNITS = 8),
+       and section 6 names the inject bits.
+     - ``latency``; sign-off ``crossings``
+     - latency passes in Verilator; crossings in the next sign-off run
+   * - R29
+     - The inject bits were said to act on every write and to prove that the stripes pass runs, and neighbouring bit
+       positions were taken for neighbouring cells.
+     - Minor
+     - Sections 8 and the interface say that inject_coupling acts on BIST writes only, is set with start, and shows
+       the stripes pass only with inject clear, and that bit positions need not be neighbouring cells.
+     - ``tap`` (inject_coupling alone, inject alone, clean run)
      - passes in Verilator
 
 2 Known weaknesses

@@ -468,22 +468,72 @@ byte b.
 
 The decoder computes the 16 syndromes S_j = r(alpha^j) and the erasure locator of the f flagged bytes, runs
 Berlekamp-Massey from the erasure locator, finds the roots by a Chien search over the 255 positions and the
-error values by Forney's formula (first root alpha^0). A codeword is corrected when the e errors outside the
-flagged bytes and the f flagged bytes satisfy 2e + f <= 16. When more than 16 bytes are flagged, the decoder drops
-every flag and decodes the codeword errors-only with f = 0, which corrects up to 8 byte errors. A codeword is
-uncorrectable when 2L - f > 16 for the locator degree L, or when the number of roots differs from L. An
-uncorrectable codeword leaves with its 239 bytes as received, marked on every byte, and counts in UNCORRECTABLE. A
-received word that lies within 2e + f <= 16 of another codeword is corrected to that codeword, as with any
-bounded-distance decoder.
+error values by Forney's formula (first root alpha^0). L is the length of the Berlekamp-Massey locator and e = L - f
+the number of errors outside the flagged bytes. The decoder accepts a decoding as follows.
+
+.. list-table:: Acceptance of a decoding
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Flags
+     - Accepted when
+     - Corrects
+   * - f = 0 (errors-only)
+     - 2L <= 16 and the Chien search finds exactly L roots
+     - up to 8 byte errors
+   * - 1 <= f <= 14
+     - 2L - f <= 14 and the Chien search finds exactly L roots
+     - 2e + f <= 14
+   * - f > 14
+     - flags dropped before the solver starts, then as f = 0
+     - up to 8 byte errors
+
+A flagged decoding keeps two syndromes as a check. Without that check, a decoding that spends all 16 syndromes on
+flags and errors accepts almost any received word. With 16 flags, Berlekamp-Massey runs no iteration, L = 16
+meets 2L - f = 16, the erasure locator has its 16 roots, and Forney's formula rewrites the flagged bytes into the
+one codeword that agrees with the 239 unflagged bytes, whatever they hold. When a flagged decoding is not accepted, or when more than 14
+bytes are flagged, the decoder drops every flag and decodes the codeword again errors-only. Dropping the flags
+before the solver takes one cycle. After a flagged decoding that is not accepted, the decoder reads the codeword
+again from its buffer with bit 8 masked, so the errors-only decoding starts from the same syndromes. The codeword is
+uncorrectable only when the errors-only decoding is not accepted either.
+
+A received word that lies within the accepted distance of another codeword is corrected to that codeword, as with
+any bounded-distance decoder. A random word is accepted by an errors-only decoding with probability
+V(255, 8) / 256^16 = 2.1e-5, where V(255, 8) counts the words within 8 byte errors of a codeword. A flagged
+decoding accepts a random word with probability at most 2^-16 = 1.5e-5 (at f = 14), because two syndromes must
+vanish by chance, so a word beyond the capacity passes both decodings with probability below 3.6e-5.
+
+An uncorrectable codeword leaves with its 239 bytes as received. It is marked by m_axis_tuser on its byte 238
+(interface, section 6.2), and counts in UNCORRECTABLE. The mark of byte 0 of a second codeword does not depend on
+the verdict.
 
 The Chien search writes each error value into bits 15 to 8 of its byte's word. The output pass steps the Chien
-search once more and adds bits 15 to 8 only to a byte at a root, because a dropped flag still sits in bit 8.
+search once more and adds bits 15 to 8 only to a byte at a root of the accepted decoding, and only when the
+codeword is corrected. Bit 8 may still hold a dropped flag, and bits 15 to 8 of other bytes may hold values of a
+flagged decoding that was not accepted.
 
-In the unit's simulation over 300 codewords, with the output ready, a codeword took at most 893 cycles from the end
-of its writing to the handshake of its last byte (eight errors without erasures is the slowest case), and a clean
-codeword about 500. Dropping the flags takes one cycle. In a unit simulation of 1,500 received words, each decoded
-without flags and again with 17 to 255 flags, the flagged decoding took exactly one cycle more (at most 892
-cycles), so the eight-error figure above becomes 894 cycles for a codeword with dropped flags.
+The decoding times below were measured in the unit's simulation, from the end of a codeword's writing to the
+handshake of its last byte with the output ready, one codeword at a time.
+
+.. list-table:: RS decoding time per codeword
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Codeword
+     - Cycles
+   * - Clean
+     - 502
+   * - Errors-only, eight errors (slowest accepted first decoding)
+     - 891
+   * - More than 14 flags dropped, eight errors
+     - 892
+   * - Flagged decoding not accepted, then eight errors errors-only (slowest)
+     - 1,543
+
+The slowest figure is the maximum over 16,000 random received words: 8,000 with 0 to 16 flags and 0 to 10 wrong
+unflagged bytes, 4,000 with up to 14 flags and 6 to 9 wrong unflagged bytes, and 4,000 with 2 to 6 flags and 8
+wrong unflagged bytes. A flagged decoding that is not accepted costs a second read pass, solver run and Chien
+search, about 650 cycles.
 
 3.9 Output stream and configuration
 -----------------------------------
@@ -869,20 +919,21 @@ follow are listed below with their cycle counts from the units' schedules.
      - 8,247
      - 16,443
      - section 3.7
-   * - RS decoding and 239 bytes out, eight errors
-     - 893
-     - 893
+   * - RS decoding and 239 bytes out, a flagged decoding not accepted, then eight errors
+     - 1,543
+     - 1,543
      - section 3.8
    * - Total, against 24,000
-     - 11,965
-     - 20,161
+     - 12,615
+     - 20,811
      -
 
 Every row was measured in the unit's own simulation, but the sum leaves out the hand-over cycles between units, so
 it is an estimate. The testbench's latency run (test case latency, Verilator) at ACS_UNITS = 16
 measured 11,143 cycles on the RTL, and 19,340 cycles at ACS_UNITS = 8 (FIGURE latency_cycles). That run has no
-wait behind an idle phase and clean codewords (about 500 cycles in the RS decoder), which the table's worst case
-includes.
+wait behind an idle phase and clean codewords (502 cycles in the RS decoder), which the table's worst case
+includes. The RS row is the slowest codeword of section 3.8, in which a flagged decoding is not accepted and the
+codeword is decoded again errors-only. The total at ACS_UNITS = 8 stays 3,189 cycles under the limit.
 
 9.6 Static IR drop
 ------------------
@@ -959,7 +1010,7 @@ The bytes that a single erased D8PSK symbol flags at each threshold are listed b
    * - 5 or more
      - none
 
-The RS decoder takes at most 16 erasures and decodes a codeword with more flags errors-only (section 3.8), so a
+The RS decoder takes at most 14 erasures and decodes a codeword with more flags errors-only (section 3.8), so a
 threshold of 4 or less can cost a codeword all its erasures for one blanked symbol. The Viterbi decoder bridges
 such a symbol by itself, because 4 erased coded bits are two trellis steps and the code's free distance is 10.
 In test case workload the codewords with one blanked symbol, or two that lie 16 symbols apart, decode without a
@@ -972,13 +1023,44 @@ Note that a burst erases the same columns in every row, so a flagged byte is fla
 Two erased data symbols of one block that lie within four symbols of each other flag one byte in nearly every row
 where their columns share a 16-column group (64 bytes for data symbols 0 and 1, and 8 bytes for data symbols 9
 and 10, where the group boundary at column 32 splits most rows). One cyclic impulse that spans the 44 samples
-between two symbol windows blanks both. With more than 16 flagged bytes the RS decoder drops the flags and decodes
-errors-only (section 3.8), so the codeword is still corrected when the Viterbi decoder leaves at most 8 wrong bytes.
-In test cases adjacent_blanks and rslimits (phase 1), each with 64 flagged bytes, the Viterbi decoder delivers every
-byte correctly in the model apart from the byte errors put into the codeword. The threshold thus protects against
-single blanked symbols, and a codeword that holds two nearby ones loses its erasures but can still be corrected.
-Test case adjacent_blanks covers 64 flags with 8 byte errors, which are corrected, and test case rslimits covers
-64 flags with 9 byte errors, which stay uncorrectable, and 8 flags with 4 byte errors.
+between two symbol windows blanks both. Some pairs flag exactly 16 bytes: DQPSK data symbols 0 and 4
+(bytes 0, 4, ..., 60), 1 and 5, 2 and 6, 8 and 12, and D8PSK data symbols 6 and 9, 9 and 12, 9 and 13. With more than 14 flagged bytes, or when the flagged decoding is not accepted, the RS decoder
+drops the flags and decodes errors-only (section 3.8), so the codeword is still corrected when the Viterbi decoder
+leaves at most 8 wrong bytes. In test cases adjacent_blanks, sixteen_flags and rslimits (phase 1), the Viterbi
+decoder delivers every byte correctly in the model apart from the byte errors put into the codeword. The threshold
+thus protects against single blanked symbols, and a codeword that holds two nearby ones loses its erasures but can
+still be corrected.
+
+The test cases below cover the flagged limits, each on phase 0 unless named.
+
+.. list-table:: Test cases of the flagged limits
+   :header-rows: 1
+   :widths: 22 12 20 46
+
+   * - Case
+     - Flags
+     - Wrong bytes
+     - Outcome
+   * - adjacent_blanks
+     - 64
+     - 8
+     - corrected errors-only
+   * - sixteen_flags
+     - 16
+     - 1, unflagged (byte 200)
+     - corrected errors-only
+   * - erasure_limit
+     - 16
+     - 16, all flagged
+     - uncorrectable, 16 errors exceed errors-only decoding
+   * - rslimits, phase 1
+     - 64
+     - 9
+     - uncorrectable
+   * - rslimits, phase 2
+     - 8
+     - 4, unflagged
+     - 2e + f = 16 not accepted, corrected errors-only
 
 10 References
 =============

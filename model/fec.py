@@ -20,6 +20,7 @@ SLOTS             = 32
 PAYLOAD_BYTES     = 239
 CODEWORD_BYTES    = 255
 PARITY_BYTES      = 16
+FLAGGED_LIMIT     = 14
 TRELLIS_STEPS     = 2046
 CODED_BITS        = 4092
 BLOCK_POSITIONS   = 4096
@@ -125,13 +126,27 @@ def rs_decode(received, erased):
     received = list(received)
     erasure_powers = [CODEWORD_BYTES - 1 - index for index in range(CODEWORD_BYTES) if erased[index]]
 
-    # more flags than parity bytes: drop them all and decode errors only
-    if len(erasure_powers) > PARITY_BYTES:
+    # more flags than a flagged decoding may take: drop them all and decode errors only
+    if len(erasure_powers) > FLAGGED_LIMIT:
         erasure_powers = []
 
     syndromes = rs_syndromes(received)
     if not any(syndromes):
         return received[:PAYLOAD_BYTES], False, 0
+
+    # a flagged decoding keeps two syndromes as a check, and a rejected one is decoded again without flags
+    corrected = None
+    if erasure_powers:
+        corrected = rs_solve(received, syndromes, erasure_powers, FLAGGED_LIMIT)
+    if corrected is None:
+        corrected = rs_solve(received, syndromes, [], PARITY_BYTES)
+    if corrected is None:
+        return received[:PAYLOAD_BYTES], True, 0
+    return corrected[:PAYLOAD_BYTES], False, sum(1 for a, b in zip(corrected, received) if a != b)
+
+
+def rs_solve(received, syndromes, erasure_powers, limit):
+    """Return the corrected codeword, or None when 2e + f exceeds limit or the roots do not match."""
 
     # erasure locator
     locator = [1]
@@ -169,16 +184,16 @@ def rs_decode(received, erased):
             shift += 1
         locator = candidate
 
+    # verdict on the register length L, as in the design
     while len(locator) > 1 and locator[-1] == 0:
         locator.pop()
-    degree = len(locator) - 1
-    if 2 * (degree - erasures) + erasures > PARITY_BYTES:
-        return received[:PAYLOAD_BYTES], True, 0
+    if 2 * length - erasures > limit:
+        return None
 
     # Chien search over the 255 positions
     roots = [power for power in range(CODEWORD_BYTES) if poly_eval(locator, gf_pow(-power)) == 0]
-    if len(roots) != degree:
-        return received[:PAYLOAD_BYTES], True, 0
+    if len(roots) != length:
+        return None
 
     # Forney, first root alpha^0
     evaluator = [0] * PARITY_BYTES
@@ -191,12 +206,12 @@ def rs_decode(received, erased):
         inverse = gf_pow(-power)
         denominator = poly_eval(derivative, inverse)
         if denominator == 0:
-            return received[:PAYLOAD_BYTES], True, 0
+            return None
         magnitude = gf_mul(gf_pow(power), gf_div(poly_eval(evaluator, inverse), denominator))
         corrected[CODEWORD_BYTES - 1 - power] ^= magnitude
     if any(rs_syndromes(corrected)):
-        return received[:PAYLOAD_BYTES], True, 0
-    return corrected[:PAYLOAD_BYTES], False, sum(1 for a, b in zip(corrected, received) if a != b)
+        return None
+    return corrected
 
 
 # ------------------------------------------------------------------

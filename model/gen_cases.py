@@ -302,7 +302,8 @@ CASES = [
          "P0 D8PSK two blocks with 9 byte errors in codeword 1 (uncorrectable) and 8 in codeword 2. "
          "P1 D8PSK with data symbols 0 and 1 blanked (64 erased bytes, so the flags are dropped) and 9 byte "
          "errors, which errors-only decoding cannot correct. P2 D8PSK with data "
-         "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16. "
+         "symbols 9 and 10 blanked (8 erased bytes) and 4 byte errors, so 2e + f = 16 exceeds the flagged "
+         "limit of 14 and the codeword is corrected errors-only. "
          "Impulses learned in the first half cycle, coincident crossings. CLIP_LEVEL 480.",
          [PhaseSpec(100.5), PhaseSpec(100.5, impulses=(window_offset(4), window_offset(5))),
           PhaseSpec(100.5, impulses=(window_offset(13), window_offset(14)))],
@@ -315,8 +316,9 @@ CASES = [
     Case("erasure_limit",
          "60 Hz, POSITIONS 32, ERASE_THRESHOLD 5. P0 one D8PSK frame, sync at position 26, across the second "
          "crossing. Impulses learned in the first half cycle blank data symbols 4 and 5 after the re-sync, which "
-         "flags bytes 1, 5, ..., 61 as erasures, and each of these 16 bytes is also wrong, so f = 16 and all are "
-         "corrected. The expected output is the model's. P1 and P2 idle noise. CLIP_LEVEL 480.",
+         "flags bytes 1, 5, ..., 61 as erasures, and each of these 16 bytes is also wrong. With f = 16 the flags "
+         "are dropped, and 16 byte errors leave the codeword uncorrectable. The expected output is the model's. "
+         "P1 and P2 idle noise. CLIP_LEVEL 480.",
          # The first half cycle runs on 375-sample slots until a period is measured, the second on 312, and
          # these offsets land in slots 1 and 2 under both, inside the windows of positions 1 and 2.
          [PhaseSpec(100.5, 60.0, impulses=(400, 780)), PhaseSpec(100.5, 60.0), PhaseSpec(100.5, 60.0)],
@@ -334,6 +336,17 @@ CASES = [
           PhaseSpec(4100.5), PhaseSpec(8100.5)],
          [FrameSpec(0, MOD_D8PSK, 1, 0, 30, byte_errors=errors_at(0, (12, 47, 83, 120, 151, 181, 208, 233)))],
          clip_level=480, header_clips=True),
+
+    # DQPSK at the usual level of 0.85 under CLIP_LEVEL 480 decodes with many wrong bytes even without
+    # impulses, so the level is raised to keep byte 200 the only error.
+    Case("sixteen_flags",
+         "P0 one DQPSK frame, sync at position 37, across the second crossing, with one byte error at byte 200. "
+         "Impulses learned in the first half cycle blank data symbols 0 and 4 after the re-sync, which flags bytes "
+         "0, 4, ..., 60 at the reset ERASE_THRESHOLD. With f = 16 the flags are dropped and the byte error is "
+         "corrected errors-only. P1 and P2 idle noise. CLIP_LEVEL 480.",
+         [PhaseSpec(100.5, impulses=(window_offset(1), window_offset(5))), PhaseSpec(4100.5), PhaseSpec(8100.5)],
+         [FrameSpec(0, MOD_DQPSK, 1, 0, 37, byte_errors=errors_at(0, (200,)))],
+         clip_level=480, header_clips=True, level=0.95),
 
     Case("header_impulse",
          "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "

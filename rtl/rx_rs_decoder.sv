@@ -38,6 +38,7 @@ module rx_rs_decoder (
 
   localparam logic [7:0] LAST_BYTE    = 8'd254;
   localparam logic [7:0] LAST_PAYLOAD = 8'd238;
+  localparam logic [4:0] FLAG_LIMIT   = 5'd14;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -62,6 +63,9 @@ module rx_rs_decoder (
   logic             failed;
   logic             erasure_overflow;
   logic             drop_flags;
+  logic             errors_only;
+  logic             retry;
+  logic [5:0]       span_limit;
 
   logic [1:0]       full;
   logic             write_index;
@@ -186,9 +190,9 @@ module rx_rs_decoder (
   // Solver
   // ------------------------------------------------------------------
 
-  // More than 16 flags are dropped in a first DECIDE cycle, and the second
+  // More than 14 flags are dropped in a first DECIDE cycle, and the second
   // decides on the syndromes alone, so the codeword is decoded errors-only.
-  assign erasure_overflow = (erasures > 5'd16);
+  assign erasure_overflow = (erasures > FLAG_LIMIT);
   assign drop_flags       = (state == DECIDE) && erasure_overflow;
   assign clear            = (state == IDLE) && full[decode_index];
   assign absorb           = (state == READ) && pipe_valid[1];
@@ -205,7 +209,7 @@ module rx_rs_decoder (
     .clear           (clear),
     .absorb          (absorb),
     .absorb_byte     (engine_rdata[7:0]),
-    .absorb_erased   (engine_rdata[8]),
+    .absorb_erased   (engine_rdata[8] && !errors_only),
     .drop_flags      (drop_flags),
     .erasures        (erasures),
     .syndrome_zero   (syndrome_zero),
@@ -223,8 +227,12 @@ module rx_rs_decoder (
   // Verdict
   // ------------------------------------------------------------------
 
-  assign failed = check_locator
-                  && ((roots != length) || (6'({length, 1'b0}) > 6'(erasures) + 6'd16));
+  // A flagged decoding leaves two syndromes as a check, because with all 16
+  // spent on flags and errors it accepts almost any word. When it fails, the
+  // codeword is read again with its flags masked and decoded errors-only.
+  assign span_limit = (erasures != 5'd0) ? 6'(erasures) + 6'(FLAG_LIMIT) : 6'd16;
+  assign failed     = check_locator && ((roots != length) || (6'({length, 1'b0}) > span_limit));
+  assign retry      = failed && (erasures != 5'd0);
 
   // ------------------------------------------------------------------
   // Sequencer
@@ -241,6 +249,7 @@ module rx_rs_decoder (
       chien_fresh       <= 1'b0;
       roots             <= '0;
       check_locator     <= 1'b0;
+      errors_only       <= 1'b0;
       apply             <= 1'b0;
       out_uncorrectable <= 1'b0;
       uncorrectable     <= '0;
@@ -304,14 +313,19 @@ module rx_rs_decoder (
           endcase
         end
         VERDICT: begin
-          out_uncorrectable <= failed;
-          apply             <= check_locator && !failed;
-          if (failed) begin
-            uncorrectable[buffer_phase[decode_index]] <= 1'b1;
-          end
-          address    <= '0;
+          address       <= '0;
           requests_done <= 1'b0;
-          state      <= OUTPUT;
+          errors_only   <= retry;
+          if (retry) begin
+            state <= IDLE;
+          end else begin
+            out_uncorrectable <= failed;
+            apply             <= check_locator && !failed;
+            if (failed) begin
+              uncorrectable[buffer_phase[decode_index]] <= 1'b1;
+            end
+            state <= OUTPUT;
+          end
         end
         OUTPUT: begin
           if (release_buffer) begin
