@@ -11,7 +11,7 @@ SIGNOFF_DIR  = build/signoff/full
 CORNERS      = slow typ fast
 MODES        = func shift bist
 
-.PHONY: cts route fill gds views update-views signoff
+.PHONY: cts route fill gds views update-views signoff bist-power
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -142,5 +142,12 @@ update-views: views
 # stopping at the first failure
 signoff: views
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 8
-	$(MAKE) checks
+	$(MAKE) checks worst-paths
+	$(MAKE) bist-power
 	$(MAKE) eco-signoff
+
+# Power and IR drop while the five BIST controllers run together
+BIST_SIGNOFF_DIR = build/signoff/bist
+
+bist-power: views
+	signoff run signoff/$(DESIGN)_bist.toml --only power,ir --out $(BIST_SIGNOFF_DIR) -j 8
