@@ -294,3 +294,15 @@ change and a test close it.
        block synthesizes to about 38,300 cells against the planned 31,000.
      - Synthesis
      - More area than planned. The locked ceiling of 62,000 cells is not at risk.
+   * - W10
+     - Since R26 no accepted decoding has a locator of degree 15 or 16, so the solver's coefficients 15 and 16 and
+       their scaling can no longer change an output.
+     - Mutants check (mutant 24, runs/mutants.rst)
+     - Logic that serves no function remains in the RS solver, and one mutant in it cannot be caught, so the mutants
+       check misses its bar by one (signoff/pending).
+   * - W11
+     - In the model's channel, a DQPSK frame at 0.85 of full scale with CLIP_LEVEL 480 decodes with 124 wrong
+       bytes without any impulse, and at 0.95 without error. The cause was not analysed.
+     - Case generator (sixteen_flags)
+     - The settings of level and CLIP_LEVEL under which DQPSK decodes are not bounded. Case sixteen_flags sends at
+       0.95.
