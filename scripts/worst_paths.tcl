@@ -71,7 +71,7 @@ proc path_class {start end start_clock end_clock} {
     if {[string match *u_sync* $end_name] || [string match *sync_stage* $end_name]} {
         return "synchronizer"
     }
-    if {[string match u_viterbi.* $start_name] && [regexp {^u_viterbi\.(u_best\.a_metric|metric|staging)} $end_name]} {
+    if {[string match u_viterbi.* $start_name] && [regexp {^u_viterbi\.(u_best\.|metric|staging)} $end_name]} {
         return "ACS recursion"
     }
     if {[string match *u_tap* $end_name] || [string match *u_ijtag* $end_name]} {
