@@ -193,7 +193,7 @@ every bench run, or in the named own check on the same layout.
      - Serious
      - With more than 14 flags the RS decoder drops every flag and decodes errors-only, up to 8 byte errors
        (specification, section 3.8, limit as amended by R26). RTL change after freeze.
-     - ``rslimits`` with case ``adjacent_blanks`` (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
+     - ``rslimits`` with case ``dropped_flags`` phase 0 (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
        case ``rslimits`` phase 1 (64 flags, 9 errors, uncorrectable)
      - passes in Verilator
    * - R25
@@ -212,7 +212,7 @@ every bench run, or in the named own check on the same layout.
      - Serious
      - A flagged decoding is accepted only when 2e + f <= 14, so two syndromes stay as a check. More than 14 flags
        are dropped, and a rejected flagged decoding is repeated errors-only. RTL change after freeze.
-     - ``rslimits`` with cases ``sixteen_flags`` (16 flags and one error, corrected) and ``erasure_limit`` (16
+     - ``rslimits`` with cases ``dropped_flags`` phase 1 (16 flags and one error, corrected) and ``erasure_limit`` (16
        flags and 16 errors, uncorrectable); the RTL of R24 fails both
      - passes in Verilator
    * - R27
@@ -245,8 +245,9 @@ every bench run, or in the named own check on the same layout.
 
 The weaknesses below were found by the reference model, by unit benches or by reading the design after the plan
 was fixed. Former weakness W3 was closed by a change after RTL freeze and is now finding R24, and the
-solid-background part of W4 is now finding R25. The others are not covered by a fix, and each stays listed until a
-change and a test close it.
+solid-background part of W4 is now finding R25. Former weakness W8 (BIST power outside the IR-drop check) was
+closed by a measurement in BIST mode (specification, section 9.7). The others are not covered by a fix, and each
+stays listed until a change and a test close it.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -284,11 +285,6 @@ change and a test close it.
      - The BIST park waits for the RS decoder to go idle, so a stalled output stream delays BIST without limit.
      - Frame control unit bench
      - A tester must keep m_axis_tready high during BIST entry.
-   * - W8
-     - BIST of one macro a controller still draws up to 27 mW at the typical corner, against about 2 mW of macro power
-       in the reception workload.
-     - Specification, BIST power from the typical Liberty
-     - The static IR-drop sign-off at the workload does not cover bist mode.
    * - W9
      - The demapper (about 8,900 cells) and the RS decoder (about 5,400) exceed their planned 4,500 each, so the
        block synthesizes to about 38,300 cells against the planned 31,000.
@@ -303,6 +299,6 @@ change and a test close it.
    * - W11
      - In the model's channel, a DQPSK frame at 0.85 of full scale with CLIP_LEVEL 480 decodes with 124 wrong
        bytes without any impulse, and at 0.95 without error. The cause was not analysed.
-     - Case generator (sixteen_flags)
-     - The settings of level and CLIP_LEVEL under which DQPSK decodes are not bounded. Case sixteen_flags sends at
-       0.95.
+     - Case generator (dropped_flags, phase 1)
+     - The settings of level and CLIP_LEVEL under which DQPSK decodes are not bounded. Case dropped_flags sends its
+       DQPSK frame (phase 1) at 0.95.

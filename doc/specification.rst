@@ -985,6 +985,35 @@ is the FFT's 4,096 accesses a symbol on the symbol buffers, and the access count
 2 mW of macro power over a symbol period of 250 us. BIST mode thus draws more than ten times the workload's macro
 power, and the static IR-drop check of the workload does not cover it.
 
+BIST mode therefore has a power and IR-drop check of its own (signoff/santee_rx_bist.toml, ``make bist-power``). It
+takes the activity of the testbench run bistpower on the final netlist in bist mode, over the 9 us in which all
+five controllers run March C- together at 120 MHz, until the survivor memory's controller is done. The measured
+figures are listed below (run bist-power in runs/).
+
+.. list-table:: BIST-mode power and static IR drop, typical corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - BIST, five controllers
+     - Peak workload
+   * - Total power
+     - 67.5 mW
+     - 24.1 mW
+   * - Macro power
+     - 46.9 mW
+     - 3.3 mW
+   * - Static drop, VDD
+     - 6.64 mV (0.55%)
+     - 2.61 mV (0.22%)
+   * - Static drop, VSS
+     - 5.94 mV (0.49%)
+     - 2.59 mV (0.22%)
+
+Both rails stay under the 1.6% share of section 9.6 in BIST mode, so the grid needs no change and the controllers
+need no staggering. The measured macro power is higher than the 27.0 mW estimate above, and the difference was not
+broken down.
+
 9.8 Erasure threshold
 ---------------------
 
@@ -1024,9 +1053,10 @@ Two erased data symbols of one block that lie within four symbols of each other 
 where their columns share a 16-column group (64 bytes for data symbols 0 and 1, and 8 bytes for data symbols 9
 and 10, where the group boundary at column 32 splits most rows). One cyclic impulse that spans the 44 samples
 between two symbol windows blanks both. Some pairs flag exactly 16 bytes: DQPSK data symbols 0 and 4
-(bytes 0, 4, ..., 60), 1 and 5, 2 and 6, 8 and 12, and D8PSK data symbols 6 and 9, 9 and 12, 9 and 13. With more than 14 flagged bytes, or when the flagged decoding is not accepted, the RS decoder
-drops the flags and decodes errors-only (section 3.8), so the codeword is still corrected when the Viterbi decoder
-leaves at most 8 wrong bytes. In test cases adjacent_blanks, sixteen_flags and rslimits (phase 1), the Viterbi
+(bytes 0, 4, ..., 60), 1 and 5, 2 and 6, 8 and 12, and D8PSK data symbols 6 and 9, 9 and 12, 9 and 13. With more
+than 14 flagged bytes, or when the flagged decoding is not accepted, the RS decoder drops the flags and decodes
+errors-only (section 3.8), so the codeword is still corrected when the Viterbi decoder leaves at most 8 wrong bytes.
+In test cases dropped_flags (both phases) and rslimits (phase 1), the Viterbi
 decoder delivers every byte correctly in the model apart from the byte errors put into the codeword. The threshold
 thus protects against single blanked symbols, and a codeword that holds two nearby ones loses its erasures but can
 still be corrected.
@@ -1041,11 +1071,11 @@ The test cases below cover the flagged limits, each on phase 0 unless named.
      - Flags
      - Wrong bytes
      - Outcome
-   * - adjacent_blanks
+   * - dropped_flags, phase 0
      - 64
      - 8
      - corrected errors-only
-   * - sixteen_flags
+   * - dropped_flags, phase 1
      - 16
      - 1, unflagged (byte 200)
      - corrected errors-only

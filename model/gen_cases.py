@@ -32,10 +32,12 @@ class PhaseSpec:
     """first_crossing is the true crossing time in samples; offsets are the transmitter's grid minus
     the receiver's pulse, one entry a half cycle (the last one repeats); impulses are sample offsets
     after every true crossing, each impulse_width samples of ringing that decays by e every impulse_decay
-    samples; jump is (half cycle, samples) from that crossing on."""
+    samples; jump is (half cycle, samples) from that crossing on. A phase with its own level scales the
+    carrier to the peak of its own frames, and its own seed repeats the noise of another case's phase."""
 
     def __init__(self, first_crossing=100.5, frequency=50.0, jitter=0, offsets=(0,), impulses=(),
-                 impulse_width=24, impulse_decay=8.0, jump=None, jump_followed=True, idle_noise=20.0):
+                 impulse_width=24, impulse_decay=8.0, jump=None, jump_followed=True, idle_noise=20.0,
+                 level=None, seed=None):
         self.first_crossing = first_crossing
         self.frequency = frequency
         self.jitter = jitter
@@ -46,11 +48,13 @@ class PhaseSpec:
         self.jump = jump
         self.jump_followed = jump_followed
         self.idle_noise = idle_noise
+        self.level = level
+        self.seed = seed
 
 
 class FrameSpec:
     def __init__(self, phase, modulation, blocks, half_cycle, position, byte_errors=(), header_fault=None,
-                 uncorrectable=()):
+                 uncorrectable=(), seed=None, sequence=None):
         self.uncorrectable = set(uncorrectable)
         for block in range(blocks):
             if len([error for error in byte_errors if error[0] == block]) > 8:
@@ -62,6 +66,8 @@ class FrameSpec:
         self.position = position
         self.byte_errors = byte_errors
         self.header_fault = header_fault
+        self.seed = seed
+        self.sequence = sequence
 
 
 class Case:
@@ -112,7 +118,7 @@ def channel_for(case, phase, length, amplitude, active):
                  snr_db=case.snr_db, amplitude=amplitude, noise_floor=None if active else spec.idle_noise,
                  impulse_offsets=spec.impulses, impulse_width=spec.impulse_width,
                  impulse_decay=spec.impulse_decay, phase_jump=spec.jump, jump_followed=spec.jump_followed,
-                 seed=case.seed * 7 + phase)
+                 seed=case.seed * 7 + phase if spec.seed is None else spec.seed)
 
 
 def build(case):
@@ -123,8 +129,10 @@ def build(case):
 
     frames = []
     for number, spec in enumerate(case.frames):
-        payload = [int(byte) for byte in rng.integers(0, 256, PAYLOAD_BYTES * spec.blocks)]
-        frames.append((spec, Frame(payload, spec.modulation, sequence=number & 0xFF, byte_errors=spec.byte_errors,
+        source = rng if spec.seed is None else np.random.default_rng(spec.seed)
+        payload = [int(byte) for byte in source.integers(0, 256, PAYLOAD_BYTES * spec.blocks)]
+        sequence = number if spec.sequence is None else spec.sequence
+        frames.append((spec, Frame(payload, spec.modulation, sequence=sequence & 0xFF, byte_errors=spec.byte_errors,
                                    header_fault=spec.header_fault)))
 
     # placement, first on a long probe grid to find the case length
@@ -141,18 +149,25 @@ def build(case):
         assert len(taken) == len(set(taken)), f"{case.name}: frames overlap on phase {phase}"
 
     # signal level: the peaks stay under the clip level, the header's too unless the case lets it clip
-    peak = max([np.abs(waveform).max() for _, frame in frames for kind, waveform in frame.symbols
-                if kind != "header" or not case.header_clips] + [1.0])
-    amplitude = case.level * clip_level / peak
+    def peak_of(selected):
+        return max([np.abs(waveform).max() for _, frame in selected for kind, waveform in frame.symbols
+                    if kind != "header" or not case.header_clips] + [1.0])
+
+    amplitude = case.level * clip_level / peak_of(frames)
+    amplitudes = []
+    for phase in range(3):
+        level = case.phases[phase].level
+        own = [(spec, frame) for spec, frame in frames if spec.phase == phase]
+        amplitudes.append(amplitude if level is None else level * clip_level / peak_of(own))
 
     afe = []
     raw = []
     frame_ends = {}
     for phase in range(3):
-        channel = channel_for(case, phase, length, amplitude, phase in active)
+        channel = channel_for(case, phase, length, amplitudes[phase], phase in active)
         signal = np.zeros(length)
         for spec, frame, slots in placements[phase]:
-            signal += transmit(length, channel.grid_origins, slots, amplitude)
+            signal += transmit(length, channel.grid_origins, slots, amplitudes[phase])
             frame_ends[id(spec)] = last_sample(channel.grid_origins, slots)
         samples = channel.samples(signal)
         flags = channel.zero_crossing_flags()
@@ -325,28 +340,27 @@ CASES = [
          [FrameSpec(0, MOD_D8PSK, 1, 0, 26, byte_errors=errors_at(0, range(1, 62, 4)))],
          positions=32, clip_level=480, erase_threshold=5, header_clips=True, model_phases=(0,)),
 
-    # The impulse stays above CLIP_LEVEL for its first 88 samples, from offset 250 of position 1 into the
+    # P0 and P1 play two single-phase tests side by side. Each keeps the noise, payload, sequence number and
+    # level that it had as a case of its own, so its samples are unchanged and both take one case length.
+    # P0: the impulse stays above CLIP_LEVEL for its first 88 samples, from offset 250 of position 1 into the
     # window of position 2, and lies in one 375-sample slot, so the slot's profile blanks both windows.
-    Case("adjacent_blanks",
-         "P0 one D8PSK frame, sync at position 30, across the second crossing, with 8 byte errors. A cyclic "
-         "impulse of 120 samples, learned in the first half cycle, straddles the boundary of positions 1 and 2 "
-         "and blanks data symbols 7 and 8 after the re-sync. At the reset ERASE_THRESHOLD they flag 64 bytes, "
-         "so the flags are dropped and the errors corrected without them. P1 and P2 idle noise. CLIP_LEVEL 480.",
-         [PhaseSpec(100.5, impulses=(SYMBOL_SAMPLES + 250,), impulse_width=120, impulse_decay=48.0),
-          PhaseSpec(4100.5), PhaseSpec(8100.5)],
-         [FrameSpec(0, MOD_D8PSK, 1, 0, 30, byte_errors=errors_at(0, (12, 47, 83, 120, 151, 181, 208, 233)))],
-         clip_level=480, header_clips=True),
-
-    # DQPSK at the usual level of 0.85 under CLIP_LEVEL 480 decodes with many wrong bytes even without
+    # P1: DQPSK at the usual level of 0.85 under CLIP_LEVEL 480 decodes with many wrong bytes even without
     # impulses, so the level is raised to keep byte 200 the only error.
-    Case("sixteen_flags",
-         "P0 one DQPSK frame, sync at position 37, across the second crossing, with one byte error at byte 200. "
-         "Impulses learned in the first half cycle blank data symbols 0 and 4 after the re-sync, which flags bytes "
-         "0, 4, ..., 60 at the reset ERASE_THRESHOLD. With f = 16 the flags are dropped and the byte error is "
-         "corrected errors-only. P1 and P2 idle noise. CLIP_LEVEL 480.",
-         [PhaseSpec(100.5, impulses=(window_offset(1), window_offset(5))), PhaseSpec(4100.5), PhaseSpec(8100.5)],
-         [FrameSpec(0, MOD_DQPSK, 1, 0, 37, byte_errors=errors_at(0, (200,)))],
-         clip_level=480, header_clips=True, level=0.95),
+    Case("dropped_flags",
+         "P0 (adjacent blanks) one D8PSK frame, sync at position 30, across the second crossing, with 8 byte "
+         "errors. A cyclic impulse of 120 samples, learned in the first half cycle, straddles the boundary of "
+         "positions 1 and 2 and blanks data symbols 7 and 8 after the re-sync. At the reset ERASE_THRESHOLD they "
+         "flag 64 bytes, so the flags are dropped and the errors corrected without them. "
+         "P1 (sixteen flags) one DQPSK frame at level 0.95, sync at position 37, across the second crossing, with "
+         "one byte error at byte 200. Impulses learned in the first half cycle blank data symbols 0 and 4 after "
+         "the re-sync, which flags bytes 0, 4, ..., 60 at the reset ERASE_THRESHOLD. With f = 16 the flags are "
+         "dropped and the byte error is corrected errors-only. P2 idle noise. CLIP_LEVEL 480.",
+         [PhaseSpec(100.5, impulses=(SYMBOL_SAMPLES + 250,), impulse_width=120, impulse_decay=48.0, level=0.85),
+          PhaseSpec(100.5, impulses=(window_offset(1), window_offset(5)), level=0.95, seed=7),
+          PhaseSpec(8100.5)],
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 30, byte_errors=errors_at(0, (12, 47, 83, 120, 151, 181, 208, 233))),
+          FrameSpec(1, MOD_DQPSK, 1, 0, 37, byte_errors=errors_at(0, (200,)), seed=1, sequence=0)],
+         clip_level=480, header_clips=True),
 
     Case("header_impulse",
          "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "

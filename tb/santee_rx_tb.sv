@@ -649,8 +649,12 @@ module santee_rx_tb;
   localparam int CONTROLLERS  = 5;
   localparam int TDR_START    = 0;
   localparam int TDR_INJECT   = 1;
-  localparam int TDR_DONE     = 2;
-  localparam int TDR_FAIL     = 3;
+  localparam int TDR_COUPLING = 2;
+  localparam int TDR_DONE     = 3;
+  localparam int TDR_FAIL     = 4;
+
+  // Park, then 20 x 2^AW + 7 cycles per instance: 30,762 for the longest controller
+  localparam longint BIST_LIMIT = 60000;
 
   function automatic int instances(input int controller);
     case (controller)
@@ -671,6 +675,7 @@ module santee_rx_tb;
   logic [CONTROLLERS-1:0] sib_captured;
   logic [15:0]            tdr_value [CONTROLLERS];
   logic [15:0]            tdr_captured [CONTROLLERS];
+  longint                 bist_start_cycle;
 
   // One pass through the network. From the tdo end each segment is the controller's TDR (while its SIB is open)
   // followed by the SIB bit, sv first. The SIB bits shifted in are the new open states.
@@ -715,42 +720,52 @@ module santee_rx_tb;
       tdr_value[c] = '0;
   endtask
 
-  // Opens the SIBs of the given controllers and sets their start (and inject) bits
-  task automatic bist_start(input logic [CONTROLLERS-1:0] controllers, input logic [CONTROLLERS-1:0] inject);
+  // Opens the SIBs of the given controllers and sets their start and inject bits
+  task automatic bist_start(input logic [CONTROLLERS-1:0] controllers, input logic [CONTROLLERS-1:0] inject,
+                            input logic [CONTROLLERS-1:0] coupling);
     tap_instruction(IR_IJTAG_ACCESS);
     ijtag_scan(controllers);
     for (int c = 0; c < CONTROLLERS; c++)
       if (controllers[c]) begin
-        tdr_value[c][TDR_START]  = 1'b1;
-        tdr_value[c][TDR_INJECT] = inject[c];
+        tdr_value[c][TDR_START]    = 1'b1;
+        tdr_value[c][TDR_INJECT]   = inject[c];
+        tdr_value[c][TDR_COUPLING] = coupling[c];
       end
     ijtag_scan(controllers);
+    bist_start_cycle = cycle;
   endtask
 
-  // Polls until every started controller shows done, then checks its fail bits against the expected ones
+  // Polls until every started controller shows done, then checks its fail bits against the expected ones. A
+  // controller that is not done within the limit ends the run, because every later step would wait for it too.
   task automatic bist_finish(input logic [CONTROLLERS-1:0] controllers, input logic [15:0] fails [CONTROLLERS]);
     logic [CONTROLLERS-1:0] done;
-    longint                 limit;
 
-    limit = cycle + 400000;
-    done  = '0;
-    while ((done & controllers) != controllers && cycle < limit) begin
+    done = '0;
+    while ((done & controllers) != controllers && cycle < bist_start_cycle + BIST_LIMIT) begin
       wait_cycles(3000);
       ijtag_scan(controllers);
       for (int c = 0; c < CONTROLLERS; c++)
-        if (controllers[c])
+        if (controllers[c]) begin
           done[c] = tdr_captured[c][TDR_DONE] === 1'b1;
+          if (tdr_captured[c][2:0] !== tdr_value[c][2:0])
+            error($sformatf("BIST controller %0d control bits capture %b, written %b", c, tdr_captured[c][2:0],
+                            tdr_value[c][2:0]));
+        end
     end
     for (int c = 0; c < CONTROLLERS; c++)
       if (controllers[c]) begin
         logic [15:0] fail_bits;
         fail_bits = (tdr_captured[c] >> TDR_FAIL) & ((16'h1 << instances(c)) - 16'h1);
         if (!done[c])
-          error($sformatf("BIST controller %0d never done", c));
+          error($sformatf("BIST controller %0d not done %0d cycles after its start", c, BIST_LIMIT));
         else if (fail_bits !== fails[c])
           error($sformatf("BIST controller %0d fail bits %b, expected %b", c, fail_bits, fails[c]));
         tdr_value[c] = '0;
       end
+    if ((done & controllers) != controllers) begin
+      $display("BENCH FAIL: BIST not done in %s", test_name);
+      $finish;
+    end
     ijtag_scan(controllers);
     ijtag_scan('0);
   endtask
@@ -1011,21 +1026,28 @@ module santee_rx_tb;
       error($sformatf("phase %0d never reached %0d frames", phase, count));
   endtask
 
-  // BIST in traffic: a full noise-map run, which leaves the March background in the maps, then a symbol-buffer
-  // run aborted by trst_n. Frames after it must decode with the refilled noise maps.
+  // BIST in traffic: a full noise-map run, which leaves the March background in the maps
   task automatic bist_in_traffic();
     logic [15:0] no_fails [CONTROLLERS];
     for (int c = 0; c < CONTROLLERS; c++)
       no_fails[c] = '0;
     tap_reset_to_idle();
     ijtag_reset_model();
-    bist_start(5'b00010, 5'b00000);
+    bist_start(5'b00010, 5'b00000, 5'b00000);
     wait_parked(1'b1);
     bist_finish(5'b00010, no_fails);
     wait_parked(1'b0);
-    bist_start(5'b00001, 5'b00000);
+  endtask
+
+  // All five controllers aborted by trst_n while each is inside its March elements (the survivor RAM's takes 1,287
+  // cycles). It comes after the mid-run rst_n, which would otherwise hide a macro left on its BIST port, and the
+  // frames after it must decode with every macro back on its functional port and the noise maps refilled.
+  task automatic bist_abort_in_traffic();
+    tap_reset_to_idle();
+    ijtag_reset_model();
+    bist_start(5'b11111, 5'b00000, 5'b00000);
     wait_parked(1'b1);
-    wait_cycles(3000);
+    wait_cycles(500);
     tap_test_reset();
     ijtag_reset_model();
     wait_parked(1'b0);
@@ -1033,8 +1055,9 @@ module santee_rx_tb;
 
   // Frame A of phase 0 ends well before the second crossing, and the frames after that crossing must decode.
   // rst_n alone cuts frame A's output packet and a configuration packet while the TAP shifts through BYPASS, and a
-  // write is offered in the first cycle after rst_n. The BIST runs where the case allows (params[12]), else in the
-  // gap after the reset. trst_n alone then interrupts an IDCODE shift while the next frames arrive.
+  // write is offered in the first cycle after rst_n. The full BIST runs where the case allows (params[12]), else in
+  // the gap after the reset, and the aborted one always runs in that gap. trst_n alone then interrupts an IDCODE
+  // shift while the next frames arrive.
   task automatic run_resets();
     logic [255:0] pattern;
     logic [255:0] shifted;
@@ -1088,6 +1111,7 @@ module santee_rx_tb;
     configure_case();
     if (params[12] == 0)
       bist_in_traffic();
+    bist_abort_in_traffic();
     if (sample_index >= 12000)
       error("resets and BIST not over before the second crossing");
 
@@ -1325,19 +1349,26 @@ module santee_rx_tb;
     // Every controller passes, all started together
     for (int c = 0; c < CONTROLLERS; c++)
       fails[c] = '0;
-    bist_start(5'b11111, 5'b00000);
+    bist_start(5'b11111, 5'b00000, 5'b00000);
     bist_finish(5'b11111, fails);
 
-    // An injected compare fault fails the first instance of each controller and no other
+    // An injected compare fault, an injected coupling fault and both together fail the first instance of each
+    // controller and no other, and a clean run after them passes again
     for (int c = 0; c < CONTROLLERS; c++)
       fails[c] = 16'h1;
-    bist_start(5'b11111, 5'b11111);
+    bist_start(5'b11111, 5'b11111, 5'b00000);
+    bist_finish(5'b11111, fails);
+    bist_start(5'b11111, 5'b00000, 5'b11111);
+    bist_finish(5'b11111, fails);
+    bist_start(5'b11111, 5'b11111, 5'b11111);
+    bist_finish(5'b11111, fails);
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = '0;
+    bist_start(5'b11111, 5'b00000, 5'b00000);
     bist_finish(5'b11111, fails);
 
     // rst_n alone stops a running test, which starts again only after its start bit is cleared and set
-    for (int c = 0; c < CONTROLLERS; c++)
-      fails[c] = '0;
-    bist_start(5'b10000, 5'b00000);
+    bist_start(5'b10000, 5'b00000, 5'b00000);
     wait_cycles(100);
     @(negedge clk);
     rst_n = 1'b0;
@@ -1347,16 +1378,77 @@ module santee_rx_tb;
     wait_cycles(3000);
     ijtag_scan(5'b10000);
     if (tdr_captured[4][TDR_START] !== 1'b1 || tdr_captured[4][TDR_DONE] !== 1'b0 || tdr_captured[4][TDR_FAIL] !== 1'b0)
-      error($sformatf("survivor BIST after rst_n: TDR %b, expected start only", tdr_captured[4][3:0]));
+      error($sformatf("survivor BIST after rst_n: TDR %b, expected start only", tdr_captured[4][4:0]));
     tdr_value[4][TDR_START] = 1'b0;
     ijtag_scan(5'b10000);
     tdr_value[4][TDR_START] = 1'b1;
     ijtag_scan(5'b10000);
+    bist_start_cycle = cycle;
     bist_finish(5'b10000, fails);
 
     // Nothing left parked or counted
     expect_register(REG_STATUS, 16'h0000);
     expect_register(REG_OVERRUNS, 16'h0000);
+  endtask
+
+  // ----------------------------------------------------------------
+  // BIST power run
+  // ----------------------------------------------------------------
+
+  // All five controllers start in one Update-DR after the reset. The window opens once STATUS shows the units
+  // parked, plus the cycles of the macro switch, and closes at the last scan start before a done bit is seen. A done
+  // bit reaches Capture-DR through its synchronizer, so that scan start is earlier than any controller's end.
+  task automatic run_bistpower();
+    logic [15:0]            value;
+    logic [15:0]            fails [CONTROLLERS];
+    logic [CONTROLLERS-1:0] done;
+    realtime                from_ns;
+    realtime                to_ns;
+    realtime                scan_ns;
+
+    reset_block();
+    watchdog_cycles = cycle + 200000;
+    tap_reset_to_idle();
+    ijtag_reset_model();
+    tap_instruction(IR_IJTAG_ACCESS);
+    ijtag_scan(5'b11111);
+    for (int c = 0; c < CONTROLLERS; c++)
+      tdr_value[c][TDR_START] = 1'b1;
+    ijtag_scan(5'b11111);
+    bist_start_cycle = cycle;
+
+    // All five parked and switched
+    value = 16'h0;
+    while (value[8] !== 1'b1 && cycle < bist_start_cycle + 2000)
+      register_read(REG_STATUS, value);
+    if (value[8] !== 1'b1)
+      error("STATUS parked bit not set after the start of all five controllers");
+    wait_cycles(8);
+    from_ns = $realtime;
+
+    // Scans back to back until the first done bit
+    done  = '0;
+    to_ns = from_ns;
+    while (done == '0 && cycle < bist_start_cycle + BIST_LIMIT) begin
+      scan_ns = $realtime;
+      ijtag_scan(5'b11111);
+      for (int c = 0; c < CONTROLLERS; c++)
+        done[c] = tdr_captured[c][TDR_DONE] === 1'b1;
+      if (done == '0)
+        to_ns = scan_ns;
+    end
+    if (done != 5'b10000)
+      error($sformatf("controllers %b done first, expected the survivor RAM's alone", done));
+    if (to_ns <= from_ns)
+      error("no scan saw all five controllers running");
+    $display("FIGURE bist_from_ns %0d", longint'(from_ns));
+    $display("FIGURE bist_to_ns %0d", longint'(to_ns));
+
+    // Every controller passes
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = '0;
+    bist_finish(5'b11111, fails);
+    wait_parked(1'b0);
   endtask
 
   // ----------------------------------------------------------------
@@ -1426,6 +1518,7 @@ module santee_rx_tb;
       "rslimits": begin
         run_backpressure("rslimits");
         run_frames("erasure_limit", 1'b0, 0);
+        run_frames("dropped_flags", 1'b0, 0);
       end
       "mains": begin
         run_frames("mains50", 1'b1, 0);
@@ -1434,6 +1527,7 @@ module santee_rx_tb;
       end
       "config":       run_config();
       "tap":          run_tap();
+      "bistpower":    run_bistpower();
       default: begin
         if (test_name.substr(0, 4) == "case=")
           run_frames(test_name.substr(5, test_name.len() - 1), 1'b1, 2);

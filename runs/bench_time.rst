@@ -1,0 +1,160 @@
+.. ------------------------------------------------------------------
+.. bench_time.rst
+.. Run time of the testbench runs
+.. ------------------------------------------------------------------
+
+==================
+Testbench run time
+==================
+
+The sign-off command asks for all runs of the testbench to take under 40 s together, because gate simulation and
+the mutants check repeat them many times. Each run was timed from a build with the sign-off's simulator options,
+four runs at a time, and the time of each was compared with its simulated cycles.
+
+1. Cost of a cycle
+==================
+
+A simulated cycle costs about 1.9 us on an idle machine whether the block decodes frames or idles, and 2.5 to
+2.8 us with four runs side by side. The config run, with no samples, takes 1.95 us a cycle and the latency run
+1.96 us. A profile of the latency run puts about 85% of the time in the evaluation of the block and its gated clock
+domains, and 11% in the scheduling of the bench's clock and waits, which every timed bench needs. The run time
+therefore follows the number of cycles, and almost all cycles are the sample streams of the cases, one sample every
+100 cycles on each phase.
+
+The cases hold no cycles that no check uses. The first crossing of phase 0 is at sample 101 to 103 in every case,
+and the last expected byte of every case leaves within 0.5% of the case's last sample, or after it. No run plays a
+frame twice. Back-to-back bad packets in the saturation step of the config run give the same cycle count, since the
+configuration port already takes one packet every two cycles. A case is shortened only by dropping a frame, so the
+cycles can be saved only where cases play side by side.
+
+2. Growth with the RS decoder fixes
+===================================
+
+The rslimits run gained case adjacent_blanks (1.63 million cycles), and the tap run starts all five controllers
+four more times (injected coupling fault, both inject bits, a clean run after them), with two March passes per
+instance. This took the eight runs from 14,877,754 to 16,640,886 cycles, and from 43.7 s to 48.4 s in one paired
+measurement. The fix of the 16-flag decoding then added case sixteen_flags to the rslimits run, which alone takes
+2,138,974 cycles (5.3 s on its own).
+
+3. Single-phase cases merged
+============================
+
+Cases adjacent_blanks and sixteen_flags both used phase 0 only, left P1 and P2 idle and set the same registers
+(CLIP_LEVEL 480, POSITIONS, ERASE_THRESHOLD and NOISE_INIT at reset). They are now one case, dropped_flags, with the
+adjacent blanks on P0 and the sixteen flags on P1. Each phase keeps the noise seed, payload, sequence number and
+carrier level that it had as a case of its own, so the sample file of P0 equals that of adjacent_blanks up to its
+last sample and the sample file of P1 equals that of sixteen_flags. The expected bytes are those of both cases, the
+second with phase 1 in its tuser, and FRAMES 0 and FRAMES 1 must both read 1. The case takes the length of
+sixteen_flags (21,350 samples), so the adjacent blanks take no cycles of their own.
+
+Case erasure_limit cannot join them. It runs at 60 Hz with POSITIONS 32 and ERASE_THRESHOLD 5, which are registers
+of the whole block, and the other 60 Hz case (mains60) already has a frame on every phase. The remaining runs use
+three phases in every case, and the latency run must keep P1 and P2 idle because its bound holds without contention
+between phases.
+
+The table below gives the cycles of each run before and after, and two paired timings taken one right after the
+other (load average 1.6 to 1.9 of 15 cores, no other builds). Before is the bench without sixteen_flags. The runs
+whose cycles did not change show how much the figures move from one minute to the next.
+
+.. list-table:: Run time before and after the merge
+   :header-rows: 1
+   :widths: 14 14 14 10 10 10 10
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Before 1 (s)
+     - After 1 (s)
+     - Before 2 (s)
+     - After 2 (s)
+   * - modulations
+     - 1,998,991
+     - 1,998,991
+     - 5.5
+     - 7.6
+     - 6.0
+     - 5.5
+   * - workload
+     - 2,586,421
+     - 2,586,421
+     - 6.9
+     - 8.4
+     - 7.8
+     - 6.3
+   * - latency
+     - 1,329,072
+     - 1,329,072
+     - 3.3
+     - 4.8
+     - 3.9
+     - 3.6
+   * - resets
+     - 1,959,176
+     - 1,959,176
+     - 5.2
+     - 6.8
+     - 6.1
+     - 5.0
+   * - rslimits
+     - 5,126,039
+     - 5,635,977
+     - 14.0
+     - 15.5
+     - 13.1
+     - 14.5
+   * - mains
+     - 3,204,806
+     - 3,204,806
+     - 9.7
+     - 10.3
+     - 9.4
+     - 8.9
+   * - config
+     - 232,535
+     - 232,535
+     - 0.7
+     - 0.7
+     - 0.8
+     - 0.7
+   * - tap
+     - 203,846
+     - 203,846
+     - 0.5
+     - 0.6
+     - 0.7
+     - 0.6
+   * - total
+     - 16,640,886
+     - 17,150,824
+     - 45.7
+     - 54.5
+     - 47.8
+     - 45.1
+
+With sixteen_flags as a case of its own, the rslimits run would take 7,265,013 cycles and the bench 18,779,860. The
+merge saves 1,629,036 cycles (8.7%) against that, and the bench is 3.1% longer than before the R26 fix.
+
+4. Sign-off figures
+===================
+
+The sign-off's bench check passed all eight runs after the merge:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 46 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   figures: bench_overrun_symbols=0 bench_latency_cycles=19340
+
+It was run as ``signoff run --only bench -j 4`` at a load average of 1.6 to 1.9, with rtl_simulation_s at 44.9 s.
+The model check (``python3 model/check.py``) passes all 13 cases.
+
+5. Open points
+==============
+
+The bench took 45 to 55 s in every measurement of this change, at a load average under 2, so it is not under
+40 s, and the merge does not reach a saving of a third.
+No check or frame was dropped, and no pair of the remaining cases can play side by side without changing a register
+of the whole block or a frame of one of them. A shorter bench needs fewer frames or fewer half cycles of impulse
+learning, which changes what the runs check. The bistpower run (32,658 cycles, 0.07 s) is not among the bench's
+runs, and a separate sign-off configuration runs it for BIST power. Cases crossing_reject, d8psk_clean and
+header_impulse belong to no run.
