@@ -116,7 +116,7 @@ diff -ruN a/tb/santee_rx_tb.sv b/tb/santee_rx_tb.sv
            if (p == latency_phase && afe_next[p] == latency_sample)
              latency_start_cycle = cycle + 1;
            if (p == 0)
-@@ -807,6 +808,10 @@
+@@ -822,6 +823,10 @@
      expect_register(REG_CLIP_LEVEL, clip_level_value);
      expect_register(REG_ERASE_THRESHOLD, erase_threshold_value);
      expect_register(REG_NOISE_INIT, noise_init_value);
@@ -127,7 +127,7 @@ diff -ruN a/tb/santee_rx_tb.sv b/tb/santee_rx_tb.sv
    endtask
  
    task automatic start_case(input string name);
-@@ -1123,7 +1128,7 @@
+@@ -1147,7 +1152,7 @@
  
    function automatic logic [15:0] write_mask(input logic [7:0] address);
      case (address)
@@ -136,7 +136,7 @@ diff -ruN a/tb/santee_rx_tb.sv b/tb/santee_rx_tb.sv
        REG_POSITIONS:       return 16'h003F;
        REG_CLIP_LEVEL:      return 16'h0FFF;
        REG_NOISE_INIT:      return 16'h0FFF;
-@@ -1383,6 +1388,7 @@
+@@ -1475,6 +1480,7 @@
      ready_mode         = READY_ALWAYS;
      ready_percent      = 100;
      afe_running        = 1'b0;
@@ -144,7 +144,7 @@ diff -ruN a/tb/santee_rx_tb.sv b/tb/santee_rx_tb.sv
      afe_start_cycle    = 0;
      latency_phase      = -1;
      sample_index       = 0;
-@@ -1429,7 +1435,12 @@
+@@ -1522,7 +1528,12 @@
        end
        "mains": begin
          run_frames("mains50", 1'b1, 0);
