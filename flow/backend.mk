@@ -11,7 +11,7 @@ SIGNOFF_DIR  = build/signoff/full
 CORNERS      = slow typ fast
 MODES        = func shift bist
 
-.PHONY: cts route fill gds views update-views signoff bist-power
+.PHONY: cts route fill gds views update-views signoff bist-power layout-picture
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -28,6 +28,10 @@ $(eval $(call stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route.odb,$(BACKEND_BASE) flow/e
 $(eval $(call stage,6_1_fill,fill,$(FLOW_DIR)/5_3_eco.odb,$(BACKEND_BASE) flow/fill_rules.json flow/fill.tcl))
 
 ROUTER      := $(FLOW_ROUTER)
+
+# The README's picture of the routed layout, 900 pixels wide
+layout-picture: $(FLOW_DIR)/5_3_eco.png
+	magick $< -resize 900x -colors 256 doc/layout.png
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.png
