@@ -138,4 +138,9 @@ set spare_cluster {
 }
 set spare_reach       150.0
 set spare_pitch       200.0
+
+# Clusters are placed after global placement to reach every cell by this
+# much less than spare_reach, because repair and tree buffers added later
+# land up to 11 um beyond the cells of that placement
+set spare_margin      25.0
 set tie_fanout        8

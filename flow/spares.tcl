@@ -31,8 +31,7 @@ proc nearest {x y points} {
 # so that it lies in rows, then more anchors for any cell still out of reach.
 proc spare_anchors {cells} {
     set core [[block] getCoreArea]
-    set margin 10.0
-    set reach [expr {$::spare_reach - $margin}]
+    set reach [expr {$::spare_reach - $::spare_margin}]
     set anchors {}
     for {set x [expr {[microns [$core xMin]] + $::spare_pitch / 2}]} {$x < [microns [$core xMax]]} {set x [expr {$x + $::spare_pitch}]} {
         for {set y [expr {[microns [$core yMin]] + $::spare_pitch / 2}]} {$y < [microns [$core yMax]]} {set y [expr {$y + $::spare_pitch}]} {
