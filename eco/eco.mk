@@ -122,4 +122,4 @@ eco-lef-compare-bad: $(ECO_FINAL)/$(DESIGN).lef
 # ------------------------------------------------------------------
 
 eco-signoff: eco eco-views
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j 8
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j 6

@@ -11,7 +11,7 @@ SIGNOFF_DIR  = build/signoff/full
 CORNERS      = slow typ fast
 MODES        = func shift bist
 
-.PHONY: cts route fill gds views update-views signoff bist-power layout-picture
+.PHONY: cts route fill gds views update-views signoff block-signoff bist-power layout-picture
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -142,13 +142,17 @@ update-views: views
 # Sign-off
 # ------------------------------------------------------------------
 
-# The whole sign-off, then the project's own checks and the ECO's sign-off,
-# stopping at the first failure
+# The ECO's layout, the two whole sign-offs side by side, the own checks
+# and BIST-mode power, stopping at the first failure
 signoff: views
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 8
+	$(MAKE) eco eco-views
+	$(MAKE) -j 2 block-signoff eco-signoff
 	$(MAKE) checks worst-paths
 	$(MAKE) bist-power
-	$(MAKE) eco-signoff
+
+# The frozen design's whole sign-off, which runs beside the ECO's
+block-signoff: views
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 8
 
 # Power and IR drop while the five BIST controllers run together
 BIST_SIGNOFF_DIR = build/signoff/bist
