@@ -10,103 +10,487 @@ santee-rx integration notes
 1 Design
 ========
 
-santee_rx is delivered as one hard block in IHP SG13G2, with its signals on Metal1 to Metal5 and its supply grid on
-Metal5 and TopMetal1. TopMetal2 belongs to the chip. The block holds fifteen SRAM macros, its own power grid, decap,
-spare-cell clusters and metal fill on every layer. Its ports, registers and protocols are given in
-doc/interface.rst, its function and budgets in doc/specification.rst.
+santee_rx is delivered as one flat hard block in IHP SG13G2. It holds fifteen SRAM macros, its own power grid,
+decap, spare-cell clusters and metal fill on every layer. Signals use Metal1 to Metal5 and the grid Metal5 and
+TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are specified in doc/interface.rst and
+the function and budgets in doc/specification.rst.
+
+The measured figures in this document come from the whole sign-off run signoff-final (runs/rebuild.rst) of the
+layout that commit 14fc665 builds. That run passed every check but mutants, whose miss is listed in signoff/pending,
+so it ended in SIGNOFF OPEN and the block is not signed off. The tables of outline, pins, supply taps and scan chains are generated from the final DEF
+into doc/integration_tables.rst by ``make integration-tables`` and are made again whenever the layout is rebuilt.
 
 2 Views
 =======
 
-``make views`` builds the views below from a clean checkout into ``build/flow/final/``. Each timing model comes from
-a session with only its own corner loaded.
+``make views`` builds the hand-off views of the frozen design into ``build/flow/final/``. The files are listed
+below. Each timing model is written in a session with only its own corner's libraries loaded.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 35 65
+   :widths: 34 66
 
    * - File
      - Contents
    * - ``santee_rx.gds``
-     - filled layout, TopMetal2 fill included
+     - filled layout with the TopMetal2 fill (section 5)
    * - ``santee_rx.lef``
-     - abstract with pins, obstructions and supply pins, without the TopMetal2 fill
-   * - ``santee_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - abstract with pins, supply taps and obstructions on Metal1 to TopMetal1, without TopMetal2
    * - ``santee_rx.v``
-     - final netlist with the scan chains and spare cells
-   * - ``santee_rx.spef``
-     - extracted parasitics
+     - final netlist with scan chains and spare cells, without supply connections
+   * - ``santee_rx_pg.v``
+     - the same netlist with the VDD and VSS connections of every cell and macro
+   * - ``santee_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, made on the max, nominal and min
+       parasitics
+   * - ``santee_rx_max.spef``, ``_min.spef``
+     - extracted parasitics at max and min RC, the nominal extraction (``_nom.spef``) with its capacitance scaled by
+       1.12 and 0.88
    * - ``santee_rx_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
-     - constraints by mode, as timed at sign-off
+     - constraints of each mode as timed at sign-off, with propagated clocks
 
-The metal-only ECO that adds the zero-crossing polarity bit is built by ``make eco`` into ``build/eco/`` with the
-same set of files (section 7).
+``make eco-views`` builds the same set of files for the ZC_INVERT ECO into ``build/eco/final/`` and checks that its
+abstract equals the frozen one (section 9).
+``make update-views`` and ``make update-eco-views`` copy the abstracts and timing models into ``views/santee_rx/``
+and ``views/santee_rx_eco/``, where the repository keeps them.
 
-3 Floorplan and pins
-====================
+2.1 Timing models against the layout
+------------------------------------
 
-The outline is a rectangle twice as wide as tall. Its size is given in the README and in the specification,
-section 9. The ports are placed by interface as listed below, on Metal2 along the north and south edges and on
-Metal3 along the east and west edges.
+``make check-models`` times the port paths of each corner's model alone (input setup and hold, clock to output at
+the latest and earliest, the tck ports) and the same paths in flat timing of the final netlist with its SPEF, under
+the func constraints, and compares the slacks. It fails on a difference over 5% of a port budget, or on a model
+more than 10 ps optimistic at the slow corner. The largest difference of each port group on the final layout is
+listed below, as model slack minus flat slack; a positive figure is optimistic.
 
-.. list-table:: Pin edges
+.. list-table:: Largest model-to-layout difference by port group
    :header-rows: 1
-   :widths: 35 20 45
+   :widths: 16 16 16 16 36
+
+   * - Group
+     - slow
+     - typ
+     - fast
+     - Most optimistic, slow
+   * - ``afe*``
+     - -3.7 ps
+     - -3.3 ps
+     - -2.5 ps
+     - +2.9 ps, 0.09% of 3.3 ns
+   * - ``s_axis_*``
+     - -3.9 ps
+     - -4.0 ps
+     - -3.1 ps
+     - +3.1 ps, 0.07% of 4.2 ns
+   * - ``m_axis_*``
+     - -5.2 ps
+     - -4.0 ps
+     - -3.1 ps
+     - +3.6 ps, 0.09% of 4.2 ns
+   * - TAP ports
+     - -7.2 ps
+     - -5.7 ps
+     - -4.4 ps
+     - +5.1 ps, 0.03% of 20 ns
+   * - ``scan_in*``
+     - -4.0 ps
+     - -3.7 ps
+     - -2.8 ps
+     - +3.2 ps, 0.08% of 4.1 ns
+
+Every difference is under 0.2% of its budget. The slow models are optimistic by up to 5.1 ps on some paths, because
+the driving cells' slews fall between the models' table points and the wire at each clock port is lumped into the
+pin. This is listed rather than mended, and the chip should keep 10 ps of margin on the block's ports at the slow
+corner. The models are written from the func constraints only, so they hold no shift or bist arcs, and
+``scan_out*``, gated off in func mode, has none.
+
+3 Outline and pins
+==================
+
+.. include:: integration_tables.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
+
+The ports are placed by interface in the regions below, which the floorplan fixes.
+
+.. list-table:: Pin regions
+   :header-rows: 1
+   :widths: 34 12 54
 
    * - Ports
      - Edge
-     - Note
+     - Region
    * - ``afe0_*``, ``afe1_*``, ``afe2_*``
      - west
-     - phase 0 northmost, so the AFE abuts the block
-   * - ``s_axis_*``, ``m_axis_*``
+     - between the corner macros, in three equal shares with phase 0 northmost, since the AFE abuts the block
+   * - ``s_axis_*``
      - east
-     - the MAC sits across the die
-   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``, ``scan_*``, ``test_mode``
-     - south
-     - test access
+     - the quarter of the core height above the middle
+   * - ``m_axis_*``
+     - east
+     - the quarter of the core height below the middle
    * - ``clk``, ``rst_n``
      - south
-     - near the middle of the edge
+     - 40 um at the end of the south pin gap nearest the middle of the die
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - south
+     - the rest of the south pin gap between u_sb_p2_b and u_nm_p1
+
+The pin placer sets each pin inside its region after global placement, next to the logic it serves, so the bits of
+a bus are not in index order and the places follow the netlist of each build.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
 
 4 Supply
 ========
 
-Each rail (VDD and VSS) must be joined to the chip grid at six TopMetal1 taps, three on the north edge and three on
-the south edge, 10 um wide, at one sixth, one half and five sixths of the core width. The block's grid runs from
-these taps over Metal5 buses along both edges, TopMetal1 straps of 2.2 um at a 75.6 um pitch, Metal5 straps of
-1 um between the rows and of 2 um across the macros' Metal4 supply pins, and Metal1 rails. The static drop limit of
-2% at 1.25 times the peak workload's power is met within the block at 1.6% of the supply at the workload's own power
-(specification, section 9). The chip grid's own drop adds to the block's, so the chip must keep its share of the 2%
-below 2% less the block's measured drop.
+4.1 Taps and grid
+-----------------
 
-BIST mode draws more macro power than the reception workload, because one macro of each of the five shapes can run
-March C- at 120 MHz at once. The specification states both figures. The block's static drop was signed off at the
-workload only.
+Each rail (VDD and VSS) must be joined to the chip grid at all six of its TopMetal1 taps, three on the north edge and
+three on the south edge.
 
-5 TopMetal2 fill
-================
+.. include:: integration_tables.rst
+   :start-after: .. taps-start
+   :end-before: .. taps-end
 
-The kit's density rules include TopMetal2, so the block's GDS carries floating TopMetal2 fill to pass DRC alone. The
-LEF abstract leaves this fill out. The chip must remove the block's TopMetal2 fill and fill TopMetal2 over the block
-with its own, so that its grid and wires can use the layer.
+Inside the block the taps feed Metal5 buses along the north and south core edges. From these the grid runs over
+TopMetal1 vertical straps (2.2 um at a 75.6 um pitch), Metal5 horizontal straps (1 um between the rows and 2 um
+across the macros' Metal4 supply pins) and the Metal1 rails.
 
-6 Clocks, resets and test
-=========================
+4.2 Static IR drop
+------------------
 
-``clk`` must run at 120 MHz (8.333 ns) in reception and memory BIST and at up to 20 MHz during scan shift. ``tck``
-runs at up to 20 MHz, asynchronous to ``clk``. The macro clock pins are fed about 0.7 ns ahead of the register
-leaves inside the block. The port budgets are counted from the mean clock arrival at the port registers, so the chip
-must time the block's ports with the delivered timing models, not with ideal clocks.
+The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload, which is
+1.6% (19.2 mV at 1.20 V) at the workload's own power (specification, section 9.6). santee_rx is one flat level, so
+this whole 1.6% is the block's share, measured with its taps at the nominal supply. The drop of the chip grid up to
+the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-final are listed
+below, at a workload power of 25.6 mW at the typical corner.
 
-``rst_n`` and the MAC must share one reset, as AXI4-Stream requires of ARESETn. ``trst_n`` must rise while TMS is
-held at 1. Scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` and ``test_mode`` at 1;
-``scan_out`` is 0 whenever ``scan_en`` is 0. The tck domain is not scanned.
+.. list-table:: Static IR drop of the block
+   :header-rows: 1
+   :widths: 20 40 40
 
-7 Spare cells and the ECO
-=========================
+   * - Rail
+     - Limit at the workload's power
+     - Worst drop, run signoff-final
+   * - VDD
+     - 1.6%, 19.2 mV
+     - 0.27%, 3.20 mV
+   * - VSS
+     - 1.6%, 19.2 mV
+     - 0.25%, 3.00 mV
 
-Spare clusters of two NAND2, two NOR2, two inverters, one XOR2, one MUX2 and two scan flops, inputs tied, lie within
-150 um of every standard cell. The ZC_INVERT change (CONTROL bit 3) is delivered as a metal-only ECO built from these
-spares. Its GDS keeps every base layer of the frozen GDS, so masks below Metal1 need not be remade.
+Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
+bist-power``, specification section 9.7): with all five controllers running together the block draws 68.7 mW
+and drops 0.56% on VDD and 0.49% on VSS (runs/bist_power.rst). The chip grid must be sized for bist mode too.
+
+5 TopMetal2
+===========
+
+The kit's density rules include TopMetal2, so the block's GDS carries floating TopMetal2 fill (GDS layer 134,
+datatype 22) to pass DRC alone. The fill is 8 um squares at an 11.5 um pitch, kept 5 um inside the die (47.6%
+density). The LEF abstract has neither this fill nor any TopMetal2 obstruction. The chip must remove the block's
+TopMetal2 fill and fill TopMetal2 over the block with its own, so that its grid and wires can use the layer.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods by mode are listed below.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 12 22 22 32
+
+   * - Clock
+     - Port
+     - func and bist
+     - shift
+     - Domain
+   * - clk
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - 50 ns (20 MHz)
+     - datapath, registers, BIST controllers
+   * - tck
+     - ``tck``
+     - 50 ns or more (20 MHz at most)
+     - 50 ns or more
+     - TAP, SIBs and test data registers
+
+The port budgets (AFE 3.3 ns, streams 4.2 ns, TAP 20 ns) are counted from the mean clock arrival at the block's port
+registers, so the chip must time the ports with the delivered timing models and constraints, not with ideal
+clocks. The macro clock pins are fed 0.74 ns ahead of the register leaves on the mean inside the block (make
+clock-report).
+
+6.2 Resets
+----------
+
+Each clock domain has its own reset, listed below. A reset of one domain leaves the other running, so the two may
+be released in either order.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - clk
+     - asynchronous, active low
+     - through a two-stage synchronizer, bypassed while ``test_mode`` is 1
+   * - ``trst_n``
+     - tck
+     - asynchronous, active low
+     - direct, without a synchronizer, with ``tms`` held at 1
+
+The MAC must take the same ``rst_n`` as its ARESETn, because a packet that ``rst_n`` cuts is lost at both ends. The
+release of ``rst_n`` runs as follows while ``clk`` runs:
+
+1. The synchronizer releases the core at the second rising edge of ``clk`` after ``rst_n`` rises.
+2. ``s_axis_tready`` rises at the third edge. Until then neither stream accepts or offers a transfer.
+3. Frame control writes every noise-map word with NOISE_INIT (512 cycles). Symbols completed meanwhile wait in
+   their buffers.
+4. Each phase ignores its samples until its first zero-crossing pulse, which starts its symbol grid.
+
+After ``trst_n`` rises the TAP is in Test-Logic-Reset with IDCODE selected and every SIB closed, and it acts on the
+first rising edge of ``tck``.
+
+7 Modes
+=======
+
+The block has three modes. The table below gives the port settings and how a tester enters each.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 12 10 16 52
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - clk
+     - Entry
+   * - func
+     - 0
+     - 0
+     - 120 MHz
+     - release ``rst_n``. The TAP may stay in reset or select IDCODE or BYPASS.
+   * - shift
+     - 1
+     - 1
+     - 20 MHz
+     - set ``test_mode`` and ``scan_en`` with ``rst_n`` high (section 8.3)
+   * - bist
+     - 0
+     - 0
+     - 120 MHz
+     - from func, load IJTAG_ACCESS, open a SIB and set its controller's start bit (section 8.2)
+
+Capture cycles of scan test run with ``test_mode`` at 1 and ``scan_en`` at 0. They are not a constrained mode of
+their own.
+
+8 Test access
+=============
+
+8.1 TAP and IEEE 1687 network
+-----------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register: IDCODE (0001, selected after reset, 0x0A5EE14B),
+IJTAG_ACCESS (1000) and BYPASS (1111 and every other code). IJTAG_ACCESS places a chain of five segment-insertion
+bits (SIBs) between ``tdi`` and ``tdo``, in the order sb, nm, di, rs, sv from ``tdi``. Each SIB opens the test data
+register (TDR) of one memory BIST controller on its ``tdo`` side. The register layouts are given in
+doc/interface.rst, section 7.
+
+8.2 Memory BIST
+---------------
+
+There is one March C- controller per macro shape. It tests its instances one at a time at 120 MHz with a sticky
+fail bit each. Every instance gets two passes of the six March C- elements, the first with solid words (all-0 and
+all-1) and the second with column stripes (55...55 and AA...AA in hexadecimal). The stripes find coupling between
+two bits of a word at an odd distance, neighbours included. Pairs at an even distance are not covered (W4 in section
+10). The test times after the park are listed below. Controllers started together run at the same time, so all five
+are done 256.350 us after the park.
+
+.. list-table:: BIST test times at 120 MHz
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - SIB
+     - Instances
+     - Cycles
+     - Time
+   * - sb
+     - 6 of 256 x 32
+     - 30,762
+     - 256.350 us
+   * - nm
+     - 3 of 512 x 64
+     - 30,741
+     - 256.175 us
+   * - di
+     - 3 of 512 x 32
+     - 30,741
+     - 256.175 us
+   * - rs
+     - 2 of 256 x 16
+     - 10,254
+     - 85.450 us
+   * - sv
+     - 1 of 64 x 64
+     - 1,287
+     - 10.725 us
+
+A test is run as follows, with ``test_mode`` and ``scan_en`` at 0:
+
+1. Hold ``rst_n`` high and ``m_axis_tready`` high for the whole run. ``rst_n`` voids the result, and the park waits
+   for the output stream to drain.
+2. Load IJTAG_ACCESS and open the SIBs of the chosen controllers with one DR scan of the five SIB bits.
+3. With a second DR scan, set the start bit of each open TDR and keep its SIB bit at 1. A TDR is written only when
+   its SIB was already open during the scan.
+4. The controller asks frame control to park every unit. Frames in progress are dropped, and STATUS[8] is set once
+   the units are idle. The controller then switches its macros to BIST, with one idle cycle on each side.
+5. After the test time, capture the TDR in further DR scans with start kept at 1, until done reads 1. The fail bits
+   then hold the result of each instance.
+6. Clear the start bit. The controller leaves BIST through the same idle cycles, frame control refills the noise
+   maps (512 cycles), clears STATUS[8] and resumes sync search.
+
+Two test bits check the BIST on a good part. The inject bit makes the first instance fail, and the inject_coupling
+bit makes it fail in the stripes pass only, so a test program can check the comparators, the fail bits, the path
+back to the TAP and the stripes pass.
+
+8.3 Scan
+--------
+
+Every clk flop except the first stage of a synchronizer is a scan flop. The tck domain is not scanned, because it is
+the test controller. The chains are stitched in placement order and listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. chains-start
+   :end-before: .. chains-end
+
+The settings for ATPG are listed below.
+
+.. list-table:: Scan test settings
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Port
+     - Shift
+     - Capture
+     - Note
+   * - ``test_mode``
+     - 1
+     - 1
+     - opens every clock gate and bypasses the ``rst_n`` synchronizer
+   * - ``scan_en``
+     - 1
+     - 0
+     - selects the scan inputs of every chain flop
+   * - ``rst_n``
+     - 1
+     - 1 or pulsed
+     - acts directly on the flops while ``test_mode`` is 1
+   * - ``trst_n``
+     - 0
+     - 0
+     - holds the unscanned tck domain, so every BIST start bit stays 0
+   * - ``clk``
+     - up to 20 MHz
+     - up to 20 MHz
+     - the shift mode's period of 50 ns
+
+Each ``scan_out[i]`` is the last flop of chain i gated by ``scan_en``, so it reads 0 during capture. The SRAM
+macros are not bypassed in scan, and their read registers capture unknown data in capture cycles unless the ATPG
+models the macros.
+
+9 ZC_INVERT ECO
+===============
+
+The ECO turns bit 3 of CONTROL (address 0x01), reserved in the frozen design, into ZC_INVERT. The bit resets to 0.
+When it is set, ``afe0_zc``, ``afe1_zc`` and ``afe2_zc`` are inverted ahead of the front ends, so the AFE's
+zero-crossing pulses are active low. With the bit at 0 the block behaves as the frozen design. The change is made in
+metal only, from spare cells (a scan flop, a MUX2, two NAND2 and an inverter beside the configuration registers, and
+one XOR2 beside each AFE zero-crossing flop).
+
+The ECO is built by the commands below. The checkout keeps the frozen sources, and the RTL, bench and interface
+changes are applied as ``eco/zc_invert.patch`` to a copy in ``build/eco/src``.
+
+.. list-table:: ECO commands
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - Result
+   * - ``make eco``
+     - the reference netlist of the patched RTL, the ECO layout made from a copy of the frozen database, its GDS
+       and the base-layer comparison against the frozen GDS (``build/eco/base_layers.rpt``)
+   * - ``make eco-views``
+     - the views of section 2 in ``build/eco/final/``, and the comparison of the abstract with the frozen one
+   * - ``make eco-signoff``
+     - the sign-off of the ECO under ``signoff/santee_rx_eco.toml``
+
+The views of the ECO against the frozen ones are listed below.
+
+.. list-table:: ECO views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against the frozen view
+   * - GDS
+     - equal on every base layer below Metal1, so those masks are kept. The rewired nets change Metal1 to Metal5
+       and their vias, and the fill of Metal1 to Metal5 is drawn again.
+   * - LEF abstract
+     - equal, and ``make eco-views`` fails if it is not
+   * - Netlists
+     - changed, with the spare cells connected
+   * - SPEF
+     - changed on the rerouted nets
+   * - Liberty
+     - made again from the ECO layout, since the ``afe{p}_zc`` inputs now pass an XOR2
+   * - SDC
+     - written from the same constraints
+
+The ECO ended in SIGNOFF PASS with setup slack +0.773 ns and hold slack +0.064 ns (runs/eco_zc_invert.rst).
+
+10 Known weaknesses
+===================
+
+The weaknesses of the design that the chip and its test program must know are listed below. The numbers are those of
+doc/design_review.rst, section 2, which holds the whole list.
+
+.. list-table:: Known weaknesses
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - No.
+     - Weakness
+     - What the chip must allow for
+   * - W1
+     - The sync rule fires on Gaussian noise in about 3 of 10,000 searched symbols.
+     - Each false sync counts one header error in HEADER_ERRORS.
+   * - W2
+     - The header symbol peaks at 47 to 55 times the carrier amplitude, against at most 27 for data symbols.
+     - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level.
+   * - W4
+     - The March C- passes use solid and column-stripe backgrounds, so coupling between two bits of a word at an
+       even distance (bits 0 and 2, for example) is not found.
+     - Such faults escape memory BIST.
+   * - W5
+     - ``rst_n`` during BIST switches the macros out of BIST without the idle cycles.
+     - BIST results are void after ``rst_n``, and ``rst_n`` must stay high during a test.
+   * - W7
+     - The BIST park waits for the RS decoder to go idle.
+     - A stalled output stream delays BIST without limit, so ``m_axis_tready`` must stay high during BIST entry.
+   * - W11
+     - In the model's channel, a DQPSK frame at 0.85 of full scale with CLIP_LEVEL 480 decodes with wrong bytes
+       without any impulse.
+     - CLIP_LEVEL and the AFE's gain must be chosen together for DQPSK, and the specification gives no bound.

@@ -845,8 +845,9 @@ This outline joined the locked limits at RTL freeze (die area at most 3,976,000 
 die, the core origin (30.24, 52.92 um) and the core size as fixed figures from the layout settings, so an RTL
 change or an ECO cannot move the outline, and the floorplan check holds every placed layout to them.
 
-The final layout (run signoff-53) is drawn on this outline. Its standard-cell area is 799,074 um2, so cells and
-macros take 52.6% of the core. The first signed-off layout had a die of 2,857.68 x 1,428.84 um, because its
+The layout of RTL freeze (run signoff-53) took 799,074 um2 of standard cells on this outline, 52.6% of the core.
+The final layout, rebuilt after the changes of findings R24 to R26 with 123 spare clusters (run signoff-final),
+takes 812,176 um2, 52.95% of the core. The first signed-off layout had a die of 2,857.68 x 1,428.84 um, because its
 floorplan assumed 10% of growth for repair after the clock tree where 3.5% was used, and reached 51.6%.
 
 9.2.1 RTL freeze
@@ -988,7 +989,7 @@ power, and the static IR-drop check of the workload does not cover it.
 BIST mode therefore has a power and IR-drop check of its own (signoff/santee_rx_bist.toml, ``make bist-power``). It
 takes the activity of the testbench run bistpower on the final netlist in bist mode, over the 9 us in which all
 five controllers run March C- together at 120 MHz, until the survivor memory's controller is done. The measured
-figures are listed below (run bist-power in runs/).
+figures are listed below, with those of the peak workload from the whole sign-off run signoff-final (runs/).
 
 .. list-table:: BIST-mode power and static IR drop, typical corner
    :header-rows: 1
@@ -998,17 +999,17 @@ figures are listed below (run bist-power in runs/).
      - BIST, five controllers
      - Peak workload
    * - Total power
-     - 67.5 mW
-     - 24.1 mW
+     - 68.7 mW
+     - 25.6 mW
    * - Macro power
      - 46.9 mW
      - 3.3 mW
    * - Static drop, VDD
-     - 6.64 mV (0.55%)
-     - 2.61 mV (0.22%)
+     - 6.76 mV (0.56%)
+     - 3.20 mV (0.27%)
    * - Static drop, VSS
-     - 5.94 mV (0.49%)
-     - 2.59 mV (0.22%)
+     - 5.89 mV (0.49%)
+     - 3.00 mV (0.25%)
 
 Both rails stay under the 1.6% share of section 9.6 in BIST mode, so the grid needs no change and the controllers
 need no staggering. The measured macro power is higher than the 27.0 mW estimate above, and the difference was not
