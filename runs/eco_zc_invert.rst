@@ -188,10 +188,56 @@ The table below sets the ECO's sign-off figures against the frozen layout's run 
      - 0
      - 0
 
-6 Not run or not checked
+6 Final layout
+==============
+
+The frozen layout was rebuilt after the RTL changes of findings R24 to R26 and the larger spare margin
+(runs/rebuild.rst), and ``make eco`` was run again on it (commit 14fc665). The script first stopped, because the
+CONTROL write enable and read select had new synthesis names and the nearest reset branch with room also fed a
+deinterleaver register. Both nets are now found by query from the CONTROL registers (the shared input of the
+next-state gates of the three phase-enable bits, and the AND partner of each bit in the first gate towards the
+response register), and the reset branch must feed configuration registers alone. ``eco/zc_invert.patch`` was
+regenerated at the bench's new line numbers, with the same hunks.
+
+.. code-block:: text
+
+   eco: CONTROL write enable _02602_, read select _02100_
+   eco: register bit in cluster 36, 35 um from the CONTROL logic
+   eco: phase 0 XOR in cluster 105, 91 um from its flop
+   eco: phase 1 XOR in cluster 15, 59 um from its flop
+   eco: phase 2 XOR in cluster 115, 75 um from its flop
+   eco: 23 nets rerouted
+   zc_invert: slow setup WNS 0.900 TNS 0.00, hold WNS 0.077 TNS 0.00
+   base layers: PASS, 12 layers equal
+   abstract: build/eco/final/santee_rx.lef equals build/flow/final/santee_rx.lef
+
+The spares used are those of section 2 in clusters 36 (register, MUX2, both NAND2 and the inverter), 105, 15 and
+115 (the XOR2 of phases 0, 1 and 2). The whole sign-off ran with ``--record`` (run signoff-eco-final, beside the
+frozen design's run) and wrote the ECO's row of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 318 s
+   PASS  frozen       9 of 9 items passed, 346 s
+   PASS  lvs          14 of 14 items passed, 1110 s
+   PASS  equiv        6 of 6 items passed, 1366 s
+   PASS  drc          3 of 3 items passed, 4451 s
+   FAIL  mutants      1 of 2 items passed, 4538 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL santee_rx-eco (not signed off): 30 passed; failed: mutants; not applicable: levels, faults, record
+
+Every check but mutants passed, with setup slack +0.782 ns, hold slack +0.060 ns and the frozen design's cell area
+of 812,176 um2. The mutants check has the frozen design's draw and survivors. Its miss failed the run rather than
+leaving it open, because the row of signoff/pending named only ``santee_rx``, which covers the variants of
+``signoff/santee_rx.toml`` and not the ECO's configuration; the row ``santee_rx-eco:mutants:all`` was added after
+this run.
+
+7 Not run or not checked
 ========================
 
 The rtl check rests 120 of 22,028 compare points on 20,000 random cycles (the demapper's multiplier), as it does
 for the frozen design. ``make eco-compare-bad`` was run on the ECO of the earlier layout only. The bench's runs
-took 46 s under the load of a second sign-off run, over the 40 s budget, which the check reports as a note. No row
-of ``signoff/pending`` is needed.
+took 46 s under the load of a second sign-off run, over the 40 s budget, which the check reports as a note. On the
+final layout the mutants check shares the frozen design's miss, which the row ``santee_rx:mutants:all`` of
+``signoff/pending`` covers for the ECO as well.

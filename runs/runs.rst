@@ -117,6 +117,44 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 48,841 cells, 799,074 um2
+   * - signoff-rebuild
+     - 3b1a5fd
+     - whole sign-off run with --record after the RTL changes of R24 to R26, OPEN (mutants); superseded, since the
+       own spare-reach check failed at 150.7 um
+     - +0.547
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 48,865 cells, 802,827 um2
+   * - signoff-final
+     - 14fc665
+     - whole sign-off run with --record on the rebuilt layout with 123 spare clusters, OPEN (mutants)
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
+   * - signoff-eco-final
+     - 14fc665
+     - ZC_INVERT metal-only ECO on the final layout, whole sign-off run with --record, FAIL on mutants alone
+       (the pending row for the ECO's name was added after it)
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
+   * - bist-power
+     - 14fc665
+     - power and IR drop in bist mode, all five controllers running, PASS (--only power,ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68.7 mW, 0.56% VDD drop
 
 2 Records
 =========
@@ -134,3 +172,9 @@ The records below each describe a run that decided something.
    signoff_53
    eco_zc_invert
    equivalence
+   mutants
+   bench_time
+   fourstate
+   rebuild
+   worst_paths
+   bist_power

@@ -11,45 +11,57 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-The table gives each target of the specification against the last whole sign-off run (`signoff-53` in
-`runs/runs.rst`: SIGNOFF PASS on the layout built by the scripts of commit e92ef2c, RTL frozen at 488a4dd) and the
-project's own checks on the same layout.
+The table gives each target of the specification against the whole sign-off run `signoff-final` (`runs/runs.rst`,
+`runs/rebuild.rst`) on the layout that commit 14fc665 builds from the RTL of commit f9f749f, and the project's own
+checks on the same layout. The run ends in SIGNOFF OPEN: every check passes except mutants, whose miss is listed in
+`signoff/pending` (see State).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.774 ns slack | sign-off `slack` |
-| Scan shift, setup at the slow corner | 50 ns | +4.304 ns slack | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.064 ns slack (fast corner) | sign-off `slack` |
+| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.782 ns slack | sign-off `slack` |
+| Scan shift, setup at the slow corner | 50 ns | +4.323 ns slack | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.060 ns slack (fast corner) | sign-off `slack` |
 | TCK | 50 ns, asynchronous to clk | met in every mode | sign-off `slack` |
-| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.103 ns | sign-off `sdc`, `clocks` |
+| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.078 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
-| Static IR drop, each rail | 1.6% at the workload's power | 0.22% VDD, 0.20% VSS (24.1 mW) | sign-off `power`, `ir` |
-| Utilization, cells and macros over the core | 53% | 52.6% | sign-off `placement`, `make utilization` |
-| Outline | 2:1 rectangle | die 2,819.88 x 1,409.94 um, core 2,759.04 x 1,304.10 um | sign-off `placement` |
-| Size | about 31,000 instances, ceiling 62,000 | 38,223 synthesized cells (36,541 logic cells), 48,841 placed | sign-off `size`, `placement` |
+| Static IR drop, each rail | 1.6% at the workload's power | 0.27% VDD, 0.25% VSS (25.6 mW) | sign-off `power`, `ir` |
+| Static IR drop in memory BIST | 1.6% at the same check | 0.56% VDD, 0.49% VSS (68.7 mW) | `make bist-power` (`runs/bist_power.rst`) |
+| Utilization, cells and macros over the core | 53% | 52.95% | sign-off `placement`, `make utilization` |
+| Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,819.88 x 1,409.94 um (3,975,862 um2), core 2,759.04 x 1,304.10 um | sign-off `placement`, `goals` |
+| Size | about 31,000 instances, ceiling 62,000 | 38,554 synthesized cells (36,773 logic cells), 49,450 placed | sign-off `size`, `placement` |
 | DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Spare clusters | within 150 um of every cell | 140.7 um at most | `make spare-reach` |
-| SRAM clock ahead of the register leaves | about 0.7 ns | 0.753 ns on the mean | `make clock-report` |
-| Scan chains | 8, every chain shifts | 8 chains of 786 or 787 flops | `make scan-shift` |
+| Spare clusters | within 150 um of every cell | 125.7 um at most, 123 clusters | `make spare-reach` |
+| SRAM clock ahead of the register leaves | about 0.7 ns | 0.741 ns on the mean | `make clock-report` |
+| Scan chains | 8, every chain shifts | 8 chains of 789 or 790 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 26 of 30 and 19 of 20; 97.0% lines, 94.6% branches | sign-off `mutants`, `coverage` |
+| Timing models against the layout | within 5% of each port budget | within 0.2%, at most 5.1 ps optimistic at slow | `make check-models` |
+| Coverage | 90% of lines and branches | 97.1% lines, 94.7% branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 19 of 20 | sign-off `mutants` |
+| Bench time | 40 s for all runs | about 45 s unloaded, 61 s beside a second sign-off run (open) | sign-off `bench` |
 
 ## State
 
-The frozen design is signed off: the whole run `signoff-53` ends in SIGNOFF PASS (`runs/signoff_53.rst`), and the
-own checks pass. The figures above come from that run. RTL freeze was declared at commit 488a4dd; from then on an
-RTL change needs a reason from a report, a review or a failing test. ACS_UNITS is 8 (`runs/acs_units.rst`).
+The block is **not signed off**. The whole sign-off of the frozen design (`signoff-final`) ends in SIGNOFF OPEN,
+and that of the ZC_INVERT ECO (`signoff-eco-final`) failed on the same single check before its pending row was
+added: the mutants check catches 25 of 30 mutants of its draw over all modules against a bar of 26. Of the five
+survivors, one needs 65,503 header errors to show and four change no port for any input that the specification
+allows (`runs/mutants.rst`); the miss stands in `signoff/pending` for both configurations. Every other check of both
+configurations passes, and the own checks pass. `make signoff` from a fresh clone is recorded in
+`runs/clean_signoff.rst`.
 
-The metal-only ECO that adds the zero-crossing polarity bit (CONTROL bit 3, ZC_INVERT) is built by `make eco`
-from eight spare cells and ends in SIGNOFF PASS under its own configuration `signoff/santee_rx_eco.toml`, with its
-GDS equal to the frozen GDS on every base layer (`runs/eco_zc_invert.rst`). `make signoff` rebuilds both from a
-clean checkout and runs the sign-off command and the own checks; it was run here in parts, not end to end.
+After RTL freeze three changes were made, each with its review finding (`doc/design_review.rst`): the RS decoder
+drops more than 14 erasure flags and decodes errors-only (R24, formerly W3), accepts a flagged decoding only with
+two syndromes to spare and otherwise repeats it errors-only (R26), and the memory BIST runs a second March C- pass
+with column stripes and a second inject bit (R25, formerly W4). The layout was rebuilt from synthesis on the
+outline fixed at RTL freeze (`runs/rebuild.rst`), and the metal-only ECO was made again on it
+(`runs/eco_zc_invert.rst`). BIST-mode power and IR drop were measured (`runs/bist_power.rst`).
 
-Open: the bench takes 29 to 46 s in all depending on machine load, against a 40 s aim. Equivalence of the placed
-netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings unchecked. The block is
-38,223 cells against the planned 31,000. Known weaknesses of the design are listed in `doc/design_review.rst`,
-section 2.
+Open: the mutants bar (above), the bench time (about 45 s against 40 s, `runs/bench_time.rst`), equivalence of the
+placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings unchecked, the block
+is 38,554 cells against the planned 31,000, and the known weaknesses W1, W2, W4 to W7 and W9 to W11 of
+`doc/design_review.rst`, section 2. Release 1.0 was not made, because a release run of the sign-off allows no open
+item.
 
 ## Layout of the repository
 
@@ -61,8 +73,9 @@ section 2.
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to GDS and views |
-| `scripts/` | own checks (floorplan, scan, reset, utilization, clock tree, spare reach) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | own checks (floorplan, scan, reset, four-state bench, utilization, clock tree, spare reach, timing models, worst paths, integration tables) |
+| `signoff/` | sign-off configurations (block, ECO, BIST power), the locked limits and the pending list |
+| `views/` | committed LEF abstracts and Liberty models of the frozen design and the ECO |
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | the metal-only ECO: RTL patch, layout script and base-layer comparison |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -71,18 +84,23 @@ section 2.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, Python 3 with NumPy and the
-IHP SG13G2 PDK in `$PDK_ROOT`.
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, ImageMagick (for the
+README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, synthesis, the flow through global placement, equivalence of its netlist, the early sign-off run and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, synthesis, the flow through detailed placement, equivalence of its netlist, the early sign-off run and the floorplan check |
 | `make place` | synthesis and the layout stages through detailed placement, timing and picture |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets and the fixed outline |
 | `make gds views` | the back end through the filled GDS, and the hand-off views in `build/flow/final/` |
-| `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach |
-| `make eco` | the ZC_INVERT metal-only ECO on the frozen layout, in `build/eco/` |
-| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the ECO's sign-off |
+| `make eco eco-views` | the ZC_INVERT metal-only ECO on the frozen layout and its views, in `build/eco/` |
+| `make update-views update-eco-views` | copies the abstracts and timing models into `views/` |
+| `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models |
+| `make fourstate` | every bench run in four states on the RTL and the final netlist |
+| `make worst-paths` | the ten worst setup and hold endpoints with their class |
+| `make bist-power` | power and static IR drop with all five BIST controllers running |
+| `make integration-tables` | the layout tables of the integration notes, from the final DEF |
+| `make signoff` | everything from a clean checkout: both layouts, both whole sign-offs side by side, the own checks, the worst paths and BIST-mode power |
 | `python3 model/check.py` | runs the reference model on every case |
