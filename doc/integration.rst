@@ -17,8 +17,9 @@ the function and budgets in doc/specification.rst.
 
 The measured figures in this document come from the whole sign-off run signoff-final (runs/rebuild.rst) of the
 layout that commit 14fc665 builds. That run passed every check but mutants, whose miss is listed in signoff/pending,
-so it ended in SIGNOFF OPEN and the block is not signed off. The tables of outline, pins, supply taps and scan chains are generated from the final DEF
-into doc/integration_tables.rst by ``make integration-tables`` and are made again whenever the layout is rebuilt.
+so it ended in SIGNOFF OPEN and the block is not signed off. The tables of outline, pins, supply taps and scan
+chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
+again whenever the layout is rebuilt.
 
 2 Views
 =======
@@ -459,7 +460,8 @@ The views of the ECO against the frozen ones are listed below.
    * - SDC
      - written from the same constraints
 
-The ECO ended in SIGNOFF PASS with setup slack +0.773 ns and hold slack +0.064 ns (runs/eco_zc_invert.rst).
+The ECO's whole sign-off on the final layout (run signoff-eco-final) passed every check but mutants, which has the
+frozen design's draw and miss, with setup slack +0.782 ns and hold slack +0.060 ns (runs/eco_zc_invert.rst).
 
 10 Known weaknesses
 ===================

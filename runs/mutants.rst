@@ -133,3 +133,18 @@ No test can raise the first draw to 26 of 30. Mutant 20 needs 65,503 header erro
 port. The miss stands in ``signoff/pending`` under ``santee_rx:mutants:all`` with its figure, and the README says
 that the block is not signed off while it stands. Mutant 24 sits in the scaling of locator coefficient 15, which
 cannot change an output since the limit of 14 flags (review finding R26); that logic is listed as a known weakness.
+
+Longer proofs
+=============
+
+The proof step of the mutants check gave each survivor about 20 s of processor time at the configuration's
+patience of 4, and each ended without an answer. A copy of the configuration with patience 16, kept in the build
+folder and not committed, ran the mutants check alone on the final RTL (commit 117d289, 54 minutes at three jobs).
+It drew the same 30 mutants and proved none of the survivors equivalent:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3259 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The configuration keeps patience 4, since the longer proofs decided nothing.

@@ -155,6 +155,16 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - 68.7 mW, 0.56% VDD drop
+   * - clean-signoff
+     - 117d289
+     - make signoff from a fresh clone with an empty build folder: both whole sign-offs OPEN (mutants), record
+       passes, own checks pass
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
 
 2 Records
 =========
@@ -178,3 +188,4 @@ The records below each describe a run that decided something.
    rebuild
    worst_paths
    bist_power
+   clean_signoff

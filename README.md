@@ -47,8 +47,8 @@ and that of the ZC_INVERT ECO (`signoff-eco-final`) failed on the same single ch
 added: the mutants check catches 25 of 30 mutants of its draw over all modules against a bar of 26. Of the five
 survivors, one needs 65,503 header errors to show and four change no port for any input that the specification
 allows (`runs/mutants.rst`); the miss stands in `signoff/pending` for both configurations. Every other check of both
-configurations passes, and the own checks pass. `make signoff` from a fresh clone is recorded in
-`runs/clean_signoff.rst`.
+configurations passes, and the own checks pass. `make signoff` from a fresh clone of commit 117d289 with an empty
+build folder repeated both sign-offs with the record check passing, in 84 minutes (`runs/clean_signoff.rst`).
 
 After RTL freeze three changes were made, each with its review finding (`doc/design_review.rst`): the RS decoder
 drops more than 14 erasure flags and decodes errors-only (R24, formerly W3), accepts a flagged decoding only with
