@@ -11,12 +11,13 @@ santee-rx plan review
 ==========
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below keeps its
-number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and
-the requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a
-review of those two changes against the requirements and the amended plan. The test column names the bench run (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off
-check that covers the finding. The status column says whether that test has been run and passed on the frozen RTL
-(commit 488a4dd): "passes" means it passed in the whole sign-off run signoff-record (runs/runs.rst), which runs
-every bench run, or in the named own check on the same layout.
+number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and the
+requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a review
+of those two changes against the requirements and the amended plan. The test column names the bench run
+(``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
+whether that test has been run and passed on the final RTL (commit f9f749f): "passes" means it passed in the whole
+sign-off run signoff-final (runs/runs.rst), which runs every bench run, or in the named own check on the same
+layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -195,7 +196,7 @@ every bench run, or in the named own check on the same layout.
        (specification, section 3.8, limit as amended by R26). RTL change after freeze.
      - ``rslimits`` with case ``dropped_flags`` phase 0 (8 byte errors, 64 flags, corrected; the frozen RTL fails it) and
        case ``rslimits`` phase 1 (64 flags, 9 errors, uncorrectable)
-     - passes in Verilator
+     - passes
    * - R25
      - March C- with solid backgrounds alone leaves coupling between bits of one word untested in all fifteen macros
        (formerly weakness W4).
@@ -204,7 +205,7 @@ every bench run, or in the named own check on the same layout.
        (inject_coupling) copies write-data bit 1 into bit 0 of the first instance, a fault that only the stripes
        find. RTL change after freeze; the test time per controller doubles (specification, section 8).
      - ``tap`` (inject_coupling fails the first instance of each controller only) and ``bistpower``
-     - passes in Verilator
+     - passes
    * - R26
      - With exactly 16 flags (blanked DQPSK data symbols 0 and 4 at the reset threshold) and one unflagged byte
        error, Berlekamp-Massey has no syndrome left as a check: the decoder fills the flagged bytes to the codeword
@@ -214,7 +215,7 @@ every bench run, or in the named own check on the same layout.
        are dropped, and a rejected flagged decoding is repeated errors-only. RTL change after freeze.
      - ``rslimits`` with cases ``dropped_flags`` phase 1 (16 flags and one error, corrected) and ``erasure_limit`` (16
        flags and 16 errors, uncorrectable); the RTL of R24 fails both
-     - passes in Verilator
+     - passes
    * - R27
      - The bytes and marks of an uncorrectable codeword were given three ways (every byte marked, byte 238 marked,
        corrections added at roots).
@@ -222,7 +223,7 @@ every bench run, or in the named own check on the same layout.
      - Section 3.8 follows the interface: tuser on byte 238, bytes as received, corrections only for an accepted
        decoding.
      - ``rslimits`` (uncorrectable codewords compared byte by byte with their marks)
-     - passes in Verilator
+     - passes
    * - R28
      - The latency table kept the RS figure of a decoding without dropped flags, and section 6 left the inject bits
        out of the crossings.
@@ -230,7 +231,7 @@ every bench run, or in the named own check on the same layout.
      - Section 9.5 takes the worst case of a rejected flagged decoding (1,543 cycles, total 20,811 at ACS_UNITS = 8),
        and section 6 names the inject bits.
      - ``latency``; sign-off ``crossings``
-     - latency passes in Verilator; crossings in the next sign-off run
+     - passes
    * - R29
      - The inject bits were said to act on every write and to prove that the stripes pass runs, and neighbouring bit
        positions were taken for neighbouring cells.
@@ -238,7 +239,7 @@ every bench run, or in the named own check on the same layout.
      - Sections 8 and the interface say that inject_coupling acts on BIST writes only, is set with start, and shows
        the stripes pass only with inject clear, and that bit positions need not be neighbouring cells.
      - ``tap`` (inject_coupling alone, inject alone, clean run)
-     - passes in Verilator
+     - passes
 
 2 Known weaknesses
 ==================

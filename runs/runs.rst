@@ -189,3 +189,4 @@ The records below each describe a run that decided something.
    worst_paths
    bist_power
    clean_signoff
+   flag_cases
