@@ -264,7 +264,7 @@ stays listed until a change and a test close it.
      - Each false sync costs one counted header error. An energy floor on E would remove most of them.
    * - W2
      - Most header bits are constant, so the header symbol peaks at 47 to 55 times the carrier amplitude against at
-       most 27 for data symbols.
+       most 27 for data symbols, except the last data symbol of a DQPSK block, whose padding peaks at 40 (W11).
      - Transmitter model
      - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level. Scrambling the header would
        change the frame format.
@@ -298,8 +298,19 @@ stays listed until a change and a test close it.
      - Logic that serves no function remains in the RS solver, and one mutant in it cannot be caught, so the mutants
        check misses its bar by one (signoff/pending).
    * - W11
-     - In the model's channel, a DQPSK frame at 0.85 of full scale with CLIP_LEVEL 480 decodes with 124 wrong
-       bytes without any impulse, and at 0.95 without error. The cause was not analysed.
-     - Case generator (dropped_flags, phase 1)
-     - The settings of level and CLIP_LEVEL under which DQPSK decodes are not bounded. Case dropped_flags sends its
-       DQPSK frame (phase 1) at 0.95.
+     - The soft values scale with the square of the carrier amplitude and with the derotation gain g = abs(R) / 1024,
+       which the normalisation of R leaves anywhere from 0.5 to 1.42, while the noise estimate that weights them
+       stays near NOISE_INIT through the first frame after a fill. At NOISE_INIT 64 and g = 0.5, carriers below 14
+       LSB (DQPSK, D8PSK) or 12 LSB (DBPSK) give soft values of mostly 0 and -1, and the Viterbi decoder fails with
+       every hard decision right. A DQPSK frame at 0.85 of CLIP_LEVEL 480 has 10.2 LSB carriers, because the padding
+       of its last data symbol peaks at 40 times the carrier amplitude, and g = 0.64 there (114 wrong bytes), while
+       0.95 gets g = 0.80 and decodes. Model and RTL agree on the failing frame.
+     - Case generator (dropped_flags, phase 1); cause found in the model, with the RTL run on the failing frame
+       (runs/w11_levels.rst)
+     - The first frames after a fill need the carrier levels of specification section 9.9, which a DQPSK frame
+       below CLIP_LEVEL 480 cannot reach at NOISE_INIT 64, so a MAC with such a CLIP_LEVEL writes NOISE_INIT 16.
+       Fix candidate for the next release: the first DATA update of each slot after a fill takes the measured
+       error as N (one flag a slot, or one of the unused bits 63 to 60 of each word, and a 12-bit multiplexer in
+       the update). In the model it decodes every level swept. It changes the model-derived outputs of cases
+       low_snr, mains50 and mains60, which would be regenerated: phase 2 of mains50, whose grid lies 40 samples
+       off, becomes uncorrectable, and phase 2 of mains60 (-40 samples) becomes correctable.

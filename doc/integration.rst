@@ -480,7 +480,8 @@ doc/design_review.rst, section 2, which holds the whole list.
      - The sync rule fires on Gaussian noise in about 3 of 10,000 searched symbols.
      - Each false sync counts one header error in HEADER_ERRORS.
    * - W2
-     - The header symbol peaks at 47 to 55 times the carrier amplitude, against at most 27 for data symbols.
+     - The header symbol peaks at 47 to 55 times the carrier amplitude, against at most 27 for data symbols (40 for
+       the padded last data symbol of a DQPSK block).
      - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level.
    * - W4
      - The March C- passes use solid and column-stripe backgrounds, so coupling between two bits of a word at an
@@ -493,6 +494,7 @@ doc/design_review.rst, section 2, which holds the whole list.
      - The BIST park waits for the RS decoder to go idle.
      - A stalled output stream delays BIST without limit, so ``m_axis_tready`` must stay high during BIST entry.
    * - W11
-     - In the model's channel, a DQPSK frame at 0.85 of full scale with CLIP_LEVEL 480 decodes with wrong bytes
-       without any impulse.
-     - CLIP_LEVEL and the AFE's gain must be chosen together for DQPSK, and the specification gives no bound.
+     - Through the first frame after a noise-map fill, weak carriers give soft values of mostly 0, so a DQPSK frame
+       below CLIP_LEVEL 480 fails to decode at the reset NOISE_INIT of 64.
+     - The carrier levels of specification section 9.9. A MAC that sets CLIP_LEVEL below 560 for DQPSK writes
+       NOISE_INIT 16 after each reset.

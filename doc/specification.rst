@@ -1093,6 +1093,82 @@ The test cases below cover the flagged limits, each on phase 0 unless named.
      - 4, unflagged
      - 2e + f = 16 not accepted, corrected errors-only
 
+9.9 Input level and NOISE_INIT
+------------------------------
+
+The soft values grow with the square of the carrier amplitude, and the noise estimate that weights them starts at
+NOISE_INIT after every fill of the noise maps. A carrier of amplitude a (in LSB of the AFE samples) gives a bin of
+about 4a and a product z of about a^2 / 4. Derotation scales z by g = abs(R) / 1024. Only the larger part of R is
+normalised into 512 to 1,023 (section 3.4), so g lies between 0.5 and 1.42 and changes from frame to frame with the
+magnitude and angle of the sync correlation, not steadily with the level. Each DATA job moves the estimate N of its
+slot and carrier one eighth of the way to the measured error, and a slot holds one or two symbols a half cycle.
+From the reset value of 64 and a small error, N is 56, 49, 43, 38 and 33 after the first five updates, so the shift
+stays 4 for the first five data symbols of each slot after a fill, which covers a whole DQPSK or D8PSK frame. A metric below 16 then gives a soft value of 0 when positive and
+-1 when negative, and once about half of the soft values are 0 the Viterbi decoder loses the path, although every
+hard decision is right.
+
+The smallest carrier amplitudes at which a clean frame (30 dB, no impulses) decodes without a wrong byte as the
+first frame after a fill are listed below, with g held at its worst case of 0.5 in the model (runs/w11_levels.rst).
+With a larger g a frame decodes at a lower amplitude, so below these figures the outcome depends on the frame.
+Frames that follow in the same slots move N toward the measured error, and this was not analysed.
+
+.. list-table:: Smallest carrier amplitude for the first frame after a fill (LSB)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - NOISE_INIT
+     - DBPSK
+     - DQPSK
+     - D8PSK
+   * - 64 (reset)
+     - 12
+     - 14
+     - 14
+   * - 32
+     - 8
+     - 10
+     - 10
+   * - 16
+     - 6
+     - 7
+     - 7
+
+A frame's samples stay below CLIP_LEVEL when its carriers stay below CLIP_LEVEL divided by the frame's ratio of
+peak to carrier amplitude. That ratio is about 21.5 for DBPSK and 23 for D8PSK, and 40 for DQPSK. The last data
+symbol of a DQPSK block carries the 80 padding positions of section 2.6, and their 40 carriers, all stepped by
+45 degrees, add in phase. At CLIP_LEVEL 480 a DQPSK frame below the clipping level therefore has carriers of at
+most 12 LSB, less than the 14 LSB that NOISE_INIT 64 needs. The table below gives the smallest frame peak, as a
+fraction of CLIP_LEVEL, at which each modulation decodes the first frame after a fill.
+
+.. list-table:: Smallest frame peak over CLIP_LEVEL for the first frame after a fill
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - CLIP_LEVEL, NOISE_INIT
+     - DBPSK
+     - DQPSK
+     - D8PSK
+   * - 1,600, 64 (both reset)
+     - 0.17
+     - 0.35
+     - 0.21
+   * - 480, 64
+     - 0.54
+     - none below 1.0
+     - 0.68
+   * - 480, 16
+     - 0.27
+     - 0.59
+     - 0.34
+
+A MAC that receives DQPSK frames with CLIP_LEVEL below 560 must write NOISE_INIT 16 after each reset. A low
+NOISE_INIT also gives more weight to poor symbols after a fill. At NOISE_INIT 16 the model leaves the codeword of
+test case mains50, phase 2, whose grid lies 40 samples off, uncorrectable, where it corrects it at 64.
+
+In test case dropped_flags, phase 1 sends its DQPSK frame at 0.95 of CLIP_LEVEL 480 with NOISE_INIT 64, below the
+bound. It decodes because the re-sync symbol ahead of its data gives g = 0.80. The same frame at 0.85 gets g = 0.64
+and does not decode.
+
 10 References
 =============
 

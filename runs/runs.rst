@@ -190,3 +190,4 @@ The records below each describe a run that decided something.
    bist_power
    clean_signoff
    flag_cases
+   w11_levels
