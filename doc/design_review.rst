@@ -17,7 +17,7 @@ of those two changes against the requirements and the amended plan. The test col
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
 whether that test has been run and passed on the final RTL (commit f9f749f): "passes" means it passed in the whole
 sign-off run signoff-final (runs/runs.rst), which runs every bench run, or in the named own check on the same
-layout.
+layout, and again in the release runs of release 1.0 (runs/release_1_0.rst).
 
 .. list-table:: Review findings
    :header-rows: 1

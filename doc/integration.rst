@@ -16,8 +16,10 @@ TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are
 the function and budgets in doc/specification.rst.
 
 The measured figures in this document come from the whole sign-off run signoff-final (runs/rebuild.rst) of the
-layout that commit 14fc665 builds. That run passed every check but mutants, whose miss is listed in signoff/pending,
-so it ended in SIGNOFF OPEN and the block is not signed off. The tables of outline, pins, supply taps and scan
+layout that commit 14fc665 builds. The release runs of release 1.0 (runs/release_1_0.rst) rebuilt the same layout
+from a fresh clone and gave the same figures. Every check passed but mutants, whose miss is listed in
+signoff/pending, so the runs ended in SIGNOFF OPEN, and in SIGNOFF FAIL with the release bars, and the block is not
+signed off. The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
 

@@ -1101,11 +1101,11 @@ NOISE_INIT after every fill of the noise maps. A carrier of amplitude a (in LSB 
 about 4a and a product z of about a^2 / 4. Derotation scales z by g = abs(R) / 1024. Only the larger part of R is
 normalised into 512 to 1,023 (section 3.4), so g lies between 0.5 and 1.42 and changes from frame to frame with the
 magnitude and angle of the sync correlation, not steadily with the level. Each DATA job moves the estimate N of its
-slot and carrier one eighth of the way to the measured error, and a slot holds one or two symbols a half cycle.
-From the reset value of 64 and a small error, N is 56, 49, 43, 38 and 33 after the first five updates, so the shift
-stays 4 for the first five data symbols of each slot after a fill, which covers a whole DQPSK or D8PSK frame. A metric below 16 then gives a soft value of 0 when positive and
--1 when negative, and once about half of the soft values are 0 the Viterbi decoder loses the path, although every
-hard decision is right.
+slot and carrier one eighth of the way to the measured error, and a slot holds one or two symbols a half cycle. From
+the reset value of 64 and a small error, N is 56, 49, 43, 38 and 33 after the first five updates, so the shift stays
+4 for the first five data symbols of each slot after a fill, which covers a whole DQPSK or D8PSK frame. A metric
+below 16 then gives a soft value of 0 when positive and -1 when negative, and once about half of the soft values are
+0 the Viterbi decoder loses the path, although every hard decision is right.
 
 The smallest carrier amplitudes at which a clean frame (30 dB, no impulses) decodes without a wrong byte as the
 first frame after a fill are listed below, with g held at its worst case of 0.5 in the model (runs/w11_levels.rst).
@@ -1133,12 +1133,13 @@ Frames that follow in the same slots move N toward the measured error, and this 
      - 7
      - 7
 
-A frame's samples stay below CLIP_LEVEL when its carriers stay below CLIP_LEVEL divided by the frame's ratio of
-peak to carrier amplitude. That ratio is about 21.5 for DBPSK and 23 for D8PSK, and 40 for DQPSK. The last data
-symbol of a DQPSK block carries the 80 padding positions of section 2.6, and their 40 carriers, all stepped by
-45 degrees, add in phase. At CLIP_LEVEL 480 a DQPSK frame below the clipping level therefore has carriers of at
-most 12 LSB, less than the 14 LSB that NOISE_INIT 64 needs. The table below gives the smallest frame peak, as a
-fraction of CLIP_LEVEL, at which each modulation decodes the first frame after a fill.
+A frame's samples stay below CLIP_LEVEL when its carriers stay below CLIP_LEVEL divided by the frame's ratio of peak
+to carrier amplitude. That ratio was 21.5 for DBPSK and 23.2 for D8PSK in the swept frames, and other payloads reach
+up to 27. For DQPSK it is about 40 whatever the payload, because the last data symbol of a block carries the 80
+padding positions of section 2.6, and their 40 carriers, all stepped by 45 degrees, add in phase. At CLIP_LEVEL 480
+a DQPSK frame below the clipping level therefore has carriers of at most 12 LSB, less than the 14 LSB that
+NOISE_INIT 64 needs. The table below gives the smallest frame peak, as a fraction of CLIP_LEVEL, at which each
+modulation decodes the first frame after a fill, for the ratios of the swept frames.
 
 .. list-table:: Smallest frame peak over CLIP_LEVEL for the first frame after a fill
    :header-rows: 1

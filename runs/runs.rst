@@ -165,6 +165,34 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 49,450 cells, 812,176 um2
+   * - release-signoff
+     - 9888110
+     - release 1.0, make signoff from a fresh clone with an empty build folder: both whole sign-offs OPEN
+       (mutants), record passes, own checks pass, 94 min
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
+   * - release-frozen
+     - 9888110
+     - release 1.0, whole sign-off with --release on the clone's layout, FAIL on mutants alone
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
+   * - release-eco
+     - 9888110
+     - release 1.0, ECO whole sign-off with --release, FAIL on mutants alone
+     - +0.782
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 49,450 cells, 812,176 um2
 
 2 Records
 =========
@@ -191,3 +219,4 @@ The records below each describe a run that decided something.
    clean_signoff
    flag_cases
    w11_levels
+   release_1_0

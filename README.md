@@ -11,10 +11,13 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-The table gives each target of the specification against the whole sign-off run `signoff-final` (`runs/runs.rst`,
-`runs/rebuild.rst`) on the layout that commit 14fc665 builds from the RTL of commit f9f749f, and the project's own
-checks on the same layout. The run ends in SIGNOFF OPEN: every check passes except mutants, whose miss is listed in
-`signoff/pending` (see State).
+Release 1.0 is the commit that adds `runs/release_1_0.rst`, tagged `v1.0` in this repository. Its flow, bench and
+sign-off inputs are those of commit 9888110, from which the release runs were made in a fresh clone. The table
+gives each target of the specification against the release run `release-signoff` (`make signoff` end to end,
+`runs/release_1_0.rst`), on the layout that the scripts of commit 14fc665 build from the RTL of commit f9f749f,
+with the project's own checks on the same layout. The figures equal those of the earlier run `signoff-final`. Both
+whole sign-offs end in SIGNOFF OPEN: every check passes except mutants, whose miss is listed in `signoff/pending`
+(see State).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,7 +30,7 @@ checks on the same layout. The run ends in SIGNOFF OPEN: every check passes exce
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
 | Static IR drop, each rail | 1.6% at the workload's power | 0.27% VDD, 0.25% VSS (25.6 mW) | sign-off `power`, `ir` |
 | Static IR drop in memory BIST | 1.6% at the same check | 0.56% VDD, 0.49% VSS (68.7 mW) | `make bist-power` (`runs/bist_power.rst`) |
-| Utilization, cells and macros over the core | 53% | 52.95% | sign-off `placement`, `make utilization` |
+| Utilization, cells and macros over the core | 53% | 52.95%, 52.73% without tap and antenna cells | sign-off `placement`, `make utilization` |
 | Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,819.88 x 1,409.94 um (3,975,862 um2), core 2,759.04 x 1,304.10 um | sign-off `placement`, `goals` |
 | Size | about 31,000 instances, ceiling 62,000 | 38,554 synthesized cells (36,773 logic cells), 49,450 placed | sign-off `size`, `placement` |
 | DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
@@ -38,30 +41,44 @@ checks on the same layout. The run ends in SIGNOFF OPEN: every check passes exce
 | Timing models against the layout | within 5% of each port budget | within 0.2%, at most 5.1 ps optimistic at slow | `make check-models` |
 | Coverage | 90% of lines and branches | 97.1% lines, 94.7% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 19 of 20 | sign-off `mutants` |
-| Bench time | 40 s for all runs | about 45 s unloaded, 61 s beside a second sign-off run (open) | sign-off `bench` |
+| Bench time | 40 s for all runs | 58 to 66 s beside a second sign-off run, about 45 s unloaded (open) | sign-off `bench` |
 
 ## State
 
-The block is **not signed off**. The whole sign-off of the frozen design (`signoff-final`) ends in SIGNOFF OPEN,
-and that of the ZC_INVERT ECO (`signoff-eco-final`) failed on the same single check before its pending row was
-added: the mutants check catches 25 of 30 mutants of its draw over all modules against a bar of 26. Of the five
-survivors, one needs 65,503 header errors to show and four change no port for any input that the specification
-allows (`runs/mutants.rst`); the miss stands in `signoff/pending` for both configurations. Every other check of both
-configurations passes, and the own checks pass. `make signoff` from a fresh clone of commit 117d289 with an empty
-build folder repeated both sign-offs with the record check passing, in 84 minutes (`runs/clean_signoff.rst`).
+The block is **not signed off**. Release 1.0 is handed over from the best routed database with one check open: the
+mutants check catches 25 of 30 mutants of its draw over all modules against a bar of 26, for the frozen design and
+the ZC_INVERT ECO alike. Of the five survivors, one needs 65,503 header errors to show and four change no port for
+any input that the specification allows (`runs/mutants.rst`). Three attempts are on record there: new checks, the
+analysis of each survivor, and longer proofs that decided none. The miss stands in `signoff/pending` for both
+configurations, and neither the design nor the draw was changed for it.
 
-After RTL freeze three changes were made, each with its review finding (`doc/design_review.rst`): the RS decoder
-drops more than 14 erasure flags and decodes errors-only (R24, formerly W3), accepts a flagged decoding only with
-two syndromes to spare and otherwise repeats it errors-only (R26), and the memory BIST runs a second March C- pass
-with column stripes and a second inject bit (R25, formerly W4). The layout was rebuilt from synthesis on the
-outline fixed at RTL freeze (`runs/rebuild.rst`), and the metal-only ECO was made again on it
-(`runs/eco_zc_invert.rst`). BIST-mode power and IR drop were measured (`runs/bist_power.rst`).
+The release runs (`runs/release_1_0.rst`) were made from a fresh clone with an empty build folder. `make signoff`
+took 94 minutes and gave SIGNOFF OPEN for both configurations (30 and 31 checks passed, record check passing). Every
+own check passed, the worst paths were those of `runs/worst_paths.rst`, and the IR drop in BIST mode stayed within
+its limit. `signoff run --release`, which allows no open item, ended in SIGNOFF FAIL on mutants alone for both
+configurations, and no other check or release bar failed.
 
-Open: the mutants bar (above), the bench time (about 45 s against 40 s, `runs/bench_time.rst`), equivalence of the
-placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings unchecked, the block
-is 38,554 cells against the planned 31,000, and the known weaknesses W1, W2, W4 to W7 and W9 to W11 of
-`doc/design_review.rst`, section 2. Release 1.0 was not made, because a release run of the sign-off allows no open
-item.
+Closed since RTL freeze, each with its review finding (`doc/design_review.rst`): the RS decoder drops more than 14
+erasure flags and decodes errors-only (R24), accepts a flagged decoding only with 2e + f <= 14 and otherwise
+repeats it errors-only (R26), and the memory BIST runs a second March C- pass with column stripes (R25). The
+layout was rebuilt from synthesis on the fixed outline (`runs/rebuild.rst`), the metal-only ECO was made again on
+it (`runs/eco_zc_invert.rst`), and BIST-mode power and IR drop were measured (`runs/bist_power.rst`). The cause of
+weakness W11 was found (`runs/w11_levels.rst`): through the first frame after a noise-map fill, weak carriers give
+soft values of mostly 0, so a DQPSK frame below CLIP_LEVEL 480 does not decode at the reset NOISE_INIT of 64. The
+specification (section 9.9) now gives the carrier levels and the CLIP_LEVEL and NOISE_INIT settings under which
+each modulation decodes, and the review table names the fix for the next release. Release 1.0 has no RTL change
+for it.
+
+Open:
+
+- the mutants bar, above (`signoff/pending`, rows `santee_rx:mutants:all` and `santee_rx-eco:mutants:all`);
+- the bench time, 58 to 66 s in the release runs against 40 s (`runs/bench_time.rst`);
+- equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck
+  crossings unchecked (`runs/equivalence.rst`), and the sign-off's equivalence check rests 120 of 22,145 compare
+  points (demapper multiplier partial products) on 20,000 random cycles instead of a proof;
+- the block is 38,554 cells against the planned 31,000 (W9);
+- the known weaknesses W1, W2, W4 to W7 and W9 to W11 of `doc/design_review.rst`, section 2, with W11's cause and
+  its fix candidate there.
 
 ## Layout of the repository
 
