@@ -56,6 +56,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 # Build
 # ------------------------------------------------------------------
 
+# Every module kept, for the area report by unit
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+    set_keep_hierarchy -all
+}
+
 read_rtl -top $top {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $stages

@@ -6,6 +6,9 @@
 # Synthesis: script, top, netlist, stages folder, SDC, RTL files
 SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
+# The same synthesis with every module kept, for the area by unit
+AREA_SYNTHESIS = SYNTH_KEEP_HIERARCHY=1 gatesyn --run-record $(AREA_DIR)/run.json tools/synth.tcl
+
 # Place and route; --no-guess stops at a constraint that matches nothing.
 # STA-9760 names the inputs without an input delay: the flow's own check
 # lets only the asynchronous resets through.
