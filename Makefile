@@ -8,6 +8,7 @@ include tools/tools.mk
 DESIGN    = santee_rx
 CI_CORES  = 12
 SYNTH_DIR = build/synth
+AREA_DIR  = build/area
 FLOW_DIR  = build/flow
 STAMP     = scripts/stamp.sh
 
@@ -16,7 +17,7 @@ NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES  = $(wildcard constraints/*.sdc)
 FLOW_BASE  = flow/settings.tcl flow/common.tcl
 
-.PHONY: all ci synth floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad check-outline-bad early picture timing clean FORCE
+.PHONY: all ci synth area floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad check-outline-bad early picture timing clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -32,6 +33,16 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTHESIS) $(DESIGN) $@ $(SYNTH_DIR)/stages constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Cells, registers and area by unit, from a synthesis that keeps every module
+area: $(AREA_DIR)/units.txt
+
+$(AREA_DIR)/units.txt: $(SYNTH_DIR)/inputs.sha256 scripts/area_by_unit.py
+	@mkdir -p $(AREA_DIR)
+	$(AREA_SYNTHESIS) $(DESIGN) $(AREA_DIR)/$(DESIGN).v $(AREA_DIR)/stages constraints/func.sdc $(RTL_FILES) \
+	    > $(AREA_DIR)/synth.log 2>&1 || { tail -20 $(AREA_DIR)/synth.log; exit 1; }
+	python3 scripts/area_by_unit.py $(AREA_DIR)/$(DESIGN).cells.rpt > $@
+	@cat $@
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -125,7 +136,7 @@ ci:
 	$(MAKE) check-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log \
+	rm -rf $(SYNTH_DIR) $(AREA_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log \
 	    $(FLOW_DIR)/*.sha256 $(FLOW_DIR)/*.png $(FLOW_DIR)/*.rpt $(FLOW_DIR)/reports build/equivalence build/equivalence.log
 
 # ------------------------------------------------------------------
