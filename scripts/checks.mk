@@ -18,7 +18,8 @@ CLOCK_DEF       ?= $(LAST_DEF)
 PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
-        clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad
+        clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad \
+        port-trace port-trace-bad
 
 checks: reset-check scan-shift utilization clock-report spare-reach check-models
 
@@ -168,6 +169,35 @@ fourstate-bad:
 	grep -Eq "^tap +netlist +FAIL" $(FOURSTATE_DIR)/bad/summary.txt
 	grep -q "IDCODE after trst_n reads 0a5ee14b" $(FOURSTATE_DIR)/bad/logs/tap.rtl.log
 	grep -q "IDCODE after trst_n reads 0a5ee14b" $(FOURSTATE_DIR)/bad/logs/tap.netlist.log
+
+# ------------------------------------------------------------------
+# Outputs against the last release
+# ------------------------------------------------------------------
+
+# Every +test= run of design.json on the RTL of PORT_TRACE_REFERENCE and on
+# the work tree's RTL, with the same bench; the outputs must agree cycle for
+# cycle in every run
+PORT_TRACE_DIR       = build/port_trace
+PORT_TRACE_REFERENCE ?= v1.0
+
+# $(1) work folder, $(2) change to the work tree's copy
+define run_port_trace
+SIMULATE_RTL='$(call RTL_SIMULATION,sources.f,$(BENCH_TOP))' \
+	    scripts/port_trace.sh $(1) $(PORT_TRACE_REFERENCE) $(2)
+endef
+
+port-trace port-trace-bad: SIMULATION_THREADS = 2
+
+port-trace:
+	$(call run_port_trace,$(PORT_TRACE_DIR))
+
+# The check must find a copy whose scan outputs are tied to 1 in place of
+# 0, which no bench run checks in functional mode
+port-trace-bad:
+	$(call run_port_trace,$(PORT_TRACE_DIR)/bad,"rtl/santee_rx.sv:s/assign scan_out = 8'd0;/assign scan_out = 8'hff;/") \
+	    > $(PORT_TRACE_DIR)/bad.txt; test $$? -eq 1
+	@cat $(PORT_TRACE_DIR)/bad.txt
+	grep -Eq "^config +PASS +PASS +outputs differ" $(PORT_TRACE_DIR)/bad/summary.txt
 
 # ------------------------------------------------------------------
 # Layout tables of the integration notes
