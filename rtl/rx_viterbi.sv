@@ -168,7 +168,7 @@ module rx_viterbi
   logic       second_erased;
   logic [4:0] first_soft;
   logic [4:0] second_soft;
-  logic [4:0] erased_count;
+  logic [3:0] erased_count;
   logic [4:0] erased_total;
   logic [7:0] erased_flags;
 
@@ -206,7 +206,7 @@ module rx_viterbi
     second_erased = (rd_value == SOFT_ERASED);
     first_soft    = first_erased ? 5'd0 : {first_value[3], first_value};
     second_soft   = second_erased ? 5'd0 : {rd_value[3], rd_value};
-    erased_total  = erased_count + 5'(first_erased) + 5'(second_erased);
+    erased_total  = 5'(erased_count) + 5'(first_erased) + 5'(second_erased);
   end
 
   always_ff @(posedge clk) begin
@@ -218,6 +218,7 @@ module rx_viterbi
     end
   end
 
+  // The count holds 14 at most, because it clears in every eighth step.
   // Eight flags suffice: byte j's flag is set in step 8j+7 and read by step 16(j/2)+65 at the latest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,7 +234,7 @@ module rx_viterbi
           erased_count               <= '0;
           erased_flags[step[5:3]]    <= (erased_total >= cfg_erase_threshold);
         end else begin
-          erased_count <= erased_total;
+          erased_count <= erased_total[3:0];
         end
         if (step == LAST_FETCH) begin
           di_release[cw_phase] <= 1'b1;
@@ -246,9 +247,8 @@ module rx_viterbi
   // Add-compare-select
   // ------------------------------------------------------------------
 
-  // States 0..31 are produced before their old metrics are all read, so they wait in staging until the step ends
   logic [63:0][8:0]                 metric;
-  logic [31:0][8:0]                 staging;
+  logic [31:24][8:0]                staging;
   logic [63:0]                      decision;
   logic                             acs_step;
   logic [ACS_UNITS-1:0][8:0]        unit_metric_zero;
@@ -264,6 +264,25 @@ module rx_viterbi
     return {^(register & 7'b1101101), ^(register & 7'b1001111)};
   endfunction
 
+  // The two halves of the units trade states in cycles CYCLES / 2 and CYCLES / 2 + 1
+  function automatic int unit_mask(input int c);
+    return (c / 2 == CYCLES / 4) ? BUTTERFLIES : 0;
+  endfunction
+
+  function automatic int unit_state(input int u, input int c);
+    return ACS_UNITS * c + (u ^ unit_mask(c));
+  endfunction
+
+  function automatic int state_unit(input int x);
+    return (x % ACS_UNITS) ^ unit_mask(x / ACS_UNITS);
+  endfunction
+
+  // Step 1 reads the start metrics (state 0 at 0, the others at -64) in place of the registers, which a job
+  // start therefore leaves as they are
+  logic acs_first;
+
+  assign acs_first = (step == 12'd1);
+
   always_comb begin
     for (int u = 0; u < ACS_UNITS; u++) begin
       unit_metric_zero[u] = '0;
@@ -271,9 +290,14 @@ module rx_viterbi
       unit_branch[u]      = '0;
       for (int c = 0; c < CYCLES; c++) begin
         if (cycle == CYCLE_BITS'(c)) begin
-          unit_metric_zero[u] = metric[BUTTERFLIES * c + u / 2];
-          unit_metric_one[u]  = metric[BUTTERFLIES * c + u / 2 + 32];
-          case (expected_bits(7'(((BUTTERFLIES * c + u / 2) << 1) | (u % 2))))
+          if (!acs_first) begin
+            unit_metric_zero[u] = metric[unit_state(u, c) / 2];
+            unit_metric_one[u]  = metric[unit_state(u, c) / 2 + 32];
+          end else begin
+            unit_metric_zero[u] = (unit_state(u, c) / 2 == 0) ? 9'd0 : METRIC_START;
+            unit_metric_one[u]  = METRIC_START;
+          end
+          case (expected_bits(7'(unit_state(u, c))))
             2'b00:   unit_branch[u] = branch_sum;
             2'b01:   unit_branch[u] = branch_difference;
             2'b10:   unit_branch[u] = branch_negative_difference;
@@ -294,26 +318,65 @@ module rx_viterbi
     );
   end
 
+  // New state x below 32 comes out in cycle x / ACS_UNITS but may overwrite its old metric only in cycle
+  // x / BUTTERFLIES. Until then it waits in the upper metric that its own unit writes in cycle CYCLES / 2 or
+  // the next, once the units have read that metric. The trade of unit halves makes this possible up to state
+  // 23, and states 24 to 31 wait in staging.
+  function automatic int produced(input int x);
+    return x / ACS_UNITS;
+  endfunction
+
+  function automatic int freed(input int x);
+    return x / BUTTERFLIES;
+  endfunction
+
+  function automatic int waited(input int x);
+    return (freed(x) > CYCLES / 2) ? freed(x) : CYCLES / 2;
+  endfunction
+
+  function automatic int slot(input int x);
+    return ACS_UNITS * waited(x) + ((x % ACS_UNITS) ^ BUTTERFLIES);
+  endfunction
+
+  function automatic logic parked(input int x);
+    return (waited(x) <= CYCLES / 2 + 1) && ((slot(x) - 32) / BUTTERFLIES <= produced(x));
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      metric[0] <= '0;
-      for (int x = 1; x < 64; x++) begin
-        metric[x] <= METRIC_START;
-      end
-    end else if (acs_step) begin
+    if (acs_step) begin
       for (int x = 0; x < 64; x++) begin
         if (cycle == CYCLE_BITS'(x / ACS_UNITS)) begin
-          decision[x] <= unit_decision[x % ACS_UNITS];
-          if (x < 32) begin
-            staging[x] <= unit_metric_new[x % ACS_UNITS];
-          end else begin
-            metric[x] <= unit_metric_new[x % ACS_UNITS];
-          end
+          decision[x] <= unit_decision[state_unit(x)];
         end
       end
-      if (cycle == CYCLE_BITS'(CYCLES - 1)) begin
-        for (int x = 0; x < 32; x++) begin
-          metric[x] <= staging[x];
+
+      // Upper states in place
+      for (int x = 32; x < 64; x++) begin
+        if (cycle == CYCLE_BITS'(x / ACS_UNITS)) begin
+          metric[x] <= unit_metric_new[state_unit(x)];
+        end
+      end
+
+      // Lower states, at once or after a wait
+      for (int x = 0; x < 32; x++) begin
+        if (produced(x) == freed(x)) begin
+          if (cycle == CYCLE_BITS'(produced(x))) begin
+            metric[x] <= unit_metric_new[state_unit(x)];
+          end
+        end else if (parked(x)) begin
+          if (cycle == CYCLE_BITS'(produced(x))) begin
+            metric[slot(x)] <= unit_metric_new[state_unit(x)];
+          end
+          if (cycle == CYCLE_BITS'(freed(x))) begin
+            metric[x] <= metric[slot(x)];
+          end
+        end else begin
+          if (cycle == CYCLE_BITS'(produced(x))) begin
+            staging[x] <= unit_metric_new[state_unit(x)];
+          end
+          if (cycle == CYCLE_BITS'(freed(x))) begin
+            metric[x] <= staging[x];
+          end
         end
       end
     end
@@ -329,14 +392,12 @@ module rx_viterbi
 
   assign scan_valid = (state == RUN) && (step[3:0] == 4'd1) && (step >= FIRST_SCAN) && (step <= LAST_SCAN);
 
+  // The search sees the old metrics as the units read them, so in the cycles of the trade its entries come
+  // in the order of the units
   always_comb begin
-    for (int u = 0; u < ACS_UNITS; u++) begin
-      scan_metric[u] = '0;
-      for (int c = 0; c < CYCLES; c++) begin
-        if (cycle == CYCLE_BITS'(c)) begin
-          scan_metric[u] = metric[ACS_UNITS * c + u];
-        end
-      end
+    for (int b = 0; b < BUTTERFLIES; b++) begin
+      scan_metric[b]               = unit_metric_zero[2 * b];
+      scan_metric[BUTTERFLIES + b] = unit_metric_one[2 * b];
     end
   end
 
@@ -346,8 +407,7 @@ module rx_viterbi
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_valid  (scan_valid),
-    .scan_first  (cycle == '0),
-    .scan_base   (6'(ACS_UNITS) * 6'(cycle)),
+    .cycle       (cycle),
     .scan_metric (scan_metric),
     .best_state  (best_state)
   );
@@ -394,10 +454,14 @@ module rx_viterbi
     end
   end
 
+  // Traceback m reads first in step 16m + 50, so the step gives its block number
+  logic [6:0] trace_block;
+
+  assign trace_block = step[10:4] - 7'd3;
+
   rx_viterbi_traceback u_traceback (
     .clk          (clk),
     .rst_n        (rst_n),
-    .clear        (job_start),
     .read_issue   (trace_issue),
     .read_first   (trace_count == '0),
     .read_final   (trace_final),
@@ -405,6 +469,7 @@ module rx_viterbi
     .read_last    (trace_final && trace_done),
     .sv_rdata     (sv_rdata),
     .best_state   (best_state),
+    .block        (trace_block),
     .erased_flags (erased_flags),
     .cw_wr_valid  (cw_wr_valid),
     .cw_wr_addr   (cw_wr_addr),

@@ -6,7 +6,6 @@
 module rx_viterbi_traceback (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        clear,
 
   input  logic        read_issue,
   input  logic        read_first,
@@ -15,6 +14,7 @@ module rx_viterbi_traceback (
   input  logic        read_last,
   input  logic [63:0] sv_rdata,
   input  logic [5:0]  best_state,
+  input  logic [6:0]  block,
   input  logic [7:0]  erased_flags,
 
   output logic        cw_wr_valid,
@@ -83,7 +83,6 @@ module rx_viterbi_traceback (
   // Byte assembly
   // ------------------------------------------------------------------
 
-  logic [6:0] block;
   logic [2:0] bit_count;
   logic [7:0] byte_address;
   logic [6:0] byte_shift;
@@ -92,13 +91,9 @@ module rx_viterbi_traceback (
   // Bits arrive newest first, so each byte fills from the LSB end and its last bit is the MSB
   assign byte_ready = pipe_valid[1] && pipe_emit[1] && bit_count == 3'd7;
 
+  // The first read of each traceback sets the count and the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block        <= '0;
-      bit_count    <= '0;
-      byte_address <= '0;
-    end else if (clear) begin
-      block        <= '0;
       bit_count    <= '0;
       byte_address <= '0;
     end else if (pipe_valid[1]) begin
@@ -108,7 +103,6 @@ module rx_viterbi_traceback (
           byte_address <= 8'd254;
         end else begin
           byte_address <= {block, 1'b1};
-          block        <= block + 7'd1;
         end
       end else if (pipe_emit[1]) begin
         bit_count <= bit_count + 3'd1;
