@@ -68,7 +68,8 @@ module rx_config (
   logic        packet_closing;
 
   logic [2:0]  byte_count;
-  logic [7:0]  command;
+  logic        command_write;
+  logic        command_read;
   logic [7:0]  address;
   logic [3:0]  data_high;
   logic        packet_end;
@@ -123,16 +124,17 @@ module rx_config (
   // ------------------------------------------------------------------
 
   assign packet_end   = beat && port_last;
-  assign write_packet = packet_end && (command == COMMAND_WRITE) && (byte_count == 3'd3);
-  assign read_packet  = packet_end && (command == COMMAND_READ) && (byte_count == 3'd1);
+  assign write_packet = packet_end && command_write && (byte_count == 3'd3);
+  assign read_packet  = packet_end && command_read && (byte_count == 3'd1);
   assign bad_packet   = packet_end && !write_packet && !read_packet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= '0;
-      command    <= '0;
-      address    <= '0;
-      data_high  <= '0;
+      byte_count    <= '0;
+      command_write <= 1'b0;
+      command_read  <= 1'b0;
+      address       <= '0;
+      data_high     <= '0;
     end else if (beat) begin
       if (port_last) begin
         byte_count <= '0;
@@ -140,8 +142,12 @@ module rx_config (
         byte_count <= byte_count + 3'd1;
       end
 
+      // Only the kind of command is kept
       case (byte_count)
-        3'd0:    command   <= port_data;
+        3'd0: begin
+          command_write <= port_data == COMMAND_WRITE;
+          command_read  <= port_data == COMMAND_READ;
+        end
         3'd1:    address   <= port_data;
         3'd2:    data_high <= port_data[3:0];
         default: ;

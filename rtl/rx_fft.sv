@@ -153,8 +153,6 @@ module rx_fft (
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
-  logic signed [15:0] upper_re;
-  logic signed [15:0] upper_im;
   logic signed [16:0] diff_re;
   logic signed [16:0] diff_im;
   logic signed [13:0] twiddle_re;
@@ -213,12 +211,13 @@ module rx_fft (
     end
   end
 
-  // Write data: B' of entry 3 in phase 2, A' of entry 1 in phase 3
+  // Write data: B' of entry 3 in phase 2, A' of entry 1 in phase 3. The
+  // operands of A' hold from phase 1 until a is loaded at this same edge.
   always_ff @(posedge clk) begin
     if (slot_phase == 2'd2) begin
       fft_wdata <= {lower_re, lower_im};
     end else if (slot_phase == 2'd3) begin
-      fft_wdata <= {upper_re, upper_im};
+      fft_wdata <= {half_sum(a_re, b_re), half_sum(a_im, b_im)};
     end
   end
 
@@ -234,30 +233,31 @@ module rx_fft (
     end
   end
 
-  // Twiddle, one stage a cycle: index, magnitudes, signed values
+  // Twiddle index, then its magnitudes from the table
   always_ff @(posedge clk) begin
     if (slot_phase == 2'd3) begin
       twiddle_index <= 7'(entry_addr[0] << stage);
     end
   end
 
+  // The table loads in phase 1 and feeds the multiplier operands until the
+  // next phase 1
   rx_fft_twiddle u_twiddle (
     .clk           (clk),
-    .load          (slot_phase == 2'd0),
+    .load          (slot_phase == 2'd1),
     .index         (twiddle_index),
     .cos_magnitude (cos_magnitude),
     .sin_magnitude (sin_magnitude),
     .cos_negative  (cos_negative)
   );
 
+  assign twiddle_re = cos_negative ? -14'(cos_magnitude) : 14'(cos_magnitude);
+  assign sine       = 14'(sin_magnitude);
+
   always_ff @(posedge clk) begin
     if (slot_phase == 2'd1) begin
-      upper_re   <= half_sum(a_re, b_re);
-      upper_im   <= half_sum(a_im, b_im);
-      diff_re    <= 17'(a_re) - 17'(b_re);
-      diff_im    <= 17'(a_im) - 17'(b_im);
-      twiddle_re <= cos_negative ? -14'(cos_magnitude) : 14'(cos_magnitude);
-      sine       <= 14'(sin_magnitude);
+      diff_re <= 17'(a_re) - 17'(b_re);
+      diff_im <= 17'(a_im) - 17'(b_im);
     end
   end
 

@@ -153,7 +153,7 @@ module rx_frame_ctrl
   // Deinterleaver drops, checked once a data symbol
   logic [2:0]      di_dropped;
   logic [2:0]      di_check_valid;
-  logic [2:0][1:0] di_check_phase;
+  logic [1:0]      di_check_phase;
   logic [2:0]      di_retry;
 
   // Init and park
@@ -671,7 +671,10 @@ module rx_frame_ctrl
   // The deinterleaver pulses once a dropped value. Its pulses of one data
   // symbol are gathered and checked three cycles after the result, which is
   // before the next data symbol of that phase can send values. A check that
-  // meets a dropped window waits one cycle, so both are counted.
+  // meets a dropped window waits one cycle, so both are counted. The next
+  // demapper job starts two cycles after a result at the earliest, so the
+  // phase of the job in flight one cycle before the check is still the
+  // phase of the result.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       di_dropped     <= '0;
@@ -681,12 +684,12 @@ module rx_frame_ctrl
       overrun        <= '0;
     end else begin
       di_check_valid <= {di_check_valid[1:0], dm_result_valid && dm_pending && (dm_pending_kind == JOB_DATA)};
-      di_check_phase <= {di_check_phase[1:0], dm_pending_phase};
+      di_check_phase <= dm_pending_phase;
       di_retry       <= '0;
       overrun        <= window_dropped;
 
       for (int p = 0; p < 3; p++) begin
-        if ((di_retry[p] || (di_check_valid[2] && (di_check_phase[2] == 2'(p)))) && di_dropped[p]) begin
+        if ((di_retry[p] || (di_check_valid[2] && (di_check_phase == 2'(p)))) && di_dropped[p]) begin
           if (window_dropped[p]) begin
             di_retry[p] <= 1'b1;
           end else begin

@@ -48,8 +48,6 @@ module rx_front_end #(
   localparam logic [13:0] INDEX_MAX      = 14'h3FFF;
   localparam logic [13:0] PERIOD_RESET   = 14'd12000;
   localparam logic [8:0]  WINDOW_RESET   = 9'd234;
-  localparam logic [13:0] LOWER_RESET    = 14'd11766;
-  localparam logic [14:0] UPPER_RESET    = 15'd12234;
   localparam logic [8:0]  SYMBOL_LAST    = 9'd299;
   localparam logic [8:0]  WINDOW_FIRST   = 9'd22;
   localparam logic [8:0]  WINDOW_MIDDLE  = 9'd150;
@@ -61,7 +59,7 @@ module rx_front_end #(
     STEP_MEASURE,
     STEP_APPLY,
     STEP_BOUND,
-    STEP_LIMIT,
+    STEP_DELAY,
     STEP_PROFILE,
     STEP_OUTPUT,
     STEP_HANDOVER,
@@ -77,10 +75,10 @@ module rx_front_end #(
   logic        afe_zc_q;
 
   // Current sample
-  logic [11:0] sample;
-  logic        sample_zc;
+  logic        sample_negative;
+  logic        sample_minimum;
   logic [10:0] magnitude;
-  logic [13:0] candidate;
+  logic        sample_zc;
 
   // Crossing tracking
   logic        started;
@@ -89,8 +87,6 @@ module rx_front_end #(
   logic [1:0]  misses;
   logic [13:0] period;
   logic [8:0]  window;
-  logic [13:0] lower;
-  logic [14:0] upper;
   logic        above_lower;
   logic        below_upper;
   logic        at_prediction;
@@ -111,7 +107,6 @@ module rx_front_end #(
   logic        writing;
   logic        erased;
   logic        write_pending;
-  logic        write_final;
   logic [11:0] write_sample;
 
   // Profile ring
@@ -124,6 +119,10 @@ module rx_front_end #(
   // Decisions
   // ------------------------------------------------------------------
 
+  logic [11:0] sample;
+  logic [13:0] lower;
+  logic [14:0] upper;
+  logic        write_final;
   logic        accept_free;
   logic        accept_window;
   logic        accept_late;
@@ -140,6 +139,22 @@ module rx_front_end #(
   logic [11:0] clip_value;
   logic [11:0] processed;
 
+  // Sample from sign and magnitude. -2048 has the magnitude 2047 of -2047,
+  // so a flag of its own restores it.
+  always_comb begin
+    if (sample_minimum) begin
+      sample = 12'h800;
+    end else if (sample_negative) begin
+      sample = 12'd0 - {1'b0, magnitude};
+    end else begin
+      sample = {1'b0, magnitude};
+    end
+  end
+
+  // Acceptance bounds
+  assign lower         = period - {5'd0, window};
+  assign upper         = {1'b0, period} + {6'd0, window};
+
   // Crossing acceptance
   assign accept_free   = sample_zc && !locked;
   assign accept_window = sample_zc && locked && !late_window && above_lower && below_upper;
@@ -147,8 +162,8 @@ module rx_front_end #(
   assign flywheel      = locked && !late_window && at_prediction && !accept_window;
   assign late_missed   = locked && late_window && !within_late;
   assign restart       = accept_free || accept_window || accept_late || flywheel;
-  assign agree         = interval_known && above_lower && below_upper && (candidate != INDEX_MAX);
-  assign late_period   = {1'b0, period} + {1'b0, candidate};
+  assign agree         = interval_known && above_lower && below_upper && (sample_index != INDEX_MAX);
+  assign late_period   = {1'b0, period} + {1'b0, sample_index};
 
   // Slot of floor(period / 32) samples, where a length of 0 behaves as 1
   assign slot_advance  = ({1'b0, slot_count} + 10'd1) >= {1'b0, period[13:5]};
@@ -156,11 +171,12 @@ module rx_front_end #(
   // Window of the current position
   assign in_window     = started && (position < cfg_positions) && (offset >= WINDOW_FIRST) && (offset <= WINDOW_LAST);
   assign window_start  = in_window && (offset == WINDOW_FIRST);
+  assign write_final   = write_pending && (sb_addr == 8'hFF);
 
   // Clip and blank
   assign clip_hit      = {1'b0, magnitude} > cfg_clip_level;
   assign blank         = clip_hit && ({1'b0, profile_head} > cfg_clip_level);
-  assign clip_value    = sample[11] ? (12'd0 - cfg_clip_level) : cfg_clip_level;
+  assign clip_value    = sample_negative ? (12'd0 - cfg_clip_level) : cfg_clip_level;
 
   always_comb begin
     if (blank) begin
@@ -185,10 +201,10 @@ module rx_front_end #(
       afe_valid_q     <= 1'b0;
       afe_zc_q        <= 1'b0;
       step            <= STEP_IDLE;
-      sample          <= 12'd0;
-      sample_zc       <= 1'b0;
+      sample_negative <= 1'b0;
+      sample_minimum  <= 1'b0;
       magnitude       <= 11'd0;
-      candidate       <= 14'd0;
+      sample_zc       <= 1'b0;
       started         <= 1'b0;
       locked          <= 1'b0;
       interval_known  <= 1'b0;
@@ -196,8 +212,6 @@ module rx_front_end #(
       misses          <= 2'd0;
       period          <= PERIOD_RESET;
       window          <= WINDOW_RESET;
-      lower           <= LOWER_RESET;
-      upper           <= UPPER_RESET;
       above_lower     <= 1'b0;
       below_upper     <= 1'b0;
       at_prediction   <= 1'b0;
@@ -214,7 +228,6 @@ module rx_front_end #(
       writing         <= 1'b0;
       erased          <= 1'b0;
       write_pending   <= 1'b0;
-      write_final     <= 1'b0;
       write_sample    <= 12'd0;
       symbol_slot     <= 5'd0;
       buf_claim       <= 1'b0;
@@ -241,8 +254,9 @@ module rx_front_end #(
         // Capture
         STEP_IDLE: begin
           if (afe_valid_q) begin
-            sample    <= afe_data_q;
-            sample_zc <= afe_zc_q;
+            sample_negative <= afe_data_q[11];
+            sample_minimum  <= afe_data_q == 12'h800;
+            sample_zc       <= afe_zc_q;
             if (afe_data_q == 12'h800) begin
               magnitude <= 11'h7FF;
             end else if (afe_data_q[11]) begin
@@ -250,17 +264,17 @@ module rx_front_end #(
             end else begin
               magnitude <= afe_data_q[10:0];
             end
-            candidate <= (sample_index == INDEX_MAX) ? INDEX_MAX : sample_index + 14'd1;
-            step      <= STEP_MEASURE;
+            sample_index    <= (sample_index == INDEX_MAX) ? INDEX_MAX : sample_index + 14'd1;
+            step            <= STEP_MEASURE;
           end
         end
 
         // Compare against the prediction
         STEP_MEASURE: begin
-          above_lower   <= candidate >= lower;
-          below_upper   <= {1'b0, candidate} <= upper;
-          at_prediction <= candidate >= period;
-          within_late   <= candidate <= {5'd0, window};
+          above_lower   <= sample_index >= lower;
+          below_upper   <= {1'b0, sample_index} <= upper;
+          at_prediction <= sample_index >= period;
+          within_late   <= sample_index <= {5'd0, window};
           step          <= STEP_APPLY;
         end
 
@@ -276,14 +290,14 @@ module rx_front_end #(
             started <= 1'b1;
           end
           if (accept_free && started) begin
-            period         <= candidate;
+            period         <= sample_index;
             interval_known <= 1'b1;
             if (agree) begin
               locked <= 1'b1;
             end
           end
           if (accept_window) begin
-            period <= candidate;
+            period <= sample_index;
             misses <= 2'd0;
           end
           if (accept_late) begin
@@ -314,7 +328,6 @@ module rx_front_end #(
             slot_end     <= started && !accept_late;
             writing      <= 1'b0;
           end else begin
-            sample_index <= candidate;
             if (offset == SYMBOL_LAST) begin
               offset <= 9'd0;
               if (position != 6'h3F) begin
@@ -338,13 +351,12 @@ module rx_front_end #(
         // Acceptance window from the period
         STEP_BOUND: begin
           window <= 9'(({1'b0, period, 2'b00} + {3'b000, period}) >> 8);
-          step   <= STEP_LIMIT;
+          step   <= STEP_DELAY;
         end
 
-        STEP_LIMIT: begin
-          lower <= period - {5'd0, window};
-          upper <= {1'b0, period} + {6'd0, window};
-          step  <= STEP_PROFILE;
+        // A cycle with no work keeps the sample schedule
+        STEP_DELAY: begin
+          step <= STEP_PROFILE;
         end
 
         // Close the ended slot, then turn the ring to the current slot
@@ -364,7 +376,6 @@ module rx_front_end #(
           end
           write_sample  <= processed;
           write_pending <= in_window;
-          write_final   <= in_window && (offset == WINDOW_LAST);
           sb_addr       <= 8'(offset - WINDOW_FIRST);
           if (in_window && (offset == WINDOW_MIDDLE)) begin
             symbol_slot <= slot;
