@@ -98,6 +98,7 @@ module rx_demapper
   logic        accept;
   logic        data_job;
   logic        noise_job;
+  logic        correlation_job;
   logic        run_end;
   logic [2:0]  phase_select;
 
@@ -106,8 +107,9 @@ module rx_demapper
   assign busy      = (state != IDLE) || init_pending;
   assign soft_phase = dm_phase;
 
-  assign data_job     = (kind == JOB_DATA);
-  assign noise_job    = data_job && !erased;
+  assign data_job        = (kind == JOB_DATA);
+  assign noise_job       = data_job && !erased;
+  assign correlation_job = (kind == JOB_SEARCH) || (kind == JOB_SYNC);
   assign phase_select = 3'b001 << dm_phase;
   assign run_end      = (slot_cycle == 3'd4) && (stage_valid[3:0] == 4'd0);
 
@@ -235,15 +237,15 @@ module rx_demapper
   // ------------------------------------------------------------------
 
   // Cycles 0 and 1 form z of stage 1, cycles 4 and 2 derotate stages 1 and 2, and cycle 3
-  // takes the noise of stage 3. A product is ready two cycles after its operands.
+  // takes the noise of stage 3. A sum of products is ready two cycles after its operands.
 
   logic signed [19:0] differential_re;
   logic signed [19:0] differential_im;
   logic signed [19:0] derotated_re;
   logic signed [19:0] derotated_im;
   logic signed [19:0] decision_re;
-  logic signed [19:0] decision_im;
-  logic signed [20:0] decision_m2;
+  logic               decision_b2;
+  logic signed [20:0] magnitude_difference;
   logic signed [15:0] point_re;
   logic signed [15:0] point_im;
   logic signed [10:0] rotation_re;
@@ -259,10 +261,14 @@ module rx_demapper
   logic signed [27:0] partial_high0;
   logic signed [28:0] partial_low1;
   logic signed [27:0] partial_high1;
-  logic signed [35:0] product0;
-  logic signed [35:0] product1;
-  logic signed [36:0] combined;
-  logic signed [26:0] error;
+  logic               difference;
+  logic signed [32:0] high0;
+  logic signed [32:0] low0;
+  logic signed [32:0] high1;
+  logic signed [32:0] low1;
+  logic signed [32:0] pair_sum;
+  logic signed [26:0] combined;
+  logic signed [22:0] error;
 
   always_comb begin
     case (dm_phase)
@@ -302,7 +308,7 @@ module rx_demapper
         y1 = 16'(rotation_im);
       end
       3'd3: begin
-        x0 = decision_im;
+        x0 = derotated_im;
         y0 = point_re;
         x1 = decision_re;
         y1 = point_im;
@@ -338,14 +344,23 @@ module rx_demapper
     .partial_high (partial_high1)
   );
 
+  // Every sum and difference of two products fits 33 bits, so the partial
+  // products are added modulo 2^33, and bits 5:0 only carry into the rest.
+  // A difference inverts both terms of the second product and adds 2. The
+  // sum is registered a cycle before its use on cycles 1 and 2, so it adds
+  // on RUN cycles 0 and 1. slot_cycle stays 0 outside RUN.
+  assign difference = !((state == RUN) && (slot_cycle <= 3'd1));
+  assign high0      = {partial_high0[24:0], 8'd0};
+  assign low0       = 33'(partial_low0);
+  assign high1      = {partial_high1[24:0], 8'd0} ^ {33{difference}};
+  assign low1       = 33'(partial_low1) ^ {33{difference}};
+  assign pair_sum   = high0 + low0 + high1 + low1 + {31'd0, difference, 1'b0};
+
   always_ff @(posedge clk) begin
-    product0 <= (36'(partial_high0) <<< 8) + 36'(partial_low0);
-    product1 <= (36'(partial_high1) <<< 8) + 36'(partial_low1);
+    combined <= pair_sum[32:6];
   end
 
-  assign combined = (slot_cycle == 3'd1 || slot_cycle == 3'd2) ? 37'(product0) + 37'(product1) :
-                                                                 37'(product0) - 37'(product1);
-  assign error    = 27'(combined >>> 10);
+  assign error = combined[26:4];
 
   // ------------------------------------------------------------------
   // z, z' and the noise sample
@@ -355,14 +370,17 @@ module rx_demapper
 
   always_ff @(posedge clk) begin
     case (slot_cycle)
-      3'd2:    differential_re <= saturate(combined >>> 6);
-      3'd3:    differential_im <= saturate(combined >>> 6);
-      3'd1:    derotated_re    <= saturate(combined >>> 10);
-      3'd4:    derotated_im    <= saturate(combined >>> 10);
-      default: noise_sample    <= (error > 27'sd4095 || error < -27'sd4095) ? 12'd4095 :
-                                  (error < 0) ? 12'(-error) : 12'(error);
+      3'd2:    differential_re <= saturate(combined);
+      3'd3:    differential_im <= saturate(combined);
+      3'd1:    derotated_re    <= saturate(combined >>> 4);
+      3'd4:    derotated_im    <= saturate(combined >>> 4);
+      default: ;
     endcase
   end
+
+  // Noise of stage 4, taken on cycle 0
+  assign noise_sample = (error > 23'sd4095 || error < -23'sd4095) ? 12'd4095 :
+                        (error < 0) ? 12'(-error) : 12'(error);
 
   // ------------------------------------------------------------------
   // Sync correlation (stage 2)
@@ -370,22 +388,18 @@ module rx_demapper
 
   logic               sync_b0;
   logic               sync_b1;
-  logic               accumulate_low;
-  logic               accumulate_high;
+  logic               accumulate;
   logic               serial_shift;
   logic               normalise_shift;
-  logic        [19:0] first_re;
-  logic        [19:0] second_re;
-  logic        [19:0] first_im;
-  logic        [19:0] second_im;
-  logic        [19:0] first_energy;
-  logic        [19:0] second_energy;
-  logic        [15:0] low_re;
-  logic        [15:0] low_im;
-  logic        [15:0] low_energy;
-  logic        [1:0]  carry_re;
-  logic        [1:0]  carry_im;
-  logic        [1:0]  carry_energy;
+  logic               swap;
+  logic               invert_first;
+  logic               invert_second;
+  logic               extend_first;
+  logic               extend_second;
+  logic        [19:0] first;
+  logic        [19:0] second;
+  logic        [27:0] accumulator;
+  logic        [27:0] accumulated;
   logic signed [27:0] correlation_re;
   logic signed [27:0] correlation_im;
   logic        [26:0] energy;
@@ -402,49 +416,40 @@ module rx_demapper
     end
   end
 
-  // z * conj(s) for s = (1 - 2 b0) + j (1 - 2 b1). Each negation is an
-  // inverted term plus a carry-in, so no carry chain runs before the sums.
-  assign first_re      = differential_re ^ {20{sync_b0}};
-  assign second_re     = differential_im ^ {20{sync_b1}};
-  assign first_im      = differential_im ^ {20{sync_b0}};
-  assign second_im     = differential_re ^ {20{!sync_b1}};
-  assign first_energy  = differential_re ^ {20{differential_re[19]}};
-  assign second_energy = differential_im ^ {20{differential_im[19]}};
+  // z of stage 2 stays in place until cycle 2, so one adder takes r.re on
+  // cycle 0, r.im on cycle 1 and E on cycle 2. r gains z * conj(s) for
+  // s = (1 - 2 b0) + j (1 - 2 b1), and E the magnitudes of z. Each negation
+  // is an inverted term plus a carry-in.
+  assign swap          = (slot_cycle == 3'd1);
+  assign invert_first  = (slot_cycle == 3'd2) ? differential_re[19] : sync_b0;
+  assign invert_second = (slot_cycle == 3'd2) ? differential_im[19] :
+                         (slot_cycle == 3'd1) ? !sync_b1 :
+                         sync_b1;
+  assign first         = (swap ? differential_im : differential_re) ^ {20{invert_first}};
+  assign second        = (swap ? differential_re : differential_im) ^ {20{invert_second}};
+  assign accumulator   = (slot_cycle == 3'd2) ? 28'(energy) :
+                         (slot_cycle == 3'd1) ? correlation_im :
+                         correlation_re;
 
-  // z of stage 2 stays in place until cycle 2, so the sums take bits 13:0
-  // on cycle 0 and the rest with the carry on cycle 1
-  assign accumulate_low  = (state == RUN) && stage_valid[2] && (slot_cycle == 3'd0);
-  assign accumulate_high = (state == RUN) && stage_valid[2] && (slot_cycle == 3'd1);
+  // Correlation terms extend their sign, magnitudes extend with zeros
+  assign extend_first  = (slot_cycle != 3'd2) && first[19];
+  assign extend_second = (slot_cycle != 3'd2) && second[19];
+  assign accumulated   = accumulator + {{8{extend_first}}, first} + {{8{extend_second}}, second} +
+                         28'(invert_first) + 28'(invert_second);
 
-  assign low_re     = 16'(correlation_re[13:0]) + 16'(first_re[13:0]) + 16'(second_re[13:0]) +
-                      16'(sync_b0) + 16'(sync_b1);
-  assign low_im     = 16'(correlation_im[13:0]) + 16'(first_im[13:0]) + 16'(second_im[13:0]) +
-                      16'(sync_b0) + 16'(!sync_b1);
-  assign low_energy = 16'(energy[13:0]) + 16'(first_energy[13:0]) + 16'(second_energy[13:0]) +
-                      16'(differential_re[19]) + 16'(differential_im[19]);
+  assign accumulate = (state == RUN) && correlation_job && stage_valid[2] && (slot_cycle <= 3'd2);
 
   always_ff @(posedge clk) begin
     if (accept) begin
       correlation_re <= 28'sd0;
       correlation_im <= 28'sd0;
       energy         <= 27'd0;
-      carry_re       <= 2'd0;
-      carry_im       <= 2'd0;
-      carry_energy   <= 2'd0;
-    end else if (accumulate_low) begin
-      correlation_re[13:0] <= low_re[13:0];
-      correlation_im[13:0] <= low_im[13:0];
-      energy[13:0]         <= low_energy[13:0];
-      carry_re             <= low_re[15:14];
-      carry_im             <= low_im[15:14];
-      carry_energy         <= low_energy[15:14];
-    end else if (accumulate_high) begin
-      correlation_re[27:14] <= correlation_re[27:14] + 14'(signed'(first_re[19:14])) +
-                               14'(signed'(second_re[19:14])) + 14'(carry_re);
-      correlation_im[27:14] <= correlation_im[27:14] + 14'(signed'(first_im[19:14])) +
-                               14'(signed'(second_im[19:14])) + 14'(carry_im);
-      energy[26:14]         <= energy[26:14] + 13'(first_energy[19:14]) + 13'(second_energy[19:14]) +
-                               13'(carry_energy);
+    end else if (accumulate) begin
+      case (slot_cycle)
+        3'd0:    correlation_re <= accumulated;
+        3'd1:    correlation_im <= accumulated;
+        default: energy         <= accumulated[26:0];
+      endcase
     end else if (serial_shift) begin
       correlation_re <= {correlation_re[0], correlation_re[27:1]};
       correlation_im <= {correlation_im[0], correlation_im[27:1]};
@@ -452,6 +457,11 @@ module rx_demapper
     end else if (normalise_shift) begin
       correlation_re <= correlation_re >>> 1;
       correlation_im <= correlation_im >>> 1;
+    end else if (data_job && slot_cycle == 3'd4) begin
+      // Metrics of the carrier that enters stage 4
+      correlation_re[19:0] <= decision_re;
+      correlation_im[19:0] <= derotated_im;
+      energy[20:0]         <= magnitude_difference;
     end
   end
 
@@ -468,11 +478,15 @@ module rx_demapper
   logic               crc_error;
   logic        [2:0]  header_field;
 
+  // z'.im of stage 3 stays in derotated_im until cycle 4
+  assign magnitude_difference = 21'(magnitude(decision_re)) - 21'(magnitude(derotated_im));
+
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd0) begin
       decision_re <= derotated_re;
-      decision_im <= derotated_im;
-      decision_m2 <= 21'(magnitude(derotated_re)) - 21'(magnitude(derotated_im));
+    end
+    if (slot_cycle == 3'd1) begin
+      decision_b2 <= magnitude_difference[20];
     end
   end
 
@@ -481,15 +495,15 @@ module rx_demapper
     case (modulation)
       MOD_DQPSK: begin
         point_re = decision_re[19] ? -POINT_QPSK : POINT_QPSK;
-        point_im = decision_im[19] ? -POINT_QPSK : POINT_QPSK;
+        point_im = derotated_im[19] ? -POINT_QPSK : POINT_QPSK;
       end
       MOD_D8PSK: begin
-        point_re = decision_m2[20] ? POINT_FAR : POINT_NEAR;
-        point_im = decision_m2[20] ? POINT_NEAR : POINT_FAR;
+        point_re = decision_b2 ? POINT_FAR : POINT_NEAR;
+        point_im = decision_b2 ? POINT_NEAR : POINT_FAR;
         if (decision_re[19]) begin
           point_re = -point_re;
         end
-        if (decision_im[19]) begin
+        if (derotated_im[19]) begin
           point_im = -point_im;
         end
       end
@@ -572,7 +586,7 @@ module rx_demapper
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd3 && word_fetch) begin
       noise_word <= noise_rdata[59:0];
-    end else if (slot_cycle == 3'd1 && noise_job && stage_valid[4]) begin
+    end else if (slot_cycle == 3'd0 && noise_job && stage_valid[4]) begin
       // Each entry is written at a constant offset. Yosys turns a variable-offset
       // part-select write into a select at a negative base, which Verilator misreads.
       for (int e = 0; e < 5; e++) begin
@@ -584,13 +598,11 @@ module rx_demapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_cycle == 3'd0) begin
-      metric_re <= decision_re;
-      metric_im <= decision_im;
-      metric_m2 <= decision_m2;
-    end
-  end
+  // Only SEARCH and SYNC jobs correlate, so DATA jobs keep the metrics in the
+  // correlation and energy registers
+  assign metric_re = correlation_re[19:0];
+  assign metric_im = correlation_im[19:0];
+  assign metric_m2 = energy[20:0];
 
   assign metric   = (slot_cycle == 3'd2) ? 21'(metric_re) :
                     (slot_cycle == 3'd3) ? 21'(metric_im) :
@@ -652,11 +664,15 @@ module rx_demapper
     end
   end
 
+  logic [59:0] write_word;
+
+  assign nm_wdata = {4'd0, write_word};
+
   always_ff @(posedge clk) begin
     if (state == FILL) begin
-      nm_wdata <= {4'd0, {5{cfg_noise_init}}};
+      write_word <= {5{cfg_noise_init}};
     end else if (slot_cycle == 3'd2 && word_store) begin
-      nm_wdata <= {4'd0, noise_word};
+      write_word <= noise_word;
     end
   end
 
@@ -668,7 +684,6 @@ module rx_demapper
   // correlation rotates once round and the energy shifts out. The rotation
   // estimate then shifts right one bit a cycle until both parts fit 11 bits.
 
-  logic        correlation_job;
   logic [5:0]  finish_count;
   logic        normalising;
   logic        finish_last;
@@ -696,7 +711,6 @@ module rx_demapper
   logic        sticky_im;
   logic        sync_found;
 
-  assign correlation_job = (kind == JOB_SEARCH) || (kind == JOB_SYNC);
   assign serial_shift    = (state == FINISH) && correlation_job && !normalising && (finish_count < 6'd28);
   assign normalise_shift = (state == FINISH) && normalising && !rotation_fits;
   assign rotation_fits   = fits_rotation(correlation_re, sticky_re) && fits_rotation(correlation_im, sticky_im);
@@ -782,10 +796,10 @@ module rx_demapper
   // Arithmetic functions
   // ------------------------------------------------------------------
 
-  function automatic logic signed [19:0] saturate(input logic signed [36:0] value);
-    if (value > 37'sd524287) begin
+  function automatic logic signed [19:0] saturate(input logic signed [26:0] value);
+    if (value > 27'sd524287) begin
       saturate = 20'sh7ffff;
-    end else if (value < -37'sd524288) begin
+    end else if (value < -27'sd524288) begin
       saturate = 20'sh80000;
     end else begin
       saturate = value[19:0];
