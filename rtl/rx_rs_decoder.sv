@@ -57,7 +57,7 @@ module rx_rs_decoder (
   logic [1:0]       pipe_last;
   logic [1:0]       fix_stage;
   logic             chien_fresh;
-  logic [4:0]       roots;
+  logic [3:0]       roots;
   logic             check_locator;
   logic             apply;
   logic             failed;
@@ -66,6 +66,7 @@ module rx_rs_decoder (
   logic             errors_only;
   logic             retry;
   logic [5:0]       span_limit;
+  logic             over_span;
 
   logic [1:0]       full;
   logic             write_index;
@@ -91,7 +92,6 @@ module rx_rs_decoder (
   logic             solve_start;
   logic             solved;
   logic             chien_step;
-  logic             forney_invert;
   logic             forney_multiply;
   logic             root;
   logic             root_seen;
@@ -200,7 +200,6 @@ module rx_rs_decoder (
   assign chien_step       = ((state == CHIEN) && (address != 8'd255)
                             && (((fix_stage == 2'd0) && !root_seen) || (fix_stage == 2'd2)))
                             || ((state == OUTPUT) && pipe_valid[0]);
-  assign forney_invert    = fix_read;
   assign forney_multiply  = (state == CHIEN) && (fix_stage == 2'd1);
 
   rx_rs_decoder_solver u_solver (
@@ -217,7 +216,6 @@ module rx_rs_decoder (
     .solved          (solved),
     .length          (length),
     .chien_step      (chien_step),
-    .forney_invert   (forney_invert),
     .forney_multiply (forney_multiply),
     .root            (root),
     .error_value     (error_value)
@@ -230,8 +228,12 @@ module rx_rs_decoder (
   // A flagged decoding leaves two syndromes as a check, because with all 16
   // spent on flags and errors it accepts almost any word. When it fails, the
   // codeword is read again with its flags masked and decoded errors-only.
+  // The solver keeps locator coefficients 1 to 14, so the search finds at
+  // most 14 roots. A locator of degree 15 or 16 lies over every span limit
+  // and fails by its degree, whatever the search of its truncated form finds.
   assign span_limit = (erasures != 5'd0) ? 6'(erasures) + 6'(FLAG_LIMIT) : 6'd16;
-  assign failed     = check_locator && ((roots != length) || (6'({length, 1'b0}) > span_limit));
+  assign over_span  = (6'({length, 1'b0}) > span_limit);
+  assign failed     = check_locator && ((5'(roots) != length) || over_span);
   assign retry      = failed && (erasures != 5'd0);
 
   // ------------------------------------------------------------------
@@ -308,7 +310,7 @@ module rx_rs_decoder (
             end
             default: begin
               fix_stage <= 2'd0;
-              roots     <= roots + 5'd1;
+              roots     <= roots + 4'd1;
             end
           endcase
         end

@@ -23,16 +23,14 @@ module rx_rs_decoder_solver (
 
   // Chien search and Forney
   input  logic       chien_step,
-  input  logic       forney_invert,
   input  logic       forney_multiply,
   output logic       root,
   output logic [7:0] error_value
 );
 
-  localparam logic [7:0] ALPHA_POWER [17] = '{
+  localparam logic [7:0] ALPHA_POWER [15] = '{
     8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,
-    8'h1D, 8'h3A, 8'h74, 8'hE8, 8'hCD, 8'h87, 8'h13, 8'h26,
-    8'h4C
+    8'h1D, 8'h3A, 8'h74, 8'hE8, 8'hCD, 8'h87, 8'h13
   };
 
   typedef enum logic [2:0] {
@@ -50,16 +48,16 @@ module rx_rs_decoder_solver (
   logic [1:0]        pass;
   logic [1:0]        last_pass;
   logic              final_pass;
-  logic [7:0]        locator   [1:16];
-  logic [7:0]        previous  [0:15];
-  logic [7:0]        scaled    [0:16];
+  logic [7:0]        locator   [1:14];
+  logic              previous_constant;
+  logic [7:0]        previous  [1:13];
+  logic [7:0]        scaled    [0:14];
   logic [7:0]        delta_inverse;
   logic [7:0]        accumulator;
   logic [7:0]        quotient;
   logic              change;
   logic [7:0]        omega;
   logic [7:0]        odd;
-  logic [7:0]        inverse;
   logic [7:0]        inverse_in;
   logic [7:0]        inverse_out;
   logic [7:0]        lambda_sum;
@@ -103,7 +101,7 @@ module rx_rs_decoder_solver (
   // adding the root of erased byte b needs no general multiplier.
   assign scaled[0] = 8'h01;
 
-  for (genvar i = 1; i <= 16; i++) begin : g_scale
+  for (genvar i = 1; i <= 14; i++) begin : g_scale
     rx_rs_decoder_gf_multiply u_scale (
       .a       (locator[i]),
       .b       (ALPHA_POWER[i]),
@@ -114,7 +112,7 @@ module rx_rs_decoder_solver (
   always_comb begin
     lambda_sum = 8'h01;
     lambda_odd = 8'h00;
-    for (int i = 1; i <= 16; i++) begin
+    for (int i = 1; i <= 14; i++) begin
       lambda_sum = lambda_sum ^ scaled[i];
       if (i % 2 == 1) begin
         lambda_odd = lambda_odd ^ scaled[i];
@@ -130,21 +128,40 @@ module rx_rs_decoder_solver (
 
   // Pass p puts multiplier m on coefficient i = 4p+m+1, whose syndrome sits
   // at ring place 16-i. Passes stop at the highest coefficient that can be
-  // nonzero, which is L for the locator and r+1 for the update.
+  // nonzero, which is L for the locator and r+1 for the update. Coefficients
+  // 15 and 16 are left out, because a locator that needs them fails the span
+  // rule. They read as 0, so passes and cycles stay as for 16 coefficients.
   for (genvar m = 0; m < 4; m++) begin : g_bank
     logic [7:0] lambda_pick;
     logic [7:0] syndrome_pick;
     logic [7:0] previous_pick;
+    logic [7:0] lambda_last;
+    logic [7:0] previous_first;
+    logic [7:0] previous_last;
     logic [4:0] index;
 
     assign index = {1'b0, pass, 2'b00} + 5'(m + 1);
+
+    if (m == 0) begin : g_constant
+      assign previous_first = {7'b0, previous_constant};
+    end else begin : g_entry
+      assign previous_first = previous[m];
+    end
+
+    if (m < 2) begin : g_last
+      assign lambda_last   = locator[m + 13];
+      assign previous_last = previous[m + 12];
+    end else begin : g_absent
+      assign lambda_last   = 8'h00;
+      assign previous_last = 8'h00;
+    end
 
     always_comb begin
       case (pass)
         2'd0: begin
           lambda_pick   = locator[m + 1];
           syndrome_pick = ring[15 - m];
-          previous_pick = previous[m];
+          previous_pick = previous_first;
         end
         2'd1: begin
           lambda_pick   = locator[m + 5];
@@ -157,9 +174,9 @@ module rx_rs_decoder_solver (
           previous_pick = previous[m + 8];
         end
         default: begin
-          lambda_pick   = locator[m + 13];
+          lambda_pick   = lambda_last;
           syndrome_pick = ring[(3 - m + 16) % 16];
-          previous_pick = previous[m + 12];
+          previous_pick = previous_last;
         end
       endcase
     end
@@ -186,10 +203,12 @@ module rx_rs_decoder_solver (
             bank_b[m] = delta_inverse;
           end
         end
+        // Forney value. Odd holds from its Chien step until the error value
+        // is written, so its inverse is taken in this cycle and not kept.
         default: begin
           if (m == 0) begin
             bank_a[m] = omega;
-            bank_b[m] = inverse;
+            bank_b[m] = inverse_out;
           end
         end
       endcase
@@ -227,6 +246,8 @@ module rx_rs_decoder_solver (
     endcase
   end
 
+  // OMEGA counts step up from 0, so the evaluator index counts down from 15
+  assign omega_index  = ~step;
   assign final_pass   = (pass == last_pass);
   assign twice_length = {length, 1'b0};
   assign span         = 6'(step) + 6'(erasures);
@@ -236,10 +257,9 @@ module rx_rs_decoder_solver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      step        <= '0;
-      omega_index <= '0;
-      pass        <= '0;
+      state <= IDLE;
+      step  <= '0;
+      pass  <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -252,8 +272,7 @@ module rx_rs_decoder_solver (
         ROTATE: begin
           step <= step + 4'd1;
           if (step == 4'd15) begin
-            omega_index <= 4'd15;
-            state       <= OMEGA;
+            state <= OMEGA;
           end else if (5'(step) + 5'd1 >= erasures) begin
             state <= DELTA;
           end
@@ -275,8 +294,7 @@ module rx_rs_decoder_solver (
           end else begin
             step <= step + 4'd1;
             if (step == 4'd15) begin
-              omega_index <= 4'd15;
-              state       <= OMEGA;
+              state <= OMEGA;
             end else begin
               state <= DELTA;
             end
@@ -286,8 +304,8 @@ module rx_rs_decoder_solver (
           if (!final_pass) begin
             pass <= pass + 2'd1;
           end else begin
-            pass        <= '0;
-            omega_index <= omega_index - 4'd1;
+            pass <= '0;
+            step <= step + 4'd1;
             if (omega_index == 4'd0) begin
               state <= IDLE;
             end
@@ -338,24 +356,26 @@ module rx_rs_decoder_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       erasures <= '0;
-      for (int i = 1; i <= 16; i++) begin
+      for (int i = 1; i <= 14; i++) begin
         locator[i] <= '0;
       end
     end else if (clear || drop_flags) begin
       erasures <= '0;
-      for (int i = 1; i <= 16; i++) begin
+      for (int i = 1; i <= 14; i++) begin
         locator[i] <= '0;
       end
     end else if (locator_step) begin
       if (absorb && absorb_erased && (erasures != 5'd17)) begin
         erasures <= erasures + 5'd1;
       end
-      for (int i = 1; i <= 16; i++) begin
+      for (int i = 1; i <= 14; i++) begin
         locator[i] <= scaled[i] ^ ((absorb && absorb_erased) ? scaled[i - 1] : 8'h00);
       end
     end else if (state == UPDATE) begin
-      for (int m = 0; m < 4; m++) begin
-        locator[4 * pass + m + 1] <= locator[4 * pass + m + 1] ^ bank_p[m];
+      for (int i = 1; i <= 14; i++) begin
+        if (2'((i - 1) / 4) == pass) begin
+          locator[i] <= locator[i] ^ bank_p[(i - 1) % 4];
+        end
       end
     end
   end
@@ -364,22 +384,24 @@ module rx_rs_decoder_solver (
   // of the previous locator that the passes before it left unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
+      previous_constant <= 1'b0;
+      for (int i = 1; i < 14; i++) begin
         previous[i] <= '0;
       end
     end else if ((state == IDLE) && solve_start) begin
-      previous[0] <= 8'h01;
-      for (int i = 1; i < 16; i++) begin
+      previous_constant <= 1'b1;
+      for (int i = 1; i < 14; i++) begin
         previous[i] <= locator[i];
       end
     end else if (state == UPDATE) begin
-      for (int m = 0; m < 4; m++) begin
-        if (4 * pass + m + 1 < 16) begin
-          previous[4 * pass + m + 1] <= change ? locator[4 * pass + m + 1] : previous[4 * pass + m];
+      for (int i = 2; i < 14; i++) begin
+        if (2'((i - 1) / 4) == pass) begin
+          previous[i] <= change ? locator[i] : previous[i - 1];
         end
       end
       if (pass == 2'd0) begin
-        previous[0] <= {7'b0, change};
+        previous[1]       <= change ? locator[1] : {7'b0, previous_constant};
+        previous_constant <= change;
       end
     end
   end
@@ -393,7 +415,6 @@ module rx_rs_decoder_solver (
       root        <= 1'b0;
       omega       <= '0;
       odd         <= '0;
-      inverse     <= '0;
       error_value <= '0;
     end else begin
       if (clear) begin
@@ -402,10 +423,6 @@ module rx_rs_decoder_solver (
         root  <= (lambda_sum == 8'h00);
         omega <= ring_sum;
         odd   <= lambda_odd;
-      end
-
-      if (forney_invert) begin
-        inverse <= inverse_out;
       end
 
       if (forney_multiply) begin
