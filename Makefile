@@ -98,7 +98,7 @@ check-floorplan-bad: $(FLOW_DIR)/3_3_detail.odb
 
 # The check must refuse a copy whose die keeps its 2:1 ratio but grows by 1 x 0.5 um
 check-outline-bad: $(FLOW_DIR)/3_3_detail.odb
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2820880 1410440 ) ;/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/grown_die.def
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2767960 1383980 ) ;/' $(FLOW_DIR)/3_3_detail.def > $(FLOW_DIR)/grown_die.def
 	! CHECK_DEF=$(FLOW_DIR)/grown_die.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 
 # Placed netlist against the RTL, with scan held off

@@ -19,11 +19,11 @@ set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_C
 set utilization       0.53
 set aspect_ratio      2.0
 
-# Outline fixed at RTL freeze (specification, section 9.2), so that an RTL
-# change or an ECO cannot move it: die, core origin and core in um
-set die_size          {2819.88 1409.94}
+# Outline of release 1.1 (specification, section 9.2, from scripts/outline.py),
+# fixed so that an ECO cannot move it: die, core origin and core in um
+set die_size          {2766.96 1383.48}
 set core_origin       {30.24 52.92}
-set core_size         {2759.04 1304.10}
+set core_size         {2706.24 1277.64}
 set site              CoreSite
 set row_height        3.78
 set site_width        0.48
