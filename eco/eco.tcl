@@ -209,16 +209,68 @@ if {[llength [lsort -unique $selects]] != 1} {
 set control_read [lindex $selects 0]
 puts "eco: CONTROL write enable $control_write, read select $control_read"
 
-# The response register of bit 3 loads through an o21ai whose B1 holds
-# the register and whose A2 is the inverted read value
-set response      [register "u_config.response_value\[3\]"]
-set response_gate [[driver [[$response findITerm D] getNet]] getName]
-set hold_gate     [driver [[pin $response_gate B1] getNet]]
-if {![string match sg13g2_o21ai_* [[[inst $response_gate] getMaster] getName]]
-    || [[[$response findITerm Q] getNet] getName] ni [input_nets $hold_gate]} {
-    stage_failed "$response_gate is not the load gate of response_value\[3\]"
+# The response register of bit 3 loads through one of two gate forms that
+# synthesis gives the hold-or-load choice: an o21ai whose B1 holds the
+# register and whose A2 is the inverted read value, or an inverter behind
+# an a22oi whose one AND pair holds the register and whose other pair takes
+# the true read value and the load enable, the inverse of the hold enable
+set response   [register "u_config.response_value\[3\]"]
+set response_q [[[$response findITerm Q] getNet] getName]
+set load_gate  [driver [[$response findITerm D] getNet]]
+set load_cell  [[$load_gate getMaster] getName]
+if {[string match sg13g2_o21ai_* $load_cell]} {
+    set response_gate [$load_gate getName]
+    set hold_gate     [driver [[pin $response_gate B1] getNet]]
+    if {$response_q ni [input_nets $hold_gate]} {
+        stage_failed "$response_gate is not the load gate of response_value\[3\]"
+    }
+    set read_form  inverted
+    set read_pin   A2
+    set read_value [[[pin $response_gate A2] getNet] getName]
+} elseif {[string match sg13g2_inv_* $load_cell]} {
+    set response_gate [[driver [[pin [$load_gate getName] A] getNet]] getName]
+    if {![string match sg13g2_a22oi_* [[[inst $response_gate] getMaster] getName]]} {
+        stage_failed "$response_gate is not the load gate of response_value\[3\]"
+    }
+    set pairs {}
+    foreach {first second} {A1 A2 B1 B2} {
+        lappend pairs [list $first [[[pin $response_gate $first] getNet] getName] \
+                            $second [[[pin $response_gate $second] getNet] getName]]
+    }
+    set hold {}
+    set load {}
+    foreach pair $pairs {
+        if {$response_q in [list [lindex $pair 1] [lindex $pair 3]]} {
+            set hold $pair
+        } else {
+            set load $pair
+        }
+    }
+    if {$hold eq "" || $load eq ""} {
+        stage_failed "$response_gate has no pair that holds response_value\[3\]"
+    }
+    set hold_enable [expr {[lindex $hold 1] eq $response_q ? [lindex $hold 3] : [lindex $hold 1]}]
+    set read_pin ""
+    foreach {enable_pin other_pin} [list [lindex $load 0] [lindex $load 2] [lindex $load 2] [lindex $load 0]] {
+        set enable_net [[pin $response_gate $enable_pin] getNet]
+        set source [driver $enable_net]
+        set other [driver [net $hold_enable]]
+        if {($source ne "NULL" && [string match sg13g2_inv_* [[$source getMaster] getName]]
+             && [lindex [input_nets $source] 0] eq $hold_enable)
+            || ($other ne "NULL" && [string match sg13g2_inv_* [[$other getMaster] getName]]
+             && [lindex [input_nets $other] 0] eq [$enable_net getName])} {
+            set read_pin $other_pin
+        }
+    }
+    if {$read_pin eq ""} {
+        stage_failed "no load enable on $response_gate is the inverse of its hold enable $hold_enable"
+    }
+    set read_form  true
+    set read_value [[[pin $response_gate $read_pin] getNet] getName]
+} else {
+    stage_failed "response_value\[3\] loads through $load_cell, a form this change does not know"
 }
-set read_value_n [[[pin $response_gate A2] getNet] getName]
+puts "eco: response_value\[3\] loads through $response_gate/$read_pin, read value $read_value ($read_form)"
 
 # ------------------------------------------------------------------
 # Spare clusters
@@ -361,17 +413,29 @@ rewire $next_mux X       eco_zc_invert_next
 # Read-back of CONTROL bit 3
 # ------------------------------------------------------------------
 
-# The response register takes the inverted read value of bit 3, so the
-# new term pulls it low while address 0x01 is read with ZC_INVERT set
-rewire $read_gate     A  $control_read
-rewire $read_gate     B  eco_zc_invert
-rewire $read_gate     Y  eco_zc_read_n
-rewire $read_mask     A  $read_value_n
-rewire $read_mask     B  eco_zc_read_n
-rewire $read_mask     Y  eco_read_value_3
-rewire $read_inv      A  eco_read_value_3
-rewire $read_inv      Y  eco_read_value_3_n
-rewire $response_gate A2 eco_read_value_3_n
+# The new term sets the read value of bit 3 while address 0x01 is read
+# with ZC_INVERT set: a NAND of the old inverted value and the inverted
+# term, inverted again where the load gate takes the inverted value
+rewire $read_gate A $control_read
+rewire $read_gate B eco_zc_invert
+rewire $read_gate Y eco_zc_read_n
+if {$read_form eq "inverted"} {
+    rewire $read_mask     A         $read_value
+    rewire $read_mask     B         eco_zc_read_n
+    rewire $read_mask     Y         eco_read_value_3
+    rewire $read_inv      A         eco_read_value_3
+    rewire $read_inv      Y         eco_read_value_3_n
+    rewire $response_gate $read_pin eco_read_value_3_n
+    set read_through eco_read_value_3_n
+} else {
+    rewire $read_inv      A         $read_value
+    rewire $read_inv      Y         eco_read_value_3_n
+    rewire $read_mask     A         eco_read_value_3_n
+    rewire $read_mask     B         eco_zc_read_n
+    rewire $read_mask     Y         eco_read_value_3
+    rewire $response_gate $read_pin eco_read_value_3
+    set read_through eco_read_value_3
+}
 
 # ------------------------------------------------------------------
 # Zero-crossing polarity
@@ -440,6 +504,6 @@ foreach scene {slow fast} {
     foreach phase {0 1 2} {
         report_checks -scenes $scene -path_delay min_max -through [get_nets eco_afe${phase}_zc]
     }
-    report_checks -scenes $scene -path_delay min_max -through [get_nets eco_read_value_3_n]
+    report_checks -scenes $scene -path_delay min_max -through [get_nets $read_through]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
