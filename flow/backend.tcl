@@ -18,11 +18,13 @@ set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer  sg13g2_buf_16
 
 # SRAM clock pins hang on a branch of their own, so that they are fed
-# about 0.7 ns ahead of the register leaves
+# about 0.7 ns ahead of the register leaves. On the smaller 1.1 outline the
+# branch of 1.0 (buf_16 root and groups) led by 0.92 ns once routed; buf_8
+# in both places gives 0.74 ns, and buf_4 at the root alone 0.56 ns.
 set sram_clock_pins   {A_CLK A_BIST_CLK}
 set sram_clock_lead   0.7
-set sram_root_buffer  sg13g2_buf_16
-set sram_group_buffer sg13g2_buf_16
+set sram_root_buffer  sg13g2_buf_8
+set sram_group_buffer sg13g2_buf_8
 set sram_leaf_buffer  sg13g2_buf_4
 
 # Branch groups by place, so that no group wire crosses the die
