@@ -124,6 +124,33 @@ if {[llength $enables] != 1} {
 }
 set control_write [lindex $enables 0]
 
+# Synthesis may keep the enable active low and pair its inverted copy with
+# the write data, so the net that an AND pair of the next-state gate joins
+# with the data bit is the active-high write enable
+proc through_buffers {net} {
+    for {set step 0} {$step < 6} {incr step} {
+        set source [driver $net]
+        if {$source eq "NULL" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+            break
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+set next      [driver [[[register "u_config.cfg_phase_enable\[0\]"] findITerm D] getNet]]
+set data_net  [[[register "u_config.port_data\[0\]"] findITerm Q] getNet]
+set pair_of   {A1 A2 A2 A1 B1 B2 B2 B1}
+foreach iterm [signal_inputs $next] {
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $pair_of $pin] && [through_buffers [$iterm getNet]] eq [$data_net getName]} {
+        set partner [[[$next findITerm [dict get $pair_of $pin]] getNet] getName]
+        if {$partner in $shared} {
+            set control_write $partner
+        }
+    }
+}
+
 # Combinational cells within depth steps after a net, and before a net,
 # each with its distance
 proc cone {net depth direction} {
