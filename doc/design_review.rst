@@ -13,11 +13,14 @@ santee-rx plan review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below keeps its
 number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and the
 requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a review
-of those two changes against the requirements and the amended plan. The test column names the bench run
+of those two changes against the requirements and the amended plan. R30 to R42 come from the review of the change
+plan of release 1.1 (area recovery with the function unchanged, runs/area_recovery.rst), made against the
+requirements and the specification before the RTL was changed. The test column names the bench run
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
-whether that test has been run and passed on the final RTL (commit f9f749f): "passes" means it passed in the whole
-sign-off run signoff-final (runs/runs.rst), which runs every bench run, or in the named own check on the same
-layout, and again in the release runs of release 1.0 (runs/release_1_0.rst).
+whether that test has been run and passed on the RTL of release 1.1 (commit 692ac97): "passes" means it passed in
+the whole sign-off run signoff-1.1 (runs/runs.rst), which runs every bench run, in the named own check on the same
+layout, or in the named run of runs/area_recovery.rst. R1 to R29 also passed in the release runs of release 1.0
+(runs/release_1_0.rst), and ``make port-trace`` shows every bench run giving 1.0's outputs on the 1.1 RTL.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -240,6 +243,101 @@ layout, and again in the release runs of release 1.0 (runs/release_1_0.rst).
        the stripes pass only with inject clear, and that bit positions need not be neighbouring cells.
      - ``tap`` (inject_coupling alone, inject alone, clean run)
      - passes
+   * - R30
+     - The change plan relies on an accepted decoding having L <= 14.
+     - Minor
+     - It holds: errors-only needs 2L <= 16, and a flagged decoding keeps at most 14 flags and needs 2L - f <= 14.
+       Specification 3.8 states the bound and why it holds.
+     - ``rslimits``; RS unit bench, 19,012 words (runs/area_recovery.rst, section 3.1)
+     - passes
+   * - R31
+     - Locator coefficients 15 and 16 and previous entries 14 and 15 must not reach the discrepancy, the evaluator
+       or the Forney values of an accepted decoding.
+     - Minor
+     - They cannot: L never decreases, no coefficient above L is nonzero, and once L reaches 15, 2L = 30 lies above
+       every span limit, so L stays and the decoding fails by its degree.
+     - RS unit bench, 1.0 and 1.1 on the same words: same bytes, marks and (f, L, verdict, retry) sequence for every
+       decoding
+     - passes
+   * - R32
+     - The plan took the slowest decoding of specification 3.8 (1,543 cycles) for one rejected by its root count. It
+       is rejected by its degree (four flags, six errors, L = 10), as almost every flagged decoding beyond the
+       capacity is.
+     - Serious
+     - The skip of the Chien search was dropped (R33), so that decoding keeps its 1,543 cycles. Specification 3.8
+       says why the slowest decoding is rejected.
+     - RS unit bench: decoding-time table equal for 1.0 and 1.1, slowest 1,543 cycles (word with f = 4, L = 10)
+     - passes
+   * - R33
+     - Skipping the Chien search for a decoding rejected by its degree is not needed, changes the cycles of every
+       such decoding (bench run ``rslimits`` included), and leaves logic whose faults change only timing.
+     - Moderate
+     - No skip. The verdict fails a decoding on its root count or its degree as in 1.0, and only a decoding with
+       L >= 15, which searches a truncated locator, can take other cycles.
+     - ``make port-trace`` (every bench run gives 1.0's outputs cycle for cycle); RS unit bench (the 2,676 words
+       with L >= 15 end 2 to 31 cycles sooner, no other word changes)
+     - passes
+   * - R34
+     - With the skip, a rejected decoding would release its buffer earlier and write no error values into bits 15
+       to 8, which section 3.8 describes.
+     - Minor
+     - Not taken (R33), so section 3.8's text on bits 15 to 8 stands.
+     - ``make port-trace``
+     - passes
+   * - R35
+     - With 15, 16 or 17 flags the truncated erasure locator is wrong during the read pass.
+     - Minor
+     - The flag count stays exact up to 17, and more than 14 flags are dropped before the solver starts, which
+       clears the locator.
+     - ``rslimits`` (cases dropped_flags and erasure_limit); RS unit bench words with 15 to 17 flags
+     - passes
+   * - R36
+     - The plan said the ports were unchanged while the skip changed their timing, so top-level equivalence with
+       1.0 could not be claimed.
+     - Moderate
+     - No skip. The outputs of every bench run are compared with 1.0's cycle for cycle, and each unit with its 1.0
+       form in simulation and, where the checker finds a mapping, by equivalence.
+     - ``make port-trace``; unit comparisons of runs/area_recovery.rst, section 3.1
+     - passes
+   * - R37
+     - The plan named none of the documents that the change moves: specification 3.8, 9.1, 9.2 and 9.5, W9 and W10,
+       the mutants record, the pending list, the README and the integration notes.
+     - Serious
+     - Each was brought up to date in release 1.1.
+     - Release record (runs/release_1_1.rst)
+     - done
+   * - R38
+     - The plan left out the ZC_INVERT ECO, which must be made again on the new layout.
+     - Serious
+     - The ECO was made again on the 1.1 layout. Its script now finds the load gate of CONTROL bit 3 in either form
+       that synthesis gives it, the patch still applies, and the base layers equal the frozen GDS.
+     - ``make eco`` (base layers); sign-off of signoff/santee_rx_eco.toml with [frozen]; own check spare reach
+     - passes (signoff-eco-1.1: equiv and frozen pass, base layers equal; spare reach 146.9 um)
+   * - R39
+     - The mutants draw follows the RTL, so mutant 24 leaves with its logic and another takes its place, and
+       coverage must stay above its bar.
+     - Moderate
+     - No change is made for a mutant. The new draw is recorded against 1.0's, mutant by mutant.
+     - Sign-off mutants and coverage (runs/mutants.rst)
+     - passes (mutants-1.1: 26 of 30 and 18 of 20; coverage 97.1% and 94.9% in signoff-1.1)
+   * - R40
+     - Timing, scan and the reset state must be checked again on the new netlist.
+     - Minor
+     - The layout is rebuilt from synthesis and signed off, and the own checks run on it.
+     - Sign-off timing; own checks reset check and scan shift
+     - passes
+   * - R41
+     - Bits 7 to 1 of previous entry 0 are always 0, and the flag count could stop at 15.
+     - Minor
+     - Previous entry 0 is one bit. The flag count keeps counting to 17, as section 3.8 describes.
+     - RS unit bench; ``rslimits``
+     - passes
+   * - R42
+     - The unit bench's reference decoder of earlier work follows the rules before R26 (16 flags, 2L - f <= 16).
+     - Serious
+     - The unit bench of this change takes its expected bytes and marks from model/fec.py, which follows R26.
+     - RS unit bench (both versions pass against the model)
+     - passes
 
 2 Known weaknesses
 ==================
@@ -247,8 +345,10 @@ layout, and again in the release runs of release 1.0 (runs/release_1_0.rst).
 The weaknesses below were found by the reference model, by unit benches or by reading the design after the plan
 was fixed. Former weakness W3 was closed by a change after RTL freeze and is now finding R24, and the
 solid-background part of W4 is now finding R25. Former weakness W8 (BIST power outside the IR-drop check) was
-closed by a measurement in BIST mode (specification, section 9.7). The others are not covered by a fix, and each
-stays listed until a change and a test close it.
+closed by a measurement in BIST mode (specification, section 9.7). Former weakness W10 (locator coefficients 15 and
+16 that no accepted decoding uses) was closed in release 1.1, which removed them (findings R30 to R33, RS unit bench
+and ``make port-trace`` in runs/area_recovery.rst). The others are not covered by a fix, and each stays listed until
+a change and a test close it.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -287,16 +387,11 @@ stays listed until a change and a test close it.
      - Frame control unit bench
      - A tester must keep m_axis_tready high during BIST entry.
    * - W9
-     - The demapper (about 8,900 cells) and the RS decoder (about 5,400) exceed their planned 4,500 each, so the
-       block synthesizes to about 38,300 cells against the planned 31,000.
-     - Synthesis
-     - More area than planned. The locked ceiling of 62,000 cells is not at risk.
-   * - W10
-     - Since R26 no accepted decoding has a locator of degree 15 or 16, so the solver's coefficients 15 and 16 and
-       their scaling can no longer change an output.
-     - Mutants check (mutant 24, runs/mutants.rst)
-     - Logic that serves no function remains in the RS solver, and one mutant in it cannot be caught, so the mutants
-       check misses its bar by one (signoff/pending).
+     - The demapper (7,823 cells in the synthesis that keeps every module, 9,120 in release 1.0) exceeds its planned
+       4,500, and the block synthesizes to 34,901 cells (38,554 in release 1.0) against the planned 31,000.
+     - Synthesis; area by unit (runs/area_recovery.rst)
+     - More area than planned. The locked ceiling of 62,000 cells is not at risk. The larger savings left need a
+       schedule change (one demapper multiplier) or clock gates with a test enable in each unit.
    * - W11
      - The soft values scale with the square of the carrier amplitude and with the derotation gain g = abs(R) / 1024,
        which the normalisation of R leaves anywhere from 0.5 to 1.42, while the noise estimate that weights them

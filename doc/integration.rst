@@ -15,11 +15,9 @@ decap, spare-cell clusters and metal fill on every layer. Signals use Metal1 to 
 TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are specified in doc/interface.rst and
 the function and budgets in doc/specification.rst.
 
-The measured figures in this document come from the whole sign-off run signoff-final (runs/rebuild.rst) of the
-layout that commit 14fc665 builds. The release runs of release 1.0 (runs/release_1_0.rst) rebuilt the same layout
-from a fresh clone and gave the same figures. Every check passed but mutants, whose miss is listed in
-signoff/pending, so the runs ended in SIGNOFF OPEN, and in SIGNOFF FAIL with the release bars, and the block is not
-signed off. The tables of outline, pins, supply taps and scan
+The measured figures in this document come from the whole sign-off run signoff-1.1 (runs/rebuild_1_1.rst) of the
+release 1.1 layout that commit 3dd20f9 builds, and run mutants-1.1 for the mutants check. Every check of the
+sign-off passes, and the release runs of 1.1 from a fresh clone have not been made yet. The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
 
@@ -170,8 +168,8 @@ across the macros' Metal4 supply pins) and the Metal1 rails.
 The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload, which is
 1.6% (19.2 mV at 1.20 V) at the workload's own power (specification, section 9.6). santee_rx is one flat level, so
 this whole 1.6% is the block's share, measured with its taps at the nominal supply. The drop of the chip grid up to
-the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-final are listed
-below, at a workload power of 25.6 mW at the typical corner.
+the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.1 are listed
+below, at a workload power of 23.2 mW at the typical corner.
 
 .. list-table:: Static IR drop of the block
    :header-rows: 1
@@ -179,17 +177,18 @@ below, at a workload power of 25.6 mW at the typical corner.
 
    * - Rail
      - Limit at the workload's power
-     - Worst drop, run signoff-final
+     - Worst drop, run signoff-1.1
    * - VDD
      - 1.6%, 19.2 mV
-     - 0.27%, 3.20 mV
+     - 0.21%, 2.52 mV
    * - VSS
      - 1.6%, 19.2 mV
-     - 0.25%, 3.00 mV
+     - 0.18%, 2.12 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
-bist-power``, specification section 9.7): with all five controllers running together the block draws 68.7 mW
-and drops 0.56% on VDD and 0.49% on VSS (runs/bist_power.rst). The chip grid must be sized for bist mode too.
+bist-power``, specification section 9.7): with all five controllers running together the block draws 66.8 mW
+and drops 0.51% on VDD and 0.48% on VSS (runs/rebuild_1_1.rst; 68.7 mW in release 1.0, runs/bist_power.rst). The
+chip grid must be sized for bist mode too.
 
 5 TopMetal2
 ===========
@@ -462,8 +461,9 @@ The views of the ECO against the frozen ones are listed below.
    * - SDC
      - written from the same constraints
 
-The ECO's whole sign-off on the final layout (run signoff-eco-final) passed every check but mutants, which has the
-frozen design's draw and miss, with setup slack +0.782 ns and hold slack +0.060 ns (runs/eco_zc_invert.rst).
+The ECO's whole sign-off on the release 1.1 layout (run signoff-eco-1.1) passed every check but mutants,
+which failed only on the pending row of 1.0 and passed alone without it, with setup slack +0.504 ns on the read-back
+of CONTROL bit 3 and hold slack +0.060 ns
 
 10 Known weaknesses
 ===================

@@ -488,6 +488,14 @@ the number of errors outside the flagged bytes. The decoder accepts a decoding a
      - flags dropped before the solver starts, then as f = 0
      - up to 8 byte errors
 
+The solver keeps locator coefficients 1 to 14, because an accepted decoding has L <= 14: an errors-only decoding
+needs 2L <= 16, and a flagged decoding keeps at most 14 flags and needs 2L - f <= 14, so L = e + f <= 14.
+Berlekamp-Massey never shortens L, and no coefficient above L is nonzero. A decoding that would need coefficient 15
+or 16 therefore ends with L >= 15, and 2L >= 30 lies above every span limit (at most 28), so it fails by its degree
+whatever its Chien search finds. That search runs on the locator without coefficients 15 and 16, finds at most 14
+roots, and only its length (two cycles a root, three for a root at the last position) can differ from a search of
+the whole locator.
+
 A flagged decoding keeps two syndromes as a check. Without that check, a decoding that spends all 16 syndromes on
 flags and errors accepts almost any received word. With 16 flags, Berlekamp-Massey runs no iteration, L = 16
 meets 2L - f = 16, the erasure locator has its 16 roots, and Forney's formula rewrites the flagged bytes into the
@@ -513,7 +521,8 @@ codeword is corrected. Bit 8 may still hold a dropped flag, and bits 15 to 8 of 
 flagged decoding that was not accepted.
 
 The decoding times below were measured in the unit's simulation, from the end of a codeword's writing to the
-handshake of its last byte with the output ready, one codeword at a time.
+handshake of its last byte with the output ready, one codeword at a time. The RTL of releases 1.0 and 1.1 gives the
+same figures on the same words.
 
 .. list-table:: RS decoding time per codeword
    :header-rows: 1
@@ -526,14 +535,18 @@ handshake of its last byte with the output ready, one codeword at a time.
    * - Errors-only, eight errors (slowest accepted first decoding)
      - 891
    * - More than 14 flags dropped, eight errors
-     - 892
+     - 891
    * - Flagged decoding not accepted, then eight errors errors-only (slowest)
      - 1,543
 
 The slowest figure is the maximum over 16,000 random received words: 8,000 with 0 to 16 flags and 0 to 10 wrong
 unflagged bytes, 4,000 with up to 14 flags and 6 to 9 wrong unflagged bytes, and 4,000 with 2 to 6 flags and 8
 wrong unflagged bytes. A flagged decoding that is not accepted costs a second read pass, solver run and Chien
-search, about 650 cycles.
+search, about 650 cycles. The slowest codeword has four flags and six wrong bytes: its flagged decoding reaches
+L = 10 and fails by its degree, as almost every flagged decoding beyond the capacity does. No word of the mix
+failed by its root count alone. Of 3,012 further words with 12 to 17 flags and up to 40 wrong bytes, none took
+longer than 1,543 cycles. The 2,676 words of all 19,012 whose flagged decoding reached L >= 15 took 2 to 31 cycles
+fewer in release 1.1 than in 1.0, and every other word took the same time (runs/area_recovery.rst).
 
 3.9 Output stream and configuration
 -----------------------------------
@@ -775,10 +788,20 @@ must meet the latency and throughput figures of this section. The counts so far 
      - 39,428
      - 38,223 (36,541 without buffers and ties)
      - synthesis script of tools/; sign-off run signoff-record
+   * - santee_rx, release 1.0
+     - not synthesized
+     - 38,554
+     - synthesis script of tools/, commit 3dbdc04
+   * - santee_rx, release 1.1
+     - not synthesized
+     - 34,901
+     - synthesis script of tools/, commit 692ac97 (runs/area_recovery.rst)
 
 The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer
 to 31,000. Halving the units saves about 1,260 cells of the Viterbi decoder and doubles its block time (section
-3.7), which the latency budget still covers (section 9.5).
+3.7), which the latency budget still covers (section 9.5). Release 1.1 recovers area in the demapper, the Viterbi
+and RS decoders, the front ends and the FFT with every unit's schedule kept, 9.5% of the cells, and stays at 8
+units; 16 units were not synthesized again.
 
 9.2 Outline
 -----------
@@ -822,39 +845,49 @@ decap) plus macro area over the core area. The macro area follows from the macro
 The core area is A = (1.093 mm2 + A_cells) / 0.53, and with a width of twice the height the core is sqrt(2A) wide
 and sqrt(A/2) tall. The macros alone set a lower bound of 2.06 mm2, 2,031 x 1,016 um.
 
-The standard-cell area after clock tree, repair, antenna diodes and spare cells, without fill and decap, was
-A_cells = 815,794 um2 on the first signed-off layout (run signoff-record in runs/). The core margins hold the grid's
-Metal5 buses, 52.92 um north and south and 30.24 um east and west (whole rows and sites). The outline that 53%
-utilization gives for that area at a 2:1 aspect ratio is listed below.
+The core margins hold the grid's Metal5 buses, 52.92 um north and south and at least 30.24 um east and west. The die
+is a whole number of 3.78 um rows tall and twice as wide as tall, and the core is a whole number of 0.48 um sites
+wide. Of the row counts, the one whose utilization comes nearest 53% is taken (scripts/outline.py).
+
+Release 1.0 took A_cells = 815,794 um2, the standard-cell area after clock tree, repair, antenna diodes and spare
+cells (without fill and decap) of its first signed-off layout. Release 1.1 takes the floorplan stage's prediction for
+its recovered netlist, A_cells = 742,111 um2: the synthesized cells with scan flops, the spare clusters and the
+growth that placement and repair added to 1.0 (7% and 3.5%), and the clock tree from its sinks. For 1.0 that
+prediction was 821,011 um2 against 812,176 um2 measured on its final layout. The outlines are listed below.
 
 .. list-table:: Outline at 53% utilization
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
-     - Width x height (um)
-     - Area (um2)
+     - Release 1.0 (um)
+     - Release 1.1 (um)
+     - Release 1.1 area (um2)
    * - Die
      - 2,819.88 x 1,409.94
-     - 3,975,862
+     - 2,766.96 x 1,383.48
+     - 3,828,034
    * - Core
      - 2,759.04 x 1,304.10
-     - 3,598,064
+     - 2,706.24 x 1,277.64
+     - 3,457,600
 
-This outline joined the locked limits at RTL freeze (die area at most 3,976,000 um2). The floorplan stage takes the
-die, the core origin (30.24, 52.92 um) and the core size as fixed figures from the layout settings, so an RTL
-change or an ECO cannot move the outline, and the floorplan check holds every placed layout to them.
+The widest macro row is the south one, with the pin gap: 2,511.20 um at 40 um channels, so the fifteen macros keep
+their rows at the new width, with the floorplan's positions scaled to the core. The locked limits keep 1.0's die
+area (at most 3,976,000 um2) as a ceiling. The floorplan stage takes the die, the core origin (30.24, 52.92 um) and
+the core size as fixed figures from the layout settings, so an ECO cannot move the outline, and the floorplan
+check holds every placed layout to them and to 53% within one point.
 
-The layout of RTL freeze (run signoff-53) took 799,074 um2 of standard cells on this outline, 52.6% of the core.
-The final layout, rebuilt after the changes of findings R24 to R26 with 123 spare clusters (run signoff-final),
-takes 812,176 um2, 52.95% of the core. The first signed-off layout had a die of 2,857.68 x 1,428.84 um, because its
-floorplan assumed 10% of growth for repair after the clock tree where 3.5% was used, and reached 51.6%.
+The layout of RTL freeze (run signoff-53) took 799,074 um2 of standard cells on 1.0's outline, 52.6% of the core, and
+1.0's final layout (run signoff-final) 812,176 um2, 52.95%. The layout of release 1.1 takes 746,363 um2, 53.20% (run
+signoff-1.1).
 
 9.2.1 RTL freeze
 ^^^^^^^^^^^^^^^^
 
 The RTL was frozen at commit 488a4dd. From then on an RTL change needs a reason from a report, a review or a
-failing test, and the layout is rebuilt from synthesis.
+failing test, and the layout is rebuilt from synthesis. The changes of release 1.1 have their reason in the area
+against the plan (weaknesses W9 and W10) and their review in findings R30 to R42.
 
 9.3 SRAM read path
 ------------------
@@ -934,7 +967,9 @@ it is an estimate. The testbench's latency run (test case latency, Verilator) at
 measured 11,143 cycles on the RTL, and 19,340 cycles at ACS_UNITS = 8 (FIGURE latency_cycles). That run has no
 wait behind an idle phase and clean codewords (502 cycles in the RS decoder), which the table's worst case
 includes. The RS row is the slowest codeword of section 3.8, in which a flagged decoding is not accepted and the
-codeword is decoded again errors-only. The total at ACS_UNITS = 8 stays 3,189 cycles under the limit.
+codeword is decoded again errors-only, failed by its degree. The total at ACS_UNITS = 8 stays 3,189 cycles under
+the limit. Release 1.1 keeps every unit's schedule, its latency run gives the same 19,340 cycles, and the rows of
+the table are unchanged (runs/area_recovery.rst).
 
 9.6 Static IR drop
 ------------------
@@ -989,7 +1024,8 @@ power, and the static IR-drop check of the workload does not cover it.
 BIST mode therefore has a power and IR-drop check of its own (signoff/santee_rx_bist.toml, ``make bist-power``). It
 takes the activity of the testbench run bistpower on the final netlist in bist mode, over the 9 us in which all
 five controllers run March C- together at 120 MHz, until the survivor memory's controller is done. The measured
-figures are listed below, with those of the peak workload from the whole sign-off run signoff-final (runs/).
+figures of release 1.1 are listed below, with those of the peak workload from the whole sign-off run signoff-1.1
+(runs/rebuild_1_1.rst). Release 1.0 measured 68.7 mW in BIST mode and 25.6 mW at the peak workload.
 
 .. list-table:: BIST-mode power and static IR drop, typical corner
    :header-rows: 1
@@ -999,17 +1035,17 @@ figures are listed below, with those of the peak workload from the whole sign-of
      - BIST, five controllers
      - Peak workload
    * - Total power
-     - 68.7 mW
-     - 25.6 mW
+     - 66.8 mW
+     - 23.2 mW
    * - Macro power
      - 46.9 mW
      - 3.3 mW
    * - Static drop, VDD
-     - 6.76 mV (0.56%)
-     - 3.20 mV (0.27%)
+     - 6.11 mV (0.51%)
+     - 2.52 mV (0.21%)
    * - Static drop, VSS
-     - 5.89 mV (0.49%)
-     - 3.00 mV (0.25%)
+     - 5.71 mV (0.48%)
+     - 2.12 mV (0.18%)
 
 Both rails stay under the 1.6% share of section 9.6 in BIST mode, so the grid needs no change and the controllers
 need no staggering. The measured macro power is higher than the 27.0 mW estimate above, and the difference was not

@@ -158,3 +158,6 @@ of the whole block or a frame of one of them. A shorter bench needs fewer frames
 learning, which changes what the runs check. The bistpower run (32,658 cycles, 0.07 s) is not among the bench's
 runs, and a separate sign-off configuration runs it for BIST power. Cases crossing_reject, d8psk_clean and
 header_impulse belong to no run.
+
+In run signoff-1.1 of release 1.1 the bench runs took 47 s in all, beside the ECO's sign-off run, against 58 to
+66 s in the release runs of 1.0. The figure stays over 40 s.

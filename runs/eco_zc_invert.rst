@@ -241,3 +241,6 @@ for the frozen design. ``make eco-compare-bad`` was run on the ECO of the earlie
 took 46 s under the load of a second sign-off run, over the 40 s budget, which the check reports as a note. On the
 final layout the mutants check shares the frozen design's miss, which the row ``santee_rx:mutants:all`` of
 ``signoff/pending`` covers for the ECO as well.
+
+The ECO was made again on the layout of release 1.1, with the script changes that its netlist needed
+(runs/rebuild_1_1.rst, section 3).

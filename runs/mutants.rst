@@ -148,3 +148,126 @@ It drew the same 30 mutants and proved none of the survivors equivalent:
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
 The configuration keeps patience 4, since the longer proofs decided nothing.
+
+Release 1.1 draw
+================
+
+The RTL of release 1.1 (runs/area_recovery.rst) changes the draw, because each mutant is drawn from the text of the
+RTL. The whole sign-off run signoff-1.1 (commit 0c03f59) drew 30 mutants over all modules and 20 in control logic
+with the same seed. Mutant 24 of 1.0, in the scaler of locator coefficient 15, has left with that logic (finding
+W10). Most other mutants of 1.0 were drawn again, some under another number, and five sites are new, four of them in
+changed code:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 4490 s
+           fail pending/all: nothing fails under the pending row santee_rx:mutants:all: remove the row
+           note: survivor 20 (all): rtl/rx_config_counter.sv:16: ... u_header_errors.count[5] stuck at 1 ...
+           note: survivor 21 (all): rtl/rx_front_end_profile.sv:40: ... u_profile.head_slot is never reset
+           note: survivor 22 (all): rtl/rx_sram_512x64.sv:51: u_nm_p1.bist_en stuck at 0 in '~bist_en' ...
+           note: survivor 27 (all): rtl/rx_sync.sv:16: u_mbist_di.u_start_sync.sync_stage2 is never reset
+           note: survivor 93 (control): rtl/rx_sram_64x64.sv:83: u_sv.read_issued stuck at 1
+           note: survivor 110 (control): rtl/rx_viterbi.sv:260: 'step != 12'd0' stuck at 1 in ... acs_step
+
+The draw over all modules catches 26 of 30 and meets its bar of 26, and the draw in control logic catches 18 of 20
+against 14. The check failed only on the pending row that 1.0 needed, which was removed; ``signoff run --only
+mutants`` then passed on the same RTL (run mutants-1.1, runs/runs.rst).
+
+The table below compares the two draws mutant by mutant. "Same" means the same change at the same place, with at
+most its line number moved by the edits above it.
+
+.. list-table:: Mutants of 1.0 and 1.1
+   :header-rows: 1
+   :widths: 8 40 12 40 12
+
+   * - No.
+     - 1.0
+     - Verdict
+     - 1.1
+     - Verdict
+   * - 0 to 10
+     - as in 1.1
+     - caught (10 set aside)
+     - same
+     - caught (10 set aside)
+   * - 11
+     - ``rx_front_end`` restart inverted (phase 2)
+     - caught
+     - ``rx_rs_decoder_solver`` bit 4 of the root sum inverted (1.0's 13)
+     - caught
+   * - 12
+     - ``rx_viterbi_best`` a_first stuck at 0
+     - caught
+     - ``rx_front_end`` restart inverted (1.0's 11)
+     - caught
+   * - 13
+     - ``rx_rs_decoder_solver`` bit 4 of the root sum inverted
+     - caught
+     - ``rx_ijtag_sib`` data_shift[2] stuck at 0 (1.0's 14)
+     - caught
+   * - 14
+     - ``rx_ijtag_sib`` data_shift[2] stuck at 0
+     - caught
+     - ``rx_config`` port_data[7] stuck at 1 in the read command compare (new)
+     - caught
+   * - 15 to 22
+     - as in 1.1
+     - 20, 21, 22 survived
+     - same
+     - 20, 21, 22 survived
+   * - 23
+     - ``rx_viterbi_acs`` metric_zero[2] inverted
+     - caught
+     - ``rx_viterbi_best`` group index bit 0 stuck at 1 (new code)
+     - caught
+   * - 24
+     - ``rx_rs_decoder_gf_multiply`` coefficient 15 scaler input bit 4 stuck at 0
+     - survived
+     - ``rx_viterbi_acs`` metric_zero[2] inverted (1.0's 23)
+     - caught
+   * - 25
+     - ``rx_sync`` sync_stage2 not reset
+     - survived
+     - ``rx_rs_decoder_gf_multiply`` reduction constant bit 1 stuck at 1 (new)
+     - caught
+   * - 26
+     - ``rx_sram_256x16`` switch_idle inverted
+     - caught
+     - ``rx_rs_decoder_gf_inverse`` bit 3 of the GF(16) inverse stuck at 0 (new code)
+     - caught
+   * - 27
+     - ``rx_config`` ready_taken stuck at 0
+     - caught
+     - ``rx_sync`` sync_stage2 not reset (1.0's 25)
+     - survived
+   * - 28 to 30
+     - twiddle index compare, multiplier partial product, demapper gate enable
+     - caught
+     - ``rx_sram_256x16`` switch_idle, twiddle index compare, multiplier partial product (1.0's 26, 28, 29)
+     - caught
+   * - 90 to 95
+     - as in 1.1
+     - 93 survived, 94 set aside
+     - same
+     - 93 survived, 94 set aside
+   * - 96 to 109
+     - read_pending, erasure overflow, bist_enable, dm_job_valid, read_issued, fill_request, STEP_PROFILE, tvalid,
+       we, sib_open, counter constant, vit_job_valid, a_valid, STEP_OUTPUT
+     - caught
+     - ``rx_viterbi_best`` b_valid and b_wins stuck at 1 (new code) as 96, then 1.0's 96 to 108 as 97 to 109
+     - caught
+   * - 110
+     - ``rx_viterbi`` 'step != 12'd0' stuck at 1 in acs_step
+     - caught
+     - same
+     - survived
+
+Mutants 12, 27, 30 and 109 of 1.0 (all caught) were not drawn again. Survivors 20, 21 and 22 and survivor 27
+(1.0's 25) are those analysed above, and 93 is unchanged. Survivor 110 of
+the control draw is new. It lets the ACS units run in step 0 of a job. In 1.0 a job start loaded the start metrics
+into the registers, so step 0 overwrote them and the mutant was caught (mains run). In 1.1 step 1 takes the start
+metrics at the unit inputs in place of the registers (runs/area_recovery.rst, candidate C6), and every metric,
+staging and decision register that step 0 writes is written again in step 1 before it is read. The survivor RAM is
+written from step 2 and the best-state search from a later step, so no port changes. The term still keeps the ACS
+units and their 600 registers from switching in step 0. No test can catch it, and the control draw meets its bar
+with it.

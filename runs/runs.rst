@@ -193,6 +193,90 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 49,450 cells, 812,176 um2
+   * - area-1.1
+     - 692ac97
+     - synthesis with every module kept (make area), release 1.1 RTL; flat synthesis 34,901 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,334 cells, 558,809 um2
+   * - port-trace-1.1
+     - 692ac97
+     - every bench run on the RTL of v1.0 and of 1.1 (make port-trace), same outputs in all eight runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-1.1
+     - 2b78ce1
+     - release 1.1 on the new outline through fill; own clock report fails (SRAM advance 0.924 ns)
+     - +0.774 (router)
+     - 0
+     - +0.091 (router)
+     - 0
+     - 0
+     - n/a
+   * - branch-1.1
+     - 3dd20f9
+     - SRAM clock branch buffers tried on the routed layout (runs/rebuild_1_1.rst), buf_8 root and groups taken
+       (advance 0.742 ns); own checks and worst paths pass
+     - +0.773
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 45,444 cells, 738,236 um2 without taps
+   * - signoff-1.1
+     - 0c03f59
+     - release 1.1, whole sign-off with --record: every check passes but mutants, which fails only on the stale
+       pending row of 1.0 (26 of 30 caught)
+     - +0.773
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 46,937 cells, 746,363 um2
+   * - mutants-1.1
+     - 0c03f59
+     - release 1.1, --only mutants with the pending row removed, PASS (26 of 30, 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bist-1.1
+     - 3dd20f9
+     - release 1.1, power and IR drop in bist mode (make bist-power), PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66.8 mW, 0.51% VDD drop
+   * - signoff-eco-1.1
+     - 49e7764
+     - release 1.1 ECO, whole sign-off with --record: every check passes but mutants, which fails only on the stale
+       pending row of 1.0 (26 of 30 caught); [frozen] passes
+     - +0.504
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 46,937 cells, 746,363 um2
+   * - eco-mutants-1.1
+     - 49e7764
+     - release 1.1 ECO, --only mutants with the pending row removed, PASS (26 of 30, 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -220,3 +304,5 @@ The records below each describe a run that decided something.
    flag_cases
    w11_levels
    release_1_0
+   area_recovery
+   rebuild_1_1

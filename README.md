@@ -11,73 +11,87 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-Release 1.0 is the commit that adds `runs/release_1_0.rst`, tagged `v1.0` in this repository. Its flow, bench and
-sign-off inputs are those of commit 9888110, from which the release runs were made in a fresh clone. The table
-gives each target of the specification against the release run `release-signoff` (`make signoff` end to end,
-`runs/release_1_0.rst`), on the layout that the scripts of commit 14fc665 build from the RTL of commit f9f749f,
-with the project's own checks on the same layout. The figures equal those of the earlier run `signoff-final`. Both
-whole sign-offs end in SIGNOFF OPEN: every check passes except mutants, whose miss is listed in `signoff/pending`
+Release 1.1 recovers standard-cell area from release 1.0 with the function unchanged, and rebuilds the layout on a
+smaller outline at 53% utilization (`runs/area_recovery.rst`, `runs/rebuild_1_1.rst`). Release 1.0 stays as tagged
+(`v1.0`, the commit that adds `runs/release_1_0.rst`). The table gives each target of the specification against the
+whole sign-off run `signoff-1.1` of the layout that commit 3dd20f9 builds, with the project's own checks on the same
+layout, and `mutants-1.1` for the mutants check. The release runs of 1.1 from a fresh clone have not been made yet
 (see State).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.782 ns slack | sign-off `slack` |
-| Scan shift, setup at the slow corner | 50 ns | +4.323 ns slack | sign-off `slack` |
+| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.773 ns slack | sign-off `slack` |
+| Scan shift, setup at the slow corner | 50 ns | +4.326 ns slack | sign-off `slack` |
 | Hold, every mode and corner | 0.05 ns uncertainty | +0.060 ns slack (fast corner) | sign-off `slack` |
 | TCK | 50 ns, asynchronous to clk | met in every mode | sign-off `slack` |
-| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.078 ns | sign-off `sdc`, `clocks` |
+| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.116 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
-| Static IR drop, each rail | 1.6% at the workload's power | 0.27% VDD, 0.25% VSS (25.6 mW) | sign-off `power`, `ir` |
-| Static IR drop in memory BIST | 1.6% at the same check | 0.56% VDD, 0.49% VSS (68.7 mW) | `make bist-power` (`runs/bist_power.rst`) |
-| Utilization, cells and macros over the core | 53% | 52.95%, 52.73% without tap and antenna cells | sign-off `placement`, `make utilization` |
-| Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,819.88 x 1,409.94 um (3,975,862 um2), core 2,759.04 x 1,304.10 um | sign-off `placement`, `goals` |
-| Size | about 31,000 instances, ceiling 62,000 | 38,554 synthesized cells (36,773 logic cells), 49,450 placed | sign-off `size`, `placement` |
+| Static IR drop, each rail | 1.6% at the workload's power | 0.21% VDD, 0.18% VSS (23.2 mW) | sign-off `power`, `ir` |
+| Static IR drop in memory BIST | 1.6% at the same check | 0.51% VDD, 0.48% VSS (66.8 mW) | `make bist-power` (`runs/rebuild_1_1.rst`) |
+| Utilization, cells and macros over the core | 53% | 53.20%, 52.97% without tap and antenna cells | sign-off `placement`, `make utilization` |
+| Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,766.96 x 1,383.48 um (3,828,034 um2), core 2,706.24 x 1,277.64 um | sign-off `placement`, `goals` |
+| Size | about 31,000 instances, ceiling 62,000 | 34,901 synthesized cells (33,438 logic cells), 46,937 placed | sign-off `size`, `placement` |
 | DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Spare clusters | within 150 um of every cell | 125.7 um at most, 123 clusters | `make spare-reach` |
-| SRAM clock ahead of the register leaves | about 0.7 ns | 0.741 ns on the mean | `make clock-report` |
-| Scan chains | 8, every chain shifts | 8 chains of 789 or 790 flops | `make scan-shift` |
+| Spare clusters | within 150 um of every cell | 146.9 um at most, 111 clusters | `make spare-reach` |
+| SRAM clock ahead of the register leaves | about 0.7 ns | 0.742 ns on the mean | `make clock-report` |
+| Scan chains | 8, every chain shifts | 8 chains of 703 or 704 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
-| Timing models against the layout | within 5% of each port budget | within 0.2%, at most 5.1 ps optimistic at slow | `make check-models` |
-| Coverage | 90% of lines and branches | 97.1% lines, 94.7% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 19 of 20 | sign-off `mutants` |
-| Bench time | 40 s for all runs | 58 to 66 s beside a second sign-off run, about 45 s unloaded (open) | sign-off `bench` |
+| Timing models against the layout | within 5% of each port budget | within 0.14%, at most 8 ps apart | `make check-models` |
+| Outputs against release 1.0 | every bench run cycle for cycle | same in all 8 runs | `make port-trace` |
+| Coverage | 90% of lines and branches | 97.1% lines, 94.9% branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Bench time | 40 s for all runs | 47 s beside a second sign-off run (open) | sign-off `bench` |
+
+The table below compares release 1.1 with release 1.0 (run release-signoff of `runs/release_1_0.rst`). Cells and
+registers are those of the flat synthesis, area is the placed standard-cell area without fill and decap, and power
+is the sign-off's figure at the peak workload at the typical corner.
+
+| Figure | Release 1.0 | Release 1.1 | Change |
+|---|---|---|---|
+| Synthesized cells | 38,554 | 34,901 | -9.5% |
+| Registers | 6,480 | 5,790 | -10.6% |
+| Standard-cell area, placed | 812,176 um2 | 746,363 um2 | -8.1% |
+| Die | 2,819.88 x 1,409.94 um, 3,975,862 um2 | 2,766.96 x 1,383.48 um, 3,828,034 um2 | -3.7% |
+| Utilization | 52.95% | 53.20% | |
+| Setup slack, slow corner | +0.782 ns | +0.773 ns | |
+| Hold slack, fast corner | +0.060 ns | +0.060 ns | |
+| Power at the peak workload | 25.6 mW (13.5 sequential, 7.9 clock) | 23.2 mW (12.3 sequential, 6.8 clock) | -9.4% |
+| Static IR drop, VDD | 0.27% | 0.21% | |
+| Wire length | 3,332,817 um | 3,081,819 um | -7.5% |
+| Latency, latency run | 19,340 cycles | 19,340 cycles | |
+| Mutants, all and control | 25 of 30, 19 of 20 | 26 of 30, 18 of 20 | |
 
 ## State
 
-The block is **not signed off**. Release 1.0 is handed over from the best routed database with one check open: the
-mutants check catches 25 of 30 mutants of its draw over all modules against a bar of 26, for the frozen design and
-the ZC_INVERT ECO alike. Of the five survivors, one needs 65,503 header errors to show and four change no port for
-any input that the specification allows (`runs/mutants.rst`). Three attempts are on record there: new checks, the
-analysis of each survivor, and longer proofs that decided none. The miss stands in `signoff/pending` for both
-configurations, and neither the design nor the draw was changed for it.
+Release 1.1 has its layout, its sign-off runs and its records, but its release runs have not been made. The whole
+sign-off of the frozen design (run signoff-1.1) passed every check but mutants, which failed only because the pending
+row that release 1.0 needed had nothing left to excuse: the new draw catches 26 of 30 and meets its bar. With the row
+removed (`signoff/pending` is empty), the mutants check passed alone on the same RTL (run mutants-1.1). The ECO's
+whole sign-off (run signoff-eco-1.1) gave the same result on its own pending row, kept every frozen item of the
+layout unchanged, and passed its mutants check alone once the row was removed (run eco-mutants-1.1). No single
+whole run has yet ended in SIGNOFF PASS, so the block is not yet signed off. That is left to the release runs,
+`make signoff` from a fresh clone with an empty build folder, then `signoff run --release` on both
+configurations, after which the release commit is tagged `v1.1`.
 
-The release runs (`runs/release_1_0.rst`) were made from a fresh clone with an empty build folder. `make signoff`
-took 94 minutes and gave SIGNOFF OPEN for both configurations (30 and 31 checks passed, record check passing). Every
-own check passed, the worst paths were those of `runs/worst_paths.rst`, and the IR drop in BIST mode stayed within
-its limit. `signoff run --release`, which allows no open item, ended in SIGNOFF FAIL on mutants alone for both
-configurations, and no other check or release bar failed.
-
-Closed since RTL freeze, each with its review finding (`doc/design_review.rst`): the RS decoder drops more than 14
-erasure flags and decodes errors-only (R24), accepts a flagged decoding only with 2e + f <= 14 and otherwise
-repeats it errors-only (R26), and the memory BIST runs a second March C- pass with column stripes (R25). The
-layout was rebuilt from synthesis on the fixed outline (`runs/rebuild.rst`), the metal-only ECO was made again on
-it (`runs/eco_zc_invert.rst`), and BIST-mode power and IR drop were measured (`runs/bist_power.rst`). The cause of
-weakness W11 was found (`runs/w11_levels.rst`): through the first frame after a noise-map fill, weak carriers give
-soft values of mostly 0, so a DQPSK frame below CLIP_LEVEL 480 does not decode at the reset NOISE_INIT of 64. The
-specification (section 9.9) now gives the carrier levels and the CLIP_LEVEL and NOISE_INIT settings under which
-each modulation decodes, and the review table names the fix for the next release. Release 1.0 has no RTL change
-for it.
+Release 1.1 changes no function (`runs/area_recovery.rst`). Every bench run gives the outputs of release 1.0 cycle
+for cycle (`make port-trace`), and each changed unit was compared with its 1.0 form on random inputs and, where the
+equivalence checker found a register mapping, proved equal. The RS solver no longer holds locator coefficients 15
+and 16, which no accepted decoding uses (W10, now closed); only decodings that reach L >= 15, all of them rejected,
+end 2 to 31 cycles sooner. The outline was derived again at 53% (specification 9.2), the ZC_INVERT ECO was made
+again on the new layout (`runs/rebuild_1_1.rst`), and the SRAM clock branch was resized to keep its 0.7 ns lead.
 
 Open:
 
-- the mutants bar, above (`signoff/pending`, rows `santee_rx:mutants:all` and `santee_rx-eco:mutants:all`);
-- the bench time, 58 to 66 s in the release runs against 40 s (`runs/bench_time.rst`);
+- the release runs of 1.1 and the tag `v1.1`, above;
+- the bench time, 47 s in run signoff-1.1 against 40 s (`runs/bench_time.rst`);
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck
-  crossings unchecked (`runs/equivalence.rst`), and the sign-off's equivalence check rests 120 of 22,145 compare
-  points (demapper multiplier partial products) on 20,000 random cycles instead of a proof;
-- the block is 38,554 cells against the planned 31,000 (W9);
-- the known weaknesses W1, W2, W4 to W7 and W9 to W11 of `doc/design_review.rst`, section 2, with W11's cause and
+  crossings unchecked (`runs/equivalence.rst`), and the sign-off's rtl check rests 114 of 20,082 compare points
+  (demapper multiplier partial products) on random cycles instead of a proof;
+- no equivalence proof against release 1.0 exists for the front end, FFT, demapper, Viterbi decoder or the RS
+  decoder as a whole; port traces and side-by-side simulations stand in (`runs/area_recovery.rst`);
+- the block is 34,901 cells against the planned 31,000 (W9);
+- the known weaknesses W1, W2, W4 to W7, W9 and W11 of `doc/design_review.rst`, section 2, with W11's cause and
   its fix candidate there.
 
 ## Layout of the repository
@@ -90,7 +104,7 @@ Open:
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to GDS and views |
-| `scripts/` | own checks (floorplan, scan, reset, four-state bench, utilization, clock tree, spare reach, timing models, worst paths, integration tables) |
+| `scripts/` | own checks (floorplan, scan, reset, four-state bench, port trace, utilization, clock tree, spare reach, timing models, worst paths, integration tables), area by unit and the outline |
 | `signoff/` | sign-off configurations (block, ECO, BIST power), the locked limits and the pending list |
 | `views/` | committed LEF abstracts and Liberty models of the frozen design and the ECO |
 | `doc/` | specification, interface, integration notes, design review |
@@ -115,6 +129,8 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 | `make eco eco-views` | the ZC_INVERT metal-only ECO on the frozen layout and its views, in `build/eco/` |
 | `make update-views update-eco-views` | copies the abstracts and timing models into `views/` |
 | `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models |
+| `make area` | cells, registers and area by unit, from a synthesis that keeps every module |
+| `make port-trace` | every bench run on the RTL of v1.0 and of the work tree, with the outputs compared cycle for cycle |
 | `make fourstate` | every bench run in four states on the RTL and the final netlist |
 | `make worst-paths` | the ten worst setup and hold endpoints with their class |
 | `make bist-power` | power and static IR drop with all five BIST controllers running |
