@@ -277,6 +277,16 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - ci-1.1
+     - 6c332af
+     - make ci in a fresh clone with an empty build folder and an empty HOME (11 min), passes; make gds views eco
+       there gives final and ECO DEFs byte for byte equal to those of signoff-1.1 and signoff-eco-1.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
