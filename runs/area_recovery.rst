@@ -450,7 +450,9 @@ The flat synthesis of the flow gives 34,901 standard cells (38,554 in 1.0, -9.5%
 554,945 um2 (614,856, -9.7%). The demapper stays at 7,823 cells against its planned 4,500, and the block at 34,901
 against 31,000, so W9 stays open with these figures.
 
-The layout, its sign-off and the power at the peak workload are recorded in ``runs/rebuild_1_1.rst``.
+The layout, its sign-off and the power at the peak workload are recorded in ``runs/rebuild_1_1.rst``. The sign-off
+measured 23.2 mW at the peak workload against 25.6 mW in 1.0, 2.4 mW less, of which 1.2 mW sequential and 1.1 mW
+clock power, close to the 2.2 mW that the estimate of section 2.1 gave for the registers removed.
 
 3.1 Outputs unchanged
 ---------------------
@@ -500,4 +502,4 @@ The side-by-side benches and the unit bench ran in build folders and are not par
 
 No equivalence proof against 1.0 exists for the front end, FFT, demapper, Viterbi decoder or the RS decoder as a
 whole. The Viterbi decoder's new scheduling was not timed at 16 units. The power saving per candidate is an
-estimate; the block's power is measured once, by the sign-off (``runs/rebuild_1_1.rst``).
+estimate; the block's power was measured once, by the sign-off (``runs/rebuild_1_1.rst``).
