@@ -20,7 +20,9 @@ requirements and the specification before the RTL was changed. The test column n
 whether that test has been run and passed on the RTL of release 1.1 (commit 692ac97): "passes" means it passed in
 the whole sign-off run signoff-1.1 (runs/runs.rst), which runs every bench run, in the named own check on the same
 layout, or in the named run of runs/area_recovery.rst. R1 to R29 also passed in the release runs of release 1.0
-(runs/release_1_0.rst), and ``make port-trace`` shows every bench run giving 1.0's outputs on the 1.1 RTL.
+(runs/release_1_0.rst), and ``make port-trace`` shows every bench run giving 1.0's outputs on the 1.1 RTL. Every
+bench run and sign-off check named in the table passed again in the release runs of release 1.1
+(runs/release_1_1.rst), which ended in SIGNOFF PASS for both configurations.
 
 .. list-table:: Review findings
    :header-rows: 1

@@ -16,8 +16,10 @@ TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are
 the function and budgets in doc/specification.rst.
 
 The measured figures in this document come from the whole sign-off run signoff-1.1 (runs/rebuild_1_1.rst) of the
-release 1.1 layout that commit 3dd20f9 builds, and run mutants-1.1 for the mutants check. Every check of the
-sign-off passes, and the release runs of 1.1 from a fresh clone have not been made yet. The tables of outline, pins, supply taps and scan
+release 1.1 layout that commit 3dd20f9 builds, and run mutants-1.1 for the mutants check. The release runs of 1.1
+from a fresh clone (runs/release_1_1.rst) rebuilt the same final and ECO DEFs byte for byte and repeated these
+figures, and both configurations ended in SIGNOFF PASS there, with ``--release`` too: release 1.1 is signed off.
+The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
 
@@ -463,7 +465,8 @@ The views of the ECO against the frozen ones are listed below.
 
 The ECO's whole sign-off on the release 1.1 layout (run signoff-eco-1.1) passed every check but mutants,
 which failed only on the pending row of 1.0 and passed alone without it, with setup slack +0.504 ns on the read-back
-of CONTROL bit 3 and hold slack +0.060 ns
+of CONTROL bit 3 and hold slack +0.060 ns. In the release runs of 1.1 the ECO's whole sign-off ended in SIGNOFF
+PASS, with ``--release`` too (runs/release_1_1.rst).
 
 10 Known weaknesses
 ===================

@@ -160,4 +160,6 @@ runs, and a separate sign-off configuration runs it for BIST power. Cases crossi
 header_impulse belong to no run.
 
 In run signoff-1.1 of release 1.1 the bench runs took 47 s in all, beside the ECO's sign-off run, against 58 to
-66 s in the release runs of 1.0. The figure stays over 40 s.
+66 s in the release runs of 1.0. The figure stays over 40 s. In the release runs of 1.1 (runs/release_1_1.rst) the
+bench runs took 48 s in release-frozen-1.1, 55 s in release-eco-1.1 and 63 s in the ``make signoff`` run, each
+beside another sign-off run for part of its time.

@@ -239,4 +239,5 @@ Release 1.0 drew 68.7 mW there and dropped 0.56% and 0.49%. The macro power stay
 =============
 
 The release runs of 1.1 (``make signoff`` from a fresh clone and ``signoff run --release``) are not part of this
-record.
+record. They are recorded in runs/release_1_1.rst, where both configurations ended in SIGNOFF PASS on the same final
+and ECO DEFs.

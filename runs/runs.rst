@@ -287,6 +287,34 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - release-signoff-1.1
+     - 89c3033
+     - release 1.1, make signoff from a fresh clone with an empty build folder: both whole sign-offs SIGNOFF PASS,
+       record passes, own checks and BIST-mode power pass, 94 min (runs/release_1_1.rst)
+     - +0.773
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 46,937 cells, 746,363 um2
+   * - release-frozen-1.1
+     - 89c3033
+     - release 1.1, whole sign-off with --release on the clone's layout, SIGNOFF PASS, 47 min
+     - +0.773
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 46,937 cells, 746,363 um2
+   * - release-eco-1.1
+     - 89c3033
+     - release 1.1 ECO, whole sign-off with --release, SIGNOFF PASS, 57 min
+     - +0.504
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 46,937 cells, 746,363 um2
 
 2 Records
 =========
@@ -316,3 +344,4 @@ The records below each describe a run that decided something.
    release_1_0
    area_recovery
    rebuild_1_1
+   release_1_1

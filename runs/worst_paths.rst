@@ -10,6 +10,10 @@ Worst paths of the rebuilt layout
 1 Run
 =====
 
+This record is that of release 1.0. Release 1.1's worst paths, whose worst setup endpoint moved to the demapper's
+first multiplier (+0.773 ns, with the ACS recursion at +0.777 ns), are summarized in runs/release_1_1.rst,
+section 2.
+
 ``make worst-paths`` (scripts/worst_paths.tcl) timed the final netlist of the rebuilt layout (RTL of commit
 f9f749f, scripts of commit 14fc665) with its own extracted parasitics, max RC at the slow corner and min RC at the
 fast corner, one corner a session, and the SDC of each mode with propagated clocks. Its worst slacks equal the sign-off's figures for the

@@ -11,12 +11,17 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
+Release 1.1 is **signed off**. It is the commit that adds `runs/release_1_1.rst`, tagged `v1.1` in this
+repository. Its flow, bench and sign-off inputs are those of commit 89c3033, from which the release runs were made
+in a fresh clone with an empty build folder. Both configurations, the frozen design and the ZC_INVERT ECO, ended in
+SIGNOFF PASS in `make signoff` and again in `signoff run --release` (runs release-signoff-1.1, release-frozen-1.1
+and release-eco-1.1), and every own check passed.
+
 Release 1.1 recovers standard-cell area from release 1.0 with the function unchanged, and rebuilds the layout on a
 smaller outline at 53% utilization (`runs/area_recovery.rst`, `runs/rebuild_1_1.rst`). Release 1.0 stays as tagged
-(`v1.0`, the commit that adds `runs/release_1_0.rst`). The table gives each target of the specification against the
-whole sign-off run `signoff-1.1` of the layout that commit 3dd20f9 builds, with the project's own checks on the same
-layout, and `mutants-1.1` for the mutants check. The release runs of 1.1 from a fresh clone have not been made yet
-(see State).
+(`v1.0`, the commit that adds `runs/release_1_0.rst`); it was not signed off, since its mutants check stayed open.
+The table gives each target of the specification against the release run `release-frozen-1.1`
+(`runs/release_1_1.rst`), with the project's own checks from `release-signoff-1.1` on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,7 +33,7 @@ layout, and `mutants-1.1` for the mutants check. The release runs of 1.1 from a 
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
 | Static IR drop, each rail | 1.6% at the workload's power | 0.21% VDD, 0.18% VSS (23.2 mW) | sign-off `power`, `ir` |
-| Static IR drop in memory BIST | 1.6% at the same check | 0.51% VDD, 0.48% VSS (66.8 mW) | `make bist-power` (`runs/rebuild_1_1.rst`) |
+| Static IR drop in memory BIST | 1.6% at the same check | 0.51% VDD, 0.48% VSS (66.8 mW) | `make bist-power` |
 | Utilization, cells and macros over the core | 53% | 53.20%, 52.97% without tap and antenna cells | sign-off `placement`, `make utilization` |
 | Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,766.96 x 1,383.48 um (3,828,034 um2), core 2,706.24 x 1,277.64 um | sign-off `placement`, `goals` |
 | Size | about 31,000 instances, ceiling 62,000 | 34,901 synthesized cells (33,438 logic cells), 46,937 placed | sign-off `size`, `placement` |
@@ -38,14 +43,14 @@ layout, and `mutants-1.1` for the mutants check. The release runs of 1.1 from a 
 | Scan chains | 8, every chain shifts | 8 chains of 703 or 704 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
 | Timing models against the layout | within 5% of each port budget | within 0.14%, at most 8 ps apart | `make check-models` |
-| Outputs against release 1.0 | every bench run cycle for cycle | same in all 8 runs | `make port-trace` |
+| Outputs against release 1.0 | every bench run cycle for cycle | same in all 8 runs | `make port-trace` (run port-trace-1.1) |
 | Coverage | 90% of lines and branches | 97.1% lines, 94.9% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off `mutants` |
-| Bench time | 40 s for all runs | 47 s beside a second sign-off run (open) | sign-off `bench` |
+| Bench time | 40 s for all runs | 48 s; 55 and 63 s beside a second sign-off run (open) | sign-off `bench` |
 
-The table below compares release 1.1 with release 1.0 (run release-signoff of `runs/release_1_0.rst`). Cells and
-registers are those of the flat synthesis, area is the placed standard-cell area without fill and decap, and power
-is the sign-off's figure at the peak workload at the typical corner.
+The table below compares release 1.1 (run release-frozen-1.1) with release 1.0 (run release-signoff of
+`runs/release_1_0.rst`). Cells and registers are those of the flat synthesis, area is the placed standard-cell area
+without fill and decap, and power is the sign-off's figure at the peak workload at the typical corner.
 
 | Figure | Release 1.0 | Release 1.1 | Change |
 |---|---|---|---|
@@ -61,18 +66,15 @@ is the sign-off's figure at the peak workload at the typical corner.
 | Wire length | 3,332,817 um | 3,081,819 um | -7.5% |
 | Latency, latency run | 19,340 cycles | 19,340 cycles | |
 | Mutants, all and control | 25 of 30, 19 of 20 | 26 of 30, 18 of 20 | |
+| Verdict of the release runs | SIGNOFF FAIL on mutants alone, both levels | SIGNOFF PASS, both levels | |
 
 ## State
 
-Release 1.1 has its layout, its sign-off runs and its records, but its release runs have not been made. The whole
-sign-off of the frozen design (run signoff-1.1) passed every check but mutants, which failed only because the pending
-row that release 1.0 needed had nothing left to excuse: the new draw catches 26 of 30 and meets its bar. With the row
-removed (`signoff/pending` is empty), the mutants check passed alone on the same RTL (run mutants-1.1). The ECO's
-whole sign-off (run signoff-eco-1.1) gave the same result on its own pending row, kept every frozen item of the
-layout unchanged, and passed its mutants check alone once the row was removed (run eco-mutants-1.1). No single
-whole run has yet ended in SIGNOFF PASS, so the block is not yet signed off. That is left to the release runs,
-`make signoff` from a fresh clone with an empty build folder, then `signoff run --release` on both
-configurations, after which the release commit is tagged `v1.1`.
+Release 1.1 is signed off (`runs/release_1_1.rst`). From a fresh clone of commit 89c3033 with an empty build
+folder, `make signoff` took 94 minutes and exited 0: santee_rx and santee_rx-eco both ended in SIGNOFF PASS with
+the record check passing, and the own checks, the worst paths and BIST-mode power passed. `signoff run --release`
+then gave SIGNOFF PASS on both configurations (47 and 57 minutes). `signoff/pending` is empty. The clone's final
+and ECO DEFs are byte for byte those of the working checkout.
 
 Release 1.1 changes no function (`runs/area_recovery.rst`). Every bench run gives the outputs of release 1.0 cycle
 for cycle (`make port-trace`), and each changed unit was compared with its 1.0 form on random inputs and, where the
@@ -80,17 +82,22 @@ equivalence checker found a register mapping, proved equal. The RS solver no lon
 and 16, which no accepted decoding uses (W10, now closed); only decodings that reach L >= 15, all of them rejected,
 end 2 to 31 cycles sooner. The outline was derived again at 53% (specification 9.2), the ZC_INVERT ECO was made
 again on the new layout (`runs/rebuild_1_1.rst`), and the SRAM clock branch was resized to keep its 0.7 ns lead.
+The mutants draw on the new RTL catches 26 of 30 and 18 of 20; its survivors are analysed in `runs/mutants.rst`.
 
-Open:
+Open, none of them a sign-off item:
 
-- the release runs of 1.1 and the tag `v1.1`, above;
-- the bench time, 47 s in run signoff-1.1 against 40 s (`runs/bench_time.rst`);
+- the bench time, 48 s in run release-frozen-1.1 and up to 63 s beside a second sign-off run, against 40 s
+  (`runs/bench_time.rst`);
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck
   crossings unchecked (`runs/equivalence.rst`), and the sign-off's rtl check rests 114 of 20,082 compare points
   (demapper multiplier partial products) on random cycles instead of a proof;
 - no equivalence proof against release 1.0 exists for the front end, FFT, demapper, Viterbi decoder or the RS
   decoder as a whole; port traces and side-by-side simulations stand in (`runs/area_recovery.rst`);
+- the release runs skip the kit's extra DRC rules for a design of over 10,000 cells; they ran and passed in the
+  `make signoff` run on the same GDS;
 - the block is 34,901 cells against the planned 31,000 (W9);
+- the surviving mutants 20, 21, 22, 27, 93 and 110 (`runs/mutants.rst`); a better test for any of them waits until
+  the bench is unlocked;
 - the known weaknesses W1, W2, W4 to W7, W9 and W11 of `doc/design_review.rst`, section 2, with W11's cause and
   its fix candidate there.
 
