@@ -315,6 +315,16 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 46,937 cells, 746,363 um2
+   * - ci-v1.1
+     - 3799fad
+     - .ci/run (make ci) in a fresh clone of the release commit with an empty build folder and an empty HOME,
+       passes in 12 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
