@@ -333,19 +333,25 @@ CASES = [
          "crossing. Impulses learned in the first half cycle blank data symbols 4 and 5 after the re-sync, which "
          "flags bytes 1, 5, ..., 61 as erasures, and each of these 16 bytes is also wrong. With f = 16 the flags "
          "are dropped, and 16 byte errors leave the codeword uncorrectable. The expected output is the model's. "
-         "P1 and P2 idle noise. CLIP_LEVEL 480.",
+         "P1 one D8PSK frame at level 0.4, sync at position 20, and P2 one DQPSK frame at level 0.6, sync at "
+         "position 16, both the first frame after the fill at NOISE_INIT 64 and both uncorrectable in release 1.1 "
+         "(W11). CLIP_LEVEL 480.",
          # The first half cycle runs on 375-sample slots until a period is measured, the second on 312, and
          # these offsets land in slots 1 and 2 under both, inside the windows of positions 1 and 2.
-         [PhaseSpec(100.5, 60.0, impulses=(400, 780)), PhaseSpec(100.5, 60.0), PhaseSpec(100.5, 60.0)],
-         [FrameSpec(0, MOD_D8PSK, 1, 0, 26, byte_errors=errors_at(0, range(1, 62, 4)))],
+         [PhaseSpec(100.5, 60.0, impulses=(400, 780), level=0.85), PhaseSpec(100.5, 60.0, level=0.4),
+          PhaseSpec(100.5, 60.0, level=0.6)],
+         [FrameSpec(0, MOD_D8PSK, 1, 0, 26, byte_errors=errors_at(0, range(1, 62, 4))),
+          FrameSpec(1, MOD_D8PSK, 1, 0, 20, seed=21),
+          FrameSpec(2, MOD_DQPSK, 1, 0, 16, seed=22)],
          positions=32, clip_level=480, erase_threshold=5, header_clips=True, model_phases=(0,)),
 
     # P0 and P1 play two single-phase tests side by side. Each keeps the noise, payload, sequence number and
     # level that it had as a case of its own, so its samples are unchanged and both take one case length.
     # P0: the impulse stays above CLIP_LEVEL for its first 88 samples, from offset 250 of position 1 into the
     # window of position 2, and lies in one 375-sample slot, so the slot's profile blanks both windows.
-    # P1: DQPSK at the usual level of 0.85 under CLIP_LEVEL 480 decodes with many wrong bytes even without
-    # impulses, so the level is raised to keep byte 200 the only error.
+    # P1: DQPSK at the usual level of 0.85 under CLIP_LEVEL 480 decoded with many wrong bytes in release 1.1
+    # even without impulses, so the level was raised to keep byte 200 the only error.
+    # P2: the frame of weakness W11, the noise, payload and sequence number of P1 at 0.85 without impulses.
     Case("dropped_flags",
          "P0 (adjacent blanks) one D8PSK frame, sync at position 30, across the second crossing, with 8 byte "
          "errors. A cyclic impulse of 120 samples, learned in the first half cycle, straddles the boundary of "
@@ -354,12 +360,15 @@ CASES = [
          "P1 (sixteen flags) one DQPSK frame at level 0.95, sync at position 37, across the second crossing, with "
          "one byte error at byte 200. Impulses learned in the first half cycle blank data symbols 0 and 4 after "
          "the re-sync, which flags bytes 0, 4, ..., 60 at the reset ERASE_THRESHOLD. With f = 16 the flags are "
-         "dropped and the byte error is corrected errors-only. P2 idle noise. CLIP_LEVEL 480.",
+         "dropped and the byte error is corrected errors-only. P2 (first update, W11) the same DQPSK frame without "
+         "impulses or byte error at level 0.85, as the first frame after the fill at NOISE_INIT 64, which release "
+         "1.1 left uncorrectable. CLIP_LEVEL 480.",
          [PhaseSpec(100.5, impulses=(SYMBOL_SAMPLES + 250,), impulse_width=120, impulse_decay=48.0, level=0.85),
           PhaseSpec(100.5, impulses=(window_offset(1), window_offset(5)), level=0.95, seed=7),
-          PhaseSpec(8100.5)],
+          PhaseSpec(100.5, level=0.85, seed=7)],
          [FrameSpec(0, MOD_D8PSK, 1, 0, 30, byte_errors=errors_at(0, (12, 47, 83, 120, 151, 181, 208, 233))),
-          FrameSpec(1, MOD_DQPSK, 1, 0, 37, byte_errors=errors_at(0, (200,)), seed=1, sequence=0)],
+          FrameSpec(1, MOD_DQPSK, 1, 0, 37, byte_errors=errors_at(0, (200,)), seed=1, sequence=0),
+          FrameSpec(2, MOD_DQPSK, 1, 0, 37, seed=1, sequence=0)],
          clip_level=480, header_clips=True),
 
     Case("header_impulse",

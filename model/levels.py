@@ -5,8 +5,10 @@
 # ------------------------------------------------------------------
 
 import argparse
+import copy
 import os
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 import numpy as np
 
@@ -15,7 +17,7 @@ import gen_cases
 import rx
 from fec import MODULATION_NAMES, MOD_DBPSK, MOD_DQPSK, MOD_D8PSK
 from gen_cases import Case, FrameSpec, PhaseSpec, build
-from rx import UNIT_POINTS, Demapper, Receiver
+from rx import Demapper, Receiver
 from tx import block_positions
 
 MODULATIONS = {"dbpsk": MOD_DBPSK, "dqpsk": MOD_DQPSK, "d8psk": MOD_D8PSK}
@@ -36,31 +38,12 @@ def probe_case(modulation, clip_level, level, noise_init, name="levels"):
                 clip_level=clip_level, noise_init=noise_init, header_clips=True, model_phases=(1,))
 
 
-class FirstUpdateDemapper(Demapper):
-    """Candidate of the next release: the first DATA update of a noise-map entry after a fill takes the
-    measured error itself instead of one eighth of the step from NOISE_INIT."""
+class Release11Demapper(Demapper):
+    """Noise update of release 1.1: every update takes one eighth of the step, the first after a fill too."""
 
     def __init__(self, config):
         super().__init__(config)
-        self.filled = [np.ones(self.noise[0].shape, dtype=bool) for _ in range(3)]
-
-    def data(self, phase, re, im, slot, erased, modulation):
-        if not erased:
-            # seed a fresh entry with its own error, so that the filtered update leaves it there
-            zr, zi = self.derotate(phase, *self.products(re, im))
-            if modulation == MOD_DBPSK:
-                metrics = [zr]
-            elif modulation == MOD_DQPSK:
-                metrics = [zr, zi]
-            else:
-                metrics = [zr, zi, np.abs(zr) - np.abs(zi)]
-            decisions = (np.stack(metrics, axis=1) < 0).astype(np.int64)
-            point = np.array([UNIT_POINTS[modulation][tuple(row)] for row in decisions.tolist()])
-            noise = np.minimum(4095, np.abs((zi * point[:, 0] - zr * point[:, 1]) >> 10))
-            first = self.filled[phase][slot]
-            self.noise[phase][slot] = np.where(first, noise, self.noise[phase][slot])
-            self.filled[phase][slot] = False
-        return super().data(phase, re, im, slot, erased, modulation)
+        self.first = [np.zeros(self.noise[0].shape, dtype=bool) for _ in range(3)]
 
 
 class Probe:
@@ -103,13 +86,13 @@ def fixed_gain(gain):
     return normalise
 
 
-def measure(modulation, clip_level, level, noise_init, candidate=False, gain=None):
+def measure(modulation, clip_level, level, noise_init, release="1.2", gain=None):
     case = probe_case(modulation, clip_level, level, noise_init)
     _, _, frames, _, _, raw = build(case)
     frame = frames[0][1]
     receiver = Receiver(case.config())
-    if candidate:
-        receiver.demapper = FirstUpdateDemapper(receiver.config)
+    if release == "1.1":
+        receiver.demapper = Release11Demapper(receiver.config)
     if gain is not None:
         receiver.demapper.normalise = fixed_gain(gain)
     probe = Probe(receiver.demapper)
@@ -133,10 +116,10 @@ def measure(modulation, clip_level, level, noise_init, candidate=False, gain=Non
     }
 
 
-def check_cases(candidate, noise_init):
-    # the receiver builds its demapper by the module's name, so the candidate replaces it there
-    if candidate:
-        rx.Demapper = FirstUpdateDemapper
+def check_cases(release, noise_init):
+    # the receiver builds its demapper by the module's name, so the 1.1 rule replaces it there
+    if release == "1.1":
+        rx.Demapper = Release11Demapper
     defaults = rx.Config.__init__.__defaults__
     rx.Config.__init__.__defaults__ = defaults[:2] + (noise_init,) + defaults[3:]
     failed = 0
@@ -153,6 +136,86 @@ def check_cases(candidate, noise_init):
 
 
 # ------------------------------------------------------------------
+# Random frames at a set signal-to-noise ratio
+# ------------------------------------------------------------------
+
+def random_frames(job):
+    modulation, snr_db, offsets, seed, releases = job
+    case = Case("random", "", [PhaseSpec(100.5, 50.0, jitter=2, offsets=(offset,)) for offset in offsets],
+                [FrameSpec(phase, modulation, 1, 0, 21, seed=3 * seed + phase) for phase in range(3)],
+                snr_db=snr_db, seed=seed, model_phases=(0, 1, 2))
+    _, _, frames, _, _, raw = build(case)
+    decoded = {}
+    for release in releases:
+        receiver = Receiver(case.config())
+        if release == "1.1":
+            receiver.demapper = Release11Demapper(receiver.config)
+        receiver.run(raw)
+        decoded[release] = []
+        for phase in range(3):
+            codewords = [codeword for codeword in receiver.codewords if codeword.phase == phase]
+            payload = [frame for spec, frame in frames if spec.phase == phase][0].payload
+            decoded[release].append(bool(codewords) and not codewords[0].uncorrectable
+                                    and list(codewords[0].data) == list(payload))
+    return snr_db, decoded
+
+
+def sweep_random(modulations, snrs, offsets, seeds, processes):
+    releases = ("1.1", "1.2")
+    jobs = [(MODULATIONS[name], snr, tuple(offsets), seed, releases)
+            for name in modulations for snr in snrs for seed in range(1, seeds + 1)]
+    with ProcessPoolExecutor(processes) as pool:
+        results = list(pool.map(random_frames, jobs))
+    print(f"{'modulation':10s} {'SNR':>4s} {'rule':>4s} " + " ".join(f"{offset:+5d}" for offset in offsets))
+    index = 0
+    for name in modulations:
+        for snr in snrs:
+            block = results[index:index + seeds]
+            index += seeds
+            for release in releases:
+                counts = [sum(decoded[release][phase] for _, decoded in block) for phase in range(3)]
+                print(f"{name.upper():10s} {snr:4.0f} {release:>4s} " + " ".join(f"{count:5d}" for count in counts)
+                      + f"   of {seeds}")
+    return 0
+
+
+# ------------------------------------------------------------------
+# A bench case again with other noise seeds
+# ------------------------------------------------------------------
+
+def case_seed(job):
+    name, seed, noise_init = job
+    case = copy.copy(next(case for case in gen_cases.CASES if case.name == name))
+    case.seed = seed
+    if noise_init:
+        case.noise_init = noise_init
+    _, _, _, _, _, raw = build(case)
+    lost = {}
+    for release in ("1.1", "1.2"):
+        receiver = Receiver(case.config())
+        if release == "1.1":
+            receiver.demapper = Release11Demapper(receiver.config)
+        receiver.run(raw)
+        lost[release] = [sum(codeword.uncorrectable for codeword in receiver.codewords if codeword.phase == phase)
+                         for phase in range(3)]
+    return seed, lost
+
+
+def sweep_case_seeds(name, seeds, noise_init, processes):
+    with ProcessPoolExecutor(processes) as pool:
+        results = list(pool.map(case_seed, [(name, seed, noise_init) for seed in range(1, seeds + 1)]))
+    print(f"{name}, noise seeds 1 to {seeds}, NOISE_INIT {noise_init or 'of the case'}: uncorrectable codewords")
+    for release in ("1.1", "1.2"):
+        totals = [sum(lost[release][phase] for _, lost in results) for phase in range(3)]
+        print(f"  release {release}: P0 {totals[0]}, P1 {totals[1]}, P2 {totals[2]}")
+    for phase in range(3):
+        saved = [seed for seed, lost in results if lost["1.1"][phase] > lost["1.2"][phase]]
+        worse = [seed for seed, lost in results if lost["1.1"][phase] < lost["1.2"][phase]]
+        print(f"  P{phase}: seeds decoded by 1.2 only {saved}, by 1.1 only {worse}")
+    return 0
+
+
+# ------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------
 
@@ -164,15 +227,34 @@ def main():
     parser.add_argument("--carrier", nargs="+", type=float, help="carrier amplitudes in LSB, in place of --level")
     parser.add_argument("--noise-init", nargs="+", type=int, default=[64])
     parser.add_argument("--gain", type=float, help="fixed magnitude of R over 1024")
-    parser.add_argument("--candidate", action="store_true", help="first noise update takes the error itself")
+    parser.add_argument("--release", choices=("1.1", "1.2"), default="1.2",
+                        help="noise update of release 1.1 or of release 1.2 (first update after a fill)")
     parser.add_argument("--check-cases", action="store_true",
-                        help="run every bench case through the model with --candidate or another reset NOISE_INIT")
+                        help="run every bench case through the model with --release or another reset NOISE_INIT")
+    parser.add_argument("--random", type=int, metavar="SEEDS",
+                        help="decode SEEDS random frames a phase for each --snr under both rules")
+    parser.add_argument("--snr", nargs="+", type=float, default=[5.0, 7.0])
+    parser.add_argument("--offset", nargs=3, type=int, default=[0, 20, -20],
+                        help="grid offsets of the three phases, in samples")
+    parser.add_argument("--case-seeds", nargs=2, metavar=("CASE", "SEEDS"),
+                        help="build a bench case again with noise seeds 1 to SEEDS and count its lost codewords "
+                             "under both rules (with --noise-init, at that value)")
+    parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--case", metavar="FOLDER",
                         help="write the first setting as a bench case into FOLDER instead of measuring")
     arguments = parser.parse_args()
 
     if arguments.check_cases:
-        return check_cases(arguments.candidate, arguments.noise_init[0])
+        return check_cases(arguments.release, arguments.noise_init[0])
+
+    if arguments.case_seeds:
+        noise_init = arguments.noise_init[0] if arguments.noise_init != [64] else 0
+        return sweep_case_seeds(arguments.case_seeds[0], int(arguments.case_seeds[1]), noise_init,
+                                arguments.processes)
+
+    if arguments.random:
+        return sweep_random(arguments.modulation, arguments.snr, arguments.offset, arguments.random,
+                            arguments.processes)
 
     if arguments.case:
         modulation = MODULATIONS[arguments.modulation[0]]
@@ -193,7 +275,7 @@ def main():
                 if arguments.carrier:
                     levels = [level_for(MODULATIONS[name], clip_level, carrier) for carrier in arguments.carrier]
                 for level in levels:
-                    row = measure(MODULATIONS[name], clip_level, level, noise_init, arguments.candidate,
+                    row = measure(MODULATIONS[name], clip_level, level, noise_init, arguments.release,
                                   arguments.gain)
                     wrong = "-" if row["wrong"] is None else str(row["wrong"])
                     print(f"{name.upper():10s} {clip_level:4d} {level:5.2f} {noise_init:4d} {row['peak']:5.1f} "

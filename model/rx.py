@@ -237,6 +237,7 @@ class Demapper:
         self.config = config
         self.rotation = [(0, 0)] * 3
         self.noise = [np.full((SLOTS, CARRIERS), config.noise_init, dtype=np.int64) for _ in range(3)]
+        self.first = [np.ones((SLOTS, CARRIERS), dtype=bool) for _ in range(3)]
 
     @staticmethod
     def products(re, im):
@@ -299,9 +300,18 @@ class Demapper:
         point = np.array([table[tuple(row)] for row in decisions.tolist()])
         error = (zi * point[:, 0] - zr * point[:, 1]) >> 10
         noise = np.minimum(4095, np.abs(error))
-        estimate = self.noise[phase][slot]
-        estimate = estimate + ((noise - estimate) >> 3)
+        stored = self.noise[phase][slot]
+        estimate = stored + ((noise - stored) >> 3)
+
+        # first update after a fill: running level across the carriers, never above the filtered step
+        level = int(stored[0])
+        first = self.first[phase][slot]
+        for carrier in range(CARRIERS):
+            level += (int(noise[carrier]) - level) >> 2
+            if first[carrier]:
+                estimate[carrier] = min(level, int(estimate[carrier]))
         self.noise[phase][slot] = estimate
+        self.first[phase][slot] = False
 
         shift = np.array([max(bit_length(value) - 2, 0) for value in estimate.tolist()])
         soft = np.clip(metrics >> shift[:, None], -7, 7)
