@@ -109,8 +109,8 @@ max    = 24000
 figure = "bench_max_overrun_symbols"
 max    = 0
 
-# Outline at 53% utilization and a 2:1 aspect ratio, fixed at RTL freeze
-# (die 2,819.88 x 1,409.94 um)
+# Outline at 53% utilization and a 2:1 aspect ratio, as derived again for
+# the smaller netlist of release 1.1 (die 2,766.96 x 1,383.48 um)
 [[goal]]
 figure = "die_area_um2"
-max    = 3976000
+max    = 3829000
