@@ -498,8 +498,9 @@ doc/design_review.rst, section 2, which holds the whole list.
    * - W7
      - The BIST park waits for the RS decoder to go idle.
      - A stalled output stream delays BIST without limit, so ``m_axis_tready`` must stay high during BIST entry.
-   * - W11
-     - Through the first frame after a noise-map fill, weak carriers give soft values of mostly 0, so a DQPSK frame
-       below CLIP_LEVEL 480 fails to decode at the reset NOISE_INIT of 64.
-     - The carrier levels of specification section 9.9. A MAC that sets CLIP_LEVEL below 560 for DQPSK writes
-       NOISE_INIT 16 after each reset.
+   * - W12
+     - Frames whose grid lies outside the cyclic prefix lose a few more codewords than in release 1.1, because the
+       first noise update after a fill takes the symbol's own errors (specification section 9.9).
+     - Nothing on the grid. Release 1.1's advice to write NOISE_INIT 16 for DQPSK below CLIP_LEVEL 560 is
+       withdrawn: the reset value 64 decodes the first frame after a fill at every level of section 9.9 (weakness
+       W11, closed in release 1.2).

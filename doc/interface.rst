@@ -359,6 +359,24 @@ idle, holds the demapper jobs for the 512 cycles of the fill and then resumes, a
 meanwhile. The maps are also filled after ``rst_n`` (with the reset value 64) and after BIST. A MAC that uses
 another initial estimate writes NOISE_INIT once after each reset, before the first frame.
 
+A demapper job that frame control has offered by the cycle in which the write takes effect runs first, on the old
+estimates, and later jobs wait for the fill. Writes that meet a fill or a park have the outcomes below, and in each
+case every word holds the last value written once the demapper resumes.
+
+.. list-table:: NOISE_INIT writes that meet a fill or a park
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write
+     - Outcome
+   * - During a fill
+     - The fill runs to its end, and its later words take the new value. A second fill with the new value follows
+       before any demapper job.
+   * - Two or more writes before the fill starts
+     - One fill, with the last value.
+   * - While the units are parked for BIST (STATUS[8] set)
+     - No fill of its own. The refill at the end of the BIST run uses the last value.
+
 6 Output stream
 ===============
 

@@ -355,20 +355,62 @@ estimate scales the soft values:
 
    e      = (z'.im * d.re - z'.re * d.im) >>> 10
    n      = min(4095, abs(e))
-   N_new  = N + ((n - N) >>> 3)            (12 bits, written back)
+   N_f    = N + ((n - N) >>> 3)
+   A      = A + ((n - A) >>> 2)            (A = N of carrier 0 before carrier 0)
+   N_new  = F ? min(A, N_f) : N_f          (12 bits, written back with F = 0)
    shift  = max(bitlength(N_new) - 2, 0)
    soft_b = clamp(m_b >>> shift, -7, +7)
+
+Each estimate normally moves one eighth of the way to the measured error (N_f). The first update of a slot after a
+fill of the noise maps uses the level A instead, a running mean of the errors across the symbol's carriers, which
+the job forms in ascending carrier order from the stored estimate of carrier 0. Only a level below N_f is taken, so
+no update gives a larger estimate than N_f. The first-update flag F marks an estimate that no DATA job has updated
+since the last fill. Taking A in place of each carrier's own error n keeps one carrier's chance small error from
+weighting that carrier alone, and taking the lower of A and N_f keeps an impulse on one carrier from raising the
+estimates of the carriers after it. Section 9.9 gives the input levels that this rule serves.
 
 A DATA job for a symbol with the erased flag sends every value as 4'b1000 and neither reads nor writes the noise
 map. SEARCH, SYNC and HEADER jobs ignore the erased flag and never touch the noise map, so sync and header symbols
 never give erased values.
 
 The noise map of a phase holds 32 slots x 72 carriers. The estimate of carrier c in slot s is in word
-16 s + c div 5, bits 12 k + 11 to 12 k with k = c mod 5. Bits 63 to 60 are 0, word 16 s + 14 holds only carriers 70
-and 71, and word 16 s + 15 is unused. A DATA job reads and writes back the 15 words of its slot, 30 accesses a
-symbol. After reset, after memory BIST and after every write to NOISE_INIT, the demapper writes every word of the
-three maps with five copies of NOISE_INIT, the three maps in parallel in 512 cycles. Frame control starts the fill
+16 s + c div 5, bits 12 k + 11 to 12 k with k = c mod 5. Bit 60 is the first-update flag F of the word's five
+estimates and bits 63 to 61 are 0. Word 16 s + 14 holds only carriers 70 and 71, and its other three fields are
+written back as they were read. Word 16 s + 15 is written only by the fill. A DATA job reads and writes back the
+15 words of its slot, 30 accesses a symbol, and the flag adds no access and no cycle. After reset, after memory BIST and after every write to NOISE_INIT, the demapper writes every word of the
+three maps with five copies of NOISE_INIT and F = 1, the three maps in parallel in 512 cycles. Frame control starts the fill
 once the demapper is idle and starts no demapper job until it ends, and symbols wait in their buffers meanwhile.
+
+Every job of a slot updates all 15 words of the slot, so the words of one slot always hold the same F. The
+events that touch F are listed below.
+
+.. list-table:: First-update flag F
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Effect on F and the estimates
+   * - Reset (rst_n), BIST exit or abort, NOISE_INIT write
+     - The fill that follows writes NOISE_INIT and F = 1 into every word. A DATA job in flight at a NOISE_INIT write
+       ends first and writes its words with F = 0, which the fill then overwrites.
+   * - BIST run of any set of controllers
+     - The noise-map controller's March elements overwrite every bit of the maps, F included. Whichever controllers
+       ran, no demapper job runs until the refill at the end has set F again.
+   * - Write of another register (CLIP_LEVEL, POSITIONS, ERASE_THRESHOLD, CONTROL)
+     - None. A phase that is disabled and enabled again keeps its estimates and flags, as it keeps them in a
+       jump or loss of the zero-crossing grid, which changes the samples that a slot covers but not its words.
+   * - DATA job of a symbol with the erased flag (blanked)
+     - None, because the job neither reads nor writes the map. The next DATA job of the slot makes the first update.
+   * - SEARCH, SYNC and HEADER jobs
+     - None. They never touch the map.
+   * - First update on a clipped symbol, or with one carrier hit by an impulse
+     - F is cleared as on any other symbol. The estimates are at most N_f, so they are never larger than those of
+       the normal update. A takes a quarter of each carrier's error, so after a saturated error (4,095) it stays
+       above N_f for about the next 11 carriers, which then take N_f as in release 1.1.
+   * - Slot that no symbol falls in
+     - F stays 1. With the reset POSITIONS, slot 31 holds no position at 50 Hz or 60 Hz.
+   * - lock_lost during a DATA job
+     - The job runs to its end and updates the map, although frame control ignores its result.
 
 The soft values go to the deinterleaver at most one a cycle, carriers in ascending order with b0 first, at position
 t = symbol_index x 72 bps + c bps + b, where symbol_index counts the data symbols of the block from 0. Values with
@@ -796,12 +838,69 @@ must meet the latency and throughput figures of this section. The counts so far 
      - not synthesized
      - 34,901
      - synthesis script of tools/, commit 692ac97 (runs/area_recovery.rst)
+   * - santee_rx, release 1.2
+     - not synthesized
+     - 34,991
+     - synthesis script of tools/ (runs/w11_levels.rst)
 
 The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer
 to 31,000. Halving the units saves about 1,260 cells of the Viterbi decoder and doubles its block time (section
 3.7), which the latency budget still covers (section 9.5). Release 1.1 recovers area in the demapper, the Viterbi
 and RS decoders, the front ends and the FFT with every unit's schedule kept, 9.5% of the cells, and stays at 8
 units; 16 units were not synthesized again.
+
+The planned size is therefore 35,000 cells at ACS_UNITS = 8, the lowest accepted value, with every unit and macro
+at its specified size. It lies above the estimate of about 31,000 for the reasons below, taken unit by unit from
+the synthesis of release 1.1 that keeps every module (runs/area_recovery.rst), against the unit shares of the plan.
+
+.. list-table:: Planned size by unit, release 1.1
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - Share of the estimate
+     - Cells
+     - Reason for the difference
+   * - Demapper
+     - 4,500
+     - 7,823
+     - Four jobs in one pipeline, the 28-bit correlation and energy sums, the rotation estimate and the noise
+       update, with a hold multiplexer on each of about 600 enabled registers
+   * - RS decoder
+     - 4,500
+     - 4,915
+     - Errors-and-erasures solver with its 128-register syndrome ring and 337 locator registers
+   * - Front ends (3)
+     - 5,100
+     - 4,987
+     - Near the share
+   * - Viterbi decoder
+     - 7,000 (16 units)
+     - 5,470
+     - 8 units
+   * - FFT
+     - 5,000
+     - 3,209
+     - One multiplier, serial butterflies
+   * - Frame control, configuration, output stream, TAP, IJTAG, BIST, deinterleaver
+     - 5,800
+     - 5,598
+     - Near the shares
+   * - SRAM wrappers (15), symbol port, clock gates, reset synchronizer
+     - not in the estimate
+     - 3,227
+     - Read registers of every macro, BIST multiplexers and the gates that the estimate left out
+   * - Top-level buffers
+     - not in the estimate
+     - 105
+     -
+   * - Sum of the units, and the flat synthesis
+     - 31,900
+     - 35,334 and 34,901
+     - Flat synthesis merges logic across units
+
+The demapper and the wrappers account for the difference. Neither padding nor a cut of function follows from it,
+and the locked ceiling of 62,000 cells is not at risk.
 
 9.2 Outline
 -----------
@@ -1136,17 +1235,16 @@ The soft values grow with the square of the carrier amplitude, and the noise est
 NOISE_INIT after every fill of the noise maps. A carrier of amplitude a (in LSB of the AFE samples) gives a bin of
 about 4a and a product z of about a^2 / 4. Derotation scales z by g = abs(R) / 1024. Only the larger part of R is
 normalised into 512 to 1,023 (section 3.4), so g lies between 0.5 and 1.42 and changes from frame to frame with the
-magnitude and angle of the sync correlation, not steadily with the level. Each DATA job moves the estimate N of its
-slot and carrier one eighth of the way to the measured error, and a slot holds one or two symbols a half cycle. From
-the reset value of 64 and a small error, N is 56, 49, 43, 38 and 33 after the first five updates, so the shift stays
-4 for the first five data symbols of each slot after a fill, which covers a whole DQPSK or D8PSK frame. A metric
-below 16 then gives a soft value of 0 when positive and -1 when negative, and once about half of the soft values are
-0 the Viterbi decoder loses the path, although every hard decision is right.
+magnitude and angle of the sync correlation, not steadily with the level. A slot holds none, one or two positions
+a half cycle, so the estimates move slowly. Before release 1.2 every update took one eighth of the step, N stayed
+near NOISE_INIT through the whole first frame after a fill, and carriers below 14 LSB at NOISE_INIT 64 gave soft
+values of mostly 0 and -1 and lost the frame with every hard decision right. The first update of each slot now
+takes the level A of the symbol's own errors where that is lower (section 3.4), so the first frame is weighted by
+its own noise.
 
 The smallest carrier amplitudes at which a clean frame (30 dB, no impulses) decodes without a wrong byte as the
-first frame after a fill are listed below, with g held at its worst case of 0.5 in the model (runs/w11_levels.rst).
-With a larger g a frame decodes at a lower amplitude, so below these figures the outcome depends on the frame.
-Frames that follow in the same slots move N toward the measured error, and this was not analysed.
+first frame after a fill are listed below, with g held at its worst case of 0.5 in the model and every larger
+amplitude swept also clean (runs/w11_levels.rst). The sweep started at 4 LSB.
 
 .. list-table:: Smallest carrier amplitude for the first frame after a fill (LSB)
    :header-rows: 1
@@ -1156,55 +1254,47 @@ Frames that follow in the same slots move N toward the measured error, and this 
      - DBPSK
      - DQPSK
      - D8PSK
-   * - 64 (reset)
-     - 12
-     - 14
-     - 14
-   * - 32
-     - 8
-     - 10
-     - 10
-   * - 16
+   * - 16, 32 or 64 (reset)
+     - 4 or less
+     - 4 or less
+     - 5
+   * - 4,095
+     - 4 or less
+     - 4 or less
      - 6
-     - 7
-     - 7
 
 A frame's samples stay below CLIP_LEVEL when its carriers stay below CLIP_LEVEL divided by the frame's ratio of peak
 to carrier amplitude. That ratio was 21.5 for DBPSK and 23.2 for D8PSK in the swept frames, and other payloads reach
 up to 27. For DQPSK it is about 40 whatever the payload, because the last data symbol of a block carries the 80
-padding positions of section 2.6, and their 40 carriers, all stepped by 45 degrees, add in phase. At CLIP_LEVEL 480
-a DQPSK frame below the clipping level therefore has carriers of at most 12 LSB, less than the 14 LSB that
-NOISE_INIT 64 needs. The table below gives the smallest frame peak, as a fraction of CLIP_LEVEL, at which each
-modulation decodes the first frame after a fill, for the ratios of the swept frames.
+padding positions of section 2.6, and their 40 carriers, all stepped by 45 degrees, add in phase. The table below
+gives the smallest frame peak, as a fraction of CLIP_LEVEL, at which each modulation decodes the first frame after a
+fill at NOISE_INIT 16 to 64, for the ratios of the swept frames.
 
 .. list-table:: Smallest frame peak over CLIP_LEVEL for the first frame after a fill
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - CLIP_LEVEL, NOISE_INIT
+   * - CLIP_LEVEL
      - DBPSK
      - DQPSK
      - D8PSK
-   * - 1,600, 64 (both reset)
-     - 0.17
-     - 0.35
-     - 0.21
-   * - 480, 64
-     - 0.54
-     - none below 1.0
-     - 0.68
-   * - 480, 16
-     - 0.27
-     - 0.59
-     - 0.34
+   * - 1,600 (reset)
+     - 0.05 or less
+     - 0.10 or less
+     - 0.07
+   * - 480
+     - 0.18 or less
+     - 0.33 or less
+     - 0.24
 
-A MAC that receives DQPSK frames with CLIP_LEVEL below 560 must write NOISE_INIT 16 after each reset. A low
-NOISE_INIT also gives more weight to poor symbols after a fill. At NOISE_INIT 16 the model leaves the codeword of
-test case mains50, phase 2, whose grid lies 40 samples off, uncorrectable, where it corrects it at 64.
+The reset value of NOISE_INIT serves every level in these tables, so a MAC need not change it for the carrier
+level. A low NOISE_INIT gives poor symbols more weight after a fill: over 40 noise seeds of test case mains50,
+phase 2 (grid 40 samples off, outside the prefix) lost 33 codewords at NOISE_INIT 16 against 23 at 64.
 
-In test case dropped_flags, phase 1 sends its DQPSK frame at 0.95 of CLIP_LEVEL 480 with NOISE_INIT 64, below the
-bound. It decodes because the re-sync symbol ahead of its data gives g = 0.80. The same frame at 0.85 gets g = 0.64
-and does not decode.
+The first update from the symbol's own errors also has a cost for frames whose grid lies outside the prefix, where
+the error of a carrier depends on the data of the symbol before. Over 40 noise seeds of test case mains50 and of
+mains60, phase 2 lost 23 and 14 codewords, against 22 and 12 with one eighth of the step (weakness W12 of the design
+review). Frames on the grid were not affected in any run.
 
 10 References
 =============
