@@ -554,7 +554,14 @@ module rx_demapper
   logic        [11:0] noise_old;
   logic signed [12:0] noise_delta;
   logic signed [12:0] noise_step;
+  logic        [11:0] noise_filtered;
   logic        [11:0] noise_new;
+  logic               noise_first;
+  logic        [11:0] noise_level;
+  logic        [11:0] level_prior;
+  logic signed [12:0] level_delta;
+  logic signed [12:0] level_step;
+  logic        [11:0] level_new;
   logic        [3:0]  weight_shift;
   logic signed [19:0] metric_re;
   logic signed [19:0] metric_im;
@@ -578,14 +585,29 @@ module rx_demapper
                        (dm_phase == 2'd2) ? nm_rdata_p2 :
                        nm_rdata_p0;
 
-  assign noise_old  = noise_word[12 * entry +: 12];
-  assign noise_delta = 13'(noise_sample) - 13'(noise_old);
-  assign noise_step  = noise_delta >>> 3;
-  assign noise_new  = 12'(13'(noise_old) + noise_step);
+  assign noise_old      = noise_word[12 * entry +: 12];
+  assign noise_delta    = 13'(noise_sample) - 13'(noise_old);
+  assign noise_step     = noise_delta >>> 3;
+  assign noise_filtered = 12'(13'(noise_old) + noise_step);
+
+  // First update after a fill: level across the carriers, from carrier 0's estimate
+  assign level_prior = (weight_carrier == 7'd0) ? noise_old : noise_level;
+  assign level_delta = 13'(noise_sample) - 13'(level_prior);
+  assign level_step  = level_delta >>> 2;
+  assign level_new   = 12'(13'(level_prior) + level_step);
+
+  assign noise_new = (noise_first && level_new < noise_filtered) ? level_new : noise_filtered;
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd0 && noise_job && stage_valid[4]) begin
+      noise_level <= level_new;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd3 && word_fetch) begin
-      noise_word <= noise_rdata[59:0];
+      noise_word  <= noise_rdata[59:0];
+      noise_first <= noise_rdata[60];
     end else if (slot_cycle == 3'd0 && noise_job && stage_valid[4]) begin
       // Each entry is written at a constant offset. Yosys turns a variable-offset
       // part-select write into a select at a negative base, which Verilator misreads.
@@ -665,14 +687,17 @@ module rx_demapper
   end
 
   logic [59:0] write_word;
+  logic        write_first;
 
-  assign nm_wdata = {4'd0, write_word};
+  assign nm_wdata = {3'd0, write_first, write_word};
 
   always_ff @(posedge clk) begin
     if (state == FILL) begin
-      write_word <= {5{cfg_noise_init}};
+      write_word  <= {5{cfg_noise_init}};
+      write_first <= 1'b1;
     end else if (slot_cycle == 3'd2 && word_store) begin
-      write_word <= noise_word;
+      write_word  <= noise_word;
+      write_first <= 1'b0;
     end
   end
 
