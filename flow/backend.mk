@@ -22,7 +22,7 @@ FLOW_ROUTER := $(ROUTER)
 ROUTER      := $(BACKEND_ROUTER)
 
 $(eval $(call stage,4_cts,cts,$(FLOW_DIR)/3_3_detail.odb,$(BACKEND_BASE) flow/pins.tcl flow/cts.tcl))
-$(eval $(call stage,5_1_grt,global_route,$(FLOW_DIR)/4_cts.odb,$(BACKEND_BASE) flow/scan.tcl flow/global_route.tcl))
+$(eval $(call stage,5_1_grt,global_route,$(FLOW_DIR)/4_cts.odb,$(BACKEND_BASE) flow/scan.tcl flow/pins.tcl flow/global_route.tcl))
 $(eval $(call stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb,$(BACKEND_BASE) flow/detail_route.tcl))
 $(eval $(call stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route.odb,$(BACKEND_BASE) flow/eco.tcl))
 $(eval $(call stage,6_1_fill,fill,$(FLOW_DIR)/5_3_eco.odb,$(BACKEND_BASE) flow/fill_rules.json flow/fill.tcl))

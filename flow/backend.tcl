@@ -40,12 +40,20 @@ set sram_clock_groups {
 
 # Hold into the SRAMs needs 0.1 ns at the fast corner to survive extraction
 set setup_margin      0.05
+
+# Global-route repair aims past the floor, because extracted wires on long
+# nets read up to 0.7 ns worse than the router's estimate
+set route_setup_margin 0.6
 set hold_margin       0.10
 set hold_buffer_limit 30
 
 # Routed repair clears fill this far around a failing end and its driver
 set eco_reach         20.0
 set eco_hold_margin   0.03
+
+# Routed repair takes every setup end under this slack, which is the
+# specification's floor of 0.4 ns at the slow corner with a little to spare
+set eco_setup_margin  0.45
 
 # ------------------------------------------------------------------
 # Routing
@@ -54,6 +62,7 @@ set eco_hold_margin   0.03
 # Less capacity on Metal2 and Metal3 keeps pin access free and shortens
 # detailed routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set channel_adjustment 0.15
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 set route_iterations  64
@@ -108,10 +117,30 @@ proc tree_constraints {} {
 # Extracted parasitics of a routed stage, handed to the timer through a
 # SPEF file. The database is saved first, because extraction drops the
 # router's metal patches.
+#
+# Each corner reads its own copy with the capacitance scaled as in the
+# views and sign-off (RC_MAX and RC_MIN of backend.mk). On nominal wires the
+# routed repair passed paths that sign-off then read 0.4 ns worse, because
+# long nets carry most of their delay in the wire.
+set rc_scales {slow 1.12 fast 0.88}
+
 proc extracted_timing {label stage} {
+    set nominal $::results/reports/$stage.spef
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::results/reports/$stage.spef
-    read_spef $::results/reports/$stage.spef
+    write_spef $nominal
+    foreach {scene scale} $::rc_scales {
+        set in [open $nominal]
+        set text [read $in]
+        close $in
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            stage_failed "no capacitance unit in $nominal"
+        }
+        set scaled $::results/reports/$stage.$scene.spef
+        set out [open $scaled w]
+        puts -nonewline $out $text
+        close $out
+        read_spef -corner $scene $scaled
+    }
     report_corners $label
 }
 

@@ -15,10 +15,10 @@ extracted_timing "eco before repair" 5_2_route
 # Failing ends
 # ------------------------------------------------------------------
 
-proc failing_pins {delay} {
+proc failing_pins {delay floor} {
     set pins {}
     foreach scene {slow fast} {
-        foreach path [find_timing_paths -scene $scene -path_delay $delay -slack_max 0 \
+        foreach path [find_timing_paths -scene $scene -path_delay $delay -slack_max $floor \
                           -group_path_count 10000 -endpoint_path_count 1] {
             lappend pins [get_full_name [get_property $path endpoint]]
         }
@@ -26,9 +26,9 @@ proc failing_pins {delay} {
     return [lsort -unique $pins]
 }
 
-set setup_pins [failing_pins max]
-set hold_pins  [failing_pins min]
-puts "eco: [llength $setup_pins] setup and [llength $hold_pins] hold ends fail"
+set setup_pins [failing_pins max $eco_setup_margin]
+set hold_pins  [failing_pins min 0]
+puts "eco: [llength $setup_pins] setup ends under $eco_setup_margin ns and [llength $hold_pins] failing hold ends"
 
 # ------------------------------------------------------------------
 # Room for new cells
@@ -120,7 +120,7 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
         remove_buffers {*}$padding
     }
     if {[llength $setup_pins]} {
-        repair_timing -setup -setup_margin 0
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement

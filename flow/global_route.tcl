@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 load_stage 4_cts
 file mkdir $results/reports
 load_corners
@@ -53,6 +54,23 @@ detailed_placement
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The channels between the macros of a row hold no cells, so Metal2 there
+# needs no room for pin access. Without this the vertical channel between
+# the deinterleaver macros overflowed, and the router took nets from the
+# north of the middle rows round the east end of the die.
+foreach {row orientation members} $macro_rows {
+    set wrappers [dict keys $members]
+    foreach west [lrange $wrappers 0 end-1] east [lrange $wrappers 1 end] {
+        if {[list $west $east] eq $pin_gap} {
+            continue
+        }
+        lassign [macro_box $west] west_x0 west_y0 west_x1 west_y1
+        lassign [macro_box $east] east_x0 east_y0 east_x1 east_y1
+        set channel [list $west_x1 [expr {max($west_y0, $east_y0)}] $east_x0 [expr {min($west_y1, $east_y1)}]]
+        set_global_routing_region_adjustment $channel -layer Metal2 -adjustment $channel_adjustment
+    }
+}
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 global_route -congestion_report_file $results/reports/5_1_congestion.rpt -verbose
@@ -65,7 +83,7 @@ estimate_parasitics -global_routing
 report_corners "global route before repair"
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 global_route -end_incremental

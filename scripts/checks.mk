@@ -178,7 +178,7 @@ fourstate-bad:
 # the work tree's RTL, with the same bench; the outputs must agree cycle for
 # cycle in every run
 PORT_TRACE_DIR       = build/port_trace
-PORT_TRACE_REFERENCE ?= v1.0
+PORT_TRACE_REFERENCE ?= v1.1
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_port_trace
