@@ -425,12 +425,9 @@ module santee_rx #(
   // Demapper
   // ------------------------------------------------------------------
 
-  // The gate stays open while a noise-map request is still registered, so
-  // that the last request of a fill or a job is cleared, and the maps are
-  // not written or read on every cycle while the demapper is idle.
   rx_clock_gate u_demapper_gate (
     .clk         (clk),
-    .enable      (dm_busy | dm_job_valid | init_valid | (|nm_req)),
+    .enable      (dm_busy | dm_job_valid | init_valid),
     .test_enable (scan_enable),
     .gclk        (dm_clk)
   );
