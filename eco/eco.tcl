@@ -277,15 +277,18 @@ if {[string match sg13g2_o21ai_* $load_cell]} {
         stage_failed "$response_gate has no pair that holds response_value\[3\]"
     }
     set hold_enable [expr {[lindex $hold 1] eq $response_q ? [lindex $hold 3] : [lindex $hold 1]}]
+    # Timing repair may put a buffer on either enable, so both are compared
+    # at their sources
     set read_pin ""
+    set hold_root [through_buffers [net $hold_enable]]
     foreach {enable_pin other_pin} [list [lindex $load 0] [lindex $load 2] [lindex $load 2] [lindex $load 0]] {
-        set enable_net [[pin $response_gate $enable_pin] getNet]
-        set source [driver $enable_net]
-        set other [driver [net $hold_enable]]
+        set enable_root [through_buffers [[pin $response_gate $enable_pin] getNet]]
+        set source [driver [net $enable_root]]
+        set other [driver [net $hold_root]]
         if {($source ne "NULL" && [string match sg13g2_inv_* [[$source getMaster] getName]]
-             && [lindex [input_nets $source] 0] eq $hold_enable)
+             && [through_buffers [net [lindex [input_nets $source] 0]]] eq $hold_root)
             || ($other ne "NULL" && [string match sg13g2_inv_* [[$other getMaster] getName]]
-             && [lindex [input_nets $other] 0] eq [$enable_net getName])} {
+             && [through_buffers [net [lindex [input_nets $other] 0]]] eq $enable_root)} {
             set read_pin $other_pin
         }
     }
