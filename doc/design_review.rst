@@ -15,7 +15,10 @@ number. R1 to R18 come from the first review of the plan; R19 to R23 come from a
 requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a review
 of those two changes against the requirements and the amended plan. R30 to R42 come from the review of the change
 plan of release 1.1 (area recovery with the function unchanged, runs/area_recovery.rst), made against the
-requirements and the specification before the RTL was changed. The test column names the bench run
+requirements and the specification before the RTL was changed. R43 to R51 come from the review of the change plan
+of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
+specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. Their status
+refers to the runs of release 1.2 (runs/rebuild_1_2.rst). The test column names the bench run
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
 whether that test has been run and passed on the RTL of release 1.1 (commit 692ac97): "passes" means it passed in
 the whole sign-off run signoff-1.1 (runs/runs.rst), which runs every bench run, in the named own check on the same
@@ -340,6 +343,77 @@ bench run and sign-off check named in the table passed again in the release runs
      - The unit bench of this change takes its expected bytes and marks from model/fec.py, which follows R26.
      - RS unit bench (both versions pass against the model)
      - passes
+   * - R43
+     - The off-grid results of the plan rest on one noise seed. Over seeds 1 to 40, phase 2 of mains50 loses 23
+       codewords against 22 in 1.1 and mains60 14 against 12, and at seed 1 mains50 ends at 8 corrected bytes, the
+       limit of errors-only decoding.
+     - Moderate
+     - The counts over seeds are in the record and in specification 9.9, and the cost stands as weakness W12. The
+       bench keeps seed 1, whose low_snr and mains cases already show any difference between the RTL's soft values
+       and the model's.
+     - ``levels.py --case-seeds`` (runs/w11_levels.rst, section 6); ``mains``
+     - passes
+   * - R44
+     - The new path into the weighting shift holds both steps, the compare and the multiplexer in one cycle, and a
+       build of that path alone gave it 1.6 ns more delay than 1.1's, more than the block's worst slack.
+     - Moderate
+     - The routed layout was measured before a change was made: the endpoint has +0.972 ns at the slow corner
+       (+0.928 ns in 1.1), so the shift keeps its form.
+     - Sign-off slack; worst paths (runs/w11_levels.rst, section 9)
+     - passes
+   * - R45
+     - The plan's area estimate of 13 flops and 60 to 90 gates is low by two to three times.
+     - Minor
+     - The demapper grew by 323 cells and 14 registers in the synthesis that keeps every module, and the block by
+       141 cells in the flat synthesis. Utilization stays within 53% plus or minus one point.
+     - ``make area``; own check utilization
+     - passes
+   * - R46
+     - The rule cannot help at a low NOISE_INIT, and specification 9.9 and the integration notes still advised
+       NOISE_INIT 16, which now only costs off-grid frames (mains50 P2 loses 33 of 40 seeds at 16).
+     - Moderate
+     - The advice is withdrawn. Specification 9.9 gives the levels of 1.2 at NOISE_INIT 16, 32, 64 and 4,095.
+     - ``levels.py`` sweeps of runs/w11_levels.rst, section 6
+     - done
+   * - R47
+     - After a saturated error on one carrier, A stays above N_f for about 11 carriers, not "a few".
+     - Minor
+     - The table of section 3.4 states the figure.
+     - Specification 3.4
+     - done
+   * - R48
+     - A NOISE_INIT write during a fill, two writes before the fill starts, and a write while parked had no stated
+       outcome.
+     - Minor
+     - The interface states each (section 5, table of NOISE_INIT writes), as frame control already behaved in 1.1.
+     - Interface 5; ``config`` (write during traffic)
+     - done; the three meetings have no bench step of their own
+   * - R49
+     - A DATA job offered in the cycle of a NOISE_INIT write had no stated order.
+     - Minor
+     - The interface states that a job offered by that cycle runs first on the old estimates.
+     - Interface 5
+     - done; no bench step of its own
+   * - R50
+     - The unused fields of word 16 s + 14 and word 16 s + 15 had no stated content.
+     - Minor
+     - Specification 3.4: word 14's other fields are written back as read, word 15 only by the fill.
+     - Specification 3.4
+     - done
+   * - R51
+     - Slot 31 receives no symbol with the reset POSITIONS, and the BIST row named only the noise-map controller.
+     - Minor
+     - Both rows of the flag table are corrected.
+     - Specification 3.4 and 9.9
+     - done
+   * - R52
+     - While the demapper's clock gate is closed, its last noise-map request stays registered, so the three maps
+       are written at word 511 on every idle cycle after a fill (229,896 of 232,535 cycles in the config run).
+     - Minor
+     - Holding the gate open until the request is cleared changed the cycle timing of the resets run, which must
+       stay as in 1.1, so the change was withdrawn and the cost stands as weakness W13.
+     - ``make port-trace`` (runs/w11_levels.rst, section 8)
+     - listed (W13)
 
 2 Known weaknesses
 ==================
@@ -349,8 +423,12 @@ was fixed. Former weakness W3 was closed by a change after RTL freeze and is now
 solid-background part of W4 is now finding R25. Former weakness W8 (BIST power outside the IR-drop check) was
 closed by a measurement in BIST mode (specification, section 9.7). Former weakness W10 (locator coefficients 15 and
 16 that no accepted decoding uses) was closed in release 1.1, which removed them (findings R30 to R33, RS unit bench
-and ``make port-trace`` in runs/area_recovery.rst). The others are not covered by a fix, and each stays listed until
-a change and a test close it.
+and ``make port-trace`` in runs/area_recovery.rst). Former weakness W9 (size above the estimate) is now the planned
+size of specification 9.1, with its reasons by unit. Former weakness W11 (the first frame after a fill at low
+carrier levels) was closed in release 1.2 by the first-update rule of specification 3.4: the W11 frame fails on the
+RTL of 1.1 and decodes on 1.2 in case dropped_flags, and the weaker first frames of case erasure_limit likewise
+(runs/w11_levels.rst, findings R43 to R51). The others are not covered by a fix, and each stays listed until a change
+and a test close it.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -366,7 +444,7 @@ a change and a test close it.
      - Each false sync costs one counted header error. An energy floor on E would remove most of them.
    * - W2
      - Most header bits are constant, so the header symbol peaks at 47 to 55 times the carrier amplitude against at
-       most 27 for data symbols, except the last data symbol of a DQPSK block, whose padding peaks at 40 (W11).
+       most 27 for data symbols, except the last data symbol of a DQPSK block, whose padding peaks at 40 (specification 9.9).
      - Transmitter model
      - The header clips at a CLIP_LEVEL chosen for data, or the data run at half level. Scrambling the header would
        change the frame format.
@@ -388,26 +466,18 @@ a change and a test close it.
      - The BIST park waits for the RS decoder to go idle, so a stalled output stream delays BIST without limit.
      - Frame control unit bench
      - A tester must keep m_axis_tready high during BIST entry.
-   * - W9
-     - The demapper (7,823 cells in the synthesis that keeps every module, 9,120 in release 1.0) exceeds its planned
-       4,500, and the block synthesizes to 34,901 cells (38,554 in release 1.0) against the planned 31,000.
-     - Synthesis; area by unit (runs/area_recovery.rst)
-     - More area than planned. The locked ceiling of 62,000 cells is not at risk. The larger savings left need a
-       schedule change (one demapper multiplier) or clock gates with a test enable in each unit.
-   * - W11
-     - The soft values scale with the square of the carrier amplitude and with the derotation gain g = abs(R) / 1024,
-       which the normalisation of R leaves anywhere from 0.5 to 1.42, while the noise estimate that weights them
-       stays near NOISE_INIT through the first frame after a fill. At NOISE_INIT 64 and g = 0.5, carriers below 14
-       LSB (DQPSK, D8PSK) or 12 LSB (DBPSK) give soft values of mostly 0 and -1, and the Viterbi decoder fails with
-       every hard decision right. A DQPSK frame at 0.85 of CLIP_LEVEL 480 has 10.2 LSB carriers, because the padding
-       of its last data symbol peaks at 40 times the carrier amplitude, and g = 0.64 there (114 wrong bytes), while
-       0.95 gets g = 0.80 and decodes. Model and RTL agree on the failing frame.
-     - Case generator (dropped_flags, phase 1); cause found in the model, with the RTL run on the failing frame
-       (runs/w11_levels.rst)
-     - The first frames after a fill need the carrier levels of specification section 9.9, which a DQPSK frame
-       below CLIP_LEVEL 480 cannot reach at NOISE_INIT 64, so a MAC with such a CLIP_LEVEL writes NOISE_INIT 16.
-       Fix candidate for the next release: the first DATA update of each slot after a fill takes the measured
-       error as N (one flag a slot, or one of the unused bits 63 to 60 of each word, and a 12-bit multiplexer in
-       the update). In the model it decodes every level swept. It changes the model-derived outputs of cases
-       low_snr, mains50 and mains60, which would be regenerated: phase 2 of mains50, whose grid lies 40 samples
-       off, becomes uncorrectable, and phase 2 of mains60 (-40 samples) becomes correctable.
+   * - W12
+     - The first noise update of a slot takes the level of the symbol's own errors. Where the grid lies outside the
+       cyclic prefix, the error of a carrier follows the data of the symbol before, and the lower estimate gives
+       those symbols more weight. Over 40 noise seeds, phase 2 of mains50 (+40 samples) lost 23 codewords against
+       22 in 1.1, and mains60 (-40) 14 against 12; random D8PSK frames at 30 dB with the grid 40 samples off lost
+       2 and 4 of 40 more than 1.1.
+     - Model runs of release 1.2 (runs/w11_levels.rst, section 6)
+     - A few more off-grid frames are lost. Frames on the grid lost none in any run.
+   * - W13
+     - The demapper's last noise-map request stays registered while its clock gate is closed, so the three maps are
+       written at word 511, which no estimate uses, on every idle cycle after a fill until the next job.
+     - Probe of the config run during the mutants work of release 1.2 (finding R52)
+     - Write power in three macros while the demapper is idle, not measured: the power check's workload keeps the
+       demapper busy. The fix changes cycle timing after BIST and resets and waits for a release that may change
+       it.

@@ -44,9 +44,9 @@ The survivors are listed below.
      - ``rx_sram_512x64`` line 51, ``u_nm_p1``
      - ``bist_en`` stuck at 0 in ``~bist_en`` of ``func_enable``
      - None. The change only matters in the first cycle after ``bist_sel`` falls. In that cycle ``A_BIST_EN`` is
-       still 1, so the macro ignores ``A_MEN`` either way. Frame control also makes no noise-map request then,
-       because it stays parked until the controller's park request falls at the end of its exit sequence, and the
-       refill starts only after that
+       still 1, so the macro ignores ``A_MEN`` either way. A noise-map request can be present then, but only the
+       write to word 511 that the demapper holds after a fill (weakness W13), never a read, because frame control
+       stays parked until the controller's park request falls at the end of its exit sequence
    * - 24
      - ``rx_rs_decoder_gf_multiply`` line 20, ``u_solver.g_scale[15]``
      - bit 4 of ``a`` (locator coefficient 15) stuck at 0
@@ -271,3 +271,57 @@ staging and decision register that step 0 writes is written again in step 1 befo
 written from step 2 and the best-state search from a later step, so no port changes. The term still keeps the ACS
 units and their 600 registers from switching in step 0. No test can catch it, and the control draw meets its bar
 with it.
+
+Release 1.2: tests for the survivors
+====================================
+
+With the bench no longer locked, each survivor of the 1.1 draw was attacked with a test at the block's ports in
+every mode that the specification allows. Each mutant was applied by hand to a copy of the RTL of 1.1 (only in the
+named instance), and each attempt ran in the simulator at two threads, from registers at 0 as the sign-off's own
+simulation starts, and at the simulator's four-state default. No test killed a survivor, so the bench gained no
+step and its time is unchanged. The attempts and the reason each survivor stays are below.
+
+.. list-table:: Survivors of the 1.1 draw against port tests
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - No.
+     - Attempt
+     - Result
+   * - 20
+     - The fastest header errors that the specification allows: samples 45 cycles apart, an unlocked phase with a
+       crossing every 578 samples, a sync at position 0 and a bad header at position 1.
+     - HEADER_ERRORS 0 reaches the changed value only after 65,503 errors, 1.70 x 10^9 cycles at that rate, about
+       80 minutes in the sign-off's simulator against 48 s for the whole bench. No register presets a counter, and
+       only ``rst_n`` clears it. Visible at the ports, but not within any bench run.
+   * - 21
+     - A mid-run ``rst_n`` while phase 0's ``head_slot`` was 19, then a frame whose header is blanked by an impulse
+       learned after that reset; ``test_mode`` during reception.
+     - ``head_slot`` stayed 19 after the reset on the mutant, and every output was equal: the ring is turned to the
+       slot before each use within the 33 cycles allowed for a sample. With ``test_mode`` only the exit cycle of the
+       profile update moves, inside the same bound. At the simulator's four-state default the config and resets
+       runs fail on the mutant, because ``head_slot`` starts unknown and never resolves; a register with any
+       power-up value behaves as argued, so this is not counted as a kill.
+   * - 22
+     - A probe of every cycle after ``bist_sel`` falls in the tap and resets runs, including the ``trst_n`` abort
+       of all five controllers under traffic.
+     - The only request present in that cycle is the held write of weakness W13, which the macro ignores while
+       ``A_BIST_EN`` is 1. No read can reach the map then. All runs pass on the mutant.
+   * - 27
+     - ``rst_n`` with ``clk`` stopped and ``test_mode`` set while the deinterleaver controller ran its March
+       elements, then TDR and STATUS reads and a second start.
+     - The mutant's first-stage value reached the controller for the one cycle before the first edge, but a
+       controller ignores ``start`` for two cycles after a reset and arms only after seeing it low, so TDR and
+       STATUS were equal.
+   * - 93
+     - A probe of every cycle in which the traceback or the BIST comparator uses ``rdata`` in the tap and resets
+       runs (3,853 and 24,149 cycles).
+     - No cycle differed from the mutant's value. All eight runs pass on the mutant.
+   * - 110
+     - Runs with erased soft values in step 0 (rslimits) and with uncorrectable codewords that leave as the
+       decoder gives them (low_snr).
+     - Step 1 writes every metric and decision bit before any is read, so step 0's values never reach a port. All
+       eight runs pass on the mutant.
+
+The probe for mutant 22 also showed that the demapper's last noise-map write stays on the request after a fill
+while its clock gate is closed (finding R52, weakness W13).
