@@ -18,20 +18,23 @@ set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer  sg13g2_buf_16
 
 # SRAM clock pins hang on a branch of their own, so that they are fed
-# about 0.7 ns ahead of the register leaves. On the smaller 1.1 outline the
-# branch of 1.0 (buf_16 root and groups) led by 0.92 ns once routed; buf_8
-# in both places gives 0.74 ns, and buf_4 at the root alone 0.56 ns.
+# about 0.7 ns ahead of the register leaves. Each group holds at most 8
+# clock pins, the kit's fanout limit, and the symbol buffers of the north
+# and south rows form a group each (runs/rebuild_1_2.rst gives the branches
+# tried).
 set sram_clock_pins   {A_CLK A_BIST_CLK}
 set sram_clock_lead   0.7
-set sram_root_buffer  sg13g2_buf_8
-set sram_group_buffer sg13g2_buf_8
-set sram_leaf_buffer  sg13g2_buf_4
+set sram_root_buffer  sg13g2_buf_16
+set sram_group_buffer sg13g2_buf_16
 
 # Branch groups by place, so that no group wire crosses the die
 set sram_clock_groups {
-    west   {u_sb_p0_a u_sb_p0_b u_sb_p1_a u_sb_p1_b u_sb_p2_a u_sb_p2_b}
-    middle {u_nm_p0 u_nm_p1 u_nm_p2 u_sv}
-    east   {u_rs_0 u_rs_1 u_di_p0 u_di_p1 u_di_p2}
+    northwest {u_sb_p0_a u_sb_p0_b u_sb_p1_a}
+    southwest {u_sb_p1_b u_sb_p2_a u_sb_p2_b}
+    middle    {u_nm_p0 u_nm_p1 u_nm_p2 u_sv}
+    northeast {u_rs_0}
+    southeast {u_rs_1}
+    east      {u_di_p0 u_di_p1 u_di_p2}
 }
 
 # ------------------------------------------------------------------

@@ -70,10 +70,10 @@ proc iterm_place {iterm} {
     return [list [microns $x] [microns $y]]
 }
 
-# The branch starts behind the tree's root buffer, one buffer a group of
-# macros and one a macro below it. Fed straight from the port, the SRAM
-# pins led the registers by about 0.85 ns once routed; the root buffer's
-# delay brings that near the planned 0.7 ns.
+# The branch starts behind the tree's root buffer, with one buffer a group
+# of macros that drives the macros' clock pins itself. Fed straight from the
+# port, the branch puts a long wire on the port net, and the timing models
+# then promised 16 ps more than the layout.
 set port_net  [[[block] findBTerm $scan_clock] getNet]
 set tree_root ""
 foreach iterm [$port_net getITerms] {
@@ -99,10 +99,8 @@ dict for {group iterms} $sram_iterms {
         dict lappend macros [$iterm getInst] $iterm
     }
     dict for {inst pins} $macros {
-        set name sram_clock_[lindex [split [$inst getName] ./] 0]
-        set leaf_net [add_buffer $sram_leaf_buffer $name $group_net {*}[centre [lmap iterm $pins {iterm_place $iterm}]]]
         foreach iterm $pins {
-            $iterm connect $leaf_net
+            $iterm connect $group_net
         }
     }
 }
