@@ -365,7 +365,7 @@ bench run and sign-off check named in the table passed again in the release runs
      - The plan's area estimate of 13 flops and 60 to 90 gates is low by two to three times.
      - Minor
      - The demapper grew by 323 cells and 14 registers in the synthesis that keeps every module, and the block by
-       141 cells in the flat synthesis. Utilization stays within 53% plus or minus one point.
+       126 cells in the flat synthesis (35,027). Utilization stays within 53% plus or minus one point.
      - ``make area``; own check utilization
      - passes
    * - R46

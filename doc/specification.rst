@@ -840,7 +840,7 @@ must meet the latency and throughput figures of this section. The counts so far 
      - synthesis script of tools/, commit 692ac97 (runs/area_recovery.rst)
    * - santee_rx, release 1.2
      - not synthesized
-     - 34,991
+     - 35,027
      - synthesis script of tools/ (runs/w11_levels.rst)
 
 The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer

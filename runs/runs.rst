@@ -325,6 +325,123 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - model-1.2
+     - c508517
+     - reference model with the first-update rule: levels, random frames and case seeds against 1.1 (runs/w11_levels.rst); 13 of 13 cases pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-1.2
+     - 42b9aa0
+     - signoff --only lock,design,bench on the RTL of 1.2 with the regenerated cases, PASS (43 s of runs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-1.2a
+     - 42b9aa0
+     - first layout of 1.2 with 1.1's flow, to views; own worst paths
+     - +0.093
+     - 0
+     - +0.055
+     - 121
+     - 0
+     - -
+   * - route-1.2b
+     - 42b9aa0
+     - flow in trial: routed repair on parasitics scaled per corner, ends under 0.45 ns
+     - +0.209
+     - 0
+     - -
+     - 121
+     - 0
+     - -
+   * - route-1.2c
+     - 42b9aa0
+     - flow in trial: as b, global-route repair aimed at 0.6 ns (a second round of routed repair changed nothing)
+     - +0.139
+     - 0
+     - -
+     - -
+     - 0
+     - -
+   * - route-1.2d
+     - 42b9aa0
+     - flow in trial: as c, channel adjustment of Metal2, global-route repair aimed at 0.05 ns
+     - +0.529
+     - 0
+     - +0.072
+     - 375
+     - 0
+     - 52.96%
+   * - route-1.2e
+     - 5e9f42f
+     - as d, global-route repair aimed at 0.6 ns (flow taken)
+     - +0.685
+     - 0
+     - +0.076
+     - 375
+     - 0
+     - 53.07%
+   * - port-trace-1.2
+     - 2069d3e
+     - make port-trace against v1.1: 6 runs same cycle for cycle, rslimits and mains differ by the rule (runs/w11_levels.rst, section 8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-1.2f
+     - d5c4fd2
+     - layout without the clock-gate change; own clock report fails (SRAM advance 0.408 ns)
+     - +0.627
+     - 0
+     - +0.098
+     - -
+     - 0
+     - 53.26%
+   * - route-1.2g
+     - 96851ea
+     - SRAM clock branch of six groups (runs/rebuild_1_2.rst, section 3); every own check passes
+     - +0.769
+     - 0
+     - +0.055
+     - 375
+     - 0
+     - 53.34%
+   * - signoff-1.2
+     - 96851ea
+     - release 1.2, whole sign-off with --record, SIGNOFF PASS (30 passed), 75 min; mutants 26 of 30, 18 of 20
+     - +0.769
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,752 cells, 759,306 um2
+   * - signoff-eco-1.2
+     - 96851ea
+     - release 1.2 ECO, whole sign-off with --record, SIGNOFF PASS (31 passed), 79 min; [frozen] passes
+     - +0.769
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,752 cells, 759,306 um2
+   * - fourstate-1.2
+     - 96851ea
+     - make fourstate: every bench run on the RTL and on the final netlist from X, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -355,3 +472,4 @@ The records below each describe a run that decided something.
    area_recovery
    rebuild_1_1
    release_1_1
+   rebuild_1_2

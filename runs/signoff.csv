@@ -1,31 +1,31 @@
 name,figure,value
 santee_rx,bench_latency_cycles,19340
 santee_rx,bench_overrun_symbols,0
-santee_rx,cell_area_um2,746363
+santee_rx,cell_area_um2,759306
 santee_rx,core_area_um2,3.4576e+06
 santee_rx,die_area_um2,3.82803e+06
 santee_rx,excepted_endpoints,8996
 santee_rx,exceptions,14
-santee_rx,hold_slack_ns,0.059561
+santee_rx,hold_slack_ns,0.055108
 santee_rx,max_delays_ns,58.333
 santee_rx,period_ns,8.333
-santee_rx,power_mw,23.1935
-santee_rx,setup_slack_ns,0.772999
-santee_rx,synth_cells,34901
-santee_rx,timed_endpoints,51034
-santee_rx,wire_length_um,3.08182e+06
+santee_rx,power_mw,24.109
+santee_rx,setup_slack_ns,0.768797
+santee_rx,synth_cells,35027
+santee_rx,timed_endpoints,51127
+santee_rx,wire_length_um,3.08097e+06
 santee_rx-eco,bench_latency_cycles,19340
 santee_rx-eco,bench_overrun_symbols,0
-santee_rx-eco,cell_area_um2,746363
+santee_rx-eco,cell_area_um2,759306
 santee_rx-eco,core_area_um2,3.4576e+06
 santee_rx-eco,die_area_um2,3.82803e+06
 santee_rx-eco,excepted_endpoints,8998
 santee_rx-eco,exceptions,14
-santee_rx-eco,hold_slack_ns,0.060177
+santee_rx-eco,hold_slack_ns,0.055107
 santee_rx-eco,max_delays_ns,58.333
 santee_rx-eco,period_ns,8.333
-santee_rx-eco,power_mw,23.1946
-santee_rx-eco,setup_slack_ns,0.503777
-santee_rx-eco,synth_cells,34730
-santee_rx-eco,timed_endpoints,51040
-santee_rx-eco,wire_length_um,3.08396e+06
+santee_rx-eco,power_mw,24.1098
+santee_rx-eco,setup_slack_ns,0.768797
+santee_rx-eco,synth_cells,35041
+santee_rx-eco,timed_endpoints,51133
+santee_rx-eco,wire_length_um,3.08357e+06

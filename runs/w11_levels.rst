@@ -389,7 +389,7 @@ place of 1,021) and was withdrawn for that reason (commit 2069d3e). The final RT
 
 Only rx_demapper changed. In the synthesis that keeps every module (``make area``), it has 8,146 cells and 779
 registers against 7,823 and 765 in release 1.1 (106,528 um2 against 102,559). The flat synthesis of the block gives
-35,042 cells against 34,901. The DATA job keeps its 383 cycles and 30 noise-map accesses, and the bench's latency
+35,027 cells against 34,901 (sign-off size check). The DATA job keeps its 383 cycles and 30 noise-map accesses, and the bench's latency
 run measures 19,340 cycles as before. The new path from the error register through both steps, the compare and the
 multiplexer into the weighting shift has +0.972 ns at the slow corner in func mode on the routed layout of release
 1.2 (``scripts/worst_paths.tcl`` settings, the flow's extracted parasitics), against +0.928 ns for the same
