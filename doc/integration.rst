@@ -15,10 +15,9 @@ decap, spare-cell clusters and metal fill on every layer. Signals use Metal1 to 
 TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are specified in doc/interface.rst and
 the function and budgets in doc/specification.rst.
 
-The measured figures in this document come from the whole sign-off run signoff-1.1 (runs/rebuild_1_1.rst) of the
-release 1.1 layout that commit 3dd20f9 builds, and run mutants-1.1 for the mutants check. The release runs of 1.1
-from a fresh clone (runs/release_1_1.rst) rebuilt the same final and ECO DEFs byte for byte and repeated these
-figures, and both configurations ended in SIGNOFF PASS there, with ``--release`` too: release 1.1 is signed off.
+The measured figures in this document come from the whole sign-off run signoff-1.2 (runs/rebuild_1_2.rst) of the
+release 1.2 layout that commit 96851ea builds, which ended in SIGNOFF PASS, as did the ECO's run signoff-eco-1.2.
+The release runs of 1.2 are recorded in runs/release_1_2.rst.
 The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
@@ -77,34 +76,34 @@ listed below, as model slack minus flat slack; a positive figure is optimistic.
      - Most optimistic, slow
    * - ``afe*``
      - -3.7 ps
-     - -3.3 ps
-     - -2.5 ps
-     - +2.9 ps, 0.09% of 3.3 ns
+     - -3.4 ps
+     - -2.6 ps
+     - +2.8 ps, 0.08% of 3.3 ns
    * - ``s_axis_*``
-     - -3.9 ps
-     - -4.0 ps
-     - -3.1 ps
-     - +3.1 ps, 0.07% of 4.2 ns
-   * - ``m_axis_*``
-     - -5.2 ps
-     - -4.0 ps
-     - -3.1 ps
-     - +3.6 ps, 0.09% of 4.2 ns
-   * - TAP ports
-     - -7.2 ps
-     - -5.7 ps
      - -4.4 ps
-     - +5.1 ps, 0.03% of 20 ns
+     - -4.3 ps
+     - -3.0 ps
+     - +3.3 ps, 0.08% of 4.2 ns
+   * - ``m_axis_*``
+     - -5.6 ps
+     - -3.9 ps
+     - -2.9 ps
+     - +4.2 ps, 0.10% of 4.2 ns
+   * - TAP ports
+     - -12.2 ps
+     - -10.1 ps
+     - -9.4 ps
+     - +9.6 ps, 0.05% of 20 ns
    * - ``scan_in*``
+     - -4.7 ps
      - -4.0 ps
-     - -3.7 ps
      - -2.8 ps
-     - +3.2 ps, 0.08% of 4.1 ns
+     - +3.8 ps, 0.09% of 4.1 ns
 
-Every difference is under 0.2% of its budget. The slow models are optimistic by up to 5.1 ps on some paths, because
-the driving cells' slews fall between the models' table points and the wire at each clock port is lumped into the
-pin. This is listed rather than mended, and the chip should keep 10 ps of margin on the block's ports at the slow
-corner. The models are written from the func constraints only, so they hold no shift or bist arcs, and
+Every difference is under 0.2% of its budget (make check-models on the layout of commit 96851ea). The slow models
+are optimistic by up to 9.6 ps on some paths (the TAP outputs), because the driving cells' slews fall between the
+models' table points and the wire at each clock port is lumped into the pin. This is listed rather than mended, and
+the chip should keep 10 ps of margin on the block's ports at the slow corner. The models are written from the func constraints only, so they hold no shift or bist arcs, and
 ``scan_out*``, gated off in func mode, has none.
 
 3 Outline and pins
@@ -170,8 +169,8 @@ across the macros' Metal4 supply pins) and the Metal1 rails.
 The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload, which is
 1.6% (19.2 mV at 1.20 V) at the workload's own power (specification, section 9.6). santee_rx is one flat level, so
 this whole 1.6% is the block's share, measured with its taps at the nominal supply. The drop of the chip grid up to
-the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.1 are listed
-below, at a workload power of 23.2 mW at the typical corner.
+the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.2 are listed
+below, at a workload power of 24.1 mW at the typical corner.
 
 .. list-table:: Static IR drop of the block
    :header-rows: 1
@@ -179,13 +178,13 @@ below, at a workload power of 23.2 mW at the typical corner.
 
    * - Rail
      - Limit at the workload's power
-     - Worst drop, run signoff-1.1
+     - Worst drop, run signoff-1.2
    * - VDD
      - 1.6%, 19.2 mV
-     - 0.21%, 2.52 mV
+     - 0.20%, 2.39 mV
    * - VSS
      - 1.6%, 19.2 mV
-     - 0.18%, 2.12 mV
+     - 0.23%, 2.75 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
 bist-power``, specification section 9.7): with all five controllers running together the block draws 66.8 mW
@@ -463,10 +462,8 @@ The views of the ECO against the frozen ones are listed below.
    * - SDC
      - written from the same constraints
 
-The ECO's whole sign-off on the release 1.1 layout (run signoff-eco-1.1) passed every check but mutants,
-which failed only on the pending row of 1.0 and passed alone without it, with setup slack +0.504 ns on the read-back
-of CONTROL bit 3 and hold slack +0.060 ns. In the release runs of 1.1 the ECO's whole sign-off ended in SIGNOFF
-PASS, with ``--release`` too (runs/release_1_1.rst).
+The ECO's whole sign-off on the release 1.2 layout (run signoff-eco-1.2) ended in SIGNOFF PASS, with setup slack
++0.769 ns, the frozen design's, and hold slack +0.055 ns (runs/rebuild_1_2.rst).
 
 10 Known weaknesses
 ===================

@@ -163,3 +163,9 @@ In run signoff-1.1 of release 1.1 the bench runs took 47 s in all, beside the EC
 66 s in the release runs of 1.0. The figure stays over 40 s. In the release runs of 1.1 (runs/release_1_1.rst) the
 bench runs took 48 s in release-frozen-1.1, 55 s in release-eco-1.1 and 63 s in the ``make signoff`` run, each
 beside another sign-off run for part of its time.
+
+In release 1.2 the bench gained no step: no test at the ports killed a surviving mutant (runs/mutants.rst), and the
+W11 frames went into idle phases of dropped_flags and erasure_limit, which the rslimits run already plays, so the
+simulated cycles rose by 0.1% (17,172,817 against 17,150,820, all in rslimits). The bench runs took 65 s in all in
+runs signoff-1.2 and signoff-eco-1.2, which ran side by side on 14 of the machine's 15 cores. The release runs of
+1.2 are in runs/release_1_2.rst. The figure stays over 40 s.

@@ -325,3 +325,13 @@ step and its time is unchanged. The attempts and the reason each survivor stays 
 
 The probe for mutant 22 also showed that the demapper's last noise-map write stays on the request after a fill
 while its clock gate is closed (finding R52, weakness W13).
+
+Release 1.2 draw
+================
+
+The whole sign-off run signoff-1.2 (runs/rebuild_1_2.rst) drew the same 30 mutants over all modules and 20 in
+control logic as signoff-1.1, with the same numbers, sites and changes (compared row by row in the check's
+mutants.csv of both runs); none of them lies in the lines that release 1.2 changed. Every verdict is the same, 26 of 30 and 18 of 20 caught, with
+survivors 20, 21, 22 and 27 and 93 and 110 as analysed above. Two rows name another catching run: mutants 6
+(deinterleaver write phase) and 9 (RS buffer phase) were caught by the resets run in place of the modulations run.
+The ECO's run signoff-eco-1.2 gave the same result.
