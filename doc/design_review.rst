@@ -18,7 +18,8 @@ plan of release 1.1 (area recovery with the function unchanged, runs/area_recove
 requirements and the specification before the RTL was changed. R43 to R51 come from the review of the change plan
 of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
 specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. Their status
-refers to the runs of release 1.2 (runs/rebuild_1_2.rst). The test column names the bench run
+refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
+passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
 whether that test has been run and passed on the RTL of release 1.1 (commit 692ac97): "passes" means it passed in
 the whole sign-off run signoff-1.1 (runs/runs.rst), which runs every bench run, in the named own check on the same

@@ -187,9 +187,9 @@ below, at a workload power of 24.1 mW at the typical corner.
      - 0.23%, 2.75 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
-bist-power``, specification section 9.7): with all five controllers running together the block draws 66.8 mW
-and drops 0.51% on VDD and 0.48% on VSS (runs/rebuild_1_1.rst; 68.7 mW in release 1.0, runs/bist_power.rst). The
-chip grid must be sized for bist mode too.
+bist-power``, specification section 9.7): with all five controllers running together the block draws 67.7 mW
+and drops 0.49% on VDD and 0.52% on VSS (run bist-1.2 in runs/release_1_2.rst; 66.8 mW in release 1.1 and 68.7 mW
+in release 1.0, runs/bist_power.rst). The chip grid must be sized for bist mode too.
 
 5 TopMetal2
 ===========

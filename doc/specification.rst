@@ -979,14 +979,15 @@ check holds every placed layout to them and to 53% within one point.
 
 The layout of RTL freeze (run signoff-53) took 799,074 um2 of standard cells on 1.0's outline, 52.6% of the core, and
 1.0's final layout (run signoff-final) 812,176 um2, 52.95%. The layout of release 1.1 takes 746,363 um2, 53.20% (run
-signoff-1.1).
+signoff-1.1), and that of release 1.2 759,306 um2, 53.58% (run signoff-1.2).
 
 9.2.1 RTL freeze
 ^^^^^^^^^^^^^^^^
 
 The RTL was frozen at commit 488a4dd. From then on an RTL change needs a reason from a report, a review or a
 failing test, and the layout is rebuilt from synthesis. The changes of release 1.1 have their reason in the area
-against the plan (weaknesses W9 and W10) and their review in findings R30 to R42.
+against the plan (weaknesses W9 and W10) and their review in findings R30 to R42. The change of release 1.2 has its
+reason in weakness W11 and its review in findings R43 to R52.
 
 9.3 SRAM read path
 ------------------
@@ -1123,8 +1124,9 @@ power, and the static IR-drop check of the workload does not cover it.
 BIST mode therefore has a power and IR-drop check of its own (signoff/santee_rx_bist.toml, ``make bist-power``). It
 takes the activity of the testbench run bistpower on the final netlist in bist mode, over the 9 us in which all
 five controllers run March C- together at 120 MHz, until the survivor memory's controller is done. The measured
-figures of release 1.1 are listed below, with those of the peak workload from the whole sign-off run signoff-1.1
-(runs/rebuild_1_1.rst). Release 1.0 measured 68.7 mW in BIST mode and 25.6 mW at the peak workload.
+figures of release 1.2 are listed below (run bist-1.2 of runs/release_1_2.rst), with those of the peak workload from
+the whole sign-off run signoff-1.2 (runs/rebuild_1_2.rst). Release 1.1 measured 66.8 mW in BIST mode and 23.2 mW at
+the peak workload, release 1.0 68.7 mW and 25.6 mW.
 
 .. list-table:: BIST-mode power and static IR drop, typical corner
    :header-rows: 1
@@ -1134,17 +1136,17 @@ figures of release 1.1 are listed below, with those of the peak workload from th
      - BIST, five controllers
      - Peak workload
    * - Total power
-     - 66.8 mW
-     - 23.2 mW
+     - 67.7 mW
+     - 24.1 mW
    * - Macro power
      - 46.9 mW
      - 3.3 mW
    * - Static drop, VDD
-     - 6.11 mV (0.51%)
-     - 2.52 mV (0.21%)
+     - 5.92 mV (0.49%)
+     - 2.39 mV (0.20%)
    * - Static drop, VSS
-     - 5.71 mV (0.48%)
-     - 2.12 mV (0.18%)
+     - 6.23 mV (0.52%)
+     - 2.75 mV (0.23%)
 
 Both rails stay under the 1.6% share of section 9.6 in BIST mode, so the grid needs no change and the controllers
 need no staggering. The measured macro power is higher than the 27.0 mW estimate above, and the difference was not

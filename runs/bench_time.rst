@@ -167,5 +167,7 @@ beside another sign-off run for part of its time.
 In release 1.2 the bench gained no step: no test at the ports killed a surviving mutant (runs/mutants.rst), and the
 W11 frames went into idle phases of dropped_flags and erasure_limit, which the rslimits run already plays, so the
 simulated cycles rose by 0.1% (17,172,817 against 17,150,820, all in rslimits). The bench runs took 65 s in all in
-runs signoff-1.2 and signoff-eco-1.2, which ran side by side on 14 of the machine's 15 cores. The release runs of
-1.2 are in runs/release_1_2.rst. The figure stays over 40 s.
+runs signoff-1.2 and signoff-eco-1.2, which ran side by side on 14 of the machine's 15 cores, and 59 and 50 s in the
+two sign-offs of release-signoff-1.2. In the release runs release-frozen-1.2 and release-eco-1.2 they took 36.6 and
+38.8 s, under 40 s for the first time, each beside one other sign-off run (runs/release_1_2.rst). The figure follows
+the load: the guidance is met in the release runs, and not in runs made beside a whole second sign-off.

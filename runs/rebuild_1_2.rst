@@ -159,7 +159,7 @@ The own checks ran on the final layout of commit 96851ea (``make checks``, ``mak
    * - Clock report
      - pass, SRAM advance 0.610 ns on the mean
    * - Spare reach
-     - pass, 113 clusters, farthest cell 125.6 um from a cluster (limit 150 um)
+     - pass, 113 clusters, farthest cell 123.1 um from a cluster (limit 150 um)
    * - Timing models
      - pass
    * - Worst paths

@@ -442,6 +442,42 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - release-signoff-1.2
+     - 82b7822
+     - release 1.2, make signoff from a fresh clone with an empty build folder: both whole sign-offs SIGNOFF PASS, record passes, own checks and BIST-mode power pass, 75 min (runs/release_1_2.rst)
+     - +0.769
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,752 cells, 759,306 um2
+   * - bist-1.2
+     - 82b7822
+     - release 1.2, power and IR drop in bist mode (make bist-power in release-signoff-1.2), PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67.7 mW, 0.52% VSS drop
+   * - release-frozen-1.2
+     - 82b7822
+     - release 1.2, whole sign-off with --release on the clone's layout, SIGNOFF PASS, 31 min, bench 36.6 s
+     - +0.769
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,752 cells, 759,306 um2
+   * - release-eco-1.2
+     - 82b7822
+     - release 1.2 ECO, whole sign-off with --release, SIGNOFF PASS, 32 min, bench 38.8 s
+     - +0.769
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,752 cells, 759,306 um2
 
 2 Records
 =========
@@ -473,3 +509,4 @@ The records below each describe a run that decided something.
    rebuild_1_1
    release_1_1
    rebuild_1_2
+   release_1_2

@@ -11,95 +11,99 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-Release 1.1 is **signed off**. It is the commit that adds `runs/release_1_1.rst`, tagged `v1.1` in this
-repository. Its flow, bench and sign-off inputs are those of commit 89c3033, from which the release runs were made
-in a fresh clone with an empty build folder. Both configurations, the frozen design and the ZC_INVERT ECO, ended in
-SIGNOFF PASS in `make signoff` and again in `signoff run --release` (runs release-signoff-1.1, release-frozen-1.1
-and release-eco-1.1), and every own check passed.
+Release 1.2 is **signed off**. It is the commit that adds `runs/release_1_2.rst`, tagged `v1.2` in this
+repository. Its flow, bench and sign-off inputs are those of commit 82b7822, from which the release runs were made
+in a fresh clone with an empty build folder (runs release-signoff-1.2, release-frozen-1.2 and release-eco-1.2).
 
-Release 1.1 recovers standard-cell area from release 1.0 with the function unchanged, and rebuilds the layout on a
-smaller outline at 53% utilization (`runs/area_recovery.rst`, `runs/rebuild_1_1.rst`). Release 1.0 stays as tagged
-(`v1.0`, the commit that adds `runs/release_1_0.rst`); it was not signed off, since its mutants check stayed open.
-The table gives each target of the specification against the release run `release-frozen-1.1`
-(`runs/release_1_1.rst`), with the project's own checks from `release-signoff-1.1` on the same layout.
+Release 1.2 fixes weakness W11. Through the first frame after a fill of the noise maps, the noise estimates stayed
+near NOISE_INIT, weak carriers gave soft values of mostly 0 and -1, and a DQPSK frame at 0.85 of CLIP_LEVEL 480
+decoded with 114 wrong bytes although every hard decision was right. The first noise update of each slot after a
+fill now takes the level of the symbol's own errors, averaged across its carriers, where that is lower than the
+normal step (specification 3.4, `runs/w11_levels.rst`). For a MAC this means:
+
+- the first frame after a reset, a BIST run or a NOISE_INIT write decodes at every carrier level of specification
+  9.9 with the reset NOISE_INIT of 64, for DQPSK from 0.33 of CLIP_LEVEL 480 up, the lowest level covered;
+- release 1.1's advice to write NOISE_INIT 16 for DQPSK below CLIP_LEVEL 560 is withdrawn, since a low NOISE_INIT
+  only gives poor symbols more weight after a fill;
+- frames whose grid lies outside the cyclic prefix lose a few more codewords than in 1.1 (weakness W12).
+
+The table gives each target of the specification against the release run `release-frozen-1.2`
+(`runs/release_1_2.rst`), with the project's own checks from `release-signoff-1.2` on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV | +0.773 ns slack | sign-off `slack` |
-| Scan shift, setup at the slow corner | 50 ns | +4.326 ns slack | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.060 ns slack (fast corner) | sign-off `slack` |
+| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV; at least +0.40 ns kept | +0.769 ns slack | sign-off `slack` |
+| Scan shift, setup at the slow corner | 50 ns | +4.320 ns slack | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.055 ns slack (fast corner) | sign-off `slack` |
 | TCK | 50 ns, asynchronous to clk | met in every mode | sign-off `slack` |
-| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.116 ns | sign-off `sdc`, `clocks` |
+| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.045 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
-| Static IR drop, each rail | 1.6% at the workload's power | 0.21% VDD, 0.18% VSS (23.2 mW) | sign-off `power`, `ir` |
-| Static IR drop in memory BIST | 1.6% at the same check | 0.51% VDD, 0.48% VSS (66.8 mW) | `make bist-power` |
-| Utilization, cells and macros over the core | 53% | 53.20%, 52.97% without tap and antenna cells | sign-off `placement`, `make utilization` |
-| Outline | 2:1 rectangle, die at most 3,976,000 um2 | die 2,766.96 x 1,383.48 um (3,828,034 um2), core 2,706.24 x 1,277.64 um | sign-off `placement`, `goals` |
-| Size | about 31,000 instances, ceiling 62,000 | 34,901 synthesized cells (33,438 logic cells), 46,937 placed | sign-off `size`, `placement` |
+| Static IR drop, each rail | 1.6% at the workload's power | 0.20% VDD, 0.23% VSS (24.1 mW) | sign-off `power`, `ir` |
+| Static IR drop in memory BIST | 1.6% at the same check | 0.49% VDD, 0.52% VSS (67.7 mW) | `make bist-power` |
+| Utilization, cells and macros over the core | 53% | 53.58%, 53.34% without tap and antenna cells | sign-off `placement`, `make utilization` |
+| Outline | 2:1 rectangle, die at most 3,829,000 um2 | die 2,766.96 x 1,383.48 um (3,828,034 um2), core 2,706.24 x 1,277.64 um | sign-off `placement`, `goals` |
+| Size | planned 35,000 cells (specification 9.1), ceiling 62,000 | 35,027 synthesized cells (33,614 logic cells), 47,752 placed | sign-off `size`, `placement` |
 | DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Spare clusters | within 150 um of every cell | 146.9 um at most, 111 clusters | `make spare-reach` |
-| SRAM clock ahead of the register leaves | about 0.7 ns | 0.742 ns on the mean | `make clock-report` |
-| Scan chains | 8, every chain shifts | 8 chains of 703 or 704 flops | `make scan-shift` |
+| Spare clusters | within 150 um of every cell | 123.1 um at most, 113 clusters | `make spare-reach` |
+| SRAM clock ahead of the register leaves | 0.70 +/- 0.15 ns on the mean | 0.610 ns on the mean | `make clock-report` |
+| Scan chains | 8, every chain shifts | 8 chains of 705 or 706 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
-| Timing models against the layout | within 5% of each port budget | within 0.14%, at most 8 ps apart | `make check-models` |
-| Outputs against release 1.0 | every bench run cycle for cycle | same in all 8 runs | `make port-trace` (run port-trace-1.1) |
-| Coverage | 90% of lines and branches | 97.1% lines, 94.9% branches | sign-off `coverage` |
+| Timing models against the layout | within 5% of each port budget, 10 ps optimism | within 0.10%, at most 12 ps apart, 9.6 ps optimistic | `make check-models` |
+| Outputs against release 1.1 | every run equal except where the fix acts | 6 of 8 runs equal cycle for cycle; rslimits and mains differ by the fix alone | `make port-trace` (runs/w11_levels.rst) |
+| Coverage | 90% of lines and branches | 97.1% lines, 95.0% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off `mutants` |
-| Bench time | 40 s for all runs | 48 s; 55 and 63 s beside a second sign-off run (open) | sign-off `bench` |
+| Bench time | 40 s for all runs | 36.6 s (38.8 s in release-eco-1.2); 50 to 65 s beside a whole second sign-off | sign-off `bench` |
 
-The table below compares release 1.1 (run release-frozen-1.1) with release 1.0 (run release-signoff of
-`runs/release_1_0.rst`). Cells and registers are those of the flat synthesis, area is the placed standard-cell area
+The table below compares release 1.2 (run release-frozen-1.2) with release 1.1 (run release-frozen-1.1 of
+`runs/release_1_1.rst`). Cells and registers are those of the flat synthesis, area is the placed standard-cell area
 without fill and decap, and power is the sign-off's figure at the peak workload at the typical corner.
 
-| Figure | Release 1.0 | Release 1.1 | Change |
+| Figure | Release 1.1 | Release 1.2 | Change |
 |---|---|---|---|
-| Synthesized cells | 38,554 | 34,901 | -9.5% |
-| Registers | 6,480 | 5,790 | -10.6% |
-| Standard-cell area, placed | 812,176 um2 | 746,363 um2 | -8.1% |
-| Die | 2,819.88 x 1,409.94 um, 3,975,862 um2 | 2,766.96 x 1,383.48 um, 3,828,034 um2 | -3.7% |
-| Utilization | 52.95% | 53.20% | |
-| Setup slack, slow corner | +0.782 ns | +0.773 ns | |
-| Hold slack, fast corner | +0.060 ns | +0.060 ns | |
-| Power at the peak workload | 25.6 mW (13.5 sequential, 7.9 clock) | 23.2 mW (12.3 sequential, 6.8 clock) | -9.4% |
-| Static IR drop, VDD | 0.27% | 0.21% | |
-| Wire length | 3,332,817 um | 3,081,819 um | -7.5% |
+| Synthesized cells | 34,901 | 35,027 | +0.4% |
+| Registers | 5,790 | 5,804 | +14 |
+| Standard-cell area, placed | 746,363 um2 | 759,306 um2 | +1.7% |
+| Die | 2,766.96 x 1,383.48 um, 3,828,034 um2 | the same | |
+| Utilization | 53.20% | 53.58% | |
+| Setup slack, slow corner | +0.773 ns | +0.769 ns | |
+| Hold slack, fast corner | +0.060 ns | +0.055 ns | |
+| Power at the peak workload | 23.2 mW (12.3 sequential, 6.8 clock) | 24.1 mW (12.4 sequential, 7.6 clock) | +3.9% |
+| Static IR drop, VDD and VSS | 0.21%, 0.18% | 0.20%, 0.23% | |
 | Latency, latency run | 19,340 cycles | 19,340 cycles | |
-| Mutants, all and control | 25 of 30, 19 of 20 | 26 of 30, 18 of 20 | |
-| Verdict of the release runs | SIGNOFF FAIL on mutants alone, both levels | SIGNOFF PASS, both levels | |
+| Mutants, all and control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the same draw) | |
+| Bench time, release run of the frozen design | 48 s | 36.6 s | |
+| W11 frame (DQPSK at 0.85 of CLIP_LEVEL 480, first frame after a fill) | uncorrectable, 114 wrong bytes | decoded, no wrong byte | |
 
 ## State
 
-Release 1.1 is signed off (`runs/release_1_1.rst`). From a fresh clone of commit 89c3033 with an empty build
-folder, `make signoff` took 94 minutes and exited 0: santee_rx and santee_rx-eco both ended in SIGNOFF PASS with
+Release 1.2 is signed off (`runs/release_1_2.rst`). From a fresh clone of commit 82b7822 with an empty build
+folder, `make signoff` took 75 minutes and exited 0: santee_rx and santee_rx-eco both ended in SIGNOFF PASS with
 the record check passing, and the own checks, the worst paths and BIST-mode power passed. `signoff run --release`
-then gave SIGNOFF PASS on both configurations (47 and 57 minutes). `signoff/pending` is empty. The clone's final
-and ECO DEFs are byte for byte those of the working checkout.
+then gave SIGNOFF PASS on both configurations (31 and 32 minutes). `signoff/pending` is empty. The clone's final
+and ECO DEFs are byte for byte those of the working checkout, and the GDS files differ only in their header dates.
 
-Release 1.1 changes no function (`runs/area_recovery.rst`). Every bench run gives the outputs of release 1.0 cycle
-for cycle (`make port-trace`), and each changed unit was compared with its 1.0 form on random inputs and, where the
-equivalence checker found a register mapping, proved equal. The RS solver no longer holds locator coefficients 15
-and 16, which no accepted decoding uses (W10, now closed); only decodings that reach L >= 15, all of them rejected,
-end 2 to 31 cycles sooner. The outline was derived again at 53% (specification 9.2), the ZC_INVERT ECO was made
-again on the new layout (`runs/rebuild_1_1.rst`), and the SRAM clock branch was resized to keep its 0.7 ns lead.
-The mutants draw on the new RTL catches 26 of 30 and 18 of 20; its survivors are analysed in `runs/mutants.rst`.
+Release 1.2 changes the demapper alone. `make port-trace` against v1.1 gives six of the eight bench runs cycle for
+cycle, and the rslimits and mains runs differ only where the rule acts: with the rule switched off they give 1.1's
+trace (`runs/w11_levels.rst`). The layout was rebuilt on 1.1's outline. Routed repair now reads parasitics scaled
+as sign-off reads them, the channels between macros route more nets, and the SRAM clock branch was rebuilt to keep the
+SRAM clock ahead of the register leaves (`runs/rebuild_1_2.rst`). The planned size is now 35,000 cells, with its reasons by unit in specification
+9.1, in place of weakness W9.
 
 Open, none of them a sign-off item:
 
-- the bench time, 48 s in run release-frozen-1.1 and up to 63 s beside a second sign-off run, against 40 s
-  (`runs/bench_time.rst`);
+- the bench time follows the load: 36.6 and 38.8 s in the release runs, but 50 to 65 s in runs made beside a whole
+  second sign-off, against 40 s (`runs/bench_time.rst`);
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck
-  crossings unchecked (`runs/equivalence.rst`), and the sign-off's rtl check rests 114 of 20,082 compare points
+  crossings unchecked (`runs/equivalence.rst`), and the sign-off's rtl check rests 111 of 20,124 compare points
   (demapper multiplier partial products) on random cycles instead of a proof;
 - no equivalence proof against release 1.0 exists for the front end, FFT, demapper, Viterbi decoder or the RS
   decoder as a whole; port traces and side-by-side simulations stand in (`runs/area_recovery.rst`);
 - the release runs skip the kit's extra DRC rules for a design of over 10,000 cells; they ran and passed in the
   `make signoff` run on the same GDS;
-- the block is 34,901 cells against the planned 31,000 (W9);
-- the surviving mutants 20, 21, 22, 27, 93 and 110 (`runs/mutants.rst`); a better test for any of them waits until
-  the bench is unlocked;
-- the known weaknesses W1, W2, W4 to W7, W9 and W11 of `doc/design_review.rst`, section 2, with W11's cause and
-  its fix candidate there.
+- the surviving mutants 20, 21, 22, 27, 93 and 110: no test at the ports killed one, and each is argued in
+  `runs/mutants.rst` (mutant 20 shows only after 65,503 header errors, far beyond any bench run);
+- the known weaknesses W1, W2, W4 to W7, W12 and W13 of `doc/design_review.rst`, section 2.
 
 ## Layout of the repository
 
@@ -137,7 +141,7 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 | `make update-views update-eco-views` | copies the abstracts and timing models into `views/` |
 | `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models |
 | `make area` | cells, registers and area by unit, from a synthesis that keeps every module |
-| `make port-trace` | every bench run on the RTL of v1.0 and of the work tree, with the outputs compared cycle for cycle |
+| `make port-trace` | every bench run on the RTL of v1.1 and of the work tree, with the outputs compared cycle for cycle |
 | `make fourstate` | every bench run in four states on the RTL and the final netlist |
 | `make worst-paths` | the ten worst setup and hold endpoints with their class |
 | `make bist-power` | power and static IR drop with all five BIST controllers running |
