@@ -478,6 +478,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 47,752 cells, 759,306 um2
+   * - ci-v1.2
+     - 66fba12
+     - .ci/run (make ci) in a fresh clone of the release commit (tag v1.2) with an empty build folder and an empty HOME, passes in 6 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
