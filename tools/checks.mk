@@ -13,3 +13,7 @@ RTL_SIMULATION     = poppy sim -D FUNCTIONAL --timescale 1ns/1ps --seed 1 --thre
 # Four-state run of a layout netlist from X, cell models without their
 # specify blocks: $(1) file list, $(2) top module
 NETLIST_SIMULATION = poppy sim -D FUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads $(SIMULATION_THREADS) -f $(1) --top $(2)
+
+# Registers of an RTL design, one line a vector, array element or bit with
+# its bit count: work folder, top, RTL files
+REGISTER_LIST      = tools/registers.sh
