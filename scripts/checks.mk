@@ -19,7 +19,7 @@ PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
         clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad \
-        port-trace port-trace-bad
+        port-trace port-trace-bad side-by-side side-by-side-bad
 
 checks: reset-check scan-shift utilization clock-report spare-reach check-models
 
@@ -178,7 +178,7 @@ fourstate-bad:
 # the work tree's RTL, with the same bench; the outputs must agree cycle for
 # cycle in every run
 PORT_TRACE_DIR       = build/port_trace
-PORT_TRACE_REFERENCE ?= v1.1
+PORT_TRACE_REFERENCE ?= v1.2
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_port_trace
@@ -198,6 +198,42 @@ port-trace-bad:
 	    > $(PORT_TRACE_DIR)/bad.txt; test $$? -eq 1
 	@cat $(PORT_TRACE_DIR)/bad.txt
 	grep -Eq "^config +PASS +PASS +outputs differ" $(PORT_TRACE_DIR)/bad/summary.txt
+
+# ------------------------------------------------------------------
+# Registers against the last release
+# ------------------------------------------------------------------
+
+# Every +test= run of design.json on the work tree's RTL with the RTL of
+# SIDE_BY_SIDE_REFERENCE beside it on the same inputs; every register of
+# both designs must agree on every clk and tck cycle
+SIDE_BY_SIDE_DIR       = build/side_by_side
+SIDE_BY_SIDE_REFERENCE ?= v1.2
+
+# $(1) work folder, $(2) change to the work tree's copy
+define run_side_by_side
+SIMULATE_RTL='$(call RTL_SIMULATION,sources.f,$(BENCH_TOP))' LIST_REGISTERS='$(REGISTER_LIST)' \
+	    scripts/side_by_side.sh $(1) $(SIDE_BY_SIDE_REFERENCE) $(2)
+endef
+
+side-by-side side-by-side-bad: SIMULATION_THREADS = 2
+
+side-by-side:
+	$(call run_side_by_side,$(SIDE_BY_SIDE_DIR))
+
+# The check must find a copy whose deinterleaver loads its incoming value
+# registers, which have no reset, on every cycle its gate is open, reset
+# cycles included. Nothing reads them then, so the outputs and the bench's
+# own checks stay as they were. The config run is the shortest.
+SIDE_BY_SIDE_FAULT = rtl/rx_deinterleaver.sv:s/if (soft_valid) begin/if (1'b1) begin/
+
+side-by-side-bad:
+	@mkdir -p $(SIDE_BY_SIDE_DIR)
+	SIDE_BY_SIDE_TESTS=config \
+	    $(call run_side_by_side,$(SIDE_BY_SIDE_DIR)/bad,"$(SIDE_BY_SIDE_FAULT)") \
+	    > $(SIDE_BY_SIDE_DIR)/bad.txt; test $$? -eq 1
+	@cat $(SIDE_BY_SIDE_DIR)/bad.txt
+	grep -Eq "^config +PASS( +[0-9]+){3} +[1-9][0-9]* +0 .* clk cycle [0-9]+ u_deinterleaver\.in_(position|value)$$" \
+	    $(SIDE_BY_SIDE_DIR)/bad/summary.txt
 
 # ------------------------------------------------------------------
 # Layout tables of the integration notes
