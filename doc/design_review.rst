@@ -17,7 +17,9 @@ of those two changes against the requirements and the amended plan. R30 to R42 c
 plan of release 1.1 (area recovery with the function unchanged, runs/area_recovery.rst), made against the
 requirements and the specification before the RTL was changed. R43 to R51 come from the review of the change plan
 of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
-specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. Their status
+specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. R53 to R63 come from the review of the change plan
+of release 1.3 (power recovery with the function unchanged, runs/power_recovery.rst), made against the requirements,
+the specification and the plan. Their status
 refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
 passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
@@ -415,6 +417,90 @@ bench run and sign-off check named in the table passed again in the release runs
        stay as in 1.1, so the change was withdrawn and the cost stands as weakness W13.
      - ``make port-trace`` (runs/w11_levels.rst, section 8)
      - listed (W13)
+   * - R53
+     - A NOISE_INIT write during a DATA job makes frame control wait for the job before the fill. If the control
+       bank's gate opened only on "a fill", the move to the fill at the job's end would be lost and no demapper job
+       would run again.
+     - Major
+     - The control gate's enable holds the pending fill request (fill_request) as well as a running fill, and the
+       plan's table says so.
+     - ``make side-by-side``, every bench run. No bench run writes NOISE_INIT during a DATA job (the bench stays as
+       released in 1.2), so that event rests on the enable as written.
+     - passes; the DATA-job case is not run
+   * - R54
+     - Equal load fractions in one workload run cannot show that every register of 1.2 loads on the same cycles
+       in 1.3, because rare events change a fraction by a few cycles.
+     - Major
+     - A side-by-side simulation runs the RTL of 1.2 beside that of 1.3 on the same inputs in every bench run and
+       compares every register and output on every clk and tck cycle (``scripts/side_by_side.sh``).
+     - ``make side-by-side``, ``make side-by-side-bad``
+     - passes; events that no bench run makes are not covered
+   * - R55
+     - Read as the FFT's cycle phase counter, the "phase" of the job bank would stop at 1 behind its own gate and
+       stall every transform.
+     - Minor
+     - The job bank holds the job's receiver phase. The cycle phase counter stays on the FFT's unit clock, and the
+       table says so.
+     - Specification 6.1, ``make side-by-side``
+     - passes
+   * - R56
+     - The BIST controller's gate closes in DONE. A miscompare on the last read would be lost if its fail update
+       came after that.
+     - Minor
+     - The read-to-fail latency (three edges) and the exit cycles are stated: the last fail update comes at the
+       edge that leaves EXIT at the latest, while the gate is open.
+     - Specification 6.2; ``tap`` and ``resets`` runs in ``make side-by-side``. No run forces a miscompare on the
+       last read only.
+     - passes; the last-read miscompare is not run
+   * - R57
+     - The W13 text said that a held request never enables a macro again, but a job without map accesses still
+       passes it on, and the power estimates of W13 and of the macro enables overlapped.
+     - Minor
+     - The text is corrected, and the two estimates are given on separate grounds (runs/power_recovery.rst).
+     - Specification 6.2, runs/power_recovery.rst
+     - done
+   * - R58
+     - The candidates' estimates did not follow the plan's own rule, and the macro and branch figures had no basis.
+     - Minor
+     - The estimates are recomputed by the rule and the other two are derived from the Liberty and the 1.2 report.
+     - runs/power_recovery.rst, section 4
+     - done
+   * - R59
+     - Every gate is open in scan capture, so a gate enable is neither set nor observed by a pattern, and the read
+       registers capture the macros' outputs. A scan mask built on dm_clock_ran's own flop would break its chain.
+     - Minor
+     - The mask is opened by scan_en and test_mode at the AND, and dm_clock_ran is a plain chain flop. The untested
+       enables stand as weakness W14.
+     - ``make scan-shift``
+     - passes; listed (W14)
+   * - R60
+     - A simulation that starts in reset needs two clk edges, the unit gates' reset behaviour was not stated, and the
+       BIST controller's enable is known only once trst_n has reset the TAP.
+     - Minor
+     - Specification 6.2 states all of these, and dm_clock_ran's reset value.
+     - ``make reset-check``, sign-off gatesim
+     - passes
+   * - R61
+     - Hold on the read registers' paths and the lead of each macro, not only the mean, were not derived.
+     - Minor
+     - The sign-off's hold check covers every read register at the fast corner, and the clock report lists the lead
+       of every macro pin.
+     - Sign-off slack and clocks, ``make clock-report``
+     - passes
+   * - R62
+     - If the output stream's gate enable read m_axis_tready, the 4.2 ns port budget would end at a gate enable whose
+       clock is earlier than the registers'.
+     - Minor
+     - The enable leaves m_axis_tready out, and the registers under it keep their conditions. The table says so.
+     - Specification 6.1, sign-off slack
+     - passes
+   * - R63
+     - The bank table counted 513 front-end registers a phase against 512, and the list of registers left on the unit
+       clock missed frame control's buffer checks and the deinterleaver's state and read pipes.
+     - Minor
+     - Synthesis drops the unread crossing flag, and both lists are completed.
+     - Specification 6.1
+     - done
 
 2 Known weaknesses
 ==================
@@ -482,3 +568,8 @@ and a test close it.
      - Write power in three macros while the demapper is idle, not measured: the power check's workload keeps the
        demapper busy. The fix changes cycle timing after BIST and resets and waits for a release that may change
        it.
+   * - W14
+     - Every gate's test enable overrides its enable in scan shift and capture, so no scan pattern sets or observes
+       a bank gate's enable. A stuck enable would pass scan test and stop or corrupt its bank in function.
+     - Review of the change plan of release 1.3 (finding R59)
+     - Test escapes in the gate enables; memory BIST and the bench cover their function, not their manufacture.

@@ -684,10 +684,14 @@ tck runs the TAP, its instruction register, the SIBs and the test data registers
 clk. The only crossings are the BIST start and inject bits into clk and the done and fail bits back into tck, each
 through a two-stage synchronizer (rx_sync) with a level handshake.
 
-Clock gates (rx_clock_gate) stop each front end while its phase is disabled and each common unit while it is idle
-with no job waiting, and a front end's impulse profile runs on a gate of its own that opens only while the profile
-turns. Their test enable is scan_en or test_mode. The wrappers with their read registers and the BIST controllers
-run on the ungated clock, so memory BIST needs no unit's gate open.
+Clock gates (rx_clock_gate, a latch-based gate with a test enable) are of two kinds. Unit gates stop each front end
+while its phase is disabled and each common unit while it is idle with no job waiting, and a front end's impulse
+profile runs on a gate of its own that opens only while the profile turns. Bank gates (section 6.1) stop a group of
+registers of one unit that share one load condition. A bank gate is open on every cycle on which a register behind it
+can change, and where it also opens on cycles on which some of them hold, those registers keep their hold condition.
+Every gate's test enable is scan_en or test_mode. The macros' clock pins, the wrappers' mode switch and read-pending
+registers, the synchronizers and the reset synchronizer run on the ungated clock. Memory BIST needs no unit gate
+open, because the controllers' and read registers' bank gates open on BIST activity of their own.
 
 rst_n resets the clk domain. It is asserted asynchronously and released through rx_reset_sync, which test_mode
 bypasses. A reset of the clk domain alone clears every front end, common unit, buffer state, register and counter,
@@ -701,6 +705,200 @@ trst_n resets the tck domain directly, without a release synchronizer. A reset o
 TAP to Test-Logic-Reset with IDCODE selected and every SIB closed, and aborts a running BIST through the normal exit
 sequence, while reception, configuration and output go on without a gap. The observable behaviour of both resets at
 the ports is specified in doc/interface.rst.
+
+6.1 Bank clock gates
+--------------------
+
+The bank gates are listed below. Each opens on the condition given, and also while the unit's reset is asserted,
+because a simulation that starts in reset sees no reset edge and its registers then take their reset values only on
+a clock. The load fraction is the share of clk cycles with the gate open in the bench's workload run
+(``+test=workload``, 2,586,421 cycles). Gates inside the FFT sit behind the FFT's unit gate.
+
+.. list-table:: Bank clock gates
+   :header-rows: 1
+   :widths: 16 18 34 22 10
+
+   * - Unit
+     - Gate
+     - Registers (bits)
+     - Opens on
+     - Load
+   * - Front end (each phase)
+     - u_sample_gate
+     - sample capture, sample_index, offset, position, slot, slot_count (57)
+     - a sample in IDLE, step APPLY
+     - 2.0%
+   * -
+     - u_track_gate
+     - crossing tracking, period, window (33)
+     - steps MEASURE, APPLY and BOUND
+     - 3.0%
+   * -
+     - u_output_gate
+     - peak, symbol write and claim registers (39)
+     - slot end, step OUTPUT
+     - 1.0%
+   * -
+     - u_sequence_gate
+     - step, slot_end, claim and write flags, pulses (13, of which synthesis drops the unread crossing flag)
+     - step not IDLE, a registered sample, symbol_valid or overrun set, a park while claimed or writing
+     - 10.0%
+   * - FFT
+     - u_job_gate
+     - stage, butterfly, the job's receiver phase and buffer (15)
+     - not running, cycle phase 0, cycle phase 3 of a stage's last butterfly
+     - 10.4%
+   * -
+     - u_drain_gate
+     - suspended job and done registers (17)
+     - the pipeline drained
+     - 0.08%
+   * -
+     - u_entry_gate
+     - entry_valid, entry_addr (36)
+     - running in cycle phase 0 or 3
+     - 20.2%
+   * -
+     - u_write_gate
+     - fft_wdata (32)
+     - cycle phase 2 or 3
+     - 20.2%
+   * -
+     - u_a_gate, u_b_gate, u_difference_gate, u_lower_gate
+     - butterfly operands and differences, twiddle (39, 48, 61, 16)
+     - cycle phase 3, 0, 1 and 2
+     - 10.1% each
+   * - Frame control
+     - u_symbol_gate
+     - buffer slot, position, resync and erased flags (78)
+     - a symbol report into a filling buffer
+     - 0.01%
+   * -
+     - u_buffer_gate
+     - buffer_state, oldest (21)
+     - any buffer transition
+     - 0.05%
+   * -
+     - u_pending_gate
+     - demapper pending job (5)
+     - a demapper job accepted
+     - 0.01%
+   * -
+     - u_frame_gate
+     - frame state, next position, modulation, block and data counts (54)
+     - a dispatch, a result, a lost lock, a park release
+     - 0.02%
+   * -
+     - u_queue_gate
+     - Viterbi queue and count (11)
+     - a push or an accept
+     - 0.001%
+   * -
+     - u_ctrl_gate
+     - control state, drain count, fill and park flags (9)
+     - not in RUN, a park request, a fill requested or running, a NOISE_INIT write
+     - 0.02%
+   * - Configuration
+     - u_decode_gate
+     - packet byte count, command, address, data (17)
+     - a byte taken
+     - 0.002%
+   * -
+     - u_response_gate
+     - response index and address (10)
+     - a read packet, a response byte handed over
+     - 0.003%
+   * -
+     - u_count_gate (13 counters)
+     - each status counter (16)
+     - its increment below saturation
+     - 0 to 0.0001%
+   * - Deinterleaver
+     - u_arrival_gate
+     - incoming phase, position, value (18)
+     - a soft value
+     - 1.9%
+   * -
+     - u_pack_gate
+     - word packing (28)
+     - a soft value other than a word's eighth
+     - 1.7%
+   * - Output stream
+     - u_beat_gate
+     - packet, source and beat registers (28)
+     - a beat taken, a skid beat waiting (m_axis_tready stays out of the enable)
+     - 0.11%
+   * - SRAM wrappers (15)
+     - u_read_gate
+     - rdata (16 to 64)
+     - read_pending, a functional or BIST read in the cycle before
+     - 0.04% to 3.6%
+   * - BIST controllers (5)
+     - u_controller_gate
+     - every clk register but the synchronizers (39 to 58, 245 in all)
+     - start not yet armed, or a state other than IDLE with start low and DONE with start high
+     - 0.001%
+
+The registers that load every cycle stay on their unit's clock: the AFE port registers, the symbol port, the FFT's
+cycle phase counter, running flag and multiplier pipeline, the frame control's job offer, pulses and buffer checks,
+the deinterleaver's state, pulses and read pipes, and the configuration's stream input, CONTROL and read-response
+registers. CONTROL (cfg_phase_enable and the configuration registers written with it), port_data and
+response_value keep their hold multiplexers on the ungated clock, because the ZC_INVERT change is made in metal on
+that structure (integration notes, section on the ECO). The demapper, the Viterbi decoder and the RS decoder keep
+their unit gates alone. In the workload they are open on 3.7%, 7.6% and 7.7% of cycles and their registers draw
+0.7 mW together, so a bank gate would save a small share of that (runs/power_recovery.rst).
+
+6.2 Gates in each mode
+----------------------
+
+Reset
+  Every register's asynchronous reset bypasses its gate. While rst_n is asserted, and until the release has passed
+  rx_reset_sync, every bank gate is open. The unit gates of the FFT, demapper, Viterbi and RS decoders stay closed in
+  reset as in release 1.2, and a front end's unit gate opens once CONTROL has taken its reset value, so a simulation
+  that starts in reset without a reset edge needs at least two clk edges with rst_n low. Right after the release each
+  enable is a function of registers that the reset set (dm_clock_ran resets to 0), so no enable is unknown. The
+  BIST controllers' enables read start behind its synchronizer, and start is known only once trst_n has reset the
+  TAP, as in the four-state reset check.
+
+Reset release and the fill
+  Frame control holds its control gate open outside RUN, and the demapper's unit gate opens for the fill. The noise
+  maps' read gates stay closed, since the fill only writes.
+
+Scan shift and capture
+  test_mode or scan_en holds every gate open, so each register is clocked on every shift and capture edge. In
+  capture the wrappers' read registers load the macros' outputs on every edge, and the noise maps see the
+  demapper's requests unmasked. The gate enables themselves are neither set nor observed by a scan pattern, since
+  the test enable overrides them (weakness W14 of doc/design_review.rst).
+
+Memory BIST
+  Entry, run and exit keep the wrappers' mode switch (bist_en, switch_idle) and read_pending on the ungated clock.
+  A controller's gate opens when start is seen after arming and stays open through ENTER, RUN, DRAIN and EXIT. It
+  closes only in IDLE with start low and in DONE with start high, where no register of the controller can change.
+  A read request registered at edge n reaches the macro at edge n + 1 and the read register at n + 2, and the
+  compare updates the sticky fail bit at n + 3. The last request of a test or an abort is registered at the edge
+  that leaves RUN at the latest, and EXIT lasts at least two cycles and ends only once the wrapper's ready has
+  fallen (the third edge), so the last fail update comes while the gate is still open. BIST reads set read_pending
+  and so open the read registers' gates.
+
+tck crossings
+  No tck register is gated. The synchronizers of start, inject, done and fail stay on the ungated clock, and a
+  controller's enable reads start only behind its synchronizer.
+
+Phase enable and disable
+  A front end's unit gate stops the whole front end, its bank gates and profile gate included, as before.
+
+Noise maps after a job
+  The demapper's noise-map request register holds its last value while the demapper's unit gate is closed. A
+  request reaches the maps only in the cycle after a clock edge that the demapper received (register dm_clock_ran
+  at the top; scan_en and test_mode open the mask), so a held request is not repeated while the demapper is
+  stopped. It is still repeated while the demapper runs a job that makes no map access (a SEARCH, SYNC or HEADER
+  job after a fill rewrites word 511 with the same data), as in release 1.2. In release 1.2 the three maps were
+  also written at word 511 on every idle cycle after a fill.
+
+Macro enables
+  Each wrapper drives a macro's write and read enables of both ports only together with that port's macro enable,
+  so an idle macro sees every enable low. The macros' models and timing checks read neither while the macro
+  enable is low.
 
 7 Modes
 =======
