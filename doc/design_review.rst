@@ -415,8 +415,8 @@ bench run and sign-off check named in the table passed again in the release runs
      - Minor
      - Holding the gate open until the request is cleared changed the cycle timing of the resets run, which must
        stay as in 1.1, so the change was withdrawn and the cost stands as weakness W13.
-     - ``make port-trace`` (runs/w11_levels.rst, section 8)
-     - listed (W13)
+     - ``make port-trace`` (runs/w11_levels.rst, section 8); in release 1.3 ``make side-by-side``
+     - closed in release 1.3 (specification 6.2)
    * - R53
      - A NOISE_INIT write during a DATA job makes frame control wait for the job before the fill. If the control
        bank's gate opened only on "a fill", the move to the fill at the job's end would be lost and no demapper job
@@ -514,7 +514,9 @@ and ``make port-trace`` in runs/area_recovery.rst). Former weakness W9 (size abo
 size of specification 9.1, with its reasons by unit. Former weakness W11 (the first frame after a fill at low
 carrier levels) was closed in release 1.2 by the first-update rule of specification 3.4: the W11 frame fails on the
 RTL of 1.1 and decodes on 1.2 in case dropped_flags, and the weaker first frames of case erasure_limit likewise
-(runs/w11_levels.rst, findings R43 to R51). The others are not covered by a fix, and each stays listed until a change
+(runs/w11_levels.rst, findings R43 to R51). Former weakness W13 (the held noise-map write on idle cycles) was closed
+in release 1.3 by the request mask of specification 6.2, with every register of 1.2 unchanged on every cycle of
+every bench run (``make side-by-side``). The others are not covered by a fix, and each stays listed until a change
 and a test close it.
 
 .. list-table:: Known weaknesses
@@ -561,13 +563,6 @@ and a test close it.
        2 and 4 of 40 more than 1.1.
      - Model runs of release 1.2 (runs/w11_levels.rst, section 6)
      - A few more off-grid frames are lost. Frames on the grid lost none in any run.
-   * - W13
-     - The demapper's last noise-map request stays registered while its clock gate is closed, so the three maps are
-       written at word 511, which no estimate uses, on every idle cycle after a fill until the next job.
-     - Probe of the config run during the mutants work of release 1.2 (finding R52)
-     - Write power in three macros while the demapper is idle, not measured: the power check's workload keeps the
-       demapper busy. The fix changes cycle timing after BIST and resets and waits for a release that may change
-       it.
    * - W14
      - Every gate's test enable overrides its enable in scan shift and capture, so no scan pattern sets or observes
        a bank gate's enable. A stuck enable would pass scan test and stop or corrupt its bank in function.

@@ -6,6 +6,7 @@
 module rx_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Configuration stream
   input  logic [7:0]  s_axis_tdata,
@@ -76,6 +77,8 @@ module rx_config (
   logic        write_packet;
   logic        read_packet;
   logic        bad_packet;
+  logic        decode_load;
+  logic        decode_clk;
 
   logic [7:0]  read_address;
   logic [15:0] read_value;
@@ -84,6 +87,8 @@ module rx_config (
   logic [1:0]  response_index;
   logic [7:0]  response_address;
   logic [15:0] response_value;
+  logic        response_load;
+  logic        response_clk;
 
   logic [15:0] overruns       [3];
   logic [15:0] frames         [3];
@@ -128,14 +133,26 @@ module rx_config (
   assign read_packet  = packet_end && command_read && (byte_count == 3'd1);
   assign bad_packet   = packet_end && !write_packet && !read_packet;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decoder clock runs only for bytes taken
+  assign decode_load = beat;
+
+  // Gates are open during reset. A simulation that starts in reset sees no
+  // reset edge, so registers take their reset values only on a clock.
+  rx_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (decode_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count    <= '0;
       command_write <= 1'b0;
       command_read  <= 1'b0;
       address       <= '0;
       data_high     <= '0;
-    end else if (beat) begin
+    end else begin
       if (port_last) begin
         byte_count <= '0;
       end else if (byte_count != 3'd4) begin
@@ -159,6 +176,9 @@ module rx_config (
   // Settings
   // ------------------------------------------------------------------
 
+  // The settings stay on the free-running clock with their hold
+  // multiplexers. The ZC_INVERT change adds its bit to this block and finds
+  // the CONTROL write enable at the phase-enable bits' next-state gates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_phase_enable    <= RESET_PHASE_ENABLE;
@@ -194,39 +214,44 @@ module rx_config (
 
   for (genvar p = 0; p < 3; p++) begin : g_phase
     rx_config_counter u_overruns (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .increment (overrun[p]),
-      .count     (overruns[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .increment   (overrun[p]),
+      .count       (overruns[p])
     );
 
     rx_config_counter u_frames (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .increment (frame_start[p]),
-      .count     (frames[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .increment   (frame_start[p]),
+      .count       (frames[p])
     );
 
     rx_config_counter u_header_errors (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .increment (header_error[p]),
-      .count     (header_errors[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .increment   (header_error[p]),
+      .count       (header_errors[p])
     );
 
     rx_config_counter u_uncorrectable (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .increment (uncorrectable[p]),
-      .count     (uncorrectables[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .increment   (uncorrectable[p]),
+      .count       (uncorrectables[p])
     );
   end
 
   rx_config_counter u_bad_packets (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .increment (bad_packet),
-    .count     (bad_packets)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .increment   (bad_packet),
+    .count       (bad_packets)
   );
 
   // ------------------------------------------------------------------
@@ -268,19 +293,39 @@ module rx_config (
 
   assign response_pending_next = read_packet || (response_pending && !(resp_ready && resp_last));
 
+  // response_value keeps its hold multiplexer on the free-running clock,
+  // because the ZC_INVERT change rewires the read value at that gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_pending <= 1'b0;
-      response_index   <= '0;
-      response_address <= '0;
       response_value   <= '0;
     end else begin
       response_pending <= response_pending_next;
       if (read_packet) begin
+        response_value <= read_value;
+      end
+    end
+  end
+
+  // Index and address move only with a read or a response byte
+  assign response_load = read_packet || (resp_valid && resp_ready);
+
+  rx_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_index   <= '0;
+      response_address <= '0;
+    end else begin
+      if (read_packet) begin
         response_index   <= '0;
         response_address <= read_address;
-        response_value   <= read_value;
-      end else if (resp_valid && resp_ready) begin
+      end else begin
         response_index <= response_index + 2'd1;
       end
     end

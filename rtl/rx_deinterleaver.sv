@@ -6,6 +6,7 @@
 module rx_deinterleaver (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             soft_valid,
   input  logic [1:0]       soft_phase,
@@ -53,24 +54,41 @@ module rx_deinterleaver (
   logic [3:0]  in_value;
   logic [2:0]  in_block_start;
   logic [2:0]  in_block_done;
+  logic        arrival_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid       <= 1'b0;
-      in_phase       <= 2'd0;
       in_block_start <= '0;
       in_block_done  <= '0;
     end else begin
       in_valid       <= soft_valid;
       in_block_start <= block_start;
       in_block_done  <= block_done;
-      if (soft_valid) begin
-        in_phase <= soft_phase;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Value registers load only with a soft value. The gate is also open
+  // during reset, because a simulation that starts in reset sees no reset
+  // edge and its registers take their reset values only on a clock.
+  rx_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (soft_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_phase <= 2'd0;
+    end else begin
+      in_phase <= soft_phase;
+    end
+  end
+
+  // The gate opens in reset too, so the registers without reset keep
+  // their load condition
+  always_ff @(posedge arrival_clk) begin
     if (soft_valid) begin
       in_position <= soft_position;
       in_value    <= soft_value;
@@ -86,6 +104,8 @@ module rx_deinterleaver (
   logic [2:0]      accepted;
   logic            word_write;
   logic [6:0][3:0] pack;
+  logic            pack_load;
+  logic            pack_clk;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
@@ -96,10 +116,18 @@ module rx_deinterleaver (
     word_write = (|accepted) && (in_position[2:0] == 3'd7);
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_position[2:0] != 3'd7) begin
-      pack[in_position[2:0]] <= in_value;
-    end
+  // The eighth value of a word goes straight to memory
+  assign pack_load = in_valid && (in_position[2:0] != 3'd7);
+
+  rx_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pack_load),
+    .test_enable (test_enable),
+    .gclk        (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack[in_position[2:0]] <= in_value;
   end
 
   assign di_wdata = {in_value, pack};

@@ -6,6 +6,7 @@
 module rx_fft (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Jobs
   input  logic        job_valid,
@@ -77,70 +78,188 @@ module rx_fft (
   assign drained       = (slot_phase == 2'd3) && !entry_valid[0] && !entry_valid[1] && !entry_valid[2];
   assign stage_end     = running && drained && stage_launched;
 
+  // ------------------------------------------------------------------
+  // Bank clocks
+  // ------------------------------------------------------------------
+
+  logic job_load;
+  logic drain_load;
+  logic entry_load;
+  logic write_load;
+  logic a_load;
+  logic b_load;
+  logic difference_load;
+  logic lower_load;
+  logic job_clk;
+  logic drain_clk;
+  logic entry_clk;
+  logic write_clk;
+  logic a_clk;
+  logic b_clk;
+  logic difference_clk;
+  logic lower_clk;
+
+  // The counters step in phase 0 and at a stage end, and take a job only
+  // while the transform is not running
+  assign job_load        = !running || (slot_phase == 2'd0) || ((slot_phase == 2'd3) && stage_launched);
+  assign drain_load      = drained;
+  assign entry_load      = running && (slot_phase[1] == slot_phase[0]);
+  assign write_load      = slot_phase[1];
+  assign a_load          = (slot_phase == 2'd3);
+  assign b_load          = (slot_phase == 2'd0);
+  assign difference_load = (slot_phase == 2'd1);
+  assign lower_load      = (slot_phase == 2'd2);
+
+  // The gates of registers with a reset are open during reset, because a
+  // simulation that starts in reset sees no reset edge and its registers then
+  // take their reset values only on a clock.
+  rx_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (job_clk)
+  );
+
+  rx_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (drain_clk)
+  );
+
+  rx_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (entry_clk)
+  );
+
+  rx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  rx_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (a_load),
+    .test_enable (test_enable),
+    .gclk        (a_clk)
+  );
+
+  rx_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (b_load),
+    .test_enable (test_enable),
+    .gclk        (b_clk)
+  );
+
+  rx_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_load),
+    .test_enable (test_enable),
+    .gclk        (difference_clk)
+  );
+
+  rx_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (lower_load),
+    .test_enable (test_enable),
+    .gclk        (lower_clk)
+  );
+
+  // ------------------------------------------------------------------
+  // Job sequence
+  // ------------------------------------------------------------------
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running             <= 1'b0;
-      current_urgent      <= 1'b0;
-      fft_phase           <= 2'd0;
-      fft_buffer          <= 1'b0;
-      stage               <= 3'd0;
-      butterfly           <= 8'd0;
-      slot_phase          <= 2'd0;
-      suspended           <= 1'b0;
-      suspended_phase     <= 2'd0;
-      suspended_buffer    <= 1'b0;
-      suspended_stage     <= 3'd0;
-      suspended_butterfly <= 8'd0;
-      done_valid          <= 1'b0;
-      done_phase          <= 2'd0;
-      done_buffer         <= 1'b0;
+      running    <= 1'b0;
+      slot_phase <= 2'd0;
+      suspended  <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
       done_valid <= 1'b0;
 
       if (accept) begin
-        running        <= 1'b1;
-        current_urgent <= job_urgent;
-        fft_phase      <= job_phase;
-        fft_buffer     <= job_buffer;
-        stage          <= 3'd0;
-        butterfly      <= 8'd0;
-        slot_phase     <= 2'd0;
+        running    <= 1'b1;
+        slot_phase <= 2'd0;
       end else if (resume) begin
-        running        <= 1'b1;
-        current_urgent <= 1'b0;
-        fft_phase      <= suspended_phase;
-        fft_buffer     <= suspended_buffer;
-        stage          <= suspended_stage;
-        butterfly      <= suspended_butterfly;
-        slot_phase     <= 2'd0;
-        suspended      <= 1'b0;
+        running    <= 1'b1;
+        slot_phase <= 2'd0;
+        suspended  <= 1'b0;
       end else if (running) begin
         slot_phase <= slot_phase + 2'd1;
 
-        if (launch) begin
-          butterfly <= butterfly + 8'd1;
-        end
-
-        // Stage and job end
+        // Job end
         if (stage_end && stage == 3'd7) begin
-          running     <= 1'b0;
-          done_valid  <= 1'b1;
-          done_phase  <= fft_phase;
-          done_buffer <= fft_buffer;
-        end else if (stage_end) begin
-          stage     <= stage + 3'd1;
-          butterfly <= 8'd0;
+          running    <= 1'b0;
+          done_valid <= 1'b1;
         end
 
-        // Park a sync-search transform for an urgent job
+        // Park for an urgent job
         if (drained && yield_request && !(stage_end && stage == 3'd7)) begin
-          running             <= 1'b0;
-          suspended           <= 1'b1;
-          suspended_phase     <= fft_phase;
-          suspended_buffer    <= fft_buffer;
-          suspended_stage     <= stage_end ? stage + 3'd1 : stage;
-          suspended_butterfly <= stage_end ? 8'd0 : butterfly;
+          running   <= 1'b0;
+          suspended <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Job, stage and butterfly
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_urgent <= 1'b0;
+      fft_phase      <= 2'd0;
+      fft_buffer     <= 1'b0;
+      stage          <= 3'd0;
+      butterfly      <= 8'd0;
+    end else if (accept) begin
+      current_urgent <= job_urgent;
+      fft_phase      <= job_phase;
+      fft_buffer     <= job_buffer;
+      stage          <= 3'd0;
+      butterfly      <= 8'd0;
+    end else if (resume) begin
+      current_urgent <= 1'b0;
+      fft_phase      <= suspended_phase;
+      fft_buffer     <= suspended_buffer;
+      stage          <= suspended_stage;
+      butterfly      <= suspended_butterfly;
+    end else if (running) begin
+      if (launch) begin
+        butterfly <= butterfly + 8'd1;
+      end
+
+      if (stage_end && stage != 3'd7) begin
+        stage     <= stage + 3'd1;
+        butterfly <= 8'd0;
+      end
+    end
+  end
+
+  // Job end and park
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      suspended_phase     <= 2'd0;
+      suspended_buffer    <= 1'b0;
+      suspended_stage     <= 3'd0;
+      suspended_butterfly <= 8'd0;
+      done_phase          <= 2'd0;
+      done_buffer         <= 1'b0;
+    end else begin
+      if (stage_end && stage == 3'd7) begin
+        done_phase  <= fft_phase;
+        done_buffer <= fft_buffer;
+      end
+
+      // Park a sync-search transform for an urgent job
+      if (drained && yield_request && !(stage_end && stage == 3'd7)) begin
+        suspended_phase     <= fft_phase;
+        suspended_buffer    <= fft_buffer;
+        suspended_stage     <= stage_end ? stage + 3'd1 : stage;
+        suspended_butterfly <= stage_end ? 8'd0 : butterfly;
       end
     end
   end
@@ -173,11 +292,9 @@ module rx_fft (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= 4'd0;
-      entry_addr  <= '0;
-      fft_req     <= 1'b0;
-      fft_we      <= 1'b0;
-      fft_addr    <= 8'd0;
+      fft_req  <= 1'b0;
+      fft_we   <= 1'b0;
+      fft_addr <= 8'd0;
     end else begin
       fft_req <= 1'b0;
       fft_we  <= 1'b0;
@@ -185,10 +302,8 @@ module rx_fft (
       if (running) begin
         case (slot_phase)
           2'd0: begin
-            fft_req        <= launch;
-            fft_addr       <= launch_addr;
-            entry_valid[0] <= launch;
-            entry_addr[0]  <= launch_addr;
+            fft_req  <= launch;
+            fft_addr <= launch_addr;
           end
           2'd1: begin
             fft_req  <= entry_valid[0];
@@ -200,51 +315,57 @@ module rx_fft (
             fft_addr <= entry_addr[3] | span;
           end
           default: begin
-            fft_req     <= entry_valid[1];
-            fft_we      <= 1'b1;
-            fft_addr    <= entry_addr[1];
-            entry_valid <= {entry_valid[2:0], 1'b0};
-            entry_addr  <= {entry_addr[2:0], 8'd0};
+            fft_req  <= entry_valid[1];
+            fft_we   <= 1'b1;
+            fft_addr <= entry_addr[1];
           end
         endcase
       end
     end
   end
 
+  // Launch in phase 0, advance in phase 3
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 4'd0;
+      entry_addr  <= '0;
+    end else if (slot_phase == 2'd0) begin
+      entry_valid[0] <= launch;
+      entry_addr[0]  <= launch_addr;
+    end else begin
+      entry_valid <= {entry_valid[2:0], 1'b0};
+      entry_addr  <= {entry_addr[2:0], 8'd0};
+    end
+  end
+
   // Write data: B' of entry 3 in phase 2, A' of entry 1 in phase 3. The
   // operands of A' hold from phase 1 until a is loaded at this same edge.
-  always_ff @(posedge clk) begin
-    if (slot_phase == 2'd2) begin
-      fft_wdata <= {lower_re, lower_im};
-    end else if (slot_phase == 2'd3) begin
+  always_ff @(posedge write_clk) begin
+    if (slot_phase[0]) begin
       fft_wdata <= {half_sum(a_re, b_re), half_sum(a_im, b_im)};
+    end else begin
+      fft_wdata <= {lower_re, lower_im};
     end
   end
 
-  // Operands
-  always_ff @(posedge clk) begin
-    if (slot_phase == 2'd3) begin
-      a_re <= fft_rdata[31:16];
-      a_im <= fft_rdata[15:0];
-    end
-    if (slot_phase == 2'd0) begin
-      b_re <= fft_rdata[31:16];
-      b_im <= fft_rdata[15:0];
-    end
+  // Operand a and the twiddle index in phase 3
+  always_ff @(posedge a_clk) begin
+    a_re          <= fft_rdata[31:16];
+    a_im          <= fft_rdata[15:0];
+    twiddle_index <= 7'(entry_addr[0] << stage);
   end
 
-  // Twiddle index, then its magnitudes from the table
-  always_ff @(posedge clk) begin
-    if (slot_phase == 2'd3) begin
-      twiddle_index <= 7'(entry_addr[0] << stage);
-    end
+  // Operand b and B'.im in phase 0
+  always_ff @(posedge b_clk) begin
+    b_re     <= fft_rdata[31:16];
+    b_im     <= fft_rdata[15:0];
+    lower_im <= saturate(rounded, sum_low[15:13]);
   end
 
-  // The table loads in phase 1 and feeds the multiplier operands until the
-  // next phase 1
+  // The table loads with the differences in phase 1 and feeds the
+  // multiplier operands until the next phase 1
   rx_fft_twiddle u_twiddle (
-    .clk           (clk),
-    .load          (slot_phase == 2'd1),
+    .clk           (difference_clk),
     .index         (twiddle_index),
     .cos_magnitude (cos_magnitude),
     .sin_magnitude (sin_magnitude),
@@ -254,11 +375,9 @@ module rx_fft (
   assign twiddle_re = cos_negative ? -14'(cos_magnitude) : 14'(cos_magnitude);
   assign sine       = 14'(sin_magnitude);
 
-  always_ff @(posedge clk) begin
-    if (slot_phase == 2'd1) begin
-      diff_re <= 17'(a_re) - 17'(b_re);
-      diff_im <= 17'(a_im) - 17'(b_im);
-    end
+  always_ff @(posedge difference_clk) begin
+    diff_re <= 17'(a_re) - 17'(b_re);
+    diff_im <= 17'(a_im) - 17'(b_im);
   end
 
   // Operands are registered one cycle ahead. The imaginary twiddle is
@@ -308,13 +427,9 @@ module rx_fft (
 
   assign rounded = 18'(sum_high) + 18'(sum_low[18:16]);
 
-  always_ff @(posedge clk) begin
-    if (slot_phase == 2'd2) begin
-      lower_re <= saturate(rounded, sum_low[15:13]);
-    end
-    if (slot_phase == 2'd0) begin
-      lower_im <= saturate(rounded, sum_low[15:13]);
-    end
+  // B'.re in phase 2
+  always_ff @(posedge lower_clk) begin
+    lower_re <= saturate(rounded, sum_low[15:13]);
   end
 
   // Product = partial_high * 2^LOW + partial_low, as 2^16 * high part + low part

@@ -5,7 +5,6 @@
 
 module rx_fft_twiddle (
   input  logic        clk,
-  input  logic        load,
   input  logic [6:0]  index,
   output logic [12:0] cos_magnitude,
   output logic [12:0] sin_magnitude,
@@ -92,11 +91,9 @@ module rx_fft_twiddle (
   assign sin_index = (index <= 7'd64) ? index : 7'd0 - index;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      cos_magnitude <= quarter(cos_index);
-      sin_magnitude <= quarter(sin_index);
-      cos_negative  <= (index > 7'd64);
-    end
+    cos_magnitude <= quarter(cos_index);
+    sin_magnitude <= quarter(sin_index);
+    cos_negative  <= (index > 7'd64);
   end
 
 endmodule

@@ -8,6 +8,7 @@ module rx_frame_ctrl
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
 
   // Configuration
   input  logic [2:0]      cfg_phase_enable,
@@ -344,14 +345,76 @@ module rx_frame_ctrl
   // Buffers
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [5:0] symbol_stored;
+  logic       symbol_load;
+  logic       symbol_clk;
+  logic [5:0] buffer_moved;
+  logic       buffer_load;
+  logic       buffer_clk;
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      symbol_stored[b] = symbol_event[b / 2] && (symbol_buffer[b / 2] == b[0]) && (buffer_state[b] == BUFFER_FILLING);
+    end
+  end
+
+  // Symbol details load once a symbol
+  assign symbol_load = |symbol_stored;
+
+  // Gates are open during reset. A simulation that starts in reset sees no
+  // reset edge, so registers take their reset values only on a clock.
+  rx_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_state    <= '0;
       buffer_slot     <= '0;
       buffer_position <= '0;
       buffer_resync   <= '0;
       buffer_erased   <= '0;
-      oldest          <= '0;
+    end else begin
+      for (int b = 0; b < 6; b++) begin
+        if (symbol_stored[b]) begin
+          buffer_slot[b]     <= symbol_slot[b / 2];
+          buffer_position[b] <= symbol_position[b / 2];
+          buffer_resync[b]   <= symbol_resync[b / 2];
+          buffer_erased[b]   <= symbol_erased[b / 2];
+        end
+      end
+    end
+  end
+
+  // A stopped unit holds its done strobe, so the FFT's counts only while
+  // its buffer is still in the FFT state. Accepted jobs always name a
+  // buffer, so fft_accept and dm_accept stand for all six.
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      buffer_moved[b] = (claim_event[b / 2] && (buf_claim_index[b / 2] == b[0]) && (buffer_state[b] == BUFFER_FREE))
+                        || (parked && (buffer_state[b] == BUFFER_FILLING))
+                        || symbol_stored[b]
+                        || (fft_done_valid && ({fft_done_phase, fft_done_buffer} == 3'(b))
+                            && (buffer_state[b] == BUFFER_FFT))
+                        || (dm_result_valid && dm_pending && ({dm_pending_phase, dm_pending_buffer} == 3'(b)));
+    end
+  end
+
+  assign buffer_load = (|buffer_moved) || fft_accept || dm_accept || park_free;
+
+  rx_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_state <= '0;
+      oldest       <= '0;
     end else begin
       for (int b = 0; b < 6; b++) begin
         if (claim_event[b / 2] && (buf_claim_index[b / 2] == b[0]) && (buffer_state[b] == BUFFER_FREE)) begin
@@ -363,13 +426,9 @@ module rx_frame_ctrl
           buffer_state[b] <= BUFFER_FREE;
         end
 
-        if (symbol_event[b / 2] && (symbol_buffer[b / 2] == b[0]) && (buffer_state[b] == BUFFER_FILLING)) begin
-          buffer_state[b]    <= BUFFER_FULL;
-          buffer_slot[b]     <= symbol_slot[b / 2];
-          buffer_position[b] <= symbol_position[b / 2];
-          buffer_resync[b]   <= symbol_resync[b / 2];
-          buffer_erased[b]   <= symbol_erased[b / 2];
-          oldest[b / 2]      <= complete[b ^ 1] ? !b[0] : b[0];
+        if (symbol_stored[b]) begin
+          buffer_state[b] <= BUFFER_FULL;
+          oldest[b / 2]   <= complete[b ^ 1] ? !b[0] : b[0];
         end
 
         if (fft_accept && ({fft_job_phase, fft_job_buffer} == 3'(b))) begin
@@ -418,20 +477,35 @@ module rx_frame_ctrl
   // Demapper job in flight
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_clk;
+
+  rx_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (dm_accept | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_pending        <= 1'b0;
       dm_pending_phase  <= 2'd0;
       dm_pending_buffer <= 1'b0;
       dm_pending_kind   <= JOB_SEARCH;
-      dm_pending_live   <= 1'b0;
+    end else begin
+      dm_pending_phase  <= dm_job_phase;
+      dm_pending_buffer <= dm_job_buffer;
+      dm_pending_kind   <= dm_job_kind;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_pending      <= 1'b0;
+      dm_pending_live <= 1'b0;
     end else begin
       if (dm_accept) begin
-        dm_pending        <= 1'b1;
-        dm_pending_phase  <= dm_job_phase;
-        dm_pending_buffer <= dm_job_buffer;
-        dm_pending_kind   <= dm_job_kind;
-        dm_pending_live   <= !(|(lost_event & (3'b001 << dm_job_phase)));
+        dm_pending      <= 1'b1;
+        dm_pending_live <= !(|(lost_event & (3'b001 << dm_job_phase)));
       end else if (dm_result_valid) begin
         dm_pending <= 1'b0;
       end
@@ -447,14 +521,9 @@ module rx_frame_ctrl
   // Frames
   // ------------------------------------------------------------------
 
+  // Events and block releases
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_state   <= '0;
-      next_position <= '0;
-      modulation    <= '0;
-      two_blocks    <= '0;
-      second_block  <= '0;
-      data_count    <= '0;
       release_state <= '0;
       block_start   <= '0;
       block_done    <= '0;
@@ -476,14 +545,63 @@ module rx_frame_ctrl
           release_state[p] <= RELEASE_NONE;
         end
 
+        if (dispatch[p] && (dm_job_kind == JOB_DATA) && (data_count[p] == 6'd0)) begin
+          block_start[p] <= 1'b1;
+        end
+
+        if (result[p]) begin
+          case (dm_pending_kind)
+            JOB_HEADER: begin
+              if (dm_result_header_ok) begin
+                frame_start[p] <= 1'b1;
+              end else begin
+                header_error[p] <= 1'b1;
+              end
+            end
+            JOB_DATA: begin
+              if (block_end[p]) begin
+                block_done[p]    <= 1'b1;
+                release_state[p] <= RELEASE_HANDED;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Frame state and header fields move only with a dispatch, a result, a
+  // lost lock or a park
+  logic frame_load;
+  logic frame_clk;
+
+  assign frame_load = (|dispatch) || (|result) || (|lost_event) || park_free;
+
+  rx_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state   <= '0;
+      next_position <= '0;
+      modulation    <= '0;
+      two_blocks    <= '0;
+      second_block  <= '0;
+      data_count    <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+
         // Dispatch
         if (dispatch[p]) begin
           next_position[p] <= offer_successor;
           if (dm_job_kind == JOB_SEARCH) begin
             frame_state[p] <= FRAME_SEARCH;
-          end
-          if ((dm_job_kind == JOB_DATA) && (data_count[p] == 6'd0)) begin
-            block_start[p] <= 1'b1;
           end
         end
 
@@ -502,18 +620,14 @@ module rx_frame_ctrl
                 two_blocks[p]   <= dm_result_blocks;
                 second_block[p] <= 1'b0;
                 data_count[p]   <= 6'd0;
-                frame_start[p]  <= 1'b1;
               end else begin
-                frame_state[p]  <= FRAME_SEARCH;
-                header_error[p] <= 1'b1;
+                frame_state[p] <= FRAME_SEARCH;
               end
             end
             JOB_DATA: begin
               if (block_end[p]) begin
-                data_count[p]    <= 6'd0;
-                second_block[p]  <= 1'b1;
-                block_done[p]    <= 1'b1;
-                release_state[p] <= RELEASE_HANDED;
+                data_count[p]   <= 6'd0;
+                second_block[p] <= 1'b1;
                 if (second_block[p] || !two_blocks[p]) begin
                   frame_state[p] <= FRAME_SEARCH;
                 end
@@ -565,11 +679,31 @@ module rx_frame_ctrl
     if (!rst_n) begin
       vit_push       <= 1'b0;
       vit_push_entry <= 3'd0;
-      vit_queue      <= '0;
-      vit_count      <= 2'd0;
     end else begin
       vit_push       <= vit_complete;
       vit_push_entry <= {dm_pending_phase, pending_second};
+    end
+  end
+
+  // The count changes only with a push or an accept, so it shares the
+  // queue's gate
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = vit_push || vit_accept;
+
+  rx_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vit_queue <= '0;
+      vit_count <= 2'd0;
+    end else begin
       if (vit_accept) begin
         vit_queue[0] <= vit_queue[1];
         vit_queue[1] <= vit_queue[2];
@@ -587,15 +721,34 @@ module rx_frame_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      init_valid <= 1'b0;
+    end else begin
+      init_valid <= (ctrl == CTRL_INIT) && !dm_busy && !dm_pending;
+    end
+  end
+
+  // Running with no request, the controller holds
+  logic ctrl_load;
+  logic ctrl_clk;
+
+  assign ctrl_load = (ctrl != CTRL_RUN) || (bist_park_req != 5'd0) || fill_request || cfg_noise_init_write;
+
+  rx_clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (ctrl_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctrl          <= CTRL_INIT;
       drain_count   <= 2'd0;
       fill_request  <= 1'b0;
-      init_valid    <= 1'b0;
       parked        <= 1'b0;
       bist_park_ack <= 1'b0;
       bist_parked   <= 1'b0;
     end else begin
-      init_valid <= 1'b0;
       if (cfg_noise_init_write) begin
         fill_request <= 1'b1;
       end
@@ -603,7 +756,6 @@ module rx_frame_ctrl
       case (ctrl)
         CTRL_INIT: begin
           if (!dm_busy && !dm_pending) begin
-            init_valid   <= 1'b1;
             fill_request <= 1'b0;
             ctrl         <= CTRL_FILL;
           end

@@ -192,56 +192,93 @@ module rx_front_end #(
   assign profile_rotate = (step == STEP_PROFILE) && (slot_end || (profile_slot != slot));
 
   // ------------------------------------------------------------------
-  // Sample sequencer
+  // Bank clock gates
+  // ------------------------------------------------------------------
+
+  logic        sample_capture;
+  logic        sample_load;
+  logic        track_load;
+  logic        output_load;
+  logic        sequence_load;
+  logic        sample_clk;
+  logic        track_clk;
+  logic        output_clk;
+  logic        sequence_clk;
+
+  assign sample_capture = (step == STEP_IDLE) && afe_valid_q;
+
+  // Every gate is open during reset. A simulation that starts in reset sees
+  // no reset edge, so its registers take their reset values only on a clock.
+  assign sample_load    = !rst_n || sample_capture || (step == STEP_APPLY);
+  assign track_load     = !rst_n || (step == STEP_MEASURE) || (step == STEP_APPLY) || (step == STEP_BOUND);
+  assign output_load    = !rst_n || profile_update || (step == STEP_OUTPUT);
+
+  // symbol_valid and a park's overrun fall back while the sequencer is idle,
+  // and a park drops a claim on any step, so these hold the gate open.
+  assign sequence_load  = !rst_n || (step != STEP_IDLE) || afe_valid_q || symbol_valid || overrun ||
+                          (parked && (claimed || writing));
+
+  rx_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (test_enable),
+    .gclk        (sample_clk)
+  );
+
+  rx_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_load),
+    .test_enable (test_enable),
+    .gclk        (track_clk)
+  );
+
+  rx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  rx_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (test_enable),
+    .gclk        (sequence_clk)
+  );
+
+  // ------------------------------------------------------------------
+  // Port registers
   // ------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      afe_data_q      <= 12'd0;
-      afe_valid_q     <= 1'b0;
-      afe_zc_q        <= 1'b0;
-      step            <= STEP_IDLE;
-      sample_negative <= 1'b0;
-      sample_minimum  <= 1'b0;
-      magnitude       <= 11'd0;
-      sample_zc       <= 1'b0;
-      started         <= 1'b0;
-      locked          <= 1'b0;
-      interval_known  <= 1'b0;
-      late_window     <= 1'b0;
-      misses          <= 2'd0;
-      period          <= PERIOD_RESET;
-      window          <= WINDOW_RESET;
-      above_lower     <= 1'b0;
-      below_upper     <= 1'b0;
-      at_prediction   <= 1'b0;
-      within_late     <= 1'b0;
-      sample_index    <= 14'd0;
-      offset          <= 9'd0;
-      position        <= 6'd0;
-      slot            <= 5'd0;
-      slot_count      <= 9'd0;
-      slot_end        <= 1'b0;
-      peak            <= 11'd0;
-      claimed         <= 1'b0;
-      claim_index     <= 1'b0;
-      writing         <= 1'b0;
-      erased          <= 1'b0;
-      write_pending   <= 1'b0;
-      write_sample    <= 12'd0;
-      symbol_slot     <= 5'd0;
-      buf_claim       <= 1'b0;
-      symbol_valid    <= 1'b0;
-      overrun         <= 1'b0;
-      lock_lost       <= 1'b0;
-      crossing        <= 1'b0;
-      sb_req          <= 1'b0;
-      sb_addr         <= 8'd0;
+      afe_data_q  <= 12'd0;
+      afe_valid_q <= 1'b0;
+      afe_zc_q    <= 1'b0;
     end else begin
-      afe_data_q   <= afe_data;
-      afe_valid_q  <= afe_valid;
-      afe_zc_q     <= afe_zc;
+      afe_data_q  <= afe_data;
+      afe_valid_q <= afe_valid;
+      afe_zc_q    <= afe_zc;
+    end
+  end
 
+  // ------------------------------------------------------------------
+  // Sample sequencer
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step         <= STEP_IDLE;
+      slot_end     <= 1'b0;
+      claimed      <= 1'b0;
+      writing      <= 1'b0;
+      buf_claim    <= 1'b0;
+      symbol_valid <= 1'b0;
+      overrun      <= 1'b0;
+      lock_lost    <= 1'b0;
+      crossing     <= 1'b0;
+      sb_req       <= 1'b0;
+    end else begin
       buf_claim    <= 1'b0;
       symbol_valid <= 1'b0;
       overrun      <= 1'b0;
@@ -251,34 +288,18 @@ module rx_front_end #(
 
       case (step)
 
-        // Capture
+        // Wait for a sample
         STEP_IDLE: begin
           if (afe_valid_q) begin
-            sample_negative <= afe_data_q[11];
-            sample_minimum  <= afe_data_q == 12'h800;
-            sample_zc       <= afe_zc_q;
-            if (afe_data_q == 12'h800) begin
-              magnitude <= 11'h7FF;
-            end else if (afe_data_q[11]) begin
-              magnitude <= 11'(12'd0 - afe_data_q);
-            end else begin
-              magnitude <= afe_data_q[10:0];
-            end
-            sample_index    <= (sample_index == INDEX_MAX) ? INDEX_MAX : sample_index + 14'd1;
-            step            <= STEP_MEASURE;
+            step <= STEP_MEASURE;
           end
         end
 
-        // Compare against the prediction
         STEP_MEASURE: begin
-          above_lower   <= sample_index >= lower;
-          below_upper   <= {1'b0, sample_index} <= upper;
-          at_prediction <= sample_index >= period;
-          within_late   <= sample_index <= {5'd0, window};
-          step          <= STEP_APPLY;
+          step <= STEP_APPLY;
         end
 
-        // Crossing, lock and grid update
+        // Crossing pulses and slot end
         STEP_APPLY: begin
           if (!started && !sample_zc) begin
             step <= STEP_IDLE;
@@ -286,72 +307,21 @@ module rx_front_end #(
             step <= STEP_BOUND;
           end
 
-          if (accept_free) begin
-            started <= 1'b1;
-          end
-          if (accept_free && started) begin
-            period         <= sample_index;
-            interval_known <= 1'b1;
-            if (agree) begin
-              locked <= 1'b1;
-            end
-          end
-          if (accept_window) begin
-            period <= sample_index;
-            misses <= 2'd0;
-          end
-          if (accept_late) begin
-            period      <= late_period[14] ? INDEX_MAX : late_period[13:0];
-            misses      <= 2'd0;
-            late_window <= 1'b0;
-          end
-          if (flywheel) begin
-            late_window <= 1'b1;
-          end
-          if (late_missed) begin
-            late_window <= 1'b0;
-            misses      <= misses + 2'd1;
-            if (misses == 2'd3) begin
-              locked         <= 1'b0;
-              interval_known <= 1'b0;
-              lock_lost      <= 1'b1;
-            end
+          if (late_missed && (misses == 2'd3)) begin
+            lock_lost <= 1'b1;
           end
 
           if (restart) begin
-            crossing     <= 1'b1;
-            sample_index <= 14'd0;
-            offset       <= 9'd0;
-            position     <= 6'd0;
-            slot         <= 5'd0;
-            slot_count   <= 9'd0;
-            slot_end     <= started && !accept_late;
-            writing      <= 1'b0;
-          end else begin
-            if (offset == SYMBOL_LAST) begin
-              offset <= 9'd0;
-              if (position != 6'h3F) begin
-                position <= position + 6'd1;
-              end
-            end else begin
-              offset <= offset + 9'd1;
-            end
-            if (slot_advance) begin
-              slot_count <= 9'd0;
-              if (slot != SLOT_LAST) begin
-                slot     <= slot + 5'd1;
-                slot_end <= 1'b1;
-              end
-            end else begin
-              slot_count <= slot_count + 9'd1;
-            end
+            crossing <= 1'b1;
+            slot_end <= started && !accept_late;
+            writing  <= 1'b0;
+          end else if (slot_advance && (slot != SLOT_LAST)) begin
+            slot_end <= 1'b1;
           end
         end
 
-        // Acceptance window from the period
         STEP_BOUND: begin
-          window <= 9'(({1'b0, period, 2'b00} + {3'b000, period}) >> 8);
-          step   <= STEP_DELAY;
+          step <= STEP_DELAY;
         end
 
         // A cycle with no work keeps the sample schedule
@@ -363,42 +333,27 @@ module rx_front_end #(
         STEP_PROFILE: begin
           if (slot_end) begin
             slot_end <= 1'b0;
-            peak     <= 11'd0;
           end else if (profile_slot == slot) begin
             step <= STEP_OUTPUT;
           end
         end
 
-        // Clip or blank, claim a buffer at the window start
+        // Claim a buffer at the window start
         STEP_OUTPUT: begin
-          if (magnitude > peak) begin
-            peak <= magnitude;
-          end
-          write_sample  <= processed;
-          write_pending <= in_window;
-          sb_addr       <= 8'(offset - WINDOW_FIRST);
-          if (in_window && (offset == WINDOW_MIDDLE)) begin
-            symbol_slot <= slot;
-          end
-
           if (window_start) begin
-            erased <= blank;
             if (parked) begin
               overrun <= 1'b1;
               writing <= 1'b0;
             end else if (claimed) begin
               writing <= 1'b1;
             end else if (buf_free != 2'b00) begin
-              buf_claim   <= 1'b1;
-              claim_index <= !buf_free[0];
-              claimed     <= 1'b1;
-              writing     <= 1'b1;
+              buf_claim <= 1'b1;
+              claimed   <= 1'b1;
+              writing   <= 1'b1;
             end else begin
               overrun <= 1'b1;
               writing <= 1'b0;
             end
-          end else if (in_window && blank) begin
-            erased <= 1'b1;
           end
           step <= STEP_HANDOVER;
         end
@@ -437,6 +392,173 @@ module rx_front_end #(
         writing <= 1'b0;
         if (writing) begin
           overrun <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Sample capture and symbol grid
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_negative <= 1'b0;
+      sample_minimum  <= 1'b0;
+      magnitude       <= 11'd0;
+      sample_zc       <= 1'b0;
+      sample_index    <= 14'd0;
+      offset          <= 9'd0;
+      position        <= 6'd0;
+      slot            <= 5'd0;
+      slot_count      <= 9'd0;
+    end else begin
+      if (sample_capture) begin
+        sample_negative <= afe_data_q[11];
+        sample_minimum  <= afe_data_q == 12'h800;
+        sample_zc       <= afe_zc_q;
+        if (afe_data_q == 12'h800) begin
+          magnitude <= 11'h7FF;
+        end else if (afe_data_q[11]) begin
+          magnitude <= 11'(12'd0 - afe_data_q);
+        end else begin
+          magnitude <= afe_data_q[10:0];
+        end
+        sample_index <= (sample_index == INDEX_MAX) ? INDEX_MAX : sample_index + 14'd1;
+      end
+
+      if (step == STEP_APPLY) begin
+        if (restart) begin
+          sample_index <= 14'd0;
+          offset       <= 9'd0;
+          position     <= 6'd0;
+          slot         <= 5'd0;
+          slot_count   <= 9'd0;
+        end else begin
+          if (offset == SYMBOL_LAST) begin
+            offset <= 9'd0;
+            if (position != 6'h3F) begin
+              position <= position + 6'd1;
+            end
+          end else begin
+            offset <= offset + 9'd1;
+          end
+          if (slot_advance) begin
+            slot_count <= 9'd0;
+            if (slot != SLOT_LAST) begin
+              slot <= slot + 5'd1;
+            end
+          end else begin
+            slot_count <= slot_count + 9'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Crossing tracking
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_lower    <= 1'b0;
+      below_upper    <= 1'b0;
+      at_prediction  <= 1'b0;
+      within_late    <= 1'b0;
+      started        <= 1'b0;
+      locked         <= 1'b0;
+      interval_known <= 1'b0;
+      late_window    <= 1'b0;
+      misses         <= 2'd0;
+      period         <= PERIOD_RESET;
+      window         <= WINDOW_RESET;
+    end else begin
+      // Compare against the prediction
+      if (step == STEP_MEASURE) begin
+        above_lower   <= sample_index >= lower;
+        below_upper   <= {1'b0, sample_index} <= upper;
+        at_prediction <= sample_index >= period;
+        within_late   <= sample_index <= {5'd0, window};
+      end
+
+      // Crossing and lock update
+      if (step == STEP_APPLY) begin
+        if (accept_free) begin
+          started <= 1'b1;
+        end
+        if (accept_free && started) begin
+          period         <= sample_index;
+          interval_known <= 1'b1;
+          if (agree) begin
+            locked <= 1'b1;
+          end
+        end
+        if (accept_window) begin
+          period <= sample_index;
+          misses <= 2'd0;
+        end
+        if (accept_late) begin
+          period      <= late_period[14] ? INDEX_MAX : late_period[13:0];
+          misses      <= 2'd0;
+          late_window <= 1'b0;
+        end
+        if (flywheel) begin
+          late_window <= 1'b1;
+        end
+        if (late_missed) begin
+          late_window <= 1'b0;
+          misses      <= misses + 2'd1;
+          if (misses == 2'd3) begin
+            locked         <= 1'b0;
+            interval_known <= 1'b0;
+          end
+        end
+      end
+
+      // Acceptance window from the period
+      if (step == STEP_BOUND) begin
+        window <= 9'(({1'b0, period, 2'b00} + {3'b000, period}) >> 8);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Slot peak, clip or blank and buffer write
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak          <= 11'd0;
+      write_sample  <= 12'd0;
+      write_pending <= 1'b0;
+      sb_addr       <= 8'd0;
+      symbol_slot   <= 5'd0;
+      erased        <= 1'b0;
+      claim_index   <= 1'b0;
+    end else begin
+      if (profile_update) begin
+        peak <= 11'd0;
+      end
+
+      if (step == STEP_OUTPUT) begin
+        if (magnitude > peak) begin
+          peak <= magnitude;
+        end
+        write_sample  <= processed;
+        write_pending <= in_window;
+        sb_addr       <= 8'(offset - WINDOW_FIRST);
+        if (in_window && (offset == WINDOW_MIDDLE)) begin
+          symbol_slot <= slot;
+        end
+
+        if (window_start) begin
+          erased <= blank;
+          if (!parked && !claimed && (buf_free != 2'b00)) begin
+            claim_index <= !buf_free[0];
+          end
+        end else if (in_window && blank) begin
+          erased <= 1'b1;
         end
       end
     end

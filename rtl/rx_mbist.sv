@@ -10,6 +10,7 @@ module rx_mbist #(
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_enable,
 
   // Segment data register, tck domain
   input  logic                                 start,
@@ -77,6 +78,9 @@ module rx_mbist #(
   logic [DATA_WIDTH-1:0] write_word;
   logic [DATA_WIDTH-1:0] expect_word;
   logic [INSTANCES-1:0]  mismatch;
+  logic                  waiting;
+  logic                  controller_load;
+  logic                  controller_clk;
 
   // ------------------------------------------------------------------
   // Control from the tck domain
@@ -103,11 +107,32 @@ module rx_mbist #(
     .q     (inject_coupling_clk)
   );
 
+  // ------------------------------------------------------------------
+  // Controller clock
+  // ------------------------------------------------------------------
+
+  // The gate closes only while the controller waits in IDLE for start or
+  // in DONE for its release. Nothing else can change there, because a test
+  // leaves RUN through at least two EXIT cycles, which empty the request and
+  // compare pipeline. It stays open until start is armed after a reset.
+  assign waiting = ((state == IDLE) & ~start_clk) | ((state == DONE) & start_clk);
+
+  assign controller_load = ~start_armed | ~waiting;
+
+  // Gates are open during reset. A simulation that starts in reset sees no
+  // reset edge, so registers take their reset values only on a clock.
+  rx_clock_gate u_controller_gate (
+    .clk         (clk),
+    .enable      (controller_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (controller_clk)
+  );
+
   // A start bit left high through rst_n must not restart the test, so a
   // test begins only after start has been seen low since the reset. The
   // synchronizer reads low for two cycles after the reset whatever start
   // is, so those cycles are skipped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_settle <= '0;
       start_armed  <= 1'b0;
@@ -140,7 +165,7 @@ module rx_mbist #(
 
   assign current_ready = |(bist_ready & current);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       current       <= '0;
@@ -254,7 +279,7 @@ module rx_mbist #(
   // Memory requests
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_req     <= 1'b0;
       bist_we      <= 1'b0;
@@ -286,7 +311,7 @@ module rx_mbist #(
   // Read data arrives in the wrapper's register two cycles after the
   // request. The current instance only moves on after the exit switch,
   // which is later than its last compare.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_d1    <= 1'b0;
       read_d2    <= 1'b0;
@@ -319,7 +344,7 @@ module rx_mbist #(
                                     & (|(rdata[instance_index] ^ expect_instance));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (state == IDLE && start_clk && start_armed) begin

@@ -6,6 +6,7 @@
 module rx_out_stream (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   // Codewords from the RS decoder
   input  logic       rs_valid,
@@ -53,6 +54,8 @@ module rx_out_stream (
   beat_t output_beat;
   beat_t skid_beat;
   logic  skid_valid;
+  logic  beat_load;
+  logic  beat_clk;
 
   // ------------------------------------------------------------------
   // Round robin at packet boundaries
@@ -87,9 +90,23 @@ module rx_out_stream (
     end
   end
 
+  // Arbiter, output and skid registers load only with a beat taken or a
+  // skid beat moving on. m_axis_tready stays out of the enable to keep the
+  // gate off the input path, so the conditions below still apply.
+  assign beat_load = take || skid_valid;
+
+  // Gates are open during reset. A simulation that starts in reset sees no
+  // reset edge, so registers take their reset values only on a clock.
+  rx_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (beat_clk)
+  );
+
   // Reset state counts the RS decoder as the last sender, so a read response
   // wins the first tie.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet       <= 1'b0;
       current_source  <= SOURCE_RS;
@@ -117,23 +134,31 @@ module rx_out_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      output_beat   <= '0;
       skid_valid    <= 1'b0;
-      skid_beat     <= '0;
     end else if (!m_axis_tvalid || m_axis_tready) begin
       if (skid_valid) begin
         m_axis_tvalid <= 1'b1;
-        output_beat   <= skid_beat;
         skid_valid    <= 1'b0;
       end else begin
         m_axis_tvalid <= take;
-        if (take) begin
-          output_beat <= beat;
-        end
       end
     end else if (take) begin
       skid_valid <= 1'b1;
-      skid_beat  <= beat;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_beat <= '0;
+      skid_beat   <= '0;
+    end else if (!m_axis_tvalid || m_axis_tready) begin
+      if (skid_valid) begin
+        output_beat <= skid_beat;
+      end else if (take) begin
+        output_beat <= beat;
+      end
+    end else if (take) begin
+      skid_beat <= beat;
     end
   end
 

@@ -6,6 +6,7 @@
 module rx_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Functional port
   input  logic        req,
@@ -27,8 +28,13 @@ module rx_sram_512x32 (
   logic        switch_idle;
   logic        func_enable;
   logic        bist_enable;
+  logic        func_write;
+  logic        func_read;
+  logic        bist_write;
+  logic        bist_read;
   logic        read_issued;
   logic        read_pending;
+  logic        read_clk;
   logic [31:0] macro_dout;
 
   // ------------------------------------------------------------------
@@ -56,11 +62,19 @@ module rx_sram_512x32 (
   // Macro
   // ------------------------------------------------------------------
 
+  // Write and read enables stay low while the port is idle, because the
+  // macro draws clock power whenever either of them is high, even with
+  // its memory enable low.
+  assign func_write = func_enable & we;
+  assign func_read  = func_enable & ~we;
+  assign bist_write = bist_enable & bist_we;
+  assign bist_read  = bist_enable & ~bist_we;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (func_enable),
-    .A_WEN       (we),
-    .A_REN       (~we),
+    .A_WEN       (func_write),
+    .A_REN       (func_read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -69,8 +83,8 @@ module rx_sram_512x32 (
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_enable),
-    .A_BIST_WEN  (bist_we),
-    .A_BIST_REN  (~bist_we),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({32{1'b1}})
@@ -80,7 +94,7 @@ module rx_sram_512x32 (
   // Read register
   // ------------------------------------------------------------------
 
-  assign read_issued = (func_enable & ~we) | (bist_enable & ~bist_we);
+  assign read_issued = func_read | bist_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,10 +104,19 @@ module rx_sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates are open during reset. A simulation that starts in reset sees no
+  // reset edge, so registers take their reset values only on a clock.
+  rx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       rdata <= macro_dout;
     end
   end

@@ -159,6 +159,9 @@ module santee_rx #(
   logic             dm_buffer;
   logic [31:0]      dm_rdata;
   logic [2:0]       nm_req;
+  logic [2:0]       nm_access;
+  logic             dm_enable;
+  logic             dm_clock_ran;
   logic             nm_we;
   logic [8:0]       nm_addr;
   logic [63:0]      nm_wdata;
@@ -296,6 +299,7 @@ module santee_rx #(
   rx_frame_ctrl u_frame_ctrl (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_enable),
     .cfg_phase_enable     (cfg_phase_enable),
     .cfg_positions        (cfg_positions),
     .cfg_noise_init_write (cfg_noise_init_write),
@@ -403,6 +407,7 @@ module santee_rx #(
   rx_fft u_fft (
     .clk         (fft_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
     .job_valid   (fft_job_valid),
     .job_phase   (fft_job_phase),
     .job_buffer  (fft_job_buffer),
@@ -425,12 +430,29 @@ module santee_rx #(
   // Demapper
   // ------------------------------------------------------------------
 
+  assign dm_enable = dm_busy | dm_job_valid | init_valid;
+
   rx_clock_gate u_demapper_gate (
     .clk         (clk),
-    .enable      (dm_busy | dm_job_valid | init_valid),
+    .enable      (dm_enable),
     .test_enable (scan_enable),
     .gclk        (dm_clk)
   );
+
+  // The demapper's noise-map request register holds its last value while
+  // the demapper's gate is closed. It reaches the maps only in the cycle
+  // after an edge that the demapper received, so a held request is not
+  // repeated on idle cycles. Scan holds the path open at the mask, so
+  // dm_clock_ran stays a plain chain flop.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dm_clock_ran <= 1'b0;
+    end else begin
+      dm_clock_ran <= dm_enable;
+    end
+  end
+
+  assign nm_access = nm_req & {3{dm_clock_ran | scan_enable}};
 
   rx_demapper u_demapper (
     .clk               (dm_clk),
@@ -479,6 +501,7 @@ module santee_rx #(
   rx_deinterleaver u_deinterleaver (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_enable),
     .soft_valid    (soft_valid),
     .soft_phase    (soft_phase),
     .soft_position (soft_position),
@@ -587,6 +610,7 @@ module santee_rx #(
   rx_config u_config (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_enable),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -613,6 +637,7 @@ module santee_rx #(
   rx_out_stream u_out_stream (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_enable),
     .rs_valid         (rs_out_valid),
     .rs_ready         (rs_out_ready),
     .rs_data          (rs_out_data),
@@ -769,6 +794,7 @@ module santee_rx #(
   ) u_mbist_sb (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_enable),
     .start           (start_sb),
     .inject          (inject_sb),
     .inject_coupling (inject_coupling_sb),
@@ -793,6 +819,7 @@ module santee_rx #(
   ) u_mbist_nm (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_enable),
     .start           (start_nm),
     .inject          (inject_nm),
     .inject_coupling (inject_coupling_nm),
@@ -817,6 +844,7 @@ module santee_rx #(
   ) u_mbist_di (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_enable),
     .start           (start_di),
     .inject          (inject_di),
     .inject_coupling (inject_coupling_di),
@@ -841,6 +869,7 @@ module santee_rx #(
   ) u_mbist_rs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_enable),
     .start           (start_rs),
     .inject          (inject_rs),
     .inject_coupling (inject_coupling_rs),
@@ -865,6 +894,7 @@ module santee_rx #(
   ) u_mbist_sv (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_enable),
     .start           (start_sv),
     .inject          (inject_sv),
     .inject_coupling (inject_coupling_sv),
@@ -888,247 +918,262 @@ module santee_rx #(
 
   // Symbol buffers, index 2 * phase + buffer
   rx_sram_256x32 u_sb_p0_a (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[0]),
-    .we         (sb_we[0]),
-    .addr       (sb_addr[0]),
-    .wdata      (sb_wdata[0]),
-    .rdata      (sb_rdata[0]),
-    .bist_sel   (sb_bist_sel[0]),
-    .bist_ready (sb_bist_ready[0]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[0]),
+    .we          (sb_we[0]),
+    .addr        (sb_addr[0]),
+    .wdata       (sb_wdata[0]),
+    .rdata       (sb_rdata[0]),
+    .bist_sel    (sb_bist_sel[0]),
+    .bist_ready  (sb_bist_ready[0]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   rx_sram_256x32 u_sb_p0_b (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[1]),
-    .we         (sb_we[1]),
-    .addr       (sb_addr[1]),
-    .wdata      (sb_wdata[1]),
-    .rdata      (sb_rdata[1]),
-    .bist_sel   (sb_bist_sel[1]),
-    .bist_ready (sb_bist_ready[1]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[1]),
+    .we          (sb_we[1]),
+    .addr        (sb_addr[1]),
+    .wdata       (sb_wdata[1]),
+    .rdata       (sb_rdata[1]),
+    .bist_sel    (sb_bist_sel[1]),
+    .bist_ready  (sb_bist_ready[1]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   rx_sram_256x32 u_sb_p1_a (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[2]),
-    .we         (sb_we[2]),
-    .addr       (sb_addr[2]),
-    .wdata      (sb_wdata[2]),
-    .rdata      (sb_rdata[2]),
-    .bist_sel   (sb_bist_sel[2]),
-    .bist_ready (sb_bist_ready[2]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[2]),
+    .we          (sb_we[2]),
+    .addr        (sb_addr[2]),
+    .wdata       (sb_wdata[2]),
+    .rdata       (sb_rdata[2]),
+    .bist_sel    (sb_bist_sel[2]),
+    .bist_ready  (sb_bist_ready[2]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   rx_sram_256x32 u_sb_p1_b (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[3]),
-    .we         (sb_we[3]),
-    .addr       (sb_addr[3]),
-    .wdata      (sb_wdata[3]),
-    .rdata      (sb_rdata[3]),
-    .bist_sel   (sb_bist_sel[3]),
-    .bist_ready (sb_bist_ready[3]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[3]),
+    .we          (sb_we[3]),
+    .addr        (sb_addr[3]),
+    .wdata       (sb_wdata[3]),
+    .rdata       (sb_rdata[3]),
+    .bist_sel    (sb_bist_sel[3]),
+    .bist_ready  (sb_bist_ready[3]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   rx_sram_256x32 u_sb_p2_a (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[4]),
-    .we         (sb_we[4]),
-    .addr       (sb_addr[4]),
-    .wdata      (sb_wdata[4]),
-    .rdata      (sb_rdata[4]),
-    .bist_sel   (sb_bist_sel[4]),
-    .bist_ready (sb_bist_ready[4]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[4]),
+    .we          (sb_we[4]),
+    .addr        (sb_addr[4]),
+    .wdata       (sb_wdata[4]),
+    .rdata       (sb_rdata[4]),
+    .bist_sel    (sb_bist_sel[4]),
+    .bist_ready  (sb_bist_ready[4]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   rx_sram_256x32 u_sb_p2_b (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sb_req[5]),
-    .we         (sb_we[5]),
-    .addr       (sb_addr[5]),
-    .wdata      (sb_wdata[5]),
-    .rdata      (sb_rdata[5]),
-    .bist_sel   (sb_bist_sel[5]),
-    .bist_ready (sb_bist_ready[5]),
-    .bist_req   (sb_bist_req),
-    .bist_we    (sb_bist_we),
-    .bist_addr  (sb_bist_addr),
-    .bist_wdata (sb_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sb_req[5]),
+    .we          (sb_we[5]),
+    .addr        (sb_addr[5]),
+    .wdata       (sb_wdata[5]),
+    .rdata       (sb_rdata[5]),
+    .bist_sel    (sb_bist_sel[5]),
+    .bist_ready  (sb_bist_ready[5]),
+    .bist_req    (sb_bist_req),
+    .bist_we     (sb_bist_we),
+    .bist_addr   (sb_bist_addr),
+    .bist_wdata  (sb_bist_wdata)
   );
 
   // Noise maps
   rx_sram_512x64 u_nm_p0 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (nm_req[0]),
-    .we         (nm_we),
-    .addr       (nm_addr),
-    .wdata      (nm_wdata),
-    .rdata      (nm_rdata[0]),
-    .bist_sel   (nm_bist_sel[0]),
-    .bist_ready (nm_bist_ready[0]),
-    .bist_req   (nm_bist_req),
-    .bist_we    (nm_bist_we),
-    .bist_addr  (nm_bist_addr),
-    .bist_wdata (nm_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (nm_access[0]),
+    .we          (nm_we),
+    .addr        (nm_addr),
+    .wdata       (nm_wdata),
+    .rdata       (nm_rdata[0]),
+    .bist_sel    (nm_bist_sel[0]),
+    .bist_ready  (nm_bist_ready[0]),
+    .bist_req    (nm_bist_req),
+    .bist_we     (nm_bist_we),
+    .bist_addr   (nm_bist_addr),
+    .bist_wdata  (nm_bist_wdata)
   );
 
   rx_sram_512x64 u_nm_p1 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (nm_req[1]),
-    .we         (nm_we),
-    .addr       (nm_addr),
-    .wdata      (nm_wdata),
-    .rdata      (nm_rdata[1]),
-    .bist_sel   (nm_bist_sel[1]),
-    .bist_ready (nm_bist_ready[1]),
-    .bist_req   (nm_bist_req),
-    .bist_we    (nm_bist_we),
-    .bist_addr  (nm_bist_addr),
-    .bist_wdata (nm_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (nm_access[1]),
+    .we          (nm_we),
+    .addr        (nm_addr),
+    .wdata       (nm_wdata),
+    .rdata       (nm_rdata[1]),
+    .bist_sel    (nm_bist_sel[1]),
+    .bist_ready  (nm_bist_ready[1]),
+    .bist_req    (nm_bist_req),
+    .bist_we     (nm_bist_we),
+    .bist_addr   (nm_bist_addr),
+    .bist_wdata  (nm_bist_wdata)
   );
 
   rx_sram_512x64 u_nm_p2 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (nm_req[2]),
-    .we         (nm_we),
-    .addr       (nm_addr),
-    .wdata      (nm_wdata),
-    .rdata      (nm_rdata[2]),
-    .bist_sel   (nm_bist_sel[2]),
-    .bist_ready (nm_bist_ready[2]),
-    .bist_req   (nm_bist_req),
-    .bist_we    (nm_bist_we),
-    .bist_addr  (nm_bist_addr),
-    .bist_wdata (nm_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (nm_access[2]),
+    .we          (nm_we),
+    .addr        (nm_addr),
+    .wdata       (nm_wdata),
+    .rdata       (nm_rdata[2]),
+    .bist_sel    (nm_bist_sel[2]),
+    .bist_ready  (nm_bist_ready[2]),
+    .bist_req    (nm_bist_req),
+    .bist_we     (nm_bist_we),
+    .bist_addr   (nm_bist_addr),
+    .bist_wdata  (nm_bist_wdata)
   );
 
   // Deinterleavers
   rx_sram_512x32 u_di_p0 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (di_req[0]),
-    .we         (di_we[0]),
-    .addr       (di_addr[0]),
-    .wdata      (di_wdata),
-    .rdata      (di_rdata[0]),
-    .bist_sel   (di_bist_sel[0]),
-    .bist_ready (di_bist_ready[0]),
-    .bist_req   (di_bist_req),
-    .bist_we    (di_bist_we),
-    .bist_addr  (di_bist_addr),
-    .bist_wdata (di_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (di_req[0]),
+    .we          (di_we[0]),
+    .addr        (di_addr[0]),
+    .wdata       (di_wdata),
+    .rdata       (di_rdata[0]),
+    .bist_sel    (di_bist_sel[0]),
+    .bist_ready  (di_bist_ready[0]),
+    .bist_req    (di_bist_req),
+    .bist_we     (di_bist_we),
+    .bist_addr   (di_bist_addr),
+    .bist_wdata  (di_bist_wdata)
   );
 
   rx_sram_512x32 u_di_p1 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (di_req[1]),
-    .we         (di_we[1]),
-    .addr       (di_addr[1]),
-    .wdata      (di_wdata),
-    .rdata      (di_rdata[1]),
-    .bist_sel   (di_bist_sel[1]),
-    .bist_ready (di_bist_ready[1]),
-    .bist_req   (di_bist_req),
-    .bist_we    (di_bist_we),
-    .bist_addr  (di_bist_addr),
-    .bist_wdata (di_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (di_req[1]),
+    .we          (di_we[1]),
+    .addr        (di_addr[1]),
+    .wdata       (di_wdata),
+    .rdata       (di_rdata[1]),
+    .bist_sel    (di_bist_sel[1]),
+    .bist_ready  (di_bist_ready[1]),
+    .bist_req    (di_bist_req),
+    .bist_we     (di_bist_we),
+    .bist_addr   (di_bist_addr),
+    .bist_wdata  (di_bist_wdata)
   );
 
   rx_sram_512x32 u_di_p2 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (di_req[2]),
-    .we         (di_we[2]),
-    .addr       (di_addr[2]),
-    .wdata      (di_wdata),
-    .rdata      (di_rdata[2]),
-    .bist_sel   (di_bist_sel[2]),
-    .bist_ready (di_bist_ready[2]),
-    .bist_req   (di_bist_req),
-    .bist_we    (di_bist_we),
-    .bist_addr  (di_bist_addr),
-    .bist_wdata (di_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (di_req[2]),
+    .we          (di_we[2]),
+    .addr        (di_addr[2]),
+    .wdata       (di_wdata),
+    .rdata       (di_rdata[2]),
+    .bist_sel    (di_bist_sel[2]),
+    .bist_ready  (di_bist_ready[2]),
+    .bist_req    (di_bist_req),
+    .bist_we     (di_bist_we),
+    .bist_addr   (di_bist_addr),
+    .bist_wdata  (di_bist_wdata)
   );
 
   // RS codeword buffers
   rx_sram_256x16 u_rs_0 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (rs_req[0]),
-    .we         (rs_we[0]),
-    .addr       (rs_addr[0]),
-    .wdata      (rs_wdata[0]),
-    .rdata      (rs_rdata[0]),
-    .bist_sel   (rs_bist_sel[0]),
-    .bist_ready (rs_bist_ready[0]),
-    .bist_req   (rs_bist_req),
-    .bist_we    (rs_bist_we),
-    .bist_addr  (rs_bist_addr),
-    .bist_wdata (rs_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (rs_req[0]),
+    .we          (rs_we[0]),
+    .addr        (rs_addr[0]),
+    .wdata       (rs_wdata[0]),
+    .rdata       (rs_rdata[0]),
+    .bist_sel    (rs_bist_sel[0]),
+    .bist_ready  (rs_bist_ready[0]),
+    .bist_req    (rs_bist_req),
+    .bist_we     (rs_bist_we),
+    .bist_addr   (rs_bist_addr),
+    .bist_wdata  (rs_bist_wdata)
   );
 
   rx_sram_256x16 u_rs_1 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (rs_req[1]),
-    .we         (rs_we[1]),
-    .addr       (rs_addr[1]),
-    .wdata      (rs_wdata[1]),
-    .rdata      (rs_rdata[1]),
-    .bist_sel   (rs_bist_sel[1]),
-    .bist_ready (rs_bist_ready[1]),
-    .bist_req   (rs_bist_req),
-    .bist_we    (rs_bist_we),
-    .bist_addr  (rs_bist_addr),
-    .bist_wdata (rs_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (rs_req[1]),
+    .we          (rs_we[1]),
+    .addr        (rs_addr[1]),
+    .wdata       (rs_wdata[1]),
+    .rdata       (rs_rdata[1]),
+    .bist_sel    (rs_bist_sel[1]),
+    .bist_ready  (rs_bist_ready[1]),
+    .bist_req    (rs_bist_req),
+    .bist_we     (rs_bist_we),
+    .bist_addr   (rs_bist_addr),
+    .bist_wdata  (rs_bist_wdata)
   );
 
   // Survivor decisions
   rx_sram_64x64 u_sv (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (sv_req),
-    .we         (sv_we),
-    .addr       (sv_addr),
-    .wdata      (sv_wdata),
-    .rdata      (sv_rdata),
-    .bist_sel   (sv_bist_sel[0]),
-    .bist_ready (sv_bist_ready[0]),
-    .bist_req   (sv_bist_req),
-    .bist_we    (sv_bist_we),
-    .bist_addr  (sv_bist_addr),
-    .bist_wdata (sv_bist_wdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .req         (sv_req),
+    .we          (sv_we),
+    .addr        (sv_addr),
+    .wdata       (sv_wdata),
+    .rdata       (sv_rdata),
+    .bist_sel    (sv_bist_sel[0]),
+    .bist_ready  (sv_bist_ready[0]),
+    .bist_req    (sv_bist_req),
+    .bist_we     (sv_bist_we),
+    .bist_addr   (sv_bist_addr),
+    .bist_wdata  (sv_bist_wdata)
   );
 
 endmodule
