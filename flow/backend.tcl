@@ -24,10 +24,10 @@ set tree_root_buffer  sg13g2_buf_16
 # tried).
 set sram_clock_pins   {A_CLK A_BIST_CLK}
 set sram_clock_lead   0.7
-set sram_root_buffer  sg13g2_buf_16
-set sram_group_buffer sg13g2_buf_16
+set sram_root_buffer  sg13g2_buf_8
 
-# Branch groups by place, so that no group wire crosses the die
+# Branch groups by place, so that no group wire crosses the die, each with
+# the weakest buffer that keeps its macros near the lead
 set sram_clock_groups {
     northwest {u_sb_p0_a u_sb_p0_b u_sb_p1_a}
     southwest {u_sb_p1_b u_sb_p2_a u_sb_p2_b}
@@ -35,6 +35,14 @@ set sram_clock_groups {
     northeast {u_rs_0}
     southeast {u_rs_1}
     east      {u_di_p0 u_di_p1 u_di_p2}
+}
+set sram_group_buffers {
+    northwest sg13g2_buf_8
+    southwest sg13g2_buf_8
+    middle    sg13g2_buf_8
+    northeast sg13g2_buf_2
+    southeast sg13g2_buf_2
+    east      sg13g2_buf_4
 }
 
 # ------------------------------------------------------------------

@@ -93,7 +93,7 @@ dict for {group iterms} $sram_iterms {
 set sram_root [add_buffer $sram_root_buffer sram_clock_root $root_net {*}[centre [dict values $group_places]]]
 
 dict for {group iterms} $sram_iterms {
-    set group_net [add_buffer $sram_group_buffer sram_clock_$group $sram_root {*}[dict get $group_places $group]]
+    set group_net [add_buffer [dict get $sram_group_buffers $group] sram_clock_$group $sram_root {*}[dict get $group_places $group]]
     set macros {}
     foreach iterm $iterms {
         dict lappend macros [$iterm getInst] $iterm

@@ -56,6 +56,9 @@ proc path_class {start end start_clock end_clock} {
     if {[string match *RESET_B $end_name]} {
         return "reset recovery"
     }
+    if {[string match *slgcp* $end_cell]} {
+        return "clock gating"
+    }
     if {[string match */SCD $end_name]} {
         return "scan stitch"
     }
@@ -97,4 +100,24 @@ foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
     set end_clock   [get_property [get_property $path_end endpoint_clock] name]
     puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] \
         [path_class $start $end $start_clock $end_clock] [get_full_name $start] [get_full_name $end]]
+}
+
+# Clock-gate enables apart, since the gate's clock pin is ahead of its
+# registers and no other endpoint class shows them
+set gate_pins [get_pins -hierarchical */GATE]
+if {[llength $gate_pins] == 0} {
+    puts "worst_paths: FAIL: no clock-gate enable pin"
+    exit 1
+}
+set gate_ends [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $gate_ends] == 0} {
+    puts "worst_paths: FAIL: no timed path to a clock-gate enable"
+    exit 1
+}
+puts [format "worst %s clock-gating checks, %s mode, %s corner, %d gate enables" $check $mode $corner [llength $gate_pins]]
+set number 0
+foreach path_end $gate_ends {
+    incr number
+    puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] "clock gating" \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
