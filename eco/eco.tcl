@@ -322,9 +322,12 @@ dict for {cluster points} $centres {
     dict set centres $cluster [list $x $y]
 }
 
-proc nearest_cluster {point} {
+proc nearest_cluster {point {taken {}}} {
     set best {}
     dict for {cluster centre} $::centres {
+        if {$cluster in $taken} {
+            continue
+        }
         set reach [distance $point $centre]
         if {$best eq "" || $reach < [lindex $best 1]} {
             set best [list $cluster $reach]
@@ -334,7 +337,8 @@ proc nearest_cluster {point} {
 }
 
 # The register takes the cluster nearest the write enable and the read
-# decode, each zero-crossing XOR the cluster nearest its front end's flop
+# decode, each zero-crossing XOR the nearest cluster to its front end's
+# flop whose XOR is still free
 set config_point [list \
     [expr {([lindex [centre [driver [net $control_write]]] 0] + [lindex [centre [driver [net $control_read]]] 0]) / 2}] \
     [expr {([lindex [centre [driver [net $control_write]]] 1] + [lindex [centre [driver [net $control_read]]] 1]) / 2}]]
@@ -343,7 +347,7 @@ puts [format "eco: register bit in cluster %s, %.0f um from the CONTROL logic" $
 
 set phase_clusters {}
 foreach phase {0 1 2} {
-    lassign [nearest_cluster [centre [inst [format $zc_flop $phase]]]] cluster reach
+    lassign [nearest_cluster [centre [inst [format $zc_flop $phase]]] [dict values $phase_clusters]] cluster reach
     lappend phase_clusters $phase $cluster
     puts [format "eco: phase %d XOR in cluster %s, %.0f um from its flop" $phase $cluster $reach]
 }
