@@ -24,7 +24,7 @@ set tree_root_buffer  sg13g2_buf_16
 # tried).
 set sram_clock_pins   {A_CLK A_BIST_CLK}
 set sram_clock_lead   0.7
-set sram_root_buffer  sg13g2_buf_8
+set sram_root_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 # Branch groups by place, so that no group wire crosses the die, each with
 # the weakest buffer that keeps its macros near the lead

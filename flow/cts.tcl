@@ -90,7 +90,7 @@ set group_places {}
 dict for {group iterms} $sram_iterms {
     dict set group_places $group [centre [lmap iterm $iterms {iterm_place $iterm}]]
 }
-set sram_root [add_buffer $sram_root_buffer sram_clock_root $root_net {*}[centre [dict values $group_places]]]
+set sram_root [add_buffer [lindex $sram_root_buffers 0] sram_clock_root $root_net {*}[centre [dict values $group_places]]]
 
 dict for {group iterms} $sram_iterms {
     set group_net [add_buffer [dict get $sram_group_buffers $group] sram_clock_$group $sram_root {*}[dict get $group_places $group]]
@@ -133,11 +133,31 @@ proc sram_advance {scene} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts [format "cts: %s registers at %.3f ns, SRAM clock pins at %.3f to %.3f ns, mean advance %.3f ns" $scene \
         $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$registers - $mean}]]
+    return [expr {$registers - $mean}]
 }
 
 tree_constraints
 layout_estimates
 estimate_parasitics -placement
+
+# The register tree's depth follows the placement and the gates, so the
+# branch's root takes the size whose mean advance at the slow corner comes
+# nearest the lead
+set root_inst [[block] findInst sram_clock_root]
+set best_root {}
+foreach master $sram_root_buffers {
+    $root_inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set advance [sram_advance slow]
+    set miss [expr {abs($advance - $sram_clock_lead)}]
+    if {$best_root eq "" || $miss < [lindex $best_root 1]} {
+        set best_root [list $master $miss]
+    }
+}
+$root_inst swapMaster [[ord::get_db] findMaster [lindex $best_root 0]]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: SRAM branch root [lindex $best_root 0]"
 sram_advance slow
 sram_advance fast
 

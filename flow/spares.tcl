@@ -27,8 +27,25 @@ proc nearest {x y points} {
     return [list $best $found]
 }
 
+proc under_macro {x y} {
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x >= [microns [$box xMin]] - $::macro_halo && $x <= [microns [$box xMax]] + $::macro_halo
+            && $y >= [microns [$box yMin]] - $::macro_halo && $y <= [microns [$box yMax]] + $::macro_halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Anchors on a grid of spare_pitch, each moved onto the nearest placed cell
 # so that it lies in rows, then more anchors for any cell still out of reach.
+# A grid point with no placed cell in reach keeps its anchor where it is
+# unless a macro covers it, because the clock tree can later put buffers in
+# rows that placement left empty.
 proc spare_anchors {cells} {
     set core [[block] getCoreArea]
     set reach [expr {$::spare_reach - $::spare_margin}]
@@ -38,6 +55,8 @@ proc spare_anchors {cells} {
             lassign [nearest $x $y $cells] distance cell
             if {$cell ne "" && $distance < $reach} {
                 lappend anchors [lrange $cell 0 1]
+            } elseif {![under_macro $x $y]} {
+                lappend anchors [list $x $y]
             }
         }
     }
