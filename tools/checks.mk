@@ -17,3 +17,10 @@ NETLIST_SIMULATION = poppy sim -D FUNCTIONAL -nospecify --timescale 1ns/1ps --se
 # Registers of an RTL design, one line a vector, array element or bit with
 # its bit count: work folder, top, RTL files
 REGISTER_LIST      = tools/registers.sh
+
+# Two-state compiled run of a layout netlist for the idle power, whose
+# bench counts the toggles of every net itself: $(1) file list, $(2) top
+# module, $(3) build folder, which then holds the program bench
+ACTIVITY_SIMULATION = poppy verilate --binary --timing -DFUNCTIONAL --timescale 1ns/1ps \
+                      -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                      -f $(1) --top-module $(2) -Mdir $(3) -o bench
