@@ -324,3 +324,55 @@ worst-paths:
 	grep -h -A 12 "^worst " $(CHECKS_DIR)/paths_func_setup.log $(CHECKS_DIR)/paths_bist_setup.log \
 	    $(CHECKS_DIR)/paths_func_hold.log > $(WORST_PATHS)
 	@cat $(WORST_PATHS)
+
+# ------------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------------
+
+.PHONY: idle-power idle-power-bad idle-power-workload power-classes-bad
+
+# Sign-off run folder whose final netlist, layout and parasitics are
+# measured; the idle activity comes from a gate-level run of
+# scripts/idle/idle_tb.sv on its netlist
+IDLE_RUN      ?= $(SIGNOFF_DIR)
+IDLE_DIR       = build/power/idle
+WORKLOAD_DIR   = build/power/workload
+
+idle-power:
+	SIMULATE='$(call ACTIVITY_SIMULATION,$(abspath $(IDLE_DIR))/files.f,idle_tb,$(abspath $(IDLE_DIR))/build)' \
+	    scripts/idle_power.sh $(IDLE_RUN) $(IDLE_DIR)
+
+# The same power step with the run's own workload activity, whose total
+# can be held against the run's instance table
+idle-power-workload:
+	scripts/idle_power.sh $(IDLE_RUN) $(WORKLOAD_DIR) $(IDLE_RUN)/activity/activity.tcl
+	python3 scripts/power_classes.py $(IDLE_RUN)/power/instances.tsv > $(WORKLOAD_DIR)/run_classes.txt
+	@echo "own table:     $$(grep -m1 '^total' $(WORKLOAD_DIR)/classes.txt)"
+	@echo "run's table:   $$(grep -m1 '^total' $(WORKLOAD_DIR)/run_classes.txt)"
+
+# The power step must refuse a workload activity from which every pin
+# of one clock gate is missing
+IDLE_BAD_DIR = build/power/idle_bad
+
+idle-power-bad:
+	@mkdir -p $(IDLE_BAD_DIR)
+	grep -v 'activity(u_fft_gate\.u_cell\.' $(IDLE_RUN)/activity/activity.tcl > $(IDLE_BAD_DIR)/activity.tcl
+	! cmp -s $(IDLE_RUN)/activity/activity.tcl $(IDLE_BAD_DIR)/activity.tcl
+	scripts/idle_power.sh $(IDLE_RUN) $(IDLE_BAD_DIR) $(IDLE_BAD_DIR)/activity.tcl \
+	    > $(IDLE_BAD_DIR)/verdict.txt; test $$? -eq 1
+	@tail -3 $(IDLE_BAD_DIR)/verdict.txt
+	grep -q "FAIL: 4 connected pins have no activity" $(IDLE_BAD_DIR)/power.log
+
+# The class table must refuse a copy of the run's instance table in which
+# one register's total no longer matches its parts
+CLASSES_BAD_DIR = build/power/classes_bad
+
+power-classes-bad:
+	@mkdir -p $(CLASSES_BAD_DIR)
+	awk -F '\t' 'BEGIN { OFS = FS } !done && $$2 ~ /dfrbp/ { $$6 = 2 * $$6; done = 1 } { print }' \
+	    $(IDLE_RUN)/power/instances.tsv > $(CLASSES_BAD_DIR)/instances.tsv
+	! cmp -s $(IDLE_RUN)/power/instances.tsv $(CLASSES_BAD_DIR)/instances.tsv
+	python3 scripts/power_classes.py $(CLASSES_BAD_DIR)/instances.tsv > $(CLASSES_BAD_DIR)/verdict.txt 2>&1; \
+	    test $$? -eq 1
+	@cat $(CLASSES_BAD_DIR)/verdict.txt
+	grep -q "FAIL: .* has a total of" $(CLASSES_BAD_DIR)/verdict.txt
