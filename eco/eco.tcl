@@ -125,8 +125,9 @@ if {[llength $enables] != 1} {
 set control_write [lindex $enables 0]
 
 # Synthesis may keep the enable active low and pair its inverted copy with
-# the write data, so the net that an AND pair of the next-state gate joins
-# with the data bit is the active-high write enable
+# the write data. The next-state gate pairs one enable with the register's
+# own output, directly or inverted: that is the hold enable, and the write
+# enable is its inverted copy, where synthesis made one.
 proc through_buffers {net} {
     for {set step 0} {$step < 6} {incr step} {
         set source [driver $net]
@@ -138,17 +139,33 @@ proc through_buffers {net} {
     return [$net getName]
 }
 
-set next      [driver [[[register "u_config.cfg_phase_enable\[0\]"] findITerm D] getNet]]
-set data_net  [[[register "u_config.port_data\[0\]"] findITerm Q] getNet]
-set pair_of   {A1 A2 A2 A1 B1 B2 B2 B1}
-foreach iterm [signal_inputs $next] {
-    set pin [[$iterm getMTerm] getName]
-    if {[dict exists $pair_of $pin] && [through_buffers [$iterm getNet]] eq [$data_net getName]} {
-        set partner [[[$next findITerm [dict get $pair_of $pin]] getNet] getName]
-        if {$partner in $shared} {
-            set control_write $partner
+proc inverse_of {name other} {
+    set source [driver [net $name]]
+    return [expr {$source ne "NULL" && [string match sg13g2_inv_* [[$source getMaster] getName]]
+                  && [through_buffers [[$source findITerm A] getNet]] eq $other}]
+}
+
+set next     [driver [[[register "u_config.cfg_phase_enable\[0\]"] findITerm D] getNet]]
+set own_net  [[[[register "u_config.cfg_phase_enable\[0\]"] findITerm Q] getNet] getName]
+set hold     ""
+foreach {first second} {A1 A2 A2 A1 B1 B2 B2 B1} {
+    if {[$next findITerm $first] eq "NULL" || [$next findITerm $second] eq "NULL"} {
+        continue
+    }
+    set mine [through_buffers [[$next findITerm $first] getNet]]
+    if {$mine eq $own_net || [inverse_of $mine $own_net]} {
+        set hold [through_buffers [[$next findITerm $second] getNet]]
+    }
+}
+if {$hold eq $control_write} {
+    foreach name $shared {
+        if {$name ne $hold && ([inverse_of $name $hold] || [inverse_of $hold $name])} {
+            set control_write $name
         }
     }
+}
+if {$control_write eq $hold} {
+    stage_failed "CONTROL's write enable $control_write holds cfg_phase_enable\[0\], and no inverted copy was found"
 }
 
 # Combinational cells within depth steps after a net, and before a net,
