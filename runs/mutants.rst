@@ -335,3 +335,58 @@ mutants.csv of both runs); none of them lies in the lines that release 1.2 chang
 survivors 20, 21, 22 and 27 and 93 and 110 as analysed above. Two rows name another catching run: mutants 6
 (deinterleaver write phase) and 9 (RS buffer phase) were caught by the resets run in place of the modulations run.
 The ECO's run signoff-eco-1.2 gave the same result.
+
+Release 1.3 draw
+================
+
+The whole sign-off run signoff-1.3 (runs/rebuild_1_3.rst) drew again, because release 1.3 rewrote the lines of the
+units that gained bank gates. Compared by change text with the draw of release-frozen-1.2, 38 of its 54 rows are the
+same mutants as in 1.2, and each of those has the same verdict (caught, set aside or survived). Sixteen rows are new:
+three in the FFT, front end and configuration counters, eleven in the SRAM wrappers and clock gates, one at the top
+and one in a BIST controller. Fourteen rows of 1.2 are no longer drawn, among them the survivors 20 (header-error
+counter), 22 (noise-map mode switch), 93 (survivor RAM read issue) and 110 (Viterbi step 0).
+
+The check caught 25 of 30 over all modules, against a bar of 26, and 17 of 20 in control logic. Three rows were
+replaced: 0 and 17 proved equivalent, 8 set aside as in 1.2. The survivors are listed below. 22 and 27 are 1.2's
+survivors 21 and 27 with the same argument (section above). The bench is locked as released in 1.2 for this
+release, so no test was added for the new ones, and ``santee_rx:mutants:all`` stands in signoff/pending.
+
+.. list-table:: New survivors of the 1.3 draw
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Change
+     - Why no bench run catches it
+   * - 9
+     - rx_fft.sv: ``running && !current_urgent`` becomes ``running && current_urgent`` in the yield request
+     - The request also needs an urgent job waiting while the FFT runs and no transform is suspended. No bench run's
+       output changed on the mutant. Whether any run makes an urgent job meet a running transform was not analysed
+       in this release; the FFT's drain gate, which opens while a yielded transform drains, was open on 0.0008% of
+       the workload's cycles.
+   * - 14
+     - rx_sram_512x64.sv: u_nm_p2's read-register gate enable stuck at 1
+     - The read register then loads the macro's output on every cycle. The macro drives that output only from reads,
+       so it holds the last read word, and the register takes the same value again. Only the register's power
+       changes. The sign-off's proof cuts the macro out, so the macro's output is free there and the mutant is not
+       proved equivalent.
+   * - 16
+     - rx_config_counter.sv: bit 11 of phase 1's UNCORRECTABLE counter stuck at 0
+     - The bit is first set by the 2,048th uncorrectable codeword of one phase, which no bench run reaches.
+   * - 97 (control)
+     - rx_sram_64x64.sv: read_pending stuck at 1 in the survivor RAM's read-gate enable
+     - As mutant 14: the read register reloads the word that the macro holds.
+   * - 104 (control)
+     - rx_sram_512x32.sv: u_di_p1's BIST read stuck at 1
+     - read_pending is then high on every cycle, so the read register loads the macro's output on every cycle, and
+       the macro's BIST read enable is high with its BIST writes. The BIST comparator uses rdata only two cycles after
+       a read request, and no bench run's output changed. The macro's behaviour with both BIST enables high was not
+       analysed.
+   * - 105 (control)
+     - rx_front_end.sv: the profile-update condition of ``peak <= 0`` stuck at 1 in phase 0
+     - peak is then also cleared on OUTPUT steps whose sample does not exceed it, so the peak that a slot's profile
+       learns can differ. No bench run's output changed on the mutant. Why the learned profile gives the same
+       blanking in the impulse cases was not analysed in this release.
+
+Mutants 14 and 97 are power-only changes of the kind the sign-off replaces where its proof can decide them, but
+the proof cuts the macros out.

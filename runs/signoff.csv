@@ -1,19 +1,19 @@
 name,figure,value
 santee_rx,bench_latency_cycles,19340
 santee_rx,bench_overrun_symbols,0
-santee_rx,cell_area_um2,759306
+santee_rx,cell_area_um2,749705
 santee_rx,core_area_um2,3.4576e+06
 santee_rx,die_area_um2,3.82803e+06
-santee_rx,excepted_endpoints,8996
+santee_rx,excepted_endpoints,9114
 santee_rx,exceptions,14
-santee_rx,hold_slack_ns,0.055108
+santee_rx,hold_slack_ns,0.078103
 santee_rx,max_delays_ns,58.333
 santee_rx,period_ns,8.333
-santee_rx,power_mw,24.109
-santee_rx,setup_slack_ns,0.768797
-santee_rx,synth_cells,35027
-santee_rx,timed_endpoints,51127
-santee_rx,wire_length_um,3.08097e+06
+santee_rx,power_mw,9.45965
+santee_rx,setup_slack_ns,1.02874
+santee_rx,synth_cells,33392
+santee_rx,timed_endpoints,51328
+santee_rx,wire_length_um,3.19551e+06
 santee_rx-eco,bench_latency_cycles,19340
 santee_rx-eco,bench_overrun_symbols,0
 santee_rx-eco,cell_area_um2,759306
