@@ -19,7 +19,8 @@ requirements and the specification before the RTL was changed. R43 to R51 come f
 of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
 specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. R53 to R63 come from the review of the change plan
 of release 1.3 (power recovery with the function unchanged, runs/power_recovery.rst), made against the requirements,
-the specification and the plan. Their status
+the specification and the plan. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
+sign-off run signoff-1.3 with the own checks on its layout (runs/rebuild_1_3.rst). Their status
 refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
 passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
 (``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says

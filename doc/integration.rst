@@ -15,9 +15,8 @@ decap, spare-cell clusters and metal fill on every layer. Signals use Metal1 to 
 TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are specified in doc/interface.rst and
 the function and budgets in doc/specification.rst.
 
-The measured figures in this document come from the whole sign-off run signoff-1.2 (runs/rebuild_1_2.rst) of the
-release 1.2 layout that commit 96851ea builds, which ended in SIGNOFF PASS, as did the ECO's run signoff-eco-1.2.
-The release runs of 1.2 are recorded in runs/release_1_2.rst.
+The measured figures in this document come from the whole sign-off run signoff-1.3 (runs/rebuild_1_3.rst) of the
+release 1.3 layout that commit ad668ef builds, and from the ECO's run signoff-eco-1.3 on the same layout.
 The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
@@ -169,8 +168,8 @@ across the macros' Metal4 supply pins) and the Metal1 rails.
 The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload, which is
 1.6% (19.2 mV at 1.20 V) at the workload's own power (specification, section 9.6). santee_rx is one flat level, so
 this whole 1.6% is the block's share, measured with its taps at the nominal supply. The drop of the chip grid up to
-the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.2 are listed
-below, at a workload power of 24.1 mW at the typical corner.
+the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.3 are listed
+below, at a workload power of 9.46 mW at the typical corner.
 
 .. list-table:: Static IR drop of the block
    :header-rows: 1
@@ -178,18 +177,19 @@ below, at a workload power of 24.1 mW at the typical corner.
 
    * - Rail
      - Limit at the workload's power
-     - Worst drop, run signoff-1.2
+     - Worst drop, run signoff-1.3
    * - VDD
      - 1.6%, 19.2 mV
-     - 0.20%, 2.39 mV
+     - 0.12%, 1.49 mV
    * - VSS
      - 1.6%, 19.2 mV
-     - 0.23%, 2.75 mV
+     - 0.13%, 1.61 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
-bist-power``, specification section 9.7): with all five controllers running together the block draws 67.7 mW
-and drops 0.49% on VDD and 0.52% on VSS (run bist-1.2 in runs/release_1_2.rst; 66.8 mW in release 1.1 and 68.7 mW
-in release 1.0, runs/bist_power.rst). The chip grid must be sized for bist mode too.
+bist-power``, specification section 9.7): with all five controllers running together the block draws 37.5 mW
+by the power engine and drops 0.34% on each rail (run bist-1.3 in runs/rebuild_1_3.rst). The macros make the same
+accesses as in release 1.2, whose run gave 67.7 mW, and the engine counts them low in 1.3 (specification 9.7), so
+the chip grid should be sized for about 58 mW in bist mode.
 
 5 TopMetal2
 ===========
@@ -229,8 +229,14 @@ The two clocks are asynchronous to each other. Their periods by mode are listed 
 
 The port budgets (AFE 3.3 ns, streams 4.2 ns, TAP 20 ns) are counted from the mean clock arrival at the block's port
 registers, so the chip must time the ports with the delivered timing models and constraints, not with ideal
-clocks. The macro clock pins are fed 0.74 ns ahead of the register leaves on the mean inside the block (make
+clocks. The macro clock pins are fed 0.71 ns ahead of the register leaves on the mean inside the block (make
 clock-report).
+
+Inside the block, 74 clock gates with a test enable stop registers while they hold: unit gates for each front end
+and common unit, and bank gates for groups of registers that share a load condition (specification 6.1). The register
+leaves, gated ones included, see an insertion delay of 1.94 to 2.33 ns at the slow corner. The block draws 9.46 mW
+at the peak workload and about 8.5 mW idle with every phase tracking its crossings (runs/power_recovery.rst), which
+the chip's power budget can use in place of release 1.2's 24.1 mW.
 
 6.2 Resets
 ----------
@@ -411,8 +417,9 @@ The settings for ATPG are listed below.
      - the shift mode's period of 50 ns
 
 Each ``scan_out[i]`` is the last flop of chain i gated by ``scan_en``, so it reads 0 during capture. The SRAM
-macros are not bypassed in scan, and their read registers capture unknown data in capture cycles unless the ATPG
-models the macros.
+macros are not bypassed in scan, and their read registers capture unknown data in every capture cycle unless the ATPG
+models the macros, because ``test_mode`` holds their gates open. No pattern sets or observes a clock gate's enable,
+since the test enable overrides it (weakness W14).
 
 9 ZC_INVERT ECO
 ===============
@@ -501,3 +508,8 @@ doc/design_review.rst, section 2, which holds the whole list.
      - Nothing on the grid. Release 1.1's advice to write NOISE_INIT 16 for DQPSK below CLIP_LEVEL 560 is
        withdrawn: the reset value 64 decodes the first frame after a fill at every level of section 9.9 (weakness
        W11, closed in release 1.2).
+   * - W14
+     - Every clock gate's test enable overrides its enable in scan, so no scan pattern sets or observes a gate's
+       enable.
+     - The test program cannot screen a stuck gate enable by scan. A functional test at speed exercises the gated
+       banks, and memory BIST the gates of the read registers and the BIST controllers.

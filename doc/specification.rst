@@ -1040,12 +1040,17 @@ must meet the latency and throughput figures of this section. The counts so far 
      - not synthesized
      - 35,027
      - synthesis script of tools/ (runs/w11_levels.rst)
+   * - santee_rx, release 1.3
+     - not synthesized
+     - 33,392
+     - synthesis script of tools/, sign-off run signoff-1.3 (runs/rebuild_1_3.rst)
 
 The block synthesized to 39,428 cells at ACS_UNITS = 16, 27% above the plan, so the default is 8, the value nearer
 to 31,000. Halving the units saves about 1,260 cells of the Viterbi decoder and doubles its block time (section
 3.7), which the latency budget still covers (section 9.5). Release 1.1 recovers area in the demapper, the Viterbi
 and RS decoders, the front ends and the FFT with every unit's schedule kept, 9.5% of the cells, and stays at 8
-units; 16 units were not synthesized again.
+units; 16 units were not synthesized again. Release 1.3 puts 64 bank clock gates in place of hold multiplexers
+(section 6.1), 4.7% fewer cells than 1.2.
 
 The planned size is therefore 35,000 cells at ACS_UNITS = 8, the lowest accepted value, with every unit and macro
 at its specified size. It lies above the estimate of about 31,000 for the reasons below, taken unit by unit from
@@ -1322,33 +1327,48 @@ power, and the static IR-drop check of the workload does not cover it.
 BIST mode therefore has a power and IR-drop check of its own (signoff/santee_rx_bist.toml, ``make bist-power``). It
 takes the activity of the testbench run bistpower on the final netlist in bist mode, over the 9 us in which all
 five controllers run March C- together at 120 MHz, until the survivor memory's controller is done. The measured
-figures of release 1.2 are listed below (run bist-1.2 of runs/release_1_2.rst), with those of the peak workload from
-the whole sign-off run signoff-1.2 (runs/rebuild_1_2.rst). Release 1.1 measured 66.8 mW in BIST mode and 23.2 mW at
-the peak workload, release 1.0 68.7 mW and 25.6 mW.
+figures of release 1.3 are listed below (run bist-1.3 of runs/rebuild_1_3.rst), with those of the peak workload from
+the whole sign-off run signoff-1.3 and those of release 1.2 (run bist-1.2 of runs/release_1_2.rst and run
+release-frozen-1.2). Release 1.1 measured 66.8 mW in BIST mode and 23.2 mW at the peak workload, release 1.0
+68.7 mW and 25.6 mW.
 
 .. list-table:: BIST-mode power and static IR drop, typical corner
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - BIST, five controllers
-     - Peak workload
+     - BIST, 1.3
+     - Workload, 1.3
+     - BIST, 1.2
+     - Workload, 1.2
    * - Total power
+     - 37.5 mW
+     - 9.46 mW
      - 67.7 mW
      - 24.1 mW
    * - Macro power
+     - 26.5 mW
+     - 0.19 mW
      - 46.9 mW
      - 3.3 mW
    * - Static drop, VDD
+     - 4.09 mV (0.34%)
+     - 1.49 mV (0.12%)
      - 5.92 mV (0.49%)
      - 2.39 mV (0.20%)
    * - Static drop, VSS
+     - 4.04 mV (0.34%)
+     - 1.61 mV (0.13%)
      - 6.23 mV (0.52%)
      - 2.75 mV (0.23%)
 
 Both rails stay under the 1.6% share of section 9.6 in BIST mode, so the grid needs no change and the controllers
-need no staggering. The measured macro power is higher than the 27.0 mW estimate above, and the difference was not
-broken down.
+need no staggering. The macros of 1.3 make the same accesses on the same cycles as in 1.2, and only their idle
+cycles became cheaper. The power engine takes the probability of a macro's enable state as the product of its pins'
+high times, which with enables that are high only together falls far below the share of cycles with an access, so
+the macro figures of 1.3 are low. With 1.2's macro power in their place, 1.3 draws about 58 mW in BIST mode and
+would drop about 0.52% on each rail, also under the share. The measured macro power of 1.2 is higher than the
+27.0 mW estimate above, and the difference was not broken down.
 
 9.8 Erasure threshold
 ---------------------

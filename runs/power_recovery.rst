@@ -267,7 +267,55 @@ open cycles on which they load.
 3 Idle power
 ============
 
-IDLE SECTION
+The sign-off measures the peak workload only, while a meter's receiver spends most of its time idle. ``make
+idle-power`` measures the idle state with the sign-off's power engine (OpenSTA in openroad) on a sign-off run's
+final netlist, layout and typical parasitics. Its own bench (``scripts/idle/idle_tb.sv``) holds the block idle:
+every phase enabled (CONTROL's reset value), each locked to 50 Hz zero-crossings, AFE samples of noise alone, no
+configuration or TAP traffic and m_axis_tready high. It checks that every phase has locked and none is in a frame,
+counts the toggles and high time of every net over one mains half cycle (1,200,000 cycles), and checks afterwards that
+no frame or header error was counted. The same engine on the sign-off's own workload activity gives 24.09 mW
+against its 24.11 mW (``make idle-power-workload``), so the two methods agree within 0.1%.
+
+.. list-table:: Idle power by class, release 1.2 (on release-frozen-1.2) and 1.3 (on signoff-1.3)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - 1.2 (mW)
+     - 1.3 (mW)
+   * - Registers
+     - 12.172
+     - 3.699
+   * - Clock-tree buffers and wires
+     - 7.309
+     - 3.835
+   * - Clock gates
+     - 0.031
+     - 0.159
+   * - Combinational logic
+     - 0.484
+     - 0.479
+   * - Other buffers
+     - 0.139
+     - 0.090
+   * - Macros
+     - 2.570
+     - 0.171
+   * - Fill, decap, taps, antenna and tie cells
+     - 0.084
+     - 0.085
+   * - Total
+     - 22.790
+     - 8.518
+
+Release 1.2 drew 94.5% of its peak power while idle. Only the Viterbi and RS units stop then: the front ends, the
+FFT and the demapper keep running the sync search, and configuration, frame control, the wrappers, the BIST
+controllers and the spares ran on the ungated clock. Release 1.3 draws 8.5 mW idle, 63% less. The noise maps drew
+0.26 mW idle in release 1.2: with the phases tracking, the searches that follow the fill clear the held request of
+W13, so W13 costs nothing in this state. It costs in a state without tracking phases, such as the bench's config
+run, where 1.2 wrote the three maps on 229,896 of 232,535 cycles (finding R52); no idle run of that state was made.
+The figures are estimates at the typical corner on the SRAMs' typical Liberty, from one noise seed and one half cycle
+at 50 Hz.
 
 4 Candidates
 ============
@@ -371,3 +419,70 @@ change (RTL simulation of the workload run). The W13 figures are the Liberty's w
 peak workload are the cycles between the reset fill and the first DATA job, at least 87,700 cycles or 3.4% of the
 run (about 1.0 mW), and at idle every cycle. The SRAM branch figure is the power of the six group buffers in the
 1.2 report (0.25 mW) less that of buffers of half the size. Section 3 measures the idle power.
+
+5 Result
+========
+
+The whole sign-off of release 1.3 (run signoff-1.3, runs/rebuild_1_3.rst) measures 9.46 mW at the peak workload,
+61% below release 1.2 and below both the target of 20.5 mW and the aim of 19.3 mW. The classes before and after are
+listed below, from the two runs' power/instances.tsv (``scripts/power_classes.py``).
+
+.. list-table:: Power by class at the peak workload, release 1.2 (release-frozen-1.2) and 1.3 (signoff-1.3)
+   :header-rows: 1
+   :widths: 34 14 14 14 14
+
+   * - Class
+     - 1.2 cells
+     - 1.2 (mW)
+     - 1.3 cells
+     - 1.3 (mW)
+   * - Registers
+     - 6,030
+     - 12.377
+     - 6,037
+     - 4.245
+   * - Clock-tree buffers and wires
+     - 1,019
+     - 7.546
+     - 1,115
+     - 4.036
+   * - Clock gates
+     - 10
+     - 0.032
+     - 74
+     - 0.161
+   * - Combinational logic
+     - 30,678
+     - 0.604
+     - 29,139
+     - 0.604
+   * - Other buffers
+     - 6,890
+     - 0.181
+     - 6,823
+     - 0.135
+   * - Macros
+     - 15
+     - 3.284
+     - 15
+     - 0.194
+   * - Fill, decap, taps, antenna and tie cells
+     - 132,571
+     - 0.084
+     - 133,009
+     - 0.085
+   * - Total
+     - 177,213
+     - 24.109
+     - 176,212
+     - 9.460
+
+The macro figure of 1.3 is low for a reason of the engine, not of the design. The Liberty charges a macro's clock
+edge by the state of its enables, and the power engine takes the probability of a state as the product of each
+pin's share of high time, as if the pins were independent. With the write and read enables now high only together
+with the macro enable, that product falls far below the share of cycles with an access. Counted cycle by cycle in
+the RTL simulation of the workload (section 4), the macros draw 2.35 mW in 1.3 against 3.56 mW in 1.2. With that
+count in place of the engine's 0.19 mW, release 1.3 draws about 11.6 mW, still below the aim.
+
+The spare flip-flops are now the largest single share of register power (1.20 mW, 232 flops on the ungated clock),
+followed by the FFT (0.73 mW), configuration (0.35 mW), the Viterbi decoder (0.33 mW) and frame control (0.31 mW).

@@ -487,6 +487,78 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - power-try1
+     - work tree on ca44985, W13, wrapper, BIST and control-unit gates only
+     - trial layout, sign-off power only, 11.88 mW
+     - +0.809 (flow)
+     - 0
+     - +0.064 (flow)
+     - n/a
+     - n/a
+     - n/a
+   * - timing-try3
+     - work tree on ca44985, every gate, before the scan mask of dm_clock_ran
+     - trial layout, sign-off slack, clocks, electrical, power and ir, 9.30 mW
+     - +0.643
+     - 0
+     - +0.095
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-1.3
+     - ad668ef
+     - release 1.3, whole sign-off with --record, SIGNOFF FAIL on mutants alone (25 of 30 against 26), 55 min, bench 98 s beside the ECO's run
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 33,392 synthesized cells, 749,705 um2
+   * - signoff-eco-1.3
+     - ad668ef
+     - ECO whole sign-off with --record, stopped: gatesim and equiv failed on the ECO's flop, which loaded on the hold enable
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - n/a
+     - n/a
+   * - bist-1.3
+     - ad668ef
+     - make bist-power, five controllers together, 37.5 mW by the engine, 0.34% drop on each rail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - idle-1.2
+     - 828ed59
+     - make idle-power on release-frozen-1.2, one half cycle at 50 Hz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22.79 mW idle
+   * - idle-1.3
+     - 828ed59
+     - make idle-power on signoff-1.3, one half cycle at 50 Hz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8.52 mW idle
+   * - side-by-side-1.3
+     - 264c447
+     - make side-by-side against v1.2, all eight bench runs, 747 registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no difference
 
 2 Records
 =========
@@ -519,3 +591,5 @@ The records below each describe a run that decided something.
    release_1_1
    rebuild_1_2
    release_1_2
+   power_recovery
+   rebuild_1_3
