@@ -16,7 +16,8 @@ TopMetal1. TopMetal2 belongs to the chip. The ports, registers and protocols are
 the function and budgets in doc/specification.rst.
 
 The measured figures in this document come from the whole sign-off run signoff-1.3 (runs/rebuild_1_3.rst) of the
-release 1.3 layout that commit ad668ef builds, and from the ECO's run signoff-eco-1.3 on the same layout.
+release 1.3 layout that commit ad668ef builds, and from the ECO's run signoff-eco-1.3b on the same layout (commit
+ea409b7).
 The tables of outline, pins, supply taps and scan
 chains are generated from the final DEF into doc/integration_tables.rst by ``make integration-tables`` and are made
 again whenever the layout is rebuilt.
@@ -469,8 +470,10 @@ The views of the ECO against the frozen ones are listed below.
    * - SDC
      - written from the same constraints
 
-The ECO's whole sign-off on the release 1.2 layout (run signoff-eco-1.2) ended in SIGNOFF PASS, with setup slack
-+0.769 ns, the frozen design's, and hold slack +0.055 ns (runs/rebuild_1_2.rst).
+The ECO's whole sign-off on the release 1.3 layout (run signoff-eco-1.3b) passed every check but mutants, which
+misses its bar on the same draw as the frozen design (runs/mutants.rst), with setup slack +1.030 ns and hold slack
++0.078 ns, the frozen comparison and equivalence passing and the base layers equal to the frozen GDS on all 12
+layers (runs/rebuild_1_3.rst).
 
 10 Known weaknesses
 ===================

@@ -390,3 +390,6 @@ release, so no test was added for the new ones, and ``santee_rx:mutants:all`` st
 
 Mutants 14 and 97 are power-only changes of the kind the sign-off replaces where its proof can decide them, but
 the proof cuts the macros out.
+
+The ECO's run signoff-eco-1.3b, on the same RTL with the ZC_INVERT patch, drew the same 30 and 20 mutants with the
+same verdicts: 25 of 30 and 17 of 20.

@@ -532,6 +532,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - signoff-eco-1.3b
+     - ea409b7
+     - ECO whole sign-off with --record, SIGNOFF FAIL on mutants alone (the same draw as signoff-1.3), 52 min, bench 68 s
+     - +1.030
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 33,301 synthesized cells, 749,705 um2
    * - idle-1.2
      - 828ed59
      - make idle-power on release-frozen-1.2, one half cycle at 50 Hz
@@ -559,6 +568,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - no difference
+   * - ci-1.3
+     - e35c261
+     - .ci/run (make ci) in a fresh clone with an empty build folder and HOME, passes in 11 min; mutants open on the pending row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========

@@ -16,16 +16,16 @@ santee_rx,timed_endpoints,51328
 santee_rx,wire_length_um,3.19551e+06
 santee_rx-eco,bench_latency_cycles,19340
 santee_rx-eco,bench_overrun_symbols,0
-santee_rx-eco,cell_area_um2,759306
+santee_rx-eco,cell_area_um2,749705
 santee_rx-eco,core_area_um2,3.4576e+06
 santee_rx-eco,die_area_um2,3.82803e+06
-santee_rx-eco,excepted_endpoints,8998
+santee_rx-eco,excepted_endpoints,9116
 santee_rx-eco,exceptions,14
-santee_rx-eco,hold_slack_ns,0.055107
+santee_rx-eco,hold_slack_ns,0.078132
 santee_rx-eco,max_delays_ns,58.333
 santee_rx-eco,period_ns,8.333
-santee_rx-eco,power_mw,24.1098
-santee_rx-eco,setup_slack_ns,0.768797
-santee_rx-eco,synth_cells,35041
-santee_rx-eco,timed_endpoints,51133
-santee_rx-eco,wire_length_um,3.08357e+06
+santee_rx-eco,power_mw,9.45978
+santee_rx-eco,setup_slack_ns,1.0296
+santee_rx-eco,synth_cells,33301
+santee_rx-eco,timed_endpoints,51334
+santee_rx-eco,wire_length_um,3.19877e+06

@@ -11,99 +11,104 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-Release 1.2 is **signed off**. It is the commit that adds `runs/release_1_2.rst`, tagged `v1.2` in this
-repository. Its flow, bench and sign-off inputs are those of commit 82b7822, from which the release runs were made
-in a fresh clone with an empty build folder (runs release-signoff-1.2, release-frozen-1.2 and release-eco-1.2).
+Release 1.3 recovers power with the function of release 1.2 unchanged. 64 bank clock gates with a test enable stop
+registers that hold (the SRAM wrappers' read registers, the BIST controllers, configuration, frame control,
+deinterleaver, output stream, front ends and FFT), each macro's write and read enables are driven only with its macro
+enable, and the noise-map request that release 1.2 repeated while the demapper stood still (weakness W13) is masked
+(specification 6 to 6.2, `runs/power_recovery.rst`). Every register of release 1.2 keeps its value on every clk
+and tck cycle of all eight bench runs (`make side-by-side`), so in every bench run a MAC sees exactly the outputs
+of 1.2. The block
+draws 9.46 mW at the peak workload in place of 24.1 mW, and about 8.5 mW idle in place of 22.8 mW.
 
-Release 1.2 fixes weakness W11. Through the first frame after a fill of the noise maps, the noise estimates stayed
-near NOISE_INIT, weak carriers gave soft values of mostly 0 and -1, and a DQPSK frame at 0.85 of CLIP_LEVEL 480
-decoded with 114 wrong bytes although every hard decision was right. The first noise update of each slot after a
-fill now takes the level of the symbol's own errors, averaged across its carriers, where that is lower than the
-normal step (specification 3.4, `runs/w11_levels.rst`). For a MAC this means:
+Release 1.3 is **not signed off**. Its whole sign-off (run signoff-1.3, `runs/rebuild_1_3.rst`) passes every check
+but mutants: the bench, locked as released in 1.2 for this release, catches 25 of 30 mutants against a bar of 26,
+because the new RTL draws new mutants that no bench run reaches (`runs/mutants.rst`). The miss stands in
+`signoff/pending`. The release runs of 1.3 (`make signoff` in a fresh clone of the release commit) and its tag `v1.3` are still to be made. Release 1.2 (tag `v1.2`) stays the last signed-off release.
 
-- the first frame after a reset, a BIST run or a NOISE_INIT write decodes at every carrier level of specification
-  9.9 with the reset NOISE_INIT of 64, for DQPSK from 0.33 of CLIP_LEVEL 480 up, the lowest level covered;
-- release 1.1's advice to write NOISE_INIT 16 for DQPSK below CLIP_LEVEL 560 is withdrawn, since a low NOISE_INIT
-  only gives poor symbols more weight after a fill;
-- frames whose grid lies outside the cyclic prefix lose a few more codewords than in 1.1 (weakness W12).
-
-The table gives each target of the specification against the release run `release-frozen-1.2`
-(`runs/release_1_2.rst`), with the project's own checks from `release-signoff-1.2` on the same layout.
+The table gives each target of the specification against run signoff-1.3 on commit ad668ef (the ECO's run
+signoff-eco-1.3b gives the same figures), with the project's own
+checks on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV; at least +0.40 ns kept | +0.769 ns slack | sign-off `slack` |
-| Scan shift, setup at the slow corner | 50 ns | +4.320 ns slack | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.055 ns slack (fast corner) | sign-off `slack` |
+| Core clock, setup at slow_1p08V_125C, func and bist | 8.333 ns, 0.25 ns uncertainty, 5% OCV; at least +0.40 ns kept | +1.029 ns slack | sign-off `slack` |
+| Clock-gate enables, setup and hold | as the core clock | +1.998 ns setup (slow), +0.332 ns hold (fast) | `make worst-paths` |
+| Scan shift, setup at the slow corner | 50 ns | +4.336 ns slack | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.078 ns slack (fast corner) | sign-off `slack` |
 | TCK | 50 ns, asynchronous to clk | met in every mode | sign-off `slack` |
-| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.045 ns | sign-off `sdc`, `clocks` |
+| Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.058 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
-| Static IR drop, each rail | 1.6% at the workload's power | 0.20% VDD, 0.23% VSS (24.1 mW) | sign-off `power`, `ir` |
-| Static IR drop in memory BIST | 1.6% at the same check | 0.49% VDD, 0.52% VSS (67.7 mW) | `make bist-power` |
-| Utilization, cells and macros over the core | 53% | 53.58%, 53.34% without tap and antenna cells | sign-off `placement`, `make utilization` |
+| Power at the peak workload | at most 20.5 mW for this release, 19.3 mW aimed | 9.46 mW (about 11.6 mW with the macros counted cycle by cycle) | sign-off `power`, `runs/power_recovery.rst` |
+| Idle power, all phases tracking | none | 8.52 mW (22.79 mW in 1.2) | `make idle-power` |
+| Static IR drop, each rail | 1.6% at the workload's power | 0.12% VDD, 0.13% VSS | sign-off `ir` |
+| Static IR drop in memory BIST | 1.6% at the same check | 0.34% VDD, 0.34% VSS (37.5 mW by the engine; about 58 mW with the macros of 1.2, specification 9.7) | `make bist-power` |
+| Utilization, cells and macros over the core | 53% +/- 1 | 53.30%, 53.06% without tap and antenna cells | sign-off `placement`, `make utilization` |
 | Outline | 2:1 rectangle, die at most 3,829,000 um2 | die 2,766.96 x 1,383.48 um (3,828,034 um2), core 2,706.24 x 1,277.64 um | sign-off `placement`, `goals` |
-| Size | planned 35,000 cells (specification 9.1), ceiling 62,000 | 35,027 synthesized cells (33,614 logic cells), 47,752 placed | sign-off `size`, `placement` |
+| Size | planned 35,000 cells (specification 9.1), ceiling 62,000 | 33,392 synthesized cells (32,160 logic cells), 46,325 placed | sign-off `size`, `placement` |
 | DRC with density, LVS, antennas | clean | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Spare clusters | within 150 um of every cell | 123.1 um at most, 113 clusters | `make spare-reach` |
-| SRAM clock ahead of the register leaves | 0.70 +/- 0.15 ns on the mean | 0.610 ns on the mean | `make clock-report` |
-| Scan chains | 8, every chain shifts | 8 chains of 705 or 706 flops | `make scan-shift` |
+| Spare clusters | within 150 um of every cell | 126.5 um at most, 116 clusters | `make spare-reach` |
+| SRAM clock ahead of the register leaves | 0.70 +/- 0.15 ns on the mean | 0.712 ns on the mean (0.460 to 1.155 ns by pin) | `make clock-report` |
+| Scan chains | 8, every chain shifts with every gate open | 8 chains of 705 or 706 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
-| Timing models against the layout | within 5% of each port budget, 10 ps optimism | within 0.10%, at most 12 ps apart, 9.6 ps optimistic | `make check-models` |
-| Outputs against release 1.1 | every run equal except where the fix acts | 6 of 8 runs equal cycle for cycle; rslimits and mains differ by the fix alone | `make port-trace` (runs/w11_levels.rst) |
-| Coverage | 90% of lines and branches | 97.1% lines, 95.0% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off `mutants` |
-| Bench time | 40 s for all runs | 36.6 s (38.8 s in release-eco-1.2); 50 to 65 s beside a whole second sign-off | sign-off `bench` |
+| Timing models against the layout | within 5% of each port budget, 10 ps optimism | within 0.10% of each budget | `make check-models` |
+| Registers and outputs against release 1.2 | equal on every cycle | equal in all eight runs, 747 registers | `make side-by-side`, `make port-trace` |
+| Coverage | 90% of lines and branches | 97.2% lines, 94.9% branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | **25 of 30** and 17 of 20 (pending) | sign-off `mutants` |
+| Bench time | 40 s for all runs | 98 s beside the ECO's whole sign-off, 68 s in the ECO's run beside the BIST-power run | sign-off `bench` |
 
-The table below compares release 1.2 (run release-frozen-1.2) with release 1.1 (run release-frozen-1.1 of
-`runs/release_1_1.rst`). Cells and registers are those of the flat synthesis, area is the placed standard-cell area
-without fill and decap, and power is the sign-off's figure at the peak workload at the typical corner.
+The table below compares release 1.3 (run signoff-1.3) with release 1.2 (run release-frozen-1.2 of
+`runs/release_1_2.rst`). Power is the sign-off's figure at the typical corner.
 
-| Figure | Release 1.1 | Release 1.2 | Change |
-|---|---|---|---|
-| Synthesized cells | 34,901 | 35,027 | +0.4% |
-| Registers | 5,790 | 5,804 | +14 |
-| Standard-cell area, placed | 746,363 um2 | 759,306 um2 | +1.7% |
-| Die | 2,766.96 x 1,383.48 um, 3,828,034 um2 | the same | |
-| Utilization | 53.20% | 53.58% | |
-| Setup slack, slow corner | +0.773 ns | +0.769 ns | |
-| Hold slack, fast corner | +0.060 ns | +0.055 ns | |
-| Power at the peak workload | 23.2 mW (12.3 sequential, 6.8 clock) | 24.1 mW (12.4 sequential, 7.6 clock) | +3.9% |
-| Static IR drop, VDD and VSS | 0.21%, 0.18% | 0.20%, 0.23% | |
-| Latency, latency run | 19,340 cycles | 19,340 cycles | |
-| Mutants, all and control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the same draw) | |
-| Bench time, release run of the frozen design | 48 s | 36.6 s | |
-| W11 frame (DQPSK at 0.85 of CLIP_LEVEL 480, first frame after a fill) | uncorrectable, 114 wrong bytes | decoded, no wrong byte | |
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Power at the peak workload | 24.11 mW | 9.46 mW |
+| Registers, power | 12.38 mW | 4.25 mW |
+| Clock tree, power | 7.55 mW | 4.04 mW |
+| Clock gates, power | 0.03 mW (10 gates) | 0.16 mW (74 gates) |
+| Combinational logic and other buffers, power | 0.79 mW | 0.74 mW |
+| Macros, power (engine) | 3.28 mW | 0.19 mW (2.35 mW counted cycle by cycle) |
+| Idle power, all phases tracking | 22.79 mW | 8.52 mW |
+| Synthesized cells | 35,027 | 33,392 |
+| Registers | 5,804 | 5,805 |
+| Standard-cell area, placed | 759,306 um2 | 749,705 um2 |
+| Die | 2,766.96 x 1,383.48 um | the same |
+| Utilization, sign-off and own check | 53.58%, 53.34% | 53.30%, 53.06% |
+| Setup slack, slow corner | +0.769 ns | +1.029 ns |
+| Hold slack, fast corner | +0.055 ns | +0.078 ns |
+| Clock-gating slack, setup and hold | not measured | +1.998 ns, +0.332 ns |
+| Static IR drop, VDD and VSS | 0.20%, 0.23% | 0.12%, 0.13% |
+| Latency, latency run | 19,340 cycles | 19,340 cycles |
+| Mutants, all and control | 26 of 30, 18 of 20 | 25 of 30, 17 of 20 (another draw) |
+| Bench time | 36.6 s alone, 65 s beside a second sign-off | 98 s beside a second sign-off |
 
 ## State
 
-Release 1.2 is signed off (`runs/release_1_2.rst`). From a fresh clone of commit 82b7822 with an empty build
-folder, `make signoff` took 75 minutes and exited 0: santee_rx and santee_rx-eco both ended in SIGNOFF PASS with
-the record check passing, and the own checks, the worst paths and BIST-mode power passed. `signoff run --release`
-then gave SIGNOFF PASS on both configurations (31 and 32 minutes). `signoff/pending` is empty. The clone's final
-and ECO DEFs are byte for byte those of the working checkout, and the GDS files differ only in their header dates.
+Release 1.3 is built and its whole sign-offs ran with `--record` (runs signoff-1.3 and signoff-eco-1.3b,
+`runs/rebuild_1_3.rst`). Both pass every check but mutants. They printed SIGNOFF FAIL, since the mutants row was
+added to `signoff/pending` while they ran, and with it the verdict is SIGNOFF OPEN, not PASS (run ci-1.3). The
+ZC_INVERT ECO keeps its base layers equal to the frozen GDS on all 12 layers, and its frozen comparison, equivalence
+and gatesim pass. The own checks pass on the same layout: reset, scan shift through all eight chains,
+utilization, clock report, spare reach, timing models, four-state runs, BIST-mode power and idle power. `make
+side-by-side` shows every register of release 1.2 unchanged on every cycle of every bench run, and `make port-trace`
+gives 1.2's outputs in all eight runs.
 
-Release 1.2 changes the demapper alone. `make port-trace` against v1.1 gives six of the eight bench runs cycle for
-cycle, and the rslimits and mains runs differ only where the rule acts: with the rule switched off they give 1.1's
-trace (`runs/w11_levels.rst`). The layout was rebuilt on 1.1's outline. Routed repair now reads parasitics scaled
-as sign-off reads them, the channels between macros route more nets, and the SRAM clock branch was rebuilt to keep the
-SRAM clock ahead of the register leaves (`runs/rebuild_1_2.rst`). The planned size is now 35,000 cells, with its reasons by unit in specification
-9.1, in place of weakness W9.
+The layout was rebuilt on 1.2's outline. The SRAM clock branch now takes the weakest buffers that keep its lead, with
+its root sized in the tree stage, spare clusters also fill rows that placement left empty, and the ZC_INVERT ECO
+finds its spare XORs and CONTROL's write enable more robustly (`runs/rebuild_1_3.rst`).
 
-Open, none of them a sign-off item:
+Open:
 
-- the bench time follows the load: 36.6 and 38.8 s in the release runs, but 50 to 65 s in runs made beside a whole
-  second sign-off, against 40 s (`runs/bench_time.rst`);
-- equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck
-  crossings unchecked (`runs/equivalence.rst`), and the sign-off's rtl check rests 111 of 20,124 compare points
-  (demapper multiplier partial products) on random cycles instead of a proof;
-- no equivalence proof against release 1.0 exists for the front end, FFT, demapper, Viterbi decoder or the RS
-  decoder as a whole; port traces and side-by-side simulations stand in (`runs/area_recovery.rst`);
-- the release runs skip the kit's extra DRC rules for a design of over 10,000 cells; they ran and passed in the
-  `make signoff` run on the same GDS;
-- the surviving mutants 20, 21, 22, 27, 93 and 110: no test at the ports killed one, and each is argued in
-  `runs/mutants.rst` (mutant 20 shows only after 65,503 header errors, far beyond any bench run);
-- the known weaknesses W1, W2, W4 to W7, W12 and W13 of `doc/design_review.rst`, section 2.
+- the mutants bar: 25 of 30 against 26, on the bench locked as released in 1.2 (`signoff/pending`,
+  `runs/mutants.rst`);
+- the bench time against 40 s: 98 s beside the other level's whole sign-off and 68 s beside the BIST-power run,
+  against 65 s beside a second sign-off and 36.6 s alone for 1.2; no run of 1.3 was timed alone;
+- the release runs of 1.3 from a fresh clone and the tag `v1.3`;
+- equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings
+  unchecked (`runs/equivalence.rst`), the sign-off's rtl check rests some compare points of the demapper's
+  multipliers on random cycles, and 1.3 against 1.2 rests on the side-by-side simulation of the bench runs, not a
+  proof;
+- the known weaknesses W1, W2, W4 to W7, W12 and W14 of `doc/design_review.rst`, section 2.
 
 ## Layout of the repository
 
@@ -115,7 +120,7 @@ Open, none of them a sign-off item:
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to GDS and views |
-| `scripts/` | own checks (floorplan, scan, reset, four-state bench, port trace, utilization, clock tree, spare reach, timing models, worst paths, integration tables), area by unit and the outline |
+| `scripts/` | own checks (floorplan, scan, reset, four-state bench, port trace, side-by-side registers, idle power and power by class, utilization, clock tree, spare reach, timing models, worst paths, integration tables), area by unit and the outline |
 | `signoff/` | sign-off configurations (block, ECO, BIST power), the locked limits and the pending list |
 | `views/` | committed LEF abstracts and Liberty models of the frozen design and the ECO |
 | `doc/` | specification, interface, integration notes, design review |
@@ -141,7 +146,9 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 | `make update-views update-eco-views` | copies the abstracts and timing models into `views/` |
 | `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models |
 | `make area` | cells, registers and area by unit, from a synthesis that keeps every module |
-| `make port-trace` | every bench run on the RTL of v1.1 and of the work tree, with the outputs compared cycle for cycle |
+| `make port-trace` | every bench run on the RTL of v1.2 and of the work tree, with the outputs compared cycle for cycle |
+| `make side-by-side` | every bench run on the work tree's RTL with the RTL of v1.2 beside it, every register compared on every cycle |
+| `make idle-power` | power of the final layout with the block idle and every phase tracking, from an own bench on the netlist |
 | `make fourstate` | every bench run in four states on the RTL and the final netlist |
 | `make worst-paths` | the ten worst setup and hold endpoints with their class |
 | `make bist-power` | power and static IR drop with all five BIST controllers running |
