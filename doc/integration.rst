@@ -234,8 +234,44 @@ clocks. The macro clock pins are fed 0.71 ns ahead of the register leaves on the
 clock-report).
 
 Inside the block, 74 clock gates with a test enable stop registers while they hold: unit gates for each front end
-and common unit, and bank gates for groups of registers that share a load condition (specification 6.1). The register
-leaves, gated ones included, see an insertion delay of 1.94 to 2.33 ns at the slow corner. The block draws 9.46 mW
+and common unit, and bank gates for groups of registers that share a load condition (specification 6.1). They are
+counted by unit below. The register leaves, gated ones included, see an insertion delay of 1.94 to 2.33 ns at the
+slow corner.
+
+.. list-table:: Clock gates by unit
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Unit gates
+     - Bank gates
+   * - Front ends (three) and their impulse profiles
+     - 6
+     - 12
+   * - FFT
+     - 1
+     - 8
+   * - Demapper, Viterbi decoder, RS decoder
+     - 3
+     - 0
+   * - Frame control
+     - 0
+     - 6
+   * - Configuration and its 13 status counters
+     - 0
+     - 15
+   * - Deinterleaver and output stream
+     - 0
+     - 3
+   * - SRAM wrappers (15)
+     - 0
+     - 15
+   * - BIST controllers (5)
+     - 0
+     - 5
+   * - Total
+     - 10
+     - 64 The block draws 9.46 mW
 at the peak workload and about 8.5 mW idle with every phase tracking its crossings (runs/power_recovery.rst), which
 the chip's power budget can use in place of release 1.2's 24.1 mW.
 
