@@ -171,3 +171,24 @@ runs signoff-1.2 and signoff-eco-1.2, which ran side by side on 14 of the machin
 two sign-offs of release-signoff-1.2. In the release runs release-frozen-1.2 and release-eco-1.2 they took 36.6 and
 38.8 s, under 40 s for the first time, each beside one other sign-off run (runs/release_1_2.rst). The figure follows
 the load: the guidance is met in the release runs, and not in runs made beside a whole second sign-off.
+
+In release 1.3 the bench and its cases are locked as released in 1.2, so the runs simulate the same cycles, but the
+RTL holds 74 clock gates in place of 10, each a kit latch cell with a gated clock of its own behind it. Run alone on a quiet machine (load average 0.3), one after the other on the same day, the sign-off's bench check gave:
+
+.. list-table:: Bench time alone, sign-off ``--only bench``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - RTL
+     - Bench runs in all
+   * - bench-alone-1.2
+     - v1.2
+     - 33.5 s
+   * - bench-alone-1.3
+     - commit ca2b1aa
+     - 83.2 s
+
+The bench is 2.5 times slower with the bank gates; how the simulator's time divides among them was not analysed. In the whole sign-offs of 1.3 the runs took 98 s beside the other
+level's sign-off and 68 s beside the BIST-power run. The figure stays over 40 s and is listed as open; no change of
+the bench or of the gates was tried for it in this release.

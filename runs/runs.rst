@@ -577,6 +577,24 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - bench-alone-1.2
+     - v1.2
+     - sign-off --only bench alone on a quiet machine, bench runs 33.5 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-alone-1.3
+     - ca2b1aa
+     - sign-off --only bench alone on a quiet machine, bench runs 83.2 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========

@@ -55,7 +55,7 @@ checks on the same layout.
 | Registers and outputs against release 1.2 | equal on every cycle | equal in all eight runs, 747 registers | `make side-by-side`, `make port-trace` |
 | Coverage | 90% of lines and branches | 97.2% lines, 94.9% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | **25 of 30** and 17 of 20 (pending) | sign-off `mutants` |
-| Bench time | 40 s for all runs | 98 s beside the ECO's whole sign-off, 68 s in the ECO's run beside the BIST-power run | sign-off `bench` |
+| Bench time | 40 s for all runs | 83.2 s alone (33.5 s for 1.2 on the same machine) | sign-off `bench` (run bench-alone-1.3) |
 
 The table below compares release 1.3 (run signoff-1.3) with release 1.2 (run release-frozen-1.2 of
 `runs/release_1_2.rst`). Power is the sign-off's figure at the typical corner.
@@ -80,7 +80,7 @@ The table below compares release 1.3 (run signoff-1.3) with release 1.2 (run rel
 | Static IR drop, VDD and VSS | 0.20%, 0.23% | 0.12%, 0.13% |
 | Latency, latency run | 19,340 cycles | 19,340 cycles |
 | Mutants, all and control | 26 of 30, 18 of 20 | 25 of 30, 17 of 20 (another draw) |
-| Bench time | 36.6 s alone, 65 s beside a second sign-off | 98 s beside a second sign-off |
+| Bench time, alone on the same machine | 33.5 s | 83.2 s |
 
 ## State
 
@@ -101,8 +101,8 @@ Open:
 
 - the mutants bar: 25 of 30 against 26, on the bench locked as released in 1.2 (`signoff/pending`,
   `runs/mutants.rst`);
-- the bench time against 40 s: 98 s beside the other level's whole sign-off and 68 s beside the BIST-power run,
-  against 65 s beside a second sign-off and 36.6 s alone for 1.2; no run of 1.3 was timed alone;
+- the bench time against 40 s: 83.2 s alone against 33.5 s for 1.2 on the same machine, with 74 clock
+  gates in place of 10 (`runs/bench_time.rst`);
 - the release runs of 1.3 from a fresh clone and the tag `v1.3`;
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings
   unchecked (`runs/equivalence.rst`), the sign-off's rtl check rests some compare points of the demapper's
