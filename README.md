@@ -26,7 +26,7 @@ because the new RTL draws new mutants that no bench run reaches (`runs/mutants.r
 `signoff/pending`. The release runs of 1.3 (`make signoff` in a fresh clone of the release commit) and its tag `v1.3` are still to be made. Release 1.2 (tag `v1.2`) stays the last signed-off release.
 
 The table gives each target of the specification against run signoff-1.3 on commit ad668ef (the ECO's run
-signoff-eco-1.3b gives the same figures), with the project's own
+signoff-eco-1.3b gives the same slacks within 1 ps), with the project's own
 checks on the same layout.
 
 | Target | Limit | Measured | Source |
