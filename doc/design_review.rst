@@ -69,7 +69,8 @@ bench run and sign-off check named in the table passed again in the release runs
      - Serious
      - A phase inside a frame has priority at the FFT and the demapper. A search transform is suspended at a
        butterfly boundary.
-     - ``latency``
+     - ``latency`` for the bound, in which no urgent job meets a running transform; the suspension itself is
+       reached in ``rslimits`` and ``resets`` (runs/mutants.rst, W15)
      - passes
    * - R5
      - An offset of 16 samples between the two ends' crossings rotates every differential product by 22.5 degrees.
@@ -569,3 +570,12 @@ and a test close it.
        a bank gate's enable. A stuck enable would pass scan test and stop or corrupt its bank in function.
      - Review of the change plan of release 1.3 (finding R59)
      - Test escapes in the gate enables; memory BIST and the bench cover their function, not their manufacture.
+   * - W15
+     - The bench checks bytes, packet rules and register values, and times outputs only in the latency run. A fault
+       that changes when codewords leave or in which order the FFT serves phases passes every run. The suspension
+       of a sync-search transform for an urgent job is reached only in rslimits (47 times) and resets (twice), not
+       in the latency run that finding R4 names, and the blanking decisions of the impulse cases decide no output
+       byte.
+     - Traces of the surviving mutants 9 and 105 of release 1.3 (run mutant-traces-1.3, runs/mutants.rst)
+     - Schedule and blanking faults escape the locked bench. Outside it, ``make port-trace`` compares every output
+       cycle with the last release, which catches a change but not a fault that both releases share.

@@ -360,10 +360,15 @@ release, so no test was added for the new ones, and ``santee_rx:mutants:all`` st
      - Why no bench run catches it
    * - 9
      - rx_fft.sv: ``running && !current_urgent`` becomes ``running && current_urgent`` in the yield request
-     - The request also needs an urgent job waiting while the FFT runs and no transform is suspended. No bench run's
-       output changed on the mutant. Whether any run makes an urgent job meet a running transform was not analysed
-       in this release; the FFT's drain gate, which opens while a yielded transform drains, was open on 0.0008% of
-       the workload's cycles.
+     - The mutant changes the ports, and the bench passes it because no check outside the latency run looks at when
+       a codeword leaves. It suspends an urgent transform whenever another phase's urgent job arrives and never a
+       sync-search transform, against the FFT rules of specification 3.3 and 4. In workload, resets, rslimits and
+       mains each phase's codewords then leave between 16,400 cycles earlier and 35,071 cycles later than on the
+       original, with the same bytes, tlast and tuser, and the FRAMES reads of rslimits and mains return the same
+       values in another order. The original suspends a sync-search transform only in rslimits (47 times) and
+       resets (twice), and in the latency run no urgent job waits for a running transform. The mutant's effect on
+       the 24,000-cycle latency bound was not measured, since no run times a frame that meets a sync-search
+       transform.
    * - 14
      - rx_sram_512x64.sv: u_nm_p2's read-register gate enable stuck at 1
      - The read register then loads the macro's output on every cycle. The macro drives that output only from reads,
@@ -378,15 +383,37 @@ release, so no test was added for the new ones, and ``santee_rx:mutants:all`` st
      - As mutant 14: the read register reloads the word that the macro holds.
    * - 104 (control)
      - rx_sram_512x32.sv: u_di_p1's BIST read stuck at 1
-     - read_pending is then high on every cycle, so the read register loads the macro's output on every cycle, and
-       the macro's BIST read enable is high with its BIST writes. The BIST comparator uses rdata only two cycles after
-       a read request, and no bench run's output changed. The macro's behaviour with both BIST enables high was not
-       analysed.
+     - The kit's macro model writes through when its BIST write and read enables are both high. In the tap run each
+       of the 25,600 BIST writes to u_di_p1 therefore puts the written word on the macro output for one cycle, and
+       the read register, now loaded on every cycle, takes it one cycle later. The BIST comparator samples that
+       register two cycles after each read, and on all 25,600 compare cycles the register, the mismatch bits and
+       the fail bits equal the original's, as does TDO. In the seven functional runs A_BIST_EN stays low, the
+       register differs only from a reset to the first phase-1 read after it, never on a cycle where the Viterbi
+       decoder takes a read result, and no port differs. The hard macro's own behaviour with both enables high was
+       not examined, and no gate-level run was made.
    * - 105 (control)
      - rx_front_end.sv: the profile-update condition of ``peak <= 0`` stuck at 1 in phase 0
-     - peak is then also cleared on OUTPUT steps whose sample does not exceed it, so the peak that a slot's profile
-       learns can differ. No bench run's output changed on the mutant. Why the learned profile gives the same
-       blanking in the impulse cases was not analysed in this release.
+     - The mutant changes the learned level at every profile update of phase 0 in every run with samples, and its
+       highest level is 191 against up to 1,183 on the original. Only workload and rslimits have samples above the
+       clip level (480). There the original blanks 61 and 125 of them and flags 4 symbols as erased in each run,
+       while the mutant clips them and flags none. In workload no byte reaches the RS decoder with a flag on either
+       design, and the decoder's input is equal. In rslimits the original's 16 and 64 flags are more than the 14
+       that the decoder keeps, so both designs decode errors-only with the same verdicts, and the mutant's two
+       codewords leave one cycle earlier with equal bytes (480 cycles of port difference that the bench does not
+       check). The phase-0 soft values, the noise map and the cases outside the eight runs (header_impulse among
+       them) were not compared.
+
+Mutants 9, 104 and 105 were traced in run mutant-traces-1.3. Each was built from the RTL with the sign-off's
+simulator options and the change confined to the mutated instance, and all eight runs were traced on it and on the
+unchanged RTL from the random and the zero start (64 runs, every one BENCH PASS). The traces hold every output on
+every clk and tck edge and the signals at each mutant's site. The sign-off's own mutant program, run with the
+arguments of its logs, gave the same cycle counts in all eight runs for 9, 104, 105 and no mutant (rslimits
+5,663,473 and mains 3,206,306 cycles on mutant 9, against 5,657,974 and 3,204,806).
+
+Mutants 9 and 105 therefore move output cycles in runs that the bench passes, because the bench checks bytes,
+packet rules and register values, and times only the latency run. This is weakness W15 of doc/design_review.rst.
+Since release 1.3 gives release 1.2's outputs on every cycle of all eight runs, ``make port-trace`` against v1.2
+would report both as differing outputs; it was not run on the mutants.
 
 Mutants 14 and 97 are power-only changes of the kind the sign-off replaces where its proof can decide them, but
 the proof cuts the macros out.

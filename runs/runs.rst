@@ -595,6 +595,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - mutant-traces-1.3
+     - abf2199
+     - survivors 9, 104 and 105 traced against the unchanged RTL in all eight bench runs, both starts, 64 runs; 9 and 105 move output cycles (runs/mutants.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
