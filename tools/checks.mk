@@ -24,3 +24,10 @@ REGISTER_LIST      = tools/registers.sh
 ACTIVITY_SIMULATION = poppy verilate --binary --timing -DFUNCTIONAL --timescale 1ns/1ps \
                       -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
                       -f $(1) --top-module $(2) -Mdir $(3) -o bench
+
+# Two-state compiled bench on the RTL, with the rule checkers bound in:
+# $(1) file list, $(2) top module, $(3) build folder, which then holds the
+# program bench
+COMPILED_SIMULATION = poppy verilate --binary --timing -DFUNCTIONAL --timescale 1ns/1ps \
+                      -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                      -j $(SIMULATION_THREADS) -f $(1) --top-module $(2) -Mdir $(3) -o bench
