@@ -19,9 +19,10 @@ PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
         clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad \
-        port-trace port-trace-bad side-by-side side-by-side-bad
+        port-trace port-trace-bad side-by-side side-by-side-bad rules rules-bad rules-bad-yield rules-bad-peak \
+        rules-bad-bist-read rules-bad-read-gate
 
-checks: reset-check scan-shift utilization clock-report spare-reach check-models
+checks: reset-check scan-shift utilization clock-report spare-reach check-models rules
 
 # ------------------------------------------------------------------
 # Four-state reset
@@ -234,6 +235,73 @@ side-by-side-bad:
 	@cat $(SIDE_BY_SIDE_DIR)/bad.txt
 	grep -Eq "^config +PASS( +[0-9]+){3} +[1-9][0-9]* +0 .* clk cycle [0-9]+ u_deinterleaver\.in_(position|value)$$" \
 	    $(SIDE_BY_SIDE_DIR)/bad/summary.txt
+
+# ------------------------------------------------------------------
+# Specification rules
+# ------------------------------------------------------------------
+
+# Every +test= run of design.json on the RTL with the checkers of
+# scripts/rules/ bound in, four runs side by side: the FFT schedule, the
+# impulse profile update and the SRAM wrappers' enables and read gates
+RULES_DIR = build/checks/rules
+
+# $(1) work folder, $(2) changes to the copy of the RTL
+define run_rules
+SIMULATE_BUILD='$(call COMPILED_SIMULATION,files.f,$(BENCH_TOP),build)' \
+	    scripts/rules.sh $(1) $(2)
+endef
+
+rules:
+	$(call run_rules,$(RULES_DIR))
+
+# Each planted fault must fail its own rule in the resets and tap runs,
+# which take every assertion through at least one event. The faults in
+# shared modules are limited to one instance by a parameter set on that
+# instance.
+RULES_BAD_TESTS = resets tap
+
+# $(1) name, $(2) changes, $(3) rule, $(4) failure line, $(5) failing run
+define rules_bad
+	@mkdir -p $(RULES_DIR)
+	RULES_TESTS="$(RULES_BAD_TESTS)" $(call run_rules,$(RULES_DIR)/bad_$(1),$(2)) \
+	    > $(RULES_DIR)/bad_$(1).txt; test $$? -eq 1
+	@cat $(RULES_DIR)/bad_$(1).txt
+	grep -Eq "^$(5) +PASS .* rule $(3) failed;" $(RULES_DIR)/bad_$(1)/summary.txt
+	grep -Eq "^  RULE $(3) FAIL: $(4)" $(RULES_DIR)/bad_$(1)/summary.txt
+endef
+
+rules-bad: rules-bad-yield rules-bad-peak rules-bad-bist-read rules-bad-read-gate
+
+# The FFT parks an urgent transform for the next urgent job and lets a
+# sync-search transform run on
+RULES_YIELD_FAULT = "rtl/rx_fft.sv:s/running && !current_urgent && /running \&\& current_urgent \&\& /"
+
+rules-bad-yield:
+	$(call rules_bad,yield,$(RULES_YIELD_FAULT),1,urgent job .* (suspended|not accepted),resets)
+
+# Phase 0's front end clears its slot peak on every output step
+RULES_PEAK_FAULT = "rtl/rx_front_end.sv:s/if (profile_update) begin/if (profile_update || (PHASE == 0)) begin/"
+
+rules-bad-peak:
+	$(call rules_bad,peak,$(RULES_PEAK_FAULT),2,.*g_phase\[0\].*P\[[0-9]+\] is,resets)
+
+# u_di_p1 raises its macro's BIST read enable on every cycle
+RULES_BIST_READ_FAULT = \
+	"rtl/rx_sram_512x32.sv:s/^module rx_sram_512x32 (/module rx_sram_512x32 \#(parameter bit STUCK_BIST_READ = 1'b0) (/" \
+	"rtl/rx_sram_512x32.sv:s/assign bist_read  = bist_enable & ~bist_we;/assign bist_read  = STUCK_BIST_READ ? 1'b1 : (bist_enable \& ~bist_we);/" \
+	"rtl/santee_rx.sv:s/rx_sram_512x32 u_di_p1 (/rx_sram_512x32 \#(.STUCK_BIST_READ(1'b1)) u_di_p1 (/"
+
+rules-bad-bist-read:
+	$(call rules_bad,bist_read,$(RULES_BIST_READ_FAULT),3,.*u_di_p1.*: access: write and read enables both high,tap)
+
+# u_nm_p2's read register gate is held open
+RULES_READ_GATE_FAULT = \
+	"rtl/rx_sram_512x64.sv:s/^module rx_sram_512x64 (/module rx_sram_512x64 \#(parameter bit STUCK_READ_GATE = 1'b0) (/" \
+	"rtl/rx_sram_512x64.sv:s/(read_pending | ~rst_n),/(STUCK_READ_GATE ? 1'b1 : (read_pending | ~rst_n)),/" \
+	"rtl/santee_rx.sv:s/rx_sram_512x64 u_nm_p2 (/rx_sram_512x64 \#(.STUCK_READ_GATE(1'b1)) u_nm_p2 (/"
+
+rules-bad-read-gate:
+	$(call rules_bad,read_gate,$(RULES_READ_GATE_FAULT),3,.*u_nm_p2.*: gate: read register gate open without a read,resets)
 
 # ------------------------------------------------------------------
 # Layout tables of the integration notes

@@ -144,10 +144,11 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 | `make gds views` | the back end through the filled GDS, and the hand-off views in `build/flow/final/` |
 | `make eco eco-views` | the ZC_INVERT metal-only ECO on the frozen layout and its views, in `build/eco/` |
 | `make update-views update-eco-views` | copies the abstracts and timing models into `views/` |
-| `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models |
+| `make checks` | the own checks: four-state reset, scan shift, utilization, clock report, spare reach, timing models, specification rules |
 | `make area` | cells, registers and area by unit, from a synthesis that keeps every module |
 | `make port-trace` | every bench run on the RTL of v1.2 and of the work tree, with the outputs compared cycle for cycle |
 | `make side-by-side` | every bench run on the work tree's RTL with the RTL of v1.2 beside it, every register compared on every cycle |
+| `make rules rules-bad` | every bench run on the RTL with own checkers bound in for the FFT schedule, the impulse profile update and the SRAM wrappers' enables and read gates, then four planted faults that each must fail their rule |
 | `make idle-power` | power of the final layout with the block idle and every phase tracking, from an own bench on the netlist |
 | `make fourstate` | every bench run in four states on the RTL and the final netlist |
 | `make worst-paths` | the ten worst setup and hold endpoints with their class |
