@@ -70,7 +70,7 @@ bench run and sign-off check named in the table passed again in the release runs
      - A phase inside a frame has priority at the FFT and the demapper. A search transform is suspended at a
        butterfly boundary.
      - ``latency`` for the bound, in which no urgent job meets a running transform; the suspension itself is
-       reached in ``rslimits`` and ``resets`` (runs/mutants.rst, W15)
+       reached in ``rslimits`` and ``resets`` (runs/mutants.rst, W15), where ``make rules`` checks it
      - passes
    * - R5
      - An offset of 16 samples between the two ends' crossings rotates every differential product by 22.5 degrees.
@@ -577,5 +577,6 @@ and a test close it.
        in the latency run that finding R4 names, and the blanking decisions of the impulse cases decide no output
        byte.
      - Traces of the surviving mutants 9 and 105 of release 1.3 (run mutant-traces-1.3, runs/mutants.rst)
-     - Schedule and blanking faults escape the locked bench. Outside it, ``make port-trace`` compares every output
-       cycle with the last release, which catches a change but not a fault that both releases share.
+     - Schedule and blanking faults escape the locked bench. Outside it, ``make rules`` checks the FFT schedule and
+       the profile update on every bench run, and ``make port-trace`` compares every output cycle with the last
+       release. Output timing against a model is not checked.

@@ -415,6 +415,29 @@ packet rules and register values, and times only the latency run. This is weakne
 Since release 1.3 gives release 1.2's outputs on every cycle of all eight runs, ``make port-trace`` against v1.2
 would report both as differing outputs; it was not run on the mutants.
 
+The own check ``make rules`` (run rules-1.3) binds checkers of the specification's rules into all eight bench runs:
+the FFT schedule of sections 3.3 and 4, the impulse profile update of section 2.2 and the SRAM wrappers' enables and
+read gates of sections 6.1 and 6.2. It passes on the RTL of release 1.3, and ``make rules-bad`` plants survivors 9,
+105, 104 and 14 of this draw, each limited to its instance as the draw has it, and sees each fail its rule in the
+resets or tap run. The check stands outside the locked bench, so the sign-off's count stays 25 of 30. Survivor 97
+changes the same gate enable as 14 in another wrapper and was not planted, and survivors 16, 22 and 27 are not
+covered by the check.
+
+The table gives the events that each assertion of run rules-1.3 checked over the eight runs, from its summary.
+
+.. code-block:: text
+
+   rule   assertion      checked   failed
+   1      suspend           1562        0
+   1      arrival             49        0
+   2      update            1930        0
+   3      access         8203892        0
+   3      enable         8203892        0
+   3      gate           4151445        0
+
+The 49 arrivals (47 in rslimits, 2 in resets) were accepted 12 to 15 cycles after they arrived. No run has a
+flywheel or late restart, so those branches of the profile checker's slot model were not exercised.
+
 Mutants 14 and 97 are power-only changes of the kind the sign-off replaces where its proof can decide them, but
 the proof cuts the macros out.
 

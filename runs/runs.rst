@@ -604,6 +604,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - rules-1.3
+     - 65c4736
+     - make rules on all eight bench runs, 51 s, passes; make rules-bad fails each of four planted faults (survivors 9, 105, 104, 14) on its rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
