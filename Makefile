@@ -130,6 +130,7 @@ early: $(FLOW_DIR)/3_3_detail.odb
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-function
+	$(MAKE) rules
 	$(MAKE) place
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_detail.def --out build/signoff/ci-early

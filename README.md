@@ -138,7 +138,7 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, synthesis, the flow through detailed placement, equivalence of its netlist, the early sign-off run and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the specification rules, synthesis, the flow through detailed placement, equivalence of its netlist, the early sign-off run and the floorplan check |
 | `make place` | synthesis and the layout stages through detailed placement, timing and picture |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets and the fixed outline |
 | `make gds views` | the back end through the filled GDS, and the hand-off views in `build/flow/final/` |
