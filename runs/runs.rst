@@ -613,6 +613,33 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - port-trace-1.3
+     - 2cd4689
+     - make port-trace against v1.2, all eight bench runs give the same outputs cycle for cycle, 2 min 19 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-signoff-1.3a
+     - abf2199
+     - make signoff in a fresh clone with an empty build folder, 69 min; OPEN on mutants at both levels, own checks pass; superseded by release-signoff-1.3
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 749,705 um2
+   * - release-signoff-1.3
+     - 2cd4689
+     - make signoff in a fresh clone with an empty build folder, 57 min; OPEN on mutants at both levels, own checks and the rule check pass (runs/release_1_3.rst)
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 749,705 um2
 
 2 Records
 =========
@@ -647,3 +674,4 @@ The records below each describe a run that decided something.
    release_1_2
    power_recovery
    rebuild_1_3
+   release_1_3

@@ -20,14 +20,19 @@ and tck cycle of all eight bench runs (`make side-by-side`), so in every bench r
 of 1.2. The block
 draws 9.46 mW at the peak workload in place of 24.1 mW, and about 8.5 mW idle in place of 22.8 mW.
 
-Release 1.3 is **not signed off**. Its whole sign-off (run signoff-1.3, `runs/rebuild_1_3.rst`) passes every check
-but mutants: the bench, locked as released in 1.2 for this release, catches 25 of 30 mutants against a bar of 26,
-because the new RTL draws new mutants that no bench run reaches (`runs/mutants.rst`). The miss stands in
-`signoff/pending`. The release runs of 1.3 (`make signoff` in a fresh clone of the release commit) and its tag `v1.3` are still to be made. Release 1.2 (tag `v1.2`) stays the last signed-off release.
+Release 1.3 is tag `v1.3`. Its commit adds only documents and run records to commit 2cd4689, from which the
+release run release-signoff-1.3 was made (`make signoff` in a fresh clone with an empty build folder,
+`runs/release_1_3.rst`). Release 1.3 is **not signed off**: both configurations end in SIGNOFF OPEN, passing every
+check but mutants. The bench, locked as released in 1.2 for this release, catches 25 of 30 mutants against a bar of
+26, because the new RTL draws mutants that no bench check looks at (`runs/mutants.rst`). The miss stands in
+`signoff/pending`, and no `--release` run was made. Outside the locked bench, the own rule check `make rules` catches
+survivors 9 and 14 of that draw and 104 and 105 of the control draw, planted one at a time. Release 1.2 (tag `v1.2`) stays the last signed-off
+release.
 
-The table gives each target of the specification against run signoff-1.3 on commit ad668ef (the ECO's run
-signoff-eco-1.3b gives the same slacks within 1 ps), with the project's own
-checks on the same layout.
+The table gives each target of the specification against the release run release-signoff-1.3 on commit 2cd4689
+(the ECO gives the same slacks within 1 ps), with the project's own checks on the same layout. Its figures equal
+those of the whole sign-off runs signoff-1.3 and signoff-eco-1.3b (`runs/rebuild_1_3.rst`), whose layouts the
+release run rebuilt byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,13 +57,14 @@ checks on the same layout.
 | Scan chains | 8, every chain shifts with every gate open | 8 chains of 705 or 706 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
 | Timing models against the layout | within 5% of each port budget, 10 ps optimism | within 0.10% of each budget | `make check-models` |
-| Registers and outputs against release 1.2 | equal on every cycle | equal in all eight runs, 747 registers | `make side-by-side`, `make port-trace` |
+| Registers and outputs against release 1.2 | equal on every cycle | equal in all eight runs, 747 registers | `make side-by-side`, `make port-trace` (runs side-by-side-1.3, port-trace-1.3) |
+| FFT schedule, impulse profile update, SRAM enables and read gates | specification 2.2, 3.3, 4, 6.1, 6.2 | no failure in all eight runs | `make rules` |
 | Coverage | 90% of lines and branches | 97.2% lines, 94.9% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | **25 of 30** and 17 of 20 (pending) | sign-off `mutants` |
-| Bench time | 40 s for all runs | 83.2 s alone (33.5 s for 1.2 on the same machine) | sign-off `bench` (run bench-alone-1.3) |
+| Bench time | 40 s for all runs | 83.2 s alone (33.5 s for 1.2 on the same machine); 60 and 61 s in the release run, beside the other sign-off | sign-off `bench` (runs bench-alone-1.3, release-signoff-1.3) |
 
-The table below compares release 1.3 (run signoff-1.3) with release 1.2 (run release-frozen-1.2 of
-`runs/release_1_2.rst`). Power is the sign-off's figure at the typical corner.
+The table below compares release 1.3 (runs release-signoff-1.3 and signoff-1.3) with release 1.2 (run
+release-frozen-1.2 of `runs/release_1_2.rst`). Power is the sign-off's figure at the typical corner.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -84,18 +90,24 @@ The table below compares release 1.3 (run signoff-1.3) with release 1.2 (run rel
 
 ## State
 
-Release 1.3 is built and its whole sign-offs ran with `--record` (runs signoff-1.3 and signoff-eco-1.3b,
-`runs/rebuild_1_3.rst`). Both pass every check but mutants. They printed SIGNOFF FAIL, since the mutants row was
-added to `signoff/pending` while they ran, and with it the verdict is SIGNOFF OPEN, not PASS (run ci-1.3). The
-ZC_INVERT ECO keeps its base layers equal to the frozen GDS on all 12 layers, and its frozen comparison, equivalence
-and gatesim pass. The own checks pass on the same layout: reset, scan shift through all eight chains,
-utilization, clock report, spare reach, timing models, four-state runs, BIST-mode power and idle power. `make
-side-by-side` shows every register of release 1.2 unchanged on every cycle of every bench run, and `make port-trace`
-gives 1.2's outputs in all eight runs.
+Release 1.3 (tag `v1.3`) is built, and its release run from a fresh clone of commit 2cd4689 (release-signoff-1.3,
+`runs/release_1_3.rst`) ended in SIGNOFF OPEN for the frozen design and the ECO, with mutants the only open item.
+It rebuilt the layouts of the whole sign-off runs signoff-1.3 and signoff-eco-1.3b byte for byte. The ZC_INVERT ECO
+keeps its base layers equal to the frozen GDS on all 12 layers, and its frozen comparison, equivalence and gatesim
+pass. The own checks pass on the same layout: reset, scan shift through all eight chains, utilization, clock
+report, spare reach, timing models, the specification rules, BIST-mode power, and, in the working checkout, the
+four-state runs and idle power. `make side-by-side` shows every register of release 1.2 unchanged on every cycle of
+every bench run, and `make port-trace` gives 1.2's outputs in all eight runs.
 
 The layout was rebuilt on 1.2's outline. The SRAM clock branch now takes the weakest buffers that keep its lead, with
 its root sized in the tree stage, spare clusters also fill rows that placement left empty, and the ZC_INVERT ECO
 finds its spare XORs and CONTROL's write enable more robustly (`runs/rebuild_1_3.rst`).
+
+Traces of the survivors 9, 104 and 105 showed that 9 and 105 move output cycles in bench runs that pass, since the
+bench times outputs only in its latency run (weakness W15, run mutant-traces-1.3). The own check `make rules`,
+written from the specification's rules for the FFT schedule, the impulse profile and the SRAM wrappers, passes on
+the RTL and fails on survivors 9, 105, 104 and 14 planted one at a time (run rules-1.3). It runs in `make checks`,
+`make signoff` and CI, outside the locked bench, so the sign-off's count is unchanged.
 
 Open:
 
@@ -103,12 +115,11 @@ Open:
   `runs/mutants.rst`);
 - the bench time against 40 s: 83.2 s alone against 33.5 s for 1.2 on the same machine, with 74 clock
   gates in place of 10 (`runs/bench_time.rst`);
-- the release runs of 1.3 from a fresh clone and the tag `v1.3`;
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings
   unchecked (`runs/equivalence.rst`), the sign-off's rtl check rests some compare points of the demapper's
   multipliers on random cycles, and 1.3 against 1.2 rests on the side-by-side simulation of the bench runs, not a
   proof;
-- the known weaknesses W1, W2, W4 to W7, W12 and W14 of `doc/design_review.rst`, section 2.
+- the known weaknesses W1, W2, W4 to W7, W12, W14 and W15 of `doc/design_review.rst`, section 2.
 
 ## Layout of the repository
 
@@ -120,7 +131,7 @@ Open:
 | `tests/cases/` | generated test inputs with their expected output (see `tests/cases/README.rst`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `bist.sdc`) and interface |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to GDS and views |
-| `scripts/` | own checks (floorplan, scan, reset, four-state bench, port trace, side-by-side registers, idle power and power by class, utilization, clock tree, spare reach, timing models, worst paths, integration tables), area by unit and the outline |
+| `scripts/` | own checks (floorplan, scan, reset, four-state bench, port trace, side-by-side registers, specification rules, idle power and power by class, utilization, clock tree, spare reach, timing models, worst paths, integration tables), area by unit and the outline |
 | `signoff/` | sign-off configurations (block, ECO, BIST power), the locked limits and the pending list |
 | `views/` | committed LEF abstracts and Liberty models of the frozen design and the ECO |
 | `doc/` | specification, interface, integration notes, design review |
