@@ -119,3 +119,11 @@ repeated in the clone. Their figures come from runs idle-1.3 and side-by-side-1.
 runs/rebuild_1_3.rst, on the same RTL and layout. ``make port-trace`` against v1.2 ran again in the working
 checkout on commit 2cd4689 (run port-trace-1.3), and all eight bench runs gave the outputs of release 1.2 cycle for
 cycle.
+
+5 Continuous integration
+========================
+
+``.ci/run`` ran in a fresh clone of the tag v1.3 with an empty build folder and HOME unset (run ci-v1.3). It passed
+in 686 s, with mutants open on the pending row and ``make rules`` passing every run. A first attempt with the whole
+environment cleared stopped in synthesis, because the flow's install path (FLOW_HOME) was gone with it; the CI
+environment keeps that variable, so the attempt is not counted.

@@ -640,6 +640,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 749,705 um2
+   * - ci-v1.3
+     - v1.3 (4c91f2a)
+     - .ci/run (make ci) in a fresh clone with an empty build folder and HOME unset, passes in 11 min 26 s; mutants open on the pending row, make rules passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
