@@ -1516,7 +1516,72 @@ the error of a carrier depends on the data of the symbol before. Over 40 noise s
 mains60, phase 2 lost 23 and 14 codewords, against 22 and 12 with one eighth of the step (weakness W12 of the design
 review). Frames on the grid were not affected in any run.
 
-10 References
+10 Verification
+===============
+
+The self-checking testbench (tb/santee_rx_tb.sv) drives the three AFE ports from the generated cases of
+tests/cases, the configuration stream and the TAP, and checks every output at the ports: bytes, tlast and tuser of
+each codeword, the packet and handshake rules of both streams, register values and counters, and the BIST results
+through the TAP. The expected values of a case come from the reference model (model/rx.py), which implements the
+rules of sections 2 and 3. The runs are named in design.json. The sign-off draws its mutants from the RTL and runs
+every bench run on each of them, and it counts only failures that show at the ports.
+
+10.1 Bench plan of release 1.4
+------------------------------
+
+The mutants of the 1.3 draw that every run passed are 9, 14, 16, 22 and 27 over all modules and 97, 104 and 105 in
+control logic (runs/mutants.rst). The bench gains the checks and cases below. No check or case of the bench of
+release 1.2 is removed, and each keeps its tolerance.
+
+.. list-table:: Checks and cases added in release 1.4
+   :header-rows: 1
+   :widths: 18 18 40 24
+
+   * - Check or case
+     - Rule
+     - What the bench observes
+     - Survivors expected to fail
+   * - Output time, in every run with frames
+     - Sections 3.3 to 3.8, 4 and 4.1
+     - The cycle of the handshake of each codeword's last byte, against an earliest and a latest cycle that the
+       schedule model (model/schedule.py) derives from the case's symbol windows, the service order of section 4
+       and the unit times of section 3. Section 4.1 gives the bound and its allowances.
+     - 9 (FFT yield condition inverted: codewords leave 16,400 cycles early to 35,071 late)
+   * - Blanking that decides bytes
+     - Section 3.1 (profile and blanking), 3.7 (erased flags), 3.8 (flagged decoding)
+     - Bytes, tuser and UNCORRECTABLE of frames whose data symbols meet cyclic impulses that the profile learned.
+       With clipping alone the model loses these codewords, and with blanking and flags it decodes them. No port or
+       register shows a count of blanked samples.
+     - 105 (phase 0's profile update stuck, highest level 191)
+   * - crossing_reject in a run
+     - Section 3.1, crossing rules
+     - Bytes and counters of a frame across a rejected late crossing and a flywheel restart, with late and early
+       pulses accepted on the other phases
+     - None of the draw. It reaches the flywheel and late-restart rules, which no run reached.
+   * - header_impulse in a run
+     - Sections 2.5 and 3.1 (a header is blanked, never erased)
+     - Bytes of a frame whose header symbol is blanked
+     - None of the draw
+
+Three groups of survivors stay without a bench check, for the reasons below.
+
+* 14, 97 and 104 change a read register's clock gate or a BIST read enable inside an SRAM wrapper and no port on
+  any cycle of the bench. The own check ``make rules`` holds the FFT schedule (sections 3.3 and 4), the profile
+  update (section 3.1) and the wrappers' enables and read gates (sections 6.1 and 6.2) on every bench run, prints
+  the events that each rule checked, and fails on survivors 9, 14, 104 and 105 when ``make rules-bad`` plants
+  them. Its checkers cannot join the sign-off's bench: the sign-off's design check refuses a bench that binds
+  into the block's modules (bench/inside), and its mutants check simulates each mutant as one flat netlist written
+  without assertions, so a checker inside the block would be seen by neither.
+* 16 sets bit 11 of phase 1's UNCORRECTABLE counter to 0. The bit first rises with the 2,048th uncorrectable
+  codeword of one phase, which takes at least 2,048 x 16,443 = 33.7 million cycles of Viterbi decoding alone,
+  twice the whole bench. The counters are cleared only by rst_n and no register presets them.
+* 22 and 27 are the survivors 21 and 27 of release 1.2, with the arguments of runs/mutants.rst.
+
+With survivor 9 failing, the count is 26 of 30 over all modules, the sign-off's bar. The runs must still take under
+40 s together, so the new cases play side by side on phases that other cases leave idle wherever the registers of
+the whole block allow it.
+
+11 References
 =============
 
 The IEEE 1687 network of section 8 follows these documents:
