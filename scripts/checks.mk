@@ -389,7 +389,7 @@ worst-paths:
 	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_bist_setup.log 2>&1
 	PATHS_CORNER=fast PATHS_MODE=func PATHS_CHECK=hold PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_min.spef \
 	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_func_hold.log 2>&1
-	grep -h -A 12 "^worst " $(CHECKS_DIR)/paths_func_setup.log $(CHECKS_DIR)/paths_bist_setup.log \
+	grep -h -A 40 "^worst " $(CHECKS_DIR)/paths_func_setup.log $(CHECKS_DIR)/paths_bist_setup.log \
 	    $(CHECKS_DIR)/paths_func_hold.log > $(WORST_PATHS)
 	@cat $(WORST_PATHS)
 

@@ -83,6 +83,14 @@ proc path_class {start end start_clock end_clock} {
     return "[lindex [split $end_name .] 0] logic"
 }
 
+# A path from an unclocked start has no start clock
+proc clock_name {clock} {
+    if {$clock eq "" || $clock eq "NULL"} {
+        return none
+    }
+    return [get_property $clock name]
+}
+
 # ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
@@ -100,6 +108,26 @@ foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
     set end_clock   [get_property [get_property $path_end endpoint_clock] name]
     puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] \
         [path_class $start $end $start_clock $end_clock] [get_full_name $start] [get_full_name $end]]
+}
+
+# Worst endpoint of each class among the worst thousands
+set class_count 5000
+set class_ends [find_timing_paths -path_delay $delay -group_path_count $class_count -endpoint_path_count 1 -sort_by_slack]
+set class_worst [dict create]
+foreach path_end $class_ends {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    set start_clock [clock_name [get_property $path_end startpoint_clock]]
+    set end_clock   [clock_name [get_property $path_end endpoint_clock]]
+    set class [path_class $start $end $start_clock $end_clock]
+    if {![dict exists $class_worst $class]} {
+        dict set class_worst $class [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end]]
+    }
+}
+puts [format "worst %s by class, %s mode, %s corner, %d endpoints read" $check $mode $corner [llength $class_ends]]
+foreach class [dict keys $class_worst] {
+    lassign [dict get $class_worst $class] slack start end
+    puts [format "%-22s %9.3f  %-60s %s" $class $slack $start $end]
 }
 
 # Clock-gate enables apart, since the gate's clock pin is ahead of its
