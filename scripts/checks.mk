@@ -20,7 +20,7 @@ PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 .PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
         clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad \
         port-trace port-trace-bad side-by-side side-by-side-bad rules rules-bad rules-bad-yield rules-bad-peak \
-        rules-bad-bist-read rules-bad-read-gate
+        rules-bad-bist-read rules-bad-read-gate rules-bad-survivor-gate
 
 checks: reset-check scan-shift utilization clock-report spare-reach check-models rules
 
@@ -270,7 +270,7 @@ define rules_bad
 	grep -Eq "^  RULE $(3) FAIL: $(4)" $(RULES_DIR)/bad_$(1)/summary.txt
 endef
 
-rules-bad: rules-bad-yield rules-bad-peak rules-bad-bist-read rules-bad-read-gate
+rules-bad: rules-bad-yield rules-bad-peak rules-bad-bist-read rules-bad-read-gate rules-bad-survivor-gate
 
 # The FFT parks an urgent transform for the next urgent job and lets a
 # sync-search transform run on
@@ -302,6 +302,12 @@ RULES_READ_GATE_FAULT = \
 
 rules-bad-read-gate:
 	$(call rules_bad,read_gate,$(RULES_READ_GATE_FAULT),3,.*u_nm_p2.*: gate: read register gate open without a read,resets)
+
+# The survivor RAM's read register gate is held open (one instance)
+RULES_SURVIVOR_GATE_FAULT = "rtl/rx_sram_64x64.sv:s/(read_pending | ~rst_n),/(1'b1 | ~rst_n),/"
+
+rules-bad-survivor-gate:
+	$(call rules_bad,survivor_gate,$(RULES_SURVIVOR_GATE_FAULT),3,.*u_sv.*: gate: read register gate open without a read,resets)
 
 # ------------------------------------------------------------------
 # Layout tables of the integration notes
