@@ -631,6 +631,120 @@ fill ends. A park request stops new FFT and demapper jobs at once, lets queued V
 when the FFT, the demapper, the Viterbi decoder and the RS decoder are idle, at which point every buffer is free and
 every frame dropped. A stalled output stream therefore delays the start of a BIST run.
 
+4.1 Output time
+---------------
+
+The rules above fix the order in which the symbols of phases inside a frame pass the common units, and the unit
+times of section 3 fix how long each pass takes. Together they give every codeword an earliest and a latest cycle
+for the handshake of its last byte. ``model/schedule.py`` applies the rules to the jobs that the reference model
+finds in a test case, and ``model/gen_timing.py`` writes the bounds of every codeword into the case's
+``timing.mem``, counted from the first strobe of AFE port 0, for the phases as written and as the testbench rotates
+them. The testbench compares the handshake of every codeword's last byte with its bounds.
+
+Only jobs of phases inside a frame are scheduled one by one. A sync search of an idle phase enters the bounds only
+through the two limits of section 4, 17 cycles at the FFT and one SEARCH job of 431 cycles with its two-cycle offer
+at the demapper. A transform that an in-frame job has suspended resumes only when no in-frame job waits, because
+phases inside a frame go first. The rules are applied as listed below.
+
+.. list-table:: Scheduling rules of the output time
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Rule
+   * - Symbol complete
+     - 1 to 10 cycles after the strobe of the window's last sample (port register, 8 cycles of handling, report one
+       cycle after the write). A window whose last sample also ends a noise slot may take 33 cycles more, since
+       the profile update comes first (section 3.1).
+   * - FFT
+     - In-frame jobs one at a time, oldest first within a phase and by phase number when jobs of several phases
+       wait. A job is accepted 0 to 17 cycles after it is complete and the FFT is free, and is done 4,194 cycles
+       later.
+   * - Demapper
+     - In-frame jobs one at a time in the same order, each at least 2 cycles after the previous result. Acceptance
+       may wait 433 cycles more for a job of an idle phase and 16 cycles of hand-over. HEADER and DATA jobs take
+       383 cycles, SEARCH and SYNC jobs 413 to 431.
+   * - Block release
+     - The first data symbol of a block is ready only when the phase's previous block is released, between 120
+       cycles before that block's cw_done and 16 cycles after it.
+   * - Viterbi decoder
+     - Blocks in the order of their last data symbol's result. A block is accepted at the latest of that result,
+       the previous block's cw_done and the last byte of the codeword two ahead, which frees its RS buffer, with 0
+       to 16 cycles of hand-over. cw_done follows 16,443 cycles later (8,247 at ACS_UNITS = 16).
+   * - RS decoder
+     - One codeword at a time in the order of decoding, from the later of its cw_done and the previous codeword's
+       last byte. The last byte leaves 502 cycles later for a codeword without errors or flags and 502 to 1,543
+       cycles later for any other, with 0 to 16 cycles of hand-over.
+
+The units' own figures leave out the cycles in which a job passes from one unit to the next. The latency run of
+section 9.5 measured 19,340 cycles where the figures add up to 19,322 (-2,200 + 4,194 + 383 + 16,443 + 502), so the
+hand-overs of that chain took 18 cycles together. The latest bound allows 16 cycles for each hand-over, which also
+covers a 3-byte read response sent between two codeword packets. The earliest bound allows none.
+
+The bounds of a block that meets no other in-frame job are listed below, counted from the strobe of the window's
+last sample of the block's last data symbol.
+
+.. list-table:: Output time of a block without contention, ACS_UNITS = 8
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Earliest
+     - Latest
+     - Source
+   * - Symbol complete
+     - 1
+     - 10
+     - section 3.1
+   * - FFT acceptance
+     - 0
+     - 17
+     - section 3.3
+   * - FFT
+     - 4,194
+     - 4,194
+     - section 3.3
+   * - Idle phase's job and hand-over ahead of the demapping
+     - 0
+     - 449
+     - section 4
+   * - DATA job
+     - 383
+     - 383
+     - section 3.4
+   * - Hand-over to the Viterbi decoder
+     - 0
+     - 16
+     -
+   * - Viterbi decoder to cw_done
+     - 16,443
+     - 16,443
+     - section 3.7
+   * - RS decoding and 239 bytes out, clean codeword
+     - 502
+     - 518
+     - section 3.8
+   * - Total, clean codeword
+     - 21,523
+     - 22,030
+     -
+   * - Total, codeword with errors or flags
+     - 21,523
+     - 23,071
+     -
+
+The bounds of a codeword hold only if every choice of the rules is the same for all timings within the bounds of
+the jobs involved. Where two in-frame jobs could reach a unit in either order, or a phase could enter or leave a
+frame after its next symbol is complete, the generator marks every later codeword as loose. A loose codeword keeps
+an earliest bound, its own last symbol through every unit at the shortest times, and has no latest bound. No
+present test case has a loose codeword.
+
+The testbench adds to the latest bound every cycle in which a byte or an open packet was held by m_axis_tready low
+in that cycle or the one before, because each such cycle delays the later codewords by one cycle at most.
+A codeword whose bound rests on jobs that a reset or a park may have removed is not timed. The generator gives the
+earliest cycle on which each bound rests, and the testbench leaves out a codeword whose span from that cycle to its
+handshake meets a reset or a BIST run that it applied.
+
 5 Memory organisation
 =====================
 

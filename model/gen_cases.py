@@ -446,7 +446,8 @@ def write_readme(rows):
         "models. Each case folder holds one sample file a phase (``afe0.mem`` to ``afe2.mem``), the expected",
         "output (``expect.mem``) and the run parameters (``params.mem``). P0 to P2 name the phases. An",
         "uncorrectable codeword leaves the block as received, so its expected bytes are those that the model",
-        "decodes, and they are compared like any other. The cases are listed below.",
+        "decodes, and they are compared like any other. ``model/gen_timing.py`` then adds the bounds of every",
+        "codeword's output time (``timing.mem``, specification section 4.1). The cases are listed below.",
         "",
     ]
     headings = ("Case", "Samples", "Content")

@@ -39,13 +39,14 @@ class Config:
 # ------------------------------------------------------------------
 
 class Symbol:
-    def __init__(self, sample, position, slot, erased, window):
+    def __init__(self, sample, position, slot, erased, window, profile_update=False):
         self.sample = sample
         self.position = position
         self.slot = slot
         self.resync = position == 0
         self.erased = erased
         self.window = window
+        self.profile_update = profile_update
 
 
 class FrontEnd:
@@ -137,14 +138,17 @@ class FrontEnd:
         clip = config.clip_level
         limit = SYMBOL_SAMPLES * config.positions
         for sample, (value, pulse) in enumerate(zip(samples.tolist(), pulses.tolist())):
+            crossings = len(self.crossings)
             self.crossing(sample, pulse)
             if not self.started:
                 continue
+            profile_update = len(self.crossings) != crossings
             elapsed = sample - self.origin
             slot = min(SLOTS - 1, elapsed // self.slot_length)
             if slot != self.slot:
                 self.end_slot(self.slot)
                 self.slot = slot
+                profile_update = True
 
             # clip or blank against the learned profile
             magnitude = min(abs(value), 2047)
@@ -167,7 +171,8 @@ class FrontEnd:
                 self.window_erased |= blanked
                 if offset == WINDOW_LAST:
                     middle = min(SLOTS - 1, (SYMBOL_SAMPLES * position + MIDDLE) // self.slot_length)
-                    self.symbols.append(Symbol(sample, position, middle, self.window_erased, self.window.copy()))
+                    self.symbols.append(Symbol(sample, position, middle, self.window_erased, self.window.copy(),
+                                               profile_update))
         return self.symbols
 
 
@@ -416,6 +421,24 @@ class Codeword:
         self.sample = sample
 
 
+class Job:
+    """One symbol's demapper job as frame control offers it. in_frame is the phase's state when the
+    symbol is completed, profile_update marks a window whose last sample also ends a noise slot, and
+    codeword is the index of the phase's codeword that the job's result completes."""
+
+    def __init__(self, phase, sample, position, kind, in_frame, profile_update):
+        self.phase = phase
+        self.sample = sample
+        self.position = position
+        self.kind = kind
+        self.in_frame = in_frame
+        self.profile_update = profile_update
+        self.enters_frame = False
+        self.first_of_block = False
+        self.codeword = None
+        self.ends_frame = False
+
+
 class Receiver:
     def __init__(self, config=None):
         self.config = config or Config()
@@ -425,6 +448,7 @@ class Receiver:
         self.uncorrectable = [0, 0, 0]
         self.codewords = []
         self.log = []
+        self.jobs = []
 
     def run_phase(self, phase, samples, pulses):
         front_end = FrontEnd(self.config)
@@ -441,6 +465,8 @@ class Receiver:
                     self.log.append((phase, symbol.sample, "frame dropped on lost lock"))
                 state = SEARCH
 
+            in_frame = state != SEARCH
+
             # a frame drops without a count when a symbol of its grid went missing
             if state != SEARCH and symbol.position != expected:
                 self.log.append((phase, symbol.sample, "frame dropped on a missing position"))
@@ -448,14 +474,20 @@ class Receiver:
             expected = symbol.position + 1 if symbol.position + 1 < self.config.positions else 0
 
             re, im = fft(symbol.window)
+            job = Job(phase, symbol.sample, symbol.position, "SEARCH", in_frame, symbol.profile_update)
+            self.jobs.append(job)
             if state == SEARCH:
                 if self.demapper.search(phase, re, im):
+                    job.enters_frame = True
                     state = HEADER
                     self.log.append((phase, symbol.sample, f"sync at position {symbol.position}"))
             elif symbol.resync:
+                job.kind = "SYNC"
                 self.demapper.resync(phase, re, im)
             elif state == HEADER:
+                job.kind = "HEADER"
                 valid, modulation, blocks = self.demapper.header(phase, re, im)
+                job.ends_frame = not valid
                 if valid:
                     state = DATA
                     block = index = 0
@@ -467,6 +499,8 @@ class Receiver:
                     self.header_errors[phase] += 1
                     self.log.append((phase, symbol.sample, "header error"))
             else:
+                job.kind = "DATA"
+                job.first_of_block = index == 0
                 soft = self.demapper.data(phase, re, im, symbol.slot, symbol.erased, modulation)
                 per_symbol = CARRIERS * BITS_PER_CARRIER[modulation]
                 first = index * per_symbol
@@ -474,6 +508,8 @@ class Receiver:
                 positions[first:first + count] = soft[:count]
                 index += 1
                 if index == SYMBOLS_PER_BLOCK[modulation]:
+                    job.codeword = sum(1 for codeword in self.codewords if codeword.phase == phase)
+                    job.ends_frame = block + 1 == blocks
                     self.decode_block(phase, block == 1, positions, symbol.sample)
                     block += 1
                     index = 0

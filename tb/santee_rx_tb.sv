@@ -236,6 +236,7 @@ module santee_rx_tb;
     end
     $display("case %s: %0d samples, expected bytes %0d %0d %0d", name, sample_count,
              expected_count[0], expected_count[1], expected_count[2]);
+    load_timing(directory, name);
   endtask
 
   function automatic logic [15:0] sample_word(input int phase, input int index);
@@ -288,6 +289,7 @@ module santee_rx_tb;
             latency_start_cycle = cycle + 1;
           if (p == 0)
             sample_index = afe_next[p];
+          timing_strobe(p, afe_next[p]);
           afe_next[p]++;
           afe_countdown[p] = int'(SAMPLE_CYCLES) - 1;
         end else begin
@@ -369,6 +371,7 @@ module santee_rx_tb;
     if (m_axis_tlast === 1'b1) begin
       if (packet_bytes != CODEWORD_BYTES)
         error($sformatf("phase %0d packet of %0d bytes", phase, packet_bytes));
+      timing_check(phase, (expected_index[phase] - 1) / CODEWORD_BYTES);
       packet_open = 1'b0;
       codeword_packets++;
       if (read_waiting)
@@ -449,6 +452,7 @@ module santee_rx_tb;
     if (rst_n && release_edges > 2) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid}))
         error("unknown stream control output");
+      timing_count_held();
 
       // Payload held while valid and not ready
       if (stalled) begin
@@ -490,6 +494,160 @@ module santee_rx_tb;
     drive_afe();
     drive_ready();
   end
+
+  // ----------------------------------------------------------------
+  // Output timing against the schedule bounds
+  // ----------------------------------------------------------------
+
+  // timing.mem holds seven words a codeword: section (0 as written, 1 with the phases rotated), port, codeword of
+  // that port, earliest and latest cycle of the last byte's handshake, the cycle from which the bound depends on
+  // the traffic, and a flag for a bound that holds only at its earliest end. Cycles count from the first strobe
+  // of AFE port 0.
+  localparam int TIMING_FIELDS    = 7;
+  localparam int TIMING_CODEWORDS = 16;
+  localparam int TIMING_RECORDS   = 3 * 2 * TIMING_CODEWORDS;
+  localparam int DISRUPTIONS      = 4;
+
+  logic [31:0] timing_file [TIMING_FIELDS * TIMING_RECORDS + 1];
+  longint      timing_earliest [3][TIMING_CODEWORDS];
+  longint      timing_latest   [3][TIMING_CODEWORDS];
+  longint      timing_cone     [3][TIMING_CODEWORDS];
+  logic        timing_loose    [3][TIMING_CODEWORDS];
+  int          timing_bounds   [3];
+  string       timing_case;
+  longint      timing_origin;
+  longint      timing_held;
+  logic        timing_ready_before;
+  int          timing_checked;
+  int          timing_skipped;
+  longint      timing_earliest_margin;
+  longint      timing_latest_margin;
+  longint      disruption_begin [DISRUPTIONS];
+  longint      disruption_end   [DISRUPTIONS];
+  int          disruptions;
+
+  task automatic load_timing(input string directory, input string name);
+    int entry;
+    int port;
+    int codeword;
+
+    for (int i = 0; i <= TIMING_FIELDS * TIMING_RECORDS; i++)
+      timing_file[i] = 32'hEEEE_EEEE;
+    $readmemh({directory, "timing.mem"}, timing_file);
+    for (int p = 0; p < 3; p++)
+      timing_bounds[p] = 0;
+
+    entry = 0;
+    while (timing_file[entry] !== 32'hFFFF_FFFF) begin
+      if (timing_file[entry] === 32'hEEEE_EEEE || entry >= TIMING_FIELDS * TIMING_RECORDS) begin
+        $display("ERROR: case %s: timing.mem missing or without an end mark", name);
+        $display("BENCH FAIL: case files");
+        $finish;
+      end
+      port     = int'(timing_file[entry + 1]);
+      codeword = int'(timing_file[entry + 2]);
+      if (timing_file[entry] == 32'(rotate_phases) && port < 3 && codeword < TIMING_CODEWORDS) begin
+        timing_earliest[port][codeword] = longint'(timing_file[entry + 3]);
+        timing_latest[port][codeword]   = longint'(timing_file[entry + 4]);
+        timing_cone[port][codeword]     = longint'(timing_file[entry + 5]);
+        timing_loose[port][codeword]    = timing_file[entry + 6][0];
+        timing_bounds[port]++;
+      end
+      entry += TIMING_FIELDS;
+    end
+
+    for (int p = 0; p < 3; p++)
+      if (timing_bounds[p] * CODEWORD_BYTES != expected_count[p]) begin
+        $display("ERROR: case %s: timing.mem bounds %0d codewords of phase %0d, expect.mem %0d", name,
+                 timing_bounds[p], p, expected_count[p] / CODEWORD_BYTES);
+        $display("BENCH FAIL: case files");
+        $finish;
+      end
+
+    timing_case            = name;
+    timing_origin          = -1;
+    timing_held            = 0;
+    timing_ready_before    = 1'b1;
+    timing_checked         = 0;
+    timing_skipped         = 0;
+    timing_earliest_margin = -1;
+    timing_latest_margin   = -1;
+    disruptions            = 0;
+  endtask
+
+  task automatic timing_strobe(input int phase, input int index);
+    if (phase == 0 && index == 0)
+      timing_origin = cycle + 1;
+  endtask
+
+  // A stalled output delays every later codeword by at most one cycle. The ready input is registered, so the
+  // cycle after a low one counts too.
+  task automatic timing_count_held();
+    if ((m_axis_tready !== 1'b1 || !timing_ready_before) && (m_axis_tvalid === 1'b1 || packet_open))
+      timing_held++;
+    timing_ready_before = m_axis_tready === 1'b1;
+  endtask
+
+  task automatic disruption_start();
+    if (disruptions < DISRUPTIONS) begin
+      disruption_begin[disruptions] = cycle;
+      disruption_end[disruptions]   = -1;
+      disruptions++;
+    end
+  endtask
+
+  task automatic disruption_stop();
+    if (disruptions > 0)
+      disruption_end[disruptions - 1] = cycle;
+  endtask
+
+  // A codeword whose bound depends on traffic that a reset or a park removed is not timed.
+  function automatic bit disrupted(input longint from_cycle, input longint to_cycle);
+    for (int i = 0; i < disruptions; i++)
+      if (disruption_begin[i] <= to_cycle && (disruption_end[i] == -1 || disruption_end[i] >= from_cycle))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic timing_check(input int phase, input int codeword);
+    longint time_seen;
+    longint latest;
+    string  kind;
+
+    if (codeword >= timing_bounds[phase] || timing_origin < 0) begin
+      error($sformatf("phase %0d codeword %0d has no output time bound", phase, codeword));
+      return;
+    end
+    time_seen = cycle - timing_origin;
+    latest    = timing_latest[phase][codeword] + timing_held;
+    if (disrupted(timing_origin + timing_cone[phase][codeword], cycle)) begin
+      timing_skipped++;
+      $display("timing phase %0d codeword %0d: cycle %0d, not timed after a reset or park", phase, codeword,
+               time_seen);
+      return;
+    end
+    timing_checked++;
+    kind = timing_loose[phase][codeword] ? ", earliest only" : "";
+    $display("timing phase %0d codeword %0d: cycle %0d, bound %0d to %0d%s, held %0d", phase, codeword, time_seen,
+             timing_earliest[phase][codeword], timing_latest[phase][codeword], kind, timing_held);
+    if (time_seen < timing_earliest[phase][codeword])
+      error($sformatf("phase %0d codeword %0d: last byte at cycle %0d, %0d cycles before its earliest %0d", phase,
+                      codeword, time_seen, timing_earliest[phase][codeword] - time_seen,
+                      timing_earliest[phase][codeword]));
+    if (!timing_loose[phase][codeword] && time_seen > latest)
+      error($sformatf("phase %0d codeword %0d: last byte at cycle %0d, %0d cycles after its latest %0d", phase,
+                      codeword, time_seen, time_seen - latest, latest));
+    if (timing_earliest_margin < 0 || time_seen - timing_earliest[phase][codeword] < timing_earliest_margin)
+      timing_earliest_margin = time_seen - timing_earliest[phase][codeword];
+    if (!timing_loose[phase][codeword] && (timing_latest_margin < 0 || latest - time_seen < timing_latest_margin))
+      timing_latest_margin = latest - time_seen;
+  endtask
+
+  task automatic timing_report();
+    $display("timing %s: %0d codewords, earliest margin %0d, latest margin %0d, %0d not timed, %0d cycles held",
+             timing_case, timing_checked, timing_earliest_margin, timing_latest_margin, timing_skipped,
+             timing_held);
+  endtask
 
   // ----------------------------------------------------------------
   // Configuration stream
@@ -921,6 +1079,7 @@ module santee_rx_tb;
     expect_register(REG_BAD_PACKETS, 16'h0);
     if (scan_out !== 8'h00)
       error($sformatf("scan_out %b in functional mode", scan_out));
+    timing_report();
   endtask
 
   // ----------------------------------------------------------------
@@ -1067,7 +1226,9 @@ module santee_rx_tb;
     clear_counter_base();
     if (params[12] != 0) begin
       wait_sample(int'(params[12]));
+      disruption_start();
       bist_in_traffic();
+      disruption_stop();
     end
     wait_frames(0, 1);
     snapshot_counters();
@@ -1079,6 +1240,7 @@ module santee_rx_tb;
     wait (wait_expired || (packet_open && packet_tid == 2'd0 && packet_bytes >= 100));
     if (!(packet_open && packet_tid == 2'd0))
       error("no phase 0 packet to cut");
+    disruption_start();
     ready_mode = READY_STALL;
     send_bytes({48'h0, REG_CLIP_LEVEL, 8'h01}, 2, 1'b0);
     wait_cycles(20);
@@ -1112,6 +1274,7 @@ module santee_rx_tb;
     if (params[12] == 0)
       bist_in_traffic();
     bist_abort_in_traffic();
+    disruption_stop();
     if (sample_index >= 12000)
       error("resets and BIST not over before the second crossing");
 
