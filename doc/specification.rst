@@ -676,6 +676,10 @@ phases inside a frame go first. The rules are applied as listed below.
        last byte. The last byte leaves 502 cycles later for a codeword without errors or flags and 502 to 1,543
        cycles later for any other, with 0 to 16 cycles of hand-over.
 
+The RS decoder's upper figure is the slowest codeword of the random mix of section 3.8, not a bound derived from
+the decoding steps, and it is applied to every codeword with errors or flags, those beyond the decoder's capacity
+too. Every codeword of the present test cases meets it.
+
 The units' own figures leave out the cycles in which a job passes from one unit to the next. The latency run of
 section 9.5 measured 19,340 cycles where the figures add up to 19,322 (-2,200 + 4,194 + 383 + 16,443 + 502), so the
 hand-overs of that chain took 18 cycles together. The latest bound allows 16 cycles for each hand-over, which also
