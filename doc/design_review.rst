@@ -186,8 +186,8 @@ bench run and sign-off check named in the table passed again in the release runs
      - Serious
      - Pulses are accepted freely until two successive intervals agree. A missing pulse restarts the grid at the
        predicted crossing. Four successive misses drop the frame and start acquisition again.
-     - ``mains`` (phase jump); a rejected pulse only in the model (case ``crossing_reject``)
-     - passes; a rejected pulse is checked in the model only
+     - ``mains`` (phase jump), ``crossings`` (rejected pulse, flywheel restart, late and early pulses)
+     - passes
    * - R22
      - The plan tests a controller's instances both one at a time and in parallel.
      - Moderate

@@ -291,7 +291,7 @@ AFE samples gives a bin of magnitude about 4a.
 The FFT starts one butterfly every four cycles (read a, read b, write the results of earlier butterflies) and
 drains each stage before the next, which gives 8 x 131 x 4 = 4,192 cycles. In the unit's simulation a transform took
 4,194 cycles from job acceptance to done_valid. A job that is not urgent is suspended at a butterfly boundary when
-an urgent job arrives, and resumed after it, and the urgent job was accepted 10 to 17 cycles after it arrived. At
+an urgent job arrives, and resumed after it once no job of a phase inside a frame waits, and the urgent job was accepted 10 to 17 cycles after it arrived. At
 most one job is suspended, and an urgent job is never suspended.
 
 3.4 Demapper
@@ -602,8 +602,8 @@ Both are specified at their ports in doc/interface.rst.
 
 The common units follow the rules below.
 
-* The FFT takes the oldest complete symbol of a phase first. Phases inside a frame (HEADER or DATA) go first, then
-  phases 0, 1 and 2 in that order. The job of a phase inside a frame is urgent and suspends a running sync-search
+* The FFT takes the oldest complete symbol of a phase first. Between phases, phases inside a frame (HEADER or DATA)
+  go first, and then the phase number decides, 0 before 1 before 2, whatever the age of their symbols. The job of a phase inside a frame is urgent and suspends a running sync-search
   transform at a butterfly boundary, so an idle phase's transform delays it by at most 17 cycles.
 * The demapper runs one job at a time, phases inside a frame first, then phases 0, 1 and 2, and each phase's
   symbols in order. A job is offered two cycles after the previous result at the earliest, so an idle phase's
@@ -1535,6 +1535,14 @@ decoder delivers every byte correctly in the model apart from the byte errors pu
 thus protects against single blanked symbols, and a codeword that holds two nearby ones loses its erasures but can
 still be corrected.
 
+Blanking decides the output only where the flags are kept. In test case crossing_reject, impulses that ring inside
+the band blank D8PSK data symbols 0, 5, 9 and 15 of one frame on every phase. The model decodes each of these
+codewords with 8 flags, and with the profile held at CLIP_LEVEL (clipping alone) it leaves each one uncorrectable.
+A second frame on phase 1 crosses a crossing whose pulse comes 200 samples after the flywheel restart. Its data
+symbol 10 at position 1 is blanked only because the late restart keeps slot 0 and its profile (section 3.1), and
+together with data symbols 0 and 9 it flags 8 bytes.
+No register counts blanked samples, so the bytes, tuser and UNCORRECTABLE are all that shows the difference.
+
 The test cases below cover the flagged limits, each on phase 0 unless named.
 
 .. list-table:: Test cases of the flagged limits
@@ -1565,6 +1573,14 @@ The test cases below cover the flagged limits, each on phase 0 unless named.
      - 8
      - 4, unflagged
      - 2e + f = 16 not accepted, corrected errors-only
+   * - crossing_reject, each phase, second half cycle
+     - 8
+     - 11, all 8 flagged and 3 unflagged
+     - 2e + f = 14 accepted, corrected with the flags
+   * - crossing_reject, phase 1, late crossing
+     - 8
+     - 11, all 8 flagged and 3 unflagged
+     - 2e + f = 14 accepted, corrected with the flags
 
 9.9 Input level and NOISE_INIT
 ------------------------------
@@ -1648,8 +1664,9 @@ every bench run on each of them, and it counts only failures that show at the po
 ------------------------------
 
 The mutants of the 1.3 draw that every run passed are 9, 14, 16, 22 and 27 over all modules and 97, 104 and 105 in
-control logic (runs/mutants.rst). The bench gains the checks and cases below. No check or case of the bench of
-release 1.2 is removed, and each keeps its tolerance.
+control logic (runs/mutants.rst). The bench gains the checks and cases below, as fixed after the review of this
+plan (findings R64 to R72 of doc/design_review.rst). No check of the bench of release 1.2 is removed, and each
+keeps its tolerance.
 
 .. list-table:: Checks and cases added in release 1.4
    :header-rows: 1
@@ -1661,32 +1678,35 @@ release 1.2 is removed, and each keeps its tolerance.
      - Survivors expected to fail
    * - Output time, in every run with frames
      - Sections 3.3 to 3.8, 4 and 4.1
-     - The cycle of the handshake of each codeword's last byte, against an earliest and a latest cycle that the
+     - The cycle of the handshake of each codeword's last byte, against the earliest and latest cycle that the
        schedule model (model/schedule.py) derives from the case's symbol windows, the service order of section 4
-       and the unit times of section 3. Section 4.1 gives the bound and its allowances.
+       and the unit times of section 3. Section 4.1 gives the rules, the allowances and the bound.
      - 9 (FFT yield condition inverted: codewords leave 16,400 cycles early to 35,071 late)
-   * - Blanking that decides bytes
-     - Section 3.1 (profile and blanking), 3.7 (erased flags), 3.8 (flagged decoding)
-     - Bytes, tuser and UNCORRECTABLE of frames whose data symbols meet cyclic impulses that the profile learned.
-       With clipping alone the model loses these codewords, and with blanking and flags it decodes them. No port or
-       register shows a count of blanked samples.
-     - 105 (phase 0's profile update stuck, highest level 191)
-   * - crossing_reject in a run
-     - Section 3.1, crossing rules
-     - Bytes and counters of a frame across a rejected late crossing and a flywheel restart, with late and early
-       pulses accepted on the other phases
-     - None of the draw. It reaches the flywheel and late-restart rules, which no run reached.
-   * - header_impulse in a run
-     - Sections 2.5 and 3.1 (a header is blanked, never erased)
-     - Bytes of a frame whose header symbol is blanked
+   * - Blocks that finish out of phase order (low_snr)
+     - Section 4 (the Viterbi decoder takes blocks in the order in which they finished)
+     - Output time of three blocks that finish in the order 2, 1, 0 while two of them wait
      - None of the draw
+   * - Blanking that decides bytes (crossing_reject, every phase)
+     - Section 3.1 (profile and blanking), 3.7 (erased flags), 3.8 (flagged decoding)
+     - Bytes, tuser and UNCORRECTABLE of frames whose data symbols meet cyclic impulses that the profile learned,
+       with 8 flagged and 3 unflagged wrong bytes, so that only the flagged decoding corrects them. Clipping alone,
+       or a decoder that ignores the flags, leaves them uncorrectable in the model. No port or register shows a
+       count of blanked samples.
+     - 105 (phase 0's profile update stuck, highest level 191)
+   * - Crossing rules (crossing_reject, new run crossings)
+     - Section 3.1, crossing rules
+     - Bytes and counters of frames across a rejected late crossing (phase 0), a pulse accepted after a flywheel
+       restart whose late restart keeps slot 0 and its profile (phase 1), and an early pulse (phase 2)
+     - None of the draw. It reaches the flywheel and late-restart rules, which no run reached.
 
+Cases d8psk_clean and header_impulse are deleted, because the modulations run plays two clean one-block D8PSK
+frames and the workload run blanks the header at position 3 of every phase's second frame (tests/cases/README.rst).
 Three groups of survivors stay without a bench check, for the reasons below.
 
 * 14, 97 and 104 change a read register's clock gate or a BIST read enable inside an SRAM wrapper and no port on
   any cycle of the bench. The own check ``make rules`` holds the FFT schedule (sections 3.3 and 4), the profile
   update (section 3.1) and the wrappers' enables and read gates (sections 6.1 and 6.2) on every bench run, prints
-  the events that each rule checked, and fails on survivors 9, 14, 104 and 105 when ``make rules-bad`` plants
+  the events that each rule checked, and fails on survivors 9, 14, 97, 104 and 105 when ``make rules-bad`` plants
   them. Its checkers cannot join the sign-off's bench: the sign-off's design check refuses a bench that binds
   into the block's modules (bench/inside), and its mutants check simulates each mutant as one flat netlist written
   without assertions, so a checker inside the block would be seen by neither.
@@ -1696,8 +1716,7 @@ Three groups of survivors stay without a bench check, for the reasons below.
 * 22 and 27 are the survivors 21 and 27 of release 1.2, with the arguments of runs/mutants.rst.
 
 With survivor 9 failing, the count is 26 of 30 over all modules, the sign-off's bar. The runs must still take under
-40 s together, so the new cases play side by side on phases that other cases leave idle wherever the registers of
-the whole block allow it.
+40 s together, so the new frames play on phases and half cycles that the cases leave idle.
 
 11 References
 =============

@@ -31,7 +31,7 @@ class Phase:
 
     def __init__(self, length, frequency=50.0, first_crossing=100.3, jitter=0, grid_offset=0,
                  snr_db=40.0, amplitude=50.0, noise_floor=None, impulse_offsets=(), impulse_amplitude=3000.0,
-                 impulse_width=24, impulse_decay=8.0, phase_jump=None, jump_followed=True, seed=1):
+                 impulse_width=24, impulse_decay=8.0, impulse_bin=None, phase_jump=None, jump_followed=True, seed=1):
         self.length = length
         self.frequency = frequency
         self.jitter = jitter
@@ -42,6 +42,7 @@ class Phase:
         self.impulse_amplitude = impulse_amplitude
         self.impulse_width = impulse_width
         self.impulse_decay = impulse_decay
+        self.impulse_bin = impulse_bin
         self.rng = np.random.default_rng(seed)
 
         # true crossings, with an optional permanent jump (half cycle index, samples)
@@ -83,15 +84,25 @@ class Phase:
         sigma = self.noise_floor if self.noise_floor is not None else noise_sigma(self.amplitude, self.snr_db)
         received = signal + self.rng.normal(0.0, sigma, self.length)
 
-        # cyclic impulses after every true crossing
-        ringing = np.array([(-1) ** n * math.exp(-n / self.impulse_decay) for n in range(self.impulse_width)])
-        for crossing in self.crossings:
-            for offset in self.impulse_offsets:
+        # cyclic impulses after every true crossing, each an offset or (offset, amplitude, width)
+        for impulse in self.impulse_offsets:
+            offset, amplitude, width = impulse if isinstance(impulse, tuple) else \
+                (impulse, self.impulse_amplitude, self.impulse_width)
+            ringing = self.ringing(width)
+            for crossing in self.crossings:
                 start = math.floor(crossing) + 1 + offset
-                if 0 <= start and start + self.impulse_width <= self.length:
-                    received[start:start + self.impulse_width] += self.impulse_amplitude * ringing
+                if 0 <= start and start + width <= self.length:
+                    received[start:start + width] += amplitude * ringing
 
         return np.clip(np.rint(received), ADC_MIN, ADC_MAX).astype(np.int64)
+
+    def ringing(self, width):
+        if self.impulse_bin is None:
+            return np.array([(-1) ** n * math.exp(-n / self.impulse_decay) for n in range(width)])
+
+        # ringing inside the band, at the frequency of one FFT bin
+        steps = np.arange(width)
+        return np.cos(2 * np.pi * self.impulse_bin * steps / 256) * np.exp(-steps / self.impulse_decay)
 
     def zero_crossing_flags(self):
         flags = np.zeros(self.length, dtype=np.int64)

@@ -30,13 +30,16 @@ def compare(expected, produced):
     return faults
 
 
-def check_case(folder, show_log=False):
+def check_case(folder, show_log=False, clip_only=False, late_pulse="kept"):
     afe, params, expect = read_case(folder)
     if not expect or expect[-1] != 0xFFFF:
         return ["expect.mem has no end mark"]
     if any(len(samples) != params[0] for samples, _ in afe):
         return ["sample count differs from params.mem"]
-    receiver = Receiver(config_for(params)).run(afe)
+    config = config_for(params)
+    config.clip_only = clip_only
+    config.late_pulse = late_pulse
+    receiver = Receiver(config).run(afe)
     if show_log:
         for phase, sample, event in receiver.log:
             print(f"     phase {phase} sample {sample:6d}  {event}")
@@ -57,6 +60,9 @@ def main():
     parser.add_argument("names", nargs="*")
     parser.add_argument("--cases", default=CASES_DIR)
     parser.add_argument("--log", action="store_true", help="print the receiver's frame events")
+    parser.add_argument("--clip-only", action="store_true", help="hold the impulse profile at CLIP_LEVEL, so nothing is blanked")
+    parser.add_argument("--late-pulse", choices=("kept", "ignored", "ends_slot"), default="kept",
+                        help="handling of a late pulse after a flywheel restart, other than kept as a reference fault")
     arguments = parser.parse_args()
     cases_dir = arguments.cases
     names = arguments.names or sorted(entry for entry in os.listdir(cases_dir)
@@ -65,7 +71,8 @@ def main():
     for name in names:
         start = time.time()
         try:
-            faults = check_case(os.path.join(cases_dir, name), arguments.log)
+            faults = check_case(os.path.join(cases_dir, name), arguments.log, arguments.clip_only,
+                                arguments.late_pulse)
         except (OSError, ValueError, IndexError, AssertionError) as error:
             faults = [f"cannot run: {error}"]
         elapsed = time.time() - start

@@ -36,8 +36,8 @@ class PhaseSpec:
     carrier to the peak of its own frames, and its own seed repeats the noise of another case's phase."""
 
     def __init__(self, first_crossing=100.5, frequency=50.0, jitter=0, offsets=(0,), impulses=(),
-                 impulse_width=24, impulse_decay=8.0, jump=None, jump_followed=True, idle_noise=20.0,
-                 level=None, seed=None):
+                 impulse_width=24, impulse_decay=8.0, impulse_bin=None, jump=None, jump_followed=True,
+                 idle_noise=20.0, level=None, seed=None):
         self.first_crossing = first_crossing
         self.frequency = frequency
         self.jitter = jitter
@@ -45,6 +45,7 @@ class PhaseSpec:
         self.impulses = list(impulses)
         self.impulse_width = impulse_width
         self.impulse_decay = impulse_decay
+        self.impulse_bin = impulse_bin
         self.jump = jump
         self.jump_followed = jump_followed
         self.idle_noise = idle_noise
@@ -54,11 +55,12 @@ class PhaseSpec:
 
 class FrameSpec:
     def __init__(self, phase, modulation, blocks, half_cycle, position, byte_errors=(), header_fault=None,
-                 uncorrectable=(), seed=None, sequence=None):
+                 uncorrectable=None, seed=None, sequence=None):
+        # without a list, a block with more byte errors than errors-only decoding corrects is uncorrectable
+        if uncorrectable is None:
+            uncorrectable = [block for block in range(blocks)
+                             if len([error for error in byte_errors if error[0] == block]) > 8]
         self.uncorrectable = set(uncorrectable)
-        for block in range(blocks):
-            if len([error for error in byte_errors if error[0] == block]) > 8:
-                self.uncorrectable.add(block)
         self.phase = phase
         self.modulation = modulation
         self.blocks = blocks
@@ -117,7 +119,7 @@ def channel_for(case, phase, length, amplitude, active):
     return Phase(length, spec.frequency, spec.first_crossing, jitter=spec.jitter, grid_offset=spec.offsets,
                  snr_db=case.snr_db, amplitude=amplitude, noise_floor=None if active else spec.idle_noise,
                  impulse_offsets=spec.impulses, impulse_width=spec.impulse_width,
-                 impulse_decay=spec.impulse_decay, phase_jump=spec.jump, jump_followed=spec.jump_followed,
+                 impulse_decay=spec.impulse_decay, impulse_bin=spec.impulse_bin, phase_jump=spec.jump, jump_followed=spec.jump_followed,
                  seed=case.seed * 7 + phase if spec.seed is None else spec.seed)
 
 
@@ -266,13 +268,10 @@ def errors_at(block, indices):
     return [(block, index, 0x5A) for index in indices]
 
 
-CASES = [
-    Case("d8psk_clean",
-         "P0 one one-block D8PSK frame, sync at position 2 of the first half cycle, 30 dB. "
-         "P1 and P2 idle noise. 50 Hz, three-phase crossings.",
-         three_phase(),
-         [FrameSpec(0, MOD_D8PSK, 1, 0, 2)]),
+BLANKED_WINDOWS = tuple(window_offset(12 + 2 + symbol, into=18) for symbol in (0, 5, 9, 15))
 
+
+CASES = [
     Case("latency",
          "P0 one longest frame (D8PSK, two blocks, re-sync in the second half cycle), sync at position 1. "
          "P1 and P2 idle noise with coincident crossings. Latency measured on P0.",
@@ -371,13 +370,6 @@ CASES = [
           FrameSpec(2, MOD_DQPSK, 1, 0, 37, seed=1, sequence=0)],
          clip_level=480, header_clips=True),
 
-    Case("header_impulse",
-         "P0 one D8PSK frame in the second half cycle with a cyclic impulse on its header position 3, learned "
-         "in the first half cycle. The header is blanked, never erased, and still decodes. CLIP_LEVEL 480.",
-         [PhaseSpec(100.5, impulses=(window_offset(3),)), PhaseSpec(4100.5), PhaseSpec(8100.5)],
-         [FrameSpec(0, MOD_D8PSK, 1, 1, 2)],
-         clip_level=480, header_clips=True),
-
     Case("mains50",
          "One D8PSK frame a phase, sync at position 21, across the second crossing with three data symbols "
          "after the re-sync. P0 49.5 Hz, offset +8. P1 "
@@ -400,22 +392,52 @@ CASES = [
          [FrameSpec(phase, MOD_D8PSK, 1, 0, 12) for phase in range(3)],
          positions=32, model_phases=(2,)),
 
+    # P2's last symbol is transformed first. P1's waits for it and goes ahead of P0's, which completes after that
+    # transform, so the Viterbi decoder finds the blocks of P1 and P0 waiting in that order behind P2's.
     Case("low_snr",
-         "One D8PSK frame a phase at position 0 of the first half cycle, coincident crossings, 4 dB per "
-         "carrier. All three codewords are uncorrectable and leave as the model's Viterbi decoder gives them, "
-         "so their bytes show any difference in the soft values or the traceback.",
-         coincident(),
+         "One D8PSK frame a phase at position 0 of the first half cycle, 4 dB per carrier. All three codewords "
+         "are uncorrectable and leave as the model's Viterbi decoder gives them, so their bytes show any "
+         "difference in the soft values or the traceback. First crossings at samples 31 (P2), 32 (P1) and 101 "
+         "(P0), so the blocks finish in the order P2, P1, P0.",
+         [PhaseSpec(100.5), PhaseSpec(31.5), PhaseSpec(30.5)],
          [FrameSpec(phase, MOD_D8PSK, 1, 0, 0, uncorrectable=(0,)) for phase in range(3)],
          snr_db=4.0, seed=2),
 
+    # Every phase plays a blanked frame in its second half cycle. The impulses ring at bin 40, inside the band, so
+    # clipping leaves those symbols wrong instead of nearly empty. Their data symbols 0, 5, 9 and 15 flag bytes
+    # 225, 229, ..., 253 at the reset ERASE_THRESHOLD, and every flagged byte is also sent wrong, with three more
+    # unflagged byte errors. The third half cycle of each phase carries a frame across a crossing rule.
+    # P1: the crossing comes 200 samples late, after the flywheel restart. Its slot 0 keeps the profile of 546
+    # learned from the impulse of amplitude 950, where an update at the second restart would leave 417, below
+    # CLIP_LEVEL. So data symbol 10 at position 1 is blanked, and with symbols 0 and 9, blanked at positions 29
+    # and 38, it flags bytes 2, 6, ..., 30.
     Case("crossing_reject",
          "P0 locked after its third pulse. Its fourth pulse comes 700 samples late (a mains phase jump that the "
          "transmitter does not follow), is rejected, and the grid runs on from the prediction. One D8PSK frame "
-         "across that crossing. Idle P1 and P2 are locked too, and their fourth pulses come 50 samples late "
-         "(taken after the flywheel restart) and 50 samples early (taken inside the window).",
-         [PhaseSpec(100.5, jump=(3, 700), jump_followed=False), PhaseSpec(4100.5, jump=(3, 50)),
-          PhaseSpec(1100.5, jump=(3, -50))],
-         [FrameSpec(0, MOD_D8PSK, 1, 2, 30)]),
+         "at position 30 across that crossing. P1 and P2 are locked too, and their fourth pulses come 200 "
+         "samples late (taken after the flywheel restart) and 200 samples early (taken inside the window), both "
+         "followed by the transmitter. P1 one D8PSK frame at position 27 across its late crossing, with nine "
+         "data symbols after the re-sync. Data symbols 0, 9 and 10 are blanked, 10 by an impulse that slot 0 "
+         "learned before the flywheel restart, which flags bytes 2, 6, ..., 30. These 8 bytes and 3 more are "
+         "sent wrong. P2 one D8PSK frame at position 26 across its early crossing. Every phase also plays one "
+         "D8PSK frame at position 12 of its second half cycle. Impulses ringing inside the band, learned in the "
+         "first half cycle, blank its data symbols 0, 5, 9 and 15, which flags bytes 225, 229, ..., 253. These 8 "
+         "bytes and 3 more are sent wrong, so 2e + f = 14 and the flagged decoding corrects all 11, where "
+         "clipping alone leaves the codeword uncorrectable. CLIP_LEVEL 480.",
+         [PhaseSpec(first, jump=jump, jump_followed=followed, impulses=impulses, impulse_width=230,
+                    impulse_decay=200.0, impulse_bin=40)
+          for first, jump, followed, impulses in (
+              (100.5, (3, 700), False, BLANKED_WINDOWS),
+              (100.5, (3, 200), True, BLANKED_WINDOWS + (window_offset(38, into=18), (325, 950.0, 48))),
+              (1100.5, (3, -200), True, BLANKED_WINDOWS))],
+         [FrameSpec(phase, MOD_D8PSK, 1, 1, 12, byte_errors=errors_at(0, list(range(225, 254, 4)) + unflagged),
+                    uncorrectable=())
+          for phase, unflagged in ((0, [20, 100, 180]), (1, [30, 110, 190]), (2, [40, 120, 200]))] +
+         [FrameSpec(0, MOD_D8PSK, 1, 2, 30),
+          FrameSpec(1, MOD_D8PSK, 1, 2, 27, byte_errors=errors_at(0, list(range(2, 31, 4)) + [60, 140, 220]),
+                    uncorrectable=()),
+          FrameSpec(2, MOD_D8PSK, 1, 2, 26)],
+         clip_level=480),
 ]
 
 
@@ -459,6 +481,29 @@ def write_readme(rows):
     for row in rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
+    lines += [
+        "",
+        "Each frame of case crossing_reject depends on one rule of the front end, as listed below. In the model a",
+        "front end that breaks the rule loses the frame's bytes. ``model/check.py --clip-only`` and",
+        "``--late-pulse ignored`` or ``--late-pulse ends_slot`` show this for the rules that the model can break.",
+        "",
+        "=====  ===========================  ==================================================================",
+        "Phase  Frame                        Rule",
+        "=====  ===========================  ==================================================================",
+        "P0     half cycle 1, position 12    blanking against the learned profile, flagged decoding",
+        "P0     half cycle 2, position 30    a locked pulse outside the window is ignored, flywheel restart",
+        "P1     half cycle 1, position 12    blanking against the learned profile, flagged decoding",
+        "P1     half cycle 2, position 27    a pulse after the flywheel restart is accepted late, and that",
+        "                                    restart keeps slot 0 of the flywheel grid and its peak running",
+        "P2     half cycle 1, position 12    blanking against the learned profile, flagged decoding",
+        "P2     half cycle 2, position 26    a locked pulse inside the window is accepted early",
+        "=====  ===========================  ==================================================================",
+        "",
+        "Two earlier cases were removed because a run already covers their rule. Case d8psk_clean held one clean",
+        "one-block D8PSK frame, and the modulations run plays two of them back to back on P2 of case modulations.",
+        "Case header_impulse held a header blanked by a learned impulse, and every phase of case workload blanks the",
+        "header of its second frame at position 3 in the same way.",
+    ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -27,11 +27,16 @@ def saturate(values, bits):
 # ------------------------------------------------------------------
 
 class Config:
-    def __init__(self, positions=39, clip_level=1600, noise_init=64, erase_threshold=6):
+    def __init__(self, positions=39, clip_level=1600, noise_init=64, erase_threshold=6, clip_only=False,
+                 late_pulse="kept"):
         self.positions = positions
         self.clip_level = clip_level
         self.noise_init = noise_init
         self.erase_threshold = erase_threshold
+        self.clip_only = clip_only
+
+        # reference faults of the late pulse: "ignored", or "ends_slot" (slot 0 ends at the second restart)
+        self.late_pulse = late_pulse
 
 
 # ------------------------------------------------------------------
@@ -76,6 +81,10 @@ class FrontEnd:
         self.profile[slot] += (self.peak[slot] - self.profile[slot]) >> 2
         self.peak[slot] = 0
 
+        # clip-only reference: a profile held at CLIP_LEVEL never blanks
+        if self.config.clip_only:
+            self.profile[slot] = min(self.profile[slot], self.config.clip_level)
+
     def restart(self, sample, ends_slot=True):
         if ends_slot:
             self.end_slot(self.slot)
@@ -115,8 +124,8 @@ class FrontEnd:
 
         # locked: window around the prediction, flywheel restart at the prediction itself
         tolerance = self.tolerance()
-        if pulse and self.flywheel_pending and elapsed <= tolerance:
-            self.accept(sample, self.half_cycle + elapsed, late=True)
+        if pulse and self.flywheel_pending and elapsed <= tolerance and self.config.late_pulse != "ignored":
+            self.accept(sample, self.half_cycle + elapsed, late=self.config.late_pulse == "kept")
             return
         if pulse and abs(elapsed - self.half_cycle) <= tolerance:
             self.accept(sample, elapsed)

@@ -192,3 +192,100 @@ RTL holds 74 clock gates in place of 10, each a kit latch cell with a gated cloc
 The bench is 2.5 times slower with the bank gates; how the simulator's time divides among them was not analysed. In the whole sign-offs of 1.3 the runs took 98 s beside the other
 level's sign-off and 68 s beside the BIST-power run. The figure stays over 40 s and is listed as open; no change of
 the bench or of the gates was tried for it in this release.
+
+6. Blanking frames and crossing_reject in a run
+===============================================
+
+Case crossing_reject now plays in a run of its own (``crossings``), and every phase of it carries a frame in its
+second half cycle whose data symbols 0, 5, 9 and 15 are blanked by learned impulses. The codeword decodes with 8
+flags, and clipping alone would leave it uncorrectable (specification section 9.8). These frames end before the
+fourth crossing of their phase, so the case keeps its length of 40,250 samples and the three frames take no cycles
+of their own. CLIP_LEVEL is 480 in the whole case, which changes the carrier amplitude of the P0 frame across the
+rejected crossing but none of the crossing rules. Cases d8psk_clean and header_impulse were removed, because the
+modulations and workload runs cover their rules (tests/cases/README.rst). The other case files are unchanged.
+
+A run of its own was chosen over adding the case to the mains run, because the cycles are the same either way and
+four runs side by side then take less time than one run of 7.2 million cycles. The table below gives the cycles of
+each run from the sign-off's bench check before and after the change.
+
+.. list-table:: Cycles per run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Cycles before
+     - Cycles after
+   * - modulations
+     - 1,998,991
+     - 1,998,991
+   * - workload
+     - 2,586,421
+     - 2,586,421
+   * - latency
+     - 1,329,072
+     - 1,329,072
+   * - resets
+     - 1,959,176
+     - 1,959,176
+   * - rslimits
+     - 5,657,974
+     - 5,657,974
+   * - mains
+     - 3,204,806
+     - 3,204,806
+   * - crossings
+     -
+     - 4,028,748
+   * - config
+     - 232,535
+     - 232,535
+   * - tap
+     - 203,846
+     - 203,846
+   * - total
+     - 17,172,821
+     - 21,201,569
+
+The runs took 71 s in all before and 81 s after, in two ``signoff run --only design,bench -j 4`` runs on a shared
+machine, so the bench grows by 23% in cycles and stays over 40 s. Playing header_impulse (19,250 samples) and a
+case of its own for the blanked frames in runs would have added about 1.9 and 2.2 million cycles more, as estimated
+from their sample counts.
+
+7. Crossing rules and block order in the cases
+==============================================
+
+The phase 1 and phase 2 crossings of case crossing_reject reached no byte. The late pulse of phase 1 came 99
+samples before the case ended, and neither idle phase held a frame across its fourth crossing, so a front end that
+ignores a late pulse gave the same bytes and counters. Phase 1 now starts with phase 0 at sample 101, its fourth
+pulse comes 200 samples after the flywheel restart, and a D8PSK frame at position 27 crosses it with nine data
+symbols after the re-sync. The phase 2 pulse now comes 200 samples early, and a frame at position 26 crosses it.
+The model loses the phase 1 frame when the late pulse is ignored (uncorrectable, 138 wrong bytes) and when the late
+restart ends slot 0 (uncorrectable, 11 wrong bytes), as ``model/check.py --late-pulse`` shows. The case keeps its
+40,250 samples. tests/cases/README.rst lists the rule that each frame depends on.
+
+In case low_snr the three blocks finished in phase order, so the Viterbi decoder never chose between waiting blocks
+against that order. The first crossings are now at samples 31 (phase 2), 32 (phase 1) and 101 (phase 0). Phase 2's
+block goes first, and the blocks of phases 1 and 0 wait behind it in that order. Crossings at samples 101, 102 and
+103 were tried first, and gave the order 2, 0, 1, in which the first finished block is also the lowest phase. The
+expected bytes of phases 1 and 2 changed (237 and 233 of 239), because their frames now meet other noise samples.
+All three codewords stay uncorrectable, and phase 0's bytes are unchanged.
+
+The table below gives the cycles of the changed runs from the sign-off's bench check before and after.
+
+.. list-table:: Cycles of the changed runs
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Cycles before
+     - Cycles after
+   * - mains
+     - 3,204,806
+     - 3,197,807
+   * - crossings
+     - 4,028,748
+     - 4,028,748
+
+The other runs kept their cycles, and all nine passed in 69 s in all. Mutant 105 of release 1.3 still fails the
+crossings run on phase 0 (20 byte errors from cycle 2,221,509). The bench compares the bytes of each phase on its
+own, so the order of the blocks is seen only in the output timing.

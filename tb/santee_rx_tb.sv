@@ -11,7 +11,7 @@ module santee_rx_tb;
   // Constants
   // ----------------------------------------------------------------
 
-  localparam int     MAX_SAMPLES    = 32768;
+  localparam int     MAX_SAMPLES    = 49152;
   localparam int     MAX_EXPECTED   = 4096;
   localparam int     CODEWORD_BYTES = 239;
   localparam longint SAMPLE_CYCLES  = 100;
@@ -1688,6 +1688,7 @@ module santee_rx_tb;
         run_frames("mains60", 1'b1, 0);
         run_frames("low_snr", 1'b1, 0);
       end
+      "crossings":    run_frames("crossing_reject", 1'b1, 0);
       "config":       run_config();
       "tap":          run_tap();
       "bistpower":    run_bistpower();
