@@ -19,7 +19,8 @@ requirements and the specification before the RTL was changed. R43 to R51 come f
 of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
 specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. R53 to R63 come from the review of the change plan
 of release 1.3 (power recovery with the function unchanged, runs/power_recovery.rst), made against the requirements,
-the specification and the plan. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
+the specification and the plan. R64 to R72 come from the review of the bench plan of release 1.4 (specification
+10.1), made against the requirements and the specification before the bench changed. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
 sign-off run signoff-1.3 with the own checks on its layout (runs/rebuild_1_3.rst). Their status
 refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
 passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
@@ -503,6 +504,81 @@ bench run and sign-off check named in the table passed again in the release runs
      - Synthesis drops the unread crossing flag, and both lists are completed.
      - Specification 6.1
      - done
+   * - R64
+     - The bench took 83.2 s alone on the RTL of release 1.3, and crossing_reject, header_impulse and a new blanking
+       case would add about 6 million cycles to its 17.2 million, so the plan cannot stay under 40 s.
+     - Serious
+     - The new frames play in half cycles and on phases of crossing_reject that were idle, d8psk_clean and
+       header_impulse are deleted as covered, and the simulator time of the bank gates is analysed
+       (runs/bench_time.rst). The bench gains 4.03 million cycles in the new run crossings.
+     - Sign-off bench, run alone (runs/bench_time.rst, section 8)
+     - see runs/bench_time.rst
+   * - R65
+     - In the rslimits case m_axis_tready is high 30% of cycles with 3,000-cycle stalls, so 239 bytes take about
+       800 cycles and a stall adds 3,000, which a bound from unit times alone would fail on a correct design.
+     - Serious
+     - The bench adds to each latest bound every cycle in which a byte or an open packet was held by m_axis_tready
+       low in that cycle or the one before (specification 4.1). The earliest bound is not widened.
+     - ``rslimits``
+     - passes, 3,102 cycles held, margins 947 and 1,362
+   * - R66
+     - The unit times of the bound are measurements of unit simulations, the hand-over cycles between units are not
+       given, and the RS time of 1,543 cycles is the slowest of a random mix, not a derived maximum.
+     - Major
+     - Specification 4.1 states every rule and time that the bound uses, allows 16 cycles for each hand-over and
+       none in the earliest bound, and says that the RS figure is a maximum of a mix that is applied to every
+       codeword with errors or flags. A bound derived from the RS decoding steps was not written.
+     - Every bench run with frames
+     - passes, earliest margins 15 to 947 cycles; RS figure listed
+   * - R67
+     - In every case the blocks finish in phase order, so a Viterbi decoder that takes the lowest-numbered waiting
+       phase passes, and section 4 did not say whether age or phase number decides between phases in a frame, nor
+       when a suspended transform resumes.
+     - Major
+     - Section 4 says that the phase number decides between phases and age only within a phase, and section 3.3
+       that a suspended transform resumes once no in-frame job waits. low_snr's first crossings are now at samples
+       31, 32 and 101 for phases 2, 1 and 0, so its blocks finish in the order 2, 1, 0 with two waiting.
+     - ``mains`` (low_snr)
+     - passes; by the bounds, a lowest-phase decoder would move phase 0's codeword about 16,000 cycles ahead of its
+       earliest (not planted)
+   * - R68
+     - The latency run never meets a sync-search transform, so the 17-cycle suspension row of section 9.5 is not
+       measured, and the 431-cycle demapping row cannot occur for a phase alone in a frame.
+     - Major
+     - None to the latency case: the requirements state the latency without contention between phases, and its
+       figure of 19,340 cycles is kept. The output time check holds every run with frames, among them rslimits with
+       47 suspensions, and the two rows stay in section 9.5 as terms of an upper estimate.
+     - Every bench run with frames
+     - passes
+   * - R69
+     - crossing_reject's late pulse on phase 1 came 99 samples before the case ended, and no frame crossed the
+       fourth crossing of phase 1 or 2, so a front end that ignores a late pulse gave the same outputs.
+     - Major
+     - Phase 1 carries a frame across a pulse 200 samples after the flywheel restart, whose blanked symbol at
+       position 1 depends on the late restart keeping slot 0. Phase 2 carries a frame across a pulse 200 samples
+       early. The model loses the phase 1 frame when the late pulse is ignored or ends slot 0.
+     - ``crossings``
+     - passes
+   * - R70
+     - A blanking case whose flagged bytes are all right decodes errors-only as well, so a design that ignores the
+       flags, or survivor 105 on the wrong phase, would pass.
+     - Major
+     - Every phase of crossing_reject carries a frame with 8 flagged and 3 unflagged wrong bytes (2e + f = 14), which
+       only the flagged decoding corrects. The model with clipping alone leaves each uncorrectable.
+     - ``crossings``
+     - passes; survivor 105 fails it
+   * - R71
+     - d8psk_clean was in no run and header_impulse repeats the workload's blanked headers.
+     - Minor
+     - Both are deleted with their reasons in tests/cases/README.rst.
+     - ``modulations``, ``workload``
+     - done
+   * - R72
+     - ``make rules-bad`` planted survivors 9, 14, 104 and 105 but not 97, the same gate rule in the survivor RAM.
+     - Minor
+     - ``make rules-bad-survivor-gate`` plants it, and rule 3 fails in the resets and tap runs.
+     - ``make rules-bad``
+     - passes
 
 2 Known weaknesses
 ==================
