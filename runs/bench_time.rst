@@ -289,3 +289,199 @@ The table below gives the cycles of the changed runs from the sign-off's bench c
 The other runs kept their cycles, and all nine passed in 69 s in all. Mutant 105 of release 1.3 still fails the
 crossings run on phase 0 (20 byte errors from cycle 2,221,509). The bench compares the bytes of each phase on its
 own, so the order of the blocks is seen only in the output timing.
+
+8. Cost of the bank gates in simulation
+=======================================
+
+With the bench and cases of release 1.2, the runs on the RTL of release 1.3 simulate 17,172,821 cycles. The sign-off's bench check was repeated alone on the RTL of release 1.3 and of v1.2, one right after the
+other, with four runs side by side and no other simulation or build on the machine (load average 0.1 before bench-0
+and bench-3 and at most 1.8 during the runs, of 15 cores). The figure of bench-alone-1.3 was not reproduced, and the
+ratio between the releases is 2.1 rather than 2.5.
+
+.. list-table:: Bench time alone, sign-off ``--only design,bench -j 4``
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Run
+     - RTL
+     - Bench runs in all
+     - Per cycle
+   * - bench-0
+     - v1.3
+     - 54.3 s
+     - 3.16 us
+   * - bench-3
+     - v1.3
+     - 54.7 s
+     - 3.18 us
+   * - bench-v12b
+     - v1.2
+     - 26.4 s
+     - 1.54 us
+
+8.1 Cost of a cycle
+-------------------
+
+The latency run (1,329,072 cycles) was built with the sign-off's simulator options and profiled with perf on both
+releases, once more from a build with ``--prof-cfuncs`` that names the source line of each function, and counted
+with uprobes on the scheduler's functions. It takes 3.17 us a cycle on 1.3 and 1.48 us on 1.2 in the sign-off. The
+table below splits that time by the part of the simulator's schedule, from the shares of the perf profile.
+
+.. list-table:: Latency run, us per simulated cycle
+   :header-rows: 1
+   :widths: 50 15 15 15
+
+   * - Part
+     - v1.2
+     - v1.3
+     - Growth
+   * - Active region (register processes, latch cells, clock logic)
+     - 0.63
+     - 1.61
+     - 0.98
+   * - NBA region (register updates, combinational logic)
+     - 0.46
+     - 0.83
+     - 0.37
+   * - Trigger evaluation
+     - 0.14
+     - 0.45
+     - 0.31
+   * - Bench scheduling (clock generator, waits, process resumes)
+     - 0.19
+     - 0.20
+     - 0.01
+   * - Evaluation loop and the rest
+     - 0.07
+     - 0.07
+     - 0.00
+   * - Total
+     - 1.48
+     - 3.17
+     - 1.69
+
+Both releases evaluate a cycle in the same steps, so the nested gates add no iterations. Each clock edge is one
+evaluation with four trigger computations, two active passes and one NBA pass, and the counts are equal in the latency
+run of both (10,632,600 trigger computations, 5,316,300 active passes and 2,658,150 NBA passes). The first active pass
+resumes the bench's clock process and the second runs the edge. What grows is the work in each pass. The list of
+triggers grows from 21 to 85 (74 of them gated clocks), and it is computed eight times a cycle. Every active pass
+tests the trigger groups of all gated domains. Each latch cell is evaluated in both active passes and again in the NBA
+pass, because its inputs come from the bench's clock process and from registers. One cell was called 1,254,953 times
+in the 203,846 cycles of the tap run, so the 74 cells take about 444 evaluations a cycle, against about 60 for the 10
+gates of release 1.2 at the same rate. In the ``--prof-cfuncs`` build the two lines of the cell model (its latch and
+its AND) take 27.7% of the time against 4.5% in release 1.2.
+
+The bench costs 0.20 us a cycle in both releases, and its waits add no evaluations (2,658,150 evaluations for
+1,329,072 cycles). The growth therefore comes from the 64 added clock domains, through the triggers and guards of
+the simulator's schedule and the kit cell's model at each edge.
+
+8.2 Attempts
+------------
+
+The per-cycle processes at both edges were first folded into the clock process, so that one process drives the
+clock, checks the streams and drives the inputs. The latency run took 4.74 to 5.07 s of user time against 4.73 to
+4.87 s unchanged, in three paired runs. It also moves the order of the checker against the tasks that wait for
+the same edge, so the runs changed their cycle counts (config 232,100 against 232,535, the other runs 1 to 41
+cycles fewer). The change was dropped.
+
+The clock gate wrapper was then written as a latch and an AND, so that the simulator would evaluate a plain latch
+in place of the kit cell's model. The bench took 46.4 s in all (bench-4), 15% less than bench-3, but synthesis
+stops at the latch of the first gate, because latches are kept out of the cell list and clock gates come only from
+the kit cell. No netlist was written, so it cannot equal that of v1.3, and the change was dropped.
+
+To size the share of the cell model alone, a copy of the sign-off's build took a falling-edge register and an AND
+in place of the generated model. The latency run took 3.73 to 4.16 s of user time against 4.73 to 4.87 s, about
+19% less. This is a measurement only, because the kit cell's model belongs to the sign-off.
+
+The table below gives the sign-off figures of each run. The cycles are those of the unchanged bench.
+
+.. list-table:: Sign-off bench check by attempt, seconds per run
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12
+
+   * - Run
+     - bench-3
+     - bench-1
+     - bench-4
+     - bench-v12b
+     - Cycles
+   * - RTL and bench
+     - v1.3
+     - folded processes
+     - latch and AND
+     - v1.2
+     -
+   * - modulations
+     - 6.56
+     - 7.94
+     - 5.78
+     - 3.10
+     - 1,998,991
+   * - workload
+     - 8.40
+     - 10.00
+     - 7.29
+     - 3.92
+     - 2,586,421
+   * - latency
+     - 4.21
+     - 5.00
+     - 3.81
+     - 1.96
+     - 1,329,072
+   * - resets
+     - 6.42
+     - 7.68
+     - 5.65
+     - 3.01
+     - 1,959,176
+   * - rslimits
+     - 17.52
+     - 19.68
+     - 14.32
+     - 8.67
+     - 5,657,974
+   * - mains
+     - 10.11
+     - 11.51
+     - 8.34
+     - 5.09
+     - 3,204,806
+   * - config
+     - 0.78
+     - 0.86
+     - 0.63
+     - 0.34
+     - 232,535
+   * - tap
+     - 0.68
+     - 0.80
+     - 0.56
+     - 0.30
+     - 203,846
+   * - total
+     - 54.7
+     - 63.5
+     - 46.4
+     - 26.4
+     - 17,172,821
+
+Run bench-1 shared the machine with another bench for part of its time (load average 1.4 at the start and 3.7 at
+the end), so its figures are not comparable with the others. Its paired runs above are.
+
+.. code-block:: text
+
+   bench-3   PASS  bench        12 of 12 items passed, 41 s
+               note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+   bench-4   PASS  bench        12 of 12 items passed, 37 s
+               note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+
+8.3 Open points
+---------------
+
+The bench stays over 40 s at 54.7 s, and no change of this release is kept. What limits it is the number of gated
+clock domains and the kit cell's model at each edge, which are set by the design, by the sign-off and by its
+simulator options. The bench's own scheduling is 6% of the time. Even with the cheaper cell model of the
+measurement above, the runs would take about 44 s, an estimate from the latency run. No third attempt was made,
+because no change of the bench or of the RTL that keeps the netlist of v1.3 was found to reach the triggers or the
+cell evaluations. Gate simulation, coverage and mutants were not run for any attempt.
