@@ -71,7 +71,8 @@ bench run and sign-off check named in the table passed again in the release runs
      - A phase inside a frame has priority at the FFT and the demapper. A search transform is suspended at a
        butterfly boundary.
      - ``latency`` for the bound, in which no urgent job meets a running transform; the suspension itself is
-       reached in ``rslimits`` and ``resets`` (runs/mutants.rst, W15), where ``make rules`` checks it
+       reached in ``rslimits``, ``resets`` and ``crossings``, where the output time of specification 4.1 and
+       ``make rules`` check it
      - passes
    * - R5
      - An offset of 16 samples between the two ends' crossings rotates every differential product by 22.5 degrees.
@@ -647,12 +648,13 @@ and a test close it.
      - Review of the change plan of release 1.3 (finding R59)
      - Test escapes in the gate enables; memory BIST and the bench cover their function, not their manufacture.
    * - W15
-     - The bench checks bytes, packet rules and register values, and times outputs only in the latency run. A fault
-       that changes when codewords leave or in which order the FFT serves phases passes every run. The suspension
-       of a sync-search transform for an urgent job is reached only in rslimits (47 times) and resets (twice), not
-       in the latency run that finding R4 names, and the blanking decisions of the impulse cases decide no output
-       byte.
+     - Narrowed in release 1.4. The bench now times the last byte of every codeword in every run with frames against
+       the bounds of specification 4.1, and in crossing_reject the blanking decides bytes on every phase (findings
+       R64 to R72, runs/bench_1_4.rst). Still escaping: a fault that moves a codeword by less than its window (17 to
+       about 500 cycles in most cases, up to 1,362 in rslimits), such as a slower hand-over; the demapper's order
+       between phases inside a frame, since no case has two in-frame demapper jobs waiting at once (a reversed order
+       was planted and not seen); and changes inside the SRAM wrappers that reach no port (survivors 14, 97 and
+       104), which only ``make rules`` sees.
      - Traces of the surviving mutants 9 and 105 of release 1.3 (run mutant-traces-1.3, runs/mutants.rst)
-     - Schedule and blanking faults escape the locked bench. Outside it, ``make rules`` checks the FFT schedule and
-       the profile update on every bench run, and ``make port-trace`` compares every output cycle with the last
-       release. Output timing against a model is not checked.
+     - Schedule faults of less than one place in a queue, and power-only faults inside the wrappers, pass the
+       bench. ``make rules`` checks the FFT schedule, the profile update and the wrappers on every bench run.
