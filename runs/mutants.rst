@@ -443,3 +443,30 @@ the proof cuts the macros out.
 
 The ECO's run signoff-eco-1.3b, on the same RTL with the ZC_INVERT patch, drew the same 30 and 20 mutants with the
 same verdicts: 25 of 30 and 17 of 20.
+
+Release 1.4 bench
+=================
+
+Release 1.4 keeps the RTL of release 1.3, so the sign-off draws the same 30 and 20 mutants, and adds to the bench
+the output time of every codeword and the crossing_reject case with blanking that decides bytes (runs/bench_1_4.rst).
+Run function-1.4a (``signoff run --only lock,design,bench,coverage,mutants``, commit 081ba6e) caught 26 of 30 over
+all modules and 18 of 20 in control logic, against bars of 26 and 14. The pending row of release 1.3 was then
+removed, because nothing failed under it.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 666 s
+           fail pending/all: nothing fails under the pending row santee_rx:mutants:all: remove the row
+           note: survivor 14 (all): rtl/rx_sram_512x64.sv:111: u_nm_p2.u_read_gate.enable stuck at 1
+           note: survivor 16 (all): rtl/rx_config_counter.sv:28: u_config.g_phase[1].u_uncorrectable.count[11] stuck at 0
+           note: survivor 22 (all): rtl/rx_front_end_profile.sv:40: g_phase[0].u_front_end.u_profile.head_slot is never reset
+           note: survivor 27 (all): rtl/rx_sync.sv:16: u_mbist_di.u_start_sync.sync_stage2 is never reset
+           note: survivor 97 (control): rtl/rx_sram_64x64.sv:111: u_sv.read_pending stuck at 1 in 'read_pending | ~rst_n'
+           note: survivor 104 (control): rtl/rx_sram_512x32.sv:71: u_di_p1.bist_read stuck at 1
+
+Survivor 9 now fails the output time in workload, resets, rslimits and mains, and survivor 105 fails the crossings
+run with 20 byte errors on phase 0. The remaining survivors keep the arguments of the release 1.3 draw above and of
+release 1.2: 14, 97 and 104 change no port on any cycle and fail ``make rules`` when planted (rules-bad-read-gate,
+rules-bad-survivor-gate, rules-bad-bist-read); 16 shows only after 2,048 uncorrectable codewords of one phase,
+which take at least 33.7 million cycles of Viterbi decoding; 22 and 27 are 1.2's survivors 21 and 27. No test was
+written for 16, 22 or 27 in this release.

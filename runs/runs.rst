@@ -649,6 +649,78 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - worst-paths-1.4
+     - a3f746b
+     - make worst-paths on the layout of release 1.3 with the worst endpoint of each class; runs/worst_paths.rst
+     - +1.029
+     - n/a
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+   * - bench-alone-1.4v13
+     - 8e7ad9d
+     - sign-off bench alone on a quiet machine, the 1.2 bench on the 1.3 RTL: 54.7 s for the runs (bench-3 of runs/bench_time.rst, section 8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-alone-1.4v12
+     - v1.2
+     - the same bench check on the RTL of v1.2: 26.4 s (bench-v12b)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-gate-latch
+     - 8e7ad9d + patch
+     - rx_clock_gate as a latch and an AND: bench 46.4 s, synthesis stops at the latch; dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-1.4a
+     - a50b100
+     - sign-off design and bench with the output time and the crossings run: nine runs pass, 63 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rules-1.4
+     - 081ba6e
+     - make rules on the nine bench runs: every rule passes; make rules-bad-survivor-gate plants survivor 97 and fails rule 3 (a69bea0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - function-1.4a
+     - 081ba6e
+     - sign-off lock, design, bench, coverage, mutants: 26 of 30 and 18 of 20 caught, coverage 97.5% and 95.3%; pending row left with nothing under it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fourstate-1.4
+     - 1d42868
+     - make fourstate: all nine bench runs on the RTL and on the final netlist from X pass, 330 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -684,3 +756,4 @@ The records below each describe a run that decided something.
    power_recovery
    rebuild_1_3
    release_1_3
+   bench_1_4
