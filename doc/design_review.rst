@@ -518,8 +518,9 @@ bench run and sign-off check named in the table passed again in the release runs
      - In the rslimits case m_axis_tready is high 30% of cycles with 3,000-cycle stalls, so 239 bytes take about
        800 cycles and a stall adds 3,000, which a bound from unit times alone would fail on a correct design.
      - Serious
-     - The bench adds to each latest bound every cycle in which a byte or an open packet was held by m_axis_tready
-       low in that cycle or the one before (specification 4.1). The earliest bound is not widened.
+     - The interface states the stream's rate and what a low m_axis_tready costs (interface 6.1), and the bench adds
+       to each latest bound every cycle in which a byte or an open packet was held by m_axis_tready low in that
+       cycle or the one before (specification 4.1). The earliest bound is not widened.
      - ``rslimits``
      - passes, 3,102 cycles held, margins 947 and 1,362
    * - R66

@@ -386,7 +386,9 @@ case every word holds the last value written once the demapper resumes.
 ``m_axis`` follows AXI4-Stream. Once ``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata``, ``m_axis_tlast``,
 ``m_axis_tid`` and ``m_axis_tuser`` stay unchanged until the cycle in which ``m_axis_tready`` is also high. Only
 ``rst_n`` withdraws a valid byte. Every output comes from a register, and ``m_axis_tready`` goes into a register
-before use. The MAC may hold ``m_axis_tready`` low for any time. Codewords then wait in the RS buffers, and once both
+before use. With ``m_axis_tready`` high, the bytes of a packet leave one a cycle, and a cycle with ``m_axis_tready`` low, like
+the cycle after it, delays the rest of the output by at most one cycle (specification 4.1). The MAC may hold
+``m_axis_tready`` low for any time. Codewords then wait in the RS buffers, and once both
 are full, the decoders and frame control hold symbols in their buffers. A stall long enough to fill every buffer of a
 phase drops that phase's symbols. OVERRUNS counts a dropped symbol of a phase inside a frame. A phase searching for
 sync skips such a symbol without counting it.
