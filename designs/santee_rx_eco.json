@@ -80,6 +80,7 @@
       "+test=resets",
       "+test=rslimits",
       "+test=mains",
+      "+test=crossings",
       "+test=config",
       "+test=tap"
     ]
