@@ -485,3 +485,20 @@ simulator options. The bench's own scheduling is 6% of the time. Even with the c
 measurement above, the runs would take about 44 s, an estimate from the latency run. No third attempt was made,
 because no change of the bench or of the RTL that keeps the netlist of v1.3 was found to reach the triggers or the
 cell evaluations. Gate simulation, coverage and mutants were not run for any attempt.
+
+9. Bench of release 1.4
+=======================
+
+The bench of release 1.4 plays nine runs of 21,194,570 cycles (sections 6 and 7, runs/bench_1_4.rst). Its output
+time check adds no measurable time. Run alone on the quiet machine (load average 0.01 at the start), with four runs
+side by side as before, the sign-off's bench check took 46 s and the runs 73 s in all (run bench-alone-1.4, commit
+1f6478d). In the whole sign-offs signoff-1.4 and signoff-eco-1.4, side by side, the runs took 85 s and 83 s.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 46 s
+           note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+
+The figure stays over 40 s and is listed as open. It follows from 23% more cycles than the bench of release 1.3
+and from the cost of the bank gates of section 8, which no change within the rules reached. The mutants check took
+42 and 54 minutes in the two whole sign-offs.

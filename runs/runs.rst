@@ -721,6 +721,42 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - signoff-1.4
+     - 1f6478d
+     - release 1.4, whole sign-off with --record, SIGNOFF PASS, 30 checks; mutants 26 of 30 and 18 of 20, coverage 97.5% and 95.3%, bench 85 s beside the ECO's run; runs/signoff.csv unchanged
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 33,392 synthesized cells, 749,705 um2
+   * - signoff-eco-1.4
+     - 1f6478d
+     - the ECO's whole sign-off with --record, SIGNOFF PASS, 31 checks, the same draw and verdicts; an earlier start on 2bc135d was stopped, because the ECO's design file lacked the crossings run and the patched bench copy was stale
+     - +1.030
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 33,301 synthesized cells, 749,705 um2
+   * - bench-alone-1.4
+     - 1f6478d
+     - sign-off design and bench alone on a quiet machine: nine runs pass, 73 s in all
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - idle-1.4
+     - 1f6478d
+     - make idle-power on signoff-1.4, one half cycle at 50 Hz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8.52 mW idle
 
 2 Records
 =========
