@@ -757,6 +757,33 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - 8.52 mW idle
+   * - release-signoff-1.4
+     - 1f6478d
+     - make signoff in a fresh clone with an empty build folder, 61.6 min; PASS at both levels, own checks pass, DEFs equal to release 1.3's
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 749,705 um2
+   * - release-frozen-1.4
+     - 1f6478d
+     - signoff run --release on the clone's frozen design, 33.0 min: SIGNOFF PASS
+     - +1.029
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 749,705 um2
+   * - release-eco-1.4
+     - 1f6478d
+     - signoff run --release on the clone's ECO, 41.4 min: SIGNOFF PASS
+     - +1.030
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 749,705 um2
 
 2 Records
 =========
@@ -793,3 +820,4 @@ The records below each describe a run that decided something.
    rebuild_1_3
    release_1_3
    bench_1_4
+   release_1_4

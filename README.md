@@ -11,28 +11,22 @@ controllers. The block holds fifteen SRAM macros.
 
 ## Targets and results
 
-Release 1.3 recovers power with the function of release 1.2 unchanged. 64 bank clock gates with a test enable stop
-registers that hold (the SRAM wrappers' read registers, the BIST controllers, configuration, frame control,
-deinterleaver, output stream, front ends and FFT), each macro's write and read enables are driven only with its macro
-enable, and the noise-map request that release 1.2 repeated while the demapper stood still (weakness W13) is masked
-(specification 6 to 6.2, `runs/power_recovery.rst`). Every register of release 1.2 keeps its value on every clk
-and tck cycle of all eight bench runs (`make side-by-side`), so in every bench run a MAC sees exactly the outputs
-of 1.2. The block
-draws 9.46 mW at the peak workload in place of 24.1 mW, and about 8.5 mW idle in place of 22.8 mW.
+Release 1.4 keeps the design of release 1.3 and makes its testbench strong enough to sign it off. The RTL,
+constraints and flow are those of tag `v1.3`. The bench now holds the last byte of every codeword in every run to an
+earliest and a latest cycle derived from the specification's schedule (specification 4.1). A new run, `crossings`,
+plays case crossing_reject, in which cyclic impulses learned by the profile are blanked on every phase and decide the
+bytes, and frames cross a rejected late crossing, a late pulse after a flywheel restart and an early pulse
+(`runs/bench_1_4.rst`). Release 1.3 had cut power from 24.1 mW to 9.46 mW with every register of release 1.2
+unchanged on every cycle.
 
-Release 1.3 is tag `v1.3`. Its commit adds only documents and run records to commit 2cd4689, from which the
-release run release-signoff-1.3 was made (`make signoff` in a fresh clone with an empty build folder,
-`runs/release_1_3.rst`). Release 1.3 is **not signed off**: both configurations end in SIGNOFF OPEN, passing every
-check but mutants. The bench, locked as released in 1.2 for this release, catches 25 of 30 mutants against a bar of
-26, because the new RTL draws mutants that no bench check looks at (`runs/mutants.rst`). The miss stands in
-`signoff/pending`, and no `--release` run was made. Outside the locked bench, the own rule check `make rules` catches
-survivors 9 and 14 of that draw and 104 and 105 of the control draw, planted one at a time. Release 1.2 (tag `v1.2`) stays the last signed-off
-release.
+Release 1.4 is tag `v1.4`. Its commit adds only documents and run records to commit 1f6478d, from which the release
+runs were made (`make signoff` in a fresh clone with an empty build folder, then `signoff run --release` on both
+configurations, `runs/release_1_4.rst`). Release 1.4 is **signed off**: `make signoff` gave SIGNOFF PASS at both
+levels with every own check passing, and `signoff run --release` gave SIGNOFF PASS for the frozen design and the ECO.
+The pending list is empty. Release 1.3 (tag `v1.3`) is superseded.
 
-The table gives each target of the specification against the release run release-signoff-1.3 on commit 2cd4689
-(the ECO gives the same slacks within 1 ps), with the project's own checks on the same layout. Its figures equal
-those of the whole sign-off runs signoff-1.3 and signoff-eco-1.3b (`runs/rebuild_1_3.rst`), whose layouts the
-release run rebuilt byte for byte.
+The table gives each target of the specification against the release run release-signoff-1.4 on commit 1f6478d
+(the ECO gives the same slacks within 1 ps), with the project's own checks on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,6 +38,7 @@ release run rebuilt byte for byte.
 | Port budgets: AFE, streams, TAP | 3.3 ns, 4.2 ns, 20 ns | met; port-register skew 0.058 ns | sign-off `sdc`, `clocks` |
 | Latency, last sample to last byte | 24,000 cycles | 19,340 cycles | bench `latency` run |
 | Overruns at the peak workload | 0 | 0 | bench `workload` run |
+| Output time of every codeword | bounds of specification 4.1 | every codeword of all runs with frames within its bounds, earliest margins 15 to 947 cycles | bench, all runs with frames |
 | Power at the peak workload | at most 20.5 mW for this release, 19.3 mW aimed | 9.46 mW (about 11.6 mW with the macros counted cycle by cycle) | sign-off `power`, `runs/power_recovery.rst` |
 | Idle power, all phases tracking | none | 8.52 mW (22.79 mW in 1.2) | `make idle-power` |
 | Static IR drop, each rail | 1.6% at the workload's power | 0.12% VDD, 0.13% VSS | sign-off `ir` |
@@ -57,69 +52,56 @@ release run rebuilt byte for byte.
 | Scan chains | 8, every chain shifts with every gate open | 8 chains of 705 or 706 flops | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-check` |
 | Timing models against the layout | within 5% of each port budget, 10 ps optimism | within 0.10% of each budget | `make check-models` |
-| Registers and outputs against release 1.2 | equal on every cycle | equal in all eight runs, 747 registers | `make side-by-side`, `make port-trace` (runs side-by-side-1.3, port-trace-1.3) |
-| FFT schedule, impulse profile update, SRAM enables and read gates | specification 2.2, 3.3, 4, 6.1, 6.2 | no failure in all eight runs | `make rules` |
-| Coverage | 90% of lines and branches | 97.2% lines, 94.9% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | **25 of 30** and 17 of 20 (pending) | sign-off `mutants` |
-| Bench time | 40 s for all runs | 83.2 s alone (33.5 s for 1.2 on the same machine); 60 and 61 s in the release run, beside the other sign-off | sign-off `bench` (runs bench-alone-1.3, release-signoff-1.3) |
+| RTL, constraints and flow against release 1.3 | unchanged | equal to tag `v1.3`; layouts equal byte for byte (GDS up to header dates) | `git diff v1.3`, release run 1f6478d |
+| FFT schedule, impulse profile update, SRAM enables and read gates | specification 3.1, 3.3, 4, 6.1, 6.2 | no failure in all nine runs; five planted survivors each fail their rule | `make rules`, `make rules-bad` |
+| Coverage | 90% of lines and branches; 97% and 94% aimed | 97.5% lines, 95.3% branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Bench time | 40 s for all runs | **73 s** alone for nine runs of 21.2 million cycles (54.7 s for the eight runs of 1.3); 83 and 84 s in `make signoff`, 72 and 78 s in the `--release` runs (open) | sign-off `bench` (runs bench-alone-1.4, release-signoff-1.4) |
 
-The table below compares release 1.3 (runs release-signoff-1.3 and signoff-1.3) with release 1.2 (run
-release-frozen-1.2 of `runs/release_1_2.rst`). Power is the sign-off's figure at the typical corner.
+The table below compares release 1.4 (runs release-signoff-1.4, signoff-1.4 and function-1.4a) with release 1.3
+(runs release-signoff-1.3 and bench-alone-1.4v13). The layout figures are those of the same layouts.
 
-| Figure | Release 1.2 | Release 1.3 |
+| Figure | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Power at the peak workload | 24.11 mW | 9.46 mW |
-| Registers, power | 12.38 mW | 4.25 mW |
-| Clock tree, power | 7.55 mW | 4.04 mW |
-| Clock gates, power | 0.03 mW (10 gates) | 0.16 mW (74 gates) |
-| Combinational logic and other buffers, power | 0.79 mW | 0.74 mW |
-| Macros, power (engine) | 3.28 mW | 0.19 mW (2.35 mW counted cycle by cycle) |
-| Idle power, all phases tracking | 22.79 mW | 8.52 mW |
-| Synthesized cells | 35,027 | 33,392 |
-| Registers | 5,804 | 5,805 |
-| Standard-cell area, placed | 759,306 um2 | 749,705 um2 |
-| Die | 2,766.96 x 1,383.48 um | the same |
-| Utilization, sign-off and own check | 53.58%, 53.34% | 53.30%, 53.06% |
-| Setup slack, slow corner | +0.769 ns | +1.029 ns |
-| Hold slack, fast corner | +0.055 ns | +0.078 ns |
-| Clock-gating slack, setup and hold | not measured | +1.998 ns, +0.332 ns |
-| Static IR drop, VDD and VSS | 0.20%, 0.23% | 0.12%, 0.13% |
-| Latency, latency run | 19,340 cycles | 19,340 cycles |
-| Mutants, all and control | 26 of 30, 18 of 20 | 25 of 30, 17 of 20 (another draw) |
-| Bench time, alone on the same machine | 33.5 s | 83.2 s |
+| Mutants over all modules | 25 of 30 (survivors 9, 14, 16, 22, 27) | 26 of 30 (14, 16, 22, 27) |
+| Mutants in control logic | 17 of 20 (97, 104, 105) | 18 of 20 (97, 104) |
+| Coverage, lines and branches | 97.2%, 94.9% | 97.5%, 95.3% |
+| Bench runs and cases | 8 runs, 13 cases, 3 of them in no run | 9 runs, 11 cases, every one in a run |
+| Codewords whose output time is checked | 2 (latency run) | 47, in every run with frames |
+| Simulated cycles of the bench | 17,172,821 | 21,194,570 |
+| Bench time alone, quiet machine | 54.7 s | 73 s |
+| Power at the peak workload | 9.46 mW | 9.46 mW |
+| Setup and hold slack | +1.029 ns, +0.078 ns | the same |
+| Synthesized cells, standard-cell area | 33,392, 749,705 um2 | the same |
+| Final DEF | MD5 b368383b... | the same |
 
 ## State
 
-Release 1.3 (tag `v1.3`) is built, and its release run from a fresh clone of commit 2cd4689 (release-signoff-1.3,
-`runs/release_1_3.rst`) ended in SIGNOFF OPEN for the frozen design and the ECO, with mutants the only open item.
-It rebuilt the layouts of the whole sign-off runs signoff-1.3 and signoff-eco-1.3b byte for byte. The ZC_INVERT ECO
-keeps its base layers equal to the frozen GDS on all 12 layers, and its frozen comparison, equivalence and gatesim
-pass. The own checks pass on the same layout: reset, scan shift through all eight chains, utilization, clock
-report, spare reach, timing models, the specification rules, BIST-mode power, and, in the working checkout, the
-four-state runs and idle power. `make side-by-side` shows every register of release 1.2 unchanged on every cycle of
-every bench run, and `make port-trace` gives 1.2's outputs in all eight runs.
+Release 1.4 (tag `v1.4`) is built on the layouts of release 1.3. Its release runs from a fresh clone of commit 1f6478d (release-signoff-1.4, release-frozen-1.4,
+release-eco-1.4, `runs/release_1_4.rst`) ended in SIGNOFF PASS for the frozen design and the ECO, and rebuilt the
+DEFs of release 1.3 byte for byte (GDS up to header dates). The ZC_INVERT ECO keeps its base layers equal to the
+frozen GDS on all 12 layers. The own checks pass on the same
+layout: reset, scan shift through all eight chains, utilization, clock report, spare reach, timing models, the
+specification rules, BIST-mode power, and, in the working checkout, the four-state runs of all nine bench runs on
+the RTL and the netlist and idle power (8.52 mW, run idle-1.4).
 
-The layout was rebuilt on 1.2's outline. The SRAM clock branch now takes the weakest buffers that keep its lead, with
-its root sized in the tree stage, spare clusters also fill rows that placement left empty, and the ZC_INVERT ECO
-finds its spare XORs and CONTROL's write enable more robustly (`runs/rebuild_1_3.rst`).
-
-Traces of the survivors 9, 104 and 105 showed that 9 and 105 move output cycles in bench runs that pass, since the
-bench times outputs only in its latency run (weakness W15, run mutant-traces-1.3). The own check `make rules`,
-written from the specification's rules for the FFT schedule, the impulse profile and the SRAM wrappers, passes on
-the RTL and fails on survivors 9, 105, 104 and 14 planted one at a time (run rules-1.3). It runs in `make checks`,
-`make signoff` and CI, outside the locked bench, so the sign-off's count is unchanged.
+The bench plan (specification 10.1) was reviewed before the bench changed, and its findings R64 to R72 stand in
+`doc/design_review.rst` with their fixes. The survivors of the sign-off's draw are argued in `runs/mutants.rst`:
+14, 97 and 104 change no port and fail `make rules` when planted, 16 needs 2,048 uncorrectable codewords of one
+phase, and 22 and 27 are those of release 1.2. The rule checkers stay outside the sign-off's bench, because its
+design check refuses a bench that binds into the block and its mutants run on a flat netlist.
 
 Open:
 
-- the mutants bar: 25 of 30 against 26, on the bench locked as released in 1.2 (`signoff/pending`,
-  `runs/mutants.rst`);
-- the bench time against 40 s: 83.2 s alone against 33.5 s for 1.2 on the same machine, with 74 clock
-  gates in place of 10 (`runs/bench_time.rst`);
+- the bench time against 40 s: 73 s alone for the nine runs. The 74 bank gates cost 2.1 times the
+  simulator time of release 1.2 a cycle, through the simulator's trigger list and the kit gate cell's model, which
+  the sign-off generates (`runs/bench_time.rst`, section 8). Two attempts, a folded bench process and a gate
+  described as a latch and an AND, missed, and no third change within the rules reaches the cause;
 - equivalence of the placed netlist treats unknown RTL values as free and leaves glitches and the clk/tck crossings
   unchecked (`runs/equivalence.rst`), the sign-off's rtl check rests some compare points of the demapper's
-  multipliers on random cycles, and 1.3 against 1.2 rests on the side-by-side simulation of the bench runs, not a
-  proof;
-- the known weaknesses W1, W2, W4 to W7, W12, W14 and W15 of `doc/design_review.rst`, section 2.
+  multipliers on random cycles, and release 1.3 against 1.2 rests on the side-by-side simulation of the bench runs,
+  not a proof;
+- the known weaknesses W1, W2, W4 to W7, W12, W14 and W15 (narrowed) of `doc/design_review.rst`, section 2.
 
 ## Layout of the repository
 
@@ -159,11 +141,12 @@ README picture only), Verilator, Python 3 with NumPy and the IHP SG13G2 PDK in `
 | `make area` | cells, registers and area by unit, from a synthesis that keeps every module |
 | `make port-trace` | every bench run on the RTL of v1.2 and of the work tree, with the outputs compared cycle for cycle |
 | `make side-by-side` | every bench run on the work tree's RTL with the RTL of v1.2 beside it, every register compared on every cycle |
-| `make rules rules-bad` | every bench run on the RTL with own checkers bound in for the FFT schedule, the impulse profile update and the SRAM wrappers' enables and read gates, then four planted faults that each must fail their rule |
+| `make rules rules-bad` | every bench run on the RTL with own checkers bound in for the FFT schedule, the impulse profile update and the SRAM wrappers' enables and read gates, then five planted faults that each must fail their rule |
 | `make idle-power` | power of the final layout with the block idle and every phase tracking, from an own bench on the netlist |
 | `make fourstate` | every bench run in four states on the RTL and the final netlist |
-| `make worst-paths` | the ten worst setup and hold endpoints with their class |
+| `make worst-paths` | the ten worst setup, hold and clock-gating endpoints, and the worst endpoint of each class |
 | `make bist-power` | power and static IR drop with all five BIST controllers running |
 | `make integration-tables` | the layout tables of the integration notes, from the final DEF |
 | `make signoff` | everything from a clean checkout: both layouts, both whole sign-offs side by side, the own checks, the worst paths and BIST-mode power |
 | `python3 model/check.py` | runs the reference model on every case |
+| `python3 model/gen_cases.py`, `python3 model/gen_timing.py` | writes the test cases and their output time bounds |
