@@ -331,7 +331,7 @@ The block has three modes. The table below gives the port settings and how a tes
      - release ``rst_n``. The TAP may stay in reset or select IDCODE or BYPASS.
    * - shift
      - 1
-     - 1
+     - 1, 0 in capture
      - 20 MHz
      - set ``test_mode`` and ``scan_en`` with ``rst_n`` high (section 8.3)
    * - bist
@@ -340,8 +340,8 @@ The block has three modes. The table below gives the port settings and how a tes
      - 120 MHz
      - from func, load IJTAG_ACCESS, open a SIB and set its controller's start bit (section 8.2)
 
-Capture cycles of scan test run with ``test_mode`` at 1 and ``scan_en`` at 0. They are not a constrained mode of
-their own.
+Capture cycles of scan test run with ``test_mode`` at 1 and ``scan_en`` at 0. The shift mode's constraints leave
+``scan_en`` free, so they time the capture cycles too.
 
 8 Test access
 =============
@@ -422,7 +422,9 @@ the test controller. The chains are stitched in placement order and listed below
    :start-after: .. chains-start
    :end-before: .. chains-end
 
-The settings for ATPG are listed below.
+The settings for ATPG are listed below. Each pattern is shifted in with ``scan_en`` at 1, captured by one ``clk``
+edge with ``scan_en`` at 0 and shifted out while the next is shifted in, all at 20 MHz, so the patterns test stuck-at
+faults only.
 
 .. list-table:: Scan test settings
    :header-rows: 1
@@ -435,28 +437,47 @@ The settings for ATPG are listed below.
    * - ``test_mode``
      - 1
      - 1
-     - opens every clock gate and bypasses the ``rst_n`` synchronizer
+     - bypasses the ``rst_n`` synchronizer; set before the first shift and held until after the last unload
    * - ``scan_en``
      - 1
      - 0
-     - selects the scan inputs of every chain flop
+     - selects the scan inputs of every chain flop and opens every clock gate. Driven within 20 ns after the rising
+       edge of ``clk`` and held 0 ns after it
+   * - ``scan_in``
+     - pattern
+     - any
+     - driven within 25 ns after the rising edge and held 0 ns after it
+   * - ``scan_out``
+     - response
+     - 0
+     - valid 25 ns after the rising edge
    * - ``rst_n``
      - 1
-     - 1 or pulsed
-     - acts directly on the flops while ``test_mode`` is 1
-   * - ``trst_n``
+     - 1
+     - held high; it acts directly on the flops while ``test_mode`` is 1
+   * - ``trst_n``, ``tck``
      - 0
      - 0
-     - holds the unscanned tck domain, so every BIST start bit stays 0
+     - hold the unscanned tck domain, so every BIST start bit stays 0
    * - ``clk``
      - up to 20 MHz
      - up to 20 MHz
      - the shift mode's period of 50 ns
 
-Each ``scan_out[i]`` is the last flop of chain i gated by ``scan_en``, so it reads 0 during capture. The SRAM
-macros are not bypassed in scan, and their read registers capture unknown data in every capture cycle unless the ATPG
-models the macros, because ``test_mode`` holds their gates open. No pattern sets or observes a clock gate's enable,
-since the test enable overrides it (weakness W14).
+The times count from the mean arrival of the ``clk`` edge at the registers, as for every port budget (section 6),
+so a tester that holds ``scan_en`` 0 ns after that arrival holds it for the insertion delay after the edge at the
+``clk`` port. The functional inputs are held constant and only ``scan_out`` is strobed. With chains of at most 706
+flops a pattern takes 707 cycles, 35.35 us at 20 MHz. Sixteen ``clk`` flops are not scanned: the first stages of the
+BIST controllers' start, inject and inject_coupling synchronizers, which hold 0 while ``trst_n`` is low, and the
+first stage of the reset synchronizer, which holds 1 while ``rst_n`` is high.
+
+Each ``scan_out[i]`` is the last flop of chain i gated by ``scan_en``, so it reads 0 during capture, and ``scan_en``
+is driven 5 ns earlier than ``scan_in`` to leave time for that path. In capture every clock gate follows its enable,
+so the ATPG model must include the 74 gates (specification, section 8.1): each is a latch, transparent while its
+clock is low, that holds the enable or ``scan_en``, and an AND of the latch and the clock. A register behind a
+closed gate keeps its shifted value. The SRAM macros are not bypassed in scan. Their read registers load the macros'
+outputs only when their gates open on a pending read, so the ATPG must model the macros or mask those flops when it
+cannot predict the read data.
 
 9 ZC_INVERT ECO
 ===============

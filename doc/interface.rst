@@ -141,13 +141,15 @@ The ports are listed below. The index p is 0, 1 or 2. Every input is sampled on 
    * - ``scan_en``
      - in
      - 1
-     -
-     - Scan shift enable, 0 in functional and BIST modes
+     - clk
+     - Scan enable, 1 in shift and 0 in capture, functional and BIST modes. It is also the test enable of every
+       clock gate.
    * - ``test_mode``
      - in
      - 1
      -
-     - Scan test mode, 0 in functional and BIST modes
+     - Scan test mode, 1 for the whole scan test and 0 in functional and BIST modes. It bypasses the reset
+       synchronizer.
    * - ``scan_in``
      - in
      - 8
@@ -178,6 +180,12 @@ at the port and every stream output comes straight from a register.
    * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - 20 ns input and output
      - ``tck`` at 20 MHz
+   * - ``scan_in``, ``scan_out``
+     - 25 ns input and output in scan test
+     - ``clk`` at 20 MHz, half the period each side
+   * - ``scan_en``
+     - 20 ns input in scan test
+     - ``scan_out`` is gated by ``scan_en``, so the tester drives it 5 ns earlier than ``scan_in``
 
 3 Clocks and resets
 ===================

@@ -1120,6 +1120,128 @@ search.
 Every clk flop except the first stage of a synchronizer is a scan flop, stitched into eight chains in placement.
 The tck domain is not scanned, because it is the test controller.
 
+8.1 Scan test
+-------------
+
+Scan test runs with test_mode at 1 throughout. Each pattern is shifted in with scan_en at 1, captured by one clk
+edge with scan_en at 0, and shifted out while the next pattern is shifted in. clk runs at 20 MHz (50 ns) for shift
+and capture alike, so the patterns test stuck-at faults only. No at-speed (transition) test is made. With chains of
+at most 706 flops, a pattern takes 707 cycles (35.35 us).
+
+Every clock gate's test enable is driven by scan_en alone, for the 10 unit gates (three front ends, three impulse
+profiles, FFT, demapper, Viterbi and RS decoders) and the 64 bank gates of section 6.1. In shift scan_en opens every
+gate, so each chain flop moves on every edge. In capture every gate follows its enable, as in function, so a
+pattern sets each enable from the chain flops and ports that feed it, and the registers behind the gate show
+whether it opened. A register behind a closed gate keeps its shifted value, and one behind an open gate loads its
+next value. A bank gate behind a unit gate (the FFT's banks, a front end's banks and profile) opens in capture only
+when both enables are 1. The ATPG model of the block must therefore include the gates, each a latch that is
+transparent while its clock is low and an AND of the latch and the clock, with scan_en as the test enable. scan_en
+changes only while clk is high, so the latches pass it without a glitch.
+
+test_mode keeps one use. It bypasses rx_reset_sync, so the core reset follows rst_n directly in shift and capture.
+Without the bypass the core reset would be driven by sync_stage2, a chain flop, and a shifted 0 would reset the clk
+domain in the middle of a pattern. The noise maps' access mask, which stands for the demapper's unit gate
+(section 6.2), is opened by scan_en like the gates, and no longer by test_mode. In capture it follows
+dm_clock_ran as in function. In func and bist modes test_mode and scan_en are both 0, so the change leaves
+function and memory BIST as they were. ``make side-by-side`` compares every register with release 1.4 on every
+cycle of every bench run, and ``make port-trace`` every output.
+
+The tester applies the sequence below. Times count from the mean arrival of the clk edge at the registers, as the
+port budgets of doc/interface.rst do. That arrival is the clock tree's insertion delay after the edge at the clk
+port (doc/integration.rst, section 6).
+
+.. list-table:: Scan test sequence
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Port
+     - Shift
+     - Capture edge
+     - Timing and reason
+   * - test_mode
+     - 1
+     - 1
+     - set with rst_n high before the first shift edge and held until after the last unload
+   * - scan_en
+     - 1
+     - 0
+     - changes within 20 ns after a rising edge and is held at least 0 ns after it. It falls after the last shift
+       edge of a pattern and rises after the capture edge. scan_out[i] is the chain's last flop gated by scan_en,
+       and the tester strobes it 25 ns after the edge, so scan_en keeps 5 ns less than scan_in for the path through
+       its buffer tree and the gate
+   * - scan_in
+     - pattern
+     - any
+     - changes within 25 ns after a rising edge and is held at least 0 ns after it
+   * - scan_out
+     - response
+     - 0
+     - valid from 25 ns after a rising edge, and the only outputs strobed
+   * - rst_n
+     - 1
+     - 1
+     - held high. It acts directly on the flops while test_mode is 1, and the patterns do not test the reset
+   * - trst_n, tck
+     - 0
+     - 0
+     - hold the tck domain, which is not scanned, in reset, so every BIST start bit stays 0
+   * - other inputs
+     - constant
+     - constant
+     - held for the whole test, so the chain flops at the ports capture a known value
+   * - clk
+     - 20 MHz
+     - 20 MHz
+     - 50 ns period, 50% duty
+
+Sixteen clk flops are not scan flops: the first stages of the start, inject and inject_coupling synchronizers of the
+five BIST controllers, which take 0 from the TAP held in reset, and the first stage of rx_reset_sync, which takes 1
+from rst_n. Each holds that value from the first clk edge of the test.
+
+Memory BIST needs nothing of the test enables. It runs with test_mode and scan_en at 0, and the controllers' and read
+registers' bank gates open on BIST activity of their own (section 6.2).
+
+The shift mode of the constraints (constraints/shift.sdc) times this sequence at the 50 ns clock with test_mode held
+at 1. scan_en is an input with the budget above, so both of its edges are timed to every scan flop's scan enable,
+every gate's test enable and every scan output, with setup at the slow corner and hold at the fast corner. The
+capture paths through the functional inputs of the chain flops are timed in the same mode, and the reset through
+the bypass keeps the 50 ns bound of the asynchronous inputs. The layout flow times scan_en too, at the functional
+period from the mean clock arrival, which leaves the path to scan_out about 4 ns of the 5 ns that the shift mode
+allows.
+
+Scan capture neither observes logic whose every path ends at an SRAM macro's inputs, nor controls logic whose every
+path starts at a macro's outputs. The own count ``make macro-shadow`` (scripts/macro_shadow.py) gives these cones on
+the final netlist of release 1.4, of 35,960 combinational cells in all:
+
+.. list-table:: Logic around the macros that scan capture misses (release 1.4 netlist)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cone
+     - Cells
+     - Area
+   * - Feeds only the macros' functional inputs
+     - 2,743
+     - 22,852 um2
+   * - Feeds only the macros' BIST inputs
+     - 916
+     - 8,094 um2
+   * - Fed only by macro outputs
+     - 379
+     - 2,743 um2
+
+About 2,990 of the 3,659 cells on the input side are hold, slew and timing buffers that the flow added, so the
+count moves with each layout. The 576 read-register flops whose D input comes from a macro output capture read
+data, which scan cannot predict after a shift has written the macros at random. Memory BIST drives the macros
+through their BIST inputs, so the 2,743 cells before the functional inputs are tested by neither scan nor BIST,
+only by function (weakness W16 of doc/design_review.rst).
+
+The own check ``make scan-capture`` simulates the final netlist through this sequence, with pseudo-random patterns,
+once fault-free and once with each gate's GATE pin stuck at 0 and at 1 (148 faults), forced at the pin so that no
+other load of the enable net can show the fault. It compares every unloaded bit. No compared bit may be unknown in
+the fault-free run, and every fault must be detected by at least one pattern. Stuck-at coverage of the whole
+netlist is not measured, because no ATPG tool is available.
+
 9 Sizes and margins
 ===================
 

@@ -450,3 +450,37 @@ power-classes-bad:
 	    test $$? -eq 1
 	@cat $(CLASSES_BAD_DIR)/verdict.txt
 	grep -q "FAIL: .* has a total of" $(CLASSES_BAD_DIR)/verdict.txt
+
+# ------------------------------------------------------------------
+# Logic around the macros that scan capture misses
+# ------------------------------------------------------------------
+
+.PHONY: macro-shadow macro-shadow-bad
+
+SHADOW_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN).v
+SHADOW_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SHADOW_LIBS     = $(SHADOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach shape,256x32 512x64 512x32 256x16 64x64, \
+                      $(SHADOW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(shape)_c2_bm_bist_slow_1p08V_125C.lib)
+SHADOW_REPORT   = $(CHECKS_DIR)/macro_shadow.txt
+
+macro-shadow:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(SHADOW_REPORT)
+	python3 scripts/macro_shadow.py $(SHADOW_NETLIST) $(SHADOW_LIBS) > $(SHADOW_REPORT).part
+	mv $(SHADOW_REPORT).part $(SHADOW_REPORT)
+	@sed -n '/^Totals$$/,$$p' $(SHADOW_REPORT)
+
+# The count must refuse a netlist copy in which the first NAND2 has an
+# unknown cell type
+SHADOW_BAD_DIR = $(CHECKS_DIR)/macro_shadow_bad
+
+macro-shadow-bad:
+	@mkdir -p $(SHADOW_BAD_DIR)
+	awk '!done && /^ sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nand2_3"); done = 1 } { print }' \
+	    $(SHADOW_NETLIST) > $(SHADOW_BAD_DIR)/unknown_cell.v
+	! cmp -s $(SHADOW_NETLIST) $(SHADOW_BAD_DIR)/unknown_cell.v
+	python3 scripts/macro_shadow.py $(SHADOW_BAD_DIR)/unknown_cell.v $(SHADOW_LIBS) \
+	    > $(SHADOW_BAD_DIR)/verdict.txt 2>&1; test $$? -eq 1
+	@cat $(SHADOW_BAD_DIR)/verdict.txt
+	grep -q "FAIL: .* has an unknown cell type sg13g2_nand2_3" $(SHADOW_BAD_DIR)/verdict.txt
