@@ -807,7 +807,7 @@ while its phase is disabled and each common unit while it is idle with no job wa
 profile runs on a gate of its own that opens only while the profile turns. Bank gates (section 6.1) stop a group of
 registers of one unit that share one load condition. A bank gate is open on every cycle on which a register behind it
 can change, and where it also opens on cycles on which some of them hold, those registers keep their hold condition.
-Every gate's test enable is scan_en or test_mode. The macros' clock pins, the wrappers' mode switch and read-pending
+Every gate's test enable is scan_en (section 8.1). The macros' clock pins, the wrappers' mode switch and read-pending
 registers, the synchronizers and the reset synchronizer run on the ungated clock. Memory BIST needs no unit gate
 open, because the controllers' and read registers' bank gates open on BIST activity of their own.
 
@@ -983,10 +983,10 @@ Reset release and the fill
   maps' read gates stay closed, since the fill only writes.
 
 Scan shift and capture
-  test_mode or scan_en holds every gate open, so each register is clocked on every shift and capture edge. In
-  capture the wrappers' read registers load the macros' outputs on every edge, and the noise maps see the
-  demapper's requests unmasked. The gate enables themselves are neither set nor observed by a scan pattern, since
-  the test enable overrides them (weakness W14 of doc/design_review.rst).
+  scan_en holds every gate open in shift, so each chain flop is clocked on every shift edge, and the noise maps see
+  the demapper's requests unmasked. In capture scan_en is 0 and every gate follows its enable as in function, so a
+  pattern sets and observes the enables (section 8.1). The wrappers' read registers then load the macros' outputs
+  only where a read is pending.
 
 Memory BIST
   Entry, run and exit keep the wrappers' mode switch (bist_en, switch_idle) and read_pending on the ungated clock.
@@ -1008,7 +1008,7 @@ Phase enable and disable
 Noise maps after a job
   The demapper's noise-map request register holds its last value while the demapper's unit gate is closed. A
   request reaches the maps only in the cycle after a clock edge that the demapper received (register dm_clock_ran
-  at the top; scan_en and test_mode open the mask), so a held request is not repeated while the demapper is
+  at the top; scan_en opens the mask), so a held request is not repeated while the demapper is
   stopped. It is still repeated while the demapper runs a job that makes no map access (a SEARCH, SYNC or HEADER
   job after a fill rewrites word 511 with the same data), as in release 1.2. In release 1.2 the three maps were
   also written at word 511 on every idle cycle after a fill.
@@ -1039,9 +1039,10 @@ The block has three modes, set by ports and by the TAP as listed below.
      - reception, configuration, TAP IDCODE and BYPASS
    * - shift
      - 1
-     - 1
+     - 1, 0 to capture
      - clk 20 MHz, tck 20 MHz
-     - scan shift through eight chains, every clock gate open, reset synchronizers bypassed
+     - scan shift through eight chains with every clock gate open, and capture with every gate on its enable;
+       reset synchronizer bypassed (section 8.1)
    * - bist
      - 0
      - 0

@@ -52,11 +52,10 @@ module santee_rx #(
   import rx_pkg::*;
 
   // ------------------------------------------------------------------
-  // Reset and test enables
+  // Reset
   // ------------------------------------------------------------------
 
   logic core_rst_n;
-  logic scan_enable;
 
   rx_reset_sync u_reset_sync (
     .clk       (clk),
@@ -64,8 +63,6 @@ module santee_rx #(
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
-
-  assign scan_enable = scan_en | test_mode;
 
   // The layout flow stitches the chains and drives these
   assign scan_out = 8'd0;
@@ -251,7 +248,7 @@ module santee_rx #(
     rx_clock_gate u_gate (
       .clk         (clk),
       .enable      (cfg_phase_enable[p]),
-      .test_enable (scan_enable),
+      .test_enable (scan_en),
       .gclk        (fe_clk[p])
     );
 
@@ -260,7 +257,7 @@ module santee_rx #(
     ) u_front_end (
       .clk             (fe_clk[p]),
       .rst_n           (core_rst_n),
-      .test_enable     (scan_enable),
+      .test_enable     (scan_en),
       .afe_data        (afe_data[p]),
       .afe_valid       (afe_valid[p]),
       .afe_zc          (afe_zc[p]),
@@ -299,7 +296,7 @@ module santee_rx #(
   rx_frame_ctrl u_frame_ctrl (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .test_enable          (scan_enable),
+    .test_enable          (scan_en),
     .cfg_phase_enable     (cfg_phase_enable),
     .cfg_positions        (cfg_positions),
     .cfg_noise_init_write (cfg_noise_init_write),
@@ -400,14 +397,14 @@ module santee_rx #(
   rx_clock_gate u_fft_gate (
     .clk         (clk),
     .enable      (fft_busy | fft_job_valid),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .gclk        (fft_clk)
   );
 
   rx_fft u_fft (
     .clk         (fft_clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .job_valid   (fft_job_valid),
     .job_phase   (fft_job_phase),
     .job_buffer  (fft_job_buffer),
@@ -435,15 +432,15 @@ module santee_rx #(
   rx_clock_gate u_demapper_gate (
     .clk         (clk),
     .enable      (dm_enable),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .gclk        (dm_clk)
   );
 
   // The demapper's noise-map request register holds its last value while
   // the demapper's gate is closed. It reaches the maps only in the cycle
   // after an edge that the demapper received, so a held request is not
-  // repeated on idle cycles. Scan holds the path open at the mask, so
-  // dm_clock_ran stays a plain chain flop.
+  // repeated on idle cycles. scan_en opens the mask in shift as it opens
+  // the gate, and capture sees it as in function.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dm_clock_ran <= 1'b0;
@@ -452,7 +449,7 @@ module santee_rx #(
     end
   end
 
-  assign nm_access = nm_req & {3{dm_clock_ran | scan_enable}};
+  assign nm_access = nm_req & {3{dm_clock_ran | scan_en}};
 
   rx_demapper u_demapper (
     .clk               (dm_clk),
@@ -501,7 +498,7 @@ module santee_rx #(
   rx_deinterleaver u_deinterleaver (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_enable   (scan_enable),
+    .test_enable   (scan_en),
     .soft_valid    (soft_valid),
     .soft_phase    (soft_phase),
     .soft_position (soft_position),
@@ -529,7 +526,7 @@ module santee_rx #(
   rx_clock_gate u_viterbi_gate (
     .clk         (clk),
     .enable      (vit_busy | vit_job_valid),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .gclk        (vit_clk)
   );
 
@@ -572,7 +569,7 @@ module santee_rx #(
   rx_clock_gate u_rs_gate (
     .clk         (clk),
     .enable      (rs_busy | vit_busy),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .gclk        (rs_clk)
   );
 
@@ -610,7 +607,7 @@ module santee_rx #(
   rx_config u_config (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .test_enable          (scan_enable),
+    .test_enable          (scan_en),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -637,7 +634,7 @@ module santee_rx #(
   rx_out_stream u_out_stream (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .test_enable      (scan_enable),
+    .test_enable      (scan_en),
     .rs_valid         (rs_out_valid),
     .rs_ready         (rs_out_ready),
     .rs_data          (rs_out_data),
@@ -794,7 +791,7 @@ module santee_rx #(
   ) u_mbist_sb (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_enable),
+    .test_enable     (scan_en),
     .start           (start_sb),
     .inject          (inject_sb),
     .inject_coupling (inject_coupling_sb),
@@ -819,7 +816,7 @@ module santee_rx #(
   ) u_mbist_nm (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_enable),
+    .test_enable     (scan_en),
     .start           (start_nm),
     .inject          (inject_nm),
     .inject_coupling (inject_coupling_nm),
@@ -844,7 +841,7 @@ module santee_rx #(
   ) u_mbist_di (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_enable),
+    .test_enable     (scan_en),
     .start           (start_di),
     .inject          (inject_di),
     .inject_coupling (inject_coupling_di),
@@ -869,7 +866,7 @@ module santee_rx #(
   ) u_mbist_rs (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_enable),
+    .test_enable     (scan_en),
     .start           (start_rs),
     .inject          (inject_rs),
     .inject_coupling (inject_coupling_rs),
@@ -894,7 +891,7 @@ module santee_rx #(
   ) u_mbist_sv (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_enable),
+    .test_enable     (scan_en),
     .start           (start_sv),
     .inject          (inject_sv),
     .inject_coupling (inject_coupling_sv),
@@ -920,7 +917,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p0_a (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[0]),
     .we          (sb_we[0]),
     .addr        (sb_addr[0]),
@@ -937,7 +934,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p0_b (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[1]),
     .we          (sb_we[1]),
     .addr        (sb_addr[1]),
@@ -954,7 +951,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p1_a (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[2]),
     .we          (sb_we[2]),
     .addr        (sb_addr[2]),
@@ -971,7 +968,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p1_b (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[3]),
     .we          (sb_we[3]),
     .addr        (sb_addr[3]),
@@ -988,7 +985,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p2_a (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[4]),
     .we          (sb_we[4]),
     .addr        (sb_addr[4]),
@@ -1005,7 +1002,7 @@ module santee_rx #(
   rx_sram_256x32 u_sb_p2_b (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sb_req[5]),
     .we          (sb_we[5]),
     .addr        (sb_addr[5]),
@@ -1023,7 +1020,7 @@ module santee_rx #(
   rx_sram_512x64 u_nm_p0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (nm_access[0]),
     .we          (nm_we),
     .addr        (nm_addr),
@@ -1040,7 +1037,7 @@ module santee_rx #(
   rx_sram_512x64 u_nm_p1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (nm_access[1]),
     .we          (nm_we),
     .addr        (nm_addr),
@@ -1057,7 +1054,7 @@ module santee_rx #(
   rx_sram_512x64 u_nm_p2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (nm_access[2]),
     .we          (nm_we),
     .addr        (nm_addr),
@@ -1075,7 +1072,7 @@ module santee_rx #(
   rx_sram_512x32 u_di_p0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (di_req[0]),
     .we          (di_we[0]),
     .addr        (di_addr[0]),
@@ -1092,7 +1089,7 @@ module santee_rx #(
   rx_sram_512x32 u_di_p1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (di_req[1]),
     .we          (di_we[1]),
     .addr        (di_addr[1]),
@@ -1109,7 +1106,7 @@ module santee_rx #(
   rx_sram_512x32 u_di_p2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (di_req[2]),
     .we          (di_we[2]),
     .addr        (di_addr[2]),
@@ -1127,7 +1124,7 @@ module santee_rx #(
   rx_sram_256x16 u_rs_0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (rs_req[0]),
     .we          (rs_we[0]),
     .addr        (rs_addr[0]),
@@ -1144,7 +1141,7 @@ module santee_rx #(
   rx_sram_256x16 u_rs_1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (rs_req[1]),
     .we          (rs_we[1]),
     .addr        (rs_addr[1]),
@@ -1162,7 +1159,7 @@ module santee_rx #(
   rx_sram_64x64 u_sv (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (scan_enable),
+    .test_enable (scan_en),
     .req         (sv_req),
     .we          (sv_we),
     .addr        (sv_addr),
