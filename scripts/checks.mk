@@ -179,7 +179,7 @@ fourstate-bad:
 # the work tree's RTL, with the same bench; the outputs must agree cycle for
 # cycle in every run
 PORT_TRACE_DIR       = build/port_trace
-PORT_TRACE_REFERENCE ?= v1.2
+PORT_TRACE_REFERENCE ?= v1.4
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_port_trace
@@ -208,7 +208,7 @@ port-trace-bad:
 # SIDE_BY_SIDE_REFERENCE beside it on the same inputs; every register of
 # both designs must agree on every clk and tck cycle
 SIDE_BY_SIDE_DIR       = build/side_by_side
-SIDE_BY_SIDE_REFERENCE ?= v1.2
+SIDE_BY_SIDE_REFERENCE ?= v1.4
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_side_by_side
@@ -382,8 +382,9 @@ check-models-bad:
 
 .PHONY: worst-paths
 
-# Ten worst setup endpoints in func and bist at the slow corner and ten
-# worst hold endpoints at the fast corner, each in a session of its own
+# Ten worst setup endpoints in func, bist and shift at the slow corner and
+# ten worst hold endpoints in func and shift at the fast corner, each in a
+# session of its own, with scan_en's paths apart in the shift mode
 WORST_PATHS = $(CHECKS_DIR)/worst_paths.rpt
 PATHS_TOOL  = openroad -no_splash -no_init -exit scripts/worst_paths.tcl
 
@@ -395,8 +396,14 @@ worst-paths:
 	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_bist_setup.log 2>&1
 	PATHS_CORNER=fast PATHS_MODE=func PATHS_CHECK=hold PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_min.spef \
 	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_func_hold.log 2>&1
+	PATHS_CORNER=slow PATHS_MODE=shift PATHS_CHECK=setup PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_max.spef \
+	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_shift_setup.log 2>&1
+	PATHS_CORNER=fast PATHS_MODE=shift PATHS_CHECK=hold PATHS_SPEF=$(FLOW_DIR)/final/$(DESIGN)_min.spef \
+	    $(PATHS_TOOL) > $(CHECKS_DIR)/paths_shift_hold.log 2>&1
 	grep -h -A 40 "^worst " $(CHECKS_DIR)/paths_func_setup.log $(CHECKS_DIR)/paths_bist_setup.log \
-	    $(CHECKS_DIR)/paths_func_hold.log > $(WORST_PATHS)
+	    $(CHECKS_DIR)/paths_func_hold.log $(CHECKS_DIR)/paths_shift_setup.log $(CHECKS_DIR)/paths_shift_hold.log \
+	    > $(WORST_PATHS)
+	grep -c "from scan_en to" $(WORST_PATHS) | grep -qx 6
 	@cat $(WORST_PATHS)
 
 # ------------------------------------------------------------------

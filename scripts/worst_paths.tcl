@@ -149,3 +149,40 @@ foreach path_end $gate_ends {
     puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] "clock gating" \
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+
+# scan_en apart in the shift mode, to the scan enables of the chain flops,
+# the test enables of the clock gates and the gated scan outputs
+if {$mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    set flop_pins   [list]
+    set gate_pins   [list]
+    foreach pin [get_pins -hierarchical */SCE] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_slgcp* $cell]} {
+            lappend gate_pins $pin
+        } elseif {[string match sg13g2_sdf* $cell]} {
+            lappend flop_pins $pin
+        }
+    }
+    set targets [list "scan flop SE" $flop_pins "clock gate TE" $gate_pins "scan output" [get_ports scan_out*]]
+    foreach {target pins} $targets {
+        if {[llength $pins] == 0} {
+            puts "worst_paths: FAIL: no $target pin"
+            exit 1
+        }
+        set scan_ends [find_timing_paths -path_delay $delay -from $scan_enable -to $pins -group_path_count 3 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $scan_ends] == 0} {
+            puts "worst_paths: FAIL: no timed path from scan_en to a $target pin"
+            exit 1
+        }
+        puts [format "worst %s from scan_en to %s, %s mode, %s corner, %d pins" $check $target $mode $corner \
+            [llength $pins]]
+        set number 0
+        foreach path_end $scan_ends {
+            incr number
+            puts [format "%-3d %9.3f  %-18s %-60s %s" $number [get_property $path_end slack] "scan enable" \
+                scan_en [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+}

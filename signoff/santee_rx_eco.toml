@@ -108,6 +108,14 @@ output_ns = [0.0, 4.1]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# scan_en gates scan_out, so the tester drives it 5 ns ahead of scan_in
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 20.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
