@@ -17,12 +17,13 @@ UTILIZATION_DEF ?= $(LAST_DEF)
 CLOCK_DEF       ?= $(LAST_DEF)
 PLACED_DEF      ?= $(FLOW_DIR)/3_3_detail.def
 
-.PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad utilization utilization-bad \
+.PHONY: checks reset-check reset-check-bad scan-shift scan-shift-bad scan-capture scan-capture-bad \
+        utilization utilization-bad \
         clock-report clock-report-bad spare-reach spare-reach-bad check-models check-models-bad fourstate fourstate-bad \
         port-trace port-trace-bad side-by-side side-by-side-bad rules rules-bad rules-bad-yield rules-bad-peak \
         rules-bad-bist-read rules-bad-read-gate rules-bad-survivor-gate
 
-checks: reset-check scan-shift utilization clock-report spare-reach check-models rules
+checks: reset-check scan-shift scan-capture utilization clock-report spare-reach check-models rules
 
 # ------------------------------------------------------------------
 # Four-state reset
@@ -70,6 +71,46 @@ scan-shift-bad: $(SCAN_NETLIST)
 	    > $(CHECKS_DIR)/scan_bad/verdict.txt; test $$? -eq 1
 	@cat $(CHECKS_DIR)/scan_bad/verdict.txt
 	grep -Eq "chain [0-9]+ (never returns|returns the pattern after)" $(CHECKS_DIR)/scan_bad/verdict.txt
+
+# ------------------------------------------------------------------
+# Scan capture
+# ------------------------------------------------------------------
+
+# Every clock gate enable stuck at 0 and at 1, each fault in a run of its
+# own, compared with the fault-free run over CAPTURE_PATTERNS patterns
+CAPTURE_NETLIST  ?= $(FLOW_DIR)/final/santee_rx.v
+CAPTURE_PATTERNS ?= 160
+CAPTURE_GATES    ?= 74
+CAPTURE_JOBS     ?= 8
+
+# $(1) work folder, $(2) netlist
+define run_capture
+CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_GATES=$(CAPTURE_GATES) CAPTURE_JOBS=$(CAPTURE_JOBS) \
+SIMULATE='$(call NETLIST_SIMULATION,$(abspath $(1))/files.f,scan_capture_tb)' \
+	    scripts/scan_capture.sh $(1) $(2)
+endef
+
+scan-capture scan-capture-bad: SIMULATION_THREADS = 1
+
+scan-capture: $(CAPTURE_NETLIST)
+	$(call run_capture,$(CHECKS_DIR)/capture,$(CAPTURE_NETLIST))
+
+# The check must refuse the final netlist of release 1.4, whose clock gates
+# take test_mode as a test enable, so that they are open in every capture
+RELEASE_1_4_DIR     = build/release_1_4
+RELEASE_1_4_NETLIST = $(RELEASE_1_4_DIR)/build/flow/final/santee_rx.v
+
+$(RELEASE_1_4_NETLIST):
+	@mkdir -p $(RELEASE_1_4_DIR)
+	git archive 9982a71 | tar -x -C $(RELEASE_1_4_DIR)
+	$(MAKE) -C $(RELEASE_1_4_DIR) views
+
+scan-capture-bad: $(RELEASE_1_4_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/capture_bad
+	$(call run_capture,$(CHECKS_DIR)/capture_bad,$(RELEASE_1_4_NETLIST)) \
+	    > $(CHECKS_DIR)/capture_bad/verdict.txt; test $$? -eq 1
+	@cat $(CHECKS_DIR)/capture_bad/verdict.txt
+	grep -q "^scan capture: 0 of 148 faults detected" $(CHECKS_DIR)/capture_bad/verdict.txt
 
 # ------------------------------------------------------------------
 # Utilization
