@@ -20,7 +20,9 @@ of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made 
 specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. R53 to R63 come from the review of the change plan
 of release 1.3 (power recovery with the function unchanged, runs/power_recovery.rst), made against the requirements,
 the specification and the plan. R64 to R72 come from the review of the bench plan of release 1.4 (specification
-10.1), made against the requirements and the specification before the bench changed. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
+10.1), made against the requirements and the specification before the bench changed. R73 to R83 come from the
+review of the scan test plan of release 1.5 (specification 8.1), made against the requirements and the
+specification before the RTL changed, and their status refers to the runs of runs/rebuild_1_5.rst. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
 sign-off run signoff-1.3 with the own checks on its layout (runs/rebuild_1_3.rst). Their status
 refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
 passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
@@ -581,6 +583,85 @@ bench run and sign-off check named in the table passed again in the release runs
      - ``make rules-bad-survivor-gate`` plants it, and rule 3 fails in the resets and tap runs.
      - ``make rules-bad``
      - passes
+   * - R73
+     - The macros' contents and output registers are unknown after a shift that writes them at random, so a read
+       register whose gate opens in capture takes unknown data, and its gate's faults would be compared against x.
+     - Major
+     - The capture check counts unknown bits in the fault-free unload and fails on any. Specification 8.1 says scan
+       cannot predict read data, and integration 8.3 tells the ATPG to model the macros or mask those flops.
+     - ``make scan-capture``
+     - passes (scan-capture-1.5): 0 unknown of 902,720 unloaded bits, with the macros in the state BIST leaves
+   * - R74
+     - A bank gate whose registers all keep their hold condition changes no register when its enable is stuck at
+       1, so no pattern can detect that fault (u_fft.u_drain_gate and u_fft.u_job_gate).
+     - Major
+     - The check passes such a fault only if scripts/scan_capture_hold.txt lists it, some capture excites it and no
+       bit changes, and fails on a listed fault that a pattern detects. W14 is narrowed to the 17 listed.
+     - ``make scan-capture``
+     - passes (scan-capture-1.5); 17 faults stay in W14
+   * - R75
+     - The sign-off configurations bound every scan port to 25 ns in shift mode, so a 20 ns budget for scan_en
+       failed the sdc check, and shift.sdc still held scan_en at 1.
+     - Major
+     - shift.sdc gives scan_en 20 ns and 0 ns from the mean clock arrival, and both configurations name scan_en
+       ahead of scan_* with that budget.
+     - sign-off sdc and slack
+     - passes (timing-1.5, signoff-1.5)
+   * - R76
+     - The flow gave scan_en no budget, so its tree was built for fanout alone. A trial layout missed the
+       scan_en to scan_out path by 2.89 ns in shift mode.
+     - Major
+     - The flow times scan_en from the mean clock arrival at the functional period, which leaves that path about
+       4 of its 5 ns. The rebuilt layout meets it by +2.010 ns, with hold +0.245 ns at the SE pins.
+     - ``make worst-paths``
+     - passes (worst-paths-1.5)
+   * - R77
+     - Sections 6, 6.2 and 7 of the specification, the tools notes and a comment in santee_rx.sv still said that
+       test_mode opens the gates and the mask.
+     - Major
+     - Rewritten to the scan_en rule, and W14 narrowed to what the capture check leaves.
+     - reading
+     - done
+   * - R78
+     - The plan allowed an rst_n pulse in capture, whose removal no constraint times.
+     - Minor
+     - rst_n is held high for the whole scan test, and the patterns do not test the reset.
+     - reading
+     - done
+   * - R79
+     - The plan counted the scan budgets from the clk edge, while the constraints count from the mean clock
+       arrival, about 2.2 ns later at the slow corner.
+     - Minor
+     - Specification 8.1 and integration 8.3 count from the mean arrival and say what that means at the clk port.
+     - reading
+     - done
+   * - R80
+     - A stuck enable net would also be seen through other loads of the net (dm_clock_ran, fe_write), which proves
+       nothing about the gate.
+     - Minor
+     - The check forces each gate cell's GATE pin.
+     - ``make scan-capture``
+     - done
+   * - R81
+     - Cells fed only by macro outputs are few, because every read is registered at the macro, while the 576 read
+       register flops that capture read data are the real blind spot.
+     - Minor
+     - make macro-shadow counts the read-register flops beside the cones, and specification 8.1 names them.
+     - ``make macro-shadow``
+     - done
+   * - R82
+     - The plan gave no non-scan flops, pattern length, strobed outputs or reason for constant inputs.
+     - Note
+     - Integration 8.3 lists the 16 non-scan flops with their values, 707 cycles a pattern, scan_out as the only
+       strobe and constant functional inputs.
+     - reading
+     - done
+   * - R83
+     - The plan named no run for unchanged function.
+     - Note
+     - ``make side-by-side`` and ``make port-trace`` against v1.4 over all nine runs.
+     - ``make side-by-side``, ``make port-trace``
+     - passes (side-by-side-1.5, port-trace-1.5)
 
 2 Known weaknesses
 ==================
@@ -644,10 +725,15 @@ and a test close it.
      - Model runs of release 1.2 (runs/w11_levels.rst, section 6)
      - A few more off-grid frames are lost. Frames on the grid lost none in any run.
    * - W14
-     - Every gate's test enable overrides its enable in scan shift and capture, so no scan pattern sets or observes
-       a bank gate's enable. A stuck enable would pass scan test and stop or corrupt its bank in function.
-     - Review of the change plan of release 1.3 (finding R59)
-     - Test escapes in the gate enables; memory BIST and the bench cover their function, not their manufacture.
+     - Narrowed in release 1.5. The gates' test enable is scan_en alone, so scan capture sets and observes every
+       enable, and ``make scan-capture`` detects each of the 74 enables stuck at 0 and 57 of them stuck at 1
+       (runs/scan_capture.rst). Still not detected: the 17 enables stuck at 1 listed in
+       scripts/scan_capture_hold.txt, whose registers all keep their hold condition, so a gate held open changes
+       no register. The check sees each of them excited (enable 0 at a capture) without a changed bit. This was
+       seen in simulation and read in the RTL for some of them, and not proved for every state.
+     - Review of the change plan of release 1.3 (finding R59); capture check of release 1.5 (R74)
+     - Those 17 faults cost power only (the bank is clocked on every edge) and pass every test. A functional power
+       measurement could see a whole bank clocked, not a stuck gate alone.
    * - W15
      - Narrowed in release 1.4. The bench now times the last byte of every codeword in every run with frames against
        the bounds of specification 4.1, and in crossing_reject the blanking decides bytes on every phase (findings
@@ -659,3 +745,15 @@ and a test close it.
      - Traces of the surviving mutants 9 and 105 of release 1.3 (run mutant-traces-1.3, runs/mutants.rst)
      - Schedule faults of less than one place in a queue, and power-only faults inside the wrappers, pass the
        bench. ``make rules`` checks the FFT schedule, the profile update and the wrappers on every bench run.
+   * - W16
+     - The cells that feed only the macros' functional inputs (2,424 cells on the 1.5 netlist, mostly buffers that
+       the flow added) are observed by no scan capture, and memory BIST drives the macros through their BIST
+       inputs, so no test made for manufacture covers them. The read registers capture macro data that scan can
+       predict only with the macros modelled.
+     - Own count ``make macro-shadow`` for the scan test plan of release 1.5 (specification 8.1, R81)
+     - Stuck-at faults in those cones are found only by a functional test of the part.
+   * - W17
+     - Scan shift and capture both run at 20 MHz, so the patterns test stuck-at faults only. No at-speed capture
+       (launch and capture at 120 MHz) is made, and the block has no clock control for one.
+     - Scan test plan of release 1.5 (specification 8.1)
+     - Delay faults escape scan and are found only by a functional test at speed.

@@ -452,9 +452,10 @@ faults only.
      - 0
      - valid 25 ns after the rising edge
    * - ``rst_n``
+     - 0 in the first load, then 1
      - 1
-     - 1
-     - held high; it acts directly on the flops while ``test_mode`` is 1
+     - low while a first pattern of zeros is shifted in, then high; it acts directly on the flops while
+       ``test_mode`` is 1
    * - ``trst_n``, ``tck``
      - 0
      - 0
@@ -464,7 +465,8 @@ faults only.
      - up to 20 MHz
      - the shift mode's period of 50 ns
 
-The times count from the mean arrival of the ``clk`` edge at the registers, as for every port budget (section 6),
+Scan test follows memory BIST of all five controllers and the noise-map refill, which leave every macro word at a
+known value (specification, section 8.1). The times count from the mean arrival of the ``clk`` edge at the registers, as for every port budget (section 6),
 so a tester that holds ``scan_en`` 0 ns after that arrival holds it for the insertion delay after the edge at the
 ``clk`` port. The functional inputs are held constant and only ``scan_out`` is strobed. With chains of at most 706
 flops a pattern takes 707 cycles, 35.35 us at 20 MHz. Sixteen ``clk`` flops are not scanned: the first stages of the
@@ -569,7 +571,14 @@ doc/design_review.rst, section 2, which holds the whole list.
        withdrawn: the reset value 64 decodes the first frame after a fill at every level of section 9.9 (weakness
        W11, closed in release 1.2).
    * - W14
-     - Every clock gate's test enable overrides its enable in scan, so no scan pattern sets or observes a gate's
-       enable.
-     - The test program cannot screen a stuck gate enable by scan. A functional test at speed exercises the gated
-       banks, and memory BIST the gates of the read registers and the BIST controllers.
+     - A clock gate's enable stuck at 1 on the 17 gates listed in scripts/scan_capture_hold.txt changes no
+       register, since every register behind them keeps its hold condition. The other 131 enable faults are
+       detected by scan capture.
+     - Those 17 faults cost power only and pass every test.
+   * - W16
+     - The cells that feed only the macros' functional inputs are observed by no scan capture, and memory BIST
+       uses the macros' BIST inputs (specification, section 8.1).
+     - Stuck-at faults there are found only by a functional test.
+   * - W17
+     - The scan patterns run at 20 MHz and test stuck-at faults only; no at-speed capture is made.
+     - Delay faults are found only by a functional test at speed.

@@ -1179,9 +1179,11 @@ port (doc/integration.rst, section 6).
      - 0
      - valid from 25 ns after a rising edge, and the only outputs strobed
    * - rst_n
+     - 0 in the first load, then 1
      - 1
-     - 1
-     - held high. It acts directly on the flops while test_mode is 1, and the patterns do not test the reset
+     - low while the first pattern of zeros is shifted in, so that the flops without reset fill from the chains
+       while the rest hold, and no macro sees an unknown enable at a clock edge. Then held high. It acts directly
+       on the flops while test_mode is 1, and the patterns do not test the reset
    * - trst_n, tck
      - 0
      - 0
@@ -1199,6 +1201,12 @@ Sixteen clk flops are not scan flops: the first stages of the start, inject and 
 five BIST controllers, which take 0 from the TAP held in reset, and the first stage of rx_reset_sync, which takes 1
 from rst_n. Each holds that value from the first clk edge of the test.
 
+Scan test follows a memory BIST run of all five controllers and the noise-map refill after it, so every macro word
+holds a known value (55...55, and the refill word in the noise maps) and each macro's output holds the last BIST
+read. From there a pattern's shift writes and reads the macros in a known way, and the read registers capture known
+data, as the kit's models give it. A part whose macros do not behave as the models when the shift drives their
+enables at random would differ there, so the ATPG must model the macros or mask the read-register flops.
+
 Memory BIST needs nothing of the test enables. It runs with test_mode and scan_en at 0, and the controllers' and read
 registers' bank gates open on BIST activity of their own (section 6.2).
 
@@ -1212,29 +1220,42 @@ allows.
 
 Scan capture neither observes logic whose every path ends at an SRAM macro's inputs, nor controls logic whose every
 path starts at a macro's outputs. The own count ``make macro-shadow`` (scripts/macro_shadow.py) gives these cones on
-the final netlist of release 1.4, of 35,960 combinational cells in all:
+the final netlists of release 1.4, which the plan was made from, and of release 1.5:
 
-.. list-table:: Logic around the macros that scan capture misses (release 1.4 netlist)
+.. list-table:: Logic around the macros that scan capture misses
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Cone
-     - Cells
-     - Area
+     - Cells, 1.4
+     - Area, 1.4
+     - Cells, 1.5
+     - Area, 1.5
    * - Feeds only the macros' functional inputs
      - 2,743
      - 22,852 um2
+     - 2,424
+     - 19,865 um2
    * - Feeds only the macros' BIST inputs
      - 916
      - 8,094 um2
+     - 1,001
+     - 8,078 um2
    * - Fed only by macro outputs
      - 379
      - 2,743 um2
+     - 176
+     - 1,281 um2
+   * - All combinational cells
+     - 35,960
+     -
+     - 36,193
+     -
 
-About 2,990 of the 3,659 cells on the input side are hold, slew and timing buffers that the flow added, so the
-count moves with each layout. The 576 read-register flops whose D input comes from a macro output capture read
+About 2,990 of the 3,659 cells on the input side of 1.4 are hold, slew and timing buffers that the flow added, so
+the count moves with each layout. The 576 read-register flops whose D input comes from a macro output capture read
 data, which scan cannot predict after a shift has written the macros at random. Memory BIST drives the macros
-through their BIST inputs, so the 2,743 cells before the functional inputs are tested by neither scan nor BIST,
+through their BIST inputs, so the cells before the functional inputs are tested by neither scan nor BIST,
 only by function (weakness W16 of doc/design_review.rst).
 
 The own check ``make scan-capture`` simulates the final netlist through this sequence, with pseudo-random patterns,

@@ -784,6 +784,69 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - 0
      - 0
      - 749,705 um2
+   * - trial-1.5a
+     - 1b7293d~
+     - routed layout of the 1.5 RTL, scan_en without a flow budget (uncommitted): shift-mode scan_en to scan_out -2.891 ns
+     - +0.730
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - n/a
+   * - timing-1.5
+     - 72021d1
+     - signoff --only timing on the rebuilt layout: PASS, scan_en budget bound in shift mode
+     - +0.668
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - n/a
+   * - signoff-1.5
+     - 72021d1
+     - release 1.5, whole sign-off with --record, SIGNOFF PASS, 30 checks, 84 min beside the ECO's run; mutants 26 of 30 and 18 of 20, coverage 97.5% and 95.3%, bench 83 s; runs/signoff.csv rewritten
+     - +0.668
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 33,362 synthesized cells, 749,933 um2
+   * - signoff-eco-1.5
+     - 833eed9
+     - the ECO's whole sign-off with --record, SIGNOFF PASS, 31 checks; an earlier start on 72021d1 was stopped at its rebuilt check, because the ECO's views were not yet committed
+     - +0.668
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 749,933 um2
+   * - side-by-side-1.5, port-trace-1.5
+     - 1b7293d
+     - every register and every output equal to v1.4 on every cycle of all nine runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - worst-paths-1.5
+     - 72021d1
+     - make worst-paths: scan_en to SE +24.022 / +0.245 ns, to TE +24.263 / +0.435 ns, to scan_out +2.010 / +0.577 ns (setup slow / hold fast)
+     - +0.668
+     - 0
+     - +0.079
+     - n/a
+     - n/a
+     - n/a
+   * - scan-capture-1.5, scan-capture-bad-1.5
+     - a467669
+     - make scan-capture on 72021d1's final netlist: 131 of 148 gate enable faults detected, 17 hold-only, pass (865 s); on release 1.4's netlist 0 detected, fails as it must (839 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -821,3 +884,5 @@ The records below each describe a run that decided something.
    release_1_3
    bench_1_4
    release_1_4
+   rebuild_1_5
+   scan_capture
