@@ -99,8 +99,8 @@ checks`` on the same layout, against release-signoff-1.4.
    * - Setup, func and bist, slow corner
      - +1.029 ns
      - +0.668 ns
-     - the new placement; the worst path is now the Viterbi ACS recursion (u_viterbi.step to metric), which was
-       at +0.765 ns in a trial of the same RTL. At least +0.40 ns is kept
+     - the new placement; the worst path is now the Viterbi ACS recursion (u_viterbi.step to metric), where
+       release 1.4's was the RS solver. At least +0.40 ns is kept
    * - Hold, every mode and corner
      - +0.078 ns
      - +0.079 ns
@@ -121,6 +121,14 @@ checks`` on the same layout, against release-signoff-1.4.
      - not timed
      - +2.010 ns, +0.577 ns
      - as above
+   * - Spare reach (own)
+     - 126.5 um, 116 clusters
+     - 143.9 um, 115 clusters
+     - the new placement; the limit is 150 um
+   * - SRAM clock lead on the mean (own)
+     - 0.712 ns
+     - 0.761 ns
+     - the new clock tree; the target is 0.70 +/- 0.15 ns
    * - Timed endpoints
      - 51,328
      - 57,044

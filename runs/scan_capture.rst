@@ -3,9 +3,9 @@
 .. Scan capture of the clock gate enables
 .. ------------------------------------------------------------------
 
-=====================================
+======================================
 Scan capture of the clock gate enables
-=====================================
+======================================
 
 1 Check
 =======
