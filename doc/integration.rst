@@ -273,7 +273,7 @@ slow corner.
      - 10
      - 64
 
-The block draws 9.75 mW at the peak workload (run signoff-1.5) and about IDLE_MW mW idle with every phase tracking
+The block draws 9.75 mW at the peak workload (run signoff-1.5) and about 8.8 mW idle with every phase tracking
 its crossings (run idle-1.5, runs/power_recovery.rst for the method), which the chip's power budget can use in place
 of release 1.2's 24.1 mW.
 

@@ -96,6 +96,10 @@ checks`` on the same layout, against release-signoff-1.4.
      - 9.46 mW
      - 9.75 mW
      - the new placement and clock tree (29 more clock buffers, 1.5% more wire); scan_en is static in function
+   * - Idle power, every phase tracking (own, idle-1.5)
+     - 8.52 mW
+     - 8.80 mW
+     - as the workload's power; the clock tree and registers draw it
    * - Setup, func and bist, slow corner
      - +1.029 ns
      - +0.668 ns
@@ -152,3 +156,12 @@ checks`` on the same layout, against release-signoff-1.4.
 signoff-1.5 ran ``signoff run signoff/santee_rx.toml --record`` on commit 72021d1 in 84 minutes beside the ECO's
 run and four own checks, and ended in SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not
 applicable). It rewrote runs/signoff.csv with the figures above.
+
+5 Own checks on the layout
+==========================
+
+On the layout of signoff-1.5 (commit 72021d1), ``make checks`` passed: the reset check, scan shift through eight
+chains of 705 or 706 flops, scan capture (runs/scan_capture.rst), utilization 53.07%, the clock report with an SRAM
+lead of 0.761 ns, spare reach 143.9 um, the timing models and the specification rules in all nine runs. ``make
+fourstate`` passed every bench run on the RTL and the final netlist (run fourstate-1.5), and ``make idle-power``
+gave 8.80 mW (run idle-1.5). ``make macro-shadow`` gave the counts of specification 8.1.
