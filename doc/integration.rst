@@ -187,8 +187,8 @@ below, at a workload power of 9.75 mW at the typical corner.
      - 0.13%, 1.62 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
-bist-power``, specification section 9.7): with all five controllers running together the block draws 37.5 mW
-by the power engine and drops 0.34% on each rail (run bist-1.3 in runs/rebuild_1_3.rst). The macros make the same
+bist-power``, specification section 9.7): with all five controllers running together the block draws 37.7 mW
+by the power engine and drops 0.35% on VDD and 0.34% on VSS (run bist-1.5 in runs/release_1_5.rst). The macros make the same
 accesses as in release 1.2, whose run gave 67.7 mW, and the engine counts them low in 1.3 (specification 9.7), so
 the chip grid should be sized for about 58 mW in bist mode.
 

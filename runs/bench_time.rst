@@ -502,3 +502,33 @@ side by side as before, the sign-off's bench check took 46 s and the runs 73 s i
 The figure stays over 40 s and is listed as open. It follows from 23% more cycles than the bench of release 1.3
 and from the cost of the bank gates of section 8, which no change within the rules reached. The mutants check took
 42 and 54 minutes in the two whole sign-offs.
+
+10. Bench of release 1.5
+========================
+
+Release 1.5 keeps the bench of release 1.4 and changes only the test enable of the clock gates, which is 0 in
+every bench run. On the machine of run release-eco-1.5 (15 cores, slower than the machine of section 9) the
+sign-off's bench check was run with nothing else running, on the working checkout (commit a3bdde6, the RTL of
+release 1.5) and on a clone of v1.4, in turn (run bench-alone-1.5):
+
+.. list-table:: Bench alone, release 1.5 against 1.4, one machine
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Jobs
+     - 1.5: runs in all, check
+     - 1.4: runs in all, check
+   * - 8
+     - 178 s, 112 s
+     - 158 s, 95 s
+   * - 8
+     - 177 s
+     - 148 s
+   * - 4
+     - 136 s, 100 s
+     - 173 s, 111 s
+
+The spread between repeats of the same bench (136 to 178 s for 1.5, 148 to 173 s for 1.4) is as large as the
+difference between the releases, so these runs show no change of bench time from 1.4 to 1.5 beyond that spread. On this machine the
+1.4 bench takes about twice its 73 s of section 9. In the whole sign-offs of release 1.5 on the earlier machine
+the runs took 83 to 111 s, each beside other runs. The figure stays over 40 s and is listed as open.

@@ -847,6 +847,60 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - fourstate-1.5, idle-1.5
+     - a467669
+     - make fourstate: all nine runs in four states on the RTL and the final netlist of 72021d1 pass; make idle-power 8.80 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-signoff-1.5
+     - 8ba5965
+     - make signoff in a fresh clone with an empty build folder, 123.8 min beside the release runs below; PASS at both levels, own checks pass with scan capture, DEFs equal to the working checkout's; BIST mode 37.72 mW, 0.349% and 0.342% drop
+     - +0.668
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 749,933 um2
+   * - release-frozen-1.5
+     - 8ba5965
+     - signoff run --release on the clone's frozen design, 67.7 min: SIGNOFF PASS
+     - +0.668
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 749,933 um2
+   * - release-eco-1.5
+     - 8ba5965
+     - signoff run --release on the ECO in a second fresh clone on a new machine after make eco eco-views rebuilt both DEFs byte for byte, 115.0 min: SIGNOFF PASS (the first run, beside release-frozen-1.5, was cut off by a machine shutdown in its mutants)
+     - +0.668
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 749,933 um2
+   * - ci-trial-1.5
+     - a3bdde6
+     - make ci with 8 jobs in a fresh clone with an empty HOME, beside release-eco-1.5, 34.1 min: the function checks, make rules, placement, equivalence, the early sign-off and the floorplan check pass (an own trial; the CI command itself uses 12 jobs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-alone-1.5
+     - a3bdde6 and v1.4
+     - signoff run --only bench on the new machine with nothing else running, twice at 8 jobs and once at 4, on 1.5 and on v1.4: the runs took 177, 178 and 136 s for 1.5 and 148, 158 and 173 s for 1.4 (runs/bench_time.rst, section 10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -886,3 +940,4 @@ The records below each describe a run that decided something.
    release_1_4
    rebuild_1_5
    scan_capture
+   release_1_5
