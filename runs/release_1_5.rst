@@ -108,3 +108,12 @@ The slacks, power, IR drop, size, coverage and mutants of the release run equal 
 IR drop, 33,362 synthesized cells, 97.5% of lines and 95.3% of branches, and 26 of 30 and 18 of 20 mutants with the
 survivors of release 1.4. The bench runs took 109 and 111 s in the two sign-offs, beside each other and the own
 checks.
+
+4 Continuous integration
+========================
+
+``.ci/run`` ran in a fresh clone of the tag v1.5 (commit a53bdfa) with an empty build folder and HOME unset, on the
+machine of release-eco-1.5 with nothing else running (run ci-v1.5). It passed in 26 min 50 s: the function checks
+with mutants (1323 s), ``make rules``, placement, equivalence (eqcheck EQUIVALENT), the early sign-off and the
+floorplan check. ``make scan-capture`` is not in CI (865 to 1039 s at 8 jobs on the earlier machine); it runs in
+``make checks`` and ``make signoff``.

@@ -892,6 +892,15 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - ci-v1.5
+     - v1.5 (a53bdfa)
+     - .ci/run in a fresh clone with an empty build folder and HOME unset, on the new machine with nothing else running, passes in 26 min 50 s: function checks (mutants 1323 s), make rules, placement, eqcheck EQUIVALENT, the early sign-off and the floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - bench-alone-1.5
      - a3bdde6 and v1.4
      - signoff run --only bench on the new machine with nothing else running, twice at 8 jobs and once at 4, on 1.5 and on v1.4: the runs took 177, 178 and 136 s for 1.5 and 148, 158 and 173 s for 1.4 (runs/bench_time.rst, section 10)
