@@ -406,9 +406,10 @@ A test is run as follows, with ``test_mode`` and ``scan_en`` at 0:
 4. The controller asks frame control to park every unit. Frames in progress are dropped, and STATUS[8] is set once
    the units are idle. The controller then switches its macros to BIST, with one idle cycle on each side.
 5. After the test time, capture the TDR in further DR scans with start kept at 1, until done reads 1. The fail bits
-   then hold the result of each instance.
-6. Clear the start bit. The controller leaves BIST through the same idle cycles, frame control refills the noise
-   maps (512 cycles), clears STATUS[8] and resumes sync search.
+   then hold the result of each instance. The controller leaves BIST at done, through the same idle cycles. Once
+   every started controller is done, frame control refills the noise maps (512 cycles), clears STATUS[8] and
+   resumes sync search, while start is still 1.
+6. Clear the start bit, which clears done.
 
 Two test bits check the BIST on a good part. The inject bit makes the first instance fail, and the inject_coupling
 bit makes it fail in the stripes pass only, so a test program can check the comparators, the fail bits, the path

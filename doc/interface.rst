@@ -198,7 +198,8 @@ registers, counters, both stream interfaces and the BIST controllers. It is asse
 through a two-stage synchronizer, which ``test_mode`` bypasses. While ``rst_n`` is low, and until the third
 rising edge of ``clk`` after it rises, the block holds ``s_axis_tready`` and ``m_axis_tvalid`` low, so no stream
 transfer is accepted or offered while the logic behind either port is in reset. The synchronizer releases the core
-at the second edge, and ``s_axis_tready`` rises at the third. AFE strobes during that time are ignored.
+at the second edge, and ``s_axis_tready`` rises at the third. AFE strobes at the first two edges are ignored, and
+one at the third is taken.
 
 After the release every register holds its reset value (section 5), every counter is 0 and every phase is unlocked
 and searching. Frame control first writes every noise-map word with NOISE_INIT (512 cycles). Each phase ignores its
@@ -243,7 +244,8 @@ slots of 300 samples (39 at 50 Hz, 32 at 60 Hz). The rest of the half cycle up t
 Before a phase locks, every pulse is accepted and restarts the grid at once. The phase locks when two successive
 crossing intervals agree within floor(H * 5 / 256) samples, where H is the measured half cycle in samples. A locked
 phase accepts a pulse only within that distance of the predicted crossing. A missing pulse restarts the grid at the
-predicted crossing, and four missing pulses in a row unlock the phase and drop a frame in progress.
+predicted crossing, and four missing pulses in a row unlock the phase, clear the known interval and drop a frame
+in progress.
 
 Samples with a magnitude above CLIP_LEVEL are clipped to plus or minus CLIP_LEVEL, or set to 0 and marked erased
 where the learned impulse profile of their noise slot is also above CLIP_LEVEL. A symbol with an erased sample gives
@@ -278,10 +280,11 @@ in arrival order. A write takes effect before the next packet is executed, so a 
 follows it returns the written value.
 
 A read answers with a 3-byte packet on ``m_axis``: address, data[15:8], data[7:0], with ``m_axis_tid`` = 3,
-``m_axis_tuser`` = 0 and ``m_axis_tlast`` on the third byte. Both data bytes are taken from the register in one
-cycle. ``s_axis_tready`` is low from the read packet's last transfer until the response's last byte is offered on
-``m_axis``, so at most one response is outstanding. It is also low in the cycle after the last transfer of every
-other packet, while the packet executes, and otherwise high outside reset.
+``m_axis_tuser`` = 0 and ``m_axis_tlast`` on the third byte. Both data bytes are taken from the register in one cycle.
+``s_axis_tready`` is low from the read packet's last transfer until the response's last byte is offered on ``m_axis``,
+and may be high from the cycle in which that byte is first offered, so at most one response is outstanding. It is also
+low in the cycle after the last transfer of every other packet, while the packet executes, and otherwise high outside
+reset.
 
 5.2 Register map
 ----------------
@@ -547,12 +550,12 @@ controller's status.
      - sticky fail bit of each instance in test order, first instance at bit 4
 
 A controller starts when its start bit is set and runs until done while the start bit stays 1. The start and both
-inject bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the
-same way. Done and the fail bits stay until the start bit is cleared. The inject bit lets a test program check the
-comparator, the fail bits and the path back to the TAP on a good part, and inject_coupling alone set also checks
-that the stripes pass runs, since solid words hide its fault. Either one set, or both, must end with the first fail
-bit alone set. Both are written together with start; a change of either while the controller runs gives no defined
-result.
+inject bits cross into the core domain through two-stage synchronizers, and done and the fail bits cross back the same
+way. Done stays until the start bit is cleared, and the fail bits until the next start. The inject bit lets a test
+program check the comparator, the fail bits and the path back to the TAP on a good part, and inject_coupling alone set
+also checks that the stripes pass runs, since solid words hide its fault. Either one set, or both, must end with the
+first fail bit alone set. Both are written together with start; a change of either while the controller runs gives no
+defined result.
 
 Done is set N x (20 x 2^AW + 7) clk cycles after the park is acknowledged, for N instances of 2^AW words. The cycles
 and times of each controller are listed in the specification (section 8, Test access). Controllers started together
@@ -565,9 +568,9 @@ A started controller first asks frame control to park. From that request on, eve
 starts or completes is dropped and counted in OVERRUNS of its phase, and a frame in progress is lost. Frame control
 stops issuing jobs, waits until the FFT, the demapper, the Viterbi decoder and the RS decoder are idle, and sets
 STATUS[8]. Only then does the controller switch its macros to BIST, with one idle cycle before and after the mode
-change. A cleared start bit, or ``trst_n``, ends the test through the same exit sequence. When no controller is
-active any more, frame control rewrites every noise-map word with NOISE_INIT, clears STATUS[8] after that fill and
-resumes sync search on every enabled phase.
+change. A controller leaves BIST at done, through the same idle cycles, or earlier when its start bit is cleared or
+``trst_n`` is asserted. When no controller is active any more, frame control rewrites every noise-map word with
+NOISE_INIT, clears STATUS[8] after that fill and resumes sync search on every enabled phase.
 
 The configuration stream keeps working while the units are parked. A codeword that was being sent when the park
 request came is completed first.

@@ -229,7 +229,7 @@ is W = floor(5 H / 256), 234 samples at 50 Hz (2%). The rules are listed below.
      - A pulse with cand <= W, counted from the flywheel restart, is accepted late, restarts the grid again and sets
        H to min(H + cand, 16,383). At cand = W + 1 without one the crossing counts as missed. The fourth missed
        crossing in a row unlocks the phase, keeps H and raises lock_lost, on which frame control drops a frame in
-       progress.
+       progress. The unlock also clears the known interval, so the first pulse after it only sets H.
 
 Every restart raises the crossing pulse, so a late crossing gives two. A pulse outside the window, such as the one
 after a mains phase jump beyond 2%, is ignored and the grid runs on from the prediction.

@@ -73,7 +73,7 @@ The table below compares release 1.5 (runs signoff-1.5, worst-paths-1.5 and scan
 |---|---|---|
 | Gate test enable | `scan_en` or `test_mode` | `scan_en` |
 | Gate enable faults detected by scan capture | 0 of 148 (`make scan-capture-bad`) | 131 of 148, 17 hold-only |
-| `scan_en` timed | no (held at 1 in shift mode) | to 5,872 SE pins, 74 TE pins and 8 scan outputs |
+| `scan_en` timed | no (held at 1 in shift mode) | to 5,642 SE pins, 74 TE pins and 8 scan outputs |
 | `scan_en` to `scan_out`, setup and hold | not timed | +2.010 ns, +0.577 ns |
 | Setup and hold slack | +1.029 ns, +0.078 ns | +0.668 ns, +0.079 ns |
 | Clock-gating setup and hold | +1.998 ns, +0.332 ns | +1.882 ns, +0.259 ns |
