@@ -62,7 +62,10 @@ set_output_delay {*}$clk_edge -min 0.0          [get_ports scan_out[*]]
 # rst_n is asserted at any time and released through rx_reset_sync, so its
 # paths get a bound of one core period in place of a clocked budget.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Removal is covered by the synchronizer's release, so rst_n has no hold check.
+# rst_n has no hold check. In func and bist mode its release reaches the
+# registers only through rx_reset_sync. In shift mode test_mode bypasses the
+# synchronizer, and the tester releases rst_n once, after the first load of
+# zeros, and then holds it high (specification 8.1).
 set_false_path -hold -from [get_ports rst_n]
 
 # trst_n resets the TAP registers directly while TMS is held high, so it

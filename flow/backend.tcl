@@ -49,12 +49,13 @@ set sram_group_buffers {
 # Timing repair
 # ------------------------------------------------------------------
 
-# Hold into the SRAMs needs 0.1 ns at the fast corner to survive extraction
 set setup_margin      0.05
 
 # Global-route repair aims past the floor, because extracted wires on long
 # nets read up to 0.7 ns worse than the router's estimate
 set route_setup_margin 0.6
+
+# Hold into the SRAMs needs 0.1 ns at the fast corner to survive extraction
 set hold_margin       0.10
 set hold_buffer_limit 30
 
