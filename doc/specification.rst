@@ -979,8 +979,9 @@ Reset
   TAP, as in the four-state reset check.
 
 Reset release and the fill
-  Frame control holds its control gate open outside RUN, and the demapper's unit gate opens for the fill. The noise
-  maps' read gates stay closed, since the fill only writes.
+  Frame control holds its control gate open outside RUN, and the demapper's unit gate opens for the fill and for
+  the edge after it, at which init_done falls (section 6.3). The noise maps' read gates stay closed, since the fill
+  only writes.
 
 Scan shift and capture
   scan_en holds every gate open in shift, so each chain flop is clocked on every shift edge, and the noise maps see
@@ -1009,14 +1010,68 @@ Noise maps after a job
   The demapper's noise-map request register holds its last value while the demapper's unit gate is closed. A
   request reaches the maps only in the cycle after a clock edge that the demapper received (register dm_clock_ran
   at the top; scan_en opens the mask), so a held request is not repeated while the demapper is
-  stopped. It is still repeated while the demapper runs a job that makes no map access (a SEARCH, SYNC or HEADER
-  job after a fill rewrites word 511 with the same data), as in release 1.2. In release 1.2 the three maps were
-  also written at word 511 on every idle cycle after a fill.
+  stopped. Every job ends with the register at 0, and so does every fill, at the edge after init_done, so in
+  function the mask finds no request to stop. In release 1.2 the three maps were also written at word 511 on every
+  idle cycle after a fill.
 
 Macro enables
   Each wrapper drives a macro's write and read enables of both ports only together with that port's macro enable,
   so an idle macro sees every enable low. The macros' models and timing checks read neither while the macro
   enable is low.
+
+6.3 Pulses from gated units
+---------------------------
+
+A register behind a closed gate holds its value, so a one-cycle pulse set at the edge after which its gate closes
+would stay asserted. Every pulse that a gated unit sends to logic on another clock is therefore either cleared
+while its gate is still open or taken by the receiver only in the state that the pulse ends, as listed below.
+Every other gated register that reaches another clock holds a state, data or a count.
+
+.. list-table:: Pulses that leave a gated unit
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Pulse
+     - Receiver
+     - Why it is taken once
+   * - init_done (demapper)
+     - frame control
+     - The demapper's unit gate stays open for the edge after it, at which it falls. Frame control reads it only
+       in its fill state.
+   * - result_valid (demapper)
+     - frame control
+     - Taken only with a job in flight, which its first cycle clears. The next job's acceptance clocks the
+       demapper and clears the pulse.
+   * - soft_valid, dm_req (demapper)
+     - deinterleaver, symbol buffers
+     - Cleared at the first edge in FINISH at the latest. FINISH lasts three cycles or more, with the demapper busy.
+   * - nm_req (demapper)
+     - noise maps
+     - Passed on only in the cycle after a demapper edge (dm_clock_ran, section 6.2)
+   * - done_valid (FFT)
+     - frame control
+     - Taken only while the named buffer is in the FFT state, which the first cycle leaves. The next job's
+       acceptance clocks the FFT and clears the pulse.
+   * - fft_req, fft_we (FFT)
+     - symbol buffers
+     - A transform stops or yields only with its pipeline drained, so fft_req is 0 from that edge on, and fft_we
+       acts only with it
+   * - di_release, rd_req, cw_wr_valid, cw_done (Viterbi decoder)
+     - deinterleaver, RS decoder
+     - Each falls at an edge that the decoder receives while busy, the one that leaves DONE at the latest. The RS
+       decoder's gate is open while the Viterbi decoder is busy.
+   * - uncorrectable (RS decoder)
+     - status counters
+     - Set on leaving VERDICT and cleared in OUTPUT, while the codeword's buffer is still full
+   * - bist_req (BIST controller)
+     - SRAM wrappers
+     - Cleared in DRAIN or EXIT, which keep the controller's gate open
+   * - buf_claim, symbol_valid, overrun, lock_lost, sb_req (front end)
+     - frame control, symbol buffers
+     - The sequence bank stays open while symbol_valid or overrun is set, and the others are set on steps
+       followed by another. While a phase is disabled its pulses can be held, and frame control and the buffer
+       write take them only with the phase enable. A held pulse is then taken once, in the cycle before the front
+       end's first edge after the enable, from which the front end goes on with the step after the pulse.
 
 7 Modes
 =======

@@ -427,7 +427,10 @@ module santee_rx #(
   // Demapper
   // ------------------------------------------------------------------
 
-  assign dm_enable = dm_busy | dm_job_valid | init_valid;
+  // The gate stays open for the edge after init_done, so the strobe falls
+  // there. Held over a stopped clock, frame control would read it as the
+  // end of the next fill.
+  assign dm_enable = dm_busy | dm_job_valid | init_valid | init_done;
 
   rx_clock_gate u_demapper_gate (
     .clk         (clk),

@@ -679,12 +679,16 @@ module santee_rx_tb;
     send_bytes({32'h0, value[7:0], value[15:8], address, 8'h01}, 4, 1'b1);
   endtask
 
+  // Cycle of the edge that took the last read packet's final byte. The register is read in the cycle after it.
+  longint read_taken_cycle;
+
   task automatic register_read(input logic [7:0] address, output logic [15:0] value);
     int     count;
     longint limit;
 
     count = responses;
     send_bytes({48'h0, address, 8'h02}, 2, 1'b1);
+    read_taken_cycle          = cycle;
     read_waiting              = 1'b1;
     codewords_before_response = 0;
     limit = cycle + 20000;
@@ -939,6 +943,65 @@ module santee_rx_tb;
     end
     if (value[8] !== state)
       error($sformatf("STATUS parked bit never became %b", state));
+  endtask
+
+  // Survivor RAM test from the park to done, and the noise-map fill after done
+  localparam longint SV_TEST_CYCLES    = 1287;
+  localparam longint FILL_CYCLES       = 512;
+  localparam longint RELEASE_ALLOWANCE = 64;
+
+  // The survivor RAM's controller runs alone while STATUS is read back to back from before its start. The park lies
+  // after the last read of STATUS[8] at 0, and done follows the park by the test time. Every read up to the earliest
+  // done plus the fill must show the units parked, and the first read at 0 after them must come soon after the
+  // latest done plus the fill.
+  task automatic bist_parked_span();
+    logic [15:0] value;
+    logic [15:0] fails [CONTROLLERS];
+    longint      limit;
+    longint      last_clear;
+    longint      first_set;
+    longint      released;
+    longint      done_earliest;
+    longint      done_latest;
+
+    for (int c = 0; c < CONTROLLERS; c++)
+      fails[c] = '0;
+    last_clear = -1;
+    first_set  = -1;
+    released   = -1;
+    limit      = cycle + BIST_LIMIT;
+
+    fork
+      bist_start(5'b10000, 5'b00000, 5'b00000);
+      while (released < 0 && cycle < limit) begin
+        register_read(REG_STATUS, value);
+        if (value[8] !== 1'b1 && first_set < 0)
+          last_clear = read_taken_cycle;
+        else if (value[8] === 1'b1 && first_set < 0)
+          first_set = read_taken_cycle;
+        else if (value[8] !== 1'b1)
+          released = read_taken_cycle;
+      end
+    join
+
+    if (last_clear < 0 || first_set < 0) begin
+      error($sformatf("STATUS[8] not seen to rise after the survivor BIST start (last 0 at %0d, first 1 at %0d)",
+                      last_clear, first_set));
+    end else if (released < 0) begin
+      error("STATUS[8] still set long after the survivor BIST's done");
+    end else begin
+      done_earliest = last_clear + SV_TEST_CYCLES;
+      done_latest   = first_set + SV_TEST_CYCLES;
+      $display("parked span: park after cycle %0d, STATUS[8] 0 at cycle %0d, %0d cycles after the earliest done",
+               last_clear, released, released - done_earliest);
+      if (released < done_earliest + FILL_CYCLES)
+        error($sformatf("STATUS[8] read 0 at most %0d cycles after done, before the %0d-cycle refill had ended",
+                        released - done_earliest, FILL_CYCLES));
+      if (released > done_latest + FILL_CYCLES + RELEASE_ALLOWANCE)
+        error($sformatf("STATUS[8] first read 0 at least %0d cycles after done, over %0d after the refill",
+                        released - done_latest, RELEASE_ALLOWANCE));
+    end
+    bist_finish(5'b10000, fails);
   endtask
 
   // ----------------------------------------------------------------
@@ -1508,6 +1571,9 @@ module santee_rx_tb;
       tap_reset_to_idle();
       tap_instruction(IR_IJTAG_ACCESS);
     end
+
+    // The units stay parked through the refill after done
+    bist_parked_span();
 
     // Every controller passes, all started together
     for (int c = 0; c < CONTROLLERS; c++)
