@@ -17,6 +17,7 @@ module rx_config (
   // Read responses to the output stream
   output logic        resp_valid,
   input  logic        resp_ready,
+  input  logic        resp_held,
   output logic [7:0]  resp_data,
   output logic        resp_last,
 
@@ -114,14 +115,16 @@ module rx_config (
       port_valid    <= s_axis_tvalid;
       port_last     <= s_axis_tlast;
       ready_taken   <= s_axis_tready;
-      s_axis_tready <= ~response_pending_next & ~packet_closing;
+      s_axis_tready <= ~response_pending_next & ~resp_held & ~packet_closing;
     end
   end
 
   assign beat = port_valid & ready_taken;
 
   // tready drops for one cycle after every packet's last byte, because the
-  // packet is decoded a cycle later. A read then keeps it low.
+  // packet is decoded a cycle later. A read then keeps it low until the
+  // response's last byte is offered on m_axis, also while that byte waits
+  // in the output stream's skid register (resp_held).
   assign packet_closing = s_axis_tvalid & s_axis_tready & s_axis_tlast;
 
   // ------------------------------------------------------------------

@@ -20,6 +20,7 @@ module rx_out_stream (
   // Read responses from the register file
   input  logic       resp_valid,
   output logic       resp_ready,
+  output logic       resp_held,
   input  logic [7:0] resp_data,
   input  logic       resp_last,
 
@@ -54,6 +55,8 @@ module rx_out_stream (
   beat_t output_beat;
   beat_t skid_beat;
   logic  skid_valid;
+  logic  port_stall;
+  logic  skid_response_last;
   logic  beat_load;
   logic  beat_clk;
 
@@ -161,6 +164,13 @@ module rx_out_stream (
       skid_beat <= beat;
     end
   end
+
+  // A response's last byte taken while the port stalls is not offered yet.
+  // resp_held is high when it will still wait in the skid register in the
+  // next cycle, so the configuration stream stays closed until the offer.
+  assign port_stall         = m_axis_tvalid && !m_axis_tready;
+  assign skid_response_last = skid_valid && skid_beat.last && (skid_beat.id == RESPONSE_ID);
+  assign resp_held          = port_stall && (skid_response_last || (resp_valid && resp_ready && resp_last));
 
   assign m_axis_tdata = output_beat.data;
   assign m_axis_tlast = output_beat.last;

@@ -225,6 +225,7 @@ module santee_rx #(
   // Register read responses
   logic             resp_valid;
   logic             resp_ready;
+  logic             resp_held;
   logic [7:0]       resp_data;
   logic             resp_last;
 
@@ -617,6 +618,7 @@ module santee_rx #(
     .s_axis_tready        (s_axis_tready),
     .resp_valid           (resp_valid),
     .resp_ready           (resp_ready),
+    .resp_held            (resp_held),
     .resp_data            (resp_data),
     .resp_last            (resp_last),
     .cfg_phase_enable     (cfg_phase_enable),
@@ -647,6 +649,7 @@ module santee_rx #(
     .rs_uncorrectable (rs_out_uncorrectable),
     .resp_valid       (resp_valid),
     .resp_ready       (resp_ready),
+    .resp_held        (resp_held),
     .resp_data        (resp_data),
     .resp_last        (resp_last),
     .m_axis_tdata     (m_axis_tdata),

@@ -327,6 +327,10 @@ module santee_rx_tb;
   int          responses;
   logic        read_waiting;
   logic        response_tail_offered;
+  logic        response_tail;
+  int          config_bytes;
+  logic        config_read;
+  logic        read_outstanding;
   int          codewords_before_response;
   longint      latency_end_cycle;
   logic        stalled;
@@ -433,7 +437,9 @@ module santee_rx_tb;
     if (!rst_n) begin
       if (release_edges > 0)
         drop_cut_packet();
-      release_edges = 0;
+      release_edges    = 0;
+      config_bytes     = 0;
+      read_outstanding = 1'b0;
     end else if (release_edges < 1000) begin
       release_edges++;
     end
@@ -464,8 +470,32 @@ module santee_rx_tb;
       stalled         = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       stalled_payload = {m_axis_tdata, m_axis_tlast, m_axis_tid, m_axis_tuser};
 
-      if (m_axis_tvalid === 1'b1 && m_axis_tid === 2'd3 && m_axis_tlast === 1'b1)
+      response_tail = m_axis_tvalid === 1'b1 && m_axis_tid === 2'd3 && m_axis_tlast === 1'b1;
+      if (response_tail)
         response_tail_offered = 1'b1;
+
+      // After a read's last transfer s_axis_tready is low until the response's last byte is first offered, and
+      // high in that cycle. A read is reported once.
+      if (read_outstanding) begin
+        if (response_tail) begin
+          if (s_axis_tready !== 1'b1)
+            error("s_axis_tready not high when the last byte of the read response is offered");
+          read_outstanding = 1'b0;
+        end else if (s_axis_tready !== 1'b0) begin
+          error("s_axis_tready high before the last byte of the read response is offered");
+          read_outstanding = 1'b0;
+        end
+      end
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        if (config_bytes == 0)
+          config_read = s_axis_tdata === 8'h02;
+        config_bytes++;
+        if (s_axis_tlast === 1'b1) begin
+          read_outstanding = config_read && config_bytes == 2;
+          config_bytes     = 0;
+        end
+      end
+
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         if (m_axis_tid === 2'd3)
           take_response_byte();
@@ -1388,6 +1418,9 @@ module santee_rx_tb;
     int          bad;
     int          count;
     longint      limit;
+    int          first_step;
+    int          tail_step;
+    int          rise_step;
 
     reset_block();
     watchdog_cycles = cycle + 2000000;
@@ -1467,8 +1500,78 @@ module santee_rx_tb;
     #(period_ns * 0.1);
     if (!response_tail_offered)
       error("s_axis_tready rose before the last byte of the waiting read response");
+    if (responses != count + 1 || response_address !== REG_ID || response_data !== 16'h5A17)
+      error($sformatf("waiting read answered %02x %04x", response_address, response_data));
     send_bytes({40'h0, 8'h2A, 8'h00, REG_NOISE_INIT}, 3, 1'b1);
     expect_register(REG_NOISE_INIT, 16'h002A);
+
+    // Stalls of 1 to 20 cycles after the first response byte
+    // m_axis_tready is high while byte 0 is offered and then low for the stall. The command byte of a second read
+    // waits on s_axis from the first read's last transfer on, so it is taken in the cycle in which s_axis_tready
+    // rises, which must be the cycle in which the response's last byte is first offered.
+    for (int length = 1; length <= 20; length++) begin
+      value = 16'h0800 | 16'(length * 37);
+      register_write(REG_CLIP_LEVEL, value);
+      count = responses;
+      send_bytes({48'h0, REG_CLIP_LEVEL, 8'h02}, 2, 1'b1);
+      read_waiting              = 1'b1;
+      codewords_before_response = 0;
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = 8'h02;
+      s_axis_tlast  = 1'b0;
+      first_step = 0;
+      tail_step  = 0;
+      rise_step  = 0;
+      for (int step = 1; step <= 100 && rise_step == 0; step++) begin
+        @(posedge clk);
+        if (m_axis_tvalid === 1'b1 && m_axis_tid === 2'd3) begin
+          if (first_step == 0) begin
+            first_step = step;
+            if (m_axis_tready !== 1'b1)
+              error("m_axis_tready not high while response byte 0 is offered");
+            ready_mode = READY_STALL;
+          end
+          if (tail_step == 0 && m_axis_tlast === 1'b1)
+            tail_step = step;
+        end
+        if (first_step != 0 && step == first_step + length)
+          ready_mode = READY_ALWAYS;
+        if (s_axis_tready === 1'b1)
+          rise_step = step;
+      end
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      ready_mode    = READY_ALWAYS;
+      if (rise_step == 0)
+        error($sformatf("stall of %0d: s_axis_tready stays low", length));
+      else if (tail_step == 0 || rise_step < tail_step)
+        error($sformatf("stall of %0d: s_axis_tready high %0d cycles after response byte 0, before the last byte",
+                        length, rise_step - first_step));
+      else if (rise_step > tail_step)
+        error($sformatf("stall of %0d: s_axis_tready rises %0d cycles after the last response byte",
+                        length, rise_step - tail_step));
+
+      // Response to the first read, then the second read, a read of ID
+      limit = cycle + 200;
+      while (responses == count && cycle < limit)
+        @(posedge clk);
+      #(period_ns * 0.1);
+      if (responses != count + 1)
+        error($sformatf("stall of %0d: %0d responses to the first read", length, responses - count));
+      else if (response_address !== REG_CLIP_LEVEL || response_data !== value)
+        error($sformatf("stall of %0d: response %02x %04x, expected %02x %04x", length, response_address,
+                        response_data, REG_CLIP_LEVEL, value));
+      read_waiting              = 1'b1;
+      codewords_before_response = 0;
+      send_bytes({56'h0, REG_ID}, 1, 1'b1);
+      limit = cycle + 200;
+      while (responses == count + 1 && cycle < limit)
+        @(posedge clk);
+      #(period_ns * 0.1);
+      if (responses != count + 2 || response_address !== REG_ID || response_data !== 16'h5A17)
+        error($sformatf("stall of %0d: second read answered %02x %04x", length, response_address, response_data));
+    end
+    register_write(REG_CLIP_LEVEL, 16'd1600);
 
     // Random traffic on both streams
     s_axis_gap_percent = 40;
@@ -1719,6 +1822,10 @@ module santee_rx_tb;
     wait_limit         = -1;
     wait_expired       = 1'b0;
     response_tail_offered = 1'b0;
+    response_tail      = 1'b0;
+    config_bytes       = 0;
+    config_read        = 1'b0;
+    read_outstanding   = 1'b0;
     stalled            = 1'b0;
     release_edges      = 0;
     for (int p = 0; p < 3; p++) begin
