@@ -689,9 +689,15 @@ and a test close it.
      - How it was found
      - Effect
    * - W1
-     - The sync rule 4C > 3E fires on Gaussian noise in about 3 of 10,000 searched symbols.
-     - Model runs of 3,000 noise windows at 4 and 10 LSB
-     - Each false sync costs one counted header error. An energy floor on E would remove most of them.
+     - The sync rule 4C > 3E and E >= 128 (specification 3.4) fires on rounded Gaussian noise in 1 of 20,000
+       searched symbols at 20 and at 100 LSB rms, where the noise passes the floor, and in none from 0.3 to 10 LSB
+       rms, where the ratio test alone fired in 2,098 of 10,000 at 0.3 LSB and 6 at 4 LSB. Sync symbols at the
+       smallest carrier amplitude of specification 9.9 (4 LSB) keep an E of at least 288, 2.25 times the floor,
+       and were all found.
+     - Model runs of 20,000 noise windows a level from 0.3 to 186 LSB rms, and of 1,800 sync symbols a setting at
+       4 to 6 LSB over grid offsets of -22 to +22 samples (``model/sync_floor.py``)
+     - Each false sync costs one counted header error. One that falls on the symbol just before a frame's sync
+       symbol also loses that frame.
    * - W2
      - Most header bits are constant, so the header symbol peaks at 47 to 55 times the carrier amplitude against at
        most 27 for data symbols, except the last data symbol of a DQPSK block, whose padding peaks at 40 (specification 9.9).

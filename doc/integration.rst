@@ -551,8 +551,10 @@ doc/design_review.rst, section 2, which holds the whole list.
      - Weakness
      - What the chip must allow for
    * - W1
-     - The sync rule fires on Gaussian noise in about 3 of 10,000 searched symbols.
-     - Each false sync counts one header error in HEADER_ERRORS.
+     - The sync rule fires on Gaussian noise of 20 LSB rms and louder in about 1 of 20,000 searched symbols, and
+       not on a quiet line (specification 3.4).
+     - Each false sync counts one header error in HEADER_ERRORS, and one on the symbol just before a frame's sync
+       symbol loses that frame.
    * - W2
      - The header symbol peaks at 47 to 55 times the carrier amplitude, against at most 27 for data symbols (40 for
        the padded last data symbol of a DQPSK block).

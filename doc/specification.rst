@@ -312,8 +312,9 @@ The differential products are, with X_k = a + jb and X_(k-1) = g + jh,
 SEARCH and SYNC correlate the products with the sync pattern. With sr = 1 - 2 b0 and si = 1 - 2 b1 of carrier c's
 sync bits, each carrier adds z conj(sr + j si) = (sr z.re + si z.im) + j (sr z.im - si z.re), which is exact and
 carries a gain of the square root of 2, to r (28 bits signed). E is the sum of abs(z.re) + abs(z.im) over the 72
-carriers and C = abs(r.re) + abs(r.im). SEARCH finds the sync when 4C > 3E. A clean sync symbol gives C / E between
-1.0 and 2.0, depending on the rotation. Both jobs write the phase's rotation estimate R, found or not:
+carriers and C = abs(r.re) + abs(r.im). SEARCH finds the sync when 4C > 3E and E >= E_MIN, with E_MIN = 128. A
+clean sync symbol gives C / E between 1.0 and 2.0, depending on the rotation. Both jobs write the phase's rotation
+estimate R, found or not:
 
 .. code-block:: text
 
@@ -321,6 +322,69 @@ carriers and C = abs(r.re) + abs(r.im). SEARCH finds the sync when 4C > 3E. A cl
    sh   = max(0, bitlength(m) - 10)
    R.re = r.re >>> sh
    R.im = r.im >>> sh          (11 bits signed, 0 after reset)
+
+The floor E_MIN keeps the ratio test off a quiet line. Under noise of about 1 LSB rms most samples round to 0 or plus
+or minus 1, and the shift of z toward minus infinity leaves most products at 0 or -1, so a few nonzero products can
+give a C / E near 1. A sync symbol of carrier amplitude a gives products of about a^2 / 4 (section 9.9), and each
+adds between abs(z) and 1.41 abs(z) to E, so E is at least about 18 a^2, which is 288 at the smallest carrier
+amplitude of section 9.9 (4 LSB). Noise windows up to 10 LSB rms give an E of at most 95. E_MIN lies between the two,
+and as a power of two it takes one OR of E[26:7]. SYNC makes no decision, because frame control places the re-sync at
+position 0 inside a frame, so the floor does not apply to it.
+
+``model/sync_floor.py`` measured both sides on Gaussian noise rounded to integers. The table below gives the sync
+decisions on 20,000 noise windows a level. Above 10 LSB rms the noise windows pass the floor, and the ratio test
+decides alone.
+
+.. list-table:: Syncs found per 10,000 noise windows
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Noise (LSB rms)
+     - 4C > 3E alone
+     - 4C > 3E and E >= E_MIN
+     - Largest E
+   * - 0.3
+     - 2,098
+     - 0
+     - 24
+   * - 0.8
+     - 692
+     - 0
+     - 29
+   * - 1.5
+     - 319
+     - 0
+     - 41
+   * - 3
+     - 13.5
+     - 0
+     - 63
+   * - 5
+     - 1.5
+     - 0
+     - 81
+   * - 10
+     - 0
+     - 0
+     - 95
+   * - 20
+     - 0.5
+     - 0.5
+     - 187
+   * - 100
+     - 0.5
+     - 0.5
+     - 4,401
+   * - 186
+     - 0
+     - 0
+     - 15,376
+
+Sync symbols at carrier amplitudes of 4, 5 and 6 LSB were found in every one of 1,800 windows a setting, under noise
+of 0.3, 1.5 and 10 LSB rms (the channel noise of the frames of section 9.9) and at grid offsets of -22 to +22
+samples with 40 noise draws each. These offsets turn the products by 0 to -62 degrees, which holds the rotations of
+the smallest C / E (offset -22) and of the smallest E (offset +10). The smallest E was 288, 453 and 652, which is
+2.25, 3.5 and 5.1 times E_MIN, and at 3 LSB it was still 178.
 
 HEADER and DATA derotate the products by R:
 

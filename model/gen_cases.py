@@ -33,11 +33,12 @@ class PhaseSpec:
     the receiver's pulse, one entry a half cycle (the last one repeats); impulses are sample offsets
     after every true crossing, each impulse_width samples of ringing that decays by e every impulse_decay
     samples; jump is (half cycle, samples) from that crossing on. A phase with its own level scales the
-    carrier to the peak of its own frames, and its own seed repeats the noise of another case's phase."""
+    carrier to the peak of its own frames, and its own seed repeats the noise of another case's phase. A phase
+    with line_noise carries noise of that rms level throughout, frames included, in place of the case's SNR."""
 
     def __init__(self, first_crossing=100.5, frequency=50.0, jitter=0, offsets=(0,), impulses=(),
                  impulse_width=24, impulse_decay=8.0, impulse_bin=None, jump=None, jump_followed=True,
-                 idle_noise=20.0, level=None, seed=None):
+                 idle_noise=20.0, level=None, seed=None, line_noise=None):
         self.first_crossing = first_crossing
         self.frequency = frequency
         self.jitter = jitter
@@ -51,6 +52,7 @@ class PhaseSpec:
         self.idle_noise = idle_noise
         self.level = level
         self.seed = seed
+        self.line_noise = line_noise
 
 
 class FrameSpec:
@@ -116,8 +118,11 @@ def coincident(frequency=50.0, first=100.5, **settings):
 
 def channel_for(case, phase, length, amplitude, active):
     spec = case.phases[phase]
+    noise_floor = None if active else spec.idle_noise
+    if spec.line_noise is not None:
+        noise_floor = spec.line_noise
     return Phase(length, spec.frequency, spec.first_crossing, jitter=spec.jitter, grid_offset=spec.offsets,
-                 snr_db=case.snr_db, amplitude=amplitude, noise_floor=None if active else spec.idle_noise,
+                 snr_db=case.snr_db, amplitude=amplitude, noise_floor=noise_floor,
                  impulse_offsets=spec.impulses, impulse_width=spec.impulse_width,
                  impulse_decay=spec.impulse_decay, impulse_bin=spec.impulse_bin, phase_jump=spec.jump, jump_followed=spec.jump_followed,
                  seed=case.seed * 7 + phase if spec.seed is None else spec.seed)
@@ -439,6 +444,31 @@ CASES = [
           FrameSpec(2, MOD_D8PSK, 1, 2, 26)],
          clip_level=480),
 ]
+
+
+# A quiet line rounds most samples to 0, and most products of a noise window to 0 or -1. Seed 79 puts a noise
+# symbol on which the ratio test alone finds a sync just before one frame of every phase, so that frame's sync
+# symbol is taken for the header and the frame is lost unless the energy floor holds.
+def quiet_line():
+    return Case("quiet_line",
+                "Quiet line: Gaussian noise of 0.3 (P0), 0.8 (P1) and 1.5 LSB rms (P2) throughout, rounded, "
+                "coincident crossings. Clean one-block frames on the receiver's grid at carrier amplitudes of 21.6, "
+                "18.6 and 19.0 LSB, each after 1 to 4 noise symbols: P0 D8PSK at positions 1 and 23, P1 D8PSK at 2 "
+                "and 27, P2 DQPSK at 1 and D8PSK at 33, the second frame of each phase across the second crossing. "
+                "Without the floor E_MIN of specification 3.4 a sync found on the noise symbol just before one frame "
+                "of every phase loses that frame. Expected output and counters are the model's, with every frame "
+                "decoded and no header error.",
+                [PhaseSpec(100.5, level=0.5, line_noise=noise) for noise in (0.3, 0.8, 1.5)],
+                [FrameSpec(0, MOD_D8PSK, 1, 0, 1),
+                 FrameSpec(0, MOD_D8PSK, 1, 0, 23),
+                 FrameSpec(1, MOD_D8PSK, 1, 0, 2),
+                 FrameSpec(1, MOD_D8PSK, 1, 0, 27),
+                 FrameSpec(2, MOD_DQPSK, 1, 0, 1),
+                 FrameSpec(2, MOD_D8PSK, 1, 0, 33)],
+                model_phases=(0, 1, 2), seed=79)
+
+
+CASES.append(quiet_line())
 
 
 def main():

@@ -221,8 +221,9 @@ def fft(window):
 # Demapper
 # ------------------------------------------------------------------
 
-SYNC_REAL = 1 - 2 * np.array(SYNC_BITS[0::2])
-SYNC_IMAG = 1 - 2 * np.array(SYNC_BITS[1::2])
+SYNC_REAL       = 1 - 2 * np.array(SYNC_BITS[0::2])
+SYNC_IMAG       = 1 - 2 * np.array(SYNC_BITS[1::2])
+SYNC_ENERGY_MIN = 128
 
 
 def unit_points(modulation):
@@ -284,7 +285,7 @@ class Demapper:
         coherent = abs(rr) + abs(ri)
         energy = int(np.abs(zr).sum() + np.abs(zi).sum())
         self.rotation[phase] = self.normalise(rr, ri)
-        return 4 * coherent > 3 * energy
+        return 4 * coherent > 3 * energy and energy >= SYNC_ENERGY_MIN
 
     def resync(self, phase, re, im):
         zr, zi = self.products(re, im)

@@ -60,6 +60,9 @@ module rx_demapper
 
   localparam int CARRIERS = 72;
 
+  // Smallest E at which SEARCH may find the sync
+  localparam logic [26:0] SYNC_ENERGY_MIN = 27'd128;
+
   // Decided points in Q10
   localparam logic signed [15:0] POINT_AXIS  = 16'sd1024;
   localparam logic signed [15:0] POINT_QPSK  = 16'sd724;
@@ -708,6 +711,7 @@ module rx_demapper
   // 4 |r.re| + 4 |r.im| - 3 E is formed a bit a cycle, LSB first, while the
   // correlation rotates once round and the energy shifts out. The rotation
   // estimate then shifts right one bit a cycle until both parts fit 11 bits.
+  // E is compared with its floor before it starts to shift out.
 
   logic [5:0]  finish_count;
   logic        normalising;
@@ -734,6 +738,7 @@ module rx_demapper
   logic        difference_nonzero;
   logic        sticky_re;
   logic        sticky_im;
+  logic        energy_floor_met;
   logic        sync_found;
 
   assign serial_shift    = (state == FINISH) && correlation_job && !normalising && (finish_count < 6'd28);
@@ -768,6 +773,7 @@ module rx_demapper
       difference_nonzero <= 1'b0;
       sticky_re          <= 1'b0;
       sticky_im          <= 1'b0;
+      energy_floor_met   <= (energy >= SYNC_ENERGY_MIN);
     end else if (!normalising) begin
       finish_count       <= finish_count + 6'd1;
       carry_magnitude_re <= (serial_re ^ sign_re) & carry_magnitude_re;
@@ -780,7 +786,7 @@ module rx_demapper
       difference_nonzero <= difference_nonzero | difference_bit;
       if (finish_count == 6'd31) begin
         normalising <= 1'b1;
-        sync_found  <= !difference_bit && difference_nonzero;
+        sync_found  <= !difference_bit && difference_nonzero && energy_floor_met;
       end
     end else if (normalise_shift) begin
       sticky_re <= sticky_re | correlation_re[0];

@@ -1860,6 +1860,7 @@ module santee_rx_tb;
         run_frames("mains50", 1'b1, 0);
         run_frames("mains60", 1'b1, 0);
         run_frames("low_snr", 1'b1, 0);
+        run_frames("quiet_line", 1'b1, 0);
       end
       "crossings":    run_frames("crossing_reject", 1'b1, 0);
       "config":       run_config();
