@@ -401,8 +401,12 @@ before use. With ``m_axis_tready`` high, the bytes of a packet leave one a cycle
 the cycle after it, delays the rest of the output by at most one cycle (specification 4.1). The MAC may hold
 ``m_axis_tready`` low for any time. Codewords then wait in the RS buffers, and once both
 are full, the decoders and frame control hold symbols in their buffers. A stall long enough to fill every buffer of a
-phase drops that phase's symbols. OVERRUNS counts a dropped symbol of a phase inside a frame. A phase searching for
-sync skips such a symbol without counting it.
+phase drops that phase's symbol windows. A frame that loses a window is dropped. No packet comes from the block that
+lost it, a block of the frame completed before the gap is sent, and the phase searches for sync again from the first
+window after the gap (specification 3.5). OVERRUNS counts every window dropped while its phase is inside a frame.
+The loss does not end the frame at once. It ends when the first symbol after the gap starts its search, or earlier
+when a symbol buffered ahead of the gap ends it, so every window of the gap counts, 39 for a stall that drops one
+half cycle of a frame at POSITIONS 39. A phase searching for sync skips a dropped window without counting it.
 
 6.2 Packets
 -----------
@@ -609,7 +613,7 @@ The block resolves every case where two requests meet on one address or resource
    * - Deinterleaver write against Viterbi read
      - A phase's deinterleaver is written only while its block fills and read only after the block is complete.
        The first data symbol of the next block waits in its symbol buffer until the Viterbi decoder releases the
-       deinterleaver. A write into a full block is dropped and counted in OVERRUNS.
+       deinterleaver. A write into a full block is dropped and counted in OVERRUNS, and its frame is dropped.
    * - RS ping-pong
      - The Viterbi decoder fills one RS buffer while the RS decoder corrects and sends the other. The Viterbi decoder
        waits while no buffer is free. Codewords are sent in the order in which they were decoded.

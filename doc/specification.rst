@@ -497,7 +497,7 @@ the job is offered, from the state after every earlier result of that phase, as 
      - any
      - SEARCH. HEADER when the sync is found.
    * - HEADER or DATA
-     - position other than the one expected
+     - position other than the one expected, or the first symbol after a dropped window
      - SEARCH. The frame is dropped without a count.
    * - HEADER or DATA
      - position 0
@@ -510,10 +510,23 @@ the job is offered, from the state after every earlier result of that phase, as 
      - DATA with the block's data symbol index. After the last data symbol of a block (19, 29 or 57), block_done
        and a Viterbi job. SEARCH after the last block.
 
-The expected position is the one after the phase's last symbol, position + 1, or 0 when that reaches POSITIONS, so a
-frame that loses a symbol (an overrun inside the frame) is dropped rather than decoded from the wrong positions.
-lock_lost returns the phase to SEARCH at once, and the result of its job in flight is ignored. The erased flag goes
-only with DATA jobs.
+The expected position is the one after the phase's last symbol, position + 1, or 0 when that reaches POSITIONS. A
+frame that loses a symbol is dropped rather than decoded from the wrong symbols, and no packet comes from the block
+that lost it. The position alone does not show every loss, because a loss of POSITIONS windows, or a multiple of
+it, leaves the next symbol at the expected position. Frame control therefore marks the first symbol that a front end
+stores after a dropped window of its phase, whether the phase was inside a frame or not, and that symbol is a SEARCH
+job. The frame is dropped when the demapper accepts that job, and the phase searches from that symbol on. A DATA job
+whose soft values the deinterleaver dropped (section 3.6) ends the frame at its result, as lock_lost does, so it
+gives no block_done and no Viterbi job, and the next symbol is a SEARCH job. A block that was complete before the
+loss is decoded and sent as usual. lock_lost returns the phase to SEARCH at once, and the result of its job in
+flight is ignored. The erased flag goes only with DATA jobs.
+
+OVERRUNS (section 4) counts a dropped window when, as it is dropped, the phase is inside a frame by the results of
+the symbols demapped so far, or the units are parked. The loss does not end the frame. The frame ends when the
+demapper accepts the SEARCH job of the symbol after the gap, or earlier when a symbol buffered ahead of the gap ends
+it, and every window of the gap dropped before that end counts. A stall that drops one half cycle of a frame's
+windows at POSITIONS 39 therefore counts 39. A window dropped after the end counts only once the phase has entered
+a new frame. A DATA job with dropped values counts once, whatever the number of values.
 
 Each symbol buffer is FREE, FILLING (owned by the front end), FULL, FFT (owned by the FFT), TRANSFORMED or DEMAP
 (owned by the demapper). A front end's claim takes a FREE buffer to FILLING, its symbol report to FULL, the FFT
@@ -532,7 +545,10 @@ value two cycles after the request.
 
 A phase's block goes from free to filling with its first value, to full when frame control reports the last value,
 to decoding with the first Viterbi read, and back to free when the Viterbi decoder releases it after reading every
-coded bit. A value that arrives for a full or decoding block is dropped and counted as an overrun of its symbol.
+coded bit. A value that arrives for a full or decoding block is dropped and counted as an overrun of its symbol, and
+that symbol's frame is dropped (section 3.5). A block that a dropped frame leaves filling stays filling. The phase's
+next block takes it over and writes all of its 4,096 positions, because 19, 29 or 57 data symbols carry at least
+4,096 values, so no value of the dropped frame reaches the Viterbi decoder.
 
 3.7 Viterbi decoder
 -------------------

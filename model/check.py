@@ -48,7 +48,8 @@ def check_case(folder, show_log=False, clip_only=False, late_pulse="kept"):
                 ("frames phase 1", params[4], receiver.frames[1]),
                 ("frames phase 2", params[5], receiver.frames[2]),
                 ("header errors", params[6], sum(receiver.header_errors)),
-                ("uncorrectable", params[7], sum(receiver.uncorrectable))]
+                ("uncorrectable", params[7], sum(receiver.uncorrectable)),
+                ("overruns", params[15], sum(receiver.overruns))]
     for label, want, got in counters:
         if want != got:
             faults.append(f"{label}: {got}, expected {want}")

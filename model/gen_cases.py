@@ -256,6 +256,7 @@ def write_case(case):
     params[10] = case.erase_threshold
     params[11] = case.noise_init
     params[12] = case.bist_sample
+    params[13:16] = stall_words(case, receiver)
     with open(os.path.join(folder, "params.mem"), "w") as handle:
         handle.write("\n".join(f"{word:08x}" for word in params) + "\n")
     return length, amplitude, receiver
@@ -274,6 +275,67 @@ def errors_at(block, indices):
 
 
 BLANKED_WINDOWS = tuple(window_offset(12 + 2 + symbol, into=18) for symbol in (0, 5, 9, 15))
+
+
+# ------------------------------------------------------------------
+# Output stall
+# ------------------------------------------------------------------
+
+# The first symbol buffer frees about 170 samples after m_axis_tready rises (the first codeword's bytes, one
+# Viterbi block and one demapping), so the stall ends this many samples before the last window to drop starts.
+STALL_LEAD = 20
+
+
+class StallCase(Case):
+    """m_axis_tready is low from before the first sample until the stall ends. dropped is (phase, half cycle,
+    position, count): the windows that the stall drops, from the one at that position of the receiver's grid on,
+    which the model drops too."""
+
+    def __init__(self, name, summary, phases, frames, dropped, **settings):
+        super().__init__(name, summary, phases, frames, **settings)
+        self.dropped = dropped
+
+    def config(self):
+        config = super().config()
+        config.dropped = self.dropped
+        return config
+
+    def stall_end(self):
+        phase, half_cycle, position, count = self.dropped
+        positions = self.positions or DEFAULT_POSITIONS
+        spec = self.phases[phase]
+        last = position + count - 1
+        crossing = spec.first_crossing + half_cycle_samples(spec.frequency) * (half_cycle + last // positions)
+        return int(np.floor(crossing)) + 1 + window_offset(last % positions, into=0) - STALL_LEAD
+
+
+def stall_words(case, receiver):
+    """params.mem words 13 to 15: the sample at which the stall ends, the dropped windows as phase (bits 31 to
+    30), count (29 to 16), half cycle (15 to 8) and position (7 to 0), and the overruns that the model counts."""
+    if not isinstance(case, StallCase):
+        return [0, 0, sum(receiver.overruns)]
+    phase, half_cycle, position, count = case.dropped
+    return [case.stall_end(), (phase << 30) | (count << 16) | (half_cycle << 8) | position, sum(receiver.overruns)]
+
+
+# Phase 1 alone, the other phases without crossings. The first two frames fill both RS buffers, so block 1 of the
+# third frame waits in the deinterleaver and the first data symbol of block 2 in its buffer. Data symbol 1 takes the
+# other buffer, and the windows from data symbol 2 on are dropped for one half cycle. The window after the gap has
+# the position that the frame expects.
+def stall_overrun():
+    idle = PhaseSpec(first_crossing=1.0e9)
+    return StallCase(
+        "stall_overrun",
+        "P1 alone, m_axis_tready low from the start. Two one-block D8PSK frames and a two-block D8PSK frame back "
+        "to back fill both RS buffers, so block 2 of the third frame loses its windows from data symbol 2 on "
+        "until the stall ends, 39 windows (one half cycle). No packet comes from block 2. A one-block D8PSK frame "
+        "follows, sync four windows after the last dropped window, and is received. OVERRUNS 39.",
+        [idle, PhaseSpec(100.5), idle],
+        [FrameSpec(1, MOD_D8PSK, 1, 0, 1),
+         FrameSpec(1, MOD_D8PSK, 1, 0, 22),
+         FrameSpec(1, MOD_D8PSK, 2, 1, 5),
+         FrameSpec(1, MOD_D8PSK, 1, 2, 31)],
+        (1, 1, 28, 39), model_phases=(1,))
 
 
 CASES = [
@@ -331,6 +393,8 @@ CASES = [
           FrameSpec(1, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, range(7, 239, 27))),
           FrameSpec(2, MOD_D8PSK, 1, 1, 2, byte_errors=errors_at(0, (40, 100, 160, 200)))],
          clip_level=480, header_clips=True),
+
+    stall_overrun(),
 
     Case("erasure_limit",
          "60 Hz, POSITIONS 32, ERASE_THRESHOLD 5. P0 one D8PSK frame, sync at position 26, across the second "

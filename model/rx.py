@@ -3,6 +3,8 @@
 # Bit-accurate receiver model
 # ------------------------------------------------------------------
 
+from bisect import bisect_right
+
 import numpy as np
 
 from fec import (BITS_PER_CARRIER, BLOCK_POSITIONS, CARRIERS, CODED_BITS, CODEWORD_BYTES, FFT_SIZE,
@@ -37,6 +39,9 @@ class Config:
 
         # reference faults of the late pulse: "ignored", or "ends_slot" (slot 0 ends at the second restart)
         self.late_pulse = late_pulse
+
+        # windows that a stalled output stream drops: (phase, half cycle, position, count)
+        self.dropped = None
 
 
 # ------------------------------------------------------------------
@@ -456,31 +461,54 @@ class Receiver:
         self.frames = [0, 0, 0]
         self.header_errors = [0, 0, 0]
         self.uncorrectable = [0, 0, 0]
+        self.overruns = [0, 0, 0]
         self.codewords = []
         self.log = []
         self.jobs = []
 
+    def dropped_windows(self, phase, front_end, symbols):
+        if self.config.dropped is None or self.config.dropped[0] != phase:
+            return set()
+        _, half_cycle, position, count = self.config.dropped
+        for number, symbol in enumerate(symbols):
+            if bisect_right(front_end.crossings, symbol.sample) - 1 == half_cycle and symbol.position == position:
+                return set(range(number, number + count))
+        raise ValueError(f"phase {phase} has no window at position {position} of half cycle {half_cycle}")
+
     def run_phase(self, phase, samples, pulses):
         front_end = FrontEnd(self.config)
         symbols = front_end.run(samples, pulses)
+        dropped = self.dropped_windows(phase, front_end, symbols)
         lock_lost = list(front_end.lock_lost)
         state = SEARCH
         modulation = blocks = block = index = 0
         positions = None
         expected = 0
-        for symbol in symbols:
+        lost = False
+        for number, symbol in enumerate(symbols):
             while lock_lost and lock_lost[0] <= symbol.sample:
                 lock_lost.pop(0)
                 if state != SEARCH:
                     self.log.append((phase, symbol.sample, "frame dropped on lost lock"))
                 state = SEARCH
 
+            # a window without a buffer counts inside a frame, and the symbol after it starts a search
+            if number in dropped:
+                if state != SEARCH:
+                    self.overruns[phase] += 1
+                if not lost:
+                    self.log.append((phase, symbol.sample, f"windows dropped from position {symbol.position}"))
+                lost = True
+                continue
+
             in_frame = state != SEARCH
 
             # a frame drops without a count when a symbol of its grid went missing
-            if state != SEARCH and symbol.position != expected:
-                self.log.append((phase, symbol.sample, "frame dropped on a missing position"))
+            if state != SEARCH and (symbol.position != expected or lost):
+                cause = "dropped windows" if lost else "a missing position"
+                self.log.append((phase, symbol.sample, f"frame dropped on {cause}"))
                 state = SEARCH
+            lost = False
             expected = symbol.position + 1 if symbol.position + 1 < self.config.positions else 0
 
             re, im = fft(symbol.window)
@@ -588,4 +616,7 @@ def config_for(params):
         config.erase_threshold = params[10]
     if len(params) > 11 and params[11]:
         config.noise_init = params[11]
+    if len(params) > 14 and params[14]:
+        word = params[14]
+        config.dropped = (word >> 30, (word >> 8) & 0xFF, word & 0xFF, (word >> 16) & 0x3FFF)
     return config

@@ -125,6 +125,8 @@ module rx_frame_ctrl
   logic [5:0][5:0] buffer_position;
   logic [5:0]      buffer_resync;
   logic [5:0]      buffer_erased;
+  logic [5:0]      buffer_gap;
+  logic [2:0]      window_lost;
   logic [2:0]      oldest;
 
   // Frames
@@ -212,6 +214,7 @@ module rx_frame_ctrl
   logic [2:0]      fft_candidate;
   logic [2:0]      fft_buffer;
   logic [2:0]      dispatch;
+  logic [2:0]      values_dropped;
   logic [2:0]      result;
   logic [2:0]      block_end;
   logic [2:0][5:0] block_symbols;
@@ -225,8 +228,10 @@ module rx_frame_ctrl
       head_position[p] = buffer_position[2 * p + 32'(oldest[p])];
       successor[p]     = ((head_position[p] + 6'd1) >= cfg_positions) ? 6'd0 : head_position[p] + 6'd1;
 
-      // Kind from the frame state. A symbol off the expected position drops the frame.
-      if ((frame_state[p] == FRAME_SEARCH) || (head_position[p] != next_position[p])) begin
+      // Kind from the frame state. A symbol off the expected position, or the
+      // first after a dropped window, drops the frame.
+      if ((frame_state[p] == FRAME_SEARCH) || (head_position[p] != next_position[p])
+          || buffer_gap[2 * p + 32'(oldest[p])]) begin
         head_kind[p] = JOB_SEARCH;
       end else if (buffer_resync[2 * p + 32'(oldest[p])]) begin
         head_kind[p] = JOB_SYNC;
@@ -246,7 +251,15 @@ module rx_frame_ctrl
       fft_candidate[p] = buffer_state[2 * p + 32'(fft_buffer[p])] == BUFFER_FULL;
 
       dispatch[p] = dm_accept && (dm_job_phase == 2'(p));
-      result[p]   = dm_result_valid && dm_pending && dm_pending_live && (dm_pending_phase == 2'(p)) && !lost_event[p];
+
+      // A job's last value leaves the demapper at least three cycles before its
+      // result and its drop pulse two cycles later, so di_dropped holds every
+      // drop of the job at the result
+      values_dropped[p] = dm_result_valid && dm_pending && (dm_pending_phase == 2'(p))
+                          && (dm_pending_kind == JOB_DATA) && di_dropped[p];
+
+      result[p] = dm_result_valid && dm_pending && dm_pending_live && (dm_pending_phase == 2'(p)) && !lost_event[p]
+                  && !values_dropped[p];
 
       case (modulation[p])
         MOD_DBPSK: block_symbols[p] = 6'd57;
@@ -376,6 +389,7 @@ module rx_frame_ctrl
       buffer_position <= '0;
       buffer_resync   <= '0;
       buffer_erased   <= '0;
+      buffer_gap      <= '0;
     end else begin
       for (int b = 0; b < 6; b++) begin
         if (symbol_stored[b]) begin
@@ -383,6 +397,7 @@ module rx_frame_ctrl
           buffer_position[b] <= symbol_position[b / 2];
           buffer_resync[b]   <= symbol_resync[b / 2];
           buffer_erased[b]   <= symbol_erased[b / 2];
+          buffer_gap[b]      <= window_lost[b / 2];
         end
       end
     end
@@ -572,12 +587,12 @@ module rx_frame_ctrl
     end
   end
 
-  // Frame state and header fields move only with a dispatch, a result, a
-  // lost lock or a park
+  // Frame state and header fields move only with a dispatch, a result,
+  // dropped values, a lost lock or a park
   logic frame_load;
   logic frame_clk;
 
-  assign frame_load = (|dispatch) || (|result) || (|lost_event) || park_free;
+  assign frame_load = (|dispatch) || (|result) || (|values_dropped) || (|lost_event) || park_free;
 
   rx_clock_gate u_frame_gate (
     .clk         (clk),
@@ -640,8 +655,8 @@ module rx_frame_ctrl
           endcase
         end
 
-        // A lost lock or BIST drops the frame
-        if (lost_event[p] || park_free) begin
+        // A lost lock, a data symbol with dropped values or BIST drops the frame
+        if (lost_event[p] || values_dropped[p] || park_free) begin
           frame_state[p] <= FRAME_SEARCH;
           data_count[p]  <= 6'd0;
         end
@@ -819,6 +834,22 @@ module rx_frame_ctrl
   logic [2:0] window_dropped;
 
   assign window_dropped = fe_overrun & cfg_phase_enable & (in_frame | {3{parked}});
+
+  // Every dropped window marks the phase's next symbol, inside a frame or not,
+  // because a loss of POSITIONS windows keeps the positions in step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lost <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (fe_overrun[p] && cfg_phase_enable[p]) begin
+          window_lost[p] <= 1'b1;
+        end else if (symbol_stored[2 * p] || symbol_stored[2 * p + 1]) begin
+          window_lost[p] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // The deinterleaver pulses once a dropped value. Its pulses of one data
   // symbol are gathered and checked three cycles after the result, which is

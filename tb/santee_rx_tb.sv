@@ -1148,7 +1148,8 @@ module santee_rx_tb;
     end
   endtask
 
-  // overrun_rule: 0 = must be zero, 1 = print the figure (the limits hold it at zero), 2 = report only
+  // overrun_rule: 0 = must equal the case's count (params[15], zero unless the case stalls the output), 1 = print
+  // the figure (the limits hold it at zero), 2 = report only
   task automatic check_counters(input int overrun_rule);
     int sum;
     int by_phase [3];
@@ -1167,8 +1168,8 @@ module santee_rx_tb;
     $display("overruns by phase: %0d %0d %0d", by_phase[0], by_phase[1], by_phase[2]);
     if (overrun_rule == 1)
       $display("FIGURE overrun_symbols %0d", sum);
-    if (overrun_rule == 0 && sum != 0)
-      error($sformatf("%0d symbols overrun", sum));
+    if (overrun_rule == 0 && sum != int'(params[15]))
+      error($sformatf("%0d symbols overrun, expected %0d", sum, params[15]));
     expect_register(REG_BAD_PACKETS, 16'h0);
     if (scan_out !== 8'h00)
       error($sformatf("scan_out %b in functional mode", scan_out));
@@ -1252,6 +1253,21 @@ module santee_rx_tb;
       end
     join
     ready_mode = READY_ALWAYS;
+    check_counters(0);
+  endtask
+
+  // m_axis_tready low from before the first sample until the case's stall ends (params[13]). The buffers of one
+  // phase fill, and the windows that the case names are dropped and counted.
+  task automatic run_stall(input string name);
+    start_case(name);
+    ready_mode = READY_STALL;
+    fork
+      finish_monitored_case();
+      begin
+        wait_sample(int'(params[13]));
+        ready_mode = READY_ALWAYS;
+      end
+    join
     check_counters(0);
   endtask
 
@@ -1855,6 +1871,7 @@ module santee_rx_tb;
         run_backpressure("rslimits");
         run_frames("erasure_limit", 1'b0, 0);
         run_frames("dropped_flags", 1'b0, 0);
+        run_stall("stall_overrun");
       end
       "mains": begin
         run_frames("mains50", 1'b1, 0);
