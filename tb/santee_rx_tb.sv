@@ -1865,13 +1865,15 @@ module santee_rx_tb;
         run_frames("modulations", 1'b1, 0);
       end
       "workload":     run_frames("workload", 1'b0, 1);
-      "latency":      run_latency();
+      "latency": begin
+        run_latency();
+        run_stall("stall_overrun");
+      end
       "resets":       run_resets();
       "rslimits": begin
         run_backpressure("rslimits");
         run_frames("erasure_limit", 1'b0, 0);
         run_frames("dropped_flags", 1'b0, 0);
-        run_stall("stall_overrun");
       end
       "mains": begin
         run_frames("mains50", 1'b1, 0);
