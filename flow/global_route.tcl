@@ -82,7 +82,10 @@ global_route -congestion_report_file $results/reports/5_1_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_corners "global route before repair"
 
+# Rebuffered nets from placement can span a few hundred microns by now, so
+# slew and capacitance are repaired on the global routes before timing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
