@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 DESIGN    = santee_rx
-CI_CORES  = 12
+CI_CORES  = 15
 SYNTH_DIR = build/synth
 AREA_DIR  = build/area
 FLOW_DIR  = build/flow
@@ -17,7 +17,7 @@ NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES  = $(wildcard constraints/*.sdc)
 FLOW_BASE  = flow/settings.tcl flow/common.tcl
 
-.PHONY: all ci synth area floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad check-outline-bad early picture timing clean FORCE
+.PHONY: all ci ci-function ci-layout synth area floorplan pdn place equivalence equivalence-bad check-floorplan check-floorplan-bad check-outline-bad early picture timing clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -128,8 +128,18 @@ early: $(FLOW_DIR)/3_3_detail.odb
 # Continuous integration
 # ------------------------------------------------------------------
 
+# The function checks run beside the rules, placement and equivalence,
+# which keep four threads busy
+CI_LAYOUT_CORES = 4
+
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-function
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    -j $(shell expr $(CI_CORES) - $(CI_LAYOUT_CORES)) --out build/signoff/ci-function
+
+ci-layout:
 	$(MAKE) rules
 	$(MAKE) place
 	$(MAKE) equivalence
