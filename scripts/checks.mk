@@ -220,7 +220,7 @@ fourstate-bad:
 # the work tree's RTL, with the same bench; the outputs must agree cycle for
 # cycle in every run
 PORT_TRACE_DIR       = build/port_trace
-PORT_TRACE_REFERENCE ?= v1.4
+PORT_TRACE_REFERENCE ?= v1.5
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_port_trace
@@ -234,7 +234,9 @@ port-trace:
 	$(call run_port_trace,$(PORT_TRACE_DIR))
 
 # The check must find a copy whose scan outputs are tied to 1 in place of
-# 0, which no bench run checks in functional mode
+# 0, which no bench run checks in functional mode. It compares with the
+# checkout's own commit, on which every run of the bench passes.
+port-trace-bad: PORT_TRACE_REFERENCE = HEAD
 port-trace-bad:
 	$(call run_port_trace,$(PORT_TRACE_DIR)/bad,"rtl/santee_rx.sv:s/assign scan_out = 8'd0;/assign scan_out = 8'hff;/") \
 	    > $(PORT_TRACE_DIR)/bad.txt; test $$? -eq 1
@@ -249,7 +251,7 @@ port-trace-bad:
 # SIDE_BY_SIDE_REFERENCE beside it on the same inputs; every register of
 # both designs must agree on every clk and tck cycle
 SIDE_BY_SIDE_DIR       = build/side_by_side
-SIDE_BY_SIDE_REFERENCE ?= v1.4
+SIDE_BY_SIDE_REFERENCE ?= v1.5
 
 # $(1) work folder, $(2) change to the work tree's copy
 define run_side_by_side
@@ -268,6 +270,7 @@ side-by-side:
 # own checks stay as they were. The config run is the shortest.
 SIDE_BY_SIDE_FAULT = rtl/rx_deinterleaver.sv:s/if (soft_valid) begin/if (1'b1) begin/
 
+side-by-side-bad: SIDE_BY_SIDE_REFERENCE = HEAD
 side-by-side-bad:
 	@mkdir -p $(SIDE_BY_SIDE_DIR)
 	SIDE_BY_SIDE_TESTS=config \
