@@ -11,28 +11,19 @@ santee-rx plan review
 ==========
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below keeps its
-number. R1 to R18 come from the first review of the plan; R19 to R23 come from a second reading of the plan and the
+number. R1 to R18 come from the first review of the plan, and R19 to R23 from a second reading of the plan and the
 requirements. R24 and R25 close two known weaknesses by RTL changes after freeze, and R26 to R29 come from a review
-of those two changes against the requirements and the amended plan. R30 to R42 come from the review of the change
-plan of release 1.1 (area recovery with the function unchanged, runs/area_recovery.rst), made against the
-requirements and the specification before the RTL was changed. R43 to R51 come from the review of the change plan
-of release 1.2 (the first noise update after a fill, runs/w11_levels.rst), made against the requirements and the
-specification before the RTL was changed, and R52 from a probe of the mutants work of the same release. R53 to R63 come from the review of the change plan
-of release 1.3 (power recovery with the function unchanged, runs/power_recovery.rst), made against the requirements,
-the specification and the plan. R64 to R72 come from the review of the bench plan of release 1.4 (specification
-10.1), made against the requirements and the specification before the bench changed. R73 to R83 come from the
-review of the scan test plan of release 1.5 (specification 8.1), made against the requirements and the
-specification before the RTL changed, and their status refers to the runs of runs/rebuild_1_5.rst. Their status refers to the runs of release 1.3: side-by-side-1.3 and the whole
-sign-off run signoff-1.3 with the own checks on its layout (runs/rebuild_1_3.rst). Their status
-refers to the runs of release 1.2 (runs/rebuild_1_2.rst), and every bench run and sign-off check named in the table
-passed again in the release runs of 1.2 (runs/release_1_2.rst), which ended in SIGNOFF PASS for both configurations. The test column names the bench run
-(``+test=NAME`` in ``tb/santee_rx_tb.sv``) or the sign-off check that covers the finding. The status column says
-whether that test has been run and passed on the RTL of release 1.1 (commit 692ac97): "passes" means it passed in
-the whole sign-off run signoff-1.1 (runs/runs.rst), which runs every bench run, in the named own check on the same
-layout, or in the named run of runs/area_recovery.rst. R1 to R29 also passed in the release runs of release 1.0
-(runs/release_1_0.rst), and ``make port-trace`` shows every bench run giving 1.0's outputs on the 1.1 RTL. Every
-bench run and sign-off check named in the table passed again in the release runs of release 1.1
-(runs/release_1_1.rst), which ended in SIGNOFF PASS for both configurations.
+of those two changes. R30 to R42, R43 to R51, R53 to R63, R64 to R72 and R73 to R83 come from the reviews of the
+change plans of releases 1.1 (area recovery, runs/area_recovery.rst), 1.2 (the first noise update after a fill,
+runs/w11_levels.rst), 1.3 (power recovery, runs/power_recovery.rst), 1.4 (the bench plan, specification 10.1) and
+1.5 (the scan test plan, specification 8.1), each made against the requirements and the specification before the
+RTL or the bench changed. R52 comes from a probe of the mutants work of release 1.2. R84 to R88 come from a
+simulation of release 1.5 at its ports (runs/repair_1_6.rst).
+
+The test column names the bench run (``+test=NAME`` in ``tb/santee_rx_tb.sv``), the sign-off check or the own check
+that covers the finding, and the status column names the run in which it last passed, or the release whose runs
+are meant where no run is named. Every bench run and sign-off check of the table is part of the whole sign-off, and
+all of them passed again in signoff-1.6 (runs/repair_1_6.rst).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -662,6 +653,43 @@ bench run and sign-off check named in the table passed again in the release runs
      - ``make side-by-side`` and ``make port-trace`` against v1.4 over all nine runs.
      - ``make side-by-side``, ``make port-trace``
      - passes (side-by-side-1.5, port-trace-1.5)
+   * - R84
+     - init_done, a one-cycle strobe of the demapper, was held on its stopped gated clock, so frame control ended
+       the next fill at once. After BIST, STATUS[8] cleared about 10 cycles after done, before the 512-cycle refill.
+     - Major
+     - The demapper's gate stays open for the edge after init_done. Every other pulse from a gated unit to another
+       clock was checked (specification 6.3).
+     - ``+test=tap`` (STATUS[8] through the refill)
+     - passes (signoff-1.6)
+   * - R85
+     - s_axis_tready rose while a read response's last byte waited in the output skid register behind a stalled
+       m_axis, so a second read could be outstanding.
+     - Major
+     - rx_out_stream reports the held byte, and rx_config keeps s_axis_tready low until it is offered.
+     - ``+test=config`` (stalls of 1 to 20 cycles), the stream monitor of every run
+     - passes (signoff-1.6)
+   * - R86
+     - The sync rule 4C > 3E had no floor, so a quiet line of 0.3 to 1.5 LSB rms gave false syncs in 3 to 21% of
+       searched symbols, and one just before a frame's sync symbol lost the frame.
+     - Major
+     - SEARCH also needs E >= 128 (specification 3.4), and W1 gives the measured rates.
+     - ``+test=mains`` (case quiet_line)
+     - passes (signoff-1.6)
+   * - R87
+     - A frame that lost a multiple of POSITIONS windows, or a data symbol whose values the deinterleaver dropped,
+       went on from the wrong symbols and sent a stray packet.
+     - Major
+     - The symbol after a dropped window is a SEARCH job, and a data symbol with dropped values ends the frame
+       (specification 3.5, interface 6.1).
+     - ``+test=latency`` (case stall_overrun); the deinterleaver path only with a planted fault
+     - passes (signoff-1.6)
+   * - R88
+     - The comments on rst_n's hold false path and on the SRAM hold margin named one reason or stood at the wrong
+       setting.
+     - Minor
+     - Both reasons are given, and the comment stands above hold_margin.
+     - reading
+     - done
 
 2 Known weaknesses
 ==================
@@ -752,7 +780,7 @@ and a test close it.
      - Schedule faults of less than one place in a queue, and power-only faults inside the wrappers, pass the
        bench. ``make rules`` checks the FFT schedule, the profile update and the wrappers on every bench run.
    * - W16
-     - The cells that feed only the macros' functional inputs (2,424 cells on the 1.5 netlist, mostly buffers that
+     - The cells that feed only the macros' functional inputs (2,381 cells on the 1.6 netlist, mostly buffers that
        the flow added) are observed by no scan capture, and memory BIST drives the macros through their BIST
        inputs, so no test made for manufacture covers them. The read registers capture macro data that scan can
        predict only with the macros modelled.
@@ -763,3 +791,21 @@ and a test close it.
        (launch and capture at 120 MHz) is made, and the block has no clock control for one.
      - Scan test plan of release 1.5 (specification 8.1)
      - Delay faults escape scan and are found only by a functional test at speed.
+   * - W18
+     - The frame drop on values that the deinterleaver dropped (specification 3.5) cannot be reached from the ports,
+       because the release gate holds a block's first data symbol until the deinterleaver is free. It was seen to
+       act only with that gate removed in a copy of the RTL.
+     - Frame repair of release 1.6 (runs/repair_1_6.rst)
+     - A fault in that path passes every bench run, and its mutants can only be set aside or survive.
+   * - W19
+     - The check of dropped values at a DATA result has no spare cycle. A D8PSK job's last value leaves three cycles
+       before its result, and its drop pulse reaches frame control exactly at the result.
+     - Frame repair of release 1.6 (runs/repair_1_6.rst)
+     - A later change that delays the demapper's last value would let a frame go on after a dropped value.
+   * - W20
+     - The fill after a NOISE_INIT write with no demapper job since the previous fill ended at once in frame
+       control in release 1.5. The mend of R84 covers it, but nothing at the ports shows the difference, so no
+       bench check covers it.
+     - Gated-strobe review of release 1.6 (specification 6.3)
+     - A fault that ends such a fill early in frame control passes the bench, and the demapper still holds its
+       jobs until its own fill ends.

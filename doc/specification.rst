@@ -1387,11 +1387,12 @@ the final netlists of release 1.4, which the plan was made from, and of release 
      - 36,193
      -
 
-About 2,990 of the 3,659 cells on the input side of 1.4 are hold, slew and timing buffers that the flow added, so
-the count moves with each layout. The 576 read-register flops whose D input comes from a macro output capture read
-data, which scan cannot predict after a shift has written the macros at random. Memory BIST drives the macros
-through their BIST inputs, so the cells before the functional inputs are tested by neither scan nor BIST,
-only by function (weakness W16 of doc/design_review.rst).
+On the final netlist of release 1.6 the three cones hold 2,381 cells (20,004 um2), 760 cells (6,104 um2) and 270 cells
+(1,920 um2), with 576 read-register flops as before (run macro-shadow-1.6). About 2,990 of the 3,659 cells on the
+input side of 1.4 are hold, slew and timing buffers that the flow added, so the count moves with each layout. The 576
+read-register flops whose D input comes from a macro output capture read data, which scan cannot predict after a shift
+has written the macros at random. Memory BIST drives the macros through their BIST inputs, so the cells before the
+functional inputs are tested by neither scan nor BIST, only by function (weakness W16 of doc/design_review.rst).
 
 The own check ``make scan-capture`` simulates the final netlist through this sequence, with pseudo-random patterns,
 once fault-free and once with each gate's GATE pin stuck at 0 and at 1 (148 faults), forced at the pin so that no
@@ -1996,6 +1997,36 @@ Three groups of survivors stay without a bench check, for the reasons below.
 
 With survivor 9 failing, the count is 26 of 30 over all modules, the sign-off's bar. The runs must still take under
 40 s together, so the new frames play on phases and half cycles that the cases leave idle.
+
+10.2 Checks added in release 1.6
+--------------------------------
+
+The function repairs of release 1.6 each come with a check that fails on release 1.5, listed below. No earlier
+check is removed or loosened.
+
+.. list-table:: Checks and cases added in release 1.6
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Check or case
+     - Rule
+     - What the bench observes
+   * - STATUS[8] through the refill (tap run)
+     - Sections 3.4, 3.5 and 6.3, interface 7.4
+     - STATUS[8], read back to back from before a BIST start of the survivor-RAM controller, stays 1 until at least
+       512 cycles after done and reads 0 within 64 cycles after that
+   * - Stalled read responses (config run) and the stream monitor (every run)
+     - Interface 5.1
+     - s_axis_tready stays low after a read packet until the response's last byte is first offered, and is high in
+       that cycle, with m_axis stalled for 1 to 20 cycles after byte 0, and the response bytes
+   * - Quiet line (case quiet_line, mains run)
+     - Section 3.4, sync floor
+     - Bytes and counters of two clean frames a phase between noise symbols of 0.3, 0.8 and 1.5 LSB rms, with no
+       header error
+   * - Lost half cycle (case stall_overrun, latency run)
+     - Section 3.5
+     - m_axis held low until 39 windows of a two-block frame are dropped. No packet from the block that lost them,
+       the clean frame after the gap, FRAMES and OVERRUNS 39
 
 11 References
 =============

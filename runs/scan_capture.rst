@@ -77,3 +77,29 @@ for. They stay in weakness W14.
 Stuck-at coverage of the whole netlist is not measured, because no ATPG tool is available; this check covers the 148
 gate enable faults only. The run takes about 14 minutes at eight jobs, so it runs in ``make checks`` within ``make
 signoff`` and not in CI, which has neither the final netlist nor the time.
+
+4 Layout of 1.6
+===============
+
+On the final netlist of the 1.6 layout (commit 27ca0f3) the chains hold 5,652 flops, and no capture of the 160
+patterns reached frame control's control gate with its enable at 0. Its listed hold-only fault was then never
+excited, and the check failed as it must (run scan-capture-1.6a):
+
+.. code-block:: text
+
+   scan capture: 131 of 148 faults detected, 16 hold-only, 0 undetected
+   scan capture: FAIL: u_frame_ctrl.u_ctrl_gate.u_cell stuck at 1 is listed as hold-only and never excited
+
+The gate closes only in RUN with no park request, fill request or NOISE_INIT write, ten flops that none of the random
+or sparse fills of the new chain order set together. A second directed pattern in scripts/scan_capture_directed.txt sets them
+on the last sparse pattern, and the check passes with every count of release 1.5 (run scan-capture-1.6, 1,198 s at
+eight jobs beside the two whole sign-offs):
+
+.. code-block:: text
+
+   scan capture directed: pattern 158 (FFT end of transform) sets 16 flops
+   scan capture directed: pattern 159 (frame control running) sets 10 flops
+   scan capture: fault-free run unloads 904320 bits, 67244 differ from the loaded patterns, 0 unknown, 0 masked
+   scan capture: hold-only u_frame_ctrl.u_ctrl_gate.u_cell stuck at 1, excited in 1 of 160 captures, no bit changed
+   scan capture: 131 of 148 faults detected, 17 hold-only, 0 undetected
+   scan capture: pass
