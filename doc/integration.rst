@@ -169,8 +169,8 @@ across the macros' Metal4 supply pins) and the Metal1 rails.
 The static IR drop may reach 2% of the supply on each rail at 1.25 times the power of the peak workload, which is
 1.6% (19.2 mV at 1.20 V) at the workload's own power (specification, section 9.6). santee_rx is one flat level, so
 this whole 1.6% is the block's share, measured with its taps at the nominal supply. The drop of the chip grid up to
-the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.5 are listed
-below, at a workload power of 9.75 mW at the typical corner.
+the taps adds to the block's drop and must be budgeted by the chip. The figures of run signoff-1.6 are listed
+below, at a workload power of 9.97 mW at the typical corner.
 
 .. list-table:: Static IR drop of the block
    :header-rows: 1
@@ -178,17 +178,17 @@ below, at a workload power of 9.75 mW at the typical corner.
 
    * - Rail
      - Limit at the workload's power
-     - Worst drop, run signoff-1.5
+     - Worst drop, run signoff-1.6
    * - VDD
      - 1.6%, 19.2 mV
-     - 0.10%, 1.24 mV
+     - 0.11%, 1.36 mV
    * - VSS
      - 1.6%, 19.2 mV
-     - 0.13%, 1.62 mV
+     - 0.10%, 1.20 mV
 
 Memory BIST draws more than the reception workload, so it has a power and IR-drop check of its own (``make
-bist-power``, specification section 9.7): with all five controllers running together the block draws 37.7 mW
-by the power engine and drops 0.35% on VDD and 0.34% on VSS (run bist-1.5 in runs/release_1_5.rst). The macros make the same
+bist-power``, specification section 9.7): with all five controllers running together the block draws 37.9 mW
+by the power engine and drops 0.33% on VDD and 0.32% on VSS (run bist-1.6 in runs/repair_1_6.rst). The macros make the same
 accesses as in release 1.2, whose run gave 67.7 mW, and the engine counts them low in 1.3 (specification 9.7), so
 the chip grid should be sized for about 58 mW in bist mode.
 
@@ -273,8 +273,8 @@ slow corner.
      - 10
      - 64
 
-The block draws 9.75 mW at the peak workload (run signoff-1.5) and about 8.8 mW idle with every phase tracking
-its crossings (run idle-1.5, runs/power_recovery.rst for the method), which the chip's power budget can use in place
+The block draws 9.97 mW at the peak workload (run signoff-1.6) and about 9.0 mW idle with every phase tracking
+its crossings (run idle-1.6, runs/power_recovery.rst for the method), which the chip's power budget can use in place
 of release 1.2's 24.1 mW.
 
 6.2 Resets

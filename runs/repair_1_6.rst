@@ -117,7 +117,9 @@ The ECO's worst setup path is its new read bit, from u_config.port_data[3] throu
 85 um from the CONTROL logic, to response_value[3], at +0.334 ns. The frozen design keeps +0.557 ns on
 u_demapper.nm_we to the noise map's A_WEN. The ECO in release 1.5 kept the frozen slack within 2 ps, because its
 CONTROL path then had more room. The 0.40 ns that the frozen design keeps is not reached by the ECO, and the item is
-open.
+open. A trial that takes the read mask's two gates from the spare cluster nearest the load gate (cluster 61, 26 um
+away) gave +0.552 ns with frozen and electrical passing (run eco-slack-1.6c, ``--only slack,electrical,frozen``).
+Its whole sign-off was stopped unfinished at the end of the working time, so the change is not in the tree.
 
 .. list-table:: Figures of 1.5 and 1.6
    :header-rows: 1
@@ -181,6 +183,10 @@ The own checks ran on the same layout:
        ``scan_out``
    * - ``make bist-power``
      - 37.89 mW by the power engine, 0.33% on VDD and 0.32% on VSS (run bist-1.6)
+   * - ``make idle-power``
+     - 9.01 mW with every phase tracking and no frame (run idle-1.6; 8.80 mW in 1.5)
+   * - ``make fourstate``
+     - every run passes in four states on the RTL and on the final netlist (run fourstate-1.6)
    * - ``make macro-shadow``
      - 2,381, 760 and 270 cells before the functional inputs, before the BIST inputs and after the outputs, 576
        capture flops (run macro-shadow-1.6)
@@ -192,3 +198,23 @@ modulations, workload and crossings runs. The resets run passes on both and send
 the length of one read response. The bench waits for STATUS[8] to clear by polling STATUS, and STATUS[8] now stays
 set through the refill. The output times of its codewords are equal in both logs. The latency, rslimits, mains,
 config and tap runs hold the checks of 1.6 and fail on v1.5, as section 1 shows.
+
+5 Continuous integration
+========================
+
+``make ci`` ran its steps one after another, so its time was the function checks' (1,323 s in ci-v1.5) plus the
+rules, placement, equivalence, early sign-off and floorplan check. It now runs the function checks at 11 jobs beside
+the other steps, which keep four threads busy, on the 15 cores that the machine has. ``.ci/run`` in a fresh clone
+of commit ec127bd, with an empty build folder and HOME unset, passed in 757 s (run ci-1.6). The idle-power bench of
+section 4 held one core for the first 8 minutes of it.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 78 s
+   PASS  mutants      2 of 2 items passed, 756 s
+   check_floorplan: pass
+   CI exit 0 after 757 s
+
+The function checks end last, so the CI time is theirs. No check of CI was dropped, and ``make scan-capture``
+stays outside it as before.

@@ -910,6 +910,132 @@ standard-cell area without fill and decap. A dash marks a figure that the stage 
      - n/a
      - n/a
      - n/a
+   * - bench-int
+     - 9446f02
+     - signoff run --only design,bench on the merged repairs at 9 jobs: every run passes, 23.2 million cycles, the runs took 110 s in all
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - func-1.6
+     - 9446f02
+     - signoff run --only lock,design,bench,coverage,mutants at 6 jobs beside the layouts: PASS, coverage 97.7% and 95.6%, mutants 26 of 30 and 18 of 20 (1056 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - layout-1.6a, slack-1.6a
+     - 9446f02
+     - make views, make eco eco-views (3.4 min), then signoff --only slack,electrical: slack passes, electrical fails on 2 capacitance and 10 slew pins
+     - +0.484
+     - 0
+     - +0.063
+     - 0
+     - n/a
+     - n/a
+   * - layout-1.6b, slack-1.6b
+     - 63522d2
+     - the same with repair_design on the global routes (2.9 min): slack and electrical pass
+     - +0.557
+     - 0
+     - +0.050
+     - 0
+     - n/a
+     - n/a
+   * - signoff-1.6
+     - 27ca0f3
+     - signoff run --record -j 8 beside signoff-eco-1.6, 73.2 min: SIGNOFF PASS
+     - +0.557
+     - 0
+     - +0.050
+     - 0
+     - clean
+     - 33,428 cells, 755,320 um2
+   * - signoff-eco-1.6
+     - 27ca0f3
+     - signoff run signoff/santee_rx_eco.toml --record -j 6, 84.4 min: SIGNOFF PASS (worst setup on the ECO's CONTROL read bit)
+     - +0.334
+     - 0
+     - +0.050
+     - 0
+     - clean
+     - 33,350 cells, 755,320 um2
+   * - scan-capture-1.6a, scan-capture-1.6
+     - 27ca0f3 layout, d04c2ef
+     - make scan-capture: fails on a listed hold-only fault that no pattern excited, then passes with a second directed pattern (131 of 148, 17 hold-only, 1198 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - checks-1.6, worst-paths-1.6
+     - 27ca0f3
+     - make checks and make worst-paths: reset, scan shift (5,652 flops), utilization 53.23%, clock report 0.708 ns, spare reach 128.1 um, timing models and rules pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bist-1.6, idle-1.6, macro-shadow-1.6
+     - 27ca0f3
+     - make bist-power (37.89 mW, 0.33% and 0.32%), make idle-power (9.01 mW), make macro-shadow (2,381, 760 and 270 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - port-trace-1.6
+     - 27ca0f3
+     - make port-trace against v1.5 with the bench of 1.6: modulations, workload and crossings equal, resets 3 more bytes, the five runs with new checks fail on v1.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - port-trace-bad-1.6, side-by-side-bad-1.6
+     - d3dfb05
+     - the planted-fault checks against the checkout's own commit fail as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fourstate-1.6
+     - ec127bd
+     - make fourstate: every run passes in four states on the RTL and the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco-slack-1.6c
+     - ec127bd with a trial eco.tcl
+     - the ECO with its read mask from the cluster nearest the load gate, signoff --only slack,electrical,frozen: PASS; the whole sign-off was stopped unfinished and the trial is not committed
+     - +0.552
+     - 0
+     - +0.050
+     - n/a
+     - n/a
+     - n/a
+   * - ci-1.6
+     - ec127bd
+     - .ci/run in a fresh clone with an empty build folder and HOME unset, with the function checks beside the layout part: passes in 757 s (12 min 37 s), mutants 756 s at 11 jobs; the idle-power bench ran on one core for its first 8 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -950,3 +1076,4 @@ The records below each describe a run that decided something.
    rebuild_1_5
    scan_capture
    release_1_5
+   repair_1_6
